@@ -1,0 +1,398 @@
+Coquille-RTR specification
+==========================
+
+Coquille-RTR is one router plane of the pod chip. The pod is a 16 x 16 x 16 torus
+of chips joined by direct links, and each chip carries two router planes that own
+four lanes of every link each. A lane delivers 32 Gb/s of payload, so one plane's
+link moves 128 bits per nanosecond. That is one 128-bit flit per cycle of the
+1.0 GHz router clock, on each of seven ports: six torus links and the local port to
+the network interface.
+
+The block is closed flat in ASAP7 at the slow corner (SS, 0.63 V, 100 C). It holds
+about 50,000 standard cells and 22 SRAM macros. What the block shows at its pins is
+specified in the interface document (*Coquille-RTR interface*); this document
+explains how the router works inside, how it is floorplanned and clocked, and where
+its sizes and margins come from.
+
+Overview
+--------
+
+A flit enters at an input port, is written into the port's buffer and, if it is a
+head, looked up in the port's own copy of the route table. The head then asks for an
+output VC, and each flit of the packet asks for the switch. Granted flits are read
+from the buffer, cross the 7 x 7 crossbar and leave from the output register.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 8 45 25
+
+   * - module
+     - copies
+     - work
+     - macros
+   * - ``rtr_input_port``
+     - 7
+     - input register, buffer write, route lookup, per-entry flags and route, VC state,
+       buffer read, credit return, link bring-up on the receive side
+     - 2 x fakeregfile_64x64, 1 x fakeram_256x64
+   * - ``rtr_route_compute``
+     - 7
+     - table nibble select, link-state override, negative-first logic for VC 2,
+       dateline VC class (inside each input port)
+     - 
+   * - ``rtr_vc_alloc``
+     - 1
+     - output VC allocation, 21 input VCs onto 21 output VCs, hand-over at a tail
+     - 
+   * - ``rtr_switch_alloc``
+     - 1
+     - input-first separable switch allocation with round-robin output arbiters
+     - 
+   * - ``rtr_crossbar``
+     - 1
+     - 7 x 7, 133 bits (flit, VC, head, tail, valid)
+     - 
+   * - ``rtr_output_port``
+     - 7
+     - output register, credit counters, link bring-up on the send side
+     - 
+   * - ``rtr_fault_map``
+     - 1
+     - fault list, flooding, table rewrite, usable links
+     - 
+   * - ``rtr_reinject``
+     - 1
+     - drain of stranded packets, packet store, re-injection
+     - 1 x fakeram_256x128
+   * - ``rtr_ahb_regs``
+     - 1
+     - AHB-Lite slave, clock-domain crossing, register bank, interrupt
+     - 
+
+The wrappers ``rtr_sram_buffer``, ``rtr_sram_table`` and ``rtr_sram_reinject`` hold
+the macros, ``rtr_clock_gate`` the kit's integrated clock gate, ``rtr_sync`` a
+two-stage synchronizer and ``rtr_reset_sync`` a reset synchronizer.
+
+Pipeline
+--------
+
+A head flit with no contention takes seven cycles from the input pins to the output
+pins, one under the required eight. The spare cycle is kept for a wire stage if
+placement shows that one is needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 84
+
+   * - stage
+     - edge
+     - work
+   * - IN
+     - 1
+     - input pins into the port's input register, next to its pins
+   * - BW
+     - 2
+     - flit written into the buffer at its VC's write pointer; a head's table read
+       launched from its destination
+   * - RC
+     - 3
+     - table nibble selected, link-state override, output port and VC written into
+       the entry's route flops
+   * - VA
+     - 4
+     - output VC allocated to the front packet of the input VC
+   * - SA
+     - 5
+     - one VC chosen per input, round-robin output arbitration and pointer update,
+       buffer read address into the regfiles
+   * - BR
+     - 6
+     - buffer read data registered at the input port
+   * - ST
+     - 7
+     - crossbar into the output register, which drives the pins
+
+Body flits take SA, BR and ST only, so each port moves one flit per cycle. A flit
+written on edge ``k`` can be chosen by SA for edge ``k + 1``.
+
+Every head is looked up as it is written. Its result, the output port and output VC,
+is kept in flops beside its buffer entry with a valid bit, because a VC can hold
+many queued heads. A head whose lookup could not be made (a rewrite was running, or
+a table access displaced it) keeps its valid bit clear, and the port repeats the
+lookup once the head is at the front of its VC. For that it reads the head from the
+buffer in a cycle in which it makes no switch request, and launches the table read
+from the read data in the next free table cycle.
+
+Buffers and credits
+-------------------
+
+Each input port buffers 64 flits in its two 64x64 regfiles, one per flit half. VC 0
+has entries 0 to 23, VC 1 entries 24 to 47 and the escape VC entries 48 to 63. Each
+VC is a circular queue with its own read and write pointers. The head, tail and mark
+flags, the route and its valid bit sit in flops beside each entry.
+
+The split follows from the credit round trip. With the link controllers' two cycles
+each way, a credit comes back 13 cycles after the flit left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - output register to the neighbour's input register (link)
+     - 2 + 1
+   * - buffer write, then switch allocation reads the slot
+     - 2
+   * - credit register, link, our credit register
+     - 1 + 2 + 1
+   * - credit counter, then the next switch allocation
+     - 2
+   * - output register of the flit that the credit pays for
+     - 2
+
+So a VC needs 13 slots to move one flit per cycle. VC 2 has 16, three to spare,
+which also covers the three-cycle link that the interface allows (17 cycles would
+need 17 slots, so three cycles each way is the longest link at which VC 2 still
+keeps up on its own; VC 0 and VC 1 have 24).
+
+Routing
+-------
+
+The route table holds four bits for each of the 4,096 destinations: an output port
+(0 to 6, or 7 for unreachable) and an escape bit. A 64-bit table word holds the
+sixteen destinations that share y and z, so the word address is the destination's
+y and z and the nibble is its x.
+
+With no faults the table gives dimension-order routing. Route compute takes the
+nibble and decides the output VC:
+
+* VC 2 arrivals are routed by logic with negative-first routing over the mesh (the
+  torus without its wraparound links), in the phase that the arrival port or the
+  stored phase gives. The table is not used.
+* An entry with the escape bit set leaves on VC 2 through the entry's port.
+* An entry whose torus port is not usable now is overridden: the packet takes the
+  negative-first hop of its negative phase on VC 2. This is how the routers next to
+  a failure avoid it before any rewrite has finished.
+* An entry of 7, or a negative-first decision with no legal hop, drops the packet.
+* Otherwise the packet leaves on VC 1 if the hop crosses the dateline or continues
+  the dimension it arrived in on VC 1, and on VC 0 if not.
+
+The functions ``dor_hop`` and ``nf_hop`` in ``rtr_pkg`` give the dimension-order and
+negative-first hops, and the fault-map unit's rewrite uses the same two.
+
+Why VC 2 is deadlock-free: negative-first routing on a mesh forbids every turn from
+a positive to a negative direction, so no cycle of channel waits can close, and VC 2
+packets never use a wraparound link or leave VC 2. Negative hops taken out of the
+way lower the sum of the coordinates, so the negative phase always ends.
+
+The table rewrite
+~~~~~~~~~~~~~~~~~
+
+The fault-map unit rewrites every entry after the router is enabled, after any change
+of the fault list or of the link enables, and restarts a running rewrite when one
+of those happens again. It computes ``UPDATE_WIDTH`` entries a cycle and writes one
+word into all seven tables together every ``16 / UPDATE_WIDTH`` cycles, so a full
+rewrite takes ``4096 / UPDATE_WIDTH`` cycles. For each destination it takes the
+dimension-order hop, and if the dimension-order path crosses a link in the fault
+list it writes the negative-first hop of the negative phase with the escape bit
+instead (7 if there is none).
+
+A dimension-order path runs in X along the source's y and z, then in Y at the
+destination's x and the source's z, then in Z. A failed link lies on it when it is
+in the matching row and its lower node lies in the range that the path steps
+through, modulo 16.
+
+While a rewrite runs, route lookups wait, and a lookup launched in the cycle that a
+rewrite starts is discarded and repeated. Heads keep arriving and are buffered with
+their route not valid.
+
+Output VC allocation and the hand-over at a tail
+------------------------------------------------
+
+An output VC is allocated only to the front packet of an input VC. Allocating it to
+a queued packet would make that output VC wait for the packet ahead, and that closes
+a deadlock cycle even under plain dimension-order traffic.
+
+To keep back-to-back packets on one output VC without an idle cycle, the allocator
+chooses the next owner early. While the owner's front flit is its tail, the
+allocator arbitrates round-robin among all input VCs that want that output VC,
+including the owner's own next packet (the entry after the tail). When the tail wins
+switch allocation, the output VC passes to the chosen input VC in that grant, and
+the new owner's head can be chosen by the switch allocator in the next cycle. A
+reserved input VC makes no switch request until the hand-over. Because every input
+VC that waits for the output VC takes part, a stream of packets through one input VC
+cannot starve another input.
+
+Switch allocation
+-----------------
+
+Each input port first chooses one of its VCs round-robin among those that own their
+output VC, have a flit at the front and have a credit for that output VC at an
+output that is not held. Each output then chooses round-robin among the input ports
+whose choice it is, and moves its pointer past the winner in the same cycle. Each
+request carries its class (escape or regular) to the output arbiter, which masks
+requests by class before the round-robin; in this revision the mask passes every
+request.
+
+Credits are taken at the grant, so the credit counters are exact in every cycle.
+
+Links, cuts and stranded packets
+--------------------------------
+
+The interface document gives the link bring-up exchange and what happens to packets
+when a link goes down. Inside the router:
+
+* Each input VC keeps a write-side open flag (a head was written and no tail yet),
+  the entry of the open packet's head, a discard flag and a count of buffered tails.
+* A cut on the receive side rolls the VC's write pointer back to the open packet's
+  head when that head is still buffered, so all its flits are discarded. If the head
+  has already left, the buffered flits of the packet are dropped from the front and
+  the VC sends one mark flit through the switch on the packet's output VC; the mark is
+  made at the buffer read stage and takes no buffer slot.
+* When an output VC is taken away because its link is no longer usable, an input VC
+  whose packet had started on it drops that packet's buffered flits and discards the
+  rest as it arrives. An input VC whose packet had not started treats it as stranded.
+* A stranded packet whose tail is buffered is offered to the re-inject unit. When the
+  store has room for nine flits, the unit starts a drain, and the port reads the
+  packet's flits one per cycle onto the drain path, in cycles in which it makes no
+  switch request. Otherwise, once no rewrite runs, the port clears the head's route
+  valid bit and looks it up again.
+* The re-inject unit writes the packets into the local port's VC 2 with their phase:
+  a packet that was on VC 0 or VC 1 starts in the negative phase, and a VC 2 packet
+  keeps its own.
+
+Clocks, resets, scan and modes
+------------------------------
+
+``clk_router`` clocks the datapath, the SRAMs and the configuration registers.
+``clk_fabric`` clocks only the AHB slave and the interrupt registers. A register
+access crosses by a four-phase request and acknowledge handshake through
+two-stage synchronizers, with address, data and direction held stable in registers
+that no reset clears. Router events (fault added, overflow, drop, cut) cross to the
+interrupt registers as toggles through synchronizers. When the fabric reset ends,
+each toggle's reference is loaded from its synchronizer output, so no interrupt
+rises without an event.
+
+Clock gates are ICGs behind ``rtr_clock_gate``, with their test enable on
+``scan_mode``, on the per-entry flag and route banks, the fault-map unit, the
+re-inject unit and the register bank. Each gate's enable is ORed with its domain's
+reset, so the synchronous reset reaches the registers behind it. The input and
+output registers at the ports are not gated, so their clock arrives with the free
+registers and the port budgets hold.
+
+Each reset is synchronized in its own domain by ``rtr_reset_sync``, whose flops have
+an asynchronous reset. In scan mode the synchronizer is bypassed by the reset pin.
+Every other flop resets synchronously, because the kit's scan flops have no
+asynchronous reset.
+
+Full scan uses the kit's SDFH flops, swapped in and stitched by location by the
+project's own script. The 16 chains start and end on the south edge. Mode ``func``
+holds ``scan_en`` and ``scan_mode`` at 0, and mode ``shift`` holds both at 1 with
+both clocks at 100 MHz.
+
+Internal interfaces
+-------------------
+
+All signals below are on ``clk_router``. An input VC is numbered ``port * 3 + vc``
+(0 to 20), and so is an output VC.
+
+Input port and allocators
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - signal
+     - from, to
+     - meaning
+   * - ``va_request[i]``, ``va_request_port``, ``va_request_vc``
+     - port to VA
+     - input VC ``i`` wants this output VC: for its front packet when it owns none,
+       and for the packet after its front tail when it owns one and its front flit is
+       that tail. Driven from registers and the route flops.
+   * - ``va_release[i]``
+     - port to VA
+     - drop ``i``'s allocation or reservation (stranded, cut, dropped, drained)
+   * - ``front_is_tail[i]``
+     - port to VA and SA
+     - the flit at the front of ``i`` is a tail (or the mark to be sent)
+   * - ``vc_owned[i]``
+     - VA to port
+     - registered: ``i``'s front packet owns its output VC and may use the switch
+   * - ``sa_request[i]``, ``sa_request_port``, ``sa_request_vc``
+     - port to SA
+     - ``i`` owns its output VC and has a flit at the front (credits are checked in
+       SA)
+   * - ``sa_grant[p]``, ``sa_grant_vc[p]``
+     - SA to port
+     - combinational in the SA cycle: port ``p`` reads VC ``sa_grant_vc`` this cycle;
+       the read address goes straight to the regfiles
+   * - ``sa_grant_tail[p]``
+     - SA to VA
+     - the granted flit is a tail, so its output VC is handed over or freed
+   * - ``out_granted[q]``, ``out_granted_vc[q]``
+     - SA to output port
+     - a credit of output VC ``(q, w)`` is taken this cycle
+   * - ``credit_available[q][w]``, ``hold[q]``
+     - output port to SA
+     - the output VC has a credit; the output port keeps its register free for a
+       control flit
+   * - ``br_valid``, ``br_port``, ``br_vc``, ``br_head``, ``br_tail``, ``br_flit``
+     - port to crossbar
+     - the BR register: a flit for output ``br_port`` on output VC ``br_vc``
+   * - ``br_drain``, ``br_phase``
+     - port to re-inject
+     - the BR register holds a drained flit (``br_valid`` is low), with its packet's
+       negative-first phase
+   * - ``stranded[i]``, ``drain_start[i]``
+     - port to and from re-inject
+     - ``i``'s front packet is stranded and whole; a one-cycle start of its drain
+
+The VA takes an output VC away from its owner, and any reservation, while the output
+is a torus port that is not usable.
+
+Control and bring-up
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - signal
+     - from, to
+     - meaning
+   * - ``init_seen``, ``ack_seen``, ``seen_sequence``
+     - input port to output port of the same link
+     - an init or acknowledgement arrived (one-cycle pulse from the input register)
+   * - ``ack_sent``
+     - output port to input port
+     - the acknowledgement has left the output register; credit return may resume
+   * - ``tx_ready[q]``
+     - output port to fault map
+     - the link is brought up on the send side
+   * - ``usable[5:0]``
+     - fault map to ports and VA
+     - registered: the torus link is up, enabled, brought up, not listed, and the
+       router is open
+   * - ``link_down_seen``, ``link_down_id``
+     - torus input port to fault map
+     - a link-down flit was consumed (one-cycle pulse)
+   * - ``rewrite_busy``, ``table_write``, ``table_write_addr``, ``table_write_data``
+     - fault map to all input ports
+     - a rewrite runs; write this word into every table this cycle
+   * - ``access_request[p]``, ``access_write``, ``access_addr``, ``access_write_data``
+     - register bank to input port ``p``
+     - a table access; held until ``access_done[p]`` pulses with
+       ``access_read_data[p]``
+   * - ``inject_valid``, ``inject_flit``, ``inject_head``, ``inject_tail``,
+       ``inject_phase``, ``inject_accept``
+     - re-inject to local input port
+     - a flit for the local port's VC 2, held until ``inject_accept`` pulses (one
+       cycle after the port took it, so at most one flit every two cycles)
+   * - ``flood_valid``, ``flood_flit``, ``flood_ready``
+     - fault map to re-inject
+     - a link-down flit to inject, taken between packets
+   * - ``cut_count[p]``, ``drop_event[p]``
+     - input port to register bank
+     - packets cut this cycle on port ``p`` (0 to 3); a packet dropped as unreachable
