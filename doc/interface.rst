@@ -248,7 +248,11 @@ cycle, on ``<p>_out_credit``.
 The link controllers are assumed to carry flits, credits and control flits with the
 same fixed latency in each direction, in order, and at most three cycles each way
 (the testbench uses two). With two cycles the credit round trip of a VC is 13 cycles,
-so VC 2 with 16 slots still sustains one flit per cycle.
+so VC 2 with 16 slots still sustains one flit per cycle. Messages in flight when a
+link goes down may be lost, but never reordered. Once either end reports the link
+down, neither end reports it up again until both have reported it down; the two ends
+may then report it up in either order. The init and acknowledgement round trip must
+stay under the 32-cycle init timeout, which links of three cycles or less meet.
 
 The network interface sends on VC 0 and VC 1 only. The local port never returns
 VC 2 credits, because its VC 2 is written only by the router's own re-inject and
@@ -295,14 +299,16 @@ Link down, cut packets and the truncation mark
 When a torus link stops being usable (its ``_link_up`` falls, its enable is cleared,
 or it enters the fault list), packets are handled as follows.
 
-* A packet that has started to leave on that link is cut. Its input VC discards the
-  packet's remaining buffered flits, and then discards its flits still arriving
-  (returning their credits) until a tail, a mark or a link init.
-* A packet that is arriving on a link that goes down (``_link_up`` falls or its enable
-  is cleared) is cut. If its head has already left the router through a live output,
-  the router sends a truncation mark on that output VC to close it there; its flits
-  still in the buffer are discarded. If its head has not left, all its flits are
-  discarded.
+* A packet that has started to leave on a link that goes down (``_link_up`` falls or
+  its enable is cleared) is cut. Its input VC discards the packet's remaining
+  buffered flits, and then discards its flits still arriving (returning their
+  credits) until a tail, a mark or a link init. A link that only enters the fault list
+  stays brought up, so the packets that have started on it finish normally and only
+  new packets avoid it.
+* A packet that is arriving on a link that goes down is cut. If its head has already
+  left the router through a live output, the router sends a truncation mark on that
+  output VC to close it there; its flits still in the buffer are discarded. If its head
+  has not left, all its flits are discarded.
 * A whole packet routed to the dead output that has not started is stranded. It is
   moved into the re-inject store and re-injected through the local port on VC 2 when
   the store has room for a packet of nine flits; otherwise it stays in its VC and is
@@ -316,7 +322,12 @@ Routing
 Routing on VC 0 and VC 1 follows the route table: one nibble per destination, bits
 [2:0] the output port (0 to 6, 7 for unreachable) and bit 3 the escape bit. With no
 faults the table gives dimension-order routing: X, then Y, then Z, each dimension
-the shorter way round its ring, and the positive way when both are eight hops. A
+the shorter way round its ring, and the positive way when both are eight hops. The
+fault-map unit rewrites the table after the router is enabled and after every change
+of the fault list or the link enables. A destination whose dimension-order path
+crosses a listed link then gets the negative-first hop of the negative phase (below),
+taken over the local links that are enabled and not listed, with the escape bit set,
+or 7 when there is no such hop. A
 packet leaves on VC 1 when its hop crosses the dateline (the link between
 coordinates 15 and 0) or when it continues in the dimension it arrived in on VC 1,
 and on VC 0 otherwise.

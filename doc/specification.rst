@@ -118,10 +118,13 @@ written on edge ``k`` can be chosen by SA for edge ``k + 1``.
 Every head is looked up as it is written. Its result, the output port and output VC,
 is kept in flops beside its buffer entry with a valid bit, because a VC can hold
 many queued heads. A head whose lookup could not be made (a rewrite was running, or
-a table access displaced it) keeps its valid bit clear, and the port repeats the
-lookup once the head is at the front of its VC. For that it reads the head from the
-buffer in a cycle in which it makes no switch request, and launches the table read
-from the read data in the next free table cycle.
+a repeated lookup or a table access took the table) keeps its valid bit clear, and
+the port repeats the lookup once the head is at the front of its VC. For that it
+reads the head from the buffer, taking the read port ahead of the switch for that
+one cycle, and launches the table read from the read data in the next cycle, ahead
+of any head being written. Giving the repeated lookup the read port and the table
+first keeps a stream of new heads on another VC from starving it, and each repeated
+lookup costs the switch a single cycle.
 
 Buffers and credits
 -------------------
@@ -195,7 +198,9 @@ word into all seven tables together every ``16 / UPDATE_WIDTH`` cycles, so a ful
 rewrite takes ``4096 / UPDATE_WIDTH`` cycles. For each destination it takes the
 dimension-order hop, and if the dimension-order path crosses a link in the fault
 list it writes the negative-first hop of the negative phase with the escape bit
-instead (7 if there is none).
+instead (7 if there is none). For that hop a local link counts as usable when it is
+enabled and not in the fault list. Live link state (``_link_up`` and bring-up) is
+left to route compute's override, so a link that comes up later needs no rewrite.
 
 A dimension-order path runs in X along the source's y and z, then in Y at the
 destination's x and the source's z, then in Z. A failed link lies on it when it is
@@ -254,9 +259,14 @@ when a link goes down. Inside the router:
   rest as it arrives. An input VC whose packet had not started treats it as stranded.
 * A stranded packet whose tail is buffered is offered to the re-inject unit. When the
   store has room for nine flits, the unit starts a drain, and the port reads the
-  packet's flits one per cycle onto the drain path, in cycles in which it makes no
-  switch request. Otherwise, once no rewrite runs, the port clears the head's route
-  valid bit and looks it up again.
+  packet's flits one per cycle onto the drain path, taking the read port ahead of the
+  switch until the tail. A drain is one packet long, so it cannot starve the port's
+  other VCs. Otherwise, once no rewrite runs, the port clears the head's route valid
+  bit and looks it up again.
+* An output VC is taken from its owner only when its link is no longer brought up.
+  When a link stays up but enters the fault list, packets that have started on it
+  finish, and the VA grants none of its VCs to new packets. Clearing a link's enable
+  takes it down, because the output port is then no longer active.
 * The re-inject unit writes the packets into the local port's VC 2 with their phase:
   a packet that was on VC 0 or VC 1 starts in the negative phase, and a VC 2 packet
   keeps its own.
@@ -310,7 +320,9 @@ Input port and allocators
      - port to VA
      - input VC ``i`` wants this output VC: for its front packet when it owns none,
        and for the packet after its front tail when it owns one and its front flit is
-       that tail. Driven from registers and the route flops.
+       that tail. The next packet can only take over the same output VC; a request
+       for another one waits until the tail has left. Driven from registers and the
+       route flops.
    * - ``va_release[i]``
      - port to VA
      - drop ``i``'s allocation or reservation (stranded, cut, dropped, drained)
@@ -396,3 +408,67 @@ Control and bring-up
    * - ``cut_count[p]``, ``drop_event[p]``
      - input port to register bank
      - packets cut this cycle on port ``p`` (0 to 3); a packet dropped as unreachable
+
+Timing budget
+-------------
+
+Each cycle gives 970 ps after the 30 ps setup uncertainty. A path's logic and wire
+budget is (970 - launch - setup - 15 ps of clock derate) / 1.05, for the 5% derate
+on cells and nets. A flop launches in about 60 ps and needs about 25 ps of setup. An
+SRAM read takes 240 ps from its clock and an SRAM input needs 55 ps of setup and
+55 ps of hold, both after the 10% derate that their typical-only Liberty takes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - path
+     - logic and wire
+     - note
+   * - torus input pin to input register
+     - about 500 ps
+     - after the 400 ps input delay; the register sits next to its pins
+   * - output register to torus pin
+     - about 480 ps
+     - after the 400 ps output delay
+   * - route table read to route flops
+     - about 655 ps
+     - (970 - 240 - 25 - 15) / 1.05; nibble select and override
+   * - switch decision to buffer read address
+     - about 780 ps
+     - (970 - 60 - 55 - 15) / 1.05 = 800, less hold buffers on the regfile inputs;
+       critical, with 100 ps kept free for the first ECO
+   * - BR register through the crossbar to the output register
+     - about 840 ps
+     - (970 - 60 - 25 - 15) / 1.05 = 829 for 250 um of wire and a 7:1 mux; a wire
+       stage is in reserve
+   * - fault-map word to the seven table macros
+     - about 800 ps
+     - (970 - 60 - 55 - 15) / 1.05; 150 um of wire, may be pipelined
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle, wider than tall, sized for 46% starting utilization
+of standard cells and macros together, because the block is wire-bound. The 22
+macros take 9,650 um\ :sup:`2` (14 regfiles of 8.36 x 28 um, seven tables of
+16.72 x 42 um and the 16.72 x 84 um re-inject store). With the plan's 6,400 um\ :sup:`2`
+of cells the core is about 228 x 152 um; the trial synthesis gives the real figure.
+
+Each port's input register, SRAMs and buffer-read register sit at the edge where its
+pins are, and its output register sits between that edge and the centre. The
+crossbar, the allocators and the fault-map unit take the centre, which holds no
+macro. On the west and east each side has two columns of macros: the outer column,
+flush with the edge, holds the four regfiles of its two ports, and the inner one,
+about 20 um further in, holds their two route tables. All macro pins face the
+centre. The 20 um channel between the columns holds the ports' input and read
+registers. The zp and zn macros stand in a row along the north edge and the local
+port's along the south edge. Macros turn only R0 or MY (their pins are on M4 on one
+side edge), so in these rows the pins face the neighbouring macro across a vertical
+channel of about 10 um. The north row sits above the inner columns' route tables,
+which stay below about y = 110 um. The re-inject SRAM stands on the south edge beside
+the crossbar area, not under it, with the AHB slave and the re-inject unit next to it.
+
+Flit pins use M6 on the west and east edges and M7 on the north and south, so they
+pass over the edge macros, whose obstructions stop at M4. Signals route on M2 to M7,
+and M8 and M9 carry only the power mesh.

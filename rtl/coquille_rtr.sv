@@ -494,6 +494,7 @@ module coquille_rtr
   rtr_ahb_regs u_ahb_regs (
     .clk_router        (clk_router),
     .router_reset      (router_reset),
+    .rst_router_n      (rst_router_n),
     .clk_fabric        (clk_fabric),
     .fabric_reset      (fabric_reset),
     .scan_mode         (scan_mode),

@@ -1,0 +1,212 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it and
+were given only the requirements and the plan. They worked concrete cases through it
+and reported only faults that they could show with a failing case. A second reading
+of the plan against the requirements added four more cases (S1 to S4). Each row gives
+the failing case, its severity, the fix that the design carries, and the test or run
+that covers it. Bench runs are named as in ``design.json`` (``test=NAME``); the
+Murphi models are run by ``make model``.
+
+Ordinary operation
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - O1
+     - serious
+     - Packets from loc to zp, all on zp VC 0. A freed output VC could only be granted
+       again in the next cycle, so nine-flit packets ran at 90% and single-flit packets
+       at 50%.
+     - The next owner of an output VC is chosen while the owner's tail is at its front,
+       and takes the VC in the tail's switch grant.
+     - bench ``test=workload``: 100% with back-to-back 9-flit and 1-flit packets on one
+       output VC
+   * - O2
+     - serious
+     - Two neighbouring routers, all traffic on VC 0. An output VC given to a packet
+       queued behind another made the VC wait for the packet ahead, and the mirror case
+       at the neighbour closed a wait cycle under legal dimension-order routes.
+     - Output VCs go only to the front packet of an input VC, and to the packet after
+       a front tail through the hand-over.
+     - bench ``test=deadlock``; Murphi pipeline model
+   * - O3
+     - serious
+     - Several heads queued in one VC behind a stalled packet. One route result per VC
+       was overwritten by the next lookup, so a packet left on another packet's port.
+     - Every head's route is kept in flops beside its buffer entry, with a valid bit.
+     - bench ``test=random``
+   * - O4
+     - minor
+     - The credit loop inside two routers is about 11 cycles, so 16 escape-VC slots left
+       only 5 cycles for the link controllers.
+     - The interface fixes the link latency at three cycles or less each way; the credit
+       round trip is 13 cycles at two cycles, under the 16 slots of VC 2.
+     - bench ``test=workload`` with two-cycle links
+   * - O5
+     - minor
+     - An AHB table read landed in the cycle of a lookup, and the lookup was lost.
+     - Lookups take the table first; an access waits for a free cycle (see S4 for its
+       bound).
+     - bench ``test=random``
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - L1
+     - serious
+     - Eight links down and a ninth fails. A router with a full list flooded it anyway
+       and restarted its rewrite, the neighbours sent it back, and lookups waited for
+       ever.
+     - A full list drops an unlisted link-down flit without flooding or rewriting and
+       sets a sticky overflow bit and the interrupt.
+     - bench ``test=flood``; Murphi link model
+   * - L2
+     - serious
+     - A router reset alone left the neighbour's credits and link up in place, so its
+       flits went into a port in reset. Link down seen 40 cycles apart at the two ends
+       lost or doubled credits at link up.
+     - ``_out_ready`` is low from a router reset until the router opens. Credits are
+       rebuilt by the numbered link init and acknowledge exchange.
+     - bench ``test=router_reset`` and ``test=link_init``; Murphi link model
+   * - L3
+     - serious
+     - A packet cut after four of nine flits. Its later flits arrived on the freed VC and
+       were routed from payload bits, and the mark at the next router got a lookup and
+       a new output VC, so one output VC never saw a tail.
+     - A cut VC discards the packet's later flits until a tail, a mark or an init. A
+       head on an open VC is the packet's mark and leaves on its output VC.
+     - bench ``test=cut_input`` and ``test=cut_output``; Murphi link model
+   * - L4
+     - serious
+     - Two outputs failed with full buffers. A re-injected packet was stranded again
+       and waited for the store that only it could empty, and a VC 2 packet in its
+       positive phase was re-injected as new and closed a cycle through the store.
+     - No input VC waits for store space; a stranded packet without room is routed
+       again after the rewrite. Stored packets keep their phase.
+     - bench ``test=strand``; Murphi pipeline model
+   * - L5
+     - minor
+     - After a fabric reset alone the toggle reference was cleared while the router's
+       toggle stood at 1, so the interrupt rose with no event.
+     - The reference is loaded from the synchronizer output during and after the
+       fabric reset.
+     - bench ``test=fabric_reset``
+   * - L6
+     - minor
+     - An output register behind a gate that stayed off in reset kept a stale valid.
+     - Gate enables are ORed with the reset, and port registers are not gated.
+     - four-state simulation after reset
+   * - L7
+     - minor
+     - With one pointer moved by every grant, the first ECO granted inputs 1, 3, 1, 3 and
+       input 5 never won.
+     - The pointer moves only on regular grants, and at most one escape request reaches
+       an output.
+     - the first ECO's bench run
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - B1
+     - serious
+     - A hand-built H-tree with the tree builder only below its taps left gated branches
+       84 ps apart, so a gated input register landed 50 to 70 ps after a free allocator
+       flop and broke its port budget.
+     - No gates on port registers. One trunk to the centre, then the tree builder below
+       it with every gated net listed.
+     - the first clock-tree run and the insertion and skew script (not yet run)
+   * - B2
+     - serious
+     - The first ECO with a second pointer per class needed 210 to 280 cells and added
+       about 100 ps to an SA path of about 885 ps that the frozen placement cannot
+       move.
+     - One pointer and one turn flop per output; the request class is already carried
+       to the arbiter; SA keeps 100 ps free; both ECO patches are synthesized against
+       the base before freeze.
+     - trial synthesis of both ECO patches
+   * - B3
+     - minor
+     - The RC row allowed 700 ps of logic after a 240 ps read, 975 ps with derate.
+     - Every budget row is derived as (970 - launch - setup - 15) / 1.05.
+     - placed timing at the slow corner
+   * - B4
+     - minor
+     - Macros could not turn to face the centre in the north and south rows, the north
+       row did not fit beside the inner columns, and the re-inject SRAM crossed the
+       core's midline.
+     - Macros turn R0 or MY only, with vertical pin channels in the rows; the north row
+       sits above the route tables; the re-inject SRAM stands beside the centre.
+     - floorplan run and its picture
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - serious
+     - The sender repeats link init until it sees an acknowledgement, and the receiver
+       answered each init with a full credit return, so a sender could hold 48 credits
+       for 24 slots, or 44 flits outstanding if it restarted its count at the second
+       acknowledgement.
+     - Inits and acknowledgements carry a sequence number. The sender sends no data and
+       counts no credit until its latest init is acknowledged, and each init restarts
+       the receiver's credit return from its free slots.
+     - bench ``test=link_init``; Murphi link model
+   * - S2
+     - serious
+     - With the hand-over given only to the same input's next packet, a stream through
+       xn VC 0 to xp VC 0 kept that output VC for ever, and a local packet for xp VC 0
+       never got it.
+     - The next owner is chosen round-robin among every input VC that waits for the
+       output VC, including the owner's next packet.
+     - bench ``test=fairness``; Murphi pipeline model
+   * - S3
+     - serious
+     - A fabric reset during a register write cleared the held address and data while
+       the router still saw the request, so the router could write a wrong value to a
+       wrong register.
+     - The held address, data and direction registers are not reset, and after a fabric
+       reset no new access starts until the old acknowledgement is low.
+     - bench ``test=fabric_reset``
+   * - S4
+     - serious
+     - Single-flit packets every cycle put a head in BW in every cycle, so an AHB table
+       access waited for ever and stalled the fabric bus.
+     - An access that has waited 16 cycles takes the table for one cycle, and the lookup
+       that it displaces is repeated later.
+     - bench ``test=link_init`` (table access under a single-flit stream)
