@@ -1,0 +1,1706 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of coquille_rtr
+module coquille_rtr_tb;
+  import rtr_model_pkg::*;
+  import coquille_bench_pkg::*;
+
+  localparam logic [11:0] REG_CTRL = 12'h000;
+  localparam logic [11:0] REG_NODE = 12'h004;
+  localparam logic [11:0] REG_LINK_EN = 12'h008;
+  localparam logic [11:0] REG_STATUS = 12'h00C;
+  localparam logic [11:0] REG_FAULT_STATUS = 12'h010;
+  localparam logic [11:0] REG_FAULT = 12'h020;
+  localparam logic [11:0] REG_TRUNC_COUNT = 12'h040;
+  localparam logic [11:0] REG_DROP_COUNT = 12'h060;
+  localparam logic [11:0] REG_TRUNC_FLAG = 12'h064;
+  localparam logic [11:0] REG_TABLE_ADDR = 12'h080;
+  localparam logic [11:0] REG_TABLE_DATA_LO = 12'h084;
+  localparam logic [11:0] REG_TABLE_DATA_HI = 12'h088;
+  localparam logic [11:0] REG_TABLE_CMD = 12'h08C;
+  localparam logic [11:0] REG_IRQ_STATUS = 12'h0F0;
+  localparam logic [11:0] REG_IRQ_MASK = 12'h0F4;
+
+  localparam logic [31:0] IRQ_FAULT_ADDED = 32'h1;
+  localparam logic [31:0] IRQ_OVERFLOW = 32'h2;
+  localparam logic [31:0] IRQ_DROP = 32'h4;
+  localparam logic [31:0] IRQ_CUT = 32'h8;
+
+  // Clocks and resets
+
+  logic clk_router;
+  logic clk_fabric;
+  logic rst_router_n;
+  logic rst_fabric_n;
+  realtime router_period;
+  realtime fabric_period;
+
+  // Flit ports, in the router's own port numbering
+
+  logic [127:0] in_flit [PORT_COUNT];
+  logic in_valid [PORT_COUNT];
+  logic [1:0] in_vc [PORT_COUNT];
+  logic in_head [PORT_COUNT];
+  logic in_tail [PORT_COUNT];
+  logic [2:0] in_credit [PORT_COUNT];
+  logic link_up [TORUS_PORT_COUNT];
+  logic [2:0] out_credit [PORT_COUNT];
+  logic [127:0] out_flit [PORT_COUNT];
+  logic out_valid [PORT_COUNT];
+  logic [1:0] out_vc [PORT_COUNT];
+  logic out_head [PORT_COUNT];
+  logic out_tail [PORT_COUNT];
+  logic out_ready [PORT_COUNT];
+
+  // AHB-Lite, interrupt and scan
+
+  logic ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic [31:0] ahb_hrdata;
+  logic irq_fault;
+  logic [15:0] scan_out;
+
+  assign ahb_hready = ahb_hreadyout;
+
+`define TORUS_PORT(name, index) \
+    .name``_in_flit (in_flit[index]), \
+    .name``_in_valid (in_valid[index]), \
+    .name``_in_vc (in_vc[index]), \
+    .name``_in_head (in_head[index]), \
+    .name``_in_tail (in_tail[index]), \
+    .name``_out_credit (out_credit[index]), \
+    .name``_out_flit (out_flit[index]), \
+    .name``_out_valid (out_valid[index]), \
+    .name``_out_vc (out_vc[index]), \
+    .name``_out_head (out_head[index]), \
+    .name``_out_tail (out_tail[index]), \
+    .name``_in_credit (in_credit[index]), \
+    .name``_link_up (link_up[index]), \
+    .name``_out_ready (out_ready[index]),
+
+  coquille_rtr dut (
+    .clk_router (clk_router),
+    .clk_fabric (clk_fabric),
+    .rst_router_n (rst_router_n),
+    .rst_fabric_n (rst_fabric_n),
+    `TORUS_PORT(xp, 0)
+    `TORUS_PORT(xn, 1)
+    `TORUS_PORT(yp, 2)
+    `TORUS_PORT(yn, 3)
+    `TORUS_PORT(zp, 4)
+    `TORUS_PORT(zn, 5)
+    .loc_in_flit (in_flit[6]),
+    .loc_in_valid (in_valid[6]),
+    .loc_in_vc (in_vc[6]),
+    .loc_in_head (in_head[6]),
+    .loc_in_tail (in_tail[6]),
+    .loc_out_credit (out_credit[6]),
+    .loc_out_flit (out_flit[6]),
+    .loc_out_valid (out_valid[6]),
+    .loc_out_vc (out_vc[6]),
+    .loc_out_head (out_head[6]),
+    .loc_out_tail (out_tail[6]),
+    .loc_in_credit (in_credit[6]),
+    .loc_out_ready (out_ready[6]),
+    .ahb_hsel (ahb_hsel),
+    .ahb_haddr (ahb_haddr),
+    .ahb_htrans (ahb_htrans),
+    .ahb_hwrite (ahb_hwrite),
+    .ahb_hsize (ahb_hsize),
+    .ahb_hwdata (ahb_hwdata),
+    .ahb_hready (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp (ahb_hresp),
+    .ahb_hrdata (ahb_hrdata),
+    .irq_fault (irq_fault),
+    .scan_en (1'b0),
+    .scan_mode (1'b0),
+    .scan_in (16'h0000),
+    .scan_out (scan_out)
+  );
+
+`undef TORUS_PORT
+
+  // Bench state
+
+  string test_name;
+  int seed;
+  longint cycle;
+  bit bench_ready;
+  bit checks_on;
+  bit irq_checks_on;
+  router_model model;
+  random_source random;
+  scoreboard board;
+  neighbour neighbours[PORT_COUNT];
+  bit wire_driven [PORT_COUNT];
+  bit input_was_alive [PORT_COUNT];
+  int quiet_cycles [PORT_COUNT];
+  int router_reset_cycles;
+  int fabric_reset_cycles;
+  bit ready_must_hold;
+  bit ahb_lock;
+  bit ahb_previous_error_wait;
+
+  // Clocks: the fabric period is twice the router's plus 4 ps, so that fabric edges fall on odd picoseconds,
+  // never on a router edge, and drift through every phase of the router clock.
+  initial begin
+    real period_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    router_period = period_ns * 1ns;
+    fabric_period = 2.0 * router_period + 4ps;
+    clk_router = 0;
+    clk_fabric = 0;
+    fork
+      forever #(router_period / 2) clk_router = ~clk_router;
+      begin
+        #(251ps);
+        forever #(fabric_period / 2) clk_fabric = ~clk_fabric;
+      end
+    join_none
+  end
+
+  // Pins of one port as a beat
+
+  function automatic beat_t input_pins(int port);
+    beat_t beat;
+    beat.valid = in_valid[port];
+    beat.flit = in_flit[port];
+    beat.vc = in_vc[port];
+    beat.head = in_head[port];
+    beat.tail = in_tail[port];
+    beat.credit = in_credit[port];
+    beat.ready = 0;
+    return beat;
+  endfunction
+
+  function automatic beat_t output_pins(int port);
+    beat_t beat;
+    beat.valid = out_valid[port];
+    beat.flit = out_flit[port];
+    beat.vc = out_vc[port];
+    beat.head = out_head[port];
+    beat.tail = out_tail[port];
+    beat.credit = out_credit[port];
+    beat.ready = out_ready[port];
+    return beat;
+  endfunction
+
+  function automatic void check_output_pins(int port);
+    if ($isunknown({out_flit[port], out_valid[port], out_vc[port], out_head[port], out_tail[port],
+                    out_credit[port], out_ready[port]}))
+      bench_log::error($sformatf("%s outputs are unknown", port_name(port)));
+    if (!out_valid[port] && (router_reset_cycles == 0 || router_reset_cycles >= 3) &&
+        (out_flit[port] != '0 || out_vc[port] != '0 || out_head[port] || out_tail[port]))
+      bench_log::error($sformatf("%s flit outputs are not zero while valid is low%s", port_name(port),
+                                 rst_router_n ? "" : $sformatf(", %0d cycles into router reset", router_reset_cycles)));
+    if (quiet_cycles[port] >= 3 && out_credit[port] != '0)
+      bench_log::error($sformatf("%s returns a credit while its link is down", port_name(port)));
+    if (router_reset_cycles >= 3 && (out_ready[port] || out_valid[port] || out_credit[port] != '0))
+      bench_log::error($sformatf("%s is not quiet during router reset", port_name(port)));
+    if (ready_must_hold && !out_ready[port])
+      bench_log::error($sformatf("%s_out_ready falls", port_name(port)));
+  endfunction
+
+  // Every router edge: monitors first, then the neighbours drive the pins for the next cycle
+
+  always @(posedge clk_router) begin
+    if (bench_ready) begin
+      cycle = cycle + 1;
+      bench_log::cycle = cycle;
+      router_edge();
+    end
+  end
+
+  function automatic void router_edge();
+    router_reset_cycles = rst_router_n ? 0 : router_reset_cycles + 1;
+    for (int port = 0; port < PORT_COUNT; port++) begin
+      beat_t router_side;
+      beat_t drive;
+      bit link_pin;
+      bit alive;
+
+      link_pin = port == PORT_LOCAL ? 1'b1 : link_up[port];
+      quiet_cycles[port] = link_pin && out_ready[port] ? 0 : quiet_cycles[port] + 1;
+
+      alive = checks_on && wire_driven[port] && link_pin && out_ready[port];
+      if (input_was_alive[port] && !alive)
+        void'(board.input_cut(port));
+      input_was_alive[port] = alive;
+      board.input_alive[port] = alive;
+      board.input_beat(port, input_pins(port), cycle);
+
+      // nothing from the router counts before its reset has acted
+      router_side = checks_on ? output_pins(port) : idle_beat();
+      if (checks_on)
+        check_output_pins(port);
+      board.set_alive(port, alive, cycle);
+      board.output_beat(port, router_side, cycle);
+
+      drive = neighbours[port].clock(router_side, cycle);
+      wire_driven[port] = neighbours[port].wire_up;
+      in_valid[port] <= drive.valid;
+      in_flit[port] <= drive.flit;
+      in_vc[port] <= drive.vc;
+      in_head[port] <= drive.head;
+      in_tail[port] <= drive.tail;
+      in_credit[port] <= drive.credit;
+      if (port < TORUS_PORT_COUNT)
+        link_up[port] <= neighbours[port].dut_link_up;
+    end
+  endfunction
+
+  // AHB-Lite protocol and interrupt checks
+
+  always @(posedge clk_fabric) begin
+    if (bench_ready) begin
+      fabric_reset_cycles = rst_fabric_n ? 0 : fabric_reset_cycles + 1;
+      if (checks_on) begin
+        if ($isunknown({ahb_hreadyout, ahb_hresp, irq_fault}))
+          bench_log::error("AHB outputs or irq_fault are unknown");
+        if (fabric_reset_cycles >= 3 && ahb_hreadyout)
+          bench_log::error("ahb_hreadyout is high during fabric reset");
+        if (ahb_hreadyout && ahb_hresp && !ahb_previous_error_wait)
+          bench_log::error("ERROR response without its first, waited cycle");
+        if (irq_checks_on && irq_fault)
+          bench_log::error("irq_fault rises with no event");
+      end
+      ahb_previous_error_wait = ahb_hresp && !ahb_hreadyout;
+    end
+  end
+
+  // AHB master: one transfer at a time. A transfer started before a fabric reset is abandoned by it,
+  // as the master would be reset too. With start_now set, the address phase goes out at once, so the
+  // next fabric edge samples it.
+  // Signals change a quarter period after the edge: Verilator lets a design see, on the same edge, what
+  // a task resumed by that edge assigns.
+
+  task automatic ahb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                            input logic [2:0] size, input bit start_now, output logic [31:0] read_data,
+                            output bit error_response, output bit aborted, output int data_cycles);
+    bit started_in_reset;
+    while (ahb_lock)
+      @(posedge clk_fabric);
+    ahb_lock = 1;
+    aborted = 0;
+    error_response = 0;
+    read_data = '0;
+    data_cycles = 0;
+    if (!start_now) begin
+      @(posedge clk_fabric);
+      #(fabric_period / 4);
+    end
+    started_in_reset = !rst_fabric_n;
+    ahb_hsel = 1;
+    ahb_haddr = address;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+
+    do begin
+      @(posedge clk_fabric);
+      if (!started_in_reset && !rst_fabric_n) begin
+        aborted = 1;
+        break;
+      end
+    end while (!ahb_hready);
+
+    if (!aborted) begin
+      #(fabric_period / 4);
+      ahb_hsel = 0;
+      ahb_htrans = 2'b00;
+      ahb_hwdata = write ? write_data : 32'h0;
+      do begin
+        @(posedge clk_fabric);
+        data_cycles++;
+        if (!started_in_reset && !rst_fabric_n) begin
+          aborted = 1;
+          break;
+        end
+        if (data_cycles > 2000) begin
+          bench_log::error($sformatf("AHB transfer to 0x%03h never completes", address));
+          break;
+        end
+      end while (!ahb_hready);
+      read_data = ahb_hrdata;
+      error_response = ahb_hresp;
+    end
+    #(fabric_period / 4);
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    ahb_lock = 0;
+  endtask
+
+  task automatic register_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit error_response;
+    bit aborted;
+    int data_cycles;
+    ahb_access(1, address, data, 3'd2, 0, unused, error_response, aborted, data_cycles);
+    if (error_response)
+      bench_log::error($sformatf("write of 0x%08h to 0x%03h ends with ERROR", data, address));
+  endtask
+
+  task automatic register_read(input logic [11:0] address, output logic [31:0] data);
+    bit error_response;
+    bit aborted;
+    int data_cycles;
+    ahb_access(0, address, 32'h0, 3'd2, 0, data, error_response, aborted, data_cycles);
+    if (error_response)
+      bench_log::error($sformatf("read of 0x%03h ends with ERROR", address));
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected,
+                                 input logic [31:0] mask, input string what);
+    logic [31:0] data;
+    register_read(address, data);
+    if ((data & mask) != (expected & mask))
+      bench_log::error($sformatf("%s reads 0x%08h, expected 0x%08h (mask 0x%08h)", what, data & mask,
+                                 expected & mask, mask));
+  endtask
+
+  // Waiting
+
+  task automatic step(input int cycles);
+    repeat (cycles) @(negedge clk_router);
+  endtask
+
+  task automatic wait_ready(input bit [6:0] ports, input int timeout);
+    int waited;
+    waited = 0;
+    forever begin
+      bit all_ready;
+      all_ready = 1;
+      for (int port = 0; port < PORT_COUNT; port++)
+        if (ports[port] && !out_ready[port])
+          all_ready = 0;
+      if (all_ready)
+        break;
+      if (waited++ > timeout) begin
+        bench_log::error($sformatf("out_ready stays low on ports 0x%02h", ports));
+        break;
+      end
+      step(1);
+    end
+  endtask
+
+  task automatic wait_links(input bit [6:0] ports);
+    int waited;
+    waited = 0;
+    forever begin
+      bit all_up;
+      all_up = 1;
+      for (int port = 0; port < PORT_COUNT; port++)
+        if (ports[port] && !neighbours[port].brought_up())
+          all_up = 0;
+      if (all_up)
+        break;
+      if (waited++ > 2000) begin
+        for (int port = 0; port < PORT_COUNT; port++)
+          if (ports[port] && !neighbours[port].brought_up())
+            bench_log::error($sformatf("%s link is not brought up", port_name(port)));
+        break;
+      end
+      step(1);
+    end
+    step(8);
+    for (int port = 0; port < TORUS_PORT_COUNT; port++)
+      if (ports[port])
+        model.link_ready[port] = 1;
+  endtask
+
+  task automatic wait_rewrite();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    step(30);
+    forever begin
+      register_read(REG_STATUS, status);
+      if (!status[1])
+        break;
+      if (polls++ > 200) begin
+        bench_log::error("table rewrite never ends");
+        break;
+      end
+    end
+  endtask
+
+  // Waits until every queued packet has left or is accounted for
+  task automatic drain(input int timeout);
+    int waited;
+    waited = 0;
+    forever begin
+      bit queues_empty;
+      queues_empty = 1;
+      for (int port = 0; port < PORT_COUNT; port++)
+        if (neighbours[port].queued() > 0 && neighbours[port].active)
+          queues_empty = 0;
+      if (queues_empty && board.idle())
+        break;
+      if (waited++ > timeout) begin
+        board.report_missing();
+        bench_log::error($sformatf("traffic does not drain, %0d packets missing", board.missing()));
+        break;
+      end
+      step(1);
+    end
+    step(40);
+  endtask
+
+  // Configuration
+
+  task automatic open_router(input node_t node);
+    model.node = node;
+    register_write(REG_NODE, 32'(node));
+    register_write(REG_CTRL, 32'h1);
+    wait_ready(7'h7F, 4096 + 2000);
+    model.open = 1;
+    model.rewrite();
+    wait_links(7'h7F);
+    check_status();
+  endtask
+
+  task automatic check_status();
+    logic [31:0] expected;
+    bit [6:0] brought_up;
+    bit [5:0] link_pins;
+    for (int port = 0; port < PORT_COUNT; port++)
+      brought_up[port] = neighbours[port].brought_up();
+    for (int port = 0; port < TORUS_PORT_COUNT; port++)
+      link_pins[port] = link_up[port];
+    expected = {11'b0, brought_up, link_pins, model.usable(), 1'b0, model.open};
+    expect_register(REG_STATUS, expected, 32'h001F_FFFF, "STATUS");
+  endtask
+
+  task automatic check_counters();
+    for (int port = 0; port < PORT_COUNT; port++)
+      expect_register(REG_TRUNC_COUNT + 12'(4 * port), 32'(board.predicted_cuts[port]), 32'hFFFF,
+                      $sformatf("TRUNC_COUNT[%s]", port_name(port)));
+    expect_register(REG_DROP_COUNT, 32'(board.predicted_drops), 32'hFFFF, "DROP_COUNT");
+  endtask
+
+  task automatic check_fault_list();
+    expect_register(REG_FAULT_STATUS, {23'b0, model.overflow, 4'b0, 4'(model.fault_count())}, 32'h10F,
+                    "FAULT_STATUS");
+    for (int index = 0; index < FAULT_LIST_SIZE; index++)
+      expect_register(REG_FAULT + 12'(4 * index),
+                      model.fault_valid[index] ?
+                        {1'b1, 17'b0, model.faults[index].dimension, model.faults[index].node} : 32'h0,
+                      model.fault_valid[index] ? 32'h8000_3FFF : 32'h8000_0000,
+                      $sformatf("FAULT[%0d]", index));
+  endtask
+
+  task automatic check_credits_home();
+    for (int port = 0; port < PORT_COUNT; port++)
+      if (neighbours[port].brought_up() && !neighbours[port].credits_home())
+        bench_log::error($sformatf("%s holds credits %0d %0d %0d at the end", port_name(port),
+                                   neighbours[port].credits[0], neighbours[port].credits[1],
+                                   neighbours[port].credits[2]));
+  endtask
+
+  // Route table access
+
+  task automatic read_table_word(input int table_index, input int word, output logic [63:0] data,
+                                 output int data_cycles);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] unused;
+    bit error_response;
+    bit aborted;
+    register_write(REG_TABLE_ADDR, {13'b0, 3'(table_index), 8'b0, 8'(word)});
+    ahb_access(1, REG_TABLE_CMD, 32'h1, 3'd2, 0, unused, error_response, aborted, data_cycles);
+    if (error_response)
+      bench_log::error("TABLE_CMD read ends with ERROR");
+    register_read(REG_TABLE_DATA_LO, low);
+    register_read(REG_TABLE_DATA_HI, high);
+    data = {high, low};
+  endtask
+
+  task automatic check_table_word(input int table_index, input int word);
+    logic [63:0] data;
+    logic [63:0] expected;
+    int data_cycles;
+    read_table_word(table_index, word, data, data_cycles);
+    expected = model.table_word(table_index == 7 ? 0 : table_index, word);
+    for (int x = 0; x < 16; x++) begin
+      logic [3:0] got;
+      logic [3:0] want;
+      got = data[4*x +: 4];
+      want = expected[4*x +: 4];
+      if (want[2:0] == 3'(PORT_NONE) ? got[2:0] != 3'(PORT_NONE) : got != want)
+        bench_log::error($sformatf("table %0d entry for %s is 0x%h, expected 0x%h", table_index,
+                                   node_name({word[7:0], 4'(x)}), got, want));
+    end
+  endtask
+
+  // Table 7 writes all seven tables
+  task automatic write_table_entry(input int table_index, input node_t destination, input logic [3:0] entry);
+    logic [63:0] data;
+    int data_cycles;
+    int word;
+    word = int'(destination[11:4]);
+    data = model.table_word(table_index == 7 ? 0 : table_index, word);
+    data[4 * destination[3:0] +: 4] = entry;
+    register_write(REG_TABLE_ADDR, {13'b0, 3'(table_index), 8'b0, 8'(word)});
+    register_write(REG_TABLE_DATA_LO, data[31:0]);
+    register_write(REG_TABLE_DATA_HI, data[63:32]);
+    register_write(REG_TABLE_CMD, 32'h2);
+    for (int table_number = 0; table_number < TABLE_COUNT; table_number++)
+      if (table_index == 7 || table_index == table_number)
+        for (int x = 0; x < 16; x++)
+          model.write_entry(table_number, {8'(word), 4'(x)}, data[4*x +: 4]);
+  endtask
+
+  // Traffic
+
+  function automatic node_t destination_toward(int out_port);
+    node_t destination;
+    int dimension;
+    int offset;
+    destination = model.node;
+    if (out_port == PORT_LOCAL)
+      return destination;
+    dimension = out_port / 2;
+    offset = is_positive_port(out_port) ? random.range(1, 8) : random.range(9, 15);
+    destination = with_coordinate(destination, dimension, (coordinate(model.node, dimension) + offset) % 16);
+    for (int later = dimension + 1; later < 3; later++)
+      destination = with_coordinate(destination, later, random.range(0, 15));
+    return destination;
+  endfunction
+
+  // Outputs that dimension-order routing can choose for a packet arriving on this port
+  function automatic bit output_is_legal(int in_port, int out_port);
+    if (in_port == PORT_LOCAL || out_port == PORT_LOCAL)
+      return 1;
+    if (out_port / 2 == in_port / 2)
+      return out_port != in_port;
+    return out_port / 2 > in_port / 2;
+  endfunction
+
+  function automatic int legal_output(int in_port);
+    int choices[$];
+    for (int out_port = 0; out_port < PORT_COUNT; out_port++)
+      if (output_is_legal(in_port, out_port))
+        choices.push_back(out_port);
+    return choices[random.range(0, choices.size() - 1)];
+  endfunction
+
+  function automatic packet send_packet(int port, int vc, node_t destination, int length);
+    packet item;
+    item = board.create(port, vc, destination, length);
+    neighbours[port].send(item);
+    return item;
+  endfunction
+
+  function automatic packet send_toward(int port, int vc, int out_port, int length);
+    return send_packet(port, vc, destination_toward(out_port), length);
+  endfunction
+
+  // Escape traffic as negative-first routing would bring it: a packet in its positive phase needs no
+  // negative hop, one arriving on a negative hop does not turn back. One in five positive-phase packets
+  // has nowhere positive to go and is dropped.
+  function automatic node_t escape_destination(int in_port);
+    node_t destination;
+    destination = model.node;
+    for (int dimension = 0; dimension < 3; dimension++) begin
+      int here;
+      int low;
+      int high;
+      here = coordinate(model.node, dimension);
+      low = 0;
+      high = 15;
+      if (!is_positive_port(in_port))
+        low = here;
+      else if (in_port / 2 == dimension)
+        high = here;
+      destination = with_coordinate(destination, dimension, random.range(low, high));
+    end
+    if (!is_positive_port(in_port) && random.chance(20))
+      for (int dimension = 0; dimension < 3; dimension++)
+        destination = with_coordinate(destination, dimension, random.range(0, coordinate(model.node, dimension)));
+    return destination;
+  endfunction
+
+  function automatic void send_random(int port, int count, int escape_percent);
+    for (int index = 0; index < count; index++) begin
+      int vc;
+      int length;
+      node_t destination;
+      length = random.range(1, 9);
+      if (port != PORT_LOCAL && random.chance(escape_percent)) begin
+        vc = VC_ESCAPE;
+        destination = escape_destination(port);
+      end else begin
+        vc = random.range(0, 1);
+        destination = destination_toward(legal_output(port));
+      end
+      void'(send_packet(port, vc, destination, length));
+    end
+  endfunction
+
+  // Random traffic from every neighbour whose link is up
+  function automatic void send_everywhere(int count, int escape_percent);
+    for (int port = 0; port < PORT_COUNT; port++)
+      if (neighbours[port].brought_up())
+        send_random(port, count, escape_percent);
+  endfunction
+
+  function automatic void send_link_down(int port, link_t link);
+    packet item;
+    item = board.create_control(port, VC_ESCAPE, link_down_flit(link));
+    neighbours[port].send(item);
+  endfunction
+
+  // A single flit on a VC: a stray mark or a body flit with no packet
+  function automatic void send_stray(int port, int vc, logic [127:0] flit, bit head);
+    packet item;
+    item = board.create_control(port, vc, flit);
+    item.flit_head[0] = head;
+    neighbours[port].send(item);
+  endfunction
+
+  task automatic wait_head_out(input packet item, input int timeout, input string what);
+    int waited;
+    waited = 0;
+    while (item.head_out_cycle < 0) begin
+      if (waited++ > timeout) begin
+        bench_log::error($sformatf("%s: head of %s does not leave", what, item.describe()));
+        break;
+      end
+      step(1);
+    end
+  endtask
+
+  task automatic wait_delivered(input packet item, input int timeout, input string what);
+    int waited;
+    waited = 0;
+    while (!item.delivered) begin
+      if (waited++ > timeout) begin
+        bench_log::error($sformatf("%s: %s is not delivered", what, item.describe()));
+        break;
+      end
+      step(1);
+    end
+  endtask
+
+  // Link failures: the wire and both ends' views fall together
+  task automatic fail_link(input int port);
+    @(negedge clk_router);
+    neighbours[port].set_wire(0);
+    neighbours[port].dut_link_up = 0;
+    neighbours[port].view_up = 0;
+    neighbours[port].withdraw();
+    model.link_ready[port] = 0;
+    void'(model.add_fault(port_link(model.node, port)));
+    model.rewrite();
+  endtask
+
+  task automatic restore_link(input int port);
+    @(negedge clk_router);
+    neighbours[port].set_wire(1);
+    neighbours[port].dut_link_up = 1;
+    neighbours[port].view_up = 1;
+    wait_links(7'(1 << port));
+  endtask
+
+  // Each usable torus neighbour but the origin gets the link-down flit exactly once. The flits leave one
+  // after another through the local port, so they are counted once all are out and a while has passed.
+  task automatic check_floods(input link_t link, input bit [5:0] expected, input int origin,
+                              input bit [5:0] either = '0);
+    int waited;
+    waited = 0;
+    forever begin
+      bit all_seen;
+      all_seen = 1;
+      for (int port = 0; port < TORUS_PORT_COUNT; port++)
+        if (expected[port] && board.floods(link, port) == 0)
+          all_seen = 0;
+      if (all_seen || waited > 600)
+        break;
+      waited++;
+      step(1);
+    end
+    step(60);
+    for (int port = 0; port < TORUS_PORT_COUNT; port++) begin
+      int seen;
+      seen = board.floods(link, port);
+      if (either[port]) begin
+        if (seen > 1)
+          bench_log::error($sformatf("link-down flit for %s reaches %s %0d times", link_name(link),
+                                     port_name(port), seen));
+      end else if (port == origin) begin
+        if (seen > 1)
+          bench_log::error($sformatf("link-down flit for %s goes back to %s %0d times", link_name(link),
+                                     port_name(port), seen));
+        else if (seen == 1)
+          bench_log::note($sformatf("link-down flit for %s also goes back to its origin %s", link_name(link),
+                                    port_name(port)));
+      end else if (seen != int'(expected[port])) begin
+        bench_log::error($sformatf("link-down flit for %s reaches %s %0d times, expected %0d", link_name(link),
+                                   port_name(port), seen, expected[port]));
+      end
+    end
+  endtask
+
+  // Packets whose expected output died may come back through the re-inject store or a second lookup
+  function automatic void reroute_dead_outputs(bit [6:0] dead);
+    foreach (board.packets[id]) begin
+      packet item;
+      bit affected;
+      route_t route;
+      item = board.packets[id];
+      if (item.control || !item.predicted || item.delivered || item.head_out_cycle >= 0 || item.expect_drop)
+        continue;
+      affected = 0;
+      foreach (item.allowed[index])
+        if (dead[item.allowed[index].port])
+          affected = 1;
+      if (!affected)
+        continue;
+      route = model.predict_reinjected(item.destination,
+                                       item.vc == VC_ESCAPE && is_torus_port(item.source_port) &&
+                                       !is_positive_port(item.source_port));
+      if (route.drop)
+        bench_log::error($sformatf("test setup: %s has no escape route", item.describe()));
+      else
+        item.allowed.push_back(route);
+    end
+  endfunction
+
+  task automatic finish_run();
+    if (bench_log::stopped)
+      return;
+    board.final_check();
+    check_credits_home();
+    bench_log::note(board.summary());
+    bench_log::stopped = 1;
+    if (bench_log::errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // Runs
+
+  task automatic run_workload();
+    int pairs[PORT_COUNT];
+    int latency;
+    int window;
+    int lowest;
+    longint start_count[PORT_COUNT];
+
+    open_router(make_node(5, 5, 5));
+
+    // uncontended heads
+    pairs = '{PORT_XN, PORT_XP, PORT_YN, PORT_YP, PORT_LOCAL, PORT_ZP, PORT_ZN};
+    latency = 0;
+    for (int port = 0; port < PORT_COUNT; port++) begin
+      packet item;
+      item = send_toward(port, 0, pairs[port], 9);
+      wait_delivered(item, 200, "uncontended head");
+      if (item.head_out_cycle - item.head_in_cycle > longint'(latency))
+        latency = int'(item.head_out_cycle - item.head_in_cycle);
+      step(20);
+    end
+    $display("FIGURE head_latency_cycles %0d", latency);
+    if (latency > 8)
+      bench_log::error($sformatf("head latency %0d cycles, the limit is 8", latency));
+
+    // one flit per cycle on every port, 9-flit and 1-flit packets back to back
+    for (int port = 0; port < PORT_COUNT; port++) begin
+      int flits;
+      flits = 0;
+      while (flits < 3200) begin
+        int length;
+        length = random.chance(50) ? 9 : 1;
+        void'(send_toward(port, 0, pairs[port], length));
+        flits += length;
+      end
+    end
+    step(400);
+    for (int port = 0; port < PORT_COUNT; port++)
+      start_count[port] = board.data_flits_out[port];
+    window = 2000;
+    step(window);
+    lowest = 100;
+    for (int port = 0; port < PORT_COUNT; port++) begin
+      int percent;
+      percent = int'((board.data_flits_out[port] - start_count[port]) * 100 / longint'(window));
+      bench_log::note($sformatf("%s carries %0d flits in %0d cycles", port_name(port),
+                                board.data_flits_out[port] - start_count[port], window));
+      if (percent < lowest)
+        lowest = percent;
+    end
+    $display("FIGURE port_throughput_pct %0d", lowest);
+    if (lowest < 100)
+      bench_log::error($sformatf("port throughput %0d%%, must be 100%%", lowest));
+
+    drain(4000);
+    check_counters();
+    finish_run();
+  endtask
+
+  task automatic run_random();
+    packet stalled;
+    packet behind[$];
+    bit traffic_done;
+
+    // both nodes sit on datelines, in different directions
+    open_router(seed % 2 == 1 ? make_node(15, 0, 7) : make_node(0, 15, 15));
+    for (int port = 0; port < PORT_COUNT; port++) begin
+      neighbours[port].release_min = 2;
+      neighbours[port].release_max = random.range(3, 14);
+      neighbours[port].gap_percent = random.range(5, 40);
+    end
+
+    // many short packets to different outputs behind a stalled one
+    neighbours[PORT_YP].hold_credits = 1;
+    for (int index = 0; index < 3; index++)
+      void'(send_toward(PORT_LOCAL, 0, PORT_YP, 8));
+    step(150);
+    stalled = send_toward(PORT_XN, 0, PORT_YP, 9);
+    for (int index = 0; index < 12; index++) begin
+      int out_port;
+      do
+        out_port = legal_output(PORT_XN);
+      while (out_port == PORT_YP);
+      behind.push_back(send_toward(PORT_XN, 0, out_port, 1));
+    end
+    step(200);
+    foreach (behind[index])
+      if (behind[index].head_out_cycle >= 0)
+        bench_log::error($sformatf("%s overtakes the stalled packet ahead of it", behind[index].describe()));
+    neighbours[PORT_YP].hold_credits = 0;
+    drain(2000);
+
+    // random traffic on every port and VC, table reads alongside
+    for (int port = 0; port < PORT_COUNT; port++)
+      send_random(port, 400, 12);
+    traffic_done = 0;
+    fork
+      begin
+        for (int round = 0; round < 20; round++) begin
+          int port;
+          step(random.range(150, 400));
+          port = random.range(0, 5);
+          neighbours[port].hold_credits = 1;
+          step(random.range(40, 160));
+          neighbours[port].hold_credits = 0;
+        end
+        drain(8000);
+        traffic_done = 1;
+      end
+      begin
+        while (!traffic_done)
+          check_table_word(random.range(0, 7), random.range(0, 255));
+      end
+    join
+    check_counters();
+    expect_register(REG_IRQ_STATUS, board.predicted_drops > 0 ? IRQ_DROP : 32'h0, 32'hF, "IRQ_STATUS");
+    check_status();
+    finish_run();
+  endtask
+
+  task automatic run_cut_input();
+    packet first;
+    packet second;
+    packet third;
+    link_t xn_link;
+    link_t yn_link;
+
+    open_router(make_node(6, 6, 6));
+    xn_link = port_link(model.node, PORT_XN);
+    yn_link = port_link(model.node, PORT_YN);
+
+    // head already out: a mark closes the packet
+    first = send_toward(PORT_XN, 0, PORT_XP, 9);
+    first.pause_after = 3;
+    wait_head_out(first, 100, "cut at input");
+    step(4);
+    fail_link(PORT_XN);
+    step(60);
+    if (!first.marked)
+      bench_log::error($sformatf("%s is cut at its input but no truncation mark closes it", first.describe()));
+    wait_rewrite();
+    check_floods(xn_link, 6'b111101, PORT_XN);
+    expect_register(REG_TRUNC_COUNT + 12'(4 * PORT_XN), 32'd1, 32'hFFFF, "TRUNC_COUNT[xn]");
+    check_fault_list();
+
+    // head still inside: nothing leaves
+    neighbours[PORT_YP].hold_credits = 1;
+    for (int index = 0; index < 3; index++)
+      void'(send_toward(PORT_LOCAL, 0, PORT_YP, 8));
+    drain(400);
+    second = send_toward(PORT_YN, 0, PORT_YP, 9);
+    second.pause_after = 4;
+    step(60);
+    if (second.head_out_cycle >= 0)
+      bench_log::error("test setup: the second packet leaves although yp holds no credit");
+    fail_link(PORT_YN);
+    step(20);
+    neighbours[PORT_YP].hold_credits = 0;
+    step(100);
+    wait_rewrite();
+    check_floods(yn_link, 6'b110101, PORT_YN);
+
+    // a mark from upstream closes an open packet, a stray mark and a stray body flit are dropped
+    third = send_toward(PORT_ZN, 1, PORT_ZP, 9);
+    third.pause_after = 2;
+    wait_head_out(third, 100, "mark from upstream");
+    neighbours[PORT_ZN].close_with_mark(1);
+    step(40);
+    if (!third.marked)
+      bench_log::error($sformatf("the upstream mark does not close %s", third.describe()));
+    send_stray(PORT_ZN, 0, MARK_FLIT, 1);
+    send_stray(PORT_ZN, 1, {random.next(), random.next(), random.next(), random.next()}, 0);
+    void'(send_toward(PORT_ZN, 0, PORT_ZP, 4));
+    void'(send_toward(PORT_ZN, 1, PORT_LOCAL, 3));
+    drain(500);
+
+    // both links back; the input VCs take new packets cleanly
+    restore_link(PORT_XN);
+    restore_link(PORT_YN);
+    send_everywhere(12, 0);
+    drain(3000);
+
+    // faults removed by firmware
+    register_write(REG_FAULT + 12'd0, 32'h0);
+    register_write(REG_FAULT + 12'd4, 32'h0);
+    model.set_fault(0, '0, 0);
+    model.set_fault(1, '0, 0);
+    model.rewrite();
+    wait_rewrite();
+    check_status();
+    send_everywhere(12, 0);
+    drain(3000);
+    check_counters();
+    expect_register(REG_IRQ_STATUS, IRQ_FAULT_ADDED | IRQ_CUT, 32'hF, "IRQ_STATUS");
+    finish_run();
+  endtask
+
+  task automatic run_cut_output();
+    packet cut;
+    packet following[$];
+    link_t xp_link;
+
+    open_router(make_node(6, 6, 6));
+    xp_link = port_link(model.node, PORT_XP);
+
+    // output link dies under a packet; the rest of it must be discarded at the input
+    cut = send_toward(PORT_XN, 0, PORT_XP, 9);
+    cut.pause_after = 3;
+    following.push_back(send_toward(PORT_XN, 0, PORT_YP, 3));
+    following.push_back(send_toward(PORT_XN, 0, PORT_LOCAL, 1));
+    following.push_back(send_toward(PORT_XN, 0, PORT_XP, 5));
+    following.push_back(send_toward(PORT_XN, 0, PORT_ZN, 9));
+    wait_head_out(cut, 100, "cut at output");
+    step(3);
+    fail_link(PORT_XP);
+    step(20);
+    cut.pause_after = -1;
+    drain(1000);
+    if (!cut.cut_at_output)
+      bench_log::error($sformatf("%s is not seen cut at xp", cut.describe()));
+    wait_rewrite();
+    check_floods(xp_link, 6'b111110, PORT_XP);
+    check_fault_list();
+    send_everywhere(8, 0);
+    drain(2000);
+
+    // a mark from upstream ends the discarding
+    restore_link(PORT_XP);
+    register_write(REG_FAULT + 12'd0, 32'h0);
+    model.set_fault(0, '0, 0);
+    model.rewrite();
+    wait_rewrite();
+    check_status();
+    begin
+      packet marked;
+      marked = send_toward(PORT_YN, 1, PORT_ZP, 9);
+      marked.pause_after = 3;
+      wait_head_out(marked, 100, "cut before a mark");
+      step(3);
+      fail_link(PORT_ZP);
+      step(20);
+      neighbours[PORT_YN].close_with_mark(1);
+      void'(send_toward(PORT_YN, 1, PORT_YP, 4));
+      void'(send_toward(PORT_YN, 1, PORT_LOCAL, 2));
+      drain(1000);
+      wait_rewrite();
+    end
+
+    // link enable cleared under a packet
+    begin
+      packet disabled;
+      disabled = send_toward(PORT_LOCAL, 0, PORT_YN, 9);
+      disabled.pause_after = 3;
+      void'(send_toward(PORT_LOCAL, 0, PORT_ZN, 6));
+      void'(send_toward(PORT_LOCAL, 0, PORT_XN, 2));
+      wait_head_out(disabled, 100, "link enable cleared");
+      step(3);
+      register_write(REG_LINK_EN, 32'h7F & ~(32'h1 << PORT_YN));
+      model.link_enable[PORT_YN] = 0;
+      model.link_ready[PORT_YN] = 0;
+      model.rewrite();
+      step(20);
+      disabled.pause_after = -1;
+      drain(1000);
+      wait_rewrite();
+      send_everywhere(6, 0);
+      drain(2000);
+      register_write(REG_LINK_EN, 32'h7F);
+      model.link_enable[PORT_YN] = 1;
+      model.rewrite();
+      wait_ready(7'h7F, 2000);
+      wait_links(7'(1 << PORT_YN));
+      wait_rewrite();
+    end
+
+    send_everywhere(10, 0);
+    drain(3000);
+    check_status();
+    check_counters();
+    finish_run();
+  endtask
+
+  task automatic run_stranded();
+    open_router(make_node(6, 6, 6));
+    neighbours[PORT_XP].hold_credits = 1;
+    neighbours[PORT_YP].hold_credits = 1;
+
+    // full buffers queued for xp and yp on every VC that can reach them
+    for (int round = 0; round < 6; round++) begin
+      void'(send_toward(PORT_XN, 0, PORT_XP, random.range(4, 9)));
+      void'(send_toward(PORT_XN, 1, PORT_YP, random.range(4, 9)));
+      void'(send_toward(PORT_LOCAL, 0, PORT_XP, random.range(4, 9)));
+      void'(send_toward(PORT_LOCAL, 1, PORT_YP, random.range(4, 9)));
+      void'(send_toward(PORT_XP, 0, PORT_YP, random.range(4, 9)));
+      void'(send_toward(PORT_XP, 1, PORT_YP, random.range(4, 9)));
+      void'(send_toward(PORT_YN, 0, PORT_YP, random.range(4, 9)));
+      void'(send_toward(PORT_YN, 1, PORT_YP, random.range(4, 9)));
+    end
+    for (int round = 0; round < 3; round++) begin
+      void'(send_packet(PORT_XN, VC_ESCAPE, make_node(random.range(7, 15), random.range(6, 15), random.range(7, 15)),
+                        random.range(4, 9)));
+      void'(send_packet(PORT_YN, VC_ESCAPE, make_node(random.range(7, 15), random.range(6, 15), random.range(7, 15)),
+                        random.range(4, 9)));
+      void'(send_packet(PORT_ZN, VC_ESCAPE, make_node(random.range(7, 15), random.range(6, 15), random.range(7, 15)),
+                        random.range(4, 9)));
+      void'(send_packet(PORT_XP, VC_ESCAPE, make_node(6, random.range(7, 15), random.range(6, 15)),
+                        random.range(4, 9)));
+      void'(send_packet(PORT_YP, VC_ESCAPE, make_node(random.range(7, 15), 6, random.range(6, 15)),
+                        random.range(4, 9)));
+      void'(send_packet(PORT_ZP, VC_ESCAPE, make_node(random.range(7, 15), random.range(6, 15), 6),
+                        random.range(4, 9)));
+    end
+    step(400);
+
+    fail_link(PORT_XP);
+    reroute_dead_outputs(7'(1 << PORT_XP));
+    step(30);
+    fail_link(PORT_YP);
+    reroute_dead_outputs(7'((1 << PORT_XP) | (1 << PORT_YP)));
+    drain(8000);
+    wait_rewrite();
+    check_floods(port_link(model.node, PORT_XP), 6'b111010, PORT_XP, 6'b000100);
+    check_floods(port_link(model.node, PORT_YP), 6'b111010, PORT_YP);
+    check_fault_list();
+
+    send_everywhere(10, 0);
+    drain(3000);
+    check_counters();
+    finish_run();
+  endtask
+
+  task automatic run_flood();
+    link_t links[$];
+    link_t ninth;
+    logic [31:0] status;
+    bit busy_seen;
+    int floods_before;
+
+    open_router(make_node(5, 10, 3));
+    register_write(REG_IRQ_MASK, 32'hF);
+    links.push_back('{node: make_node(7, 10, 3), dimension: 2'd0});
+    links.push_back('{node: make_node(5, 12, 3), dimension: 2'd1});
+    links.push_back('{node: make_node(5, 10, 1), dimension: 2'd2});
+    links.push_back('{node: make_node(15, 10, 3), dimension: 2'd0});
+    links.push_back('{node: make_node(9, 9, 9), dimension: 2'd0});
+    links.push_back('{node: make_node(2, 2, 2), dimension: 2'd1});
+    links.push_back('{node: make_node(6, 10, 3), dimension: 2'd0});
+    links.push_back('{node: make_node(5, 11, 3), dimension: 2'd1});
+    ninth = '{node: make_node(0, 0, 0), dimension: 2'd2};
+
+    for (int port = 0; port < PORT_COUNT; port++)
+      send_random(port, 8, 0);
+    drain(2000);
+    write_table_entry(0, make_node(9, 10, 3), 4'h5);
+    check_table_word(0, 'h3A);
+
+    // first fault: flooded once, table rewritten over the entry written above; a table read waits for it
+    send_link_down(PORT_XN, links[0]);
+    step(6);
+    void'(model.add_fault(links[0]));
+    model.rewrite();
+    busy_seen = 0;
+    for (int poll = 0; poll < 4 && !busy_seen; poll++) begin
+      register_read(REG_STATUS, status);
+      busy_seen = status[1];
+    end
+    if (!busy_seen)
+      bench_log::error("STATUS.busy is never seen during the rewrite");
+    check_table_word(0, 'h3A);
+    wait_rewrite();
+    step(20);
+    check_floods(links[0], 6'b111101, PORT_XN);
+    check_fault_list();
+    if (!irq_fault)
+      bench_log::error("irq_fault stays low after a fault was added");
+    check_table_word(0, 'h3A);
+    check_table_word(7, 'h3A);
+    check_table_word(3, 'h3B);
+
+    // traffic across the failed link leaves on VC 2
+    for (int index = 0; index < 30; index++) begin
+      int source;
+      source = random.chance(50) ? PORT_XN : PORT_LOCAL;
+      void'(send_packet(source, random.range(0, 1), make_node(random.range(8, 13), random.range(0, 15),
+                                                              random.range(0, 15)), random.range(1, 9)));
+    end
+    for (int port = 0; port < PORT_COUNT; port++)
+      send_random(port, 8, 10);
+    drain(3000);
+
+    // list filled from different neighbours, a listed link repeated
+    for (int index = 1; index < FAULT_LIST_SIZE; index++) begin
+      int origin;
+      origin = index % TORUS_PORT_COUNT;
+      send_link_down(origin, links[index]);
+      step(6);
+      void'(model.add_fault(links[index]));
+      model.rewrite();
+      step(random.range(10, 80));
+    end
+    wait_rewrite();
+    step(40);
+    for (int index = 1; index < FAULT_LIST_SIZE; index++)
+      check_floods(links[index], 6'b111111 & ~(6'(1) << (index % TORUS_PORT_COUNT)), index % TORUS_PORT_COUNT);
+    floods_before = board.flood_total;
+    send_link_down(PORT_ZP, links[2]);
+    step(60);
+    register_read(REG_STATUS, status);
+    if (status[1])
+      bench_log::error("a link already listed restarts the rewrite");
+    if (board.flood_total != floods_before)
+      bench_log::error("a link already listed is flooded again");
+    check_fault_list();
+    check_table_word(0, 'h3A);
+    check_table_word(2, 'hCA);
+    check_table_word(5, 'h1A);
+    check_table_word(7, 'h3B);
+
+    // ninth link from two neighbours: dropped, overflow flagged, nothing flooded or rewritten
+    register_write(REG_IRQ_STATUS, 32'hF);
+    send_link_down(PORT_XN, ninth);
+    send_link_down(PORT_YP, ninth);
+    for (int poll = 0; poll < 6; poll++) begin
+      register_read(REG_STATUS, status);
+      if (status[1])
+        bench_log::error("the ninth link starts a rewrite");
+    end
+    step(40);
+    if (board.flood_total != floods_before)
+      bench_log::error("the ninth link is flooded");
+    model.overflow = 1;
+    check_fault_list();
+    expect_register(REG_IRQ_STATUS, IRQ_OVERFLOW, 32'hF, "IRQ_STATUS after the ninth link");
+    if (!irq_fault)
+      bench_log::error("irq_fault stays low after the fault list overflows");
+    register_write(REG_FAULT_STATUS, 32'h100);
+    model.overflow = 0;
+    check_fault_list();
+
+    // firmware replaces a listed link
+    register_write(REG_FAULT + 12'd12, {1'b1, 17'b0, ninth.dimension, ninth.node});
+    model.set_fault(3, ninth, 1);
+    model.rewrite();
+    wait_rewrite();
+    check_fault_list();
+    check_table_word(0, 'h3A);
+    check_table_word(4, 'h00);
+
+    for (int port = 0; port < PORT_COUNT; port++)
+      send_random(port, 12, 10);
+    drain(3000);
+    check_counters();
+    finish_run();
+  endtask
+
+  task automatic run_router_reset();
+    logic [31:0] data;
+    bit error_response;
+    bit aborted;
+    int data_cycles;
+    node_t node;
+
+    node = make_node(3, 12, 8);
+    open_router(node);
+    for (int port = 0; port < PORT_COUNT; port++) begin
+      neighbours[port].gap_percent = 30;
+      send_random(port, 60, 5);
+    end
+    step(500);
+
+    // reset in mid-traffic, asserted between edges
+    #(router_period * 0.3);
+    rst_router_n = 0;
+    board.forgive_all();
+    model.reset();
+    step(4);
+    neighbours[PORT_XP].view_up = 0;
+    neighbours[PORT_YN].dut_link_up = 0;
+    for (int port = PORT_XP; port <= PORT_LOCAL; port += PORT_LOCAL) begin
+      packet ignored;
+      ignored = board.create(port, 0, make_node(3, 12, 8), 3);
+      ignored.must_not_appear = 1;
+      foreach (ignored.flits[index]) begin
+        beat_t beat;
+        beat = idle_beat();
+        beat.valid = 1;
+        beat.flit = ignored.flits[index];
+        beat.head = ignored.flit_head[index];
+        beat.tail = ignored.flit_tail[index];
+        neighbours[port].force_beat(beat);
+      end
+    end
+    expect_register(REG_IRQ_STATUS, 32'h0, 32'h0, "IRQ_STATUS during router reset");
+    step(20);
+
+    // released just after a fabric edge, with an access waiting for the next one
+    @(posedge clk_fabric);
+    #(fabric_period / 4);
+    rst_router_n = 1;
+    ahb_access(0, REG_NODE, 32'h0, 3'd2, 1, data, error_response, aborted, data_cycles);
+    if (!error_response)
+      bench_log::error("an access on the first fabric edge after the router reset does not end with ERROR");
+    for (int port = 0; port < PORT_COUNT; port++)
+      board.predicted_cuts[port] = 0;
+    board.predicted_drops = 0;
+    repeat (4) @(posedge clk_fabric);
+
+    expect_register(REG_CTRL, 32'h0, 32'h1, "CTRL after router reset");
+    expect_register(REG_NODE, 32'h0, 32'hFFF, "NODE after router reset");
+    expect_register(REG_LINK_EN, 32'h7F, 32'h7F, "LINK_EN after router reset");
+    check_fault_list();
+    check_counters();
+    for (int port = 0; port < PORT_COUNT; port++)
+      if (out_ready[port])
+        bench_log::error($sformatf("%s_out_ready is high before the router is enabled", port_name(port)));
+
+    // enabled again; xp's far end and yn's near end see the link 40 cycles late. The neighbours hold their
+    // packets until every link is up, so that each packet meets one set of usable links.
+    for (int port = 0; port < PORT_COUNT; port++)
+      neighbours[port].pause = 1;
+    model.node = node;
+    register_write(REG_NODE, 32'(node));
+    register_write(REG_CTRL, 32'h1);
+    wait_ready(7'h7F, 6000);
+    model.open = 1;
+    step(40);
+    neighbours[PORT_XP].view_up = 1;
+    neighbours[PORT_YN].dut_link_up = 1;
+    wait_links(7'h7F);
+    for (int port = 0; port < PORT_COUNT; port++)
+      neighbours[port].pause = 0;
+    check_status();
+    for (int port = 0; port < PORT_COUNT; port++)
+      send_random(port, 30, 5);
+    drain(5000);
+    check_counters();
+
+    // firmware closes the router and opens it again
+    register_write(REG_CTRL, 32'h0);
+    model.open = 0;
+    step(20);
+    for (int port = 0; port < PORT_COUNT; port++) begin
+      if (out_ready[port])
+        bench_log::error($sformatf("%s_out_ready stays high after the router is closed", port_name(port)));
+      neighbours[port].pause = 1;
+    end
+    register_write(REG_CTRL, 32'h1);
+    wait_ready(7'h7F, 6000);
+    model.open = 1;
+    model.rewrite();
+    wait_links(7'h7F);
+    for (int port = 0; port < PORT_COUNT; port++)
+      neighbours[port].pause = 0;
+    check_status();
+    for (int port = 0; port < PORT_COUNT; port++)
+      send_random(port, 20, 5);
+    drain(5000);
+    check_counters();
+    finish_run();
+  endtask
+
+  task automatic run_fabric_reset();
+    logic [31:0] data;
+    bit error_response;
+    bit aborted;
+    int data_cycles;
+    node_t node;
+    node_t unreachable;
+    link_t remote;
+    packet dropped;
+
+    node = make_node(10, 4, 13);
+    open_router(node);
+
+    // events before the reset leave the router-side toggles set
+    remote = '{node: make_node(1, 1, 1), dimension: 2'd0};
+    send_link_down(PORT_ZP, remote);
+    step(6);
+    void'(model.add_fault(remote));
+    model.rewrite();
+    wait_rewrite();
+    unreachable = make_node(12, 4, 13);
+    write_table_entry(7, unreachable, 4'h7);
+    dropped = send_packet(PORT_LOCAL, 0, unreachable, 2);
+    step(100);
+    expect_register(REG_IRQ_STATUS, IRQ_FAULT_ADDED | IRQ_DROP, 32'hF, "IRQ_STATUS before fabric reset");
+
+    for (int port = 0; port < PORT_COUNT; port++) begin
+      neighbours[port].gap_percent = 50;
+      send_random(port, 150, 0);
+    end
+    step(200);
+
+    // a write crossing to the router domain when the reset comes
+    ready_must_hold = 1;
+    fork
+      begin
+        logic [31:0] unused;
+        ahb_access(1, REG_TABLE_DATA_LO, 32'h5A5A_C3C3, 3'd2, 0, unused, error_response, aborted, data_cycles);
+        if (!aborted)
+          bench_log::error("test setup: the write ends before the fabric reset");
+      end
+      begin
+        repeat (6) @(posedge clk_fabric);
+        #(fabric_period * 0.4);
+        rst_fabric_n = 0;
+      end
+    join
+    repeat (6) @(posedge clk_fabric);
+
+    // an access on the first fabric cycle after the reset is served
+    @(posedge clk_fabric);
+    #(fabric_period / 4);
+    rst_fabric_n = 1;
+    ahb_access(0, REG_NODE, 32'h0, 3'd2, 1, data, error_response, aborted, data_cycles);
+    if (error_response || data[11:0] != node)
+      bench_log::error($sformatf("the access after the fabric reset gives 0x%08h, response %0d", data,
+                                 error_response));
+
+    expect_register(REG_IRQ_MASK, 32'h0, 32'hF, "IRQ_MASK after fabric reset");
+    expect_register(REG_IRQ_STATUS, 32'h0, 32'hF, "IRQ_STATUS after fabric reset");
+    register_write(REG_IRQ_MASK, 32'hF);
+    irq_checks_on = 1;
+    expect_register(REG_TABLE_DATA_LO, 32'h5A5A_C3C3, 32'hFFFF_FFFF, "TABLE_DATA_LO written across the reset");
+    expect_register(REG_NODE, 32'(node), 32'hFFF, "NODE after fabric reset");
+    expect_register(REG_CTRL, 32'h1, 32'h1, "CTRL after fabric reset");
+    expect_register(REG_LINK_EN, 32'h7F, 32'h7F, "LINK_EN after fabric reset");
+    check_fault_list();
+    step(300);
+    expect_register(REG_IRQ_STATUS, 32'h0, 32'hF, "IRQ_STATUS with no new event");
+    if (neighbours[PORT_LOCAL].queued() == 0)
+      bench_log::error("test setup: traffic ends before the fabric reset is over");
+    irq_checks_on = 0;
+    drain(6000);
+
+    // a new event raises the interrupt
+    dropped = send_packet(PORT_LOCAL, 1, unreachable, 1);
+    step(100);
+    if (!irq_fault)
+      bench_log::error("irq_fault stays low after a drop");
+    expect_register(REG_IRQ_STATUS, IRQ_DROP, 32'hF, "IRQ_STATUS after a new drop");
+    register_write(REG_IRQ_STATUS, IRQ_DROP);
+    step(20);
+    if (irq_fault)
+      bench_log::error("irq_fault stays high after IRQ_STATUS is cleared");
+    drain(1000);
+    ready_must_hold = 0;
+    check_counters();
+    check_status();
+    finish_run();
+  endtask
+
+  task automatic run_deadlock();
+    packet straight;
+    packet crossing;
+
+    open_router(make_node(5, 7, 7));
+
+    // xp VC 0 out of credits
+    neighbours[PORT_XP].hold_credits = 1;
+    void'(send_toward(PORT_LOCAL, 0, PORT_XP, 9));
+    void'(send_toward(PORT_LOCAL, 0, PORT_XP, 9));
+    void'(send_toward(PORT_LOCAL, 0, PORT_XP, 6));
+    drain(400);
+
+    // xn VC 0: straight packet in front, turning packets queued behind it
+    void'(send_toward(PORT_XN, 0, PORT_XP, 9));
+    void'(send_toward(PORT_XN, 0, PORT_YP, 9));
+    void'(send_toward(PORT_XN, 0, PORT_YP, 6));
+    step(40);
+
+    // yn VC 0: a straight packet that needs yp VC 0; xp frees credits only once it has left
+    straight = send_toward(PORT_YN, 0, PORT_YP, 9);
+    void'(send_toward(PORT_YN, 0, PORT_ZP, 9));
+    void'(send_toward(PORT_YN, 0, PORT_YP, 6));
+    wait_delivered(straight, 400, "yp VC 0 given to a packet that is not at the front");
+    neighbours[PORT_XP].hold_credits = 0;
+    drain(1000);
+
+    // one dimension on: yn VC 1 straight to a held yp, turning packets behind it need zp VC 0
+    neighbours[PORT_YP].hold_credits = 1;
+    void'(send_toward(PORT_YN, 1, PORT_YP, 9));
+    void'(send_toward(PORT_YN, 1, PORT_YP, 9));
+    void'(send_toward(PORT_YN, 1, PORT_YP, 6));
+    drain(400);
+    void'(send_toward(PORT_YN, 1, PORT_YP, 9));
+    void'(send_toward(PORT_YN, 1, PORT_ZP, 9));
+    void'(send_toward(PORT_YN, 1, PORT_ZP, 6));
+    step(40);
+    crossing = send_toward(PORT_ZN, 0, PORT_ZP, 9);
+    void'(send_toward(PORT_ZN, 0, PORT_LOCAL, 9));
+    void'(send_toward(PORT_ZN, 0, PORT_ZP, 6));
+    wait_delivered(crossing, 400, "zp VC 0 given to a packet that is not at the front");
+    neighbours[PORT_YP].hold_credits = 0;
+    drain(1000);
+
+    for (int port = 0; port < PORT_COUNT; port++)
+      send_random(port, 10, 0);
+    drain(2000);
+    check_counters();
+    finish_run();
+  endtask
+
+  task automatic run_fairness();
+    int worst;
+
+    open_router(make_node(5, 7, 7));
+    for (int index = 0; index < 90; index++)
+      void'(send_toward(PORT_XN, 0, PORT_XP, random.range(6, 9)));
+    step(100);
+
+    worst = 0;
+    for (int round = 0; round < 4; round++) begin
+      packet contender;
+      int wait_cycles;
+      step(random.range(30, 120));
+      contender = send_toward(PORT_LOCAL, 0, PORT_XP, random.range(1, 9));
+      wait_head_out(contender, 300, "local packet behind a stream");
+      wait_cycles = int'(contender.head_out_cycle - contender.head_in_cycle);
+      if (wait_cycles > worst)
+        worst = wait_cycles;
+      if (wait_cycles > 40)
+        bench_log::error($sformatf("local packet waits %0d cycles for xp VC 0", wait_cycles));
+      if (neighbours[PORT_XN].queued() == 0)
+        bench_log::error("test setup: the stream ends before the local packet");
+    end
+    bench_log::note($sformatf("longest wait of a local packet: %0d cycles", worst));
+    drain(3000);
+    check_counters();
+    finish_run();
+  endtask
+
+  task automatic run_bringup();
+    logic [63:0] data;
+    logic [63:0] expected;
+    int data_cycles;
+    logic [31:0] unused;
+    bit error_response;
+    bit aborted;
+
+    // neighbours repeat their init before the acknowledgement; some answer the router late
+    neighbours[PORT_XN].second_init_delay = 3;
+    neighbours[PORT_YN].second_init_delay = 9;
+    neighbours[PORT_ZN].second_init_delay = 18;
+    neighbours[PORT_XP].first_ack_delay = 26;
+    neighbours[PORT_YP].first_ack_delay = 29;
+    neighbours[PORT_ZP].first_ack_delay = 31;
+    neighbours[PORT_LOCAL].first_ack_delay = 40;
+    open_router(make_node(8, 8, 8));
+    step(100);
+    check_credits_home();
+
+    // inputs driven full while the outputs hold their credits
+    neighbours[PORT_XP].hold_credits = 1;
+    neighbours[PORT_YP].hold_credits = 1;
+    neighbours[PORT_ZP].hold_credits = 1;
+    for (int index = 0; index < 10; index++) begin
+      void'(send_toward(PORT_XN, 0, PORT_XP, 9));
+      void'(send_toward(PORT_YN, 0, PORT_YP, 9));
+      void'(send_toward(PORT_ZN, 0, PORT_ZP, 9));
+    end
+    step(300);
+    if (neighbours[PORT_XN].credits[0] != 0 || neighbours[PORT_YN].credits[0] != 0 ||
+        neighbours[PORT_ZN].credits[0] != 0)
+      bench_log::error("test setup: the input buffers are not full");
+    neighbours[PORT_XP].hold_credits = 0;
+    neighbours[PORT_YP].hold_credits = 0;
+    neighbours[PORT_ZP].hold_credits = 0;
+    drain(2000);
+    check_credits_home();
+
+    // table access against a lookup in every cycle on xn
+    for (int index = 0; index < 500; index++) begin
+      int out_port;
+      out_port = legal_output(PORT_XN);
+      void'(send_toward(PORT_XN, random.range(0, 1), out_port, 1));
+    end
+    step(40);
+    for (int round = 0; round < 3; round++) begin
+      int word;
+      word = random.range(0, 255);
+      read_table_word(PORT_XN, word, data, data_cycles);
+      expected = model.table_word(PORT_XN, word);
+      if (data != expected)
+        bench_log::error($sformatf("table word 0x%02h of xn reads 0x%016h, expected 0x%016h", word, data,
+                                   expected));
+      bench_log::note($sformatf("TABLE_CMD read takes %0d fabric cycles", data_cycles));
+      if (data_cycles > 40)
+        bench_log::error($sformatf("TABLE_CMD read waits %0d fabric cycles against lookups", data_cycles));
+    end
+    expected = model.table_word(PORT_XN, 'h88);
+    register_write(REG_TABLE_ADDR, {13'b0, 3'(PORT_XN), 8'b0, 8'h88});
+    register_write(REG_TABLE_DATA_LO, expected[31:0]);
+    register_write(REG_TABLE_DATA_HI, expected[63:32]);
+    ahb_access(1, REG_TABLE_CMD, 32'h2, 3'd2, 0, unused, error_response, aborted, data_cycles);
+    bench_log::note($sformatf("TABLE_CMD write takes %0d fabric cycles", data_cycles));
+    if (error_response || data_cycles > 40)
+      bench_log::error($sformatf("TABLE_CMD write waits %0d fabric cycles against lookups", data_cycles));
+    if (neighbours[PORT_XN].queued() == 0)
+      bench_log::error("test setup: the single-flit stream ends before the table accesses");
+    drain(3000);
+
+    // accesses that must end with ERROR and change nothing, and addresses that hold nothing
+    ahb_access(1, REG_NODE, 32'h0000_0ABC, 3'd1, 0, unused, error_response, aborted, data_cycles);
+    if (!error_response)
+      bench_log::error("a halfword write is not refused");
+    ahb_access(1, REG_NODE + 12'd2, 32'h0000_0ABC, 3'd2, 0, unused, error_response, aborted, data_cycles);
+    if (!error_response)
+      bench_log::error("a misaligned write is not refused");
+    ahb_access(0, REG_IRQ_MASK, 32'h0, 3'd0, 0, unused, error_response, aborted, data_cycles);
+    if (!error_response)
+      bench_log::error("a byte read of IRQ_MASK is not refused");
+    expect_register(REG_NODE, 32'(model.node), 32'hFFF, "NODE after refused writes");
+    register_write(12'h0C0, 32'hFFFF_FFFF);
+    expect_register(12'h0C0, 32'h0, 32'hFFFF_FFFF, "an unlisted address");
+    expect_register(REG_TRUNC_FLAG, 32'h0, 32'hFFFF_FFFF, "TRUNC_FLAG");
+    check_counters();
+    check_status();
+    finish_run();
+  endtask
+
+  // Start
+
+  initial begin
+    int limit;
+    realtime watchdog;
+
+    bench_log::errors = 0;
+    bench_log::stopped = 0;
+    bench_log::limit = 1;
+    bench_log::cycle = 0;
+    if ($value$plusargs("max_errors=%d", limit))
+      bench_log::limit = limit;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+
+    bench_ready = 0;
+    checks_on = 0;
+    irq_checks_on = 0;
+    ready_must_hold = 0;
+    cycle = 0;
+    router_reset_cycles = 0;
+    fabric_reset_cycles = 0;
+    ahb_lock = 0;
+    ahb_previous_error_wait = 0;
+    rst_router_n = 0;
+    rst_fabric_n = 0;
+    ahb_hsel = 0;
+    ahb_haddr = '0;
+    ahb_htrans = '0;
+    ahb_hwrite = 0;
+    ahb_hsize = '0;
+    ahb_hwdata = '0;
+    for (int port = 0; port < PORT_COUNT; port++) begin
+      in_flit[port] = '0;
+      in_valid[port] = 0;
+      in_vc[port] = '0;
+      in_head[port] = 0;
+      in_tail[port] = 0;
+      in_credit[port] = '0;
+      wire_driven[port] = 1;
+      input_was_alive[port] = 0;
+      quiet_cycles[port] = 0;
+    end
+    for (int port = 0; port < TORUS_PORT_COUNT; port++)
+      link_up[port] = 1;
+
+    model = new();
+    random = new(longint'(seed) * 7919 + 17);
+    board = new(model, random);
+    for (int port = 0; port < PORT_COUNT; port++)
+      neighbours[port] = new(port, board, longint'(seed) * 131 + longint'(port) * 977 + 3);
+    bench_ready = 1;
+
+    watchdog = 100us;
+    fork
+      begin
+        #(watchdog);
+        bench_log::limit = 1;
+        bench_log::error($sformatf("watchdog: run %s still going after %0t", test_name, watchdog));
+      end
+    join_none
+
+    // both resets held well past four cycles of their clocks before any output is judged
+    repeat (6) @(posedge clk_router);
+    checks_on = 1;
+    repeat (6) @(posedge clk_fabric);
+    #(fabric_period / 4);
+    rst_fabric_n = 1;
+    @(negedge clk_router);
+    rst_router_n = 1;
+    repeat (4) @(posedge clk_fabric);
+
+    bench_log::note($sformatf("run %s, seed %0d", test_name, seed));
+    case (test_name)
+      "workload": run_workload();
+      "random": run_random();
+      "cut_input": run_cut_input();
+      "cut_output": run_cut_output();
+      "stranded": run_stranded();
+      "flood": run_flood();
+      "router_reset": run_router_reset();
+      "fabric_reset": run_fabric_reset();
+      "deadlock": run_deadlock();
+      "fairness": run_fairness();
+      "bringup": run_bringup();
+      default: bench_log::error($sformatf("no run named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
