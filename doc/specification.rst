@@ -218,6 +218,12 @@ An output VC is allocated only to the front packet of an input VC. Allocating it
 a queued packet would make that output VC wait for the packet ahead, and that closes
 a deadlock cycle even under plain dimension-order traffic.
 
+The allocator has one round-robin arbiter per output port over the 21 input VCs, so
+it makes at most one allocation or reservation per output port and cycle. A packet
+holds its output VC for several cycles, so that is enough for full throughput, and
+each input VC keeps its own owned, reserved and target state, from which the state
+of every output VC is gathered in each cycle.
+
 To keep back-to-back packets on one output VC without an idle cycle, the allocator
 chooses the next owner early. While the owner's front flit is its tail, the
 allocator arbitrates round-robin among all input VCs that want that output VC,

@@ -1,11 +1,11 @@
 // Output VC allocator
 //
-// Each output port has one round-robin arbiter over the 21 input VCs. It serves a
+// Each output port has one round-robin arbiter over the 21 input VCs, which serves a
 // request for any VC of the port that is free, or whose owner has its tail at the
-// front and no successor yet, and the winner owns that VC at once or is reserved as
-// its successor. The successor takes the VC over on the edge at which the switch
-// allocator grants the owner's tail, and the match with that tail is made before the
-// grant arrives, so only a 7:1 select of sa_grant is left in front of the flops.
+// front and no successor yet. The winner owns a free VC at once and is otherwise
+// reserved as its successor, and the successor takes the VC over on the edge at which
+// the switch allocator grants the owner's tail. That tail is matched against every
+// request before the grant arrives, so the late grant only passes a 7:1 select.
 module rtr_vc_alloc
   import rtr_pkg::*;
 (
@@ -24,7 +24,7 @@ module rtr_vc_alloc
   output logic [NUM_INPUT_VCS-1:0]      owned
 );
 
-  // OR of the bits below each input VC, by input port and then within the port
+  // OR of the bits below each position
   function automatic logic [NUM_INPUT_VCS-1:0] below(input logic [NUM_INPUT_VCS-1:0] bits);
     logic [NUM_PORTS-1:0]     port_any;
     logic [NUM_INPUT_VCS-1:0] result;
@@ -40,50 +40,44 @@ module rtr_vc_alloc
     return result;
   endfunction
 
-  // state of each input VC besides owned
+  // Reserved with owned set means the owner's next packet follows on the same VC.
   logic [NUM_INPUT_VCS-1:0]              reserved;
-  logic [NUM_INPUT_VCS-1:0]              self_successor;
   logic [NUM_INPUT_VCS-1:0][2:0]         target_port;
   logic [NUM_INPUT_VCS-1:0][NUM_VCS-1:0] target_vc;
 
-  // round-robin pointers, set on the input VCs after the last winner
-  logic [NUM_PORTS-1:0][NUM_INPUT_VCS-1:0] after_last;
-  logic [NUM_PORTS-1:0][NUM_INPUT_VCS-1:0] after_next;
+  logic [NUM_PORTS-1:0][NUM_INPUT_VCS-1:0] last_winner;
 
-  logic [NUM_PORTS-1:0]                  port_usable;
-
+  logic [NUM_PORTS-1:0]                    port_usable;
   logic [NUM_INPUT_VCS-1:0][NUM_PORTS-1:0] request_port_hit;
   logic [NUM_INPUT_VCS-1:0][NUM_VCS-1:0]   request_vc_hit;
   logic [NUM_INPUT_VCS-1:0][NUM_PORTS-1:0] target_port_hit;
-  logic [NUM_INPUT_VCS-1:0]              lost;
-  logic [NUM_INPUT_VCS-1:0]              eligible;
-  logic [NUM_INPUT_VCS-1:0]              blocking;
-  logic [NUM_INPUT_VCS-1:0]              staying;
+  logic [NUM_INPUT_VCS-1:0]                on_target;
+  logic [NUM_INPUT_VCS-1:0]                lost;
+  logic [NUM_INPUT_VCS-1:0]                eligible;
+  logic [NUM_INPUT_VCS-1:0]                closing;
 
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0]     closed;
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0]     occupied;
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0]     open;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       closed;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       occupied;
 
   logic [NUM_PORTS-1:0][NUM_INPUT_VCS-1:0] bid;
   logic [NUM_PORTS-1:0][NUM_INPUT_VCS-1:0] win;
-  logic [NUM_INPUT_VCS-1:0]              won;
+  logic [NUM_INPUT_VCS-1:0]                won;
 
-  logic [NUM_PORTS-1:0][2:0]             pick_port;
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0]     pick_tail_vc;
-  logic [NUM_INPUT_VCS-1:0]              tail_pick;
+  logic [NUM_INPUT_VCS-1:0]                tail_pick;
+  logic [NUM_PORTS-1:0][2:0]               pick_port;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       pick_tail_vc;
 
-  logic [NUM_INPUT_VCS-1:0]              handed_over;
-  logic [NUM_INPUT_VCS-1:0]              wanted_free;
-  logic [NUM_INPUT_VCS-1:0]              owned_next;
-  logic [NUM_INPUT_VCS-1:0]              reserved_next;
-  logic [NUM_INPUT_VCS-1:0]              self_successor_next;
-  logic [NUM_INPUT_VCS-1:0]              newcomer;
+  logic                                    owner_released;
+  logic [NUM_INPUT_VCS-1:0]                newcomer;
+  logic [NUM_INPUT_VCS-1:0]                owned_next;
+  logic [NUM_INPUT_VCS-1:0]                reserved_next;
 
-  // the local output is always allocatable
+  // local output always allocatable
   assign port_usable = {1'b1, usable};
 
-  // requests and holdings by input VC
+  // requests and holdings
   for (genvar i = 0; i < NUM_INPUT_VCS; i++) begin : g_input_vc
+    // port and VC decodes
     for (genvar q = 0; q < NUM_PORTS; q++) begin : g_port_hit
       assign request_port_hit[i][q] = request_port[i] == 3'(q);
       assign target_port_hit[i][q] = target_port[i] == 3'(q);
@@ -93,54 +87,54 @@ module rtr_vc_alloc
       assign request_vc_hit[i][w] = request_vc[i] == 2'(w);
     end
 
+    assign on_target[i] = (request_port[i] == target_port[i]) & |(request_vc_hit[i] & target_vc[i]);
     assign lost[i] = release_vc[i] | ~|(target_port_hit[i] & port_usable);
 
     // An owner asks for its next packet, which may only follow it on the same output VC.
-    assign eligible[i] = request[i] & ~release_vc[i] & ~reserved[i]
-                       & (~owned[i] | ((request_port[i] == target_port[i]) & |(request_vc_hit[i] & target_vc[i])));
+    // Requests are held off in reset, which clears the round-robin pointers.
+    assign eligible[i] = request[i] & ~reset & ~release_vc[i] & ~reserved[i] & (~owned[i] | on_target[i]);
 
-    // A released owner keeps its VC closed for this cycle, so it passes only to a
-    // successor that was reserved before.
-    assign blocking[i] = reserved[i] | (owned[i] & (~front_is_tail[i] | self_successor[i] | release_vc[i]));
-    assign staying[i] = owned[i] & ~release_vc[i];
+    // A released owner keeps its VC closed in that cycle, so no new winner is reserved
+    // behind an owner that is leaving.
+    assign closing[i] = reserved[i] | (owned[i] & (~front_is_tail[i] | release_vc[i]));
   end
 
-  // output VCs, gathered from the input VCs that hold them
+  // output VC state
   always_comb begin
-    for (int q = 0; q < NUM_PORTS; q++) begin
-      for (int w = 0; w < NUM_VCS; w++) begin
-        closed[q][w] = 1'b0;
-        occupied[q][w] = 1'b0;
-        for (int i = 0; i < NUM_INPUT_VCS; i++) begin
-          closed[q][w] = closed[q][w] | (blocking[i] & target_port_hit[i][q] & target_vc[i][w]);
-          occupied[q][w] = occupied[q][w] | (staying[i] & target_port_hit[i][q] & target_vc[i][w]);
-        end
+    closed = '0;
+    occupied = '0;
+    for (int i = 0; i < NUM_INPUT_VCS; i++) begin
+      for (int q = 0; q < NUM_PORTS; q++) begin
+        closed[q] = closed[q] | ({NUM_VCS{closing[i] & target_port_hit[i][q]}} & target_vc[i]);
+        occupied[q] = occupied[q] | ({NUM_VCS{owned[i] & target_port_hit[i][q]}} & target_vc[i]);
       end
     end
   end
 
   // round-robin choice per output port
   for (genvar q = 0; q < NUM_PORTS; q++) begin : g_output_port
+    logic [NUM_VCS-1:0]       open;
     logic [NUM_INPUT_VCS-1:0] upper;
     logic [NUM_INPUT_VCS-1:0] upper_below;
     logic [NUM_INPUT_VCS-1:0] any_below;
+    logic                     pointer_clock;
+    logic [NUM_INPUT_VCS-1:0] winner_q;
 
-    assign open[q] = {NUM_VCS{port_usable[q]}} & ~closed[q];
+    // bids for open VCs
+    assign open = {NUM_VCS{port_usable[q]}} & ~closed[q];
 
     for (genvar i = 0; i < NUM_INPUT_VCS; i++) begin : g_bid
-      assign bid[q][i] = eligible[i] & request_port_hit[i][q] & |(request_vc_hit[i] & open[q]);
+      assign bid[q][i] = eligible[i] & request_port_hit[i][q] & |(request_vc_hit[i] & open);
     end
 
-    assign upper = bid[q] & after_last[q];
+    // first bid after the last winner
+    assign upper = bid[q] & below(last_winner[q]);
     assign upper_below = below(upper);
     assign any_below = below(bid[q]);
 
     assign win[q] = (|upper) ? (upper & ~upper_below) : (bid[q] & ~any_below);
-    assign after_next[q] = (|upper) ? upper_below : any_below;
 
-    // pointer moves on a choice
-    logic pointer_clock;
-
+    // pointer
     rtr_clock_gate u_pointer_gate (
       .clk         (clk),
       .enable      (reset | (|bid[q])),
@@ -149,14 +143,13 @@ module rtr_vc_alloc
     );
 
     always_ff @(posedge pointer_clock) begin
-      if (reset) begin
-        after_last[q] <= '0;
-      end else begin
-        after_last[q] <= after_next[q];
-      end
+      winner_q <= win[q];
     end
+
+    assign last_winner[q] = winner_q;
   end
 
+  // winners by input VC
   always_comb begin
     won = '0;
     for (int q = 0; q < NUM_PORTS; q++) begin
@@ -164,7 +157,7 @@ module rtr_vc_alloc
     end
   end
 
-  // the VC that the switch allocator picked at each input port, and its target
+  // switch allocator picks
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_pick
     logic [NUM_VCS-1:0] pick;
 
@@ -183,56 +176,62 @@ module rtr_vc_alloc
     end
   end
 
-  // hand-over and next state by input VC
+  // A successor drops its reservation and asks again when any owner is released, or
+  // when its request stops naming its target. The input ports never release an owner
+  // whose tail is at the front and keep a waiting request on its front packet, so both
+  // only guard the allocator.
+  assign owner_released = |(owned & release_vc);
+
+  // hand-over and next state
   for (genvar i = 0; i < NUM_INPUT_VCS; i++) begin : g_next
     localparam int PORT = i / NUM_VCS;
 
-    logic [2:0]           wanted_port;
-    logic [NUM_VCS-1:0]   wanted_vc;
-    logic [NUM_PORTS-1:0] wanted_port_hit;
-    logic [NUM_PORTS-1:0] source;
-    logic                 contender;
+    logic [NUM_PORTS-1:0] tail_match;
+    logic                 handed_over;
+    logic                 request_free;
     logic                 tail_granted;
-
-    // a reserved VC waits for its target, a new winner for its request
-    assign wanted_port = reserved[i] ? target_port[i] : request_port[i];
-    assign wanted_vc = reserved[i] ? target_vc[i] : request_vc_hit[i];
+    logic                 contender;
+    logic                 takes;
 
     // Only owners make switch requests, so a tail picked at input port p belongs to
-    // the owner of the picked VC's target, and the late grant only has to select it.
-    for (genvar p = 0; p < NUM_PORTS; p++) begin : g_source
-      assign source[p] = (pick_port[p] == wanted_port) & |(pick_tail_vc[p] & wanted_vc);
-      assign wanted_port_hit[p] = wanted_port == 3'(p);
+    // the owner of the picked VC's target, and the late grant only selects a port.
+    for (genvar p = 0; p < NUM_PORTS; p++) begin : g_tail_match
+      assign tail_match[p] = (pick_port[p] == request_port[i]) & |(pick_tail_vc[p] & request_vc_hit[i]);
     end
 
-    assign handed_over[i] = |(sa_grant & source);
+    assign handed_over = |(sa_grant & tail_match);
 
+    // requested VC without owner
     always_comb begin
-      wanted_free[i] = 1'b1;
+      request_free = 1'b1;
       for (int q = 0; q < NUM_PORTS; q++) begin
-        wanted_free[i] = wanted_free[i] & ~(wanted_port_hit[q] & |(wanted_vc & occupied[q]));
+        request_free = request_free & ~(request_port_hit[i][q] & |(request_vc_hit[i] & occupied[q]));
       end
     end
 
     assign tail_granted = sa_grant[PORT] & tail_pick[i];
     assign newcomer[i] = won[i] & ~owned[i];
-    assign contender = (reserved[i] & ~lost[i]) | newcomer[i];
 
-    assign owned_next[i] = (owned[i] & ~lost[i] & (self_successor[i] | won[i] | ~tail_granted))
-                         | (contender & (wanted_free[i] | handed_over[i]));
-    assign reserved_next[i] = contender & ~wanted_free[i] & ~handed_over[i];
-    assign self_successor_next[i] = owned[i] & ~lost[i] & (self_successor[i] | won[i]) & ~tail_granted;
+    assign contender = (reserved[i] & ~owned[i] & ~lost[i] & on_target[i] & ~owner_released)
+                     | newcomer[i];
+    assign takes = (~reserved[i] & request_free) | handed_over;
+
+    assign owned_next[i] = (owned[i] & ~lost[i] & (reserved[i] | won[i] | ~tail_granted))
+                         | (contender & takes);
+    assign reserved_next[i] = (owned[i] & ~lost[i] & (reserved[i] | won[i]) & ~tail_granted)
+                            | (contender & ~takes);
   end
 
-  // The gate opens on any tail pick rather than a granted tail, to keep the late grant
-  // off its enable.
+  // The gate opens on any picked tail, granted or not, to keep the late grant off its
+  // enable.
   logic state_enable;
   logic gated_clock;
 
   assign state_enable = reset
                       | (|request)
+                      | (|release_vc)
                       | (|sa_grant_tail)
-                      | (|((owned | reserved) & lost));
+                      | ~&usable;
 
   rtr_clock_gate u_clock_gate (
     .clk         (clk),
@@ -241,26 +240,37 @@ module rtr_vc_alloc
     .gated_clock (gated_clock)
   );
 
+  // state registers
   always_ff @(posedge gated_clock) begin
     if (reset) begin
       owned <= '0;
       reserved <= '0;
-      self_successor <= '0;
     end else begin
       owned <= owned_next;
       reserved <= reserved_next;
-      self_successor <= self_successor_next;
     end
   end
 
-  // output VC held or waited for
-  always_ff @(posedge gated_clock) begin
-    for (int i = 0; i < NUM_INPUT_VCS; i++) begin
-      if (newcomer[i]) begin
-        target_port[i] <= request_port[i];
-        target_vc[i] <= request_vc_hit[i];
-      end
+  // held or wanted output VC
+  for (genvar i = 0; i < NUM_INPUT_VCS; i++) begin : g_target
+    logic               target_clock;
+    logic [2:0]         port_q;
+    logic [NUM_VCS-1:0] vc_q;
+
+    rtr_clock_gate u_target_gate (
+      .clk         (clk),
+      .enable      (newcomer[i]),
+      .test_enable (scan_mode),
+      .gated_clock (target_clock)
+    );
+
+    always_ff @(posedge target_clock) begin
+      port_q <= request_port[i];
+      vc_q <= request_vc_hit[i];
     end
+
+    assign target_port[i] = port_q;
+    assign target_vc[i] = vc_q;
   end
 
 endmodule
