@@ -1,0 +1,19 @@
+# Coquille-RTR
+
+.PHONY: help
+help:
+	@echo "make synth                synthesis at the slow corner"
+	@echo "make floorplan            outline, rows and tracks"
+	@echo "make macros               macro placement"
+	@echo "make pins                 pin placement"
+	@echo "make power                taps and power grid"
+	@echo "make scan                 scan flops and chains"
+	@echo "make global               global placement"
+	@echo "make place                repair and detailed placement"
+	@echo "make cts, make route      clock tree and routing (prepared)"
+	@echo "make ci-flow              the flow through global placement, as CI runs it"
+	@echo "make check-floorplan      floorplan and scan targets on the placed design"
+	@echo "make check-floorplan-bad  the same check on a broken case, which it must refuse"
+	@echo "make picture              layout picture of a stage (PICTURE_STAGE, default place)"
+
+include flow/flow.mk

@@ -1,0 +1,66 @@
+# Coquille-RTR implementation settings, by stage
+
+# Design and kit
+export DESIGN_NAME = coquille_rtr
+export PLATFORM = asap7
+export RTL_FILES ?= rtl/rtr_pkg.sv $(filter-out rtl/rtr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+export VERILOG_FILES = $(abspath $(RTL_FILES))
+export SDC_FILE = $(abspath constraints/func.sdc)
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Memories, with their typical-only Liberty in both corners
+export MEMORIES = fakeregfile_64x64 fakeram_256x64 fakeram_256x128
+export ADDITIONAL_LEFS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)
+export ADDITIONAL_LIBS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+export CORNER = WC
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# Floorplan
+export CORE_UTILIZATION = 46
+export CORE_ASPECT_RATIO = 1.5
+export CORE_MARGIN = 1.08
+
+# Macros
+export MACRO_COLUMN_CHANNEL = 20
+export MACRO_ROW_CHANNEL = 10
+export MACRO_STACK_GAP = 1.08
+export MACRO_KEEPOUT = 1.08
+export MACRO_PIN_CHANNEL = 5
+
+# Pins
+export FLIT_SIDE_LAYER = M6
+export FLIT_TOP_LAYER = M7
+export PIN_SIDE_LAYER = M6
+export PIN_TOP_LAYER = M7
+
+# Power grid straps: width, spacing, pitch and offset in um. The M8 straps are narrow and close, so that
+# the M5 runs up to them stay short, and the M9 straps are the block's supply pins.
+export STRAPS_M5 = 0.12 0.072 5.4 0.3
+export STRAPS_M6 = 0.288 0.096 5.4 0.513
+export STRAPS_M8 = 0.8 1.9 5.4 1.6
+export STRAPS_M9 = 1.6 9.2 21.6 5.0
+export MACRO_STRAPS_M5 = 0.12 0.96 2.16 0.3
+export TAP_DISTANCE = 25
+
+# Scan
+export SCAN_CHAINS = 16
+export SCAN_FABRIC_CHAIN = 15
+
+# Placement
+export PLACE_DENSITY = 0.60
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export GDS_ALLOW_EMPTY = fake.*

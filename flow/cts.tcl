@@ -1,0 +1,87 @@
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage place
+estimate_parasitics -placement
+
+# The SRAM clock pins come off the tree builder's macro tree, which would clock them well before
+# the registers. They are cut here and hung on the nearest leaf of the register tree afterwards.
+set memory_clocks {}
+foreach macro [find_macros] {
+  foreach iterm [$macro getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+      lappend memory_clocks $iterm
+      $iterm disconnect
+    }
+  }
+}
+
+# Gated branches are listed with the free ones, so the builder balances them together.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable -balance_levels -repair_clock_nets
+
+# Only leaves of the free tree qualify: a leaf behind a clock gate would stop the memory with it.
+proc behind_gate {inst} {
+  while 1 {
+    set net [[$inst findITerm A] getNet]
+    if {[llength [$net getBTerms]]} {
+      return 0
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+      }
+    }
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return 1
+    }
+  }
+}
+set leaves {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clkbuf_leaf_* [$inst getName]] && ![behind_gate $inst]} {
+    lappend leaves $inst
+  }
+}
+foreach iterm $memory_clocks {
+  lassign [$iterm getAvgXY] found x y
+  set nearest ""
+  set best 1e18
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  foreach output [$nearest getITerms] {
+    if {[$output isOutputSignal]} {
+      $iterm connect [$output getNet]
+    }
+  }
+}
+
+# Port budgets follow the tree from here on.
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+
+global_connect
+check_macros
+check_supplies
+check_constraints
+
+estimate_parasitics -placement
+report_timing_summary cts
+with_output_to_variable clocks {
+  report_clock_skew
+  report_clock_latency
+}
+write_report cts_clocks.txt $clocks
+save_stage cts

@@ -1,0 +1,92 @@
+# Implementation flow: synthesis through placement, with clock tree and routing prepared
+
+FLOW_HOME ?= /opt/orfs/flow
+space := $(subst ,, )
+FLOW_BUILD ?= build/flow
+NUM_CORES ?= 8
+export FLOW_DIR = $(abspath $(FLOW_BUILD))
+
+# The platform overwrites DONT_USE_CELLS, so it goes on the command line. DFFHQx4 has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(FLOW_DIR)/orfs \
+  LOG_DIR=$(FLOW_DIR)/logs \
+  NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+FLOW_STAGES = floorplan macros pins power scan global place cts route
+
+# Each stage restarts when the content of its inputs changes, not their dates. Synthesis reads
+# only its own settings, so that a change further down the flow leaves the netlist alone.
+FLOW_COMMON = flow/config.mk
+FLOW_SETTINGS = $(RTL_FILES) $(FLOW_DONT_USE)
+SYNTH_SETTINGS = DESIGN_NAME PLATFORM RTL_FILES VERILOG_FILES ASAP7_USE_VT MEMORIES ADDITIONAL_LEFS ADDITIONAL_LIBS \
+  CORNER SYNTH_HDL_FRONTEND SYNTH_ARGS ADDER_MAP_FILE ABC_CLOCK_PERIOD_IN_PS
+synth_inputs = $(or $(RTL_FILES),rtl/rtr_pkg.sv $(filter-out rtl/rtr_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+floorplan_inputs = $(FLOW_COMMON) flow/common.tcl flow/floorplan.tcl $(wildcard constraints/*.sdc)
+macros_inputs = $(FLOW_COMMON) flow/common.tcl flow/macros.tcl
+pins_inputs = $(FLOW_COMMON) flow/common.tcl flow/pins.tcl
+power_inputs = $(FLOW_COMMON) flow/common.tcl flow/power.tcl
+scan_inputs = $(FLOW_COMMON) flow/common.tcl flow/scan.tcl $(wildcard constraints/*.sdc)
+global_inputs = $(FLOW_COMMON) flow/common.tcl flow/global.tcl $(wildcard constraints/*.sdc)
+place_inputs = $(FLOW_COMMON) flow/common.tcl flow/place.tcl $(wildcard constraints/*.sdc)
+cts_inputs = $(FLOW_COMMON) flow/common.tcl flow/cts.tcl $(wildcard constraints/*.sdc)
+route_inputs = $(FLOW_COMMON) flow/common.tcl flow/route.tcl $(wildcard constraints/*.sdc)
+
+$(FLOW_DIR)/hash/%: FORCE
+	@mkdir -p $(@D)
+	@{ echo '$(FLOW_SETTINGS)'; sha1sum $($*_inputs); \
+	  grep -E '^export ($(subst $(space),|,$(strip $(SYNTH_SETTINGS)))) ' flow/config.mk; } | sha1sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
+
+# Synthesis
+$(FLOW_DIR)/synth.v: $(FLOW_DIR)/hash/synth
+	$(ORFS) do-yosys-canonicalize do-yosys
+	cp $(FLOW_DIR)/orfs/results/asap7/coquille_rtr/base/1_2_yosys.v $@
+	cp $(FLOW_DIR)/orfs/reports/asap7/coquille_rtr/base/synth_stat.txt $(FLOW_DIR)/synth_stat.txt
+
+# Stages after synthesis, each from the one before
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/synth.v
+$(FLOW_DIR)/macros.odb: $(FLOW_DIR)/floorplan.odb
+$(FLOW_DIR)/pins.odb: $(FLOW_DIR)/macros.odb
+$(FLOW_DIR)/power.odb: $(FLOW_DIR)/pins.odb
+$(FLOW_DIR)/scan.odb: $(FLOW_DIR)/power.odb
+$(FLOW_DIR)/global.odb: $(FLOW_DIR)/scan.odb
+$(FLOW_DIR)/place.odb: $(FLOW_DIR)/global.odb
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/place.odb
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/cts.odb
+
+$(foreach stage,$(FLOW_STAGES),$(FLOW_DIR)/$(stage).odb): $(FLOW_DIR)/%.odb: $(FLOW_DIR)/hash/%
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$*.tcl RUN_LOG_NAME_STEM=$*
+
+.PHONY: synth floorplan macros pins power scan global place cts route ci-flow finish picture check-floorplan check-floorplan-bad FORCE
+synth: $(FLOW_DIR)/synth.v
+$(FLOW_STAGES): %: $(FLOW_DIR)/%.odb
+
+# CI runs the flow through global placement.
+ci-flow: global
+
+# Picture of a stage, in the reports folder
+PICTURE_STAGE ?= place
+picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture PICTURE_STAGE=$(PICTURE_STAGE)
+
+finish:
+	@echo "finish: fill, GDS and hand-off views follow once routing is run" >&2
+	@false
+
+# Floorplan and scan targets, on the placed design or a later one
+FLOORPLAN_DESIGN ?= $(FLOW_DIR)/global.odb
+check-floorplan: $(FLOORPLAN_DESIGN)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_DESIGN=$(abspath $<)
+
+# A broken floorplan, which the check must refuse
+check-floorplan-bad:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/bad_floorplan.tcl RUN_LOG_NAME_STEM=bad_floorplan \
+	  CHECK_DESIGN=$(FLOW_DIR)/bad_floorplan.odb
+	@if $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_bad_floorplan \
+	  CHECK_DESIGN=$(FLOW_DIR)/bad_floorplan.odb; then \
+	  echo "check-floorplan passed a broken floorplan" >&2; exit 1; \
+	else echo "check-floorplan refused the broken floorplan"; fi

@@ -1,0 +1,12 @@
+# Layout picture of one stage, through KLayout
+set stage $::env(PICTURE_STAGE)
+read_db [file join $::env(FLOW_DIR) $stage.odb]
+set def [file join $::env(FLOW_DIR) $stage.def]
+write_def $def
+
+set lefs [list $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)]
+set png [file join $::env(FLOW_DIR) reports $stage.png]
+exec klayout -zz -r [file join [file dirname [info script]] picture.py] \
+  -rd layout=$def -rd lefs=[join $lefs] -rd png=$png
+file delete $def
+puts "wrote $png"
