@@ -2,6 +2,11 @@
 
 .PHONY: help
 help:
+	@echo "make test         everything that CI runs (bench, mutants, flow through global placement, checks)"
+	@echo "make bench        sign-off of the sources: lock, design and every bench run"
+	@echo "make mutants      mutation check of the bench"
+	@echo "make early        early sign-off of the globally placed database"
+	@echo "make model        the Murphi models of the link and the pipeline (outside CI)"
 	@echo "make synth                synthesis at the slow corner"
 	@echo "make floorplan            outline, rows and tracks"
 	@echo "make macros               macro placement"
@@ -17,3 +22,5 @@ help:
 	@echo "make picture              layout picture of a stage (PICTURE_STAGE, default place)"
 
 include flow/flow.mk
+include verify.mk
+include murphi/model.mk

@@ -2,7 +2,7 @@
 module coquille_rtr
   import rtr_pkg::*;
 #(
-  parameter int UPDATE_WIDTH = 16
+  parameter int UPDATE_WIDTH = 8
 ) (
   input  logic         clk_router,
   input  logic         clk_fabric,
@@ -405,6 +405,7 @@ module coquille_rtr
     .sa_grant_vc     (sa_grant_vc),
     .sa_grant_tail   (sa_grant_tail),
     .usable          (usable),
+    .tx_ready        (tx_ready[5:0]),
     .owned           (vc_owned)
   );
 

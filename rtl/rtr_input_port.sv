@@ -1,8 +1,9 @@
 // Input port: flits from the pins are classified in the input register, written into
 // their VC's region of the buffer and, for a new head, looked up in the port's route
-// table. The result is kept in flops beside the entry until the head reaches the front
-// of its VC, where it drives the VC and switch requests; granted flits are read into
-// the BR register. Cuts, drops, drains and repeated lookups work on the same VC state.
+// table, whose result is kept in flops beside the entry. Each VC keeps copies of its
+// front entry and of the entry behind it in flops, together with its request flags,
+// all formed a cycle ahead with the late switch grant as the last select, so the
+// allocators see flops and a few gates only.
 module rtr_input_port
   import rtr_pkg::*;
 #(
@@ -78,13 +79,17 @@ module rtr_input_port
 
   localparam bit LOCAL = PORT == PORT_LOC;
 
-  // VC 2 arrivals on xn, yn and zn travel in the positive direction
+  // VC 2 arrivals on xn, yn and zn travel in the positive direction.
   localparam bit ESCAPE_POSITIVE = PORT % 2 == 1;
 
   // A stranded packet is looked up again only after the rewrite has been idle this
   // many cycles, so the fault map can start its rewrite and the re-inject unit can
   // claim the packet first.
   localparam int STRANDED_WAIT = 8;
+
+  // Route compute marks a flood flit whose leave port has gone with VC 3 on port 7.
+  // It is dropped like an unreachable packet but not counted as one.
+  localparam logic [1:0] QUIET_DROP_VC = 2'd3;
 
   localparam logic [FLIT_WIDTH-1:0] MARK_FLIT = FLIT_WIDTH'(1) << MARK_BIT;
 
@@ -96,15 +101,48 @@ module rtr_input_port
     return vc == 0 ? VC0_SLOTS : vc == 1 ? VC1_SLOTS : VC2_SLOTS;
   endfunction
 
+  function automatic int region_of(input int entry);
+    return entry < VC1_BASE ? 0 : entry < VC2_BASE ? 1 : 2;
+  endfunction
+
+  // flags and route of one buffer entry
+  typedef struct packed {
+    logic       head;
+    logic       tail;
+    logic       mark;
+    logic       valid;
+    logic [4:0] route;
+  } entry_t;
+
+  // an entry after this cycle's route write and buffer write
+  function automatic entry_t refresh(input entry_t current, input logic routed, input logic [4:0] route,
+                                     input logic written, input entry_t arriving);
+    entry_t result;
+    result = current;
+    if (routed) begin
+      result.valid = 1'b1;
+      result.route = route;
+    end
+    if (written) begin
+      result = arriving;
+    end
+    return result;
+  endfunction
+
+  // the local port always usable, port 7 never
+  logic [7:0] port_usable;
+
+  assign port_usable = {1'b0, 1'b1, usable};
+
   // input register
   logic [FLIT_WIDTH-1:0] in_flit_q;
   logic                  in_valid_q;
   logic [1:0]            in_vc_q;
+  logic [NUM_VCS-1:0]    vc_hit;
   logic                  in_head_q;
   logic                  in_tail_q;
   logic                  in_phase_q;
   logic                  link_up_q;
-  logic                  escape_room;
   logic                  inject_take;
 
   // link state of the receive side
@@ -112,6 +150,7 @@ module rtr_input_port
   logic                  active_q;
   logic                  run;
   logic                  returns_enabled;
+  logic                  link_cut;
   logic                  link_cut_q;
   logic                  cut_init_q;
 
@@ -121,7 +160,6 @@ module rtr_input_port
   logic                  internal_flit;
   logic                  control_flit;
   logic                  accepted;
-  logic [NUM_VCS-1:0]    vc_hit;
   logic                  selected_open;
   logic                  selected_discard;
   logic                  link_down_flit;
@@ -132,25 +170,30 @@ module rtr_input_port
   logic                  discard_credit;
   logic                  discard_end;
   logic [5:0]            write_address;
+  logic [4:0]            write_index;
+  entry_t                arriving;
 
   // per-VC state seen by the port
+  logic [NUM_VCS-1:0]      vc_write;
   logic [NUM_VCS-1:0]      vc_open;
   logic [NUM_VCS-1:0]      vc_discard;
   logic [NUM_VCS-1:0]      vc_draining;
+  logic [NUM_VCS-1:0]      vc_draining_next;
   logic [NUM_VCS-1:0]      vc_mark_pending;
-  logic [NUM_VCS-1:0]      vc_front_head;
-  logic [NUM_VCS-1:0]      vc_front_tail;
-  logic [NUM_VCS-1:0]      vc_front_mark;
-  logic [NUM_VCS-1:0]      vc_front_phase;
+  logic [NUM_VCS-1:0]      vc_read_head;
+  logic [NUM_VCS-1:0]      vc_read_tail;
+  logic [NUM_VCS-1:0]      vc_read_phase;
   logic [NUM_VCS-1:0][4:0] vc_packet_route;
   logic [NUM_VCS-1:0][5:0] vc_read_address;
+  logic [NUM_VCS-1:0][4:0] vc_read_pointer;
   logic [NUM_VCS-1:0][5:0] vc_write_address;
+  logic [NUM_VCS-1:0][4:0] vc_write_pointer;
   logic [NUM_VCS-1:0]      vc_want_relookup;
   logic [NUM_VCS-1:0]      vc_stranded;
   logic [NUM_VCS-1:0]      vc_cut;
-  logic [NUM_VCS-1:0]      vc_drop_start;
+  logic [NUM_VCS-1:0]      vc_drop;
   logic [NUM_VCS-1:0]      vc_credit_return;
-  logic [4:0]              escape_occupancy;
+  logic                    escape_room;
   logic [NUM_VCS-1:0]      owned_q;
 
   // per-entry flags and routes
@@ -159,13 +202,15 @@ module rtr_input_port
   logic [BUFFER_DEPTH-1:0]      entry_mark;
   logic [BUFFER_DEPTH-1:0]      entry_valid;
   logic [BUFFER_DEPTH-1:0][4:0] entry_route;
-  logic [VC2_SLOTS-1:0]         entry_phase;
+  logic [BUFFER_DEPTH-1:0]      entry_written;
+  logic [BUFFER_DEPTH-1:0]      entry_routed;
   logic                         flag_clock;
   logic                         route_clock;
 
   // buffer read
   logic                    drain_active;
-  logic                    read_blocked;
+  logic                    drain_active_next;
+  logic [NUM_VCS-1:0]      grant_select;
   logic [NUM_VCS-1:0]      read_select;
   logic                    buffer_read_enable;
   logic [5:0]              buffer_read_address;
@@ -182,13 +227,15 @@ module rtr_input_port
   logic                    relookup_start;
   logic [1:0]              relookup_pick;
   logic [1:0]              relookup_vc_q;
+  logic [NUM_VCS-1:0]      peek_select_q;
   logic                    peek_q;
-  logic                    fetch_q;
   logic                    lookup_q;
 
   // stranded packets looked up again
   logic [2:0]              stranded_wait;
   logic                    any_stranded;
+  logic [NUM_VCS-1:0]      clear_pick;
+  logic [NUM_VCS-1:0]      clear_pick_q;
   logic [NUM_VCS-1:0]      stranded_clear;
 
   // route table port
@@ -197,22 +244,21 @@ module rtr_input_port
   logic                    access_read_q;
   logic [4:0]              access_wait;
   logic                    access_urgent;
+  logic                    access_first;
+  logic                    head_arriving;
   logic                    table_lookup;
   logic                    table_relookup;
   logic                    table_access;
   logic                    table_enable;
   logic                    table_write_enable;
   logic [7:0]              table_address;
-  logic [7:0]              head_table_address;
-  logic [7:0]              peek_table_address;
   logic [TABLE_WIDTH-1:0]  table_data;
   logic [TABLE_WIDTH-1:0]  table_read_data;
   logic                    access_clock;
 
   // route compute stage
   logic                    rc_valid;
-  logic                    rc_relookup;
-  logic [5:0]              rc_entry;
+  logic [4:0]              rc_index;
   logic [1:0]              rc_vc;
   logic [11:0]             rc_dest;
   logic                    rc_phase;
@@ -222,8 +268,8 @@ module rtr_input_port
   logic [2:0]              route_port;
   logic [1:0]              route_vc;
 
-  // the local port takes an internal flit in a cycle that the network interface leaves free
-  assign escape_room = escape_occupancy != 5'(VC2_SLOTS);
+  // Input register, with internal flits on the local port. The network interface never
+  // sends on VC 2, so such a flit is dropped here and returns no credit.
   assign inject_take = LOCAL && !in_valid && inject_valid && !inject_accept && escape_room;
 
   always_ff @(posedge clk) begin
@@ -236,11 +282,13 @@ module rtr_input_port
     end
     in_flit_q <= LOCAL && !in_valid ? inject_flit : in_flit;
     in_vc_q <= LOCAL && !in_valid ? 2'(VC_ESCAPE) : in_vc;
+    for (int v = 0; v < NUM_VCS; v++) begin
+      vc_hit[v] <= LOCAL && !in_valid ? v == VC_ESCAPE : in_vc == 2'(v);
+    end
     in_head_q <= LOCAL && !in_valid ? inject_head : in_head;
     in_tail_q <= LOCAL && !in_valid ? inject_tail : in_tail;
     in_phase_q <= LOCAL ? inject_phase : ESCAPE_POSITIVE;
   end
-
 
   // link bring-up
   assign active = link_up_q && link_enable && router_open;
@@ -253,6 +301,8 @@ module rtr_input_port
   assign init_seen = control_flit && !in_type[0] && active;
   assign ack_seen = control_flit && in_type[0];
   assign seen_sequence = in_flit_q[SEQUENCE_LSB +: SEQUENCE_WIDTH];
+
+  assign link_cut = (active_q && !active) || init_seen;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -267,19 +317,13 @@ module rtr_input_port
       active_q <= active;
       run <= active && (run || init_seen);
       returns_enabled <= active && !init_seen && (returns_enabled || ack_sent);
-      link_cut_q <= (active_q && !active) || init_seen;
+      link_cut_q <= link_cut;
       cut_init_q <= init_seen;
     end
   end
 
   // classification of the arriving flit
   assign accepted = in_valid_q && !control_flit && (internal_flit || (run && active));
-
-  always_comb begin
-    for (int v = 0; v < NUM_VCS; v++) begin
-      vc_hit[v] = in_vc_q == 2'(v);
-    end
-  end
 
   assign selected_open = |(vc_hit & vc_open);
   assign selected_discard = |(vc_hit & vc_discard);
@@ -296,30 +340,31 @@ module rtr_input_port
   assign link_down_seen = accepted && !selected_discard && !selected_open && link_down_flit;
   assign link_down_id = {in_flit_q[LINK_DIM_LSB +: 2], in_flit_q[LINK_NODE_LSB +: 12]};
 
+  assign vc_write = {NUM_VCS{write_flit}} & vc_hit;
+
+  assign arriving = '{head: write_new_head, tail: write_tail, mark: write_mark, valid: 1'b0, route: '0};
+
   always_comb begin
     write_address = '0;
+    write_index = '0;
     for (int v = 0; v < NUM_VCS; v++) begin
       write_address |= vc_hit[v] ? vc_write_address[v] : 6'd0;
+      write_index |= vc_hit[v] ? vc_write_pointer[v] : 5'd0;
     end
   end
 
-  // buffer read: a switch grant, a peek for a repeated lookup, or a drained flit
+  // buffer read
   assign drain_active = |vc_draining;
-  assign read_blocked = peek_q || drain_active || link_cut_q;
+  assign drain_active_next = |vc_draining_next;
 
-  always_comb begin
-    for (int v = 0; v < NUM_VCS; v++) begin
-      read_select[v] = (sa_grant && sa_grant_vc == 2'(v))
-                       || (peek_q && relookup_vc_q == 2'(v))
-                       || (vc_draining[v] && !peek_q);
-    end
-  end
-
-  // The grant arrives late in the cycle, so the read address is a flat AND-OR of the
-  // three read pointers.
+  // The switch grant arrives late in the cycle, so the read address is a flat AND-OR
+  // of the three registered read addresses. A peek or a drain never meets a grant,
+  // because both hold every switch request of the port.
   always_comb begin
     buffer_read_address = '0;
     for (int v = 0; v < NUM_VCS; v++) begin
+      grant_select[v] = sa_grant && sa_grant_vc == 2'(v);
+      read_select[v] = grant_select[v] || peek_select_q[v] || (vc_draining[v] && !peek_q);
       buffer_read_address |= read_select[v] ? vc_read_address[v] : 6'd0;
     end
   end
@@ -349,10 +394,10 @@ module rtr_input_port
     end else begin
       read_valid_q <= sa_grant;
       read_drain_q <= drain_active && !peek_q;
-      read_mark_q <= sa_grant && |(read_select & vc_mark_pending);
-      read_head_q <= |(read_select & (vc_front_head | vc_front_mark | vc_mark_pending));
-      read_tail_q <= |(read_select & (vc_front_tail | vc_mark_pending));
-      read_phase_q <= |(read_select & vc_front_phase);
+      read_mark_q <= |(grant_select & vc_mark_pending);
+      read_head_q <= |(read_select & vc_read_head);
+      read_tail_q <= |(read_select & vc_read_tail);
+      read_phase_q <= |(read_select & vc_read_phase);
       read_route_q <= '0;
       for (int v = 0; v < NUM_VCS; v++) begin
         if (read_select[v]) begin
@@ -384,7 +429,7 @@ module rtr_input_port
     br_flit <= read_mark_q ? MARK_FLIT : buffer_read_data;
   end
 
-  // repeated lookup: peek, fetch into BR, table read, route compute
+  // repeated lookup: peek at the front head, then read the table from the read data
   always_comb begin
     relookup_pick = 2'd0;
     for (int v = NUM_VCS - 1; v >= 0; v--) begin
@@ -394,60 +439,71 @@ module rtr_input_port
     end
   end
 
-  assign relookup_start = !peek_q && !fetch_q && !lookup_q && |vc_want_relookup
+  assign relookup_start = !peek_q && !lookup_q && |vc_want_relookup
                           && !rewrite_busy && !drain_active && !link_cut_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       peek_q <= 1'b0;
-      fetch_q <= 1'b0;
+      peek_select_q <= '0;
       lookup_q <= 1'b0;
       relookup_vc_q <= '0;
     end else begin
       peek_q <= relookup_start;
-      fetch_q <= peek_q && !link_cut_q;
-      lookup_q <= fetch_q && !link_cut_q;
+      for (int v = 0; v < NUM_VCS; v++) begin
+        peek_select_q[v] <= relookup_start && relookup_pick == 2'(v);
+      end
+      lookup_q <= peek_q && !link_cut_q;
       if (relookup_start) begin
         relookup_vc_q <= relookup_pick;
       end
     end
   end
 
-  // stranded packets that nobody drains are looked up again
+  // Stranded packets not drained. The VC to clear is picked a cycle ahead and cleared
+  // only if it is still stranded and no drain has started on it meanwhile.
   assign any_stranded = |vc_stranded;
 
   always_comb begin
-    stranded_clear = '0;
+    clear_pick = '0;
     if (any_stranded && !rewrite_busy && stranded_wait == 3'(STRANDED_WAIT - 1)) begin
       for (int v = NUM_VCS - 1; v >= 0; v--) begin
         if (vc_stranded[v] && !drain_start[v]) begin
-          stranded_clear = NUM_VCS'(1) << v;
+          clear_pick = NUM_VCS'(1) << v;
         end
       end
     end
   end
 
+  assign stranded_clear = clear_pick_q & vc_stranded & ~drain_start & {NUM_VCS{!rewrite_busy}};
+
   always_ff @(posedge clk) begin
-    if (reset || !any_stranded || rewrite_busy || |stranded_clear) begin
+    if (reset) begin
+      clear_pick_q <= '0;
+    end else begin
+      clear_pick_q <= clear_pick;
+    end
+    if (reset || !any_stranded || rewrite_busy || |clear_pick) begin
       stranded_wait <= '0;
     end else if (stranded_wait != 3'(STRANDED_WAIT - 1)) begin
       stranded_wait <= stranded_wait + 3'd1;
     end
   end
 
-  // Table port: a rewrite owns it, then a head in BW, a repeated lookup and an AHB
-  // access, except that an access which has waited its patience goes first.
+  // Table port: a rewrite owns it, then a repeated lookup, a head in BW and an AHB
+  // access, except that an access which has waited its patience goes first. The
+  // repeated lookup wins over new heads so that a stream of them cannot starve it.
+  // The address is chosen from the input register before the flit is classified, so
+  // an access also waits for any head that turns out not to be written.
   assign access_busy = access_read_q || access_done;
   assign access_ready = access_request && !access_busy;
   assign access_urgent = access_wait == 5'(TABLE_ACCESS_PATIENCE);
+  assign access_first = access_urgent && access_ready;
+  assign head_arriving = in_valid_q && in_head_q;
 
-  assign table_lookup = !rewrite_busy && write_new_head && !(access_urgent && access_ready);
-  assign table_relookup = !rewrite_busy && lookup_q && !write_new_head && !(access_urgent && access_ready);
-  assign table_access = !rewrite_busy && access_ready && (access_urgent || (!write_new_head && !lookup_q));
-
-  // a table word holds the destinations that share y and z
-  assign head_table_address = in_flit_q[DEST_LSB + 4 +: 8];
-  assign peek_table_address = br_flit[DEST_LSB + 4 +: 8];
+  assign table_relookup = !rewrite_busy && lookup_q && !access_first;
+  assign table_lookup = !rewrite_busy && write_new_head && !lookup_q && !access_first;
+  assign table_access = !rewrite_busy && access_ready && (access_urgent || (!head_arriving && !lookup_q));
 
   always_comb begin
     table_enable = table_lookup || table_relookup || table_access;
@@ -459,10 +515,12 @@ module rtr_input_port
       table_write_enable = 1'b1;
       table_address = table_write_addr;
       table_data = table_write_data;
-    end else if (table_lookup) begin
-      table_address = head_table_address;
-    end else if (table_relookup) begin
-      table_address = peek_table_address;
+    end else if (access_first) begin
+      table_address = access_addr;
+    end else if (lookup_q) begin
+      table_address = buffer_read_data[DEST_LSB + 4 +: 8];
+    end else if (head_arriving) begin
+      table_address = in_flit_q[DEST_LSB + 4 +: 8];
     end
   end
 
@@ -502,28 +560,28 @@ module rtr_input_port
     access_read_data <= table_read_data;
   end
 
-  // route compute stage, loaded by a lookup from BW or from the BR register
+  // Route compute stage. Its operands follow the table address and count only with
+  // rc_valid.
   always_ff @(posedge clk) begin
     if (reset) begin
       rc_valid <= 1'b0;
     end else begin
       rc_valid <= table_lookup || table_relookup;
     end
-    rc_relookup <= table_relookup;
-    if (table_lookup) begin
-      rc_entry <= write_address;
+    if (lookup_q) begin
+      rc_index <= vc_read_pointer[relookup_vc_q];
+      rc_vc <= relookup_vc_q;
+      rc_dest <= buffer_read_data[DEST_LSB +: 12];
+      rc_phase <= read_phase_q;
+      rc_link_down <= LOCAL && relookup_vc_q == 2'(VC_ESCAPE) && buffer_read_data[TYPE_LSB +: 2] == TYPE_LINK_DOWN;
+      rc_leave_port <= buffer_read_data[LEAVE_PORT_LSB +: 3];
+    end else begin
+      rc_index <= write_index;
       rc_vc <= in_vc_q;
       rc_dest <= in_flit_q[DEST_LSB +: 12];
       rc_phase <= in_phase_q;
       rc_link_down <= LOCAL && vc_hit[VC_ESCAPE] && in_type == TYPE_LINK_DOWN;
       rc_leave_port <= in_flit_q[LEAVE_PORT_LSB +: 3];
-    end else begin
-      rc_entry <= vc_read_address[relookup_vc_q];
-      rc_vc <= relookup_vc_q;
-      rc_dest <= br_flit[DEST_LSB +: 12];
-      rc_phase <= br_phase;
-      rc_link_down <= LOCAL && relookup_vc_q == 2'(VC_ESCAPE) && br_flit[TYPE_LSB +: 2] == TYPE_LINK_DOWN;
-      rc_leave_port <= br_flit[LEAVE_PORT_LSB +: 3];
     end
   end
 
@@ -542,10 +600,19 @@ module rtr_input_port
     .route_vc       (route_vc)
   );
 
-  // a rewrite that started meanwhile leaves the route invalid
+  // A rewrite that has started since the table read leaves the route invalid.
   assign rc_write = rc_valid && !rewrite_busy && !link_cut_q;
 
-  // per-entry flag bank, written with the buffer
+  // entries written and routed this cycle
+  always_comb begin
+    for (int e = 0; e < BUFFER_DEPTH; e++) begin
+      entry_written[e] = vc_write[region_of(e)]
+                         && vc_write_pointer[region_of(e)] == 5'(e - region_base(region_of(e)));
+      entry_routed[e] = rc_write && rc_vc == 2'(region_of(e)) && rc_index == 5'(e - region_base(region_of(e)));
+    end
+  end
+
+  // per-entry flag bank
   rtr_clock_gate u_flag_gate (
     .clk         (clk),
     .enable      (write_flit || reset),
@@ -555,7 +622,7 @@ module rtr_input_port
 
   always_ff @(posedge flag_clock) begin
     for (int e = 0; e < BUFFER_DEPTH; e++) begin
-      if (write_flit && write_address == 6'(e)) begin
+      if (entry_written[e]) begin
         entry_head[e] <= write_new_head;
         entry_tail[e] <= write_tail;
         entry_mark[e] <= write_mark;
@@ -563,15 +630,7 @@ module rtr_input_port
     end
   end
 
-  always_ff @(posedge flag_clock) begin
-    for (int e = 0; e < VC2_SLOTS; e++) begin
-      if (write_flit && write_address == 6'(VC2_BASE + e)) begin
-        entry_phase[e] <= in_phase_q;
-      end
-    end
-  end
-
-  // per-entry route bank: cleared by a write, set by route compute
+  // per-entry route bank
   rtr_clock_gate u_route_gate (
     .clk         (clk),
     .enable      (write_flit || rc_write || reset),
@@ -581,12 +640,12 @@ module rtr_input_port
 
   always_ff @(posedge route_clock) begin
     for (int e = 0; e < BUFFER_DEPTH; e++) begin
-      if (rc_write && rc_entry == 6'(e)) begin
+      if (entry_routed[e]) begin
         entry_route[e] <= {route_port, route_vc};
       end
-      if (write_flit && write_address == 6'(e)) begin
+      if (entry_written[e]) begin
         entry_valid[e] <= 1'b0;
-      end else if (rc_write && rc_entry == 6'(e)) begin
+      end else if (entry_routed[e]) begin
         entry_valid[e] <= 1'b1;
       end
     end
@@ -598,54 +657,90 @@ module rtr_input_port
     localparam int SLOTS = region_slots(v);
     localparam int POINTER_WIDTH = $clog2(SLOTS);
 
-    // the local escape VC is written only by the router's own units
+    // The local escape VC is written only by the router's own units.
     localparam bit INTERNAL = LOCAL && v == VC_ESCAPE;
 
+    // request flags, registered a cycle ahead
+    typedef struct packed {
+      logic waiting;
+      logic stuck;
+      logic front_request;
+      logic next_request;
+      logic unstarted;
+      logic sa_ready;
+    } flags_t;
+
     logic [POINTER_WIDTH-1:0] read_pointer;
-    logic [POINTER_WIDTH-1:0] read_pointer_step;
+    logic [5:0]               read_address;
+    logic [4:0]               free;
+    logic                     nonempty;
+    logic [4:0]               tail_count;
+    logic                     whole;
+    entry_t                   front;
+    entry_t                   behind;
+    logic                     started;
+    logic                     mark_pending;
+    logic [4:0]               packet_route;
+    flags_t                   flags;
+
+    logic [POINTER_WIDTH-1:0] read_pointer_next;
+    logic [4:0]               free_next;
+    logic                     nonempty_next;
+    logic [4:0]               tail_count_next;
+    logic                     whole_next;
+    entry_t                   front_next;
+    entry_t                   behind_next;
+    logic                     started_next;
+    logic                     mark_pending_next;
+    logic [4:0]               packet_route_next;
+    flags_t                   flags_next [2];
+
     logic [POINTER_WIDTH-1:0] write_pointer;
     logic [POINTER_WIDTH-1:0] write_pointer_step;
     logic [POINTER_WIDTH-1:0] open_head;
-    logic [4:0]               occupancy;
-    logic [4:0]               occupancy_early;
-    logic [4:0]               tail_count;
-    logic [4:0]               tail_count_early;
     logic [3:0]               open_count;
     logic                     open;
     logic                     discard;
-    logic                     started;
     logic                     dropping;
-    logic                     mark_pending;
+    logic                     dropping_next;
     logic                     draining;
+    logic                     draining_next;
     logic                     stale;
-    logic                     route_stale;
-    logic [4:0]               packet_route;
+    logic                     stale_next;
+
+    logic [POINTER_WIDTH-1:0] read_pointer_step;
+    logic [POINTER_WIDTH-1:0] lookahead_pointer;
+    logic [4:0]               free_base;
+    logic [4:0]               free_up;
+    logic [4:0]               free_down;
+    logic [4:0]               tail_up;
+    logic [4:0]               tail_down;
+    logic                     routed_some;
+    entry_t [2:0]             candidate;
+    logic [2:0]               routable;
+    logic [1:0]               reachable;
+    logic                     granted;
+    logic                     advance;
 
     logic [SLOTS-1:0]         region_head;
     logic [SLOTS-1:0]         region_tail;
     logic [SLOTS-1:0]         region_mark;
     logic [SLOTS-1:0]         region_valid;
     logic [SLOTS-1:0][4:0]    region_route;
-
-    logic                     nonempty;
-    logic                     has_next;
-    logic                     front_head;
-    logic                     front_tail;
-    logic [POINTER_WIDTH-1:0] route_pointer;
-    logic                     route_valid;
-    logic [4:0]               route;
-    logic                     front_usable;
+    entry_t                   lookahead;
+    entry_t                   front_update;
+    entry_t                   behind_update;
+    entry_t                   lookahead_update;
+    logic [2:0]               written_at;
+    logic [2:0]               routed_at;
 
     logic                     write_here;
     logic                     tail_here;
     logic                     open_after_write;
-    logic                     grant_here;
-    logic                     grant_flit;
     logic                     drop_start;
     logic                     drop_pop;
     logic                     drain_read;
     logic                     pop_early;
-    logic                     waiting_front;
     logic                     drain_accept;
     logic                     front_open;
     logic                     receive_cut;
@@ -654,118 +749,337 @@ module rtr_input_port
     logic                     output_cut;
     logic                     cut_to_discard;
     logic                     stale_release;
-    logic                     request_blocked;
-    logic                     front_request;
-    logic                     next_request;
 
-    assign vc_read_address[v] = 6'(BASE) + 6'(read_pointer);
+    assign vc_read_address[v] = read_address;
+
+    // The read address goes to the regfiles straight from flops. Only VC 1 keeps it in
+    // flops of its own, because the pointers of the other two are simply ORed onto
+    // their base.
+    if (BASE % (1 << POINTER_WIDTH) == 0) begin : g_aligned
+      assign read_address = 6'(BASE) | 6'(read_pointer);
+    end else begin : g_offset
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          read_address <= 6'(BASE);
+        end else if (advance) begin
+          read_address <= read_address == 6'(BASE + SLOTS - 1) ? 6'(BASE) : read_address + 6'd1;
+        end
+      end
+    end
+    assign vc_read_pointer[v] = 5'(read_pointer);
     assign vc_write_address[v] = 6'(BASE) + 6'(write_pointer);
+    assign vc_write_pointer[v] = 5'(write_pointer);
 
     assign read_pointer_step = read_pointer == POINTER_WIDTH'(SLOTS - 1) ? '0 : read_pointer + 1'b1;
+    assign lookahead_pointer = read_pointer_step == POINTER_WIDTH'(SLOTS - 1) ? '0 : read_pointer_step + 1'b1;
     assign write_pointer_step = write_pointer == POINTER_WIDTH'(SLOTS - 1) ? '0 : write_pointer + 1'b1;
 
-    // front entry, and the route of the front packet or, for a VC that owns its
-    // output VC, of the packet behind it
+    // entry two places behind the front
     assign region_head = entry_head[BASE +: SLOTS];
     assign region_tail = entry_tail[BASE +: SLOTS];
     assign region_mark = entry_mark[BASE +: SLOTS];
     assign region_valid = entry_valid[BASE +: SLOTS];
     assign region_route = entry_route[BASE +: SLOTS];
 
-    assign nonempty = occupancy != '0;
-    assign has_next = occupancy[4:1] != '0;
-    assign front_head = region_head[read_pointer];
-    assign front_tail = region_tail[read_pointer];
-    assign route_pointer = vc_owned[v] ? read_pointer_step : read_pointer;
-    assign route_valid = region_valid[route_pointer] && !route_stale;
-    assign route = region_route[route_pointer];
-
-    assign vc_front_head[v] = front_head;
-    assign vc_front_tail[v] = front_tail;
-    assign vc_front_mark[v] = region_mark[read_pointer];
-
-    if (v == VC_ESCAPE) begin : g_escape_phase
-      assign vc_front_phase[v] = LOCAL ? entry_phase[read_pointer] : ESCAPE_POSITIVE;
-    end else begin : g_regular_phase
-      assign vc_front_phase[v] = 1'b0;
+    always_comb begin
+      lookahead.head = region_head[lookahead_pointer];
+      lookahead.tail = region_tail[lookahead_pointer];
+      lookahead.mark = region_mark[lookahead_pointer];
+      lookahead.valid = region_valid[lookahead_pointer];
+      lookahead.route = region_route[lookahead_pointer];
     end
 
-    // port 7 is never usable, the local port always
-    assign front_usable = route[4:2] == 3'(PORT_LOC) || (route[4:2] != PORT_NONE && usable[route[4:2]]);
+    // This cycle's buffer write lands at the front plus the occupancy, and the route
+    // write at the entry that route compute names.
+    always_comb begin
+      for (int k = 0; k < 3; k++) begin
+        written_at[k] = write_here && free == 5'(SLOTS - k);
+      end
+      routed_at[0] = rc_write && rc_vc == 2'(v) && rc_index == 5'(read_pointer);
+      routed_at[1] = rc_write && rc_vc == 2'(v) && rc_index == 5'(read_pointer_step);
+      routed_at[2] = rc_write && rc_vc == 2'(v) && rc_index == 5'(lookahead_pointer);
+    end
+
+    assign front_update = refresh(front, routed_at[0], {route_port, route_vc}, written_at[0], arriving);
+    assign behind_update = refresh(behind, routed_at[1], {route_port, route_vc}, written_at[1], arriving);
+    assign lookahead_update = refresh(lookahead, routed_at[2], {route_port, route_vc}, written_at[2], arriving);
+
+    assign vc_read_head[v] = front.head || front.mark || mark_pending;
+    assign vc_read_tail[v] = front.tail || mark_pending;
+
+    // Only the local escape VC keeps a phase per entry, because its packets come back
+    // from the re-inject store with their own.
+    if (INTERNAL) begin : g_phase
+      logic [SLOTS-1:0] entry_phase;
+      logic             front_phase;
+      logic             behind_phase;
+      logic             front_phase_update;
+      logic             behind_phase_update;
+      logic             lookahead_phase_update;
+
+      always_ff @(posedge flag_clock) begin
+        if (write_here) begin
+          entry_phase[write_pointer] <= in_phase_q;
+        end
+      end
+
+      assign front_phase_update = written_at[0] ? in_phase_q : front_phase;
+      assign behind_phase_update = written_at[1] ? in_phase_q : behind_phase;
+      assign lookahead_phase_update = written_at[2] ? in_phase_q : entry_phase[lookahead_pointer];
+
+      always_ff @(posedge clk) begin
+        front_phase <= advance ? behind_phase_update : front_phase_update;
+        behind_phase <= advance ? lookahead_phase_update : behind_phase_update;
+      end
+
+      assign vc_read_phase[v] = front_phase;
+    end else begin : g_no_phase
+      assign vc_read_phase[v] = v == VC_ESCAPE && ESCAPE_POSITIVE;
+    end
 
     // write side
-    assign write_here = write_flit && vc_hit[v];
+    assign write_here = vc_write[v];
     assign tail_here = write_tail && vc_hit[v];
     assign open_after_write = write_here ? !tail_here : open;
 
     // read side
-    assign grant_here = sa_grant && sa_grant_vc == 2'(v);
-    assign grant_flit = grant_here && !mark_pending;
-    assign drop_start = nonempty && front_head && route_valid && route[4:2] == PORT_NONE && !vc_owned[v]
+    assign granted = grant_select[v];
+    assign drop_start = nonempty && front.head && front.valid && front.route[4:2] == PORT_NONE && !vc_owned[v]
                         && !link_cut_q;
-    assign drop_pop = dropping && nonempty && !front_head;
+    assign drop_pop = dropping && nonempty && !front.head;
     assign drain_read = draining && !peek_q;
     assign pop_early = drop_start || drop_pop || drain_read;
 
     // A drain start comes a cycle after the offer, when the link may be usable again.
     // It is still taken, because the packet has not asked for an output VC since.
-    assign waiting_front = nonempty && front_head && route_valid && route[4:2] != PORT_NONE
-                           && !vc_owned[v] && !draining;
-    assign vc_stranded[v] = waiting_front && !front_usable;
-    assign stranded[v] = vc_stranded[v] && tail_count != '0 && !stranded_clear[v];
-    assign drain_accept = drain_start[v] && waiting_front && tail_count != '0;
+    assign vc_stranded[v] = flags.stuck && !vc_owned[v];
+    assign stranded[v] = vc_stranded[v] && whole && !clear_pick_q[v];
+    assign drain_accept = drain_start[v] && flags.waiting && !vc_owned[v] && whole;
 
-    assign vc_want_relookup[v] = nonempty && front_head && !route_valid && !vc_owned[v]
+    assign vc_want_relookup[v] = nonempty && front.head && !front.valid && !vc_owned[v]
                                  && !(rc_valid && rc_vc == 2'(v));
 
     // The open packet is the front one when no tail is buffered. A cut rolls the write
     // pointer back over it unless its head has already left, in which case its rest is
-    // dropped from the front and a mark closes it downstream.
-    assign front_open = tail_count == '0;
+    // dropped from the front and a mark closes it downstream. While an earlier mark is
+    // still waiting, started belongs to that older packet and the open one is rolled back.
+    assign front_open = !whole;
     assign receive_cut = !INTERNAL && link_cut_q && open;
-    assign roll_forward = receive_cut && front_open && started;
-    assign roll_back = receive_cut && !(front_open && started);
+    assign roll_forward = receive_cut && front_open && started && !mark_pending;
+    assign roll_back = receive_cut && !roll_forward;
     assign output_cut = owned_q[v] && !vc_owned[v] && started;
     assign cut_to_discard = (drop_start || output_cut) && front_open;
     assign vc_cut[v] = receive_cut || (output_cut && !mark_pending);
-    assign vc_drop_start[v] = drop_start;
+    assign vc_drop[v] = drop_start && front.route[1:0] != QUIET_DROP_VC;
 
-    // a roll-back behind a whole packet may have left a reservation for its next packet
-    assign stale_release = stale && tail_count == '0;
+    // A roll-back behind a whole packet may leave a reservation for the cut packet, so
+    // the VC is released once the front tail has gone.
+    assign stale_release = stale && front_open;
 
-    assign va_release[v] = (roll_back && front_open) || stale_release || stranded_clear[v] || drain_accept;
+    // An owned packet that has not started on a link that is no longer usable goes
+    // back to stranded.
+    assign va_release[v] = (roll_back && front_open && !mark_pending) || stale_release || stranded_clear[v]
+                           || drain_accept || (vc_owned[v] && flags.unstarted);
 
-    assign occupancy_early = occupancy + 5'(write_here) - 5'(pop_early) - (roll_back ? 5'(open_count) : 5'd0);
-    assign tail_count_early = tail_count + 5'(tail_here) - 5'(pop_early && front_tail);
+    // state that does not wait for the grant
+    assign free_base = roll_back ? free + 5'(open_count) : free;
+
+    assign dropping_next = (drop_start && !front.tail) || output_cut || roll_forward || (drop_pop && !front.tail);
+
+    always_comb begin
+      draining_next = draining;
+      if (drain_accept) begin
+        draining_next = 1'b1;
+      end else if (drain_read && front.tail) begin
+        draining_next = 1'b0;
+      end
+      stale_next = stale;
+      if (roll_back && tail_count == 5'd1) begin
+        stale_next = 1'b1;
+      end else if (front_open) begin
+        stale_next = 1'b0;
+      end
+    end
+
+    assign vc_draining_next[v] = draining_next;
+
+    // Counter steps and entry checks, formed once from the registers. The buffer
+    // write, the new route and the grant only select among them.
+    always_comb begin
+      free_up = free_base + 5'd1;
+      free_down = free_base - 5'd1;
+      tail_up = tail_count + 5'd1;
+      tail_down = tail_count - 5'd1;
+
+      routed_some = route_port != PORT_NONE;
+      for (int k = 0; k < 3; k++) begin
+        candidate[k] = k == 0 ? front : k == 1 ? behind : lookahead;
+        routable[k] = !written_at[k]
+                      && (routed_at[k] ? routed_some : candidate[k].valid && candidate[k].route[4:2] != PORT_NONE);
+      end
+      for (int k = 0; k < 2; k++) begin
+        reachable[k] = routed_at[k] ? routed_some : port_usable[candidate[k].route[4:2]];
+      end
+    end
+
+    // state after the grant, which moves the front on
+    assign advance = pop_early || (granted && !mark_pending);
+
+    always_comb begin
+      read_pointer_next = advance ? read_pointer_step : read_pointer;
+
+      if (write_here) begin
+        free_next = advance ? free_base : free_down;
+        nonempty_next = 1'b1;
+      end else begin
+        free_next = advance ? free_up : free_base;
+        nonempty_next = advance ? free_up != 5'(SLOTS) : free_base != 5'(SLOTS);
+      end
+
+      if (advance && front.tail) begin
+        tail_count_next = tail_here ? tail_count : tail_down;
+        whole_next = tail_here || tail_count > 5'd1;
+      end else begin
+        tail_count_next = tail_here ? tail_up : tail_count;
+        whole_next = tail_here || whole;
+      end
+
+      front_next = advance ? behind_update : front_update;
+      if (stranded_clear[v]) begin
+        front_next.valid = 1'b0;
+      end
+      behind_next = advance ? lookahead_update : behind_update;
+
+      started_next = started;
+      if (granted) begin
+        started_next = !mark_pending && !front.tail;
+      end else if (output_cut) begin
+        started_next = 1'b0;
+      end
+
+      mark_pending_next = mark_pending;
+      if (roll_forward && vc_owned[v]) begin
+        mark_pending_next = 1'b1;
+      end else if (granted || output_cut) begin
+        mark_pending_next = 1'b0;
+      end
+
+      packet_route_next = packet_route;
+      if (granted && !mark_pending && front.tail) begin
+        packet_route_next = behind.route;
+      end else if (nonempty && front.head && !vc_owned[v]) begin
+        packet_route_next = front.route;
+      end
+    end
+
+    // Request flags for both grant outcomes, so the grant only picks one. They use the
+    // link state of this cycle and so follow usable one cycle late, which is harmless
+    // because the allocator checks usable itself before it grants.
+    for (genvar g = 0; g < 2; g++) begin : g_outcome
+      logic       advance_after;
+      logic       nonempty_after;
+      logic       has_next_after;
+      logic       whole_after;
+      logic       front_tail_after;
+      logic       mark_pending_after;
+      logic       started_after;
+      logic [2:0] packet_port_after;
+      logic       front_ready;
+      logic       front_usable;
+      logic       behind_routable;
+      flags_t     result;
+
+      always_comb begin
+        advance_after = pop_early || (g == 1 && !mark_pending);
+        if (write_here) begin
+          nonempty_after = 1'b1;
+          has_next_after = advance_after ? free_base < 5'(SLOTS - 1) : free_down < 5'(SLOTS - 1);
+        end else begin
+          nonempty_after = advance_after ? free_up != 5'(SLOTS) : free_base != 5'(SLOTS);
+          has_next_after = advance_after ? free_up < 5'(SLOTS - 1) : free_base < 5'(SLOTS - 1);
+        end
+        whole_after = tail_here || (advance_after && front.tail ? tail_count > 5'd1 : whole);
+        front_tail_after = advance_after ? behind_update.tail : front_update.tail;
+
+        mark_pending_after = mark_pending;
+        if (roll_forward && vc_owned[v]) begin
+          mark_pending_after = 1'b1;
+        end else if (g == 1 || output_cut) begin
+          mark_pending_after = 1'b0;
+        end
+
+        started_after = started;
+        if (g == 1) begin
+          started_after = !mark_pending && !front.tail;
+        end else if (output_cut) begin
+          started_after = 1'b0;
+        end
+
+        packet_port_after = packet_route[4:2];
+        if (g == 1 && !mark_pending && front.tail) begin
+          packet_port_after = behind.route[4:2];
+        end else if (nonempty && front.head && !vc_owned[v]) begin
+          packet_port_after = front.route[4:2];
+        end
+
+        front_ready = advance_after ? routable[1] && behind.head
+                                    : routable[0] && front.head && !stranded_clear[v];
+        front_usable = advance_after ? reachable[1] : reachable[0];
+        behind_routable = advance_after ? routable[2] : routable[1];
+
+        result.waiting = nonempty_after && front_ready && !draining_next;
+        result.stuck = result.waiting && !front_usable;
+        result.front_request = result.waiting && front_usable && !(stale_next && !whole_after) && !link_cut;
+        result.next_request = nonempty_after && front_tail_after && !mark_pending_after && has_next_after
+                              && behind_routable && !stale_next && !draining_next && !link_cut;
+        result.unstarted = nonempty_after && !started_after && !mark_pending_after && !port_usable[packet_port_after];
+        result.sa_ready = (nonempty_after || mark_pending_after) && !dropping_next && !(stale_next && !whole_after)
+                          && !result.unstarted && !relookup_start && !drain_active_next && !link_cut;
+      end
+
+      assign flags_next[g] = result;
+    end
 
     always_ff @(posedge clk) begin
       if (reset) begin
         read_pointer <= '0;
-        write_pointer <= '0;
-        occupancy <= '0;
+        free <= 5'(SLOTS);
+        nonempty <= 1'b0;
         tail_count <= '0;
+        whole <= 1'b0;
+        started <= 1'b0;
+        mark_pending <= 1'b0;
+        packet_route <= '0;
+        flags <= '0;
+      end else begin
+        read_pointer <= read_pointer_next;
+        free <= free_next;
+        nonempty <= nonempty_next;
+        tail_count <= tail_count_next;
+        whole <= whole_next;
+        started <= started_next;
+        mark_pending <= mark_pending_next;
+        packet_route <= packet_route_next;
+        flags <= flags_next[granted];
+      end
+      front <= front_next;
+      behind <= behind_next;
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        write_pointer <= '0;
         open <= 1'b0;
         discard <= 1'b0;
-        started <= 1'b0;
         dropping <= 1'b0;
-        mark_pending <= 1'b0;
         draining <= 1'b0;
         stale <= 1'b0;
-        route_stale <= 1'b0;
-        packet_route <= '0;
       end else begin
-        if (pop_early || grant_flit) begin
-          read_pointer <= read_pointer_step;
-        end
-
         if (roll_back) begin
           write_pointer <= open_head;
         end else if (write_here) begin
           write_pointer <= write_pointer_step;
         end
-
-        occupancy <= grant_flit ? occupancy_early - 5'd1 : occupancy_early;
-        tail_count <= grant_flit && front_tail ? tail_count_early - 5'd1 : tail_count_early;
 
         open <= !(link_cut_q && !INTERNAL) && !cut_to_discard && open_after_write;
 
@@ -777,44 +1091,9 @@ module rtr_input_port
           discard <= 1'b0;
         end
 
-        if (grant_here) begin
-          started <= !mark_pending && !front_tail;
-        end else if (output_cut) begin
-          started <= 1'b0;
-        end
-
-        dropping <= (drop_start && !front_tail) || output_cut || roll_forward || (drop_pop && !front_tail);
-
-        if (roll_forward && vc_owned[v]) begin
-          mark_pending <= 1'b1;
-        end else if (grant_here || output_cut) begin
-          mark_pending <= 1'b0;
-        end
-
-        if (drain_accept) begin
-          draining <= 1'b1;
-        end else if (drain_read && front_tail) begin
-          draining <= 1'b0;
-        end
-
-        if (roll_back && tail_count == 5'd1) begin
-          stale <= 1'b1;
-        end else if (front_open) begin
-          stale <= 1'b0;
-        end
-
-        // a stranded front head keeps its route flops but is looked up again
-        if (stranded_clear[v]) begin
-          route_stale <= 1'b1;
-        end else if (rc_write && rc_relookup && rc_vc == 2'(v)) begin
-          route_stale <= 1'b0;
-        end
-
-        if (grant_flit && front_tail) begin
-          packet_route <= route;
-        end else if (nonempty && front_head && !vc_owned[v]) begin
-          packet_route <= route;
-        end
+        dropping <= dropping_next;
+        draining <= draining_next;
+        stale <= stale_next;
       end
     end
 
@@ -834,50 +1113,52 @@ module rtr_input_port
     assign vc_packet_route[v] = packet_route;
 
     // VC and switch requests
-    assign request_blocked = draining || link_cut_q;
+    assign va_request[v] = vc_owned[v] ? flags.next_request : flags.front_request;
+    assign va_request_port[v] = vc_owned[v] ? behind.route[4:2] : front.route[4:2];
+    assign va_request_vc[v] = vc_owned[v] ? behind.route[1:0] : front.route[1:0];
 
-    assign next_request = nonempty && front_tail && !mark_pending && has_next && route_valid
-                          && route[4:2] != PORT_NONE && !stale;
-    assign front_request = nonempty && front_head && route_valid && front_usable && !drain_start[v] && !stale_release;
-    assign va_request[v] = (vc_owned[v] ? next_request : front_request) && !request_blocked;
-    assign va_request_port[v] = route[4:2];
-    assign va_request_vc[v] = route[1:0];
-
-    assign sa_request[v] = vc_owned[v] && (nonempty || mark_pending) && !dropping && !stale_release && !read_blocked;
+    assign sa_request[v] = vc_owned[v] && flags.sa_ready;
     assign sa_request_port[v] = packet_route[4:2];
     assign sa_request_vc[v] = packet_route[1:0];
-    assign front_is_tail[v] = mark_pending || (nonempty && front_tail);
+    assign front_is_tail[v] = mark_pending || (nonempty && front.tail);
 
     // credits
     if (INTERNAL) begin : g_no_credit
       assign vc_credit_return[v] = 1'b0;
     end else begin : g_credit
       logic [4:0] pending;
-      logic [4:0] pending_early;
+      logic [4:0] pending_base;
+      logic [4:0] free_early;
       logic       credit_hold;
 
-      // the local port holds regular credits while an internal flit waits for its slot
-      assign credit_hold = LOCAL && inject_valid;
-      assign vc_credit_return[v] = returns_enabled && pending != '0 && !credit_hold;
-      assign pending_early = pending + 5'(pop_early) + 5'(discard_credit && vc_hit[v]) - 5'(vc_credit_return[v]);
+      // The local port holds regular credits while an internal flit waits for a free
+      // input cycle, but not while VC 2 is full, because the flit may then wait for a
+      // packet that still needs flits from the network interface.
+      assign credit_hold = LOCAL && inject_valid && escape_room;
+      assign vc_credit_return[v] = returns_enabled && active && pending != '0 && !credit_hold;
+      assign pending_base = pending - 5'(vc_credit_return[v]) + 5'(discard_credit && vc_hit[v]) + 5'(pop_early);
+
+      // An init counts the free slots after this cycle's write and pops. No grant comes
+      // in that cycle, because its cut holds the switch requests.
+      assign free_early = free_base + 5'(pop_early) - 5'(write_here);
 
       always_ff @(posedge clk) begin
         if (reset) begin
           pending <= '0;
         end else if (cut_init_q) begin
-          pending <= 5'(SLOTS) - occupancy_early;
+          pending <= free_early;
         end else begin
-          pending <= grant_flit ? pending_early + 5'd1 : pending_early;
+          pending <= granted && !mark_pending ? pending_base + 5'd1 : pending_base;
         end
       end
     end
 
     if (v == VC_ESCAPE) begin : g_room
-      assign escape_occupancy = occupancy;
+      assign escape_room = free != '0;
     end
   end
 
-  // credit register and events for the counters
+  // credit register and counter events
   always_ff @(posedge clk) begin
     if (reset) begin
       out_credit <= '0;
@@ -888,7 +1169,7 @@ module rtr_input_port
       out_credit <= vc_credit_return;
       owned_q <= vc_owned;
       cut_count <= 2'(vc_cut[0]) + 2'(vc_cut[1]) + 2'(vc_cut[2]);
-      drop_event <= |vc_drop_start;
+      drop_event <= |vc_drop;
     end
   end
 

@@ -38,13 +38,13 @@ module rtr_route_compute
   assign at_home = dest == node_id;
   assign on_escape_vc = arrival_vc == 2'(VC_ESCAPE);
 
-  // a detour starts in the negative phase, VC 2 arrivals keep their own
+  // A detour starts in the negative phase, and VC 2 arrivals keep their own.
   assign negative_first_port = nf_hop(node_id, dest, on_escape_vc && positive_phase, usable);
 
-  // the local port is always usable, port 7 never
+  // the local port always usable
   assign port_usable = {1'b0, 1'b1, usable};
 
-  // dateline class per candidate port, decided before the table data arrives
+  // Dateline class per candidate port, ready before the table data arrives.
   always_comb begin
     stays_on_vc1 = '0;
     for (int q = 0; q < 6; q++) begin
@@ -63,8 +63,15 @@ module rtr_route_compute
     route_port = table_port;
     route_vc = {1'b0, stays_on_vc1[table_port]};
     if (link_down) begin
-      route_port = port_usable[leave_port] && leave_port != 3'(PORT_LOC) ? leave_port : PORT_NONE;
-      route_vc = 2'(VC_ESCAPE);
+      // A flood copy whose link has gone is dropped without counting as unreachable,
+      // which port 7 with the unused VC 3 marks.
+      if (port_usable[leave_port] && leave_port != 3'(PORT_LOC)) begin
+        route_port = leave_port;
+        route_vc = 2'(VC_ESCAPE);
+      end else begin
+        route_port = PORT_NONE;
+        route_vc = 2'd3;
+      end
     end else if (at_home) begin
       route_port = 3'(PORT_LOC);
       route_vc = on_escape_vc ? 2'(VC_ESCAPE) : 2'd0;

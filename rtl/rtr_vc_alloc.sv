@@ -21,6 +21,7 @@ module rtr_vc_alloc
   input  logic [NUM_PORTS-1:0][1:0]     sa_grant_vc,
   input  logic [NUM_PORTS-1:0]          sa_grant_tail,
   input  logic [5:0]                    usable,
+  input  logic [5:0]                    tx_ready,
   output logic [NUM_INPUT_VCS-1:0]      owned
 );
 
@@ -48,11 +49,14 @@ module rtr_vc_alloc
   logic [NUM_PORTS-1:0][NUM_INPUT_VCS-1:0] last_winner;
 
   logic [NUM_PORTS-1:0]                    port_usable;
+  logic [NUM_PORTS-1:0]                    port_up;
+  logic [NUM_PORTS-1:0]                    port_open;
   logic [NUM_INPUT_VCS-1:0][NUM_PORTS-1:0] request_port_hit;
   logic [NUM_INPUT_VCS-1:0][NUM_VCS-1:0]   request_vc_hit;
   logic [NUM_INPUT_VCS-1:0][NUM_PORTS-1:0] target_port_hit;
   logic [NUM_INPUT_VCS-1:0]                on_target;
   logic [NUM_INPUT_VCS-1:0]                lost;
+  logic [NUM_INPUT_VCS-1:0]                down;
   logic [NUM_INPUT_VCS-1:0]                eligible;
   logic [NUM_INPUT_VCS-1:0]                closing;
 
@@ -72,8 +76,12 @@ module rtr_vc_alloc
   logic [NUM_INPUT_VCS-1:0]                owned_next;
   logic [NUM_INPUT_VCS-1:0]                reserved_next;
 
-  // local output always allocatable
+  // The local output is always allocatable. A link that stays brought up but is no
+  // longer usable keeps its owners until their tails leave, and takes no new owner or
+  // reservation. Usable follows tx_ready a cycle late, so new grants check both.
   assign port_usable = {1'b1, usable};
+  assign port_up = {1'b1, tx_ready};
+  assign port_open = port_usable & port_up;
 
   // requests and holdings
   for (genvar i = 0; i < NUM_INPUT_VCS; i++) begin : g_input_vc
@@ -89,6 +97,7 @@ module rtr_vc_alloc
 
     assign on_target[i] = (request_port[i] == target_port[i]) & |(request_vc_hit[i] & target_vc[i]);
     assign lost[i] = release_vc[i] | ~|(target_port_hit[i] & port_usable);
+    assign down[i] = release_vc[i] | ~|(target_port_hit[i] & port_up);
 
     // An owner asks for its next packet, which may only follow it on the same output VC.
     // Requests are held off in reset, which clears the round-robin pointers.
@@ -121,7 +130,7 @@ module rtr_vc_alloc
     logic [NUM_INPUT_VCS-1:0] winner_q;
 
     // bids for open VCs
-    assign open = {NUM_VCS{port_usable[q]}} & ~closed[q];
+    assign open = {NUM_VCS{port_open[q]}} & ~closed[q];
 
     for (genvar i = 0; i < NUM_INPUT_VCS; i++) begin : g_bid
       assign bid[q][i] = eligible[i] & request_port_hit[i][q] & |(request_vc_hit[i] & open);
@@ -216,9 +225,9 @@ module rtr_vc_alloc
                      | newcomer[i];
     assign takes = (~reserved[i] & request_free) | handed_over;
 
-    assign owned_next[i] = (owned[i] & ~lost[i] & (reserved[i] | won[i] | ~tail_granted))
+    assign owned_next[i] = (owned[i] & ~down[i] & ((reserved[i] & ~lost[i]) | won[i] | ~tail_granted))
                          | (contender & takes);
-    assign reserved_next[i] = (owned[i] & ~lost[i] & (reserved[i] | won[i]) & ~tail_granted)
+    assign reserved_next[i] = (owned[i] & ~down[i] & ((reserved[i] & ~lost[i]) | won[i]) & ~tail_granted)
                             | (contender & ~takes);
   end
 

@@ -9,6 +9,12 @@ package coquille_bench_pkg;
   localparam logic [127:0] MARK_FLIT = 128'h4000_0000;
   localparam int INIT_PATIENCE = 32;
 
+  // Heads carry the packet number in bits 51:32 and random bits above it, so that every
+  // data bit toggles on every path. Number 0 and the top one belong to no packet.
+  localparam int ID_LSB = 32;
+  localparam int ID_WIDTH = 20;
+  localparam int NO_PACKET = (1 << ID_WIDTH) - 1;
+
   // Cycles that an output may keep sending after its link was taken away
   localparam longint OUTPUT_GRACE = 8;
 
@@ -62,6 +68,24 @@ package coquille_bench_pkg;
 
   function automatic bit is_link_down(beat_t beat);
     return beat.head && !beat.flit[30] && beat.flit[29:28] == TYPE_LINK_DOWN;
+  endfunction
+
+  function automatic bit is_init(beat_t beat);
+    return is_control(beat) && beat.flit[29:28] == TYPE_INIT;
+  endfunction
+
+  function automatic int packet_number(logic [127:0] flit);
+    return int'(flit[ID_LSB +: ID_WIDTH]);
+  endfunction
+
+  // A head that an upstream router forwards as the mark of a cut packet: any bits, mark bit clear
+  function automatic logic [127:0] foreign_mark(logic [127:0] random_bits);
+    logic [127:0] flit;
+    flit = random_bits;
+    flit[29:28] = TYPE_DATA;
+    flit[31:30] = 2'b00;
+    flit[ID_LSB +: ID_WIDTH] = ID_WIDTH'(NO_PACKET);
+    return flit;
   endfunction
 
   // Errors and notes
@@ -137,6 +161,7 @@ package coquille_bench_pkg;
     bit cut_at_input;
     longint cut_cycle;
     bit marked_upstream;
+    logic [127:0] upstream_mark;
 
     // expected
     bit predicted;
@@ -272,15 +297,13 @@ package coquille_bench_pkg;
       for (int index = 0; index < length; index++) begin
         logic [127:0] flit;
         flit = {random.next(), random.next(), random.next(), random.next()};
-        flit[63:32] = 32'(item.id);
         if (index == 0) begin
           flit[11:0] = destination;
           flit[23:12] = source;
           flit[27:24] = 4'(length - 1);
           flit[29:28] = TYPE_DATA;
           flit[31:30] = 2'b00;
-        end else begin
-          flit[67:64] = 4'(index);
+          flit[ID_LSB +: ID_WIDTH] = ID_WIDTH'(item.id);
         end
         item.flits.push_back(flit);
         item.flit_head.push_back(index == 0);
@@ -307,19 +330,22 @@ package coquille_bench_pkg;
     // What the router samples at its input pins this edge
     function void input_beat(int port, beat_t beat, longint cycle);
       packet item;
+      if (beat.valid && is_init(beat) && input_alive[port])
+        void'(input_cut(port));
       if (!beat.valid || is_control(beat))
         return;
       if (beat.head && arriving[port][beat.vc] != null) begin
         arriving[port][beat.vc].marked_upstream = 1;
+        arriving[port][beat.vc].upstream_mark = beat.flit;
         arriving[port][beat.vc] = null;
         return;
       end
       if (beat.head) begin
         if (is_link_down(beat) || beat.flit[30])
           return;
-        if (!packets.exists(int'(beat.flit[63:32])))
+        if (!packets.exists(packet_number(beat.flit)))
           return;
-        item = packets[int'(beat.flit[63:32])];
+        item = packets[packet_number(beat.flit)];
         if (item.must_not_appear)
           return;
         if (!input_alive[port]) begin
@@ -384,8 +410,8 @@ package coquille_bench_pkg;
     // A head lost on a wire that went down
     function void lost_on_wire(beat_t beat);
       packet item;
-      if (beat.valid && beat.head && packets.exists(int'(beat.flit[63:32]))) begin
-        item = packets[int'(beat.flit[63:32])];
+      if (beat.valid && beat.head && packets.exists(packet_number(beat.flit))) begin
+        item = packets[packet_number(beat.flit)];
         item.may_lose = 1;
       end
     endfunction
@@ -445,8 +471,9 @@ package coquille_bench_pkg;
       data_flits_out[port]++;
       item = open_packet[port][beat.vc];
 
+      // our own mark is the bare one, a mark from upstream is forwarded as it came
       if (beat.head && item != null) begin
-        if (beat.flit != MARK_FLIT || !beat.tail)
+        if (!beat.tail || beat.flit != (item.marked_upstream ? item.upstream_mark : MARK_FLIT))
           bench_log::error($sformatf("%s vc %0d: a head that is not a truncation mark interleaves with open %s",
                                      port_name(port), beat.vc, item.describe()));
         else if (!item.cut_at_input && !item.marked_upstream)
@@ -462,7 +489,7 @@ package coquille_bench_pkg;
           bench_log::error($sformatf("%s vc %0d: truncation mark with no open packet", port_name(port), beat.vc));
           return;
         end
-        id = int'(beat.flit[63:32]);
+        id = packet_number(beat.flit);
         if (!packets.exists(id)) begin
           bench_log::error($sformatf("%s vc %0d: head of unknown packet %0d", port_name(port), beat.vc, id));
           return;
@@ -649,6 +676,10 @@ package coquille_bench_pkg;
     bit dut_link_up;
     bit view_up;
     bit active;
+    bit router_end_was_up;
+    bit far_end_was_up;
+    bit router_end_down;
+    bit far_end_down;
     beat_t to_router[2];
     beat_t from_router[2];
 
@@ -692,6 +723,10 @@ package coquille_bench_pkg;
       dut_link_up = 1;
       view_up = 1;
       active = 0;
+      router_end_was_up = 1;
+      far_end_was_up = 1;
+      router_end_down = 0;
+      far_end_down = 0;
       to_router[0] = idle_beat();
       to_router[1] = idle_beat();
       from_router[0] = idle_beat();
@@ -773,6 +808,10 @@ package coquille_bench_pkg;
 
     // Replace the rest of the packet being sent on this VC by a truncation mark
     function void close_with_mark(int vc);
+      close_with_flit(vc, MARK_FLIT);
+    endfunction
+
+    function void close_with_flit(int vc, logic [127:0] mark);
       packet item;
       item = current[vc];
       if (item == null)
@@ -782,10 +821,42 @@ package coquille_bench_pkg;
         void'(item.flit_head.pop_back());
         void'(item.flit_tail.pop_back());
       end
-      item.flits.push_back(MARK_FLIT);
+      item.flits.push_back(mark);
       item.flit_head.push_back(1);
       item.flit_tail.push_back(1);
       item.pause_after = -1;
+    endfunction
+
+    // Bring-up again in mid-traffic. The packets being sent are given up, and the init cuts them
+    // at the router.
+    function void restart();
+      for (int vc = 0; vc < 3; vc++) begin
+        credits[vc] = 0;
+        current[vc] = null;
+        current_index[vc] = 0;
+      end
+      inits_sent = 0;
+      send_state = SEND_WAIT_ACK;
+      queue_init();
+    endfunction
+
+    // The link controllers promise that once either end reports the link down, neither end
+    // reports it up again until both have. A test that breaks this is wrong, not the router.
+    function void check_link_views();
+      if (!dut_link_up)
+        router_end_down = 1;
+      if (!view_up)
+        far_end_down = 1;
+      if (((dut_link_up && !router_end_was_up) || (view_up && !far_end_was_up)) &&
+          !(router_end_down && far_end_down))
+        bench_log::error($sformatf("test setup: %s link reported up at one end before both ends saw it down",
+                                   name()));
+      if (dut_link_up && view_up) begin
+        router_end_down = 0;
+        far_end_down = 0;
+      end
+      router_end_was_up = dut_link_up;
+      far_end_was_up = view_up;
     endfunction
 
     function void link_change(bit now_active);

@@ -145,6 +145,8 @@ module coquille_rtr_tb;
   int quiet_cycles [PORT_COUNT];
   int router_reset_cycles;
   int fabric_reset_cycles;
+  longint fabric_cycles;
+  longint input_idle_cycles [PORT_COUNT];
   bit ready_must_hold;
   bit ahb_lock;
   bit ahb_previous_error_wait;
@@ -230,6 +232,10 @@ module coquille_rtr_tb;
 
       link_pin = port == PORT_LOCAL ? 1'b1 : link_up[port];
       quiet_cycles[port] = link_pin && out_ready[port] ? 0 : quiet_cycles[port] + 1;
+      if (!in_valid[port])
+        input_idle_cycles[port]++;
+      if (port < TORUS_PORT_COUNT)
+        neighbours[port].check_link_views();
 
       alive = checks_on && wire_driven[port] && link_pin && out_ready[port];
       if (input_was_alive[port] && !alive)
@@ -262,6 +268,7 @@ module coquille_rtr_tb;
 
   always @(posedge clk_fabric) begin
     if (bench_ready) begin
+      fabric_cycles = fabric_cycles + 1;
       fabric_reset_cycles = rst_fabric_n ? 0 : fabric_reset_cycles + 1;
       if (checks_on) begin
         if ($isunknown({ahb_hreadyout, ahb_hresp, irq_fault}))
@@ -487,15 +494,46 @@ module coquille_rtr_tb;
     expect_register(REG_DROP_COUNT, 32'(board.predicted_drops), 32'hFFFF, "DROP_COUNT");
   endtask
 
+  // An entry keeps the link fields that were last written into it, valid or not
   task automatic check_fault_list();
     expect_register(REG_FAULT_STATUS, {23'b0, model.overflow, 4'b0, 4'(model.fault_count())}, 32'h10F,
                     "FAULT_STATUS");
     for (int index = 0; index < FAULT_LIST_SIZE; index++)
       expect_register(REG_FAULT + 12'(4 * index),
-                      model.fault_valid[index] ?
-                        {1'b1, 17'b0, model.faults[index].dimension, model.faults[index].node} : 32'h0,
-                      model.fault_valid[index] ? 32'h8000_3FFF : 32'h8000_0000,
-                      $sformatf("FAULT[%0d]", index));
+                      {model.fault_valid[index], 17'b0, model.faults[index].dimension, model.faults[index].node},
+                      32'h8000_3FFF, $sformatf("FAULT[%0d]", index));
+  endtask
+
+  // The entries that two additions in one cycle take are not fixed, so only the set is compared
+  task automatic check_fault_set();
+    link_t listed[$];
+    logic [31:0] data;
+    expect_register(REG_FAULT_STATUS, {23'b0, model.overflow, 4'b0, 4'(model.fault_count())}, 32'h10F,
+                    "FAULT_STATUS");
+    for (int index = 0; index < FAULT_LIST_SIZE; index++) begin
+      register_read(REG_FAULT + 12'(4 * index), data);
+      if (data[31])
+        listed.push_back('{node: data[11:0], dimension: data[13:12]});
+    end
+    foreach (listed[i]) begin
+      if (!model.listed(listed[i]))
+        bench_log::error($sformatf("fault list holds %s, which was never reported", link_name(listed[i])));
+      for (int j = 0; j < i; j++)
+        if (listed[j] == listed[i])
+          bench_log::error($sformatf("fault list holds %s twice", link_name(listed[i])));
+    end
+    if (listed.size() != model.fault_count())
+      bench_log::error($sformatf("fault list holds %0d links, expected %0d", listed.size(), model.fault_count()));
+  endtask
+
+  task automatic clear_fault_list();
+    for (int index = 0; index < FAULT_LIST_SIZE; index++)
+      if (model.fault_valid[index]) begin
+        register_write(REG_FAULT + 12'(4 * index), 32'h0);
+        model.set_fault(index, '0, 0);
+      end
+    model.rewrite();
+    wait_rewrite();
   endtask
 
   task automatic check_credits_home();
@@ -542,13 +580,7 @@ module coquille_rtr_tb;
   endtask
 
   // Table 7 writes all seven tables
-  task automatic write_table_entry(input int table_index, input node_t destination, input logic [3:0] entry);
-    logic [63:0] data;
-    int data_cycles;
-    int word;
-    word = int'(destination[11:4]);
-    data = model.table_word(table_index == 7 ? 0 : table_index, word);
-    data[4 * destination[3:0] +: 4] = entry;
+  task automatic write_table_word(input int table_index, input int word, input logic [63:0] data);
     register_write(REG_TABLE_ADDR, {13'b0, 3'(table_index), 8'b0, 8'(word)});
     register_write(REG_TABLE_DATA_LO, data[31:0]);
     register_write(REG_TABLE_DATA_HI, data[63:32]);
@@ -557,6 +589,15 @@ module coquille_rtr_tb;
       if (table_index == 7 || table_index == table_number)
         for (int x = 0; x < 16; x++)
           model.write_entry(table_number, {8'(word), 4'(x)}, data[4*x +: 4]);
+  endtask
+
+  task automatic write_table_entry(input int table_index, input node_t destination, input logic [3:0] entry);
+    logic [63:0] data;
+    int word;
+    word = int'(destination[11:4]);
+    data = model.table_word(table_index == 7 ? 0 : table_index, word);
+    data[4 * destination[3:0] +: 4] = entry;
+    write_table_word(table_index, word, data);
   endtask
 
   // Traffic
@@ -591,6 +632,37 @@ module coquille_rtr_tb;
       if (output_is_legal(in_port, out_port))
         choices.push_back(out_port);
     return choices[random.range(0, choices.size() - 1)];
+  endfunction
+
+  // A destination that the model sends from this input VC to this output (and output VC, if given).
+  // Escape packets arriving in their positive phase never need a negative hop, as negative-first
+  // routing upstream would have taken it.
+  function automatic bit find_destination(input int in_port, input int vc, input int out_port, input int out_vc,
+                                          output node_t destination);
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      route_t route;
+      if (vc != VC_ESCAPE && attempt % 2 == 0)
+        destination = destination_toward(out_port);
+      else if (vc == VC_ESCAPE && in_port != PORT_LOCAL && !is_positive_port(in_port))
+        for (int dimension = 0; dimension < 3; dimension++)
+          destination = with_coordinate(destination, dimension, random.range(coordinate(model.node, dimension), 15));
+      else
+        destination = node_t'(random.range(0, 4095));
+      if (destination == model.node && out_port != PORT_LOCAL)
+        continue;
+      route = model.predict(in_port, vc, destination);
+      if (!route.drop && route.port == out_port && (out_vc < 0 || route.vc == out_vc))
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic packet send_via(int port, int vc, int out_port, int length);
+    node_t destination;
+    if (!find_destination(port, vc, out_port, -1, destination))
+      bench_log::error($sformatf("test setup: no destination takes %s vc %0d to %s", port_name(port), vc,
+                                 port_name(out_port)));
+    return send_packet(port, vc, destination, length);
   endfunction
 
   function automatic packet send_packet(int port, int vc, node_t destination, int length);
@@ -849,6 +921,39 @@ module coquille_rtr_tb;
     finish_run();
   endtask
 
+  // Each input reaches each output, its own included, through written table entries. Every pair
+  // carries packets on VC 0 and VC 1 with random data, and some entries have the escape bit.
+  task automatic table_sweep();
+    for (int in_port = 0; in_port < PORT_COUNT; in_port++) begin
+      logic [63:0] data;
+      int word;
+      int columns[$];
+
+      do
+        word = random.range(0, 255);
+      while (word == int'(model.node[11:4]));
+      data = model.table_word(in_port, word);
+      for (int x = 0; x < 16; x++)
+        columns.push_back(x);
+      for (int x = 15; x > 0; x--) begin
+        int other;
+        int kept;
+        other = random.range(0, x);
+        kept = columns[x];
+        columns[x] = columns[other];
+        columns[other] = kept;
+      end
+      for (int out_port = 0; out_port < PORT_COUNT; out_port++)
+        data[4 * columns[out_port] +: 4] = {random.chance(25), 3'(out_port)};
+      write_table_word(in_port, word, data);
+
+      for (int out_port = 0; out_port < PORT_COUNT; out_port++)
+        for (int vc = 0; vc < 2; vc++)
+          void'(send_packet(in_port, vc, {8'(word), 4'(columns[out_port])}, random.range(2, 9)));
+      drain(2000);
+    end
+  endtask
+
   task automatic run_random();
     packet stalled;
     packet behind[$];
@@ -856,6 +961,7 @@ module coquille_rtr_tb;
 
     // both nodes sit on datelines, in different directions
     open_router(seed % 2 == 1 ? make_node(15, 0, 7) : make_node(0, 15, 15));
+    table_sweep();
     for (int port = 0; port < PORT_COUNT; port++) begin
       neighbours[port].release_min = 2;
       neighbours[port].release_max = random.range(3, 14);
@@ -908,6 +1014,205 @@ module coquille_rtr_tb;
     expect_register(REG_IRQ_STATUS, board.predicted_drops > 0 ? IRQ_DROP : 32'h0, 32'hF, "IRQ_STATUS");
     check_status();
     finish_run();
+  endtask
+
+  // Cuts by a new init from upstream, on every VC of a port. Over three rounds each VC has a packet
+  // whose head has left (a mark closes it), an open packet at the front that has not started, and an
+  // open packet behind a whole one (both rolled back). New packets then pass through the same VCs.
+  localparam int ROLE_LEFT = 0;
+  localparam int ROLE_FRONT = 1;
+  localparam int ROLE_BEHIND = 2;
+
+  task automatic reinit_cuts(input int port);
+    int vc_count;
+    vc_count = port == PORT_LOCAL ? 2 : 3;
+    for (int round = 0; round < 3; round++) begin
+      packet open_packets[$];
+      packet whole_packets[$];
+      packet left;
+      int held[3];
+      int waited;
+
+      left = null;
+      for (int vc = 0; vc < 3; vc++)
+        held[vc] = port == PORT_LOCAL ? (vc == 0 ? PORT_XP : PORT_YP) : port ^ 1;
+      for (int vc = 0; vc < vc_count; vc++) begin
+        int role;
+        role = (vc + round) % 3;
+
+        if (role == ROLE_LEFT) begin
+          int outputs[$];
+          for (int out_port = 0; out_port < PORT_COUNT; out_port++)
+            if (out_port != held[0] && out_port != held[1] && out_port != port)
+              outputs.push_back(out_port);
+          foreach (outputs[index]) begin
+            node_t destination;
+            int out_port;
+            out_port = outputs[(index + round + port) % outputs.size()];
+            if (find_destination(port, vc, out_port, -1, destination)) begin
+              left = send_packet(port, vc, destination, 9);
+              break;
+            end
+          end
+          if (left == null)
+            bench_log::error($sformatf("test setup: no free output for %s vc %0d", port_name(port), vc));
+          else
+            left.pause_after = 3;
+        end else begin
+          node_t destination;
+          route_t route;
+          int lengths[$];
+          packet item;
+          neighbours[held[vc]].hold_credits = 1;
+          if (!find_destination(port, vc, held[vc], -1, destination))
+            bench_log::error($sformatf("test setup: %s vc %0d cannot reach %s", port_name(port), vc,
+                                       port_name(held[vc])));
+          route = model.predict(port, vc, destination);
+
+          // the output's credits run out exactly at a tail, or inside a packet with a whole one behind
+          lengths.push_back(8);
+          if (role == ROLE_FRONT) begin
+            lengths.push_back(8);
+            if (buffer_slots(route.vc) == 24)
+              lengths.push_back(8);
+          end else begin
+            if (buffer_slots(route.vc) == 24)
+              lengths.push_back(8);
+            lengths.push_back(9);
+            lengths.push_back(4);
+          end
+          foreach (lengths[index])
+            whole_packets.push_back(send_packet(port, vc, destination, lengths[index]));
+          item = send_packet(port, vc, destination, 9);
+          item.pause_after = 3;
+          open_packets.push_back(item);
+        end
+      end
+
+      waited = 0;
+      forever begin
+        bit ready;
+        ready = left == null || (left.head_out_cycle >= 0 && left.flits_in == 4);
+        foreach (open_packets[index])
+          if (open_packets[index].flits_in != 4)
+            ready = 0;
+        foreach (whole_packets[index])
+          if (whole_packets[index].flits_in != whole_packets[index].length)
+            ready = 0;
+        if (ready)
+          break;
+        if (waited++ > 600) begin
+          bench_log::error($sformatf("test setup: the packets for the init cut on %s do not arrive", port_name(port)));
+          break;
+        end
+        step(1);
+      end
+      step(12);
+      foreach (open_packets[index])
+        if (open_packets[index].head_out_cycle >= 0)
+          bench_log::error($sformatf("test setup: %s leaves before the init cut", open_packets[index].describe()));
+
+      reinit(port);
+      step(30);
+      if (left != null && !left.marked)
+        bench_log::error($sformatf("%s is cut by an init but no truncation mark closes it", left.describe()));
+
+      for (int vc = 0; vc < vc_count; vc++)
+        for (int index = 0; index < 5; index++) begin
+          if (vc == VC_ESCAPE)
+            void'(send_packet(port, vc, escape_destination(port), random.range(1, 9)));
+          else
+            void'(send_toward(port, vc, legal_output(port), random.range(1, 9)));
+        end
+      step(60);
+      for (int vc = 0; vc < vc_count; vc++)
+        neighbours[held[vc]].hold_credits = 0;
+      drain(3000);
+    end
+  endtask
+
+  // A second init cut while the mark of the first still waits for a credit downstream. The packet
+  // opened in between has not left, so it is rolled back and only the old packet's mark goes out.
+  task automatic cut_behind_mark(input int port);
+    int vc_count;
+    int held[3];
+    packet first[3];
+    packet second[3];
+    int waited;
+
+    vc_count = port == PORT_LOCAL ? 2 : 3;
+    for (int vc = 0; vc < vc_count; vc++) begin
+      node_t destination;
+      route_t route;
+      held[vc] = port == PORT_LOCAL ? (vc == 0 ? PORT_XP : PORT_YP) : port ^ 1;
+      neighbours[held[vc]].hold_credits = 1;
+      if (!find_destination(port, vc, held[vc], -1, destination))
+        bench_log::error($sformatf("test setup: %s vc %0d cannot reach %s", port_name(port), vc, port_name(held[vc])));
+      route = model.predict(port, vc, destination);
+
+      // two credits are left for the first packet, none for its mark
+      void'(send_packet(port, vc, destination, 9));
+      void'(send_packet(port, vc, destination, buffer_slots(route.vc) == 24 ? 9 : 5));
+      if (buffer_slots(route.vc) == 24)
+        void'(send_packet(port, vc, destination, 4));
+      first[vc] = send_packet(port, vc, destination, 9);
+      first[vc].pause_after = 3;
+    end
+    waited = 0;
+    while (waited++ < 600) begin
+      bit ready;
+      ready = 1;
+      for (int vc = 0; vc < vc_count; vc++)
+        if (first[vc].flits_in != 4 || first[vc].head_out_cycle < 0)
+          ready = 0;
+      if (ready)
+        break;
+      step(1);
+    end
+    step(12);
+
+    reinit(port);
+    for (int vc = 0; vc < vc_count; vc++) begin
+      if (first[vc].marked)
+        bench_log::error($sformatf("test setup: the mark of %s finds a credit", first[vc].describe()));
+      second[vc] = send_via(port, vc, held[vc], 9);
+      second[vc].pause_after = 2;
+    end
+    waited = 0;
+    while (waited++ < 300) begin
+      bit ready;
+      ready = 1;
+      for (int vc = 0; vc < vc_count; vc++)
+        if (second[vc].flits_in != 3)
+          ready = 0;
+      if (ready)
+        break;
+      step(1);
+    end
+    step(12);
+
+    reinit(port);
+    for (int vc = 0; vc < vc_count; vc++)
+      neighbours[held[vc]].hold_credits = 0;
+    step(60);
+    for (int vc = 0; vc < vc_count; vc++)
+      if (!first[vc].marked)
+        bench_log::error($sformatf("%s is not closed by its mark after a second cut", first[vc].describe()));
+    send_random(port, 12, port == PORT_LOCAL ? 0 : 20);
+    drain(3000);
+  endtask
+
+  task automatic reinit(input int port);
+    int waited;
+    neighbours[port].restart();
+    waited = 0;
+    while (neighbours[port].send_state != SEND_UP) begin
+      if (waited++ > 200) begin
+        bench_log::error($sformatf("%s: the router does not acknowledge a repeated init", port_name(port)));
+        break;
+      end
+      step(1);
+    end
   endtask
 
   task automatic run_cut_input();
@@ -983,8 +1288,162 @@ module coquille_rtr_tb;
     send_everywhere(12, 0);
     drain(3000);
     check_counters();
-    expect_register(REG_IRQ_STATUS, IRQ_FAULT_ADDED | IRQ_CUT, 32'hF, "IRQ_STATUS");
+
+    for (int port = 0; port < PORT_COUNT; port++) begin
+      reinit_cuts(port);
+      cut_behind_mark(port);
+    end
+    check_counters();
+    check_credits_home();
+    expect_register(REG_IRQ_STATUS, IRQ_FAULT_ADDED | IRQ_CUT | (board.predicted_drops > 0 ? IRQ_DROP : 32'h0), 32'hF,
+                    "IRQ_STATUS");
     finish_run();
+  endtask
+
+  // Output cuts on every input VC. Up to three packets, one per output VC, start on one output whose
+  // enable is then cleared. Upstream closes each with a forwarded mark (a head with the mark bit clear),
+  // which the discarding input VC must drop, and new packets then pass through the same input VCs.
+  task automatic output_cuts();
+    bit covered[PORT_COUNT][3];
+    int order[20];
+    int remaining;
+
+    // the input VCs with the fewest outputs are placed first
+    order = '{3*PORT_ZP, 3*PORT_ZN, 3*PORT_YP, 3*PORT_YN, 3*PORT_XP, 3*PORT_XN, 3*PORT_LOCAL, 3*PORT_LOCAL + 1,
+              3*PORT_XP + 1, 3*PORT_XN + 1, 3*PORT_YP + 1, 3*PORT_YN + 1, 3*PORT_ZP + 1, 3*PORT_ZN + 1,
+              3*PORT_XP + 2, 3*PORT_XN + 2, 3*PORT_YP + 2, 3*PORT_YN + 2, 3*PORT_ZP + 2, 3*PORT_ZN + 2};
+    remaining = 20;
+    for (int port = 0; port < PORT_COUNT; port++)
+      for (int vc = 0; vc < 3; vc++)
+        covered[port][vc] = 0;
+
+    for (int round = 0; round < 12 && remaining > 0; round++) begin
+      int out_port;
+      packet cut[$];
+      int waited;
+
+      out_port = round % TORUS_PORT_COUNT;
+      for (int out_vc = 0; out_vc < 3; out_vc++)
+        foreach (order[index]) begin
+          int port;
+          int vc;
+          node_t destination;
+          port = order[index] / 3;
+          vc = order[index] % 3;
+          if (covered[port][vc] || port == out_port)
+            continue;
+          if (find_destination(port, vc, out_port, out_vc, destination)) begin
+            packet item;
+            item = send_packet(port, vc, destination, 9);
+            item.pause_after = random.range(1, 4);
+            cut.push_back(item);
+            covered[port][vc] = 1;
+            remaining--;
+            break;
+          end
+        end
+      if (cut.size() == 0)
+        continue;
+
+      waited = 0;
+      forever begin
+        bit ready;
+        ready = 1;
+        foreach (cut[index])
+          if (cut[index].head_out_cycle < 0 || cut[index].flits_in != cut[index].pause_after + 1)
+            ready = 0;
+        if (ready)
+          break;
+        if (waited++ > 400) begin
+          foreach (cut[index])
+            bench_log::note($sformatf("%s: %0d flits in, head out at %0d", cut[index].describe(), cut[index].flits_in,
+                                      cut[index].head_out_cycle));
+          bench_log::error($sformatf("test setup: the packets to cut on %s do not start", port_name(out_port)));
+          break;
+        end
+        step(1);
+      end
+      step(4);
+
+      register_write(REG_LINK_EN, 32'h7F & ~(32'h1 << out_port));
+      model.link_enable[out_port] = 0;
+      model.link_ready[out_port] = 0;
+      model.rewrite();
+      step(20);
+      foreach (cut[index])
+        neighbours[cut[index].source_port].close_with_flit(cut[index].vc,
+          foreign_mark({random.next(), random.next(), random.next(), random.next()}));
+      step(10);
+      foreach (cut[index])
+        for (int count = 0; count < 3; count++) begin
+          node_t destination;
+          int next_port;
+          next_port = random.range(0, PORT_COUNT - 1);
+          if (next_port != out_port &&
+              find_destination(cut[index].source_port, cut[index].vc, next_port, -1, destination))
+            void'(send_packet(cut[index].source_port, cut[index].vc, destination, random.range(1, 9)));
+        end
+      drain(3000);
+      foreach (cut[index])
+        if (!cut[index].cut_at_output)
+          bench_log::error($sformatf("%s is not cut when %s goes down", cut[index].describe(), port_name(out_port)));
+
+      register_write(REG_LINK_EN, 32'h7F);
+      model.link_enable[out_port] = 1;
+      model.rewrite();
+      wait_ready(7'h7F, 2000);
+      wait_links(7'(1 << out_port));
+      wait_rewrite();
+    end
+    if (remaining > 0)
+      bench_log::error($sformatf("test setup: %0d input VCs were never cut at an output", remaining));
+  endtask
+
+  // Firmware lists a live link while a packet leaves on it: the packet finishes, uncut and unmarked,
+  // and only later packets avoid the link
+  task automatic fault_under_packet();
+    packet leaving;
+    link_t link;
+    int detoured;
+
+    link = port_link(model.node, PORT_ZP);
+    leaving = send_via(PORT_ZN, 1, PORT_ZP, 9);
+    leaving.pause_after = 3;
+    wait_head_out(leaving, 100, "packet under a fault write");
+    step(4);
+    register_write(REG_FAULT + 12'd20, {1'b1, 17'b0, link.dimension, link.node});
+    model.set_fault(5, link, 1);
+    model.rewrite();
+    step(20);
+    leaving.pause_after = -1;
+    wait_delivered(leaving, 300, "packet under a fault write");
+    if (leaving.marked || leaving.cut_at_output)
+      bench_log::error($sformatf("%s is cut because its link entered the fault list", leaving.describe()));
+    wait_rewrite();
+    check_status();
+
+    detoured = 0;
+    for (int index = 0; index < 12; index++) begin
+      node_t destination;
+      route_t route;
+      int source;
+      int vc;
+      source = index % 2 == 0 ? PORT_LOCAL : PORT_ZN;
+      vc = random.range(0, 1);
+      destination = destination_toward(PORT_ZP);
+      route = model.predict(source, vc, destination);
+      if (!route.drop && route.vc == VC_ESCAPE)
+        detoured++;
+      void'(send_packet(source, vc, destination, random.range(1, 9)));
+    end
+    if (detoured == 0)
+      bench_log::error("test setup: no packet is routed around the listed link");
+    drain(2000);
+
+    register_write(REG_FAULT + 12'd20, 32'h0);
+    model.set_fault(5, '0, 0);
+    model.rewrite();
+    wait_rewrite();
   endtask
 
   task automatic run_cut_output();
@@ -994,6 +1453,9 @@ module coquille_rtr_tb;
 
     open_router(make_node(6, 6, 6));
     xp_link = port_link(model.node, PORT_XP);
+    fault_under_packet();
+    output_cuts();
+    check_counters();
 
     // output link dies under a packet; the rest of it must be discarded at the input
     cut = send_toward(PORT_XN, 0, PORT_XP, 9);
@@ -1072,6 +1534,43 @@ module coquille_rtr_tb;
     finish_run();
   endtask
 
+  // A stranded packet is drained while the other VC of its port takes a single-flit packet every cycle
+  task automatic drain_under_stream();
+    packet stranded_packet;
+    node_t home;
+    int waited;
+    longint failed_cycle;
+
+    // zp's VC 0 credits run out at a tail, so the next packet owns the VC but cannot start
+    neighbours[PORT_ZP].hold_credits = 1;
+    for (int index = 0; index < 3; index++)
+      void'(send_via(PORT_ZN, 0, PORT_ZP, 8));
+    stranded_packet = send_via(PORT_ZN, 0, PORT_ZP, 6);
+    waited = 0;
+    while (stranded_packet.flits_in != 6 && waited < 300) begin
+      waited++;
+      step(1);
+    end
+    step(20);
+    if (stranded_packet.flits_in != 6 || stranded_packet.head_out_cycle >= 0)
+      bench_log::error("test setup: the packet to strand is not whole and waiting");
+
+    home = model.node;
+    for (int index = 0; index < 1200; index++)
+      void'(send_packet(PORT_ZN, 1, home, 1));
+    step(60);
+    fail_link(PORT_ZP);
+    failed_cycle = cycle;
+    reroute_dead_outputs(7'(1 << PORT_ZP));
+    wait_delivered(stranded_packet, 800, "stranded packet drained under a stream");
+    bench_log::note($sformatf("stranded packet leaves %0d cycles after its link failed",
+                              stranded_packet.head_out_cycle - failed_cycle));
+    if (neighbours[PORT_ZN].queued() == 0)
+      bench_log::error("test setup: the stream ends before the stranded packet leaves");
+    drain(3000);
+    wait_rewrite();
+  endtask
+
   task automatic run_stranded();
     open_router(make_node(6, 6, 6));
     neighbours[PORT_XP].hold_credits = 1;
@@ -1117,8 +1616,105 @@ module coquille_rtr_tb;
 
     send_everywhere(10, 0);
     drain(3000);
+    drain_under_stream();
+    check_fault_list();
     check_counters();
     finish_run();
+  endtask
+
+  // An X link of a node whose links are none of this router's own
+  function automatic link_t remote_link();
+    link_t link;
+    link = '{node: node_t'(random.range(0, 4095)), dimension: 2'd0};
+    while (coordinate(link.node, 2) == coordinate(model.node, 2) ||
+           coordinate(link.node, 2) == (coordinate(model.node, 2) + 15) % 16)
+      link.node = node_t'(random.range(0, 4095));
+    return link;
+  endfunction
+
+  // Two neighbours report links in one cycle or one cycle apart: the same link is listed once, and two
+  // links of one node that differ only in their dimension are both listed
+  task automatic paired_link_downs();
+    for (int pair = 0; pair < 6; pair++) begin
+      link_t first;
+      link_t second;
+      int first_port;
+      int second_port;
+      int offset;
+
+      first = remote_link();
+      second = first;
+      offset = pair % 2;
+      if (pair == 2 || pair == 3)
+        second.dimension = 2'd2;
+      if (pair == 4) begin
+        first.dimension = 2'd2;
+        offset = 1;
+      end
+      if (pair == 5)
+        second.dimension = 2'd1;
+      first_port = random.range(0, TORUS_PORT_COUNT - 1);
+      second_port = (first_port + random.range(1, TORUS_PORT_COUNT - 1)) % TORUS_PORT_COUNT;
+
+      step(1);
+      send_link_down(first_port, first);
+      if (offset > 0)
+        step(offset);
+      send_link_down(second_port, second);
+      step(10);
+      void'(model.add_fault(first));
+      void'(model.add_fault(second));
+      model.rewrite();
+      if (first == second) begin
+        check_floods(first, 6'b111111 & ~(6'(1) << first_port) & ~(6'(1) << second_port), first_port,
+                     6'(1) << second_port);
+      end else begin
+        check_floods(first, 6'b111111 & ~(6'(1) << first_port), first_port);
+        check_floods(second, 6'b111111 & ~(6'(1) << second_port), second_port);
+      end
+      if (pair % 2 == 1) begin
+        check_fault_set();
+        clear_fault_list();
+      end
+    end
+
+    // Every ordered pair of torus ports reports one link a cycle apart, three pairs at a time. The
+    // pairs come from the five perfect matchings of six ports, each taken in both directions.
+    for (int round = 0; round < 10; round++) begin
+      int pairs[3][2];
+      link_t links[3];
+      int k;
+
+      k = round % 5;
+      pairs[0] = '{5, k};
+      pairs[1] = '{(k + 1) % 5, (k + 4) % 5};
+      pairs[2] = '{(k + 2) % 5, (k + 3) % 5};
+      for (int index = 0; index < 3; index++) begin
+        if (round >= 5)
+          pairs[index] = '{pairs[index][1], pairs[index][0]};
+        do
+          links[index] = remote_link();
+        while ((index > 0 && links[index] == links[0]) || (index > 1 && links[index] == links[1]));
+      end
+
+      step(1);
+      for (int index = 0; index < 3; index++)
+        send_link_down(pairs[index][0], links[index]);
+      step(1);
+      for (int index = 0; index < 3; index++)
+        send_link_down(pairs[index][1], links[index]);
+      step(10);
+      for (int index = 0; index < 3; index++)
+        void'(model.add_fault(links[index]));
+      model.rewrite();
+      for (int index = 0; index < 3; index++)
+        check_floods(links[index], 6'b111111 & ~(6'(1) << pairs[index][0]) & ~(6'(1) << pairs[index][1]),
+                     pairs[index][0], 6'(1) << pairs[index][1]);
+      if (round % 2 == 1) begin
+        check_fault_set();
+        clear_fault_list();
+      end
+    end
   endtask
 
   task automatic run_flood();
@@ -1130,6 +1726,22 @@ module coquille_rtr_tb;
 
     open_router(make_node(5, 10, 3));
     register_write(REG_IRQ_MASK, 32'hF);
+
+    // every field of every entry written and read back, with the valid bit clear
+    check_fault_list();
+    for (int index = 0; index < FAULT_LIST_SIZE; index++) begin
+      link_t link;
+      link.node = node_t'(random.next());
+      link.dimension = 2'(random.range(0, 3));
+      register_write(REG_FAULT + 12'(4 * index), {1'b0, 17'b0, link.dimension, link.node});
+      model.set_fault(index, link, 0);
+    end
+    model.rewrite();
+    check_fault_list();
+    wait_rewrite();
+    paired_link_downs();
+    register_write(REG_IRQ_STATUS, 32'hF);
+
     links.push_back('{node: make_node(7, 10, 3), dimension: 2'd0});
     links.push_back('{node: make_node(5, 12, 3), dimension: 2'd1});
     links.push_back('{node: make_node(5, 10, 1), dimension: 2'd2});
@@ -1265,9 +1877,13 @@ module coquille_rtr_tb;
     rst_router_n = 0;
     board.forgive_all();
     model.reset();
+    // xp and yn go down in the reset, the two ends of each at their own times
     step(4);
     neighbours[PORT_XP].view_up = 0;
     neighbours[PORT_YN].dut_link_up = 0;
+    step(3);
+    neighbours[PORT_XP].dut_link_up = 0;
+    neighbours[PORT_YN].view_up = 0;
     for (int port = PORT_XP; port <= PORT_LOCAL; port += PORT_LOCAL) begin
       packet ignored;
       ignored = board.create(port, 0, make_node(3, 12, 8), 3);
@@ -1308,6 +1924,8 @@ module coquille_rtr_tb;
 
     // enabled again; xp's far end and yn's near end see the link 40 cycles late. The neighbours hold their
     // packets until every link is up, so that each packet meets one set of usable links.
+    neighbours[PORT_XP].dut_link_up = 1;
+    neighbours[PORT_YN].view_up = 1;
     for (int port = 0; port < PORT_COUNT; port++)
       neighbours[port].pause = 1;
     model.node = node;
@@ -1351,6 +1969,59 @@ module coquille_rtr_tb;
     finish_run();
   endtask
 
+  function automatic int common_divisor(int a, int b);
+    while (b != 0) begin
+      int rest;
+      rest = a % b;
+      a = b;
+      b = rest;
+    end
+    return a;
+  endfunction
+
+  task automatic wait_fabric_phase(input int phase, input int phases);
+    do begin
+      @(posedge clk_fabric);
+      #(fabric_period / 4);
+    end while (int'(fabric_cycles % longint'(phases)) != phase);
+  endtask
+
+  // Register accesses started at every phase of the fabric clock against the router clock. The fabric
+  // period is two router periods and 4 ps, so the phase moves 4 ps with each fabric cycle. A write that
+  // crossed as a read leaves TABLE_DATA_LO unchanged, and a read of CTRL that crossed as a write
+  // closes the router.
+  task automatic phase_sweep();
+    int phases;
+    int stride;
+
+    phases = int'(router_period / 4ps);
+    stride = 47;
+    while (common_divisor(stride, phases) != 1)
+      stride++;
+    ready_must_hold = 1;
+    for (int index = 0; index < phases; index++) begin
+      logic [31:0] value;
+      logic [31:0] data;
+      bit error_response;
+      bit aborted;
+      int data_cycles;
+      int phase;
+
+      phase = (index * stride) % phases;
+      value = random.next();
+      wait_fabric_phase(phase, phases);
+      ahb_access(1, REG_TABLE_DATA_LO, value, 3'd2, 1, data, error_response, aborted, data_cycles);
+      expect_register(REG_TABLE_DATA_LO, value, 32'hFFFF_FFFF, $sformatf("TABLE_DATA_LO written at phase %0d", phase));
+      wait_fabric_phase((phase + 30) % phases, phases);
+      ahb_access(0, REG_CTRL, 32'h0, 3'd2, 1, data, error_response, aborted, data_cycles);
+      if (error_response || data[0] != 1'b1)
+        bench_log::error($sformatf("CTRL read at phase %0d gives 0x%08h, response %0d", (phase + 30) % phases,
+                                   data, error_response));
+    end
+    step(20);
+    ready_must_hold = 0;
+  endtask
+
   task automatic run_fabric_reset();
     logic [31:0] data;
     bit error_response;
@@ -1363,6 +2034,7 @@ module coquille_rtr_tb;
 
     node = make_node(10, 4, 13);
     open_router(node);
+    phase_sweep();
 
     // events before the reset leave the router-side toggles set
     remote = '{node: make_node(1, 1, 1), dimension: 2'd0};
@@ -1493,6 +2165,43 @@ module coquille_rtr_tb;
     finish_run();
   endtask
 
+  // A head whose lookup a rewrite discarded waits at the front of VC 0 while VC 1 of its port takes a
+  // single-flit packet every cycle. Its repeated lookup must still come soon after the rewrite.
+  task automatic relookup_under_stream();
+    packet waiting;
+    node_t straight;
+    logic [31:0] status;
+    longint rewrite_seen_done;
+    int polls;
+
+    if (!find_destination(PORT_YN, 1, PORT_YP, -1, straight))
+      bench_log::error("test setup: no destination straight through yn");
+    register_write(REG_FAULT + 12'd28, 32'h0);
+    model.set_fault(7, '0, 0);
+    model.rewrite();
+    waiting = send_via(PORT_YN, 0, PORT_ZP, 5);
+    for (int index = 0; index < 1500; index++)
+      void'(send_packet(PORT_YN, 1, straight, 1));
+
+    polls = 0;
+    do begin
+      register_read(REG_STATUS, status);
+      polls++;
+    end while (status[1] && polls < 200);
+    rewrite_seen_done = cycle;
+    wait_head_out(waiting, 400, "head looked up again under a stream");
+    if (waiting.head_in_cycle < 0 || waiting.head_in_cycle > rewrite_seen_done - 20)
+      bench_log::error("test setup: the head does not arrive during the rewrite");
+    bench_log::note($sformatf("head waiting for its repeated lookup leaves %0d cycles after the rewrite is seen done",
+                              waiting.head_out_cycle - rewrite_seen_done));
+    if (waiting.head_out_cycle > rewrite_seen_done + 100)
+      bench_log::error($sformatf("%s waits %0d cycles after the rewrite for its repeated lookup", waiting.describe(),
+                                 waiting.head_out_cycle - rewrite_seen_done));
+    if (neighbours[PORT_YN].queued() == 0)
+      bench_log::error("test setup: the stream on yn VC 1 ends before the head leaves");
+    drain(4000);
+  endtask
+
   task automatic run_fairness();
     int worst;
 
@@ -1518,14 +2227,114 @@ module coquille_rtr_tb;
     end
     bench_log::note($sformatf("longest wait of a local packet: %0d cycles", worst));
     drain(3000);
+    relookup_under_stream();
     check_counters();
     finish_run();
+  endtask
+
+  // Heads queued behind a stalled packet keep the route that was looked up as they arrived, although
+  // firmware changes their table entry before they reach the front
+  task automatic stored_routes(input int port);
+    int held[2];
+    node_t destination[2];
+    packet queued_heads[$];
+    int waited;
+
+    for (int vc = 0; vc < 2; vc++) begin
+      held[vc] = port == PORT_LOCAL ? (vc == 0 ? PORT_XP : PORT_YP) : port ^ 1;
+      neighbours[held[vc]].hold_credits = 1;
+    end
+    for (int vc = 0; vc < 2; vc++) begin
+      if (!find_destination(port, vc, held[vc], -1, destination[vc]))
+        bench_log::error($sformatf("test setup: %s vc %0d cannot reach %s", port_name(port), vc, port_name(held[vc])));
+      for (int index = 0; index < 3; index++)
+        void'(send_packet(port, vc, destination[vc], 8));
+      for (int index = 0; index < 24; index++)
+        queued_heads.push_back(send_packet(port, vc, destination[vc], 1));
+    end
+    waited = 0;
+    while (queued_heads[queued_heads.size() - 1].head_in_cycle < 0 ||
+           queued_heads[23].head_in_cycle < 0) begin
+      if (waited++ > 600) begin
+        bench_log::error($sformatf("test setup: the heads queued on %s do not arrive", port_name(port)));
+        break;
+      end
+      step(1);
+    end
+    step(20);
+
+    for (int vc = 0; vc < 2; vc++) begin
+      int moved;
+      do
+        moved = random.range(0, PORT_COUNT - 1);
+      while (moved == held[0] || moved == held[1] || moved == port);
+      write_table_entry(port, destination[vc], 4'(moved));
+    end
+    for (int vc = 0; vc < 2; vc++)
+      neighbours[held[vc]].hold_credits = 0;
+    drain(3000);
+
+    for (int vc = 0; vc < 2; vc++)
+      for (int index = 0; index < 2; index++)
+        void'(send_packet(port, vc, destination[vc], random.range(1, 9)));
+    drain(1000);
+  endtask
+
+  // Escape heads keep the hop that negative-first routing gave them on arrival, although a better
+  // link comes up while they wait behind a stalled packet
+  task automatic stored_escape_routes();
+    int senders[3];
+    node_t filler;
+    node_t detour;
+    int waited;
+    packet last[$];
+
+    senders = '{PORT_XP, PORT_YP, PORT_ZP};
+    register_write(REG_LINK_EN, 32'h7F & ~(32'h1 << PORT_XN));
+    model.link_enable[PORT_XN] = 0;
+    model.link_ready[PORT_XN] = 0;
+    model.rewrite();
+    wait_rewrite();
+
+    // yn's VC 2 credits used up, then heads that would rather take xn queue for yn
+    neighbours[PORT_YN].hold_credits = 1;
+    filler = with_coordinate(model.node, 1, coordinate(model.node, 1) - 2);
+    detour = with_coordinate(filler, 0, coordinate(model.node, 0) - 3);
+    void'(send_packet(PORT_ZP, VC_ESCAPE, filler, 8));
+    void'(send_packet(PORT_ZP, VC_ESCAPE, filler, 8));
+    foreach (senders[index]) begin
+      for (int count = 0; count < 14; count++)
+        void'(send_packet(senders[index], VC_ESCAPE, detour, 1));
+      last.push_back(send_packet(senders[index], VC_ESCAPE, detour, 1));
+    end
+    waited = 0;
+    while (waited++ < 600) begin
+      bit ready;
+      ready = 1;
+      foreach (last[index])
+        if (last[index].head_in_cycle < 0)
+          ready = 0;
+      if (ready)
+        break;
+      step(1);
+    end
+    step(20);
+
+    register_write(REG_LINK_EN, 32'h7F);
+    model.link_enable[PORT_XN] = 1;
+    model.rewrite();
+    wait_ready(7'h7F, 2000);
+    wait_links(7'(1 << PORT_XN));
+    wait_rewrite();
+    neighbours[PORT_YN].hold_credits = 0;
+    drain(3000);
   endtask
 
   task automatic run_bringup();
     logic [63:0] data;
     logic [63:0] expected;
     int data_cycles;
+    int idle_cycles;
     logic [31:0] unused;
     bit error_response;
     bit aborted;
@@ -1561,8 +2370,16 @@ module coquille_rtr_tb;
     drain(2000);
     check_credits_home();
 
-    // table access against a lookup in every cycle on xn
-    for (int index = 0; index < 500; index++) begin
+    // Table access against a lookup in every cycle on xn. The lookups win until the access has waited
+    // its 16 cycles, so it must take longer than on an idle port, but not much longer.
+    idle_cycles = 1000;
+    for (int round = 0; round < 3; round++) begin
+      read_table_word(PORT_XN, random.range(0, 255), data, data_cycles);
+      if (data_cycles < idle_cycles)
+        idle_cycles = data_cycles;
+    end
+    bench_log::note($sformatf("TABLE_CMD read on an idle port takes %0d fabric cycles", idle_cycles));
+    for (int index = 0; index < 700; index++) begin
       int out_port;
       out_port = legal_output(PORT_XN);
       void'(send_toward(PORT_XN, random.range(0, 1), out_port, 1));
@@ -1570,8 +2387,12 @@ module coquille_rtr_tb;
     step(40);
     for (int round = 0; round < 3; round++) begin
       int word;
+      longint gaps;
       word = random.range(0, 255);
+      gaps = input_idle_cycles[PORT_XN];
       read_table_word(PORT_XN, word, data, data_cycles);
+      if (input_idle_cycles[PORT_XN] != gaps)
+        bench_log::error("test setup: the single-flit stream on xn has gaps");
       expected = model.table_word(PORT_XN, word);
       if (data != expected)
         bench_log::error($sformatf("table word 0x%02h of xn reads 0x%016h, expected 0x%016h", word, data,
@@ -1579,6 +2400,9 @@ module coquille_rtr_tb;
       bench_log::note($sformatf("TABLE_CMD read takes %0d fabric cycles", data_cycles));
       if (data_cycles > 40)
         bench_log::error($sformatf("TABLE_CMD read waits %0d fabric cycles against lookups", data_cycles));
+      if (data_cycles < idle_cycles + 5)
+        bench_log::error($sformatf("TABLE_CMD read takes %0d fabric cycles against lookups, %0d when idle",
+                                   data_cycles, idle_cycles));
     end
     expected = model.table_word(PORT_XN, 'h88);
     register_write(REG_TABLE_ADDR, {13'b0, 3'(PORT_XN), 8'b0, 8'h88});
@@ -1591,6 +2415,10 @@ module coquille_rtr_tb;
     if (neighbours[PORT_XN].queued() == 0)
       bench_log::error("test setup: the single-flit stream ends before the table accesses");
     drain(3000);
+
+    for (int port = 0; port < PORT_COUNT; port++)
+      stored_routes(port);
+    stored_escape_routes();
 
     // accesses that must end with ERROR and change nothing, and addresses that hold nothing
     ahb_access(1, REG_NODE, 32'h0000_0ABC, 3'd1, 0, unused, error_response, aborted, data_cycles);
@@ -1635,6 +2463,7 @@ module coquille_rtr_tb;
     cycle = 0;
     router_reset_cycles = 0;
     fabric_reset_cycles = 0;
+    fabric_cycles = 0;
     ahb_lock = 0;
     ahb_previous_error_wait = 0;
     rst_router_n = 0;
@@ -1655,6 +2484,7 @@ module coquille_rtr_tb;
       wire_driven[port] = 1;
       input_was_alive[port] = 0;
       quiet_cycles[port] = 0;
+      input_idle_cycles[port] = 0;
     end
     for (int port = 0; port < TORUS_PORT_COUNT; port++)
       link_up[port] = 1;

@@ -1,0 +1,28 @@
+# Verification and sign-off targets
+
+SIGNOFF_CONFIG = signoff/coquille_rtr.toml
+SIGNOFF_OUT = build/signoff
+
+.PHONY: bench mutants early signoff-sources test
+
+# RTL, bench and mutants, as CI runs them
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
+
+# Constraints and taps on the globally placed database
+early: $(FLOW_DIR)/global.odb
+	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)/early
+
+# The test command of the README: everything that CI runs
+test:
+	@passed=0; failed=0; \
+	for target in bench mutants ci-flow early check-floorplan check-floorplan-bad; do \
+	  echo "=== make $$target"; \
+	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
+	  else echo "=== make $$target failed"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
