@@ -85,7 +85,7 @@ Limits, errors and mode changes
        lost or doubled credits at link up.
      - ``_out_ready`` is low from a router reset until the router opens. Credits are
        rebuilt by the numbered link init and acknowledge exchange.
-     - bench ``test=router_reset`` and ``test=link_init``; Murphi link model
+     - bench ``test=router_reset`` and ``test=bringup``; Murphi link model
    * - L3
      - serious
      - A packet cut after four of nine flits. Its later flits arrived on the freed VC and
@@ -101,7 +101,7 @@ Limits, errors and mode changes
        positive phase was re-injected as new and closed a cycle through the store.
      - No input VC waits for store space; a stranded packet without room is routed
        again after the rewrite. Stored packets keep their phase.
-     - bench ``test=strand``; Murphi pipeline model
+     - bench ``test=stranded``; Murphi pipeline model
    * - L5
      - minor
      - After a fabric reset alone the toggle reference was cleared while the router's
@@ -113,14 +113,14 @@ Limits, errors and mode changes
      - minor
      - An output register behind a gate that stayed off in reset kept a stale valid.
      - Gate enables are ORed with the reset, and port registers are not gated.
-     - four-state simulation after reset
+     - four-state simulation after reset (not yet part of the project's scripts)
    * - L7
      - minor
      - With one pointer moved by every grant, the first ECO granted inputs 1, 3, 1, 3 and
        input 5 never won.
      - The pointer moves only on regular grants, and at most one escape request reaches
        an output.
-     - the first ECO's bench run
+     - the first ECO's bench run (not yet written)
 
 Budgets
 -------
@@ -150,12 +150,12 @@ Budgets
      - One pointer and one turn flop per output; the request class is already carried
        to the arbiter; SA keeps 100 ps free; both ECO patches are synthesized against
        the base before freeze.
-     - trial synthesis of both ECO patches
+     - trial synthesis of both ECO patches (not yet run)
    * - B3
      - minor
      - The RC row allowed 700 ps of logic after a 240 ps read, 975 ps with derate.
      - Every budget row is derived as (970 - launch - setup - 15) / 1.05.
-     - placed timing at the slow corner
+     - placed timing at the slow corner (runs r02 to r04)
    * - B4
      - minor
      - Macros could not turn to face the centre in the north and south rows, the north
@@ -163,7 +163,7 @@ Budgets
        core's midline.
      - Macros turn R0 or MY only, with vertical pin channels in the rows; the north row
        sits above the route tables; the re-inject SRAM stands beside the centre.
-     - floorplan run and its picture
+     - floorplan run and its picture (runs r03 and r04)
 
 Second reading
 --------------
@@ -186,7 +186,7 @@ Second reading
      - Inits and acknowledgements carry a sequence number. The sender sends no data and
        counts no credit until its latest init is acknowledged, and each init restarts
        the receiver's credit return from its free slots.
-     - bench ``test=link_init``; Murphi link model
+     - bench ``test=bringup``; Murphi link model
    * - S2
      - serious
      - With the hand-over given only to the same input's next packet, a stream through
@@ -209,4 +209,4 @@ Second reading
        access waited for ever and stalled the fabric bus.
      - An access that has waited 16 cycles takes the table for one cycle, and the lookup
        that it displaces is repeated later.
-     - bench ``test=link_init`` (table access under a single-flit stream)
+     - bench ``test=bringup`` (table access under a single-flit stream)

@@ -256,9 +256,11 @@ stay under the 32-cycle init timeout, which links of three cycles or less meet.
 
 The network interface sends on VC 0 and VC 1 only. The local port never returns
 VC 2 credits, because its VC 2 is written only by the router's own re-inject and
-fault-map units. While one of those units has a flit waiting, the local port holds
-back its VC 0 and VC 1 credits, and it writes the internal flit in the first cycle
-in which ``loc_in_valid`` is low.
+fault-map units. While one of those units has a flit waiting and VC 2 has room for
+it, the local port holds back its VC 0 and VC 1 credits, and it writes the internal
+flit in the first cycle in which ``loc_in_valid`` is low. The hold is limited to that
+case because a full VC 2 may be waiting for a packet that the network interface can
+only finish with credits.
 
 Link bring-up
 -------------
@@ -343,7 +345,8 @@ Z), a usable positive hop that brings it closer if no negative hop is needed, an
 usable negative hop out of the way. In the positive phase it takes only a usable
 positive hop that brings the packet closer. A packet with no such hop is dropped,
 counted in ``DROP_COUNT`` and signalled by the interrupt. A packet whose table entry
-is 7 is dropped the same way. Usable means the link is up, enabled, brought up and
+is 7 is dropped the same way. A flooded link-down flit whose leave port is no longer
+usable when it is routed is dropped without being counted. Usable means the link is up, enabled, brought up and
 not in the fault list. A packet for this node always leaves on the local port.
 
 Register map

@@ -367,8 +367,10 @@ Input port and allocators
      - port to and from re-inject
      - ``i``'s front packet is stranded and whole; a one-cycle start of its drain
 
-The VA takes an output VC away from its owner, and any reservation, while the output
-is a torus port that is not usable.
+The VA takes an output VC away from its owner only while the output is a torus port
+that is not brought up (``tx_ready`` low). New grants and reservations need the
+port to be usable and brought up, and a reservation on a port that stops being
+usable is dropped.
 
 Control and bring-up
 ~~~~~~~~~~~~~~~~~~~~
@@ -387,7 +389,7 @@ Control and bring-up
      - output port to input port
      - the acknowledgement has left the output register; credit return may resume
    * - ``tx_ready[q]``
-     - output port to fault map
+     - output port to fault map and VA
      - the link is brought up on the send side
    * - ``usable[5:0]``
      - fault map to ports and VA
@@ -478,3 +480,27 @@ the crossbar area, not under it, with the AHB slave and the re-inject unit next 
 Flit pins use M6 on the west and east edges and M7 on the north and south, so they
 pass over the edge macros, whose obstructions stop at M4. Signals route on M2 to M7,
 and M8 and M9 carry only the power mesh.
+
+Size and the table-update width
+-------------------------------
+
+The first flat synthesis gave 88,912 cells (run r01), well above the plan's estimate
+of about 52,000, mostly because of about 11,000 flops (per-entry flags and routes,
+three 133-bit registers per port, the fault-map pipeline and the re-inject tail
+flags) and a VC allocator of 10,300 cells. After the allocator was rewritten with
+one arbiter per output port, synthesis gave 77,834 cells (r03). ``UPDATE_WIDTH``
+moves little: the fault-map unit synthesized alone is 7,477 cells at 16 and 7,117
+at 8. We use 8, the width that lands nearer 50,000, so a full rewrite takes 512
+cycles. The cell figures of each run are in ``runs/runs.rst``.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch over the whole core
+and over every macro (the macros' supply pins are M4 bars), and an M8 and M9 mesh
+of 1.6 um straps at pitches of 10.8 um (M8) and 21.6 um (M9). The mesh was sized
+for a static drop within 3% with the macros at 4 mW (regfiles) and 6 mW (single-port
+RAMs), 104 mW in all, and the standard cells at the flow's own power estimate. On
+the placed database of run r03 the flow's own analysis, fed at the M9 straps, gave
+2.56% on VDD and 1.56% on VSS; this is an estimate until the sign-off command's drop
+check runs on a routed database with the real feed points.

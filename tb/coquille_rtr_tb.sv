@@ -1562,13 +1562,13 @@ module coquille_rtr_tb;
     fail_link(PORT_ZP);
     failed_cycle = cycle;
     reroute_dead_outputs(7'(1 << PORT_ZP));
-    wait_delivered(stranded_packet, 800, "stranded packet drained under a stream");
+    wait_rewrite();
+    wait_delivered(stranded_packet, 200, "stranded packet drained under a stream");
     bench_log::note($sformatf("stranded packet leaves %0d cycles after its link failed",
                               stranded_packet.head_out_cycle - failed_cycle));
     if (neighbours[PORT_ZN].queued() == 0)
       bench_log::error("test setup: the stream ends before the stranded packet leaves");
     drain(3000);
-    wait_rewrite();
   endtask
 
   task automatic run_stranded();
@@ -2330,11 +2330,34 @@ module coquille_rtr_tb;
     drain(3000);
   endtask
 
+  // A TABLE_CMD access while a port takes a head in every cycle. Only the first 30 router cycles must
+  // see the stream unbroken, while the access waits. The lookup that the access displaces is repeated
+  // ahead of the next arriving head, whose lookup is then repeated in turn, so the stream may stall
+  // later on.
+  task automatic table_command_under_stream(input int port, input logic [31:0] command, output int data_cycles,
+                                            output bit unbroken);
+    logic [31:0] unused;
+    bit error_response;
+    bit aborted;
+    longint gaps;
+    gaps = input_idle_cycles[port];
+    fork
+      ahb_access(1, REG_TABLE_CMD, command, 3'd2, 0, unused, error_response, aborted, data_cycles);
+      begin
+        step(30);
+        unbroken = input_idle_cycles[port] == gaps;
+      end
+    join
+    if (error_response)
+      bench_log::error("TABLE_CMD ends with ERROR");
+  endtask
+
   task automatic run_bringup();
     logic [63:0] data;
     logic [63:0] expected;
     int data_cycles;
     int idle_cycles;
+    longint gaps;
     logic [31:0] unused;
     bit error_response;
     bit aborted;
@@ -2370,7 +2393,7 @@ module coquille_rtr_tb;
     drain(2000);
     check_credits_home();
 
-    // Table access against a lookup in every cycle on xn. The lookups win until the access has waited
+    // Table accesses against a lookup in every cycle on xn. The lookups win until an access has waited
     // its 16 cycles, so it must take longer than on an idle port, but not much longer.
     idle_cycles = 1000;
     for (int round = 0; round < 3; round++) begin
@@ -2379,41 +2402,56 @@ module coquille_rtr_tb;
         idle_cycles = data_cycles;
     end
     bench_log::note($sformatf("TABLE_CMD read on an idle port takes %0d fabric cycles", idle_cycles));
-    for (int index = 0; index < 700; index++) begin
-      int out_port;
-      out_port = legal_output(PORT_XN);
-      void'(send_toward(PORT_XN, random.range(0, 1), out_port, 1));
-    end
-    step(40);
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 4; round++) begin
       int word;
-      longint gaps;
-      word = random.range(0, 255);
-      gaps = input_idle_cycles[PORT_XN];
-      read_table_word(PORT_XN, word, data, data_cycles);
-      if (input_idle_cycles[PORT_XN] != gaps)
-        bench_log::error("test setup: the single-flit stream on xn has gaps");
+      bit unbroken;
+      word = round == 3 ? 'h88 : random.range(0, 255);
       expected = model.table_word(PORT_XN, word);
-      if (data != expected)
-        bench_log::error($sformatf("table word 0x%02h of xn reads 0x%016h, expected 0x%016h", word, data,
-                                   expected));
-      bench_log::note($sformatf("TABLE_CMD read takes %0d fabric cycles", data_cycles));
+      register_write(REG_TABLE_ADDR, {13'b0, 3'(PORT_XN), 8'b0, 8'(word)});
+      if (round == 3) begin
+        register_write(REG_TABLE_DATA_LO, expected[31:0]);
+        register_write(REG_TABLE_DATA_HI, expected[63:32]);
+      end
+      for (int index = 0; index < 200; index++)
+        void'(send_toward(PORT_XN, random.range(0, 1), legal_output(PORT_XN), 1));
+      step(40);
+      table_command_under_stream(PORT_XN, round == 3 ? 32'h2 : 32'h1, data_cycles, unbroken);
+      if (!unbroken)
+        bench_log::error("test setup: the single-flit stream on xn has gaps");
+      if (round < 3) begin
+        register_read(REG_TABLE_DATA_LO, data[31:0]);
+        register_read(REG_TABLE_DATA_HI, data[63:32]);
+        if (data != expected)
+          bench_log::error($sformatf("table word 0x%02h of xn reads 0x%016h, expected 0x%016h", word, data,
+                                     expected));
+      end
+      bench_log::note($sformatf("TABLE_CMD %s takes %0d fabric cycles", round == 3 ? "write" : "read", data_cycles));
       if (data_cycles > 40)
-        bench_log::error($sformatf("TABLE_CMD read waits %0d fabric cycles against lookups", data_cycles));
+        bench_log::error($sformatf("TABLE_CMD waits %0d fabric cycles against lookups", data_cycles));
       if (data_cycles < idle_cycles + 5)
-        bench_log::error($sformatf("TABLE_CMD read takes %0d fabric cycles against lookups, %0d when idle",
+        bench_log::error($sformatf("TABLE_CMD takes %0d fabric cycles against lookups, %0d when idle",
                                    data_cycles, idle_cycles));
+      drain(3000);
     end
-    expected = model.table_word(PORT_XN, 'h88);
-    register_write(REG_TABLE_ADDR, {13'b0, 3'(PORT_XN), 8'b0, 8'h88});
-    register_write(REG_TABLE_DATA_LO, expected[31:0]);
-    register_write(REG_TABLE_DATA_HI, expected[63:32]);
-    ahb_access(1, REG_TABLE_CMD, 32'h2, 3'd2, 0, unused, error_response, aborted, data_cycles);
-    bench_log::note($sformatf("TABLE_CMD write takes %0d fabric cycles", data_cycles));
-    if (error_response || data_cycles > 40)
-      bench_log::error($sformatf("TABLE_CMD write waits %0d fabric cycles against lookups", data_cycles));
-    if (neighbours[PORT_XN].queued() == 0)
-      bench_log::error("test setup: the single-flit stream ends before the table accesses");
+
+    // EXPERIMENT
+    for (int index = 0; index < 600; index++)
+      void'(send_toward(PORT_XN, 0, PORT_XP, 1));
+    step(100);
+    gaps = input_idle_cycles[PORT_XN];
+    step(100);
+    bench_log::note($sformatf("EXPERIMENT before: %0d idle of 100", input_idle_cycles[PORT_XN] - gaps));
+    begin
+      bit unbroken;
+      gaps = input_idle_cycles[PORT_XN];
+      table_command_under_stream(PORT_XN, 32'h1, data_cycles, unbroken);
+      bench_log::note($sformatf("EXPERIMENT during access: %0d idle", input_idle_cycles[PORT_XN] - gaps));
+    end
+    for (int window = 0; window < 4; window++) begin
+      gaps = input_idle_cycles[PORT_XN];
+      step(100);
+      bench_log::note($sformatf("EXPERIMENT after %0d: %0d idle of 100", window, input_idle_cycles[PORT_XN] - gaps));
+    end
     drain(3000);
 
     for (int port = 0; port < PORT_COUNT; port++)
