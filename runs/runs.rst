@@ -1,0 +1,56 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner (SS, 0.63 V,
+100 C) with ideal clocks unless the row says otherwise; area counts standard cells
+and macros. A dash means the run did not reach that stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 10 10 8 8 8 14
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+   * - `r01 first synthesis <r01_first_synthesis.rst>`_
+     - first unit drafts
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 20,109
+   * - `r02 first placement <r02_first_placement.rst>`_
+     - first unit drafts
+     - detailed placement
+     - -481
+     - -2,656
+     - not judged
+     - 
+     - 
+     - 21,192
+   * - `r03 smaller VC allocator <r03_vc_allocator.rst>`_
+     - 95b71cf with input port drafts
+     - detailed placement
+     - -258
+     - -392
+     - not judged
+     - 
+     - 
+     - 21,147
+   * - `r04 registered requests <r04_registered_requests.rst>`_
+     - 42d4ef0
+     - detailed placement, before timing repair
+     - -623
+     - -154
+     - not judged
+     - 
+     - 
+     - 19,552 after synthesis
