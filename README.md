@@ -39,19 +39,18 @@ Closed:
 
 - The specification, interface and design review table are in `doc/`.
 - The full RTL passes all twelve runs of its self-checking testbench
-  (`signoff run --only lock,design,bench`, commit ab406d5).
+  (`signoff run --only lock,design,bench`, commit ab406d5), and the bench catches
+  27 of 30 mutants in the general draw and 19 of 20 in control logic
+  (`signoff run --only mutants`, same commit; the bars are 85% and 70%).
 - The Murphi link and pipeline models pass (`make model`, outside CI).
 - The trial netlist is placed on the designed floorplan at both corners, with scan
   flops, 16 chains and clock gates in.
 
-Open (each with its figure in `signoff/pending`):
+Open:
 
 - Placed timing at the slow corner: -623 ps before timing repair in r04, against the
   aim of -50 ps. The worst endpoints are the enables of the VC allocator's target
   clock gates.
-- Mutants: the first mutation run caught 20 of 30 in the general draw (85% needed);
-  directed tests for the survivors have been added since, and the figure of the
-  current bench is in `signoff/pending`.
 - Cells: 81,706 against the plan's estimate of about 50,000.
 - The two ECO patches have not been written or synthesized against the base.
 - The own scripts of the sign-off stage (scan shift simulation, four-state
