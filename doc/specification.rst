@@ -498,9 +498,11 @@ Power grid
 
 The grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch over the whole core
 and over every macro (the macros' supply pins are M4 bars), and an M8 and M9 mesh
-of 1.6 um straps at pitches of 10.8 um (M8) and 21.6 um (M9). The mesh was sized
+of 0.8 um straps at a 5.4 um pitch on M8 and 1.6 um straps at a 21.6 um pitch on
+M9 (``STRAPS_M8`` and ``STRAPS_M9`` in ``flow/config.mk``). The mesh was sized
 for a static drop within 3% with the macros at 4 mW (regfiles) and 6 mW (single-port
 RAMs), 104 mW in all, and the standard cells at the flow's own power estimate. On
-the placed database of run r03 the flow's own analysis, fed at the M9 straps, gave
-2.56% on VDD and 1.56% on VSS; this is an estimate until the sign-off command's drop
-check runs on a routed database with the real feed points.
+the placed database of run r03, with the grid of that run, the flow's own analysis
+fed at the M9 straps gave 2.56% on VDD and 1.56% on VSS; this is an estimate until
+the sign-off command's drop check runs on a routed database with the real feed
+points.
