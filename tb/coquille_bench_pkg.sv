@@ -9,8 +9,8 @@ package coquille_bench_pkg;
   localparam logic [127:0] MARK_FLIT = 128'h4000_0000;
   localparam int INIT_PATIENCE = 32;
 
-  // Heads carry the packet number in bits 51:32 and random bits above it, so that every
-  // data bit toggles on every path. Number 0 and the top one belong to no packet.
+  // Heads carry the packet number in bits 51:32 and random bits above, so every data bit
+  // toggles on every path. The top number belongs to no packet.
   localparam int ID_LSB = 32;
   localparam int ID_WIDTH = 20;
   localparam int NO_PACKET = (1 << ID_WIDTH) - 1;

@@ -494,7 +494,7 @@ module coquille_rtr_tb;
     expect_register(REG_DROP_COUNT, 32'(board.predicted_drops), 32'hFFFF, "DROP_COUNT");
   endtask
 
-  // An entry keeps the link fields that were last written into it, valid or not
+  // invalid entries read back their fields too
   task automatic check_fault_list();
     expect_register(REG_FAULT_STATUS, {23'b0, model.overflow, 4'b0, 4'(model.fault_count())}, 32'h10F,
                     "FAULT_STATUS");
@@ -504,7 +504,7 @@ module coquille_rtr_tb;
                       32'h8000_3FFF, $sformatf("FAULT[%0d]", index));
   endtask
 
-  // The entries that two additions in one cycle take are not fixed, so only the set is compared
+  // Two additions in one cycle may take their entries in either order, so only the set is compared.
   task automatic check_fault_set();
     link_t listed[$];
     logic [31:0] data;
@@ -634,9 +634,9 @@ module coquille_rtr_tb;
     return choices[random.range(0, choices.size() - 1)];
   endfunction
 
-  // A destination that the model sends from this input VC to this output (and output VC, if given).
-  // Escape packets arriving in their positive phase never need a negative hop, as negative-first
-  // routing upstream would have taken it.
+  // destination routed from an input VC to an output
+  // Escape arrivals in the positive phase get no destination that still needs a negative hop, because
+  // the routing rules leave such a packet's fate open.
   function automatic bit find_destination(input int in_port, input int vc, input int out_port, input int out_vc,
                                           output node_t destination);
     for (int attempt = 0; attempt < 1000; attempt++) begin
@@ -921,8 +921,7 @@ module coquille_rtr_tb;
     finish_run();
   endtask
 
-  // Each input reaches each output, its own included, through written table entries. Every pair
-  // carries packets on VC 0 and VC 1 with random data, and some entries have the escape bit.
+  // every input to every output, U-turns included
   task automatic table_sweep();
     for (int in_port = 0; in_port < PORT_COUNT; in_port++) begin
       logic [63:0] data;
@@ -1016,9 +1015,7 @@ module coquille_rtr_tb;
     finish_run();
   endtask
 
-  // Cuts by a new init from upstream, on every VC of a port. Over three rounds each VC has a packet
-  // whose head has left (a mark closes it), an open packet at the front that has not started, and an
-  // open packet behind a whole one (both rolled back). New packets then pass through the same VCs.
+  // init cuts, each VC of a port in each role
   localparam int ROLE_LEFT = 0;
   localparam int ROLE_FRONT = 1;
   localparam int ROLE_BEHIND = 2;
@@ -1131,8 +1128,7 @@ module coquille_rtr_tb;
     end
   endtask
 
-  // A second init cut while the mark of the first still waits for a credit downstream. The packet
-  // opened in between has not left, so it is rolled back and only the old packet's mark goes out.
+  // second init cut while the first mark waits
   task automatic cut_behind_mark(input int port);
     int vc_count;
     int held[3];
@@ -1300,15 +1296,14 @@ module coquille_rtr_tb;
     finish_run();
   endtask
 
-  // Output cuts on every input VC. Up to three packets, one per output VC, start on one output whose
-  // enable is then cleared. Upstream closes each with a forwarded mark (a head with the mark bit clear),
-  // which the discarding input VC must drop, and new packets then pass through the same input VCs.
+  // Output cuts on every input VC. Upstream closes each packet with a forwarded mark, a head with the
+  // mark bit clear, which the discarding input VC must drop.
   task automatic output_cuts();
     bit covered[PORT_COUNT][3];
     int order[20];
     int remaining;
 
-    // the input VCs with the fewest outputs are placed first
+    // fewest reachable outputs first
     order = '{3*PORT_ZP, 3*PORT_ZN, 3*PORT_YP, 3*PORT_YN, 3*PORT_XP, 3*PORT_XN, 3*PORT_LOCAL, 3*PORT_LOCAL + 1,
               3*PORT_XP + 1, 3*PORT_XN + 1, 3*PORT_YP + 1, 3*PORT_YN + 1, 3*PORT_ZP + 1, 3*PORT_ZN + 1,
               3*PORT_XP + 2, 3*PORT_XN + 2, 3*PORT_YP + 2, 3*PORT_YN + 2, 3*PORT_ZP + 2, 3*PORT_ZN + 2};
@@ -1399,8 +1394,7 @@ module coquille_rtr_tb;
       bench_log::error($sformatf("test setup: %0d input VCs were never cut at an output", remaining));
   endtask
 
-  // Firmware lists a live link while a packet leaves on it: the packet finishes, uncut and unmarked,
-  // and only later packets avoid the link
+  // firmware lists the link a packet is leaving on
   task automatic fault_under_packet();
     packet leaving;
     link_t link;
@@ -1534,7 +1528,7 @@ module coquille_rtr_tb;
     finish_run();
   endtask
 
-  // A stranded packet is drained while the other VC of its port takes a single-flit packet every cycle
+  // stranded packet drained under a stream
   task automatic drain_under_stream();
     packet stranded_packet;
     node_t home;
@@ -1622,7 +1616,7 @@ module coquille_rtr_tb;
     finish_run();
   endtask
 
-  // An X link of a node whose links are none of this router's own
+  // X link that is none of our own
   function automatic link_t remote_link();
     link_t link;
     link = '{node: node_t'(random.range(0, 4095)), dimension: 2'd0};
@@ -1632,8 +1626,7 @@ module coquille_rtr_tb;
     return link;
   endfunction
 
-  // Two neighbours report links in one cycle or one cycle apart: the same link is listed once, and two
-  // links of one node that differ only in their dimension are both listed
+  // link-down pairs from two neighbours
   task automatic paired_link_downs();
     for (int pair = 0; pair < 6; pair++) begin
       link_t first;
@@ -1678,13 +1671,13 @@ module coquille_rtr_tb;
       end
     end
 
-    // Every ordered pair of torus ports reports one link a cycle apart, three pairs at a time. The
-    // pairs come from the five perfect matchings of six ports, each taken in both directions.
+    // every ordered port pair, a cycle apart
     for (int round = 0; round < 10; round++) begin
       int pairs[3][2];
       link_t links[3];
       int k;
 
+      // the five perfect matchings of six ports, both ways
       k = round % 5;
       pairs[0] = '{5, k};
       pairs[1] = '{(k + 1) % 5, (k + 4) % 5};
@@ -1727,7 +1720,7 @@ module coquille_rtr_tb;
     open_router(make_node(5, 10, 3));
     register_write(REG_IRQ_MASK, 32'hF);
 
-    // every field of every entry written and read back, with the valid bit clear
+    // fault entries written and read back
     check_fault_list();
     for (int index = 0; index < FAULT_LIST_SIZE; index++) begin
       link_t link;
@@ -1877,7 +1870,7 @@ module coquille_rtr_tb;
     rst_router_n = 0;
     board.forgive_all();
     model.reset();
-    // xp and yn go down in the reset, the two ends of each at their own times
+    // xp and yn down, each end at its own time
     step(4);
     neighbours[PORT_XP].view_up = 0;
     neighbours[PORT_YN].dut_link_up = 0;
@@ -1986,10 +1979,9 @@ module coquille_rtr_tb;
     end while (int'(fabric_cycles % longint'(phases)) != phase);
   endtask
 
-  // Register accesses started at every phase of the fabric clock against the router clock. The fabric
-  // period is two router periods and 4 ps, so the phase moves 4 ps with each fabric cycle. A write that
-  // crossed as a read leaves TABLE_DATA_LO unchanged, and a read of CTRL that crossed as a write
-  // closes the router.
+  // Register accesses at every phase of the fabric clock against the router clock, which moves 4 ps
+  // a fabric cycle. A write that crosses as a read leaves TABLE_DATA_LO unchanged, and a read of CTRL
+  // that crosses as a write closes the router.
   task automatic phase_sweep();
     int phases;
     int stride;
@@ -2165,8 +2157,7 @@ module coquille_rtr_tb;
     finish_run();
   endtask
 
-  // A head whose lookup a rewrite discarded waits at the front of VC 0 while VC 1 of its port takes a
-  // single-flit packet every cycle. Its repeated lookup must still come soon after the rewrite.
+  // repeated lookup under a stream on another VC
   task automatic relookup_under_stream();
     packet waiting;
     node_t straight;
@@ -2232,60 +2223,76 @@ module coquille_rtr_tb;
     finish_run();
   endtask
 
-  // Heads queued behind a stalled packet keep the route that was looked up as they arrived, although
-  // firmware changes their table entry before they reach the front
+  // queued heads keep their looked-up route
+  // Two flits of a started packet stay in front, so every queued head is at least two deep as it is
+  // routed. The second pass moves the heads five entries on, so each pair of neighbouring entries
+  // holds two heads with different routes in one of the passes.
   task automatic stored_routes(input int port);
     int held[2];
     node_t destination[2];
-    packet queued_heads[$];
-    int waited;
+    node_t other[2];
 
     for (int vc = 0; vc < 2; vc++) begin
       held[vc] = port == PORT_LOCAL ? (vc == 0 ? PORT_XP : PORT_YP) : port ^ 1;
-      neighbours[held[vc]].hold_credits = 1;
-    end
-    for (int vc = 0; vc < 2; vc++) begin
       if (!find_destination(port, vc, held[vc], -1, destination[vc]))
         bench_log::error($sformatf("test setup: %s vc %0d cannot reach %s", port_name(port), vc, port_name(held[vc])));
-      for (int index = 0; index < 3; index++)
+      for (int out_port = 0; out_port < PORT_COUNT; out_port++)
+        if (out_port != held[0] && out_port != held[1] && find_destination(port, vc, out_port, -1, other[vc]))
+          break;
+    end
+
+    for (int pass = 0; pass < 2; pass++) begin
+      packet queued_heads[$];
+      int waited;
+
+      for (int vc = 0; vc < 2; vc++)
+        neighbours[held[vc]].hold_credits = 1;
+      for (int vc = 0; vc < 2; vc++) begin
         void'(send_packet(port, vc, destination[vc], 8));
-      for (int index = 0; index < 24; index++)
-        queued_heads.push_back(send_packet(port, vc, destination[vc], 1));
-    end
-    waited = 0;
-    while (queued_heads[queued_heads.size() - 1].head_in_cycle < 0 ||
-           queued_heads[23].head_in_cycle < 0) begin
-      if (waited++ > 600) begin
-        bench_log::error($sformatf("test setup: the heads queued on %s do not arrive", port_name(port)));
-        break;
+        void'(send_packet(port, vc, destination[vc], 9));
+        void'(send_packet(port, vc, destination[vc], 9));
+        for (int index = 0; index < 22; index++)
+          queued_heads.push_back(send_packet(port, vc, index % 2 == 0 ? destination[vc] : other[vc], 1));
       end
-      step(1);
-    end
-    step(20);
+      waited = 0;
+      while (queued_heads[21].head_in_cycle < 0 || queued_heads[43].head_in_cycle < 0) begin
+        if (waited++ > 600) begin
+          bench_log::error($sformatf("test setup: the heads queued on %s do not arrive", port_name(port)));
+          break;
+        end
+        step(1);
+      end
+      step(20);
 
-    for (int vc = 0; vc < 2; vc++) begin
-      int moved;
-      do
-        moved = random.range(0, PORT_COUNT - 1);
-      while (moved == held[0] || moved == held[1] || moved == port);
-      write_table_entry(port, destination[vc], 4'(moved));
-    end
-    for (int vc = 0; vc < 2; vc++)
-      neighbours[held[vc]].hold_credits = 0;
-    drain(3000);
+      for (int vc = 0; vc < 2; vc++) begin
+        int moved;
+        do
+          moved = random.range(0, PORT_COUNT - 1);
+        while (moved == held[0] || moved == held[1] || moved == port);
+        write_table_entry(port, destination[vc], 4'(moved));
+      end
+      for (int vc = 0; vc < 2; vc++)
+        neighbours[held[vc]].hold_credits = 0;
+      drain(3000);
 
-    for (int vc = 0; vc < 2; vc++)
-      for (int index = 0; index < 2; index++)
-        void'(send_packet(port, vc, destination[vc], random.range(1, 9)));
-    drain(1000);
+      // entries of the second pass five on
+      for (int vc = 0; vc < 2; vc++) begin
+        if (!find_destination(port, vc, held[vc], -1, destination[vc]))
+          bench_log::error($sformatf("test setup: %s vc %0d cannot reach %s", port_name(port), vc,
+                                     port_name(held[vc])));
+        if (pass == 0)
+          void'(send_packet(port, vc, other[vc], 5));
+      end
+      drain(1000);
+    end
   endtask
 
-  // Escape heads keep the hop that negative-first routing gave them on arrival, although a better
-  // link comes up while they wait behind a stalled packet
+  // queued escape heads keep their hop
   task automatic stored_escape_routes();
     int senders[3];
     node_t filler;
     node_t detour;
+    node_t downward;
     int waited;
     packet last[$];
 
@@ -2300,11 +2307,12 @@ module coquille_rtr_tb;
     neighbours[PORT_YN].hold_credits = 1;
     filler = with_coordinate(model.node, 1, coordinate(model.node, 1) - 2);
     detour = with_coordinate(filler, 0, coordinate(model.node, 0) - 3);
+    downward = with_coordinate(model.node, 2, coordinate(model.node, 2) - 4);
     void'(send_packet(PORT_ZP, VC_ESCAPE, filler, 8));
     void'(send_packet(PORT_ZP, VC_ESCAPE, filler, 8));
     foreach (senders[index]) begin
       for (int count = 0; count < 14; count++)
-        void'(send_packet(senders[index], VC_ESCAPE, detour, 1));
+        void'(send_packet(senders[index], VC_ESCAPE, count % 2 == 0 ? detour : downward, 1));
       last.push_back(send_packet(senders[index], VC_ESCAPE, detour, 1));
     end
     waited = 0;
@@ -2330,10 +2338,9 @@ module coquille_rtr_tb;
     drain(3000);
   endtask
 
-  // A TABLE_CMD access while a port takes a head in every cycle. Only the first 30 router cycles must
-  // see the stream unbroken, while the access waits. The lookup that the access displaces is repeated
-  // ahead of the next arriving head, whose lookup is then repeated in turn, so the stream may stall
-  // later on.
+  // TABLE_CMD against a head every cycle
+  // Only the first 30 cycles, while the access waits, need the stream unbroken. Each repeated lookup
+  // displaces the lookup of the head arriving with it, so the stream may stall later on.
   task automatic table_command_under_stream(input int port, input logic [31:0] command, output int data_cycles,
                                             output bit unbroken);
     logic [31:0] unused;
@@ -2357,7 +2364,6 @@ module coquille_rtr_tb;
     logic [63:0] expected;
     int data_cycles;
     int idle_cycles;
-    longint gaps;
     logic [31:0] unused;
     bit error_response;
     bit aborted;
@@ -2425,7 +2431,7 @@ module coquille_rtr_tb;
           bench_log::error($sformatf("table word 0x%02h of xn reads 0x%016h, expected 0x%016h", word, data,
                                      expected));
       end
-      bench_log::note($sformatf("TABLE_CMD %s takes %0d fabric cycles", round == 3 ? "write" : "read", data_cycles));
+      bench_log::note($sformatf("TABLE_CMD %0d takes %0d fabric cycles", round == 3 ? 2 : 1, data_cycles));
       if (data_cycles > 40)
         bench_log::error($sformatf("TABLE_CMD waits %0d fabric cycles against lookups", data_cycles));
       if (data_cycles < idle_cycles + 5)
@@ -2433,26 +2439,6 @@ module coquille_rtr_tb;
                                    data_cycles, idle_cycles));
       drain(3000);
     end
-
-    // EXPERIMENT
-    for (int index = 0; index < 600; index++)
-      void'(send_toward(PORT_XN, 0, PORT_XP, 1));
-    step(100);
-    gaps = input_idle_cycles[PORT_XN];
-    step(100);
-    bench_log::note($sformatf("EXPERIMENT before: %0d idle of 100", input_idle_cycles[PORT_XN] - gaps));
-    begin
-      bit unbroken;
-      gaps = input_idle_cycles[PORT_XN];
-      table_command_under_stream(PORT_XN, 32'h1, data_cycles, unbroken);
-      bench_log::note($sformatf("EXPERIMENT during access: %0d idle", input_idle_cycles[PORT_XN] - gaps));
-    end
-    for (int window = 0; window < 4; window++) begin
-      gaps = input_idle_cycles[PORT_XN];
-      step(100);
-      bench_log::note($sformatf("EXPERIMENT after %0d: %0d idle of 100", window, input_idle_cycles[PORT_XN] - gaps));
-    end
-    drain(3000);
 
     for (int port = 0; port < PORT_COUNT; port++)
       stored_routes(port);
