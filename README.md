@@ -39,9 +39,9 @@ Closed:
 
 - The specification, interface and design review table are in `doc/`.
 - The full RTL passes all twelve runs of its self-checking testbench
-  (`signoff run --only lock,design,bench`, commit ab406d5), and the bench catches
-  27 of 30 mutants in the general draw and 19 of 20 in control logic
-  (`signoff run --only mutants`, same commit; the bars are 85% and 70%).
+  (`signoff run --only lock,design,bench`), and the bench catches 28 of 30 mutants
+  in the general draw and 19 of 20 in control logic (`signoff run --only mutants`
+  on the bench of the latest commit; the bars are 85% and 70%).
 - The Murphi link and pipeline models pass (`make model`, outside CI).
 - The trial netlist is placed on the designed floorplan at both corners, with scan
   flops, 16 chains and clock gates in.
@@ -52,6 +52,11 @@ Open:
   aim of -50 ps. The worst endpoints are the enables of the VC allocator's target
   clock gates.
 - Cells: 81,706 against the plan's estimate of about 50,000.
+- Known weaknesses found by the bench: the re-inject store carries a packet's phase
+  in head bit 31, which the interface does not reserve, so that bit is cleared on
+  re-injection; after one displaced lookup, a continuous single-flit stream on one
+  VC can keep repeating lookups for as long as it lasts; which TRUNC_COUNT counts a
+  cut of a re-injected packet is not settled.
 - The two ECO patches have not been written or synthesized against the base.
 - The own scripts of the sign-off stage (scan shift simulation, four-state
   simulation in Icarus, insertion and skew, Vt mix, outline) are not written; the
