@@ -498,11 +498,19 @@ Power grid
 
 The grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch over the whole core
 and over every macro (the macros' supply pins are M4 bars), and an M8 and M9 mesh
-of 0.8 um straps at a 5.4 um pitch on M8 and 1.6 um straps at a 21.6 um pitch on
-M9 (``STRAPS_M8`` and ``STRAPS_M9`` in ``flow/config.mk``). The mesh was sized
+of 0.8 um straps at a 5.4 um pitch on M8 and 1.6 um straps at a 10.8 um pitch on
+M9 (``STRAPS_M8`` and ``STRAPS_M9`` in ``flow/config.mk``). The M9 straps are the
+block's supply pins. The mesh was sized
 for a static drop within 3% with the macros at 4 mW (regfiles) and 6 mW (single-port
-RAMs), 104 mW in all, and the standard cells at the flow's own power estimate. On
-the placed database of run r03, with the grid of that run, the flow's own analysis
-fed at the M9 straps gave 2.56% on VDD and 1.56% on VSS; this is an estimate until
-the sign-off command's drop check runs on a routed database with the real feed
-points.
+RAMs), 104 mW in all, and the standard cells at the flow's own power estimate.
+
+A hand estimate for the logic, fed along the M9 straps with a 21 mV budget and about
+5 uA/um2 of current, gives about 0.3 mV in the M1 and M2 rails to the M5 straps,
+0.7 mV in the via stacks up to M5, 0.4 mV along M5 to the nearest M8 strap, 0.2 mV
+along M8 to M9 and 1.5 mV in the M5 to M8 via stacks, about 3 mV in all. A regfile
+draws about five times the logic's density, which gives about 5 mV or 0.7%. The
+flow's own static analysis, which puts each macro's current into one point, is the
+upper bound: on the placed database of run r05 it gave 1.66% on VDD and 1.23% on
+VSS, where the first grid (M8 every 10.8 um, M9 every 21.6 um) had given 3.63% on
+VDD. These are estimates until the sign-off command's drop check runs on a routed
+database with the real feed points.

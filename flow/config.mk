@@ -46,7 +46,7 @@ export PIN_TOP_LAYER = M7
 export STRAPS_M5 = 0.12 0.072 5.4 0.3
 export STRAPS_M6 = 0.288 0.096 5.4 0.513
 export STRAPS_M8 = 0.8 1.9 5.4 1.6
-export STRAPS_M9 = 1.6 9.2 21.6 5.0
+export STRAPS_M9 = 1.6 3.8 10.8 5.0
 export MACRO_STRAPS_M5 = 0.12 0.96 2.16 0.3
 export TAP_DISTANCE = 25
 

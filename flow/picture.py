@@ -36,7 +36,7 @@ for index in design.layer_indexes():
     properties.source = f"{info.layer}/{info.datatype}@1" if info.layer >= 0 else f"{name}@1"
     properties.fill_color = colors[base]
     properties.frame_color = colors[base]
-    properties.dither_pattern = 1 if base == "OUTLINE" else 2
+    properties.dither_pattern = 2 if base == "PLACEMENT_BLK" else 1
     properties.transparent = base in ("M8", "M9")
     view.insert_layer(view.end_layers(), properties)
 

@@ -54,3 +54,12 @@ and macros. A dash means the run did not reach that stage.
      - 
      - 
      - 19,552 after synthesis
+   * - `r05 placed timing <r05_placed_timing.rst>`_
+     - 42d4ef0
+     - detailed placement with timing repair
+     - -72
+     - -10.4
+     - not judged
+     - 
+     - 
+     - 21,537

@@ -4,7 +4,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/coquille_rtr/base/1_synth.v"
+synth = "build/flow/synth.v"
 odb = "build/flow/results/asap7/coquille_rtr/base/6_final.odb"
 gds = "build/flow/results/asap7/coquille_rtr/base/6_final.gds"
 

@@ -9,26 +9,26 @@ failures and rewrites the tables, and stranded packets are drained into a
 re-inject store. The block is implemented flat in ASAP7 at the slow corner (SS,
 0.63 V, 100 C) with 22 SRAM macros.
 
-![placed layout](runs/img/r04_global.png)
+![placed layout](runs/img/r05_place.png)
 
-The picture is the globally placed database of run r04: macro columns at the west and east
+The picture is the placed database of run r05: macro columns at the west and east
 edges (regfiles outside, route tables inside), macro rows along the north and south
 edges, and the crossbar and allocators in the free centre.
 
 ## Targets and results
 
-Figures come from the RTL of commit 42d4ef0 (run r04, and the bench of commit
-ab406d5) unless the run named says otherwise. The block is not signed off: it has
+Figures come from the RTL of commit 42d4ef0 (runs r04 and r05; the bench is that of
+the latest commit) unless the run named says otherwise. The block is not signed off: it has
 been built through placement only, and its placed timing misses the period.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| router clock, slow corner | 1.0 ns | -623 ps before timing repair (r04); -258 ps after repair in r03 | r04, r03 |
+| router clock, slow corner | 1.0 ns | -72 ps after placement and timing repair (TNS -10.4 ns); fast corner +176 ps | r05 |
 | head-flit latency | 8 cycles or less | 7 cycles | bench `test=workload` |
 | throughput, every port | 100% | 100% | bench `test=workload` |
 | cells | about 50,000 | 81,706 after synthesis (74,380 without buffers) | r04 |
 | outline | 3:2, 46% starting utilization | core 250.29 x 166.86 um at 46.0% | r04 |
-| static IR drop | 3% per rail | VDD 2.56%, VSS 1.56% (the flow's own estimate on the placed database) | r03 |
+| static IR drop | 3% per rail | VDD 1.66%, VSS 1.23% (the flow's own estimate at typical with default activity, placed) | r05 |
 | clock insertion and skew | 350 ps, 80 ps | not built yet | |
 | SLVT share | 35% of cells at most | 14.2% after synthesis | r04 |
 | hold, both corners | no violation | not judged before the clock tree | |
@@ -48,9 +48,9 @@ Closed:
 
 Open:
 
-- Placed timing at the slow corner: -623 ps before timing repair in r04, against the
-  aim of -50 ps. The worst endpoints are the enables of the VC allocator's target
-  clock gates.
+- Placed timing at the slow corner: -72 ps after repair in r05, against the aim of
+  -50 ps. The worst paths run from the fault map's rewrite flag into the VC
+  allocator's ownership flops and target clock-gate enables.
 - Cells: 81,706 against the plan's estimate of about 50,000.
 - Known weaknesses found by the bench: the re-inject store carries a packet's phase
   in head bit 31, which the interface does not reserve, so that bit is cleared on
