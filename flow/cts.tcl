@@ -61,13 +61,15 @@ foreach iterm $memory_clocks {
   }
 }
 
+save_stage cts_tree
+
 # Port budgets follow the tree from here on.
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 30 -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose

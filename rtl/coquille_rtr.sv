@@ -201,6 +201,7 @@ module coquille_rtr
   logic [NUM_PORTS-1:0]       link_enable;
   logic                       router_open;
   logic                       rewrite_busy;
+  logic                       rewrite_busy_next;
   logic [5:0]                 usable;
   logic [NUM_PORTS-1:0]       tx_ready;
 
@@ -311,7 +312,7 @@ module coquille_rtr
       .router_open       (router_open),
       .node_id           (node_id),
       .usable            (usable),
-      .rewrite_busy      (rewrite_busy),
+      .rewrite_busy_next (rewrite_busy_next),
       .table_write       (table_write),
       .table_write_addr  (table_write_addr),
       .table_write_data  (table_write_data),
@@ -458,6 +459,7 @@ module coquille_rtr
     .overflow_clear    (overflow_clear),
     .router_open       (router_open),
     .rewrite_busy      (rewrite_busy),
+    .rewrite_busy_next (rewrite_busy_next),
     .usable            (usable),
     .table_write       (table_write),
     .table_write_addr  (table_write_addr),

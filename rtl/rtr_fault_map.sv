@@ -25,6 +25,7 @@ module rtr_fault_map
   input  logic                           overflow_clear,
   output logic                           router_open,
   output logic                           rewrite_busy,
+  output logic                           rewrite_busy_next,
   output logic [5:0]                     usable,
   output logic                           table_write,
   output logic [7:0]                     table_write_addr,
@@ -322,6 +323,9 @@ module rtr_fault_map
   assign x_base = 4'(32'(rewrite_step) * UPDATE_WIDTH);
   assign word_last = x_base == 4'(16 - UPDATE_WIDTH);
   assign rewrite_busy = rewrite_running || table_write;
+
+  // The last step always writes a word, so the flag next cycle is running or starting.
+  assign rewrite_busy_next = !reset && (rewrite_trigger || rewrite_running);
 
   always_ff @(posedge gated_clock) begin
     if (reset) begin

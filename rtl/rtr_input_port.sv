@@ -25,7 +25,7 @@ module rtr_input_port
   input  logic [11:0]             node_id,
   input  logic [5:0]              usable,
 
-  input  logic                    rewrite_busy,
+  input  logic                    rewrite_busy_next,
   input  logic                    table_write,
   input  logic [7:0]              table_write_addr,
   input  logic [TABLE_WIDTH-1:0]  table_write_data,
@@ -232,6 +232,7 @@ module rtr_input_port
   logic                    lookup_q;
 
   // stranded packets looked up again
+  logic                    rewrite_busy;
   logic [2:0]              stranded_wait;
   logic                    any_stranded;
   logic [NUM_VCS-1:0]      clear_pick;
@@ -458,6 +459,14 @@ module rtr_input_port
         relookup_vc_q <= relookup_pick;
       end
     end
+  end
+
+  // Each port keeps its own copy of the rewrite flag, so that the stall reaches the
+  // route and release logic from a nearby flop. keep stops synthesis from merging the
+  // seven copies into one.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rewrite_busy <= rewrite_busy_next;
   end
 
   // Stranded packets not drained. The VC to clear is picked a cycle ahead and cleared

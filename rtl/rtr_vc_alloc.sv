@@ -266,9 +266,16 @@ module rtr_vc_alloc
     logic [2:0]         port_q;
     logic [NUM_VCS-1:0] vc_q;
 
+    // A newcomer always requests and is neither owned nor reserved, and in any other
+    // cycle with those three the target is unused. Loading then keeps the allocator's
+    // arbitration off the gate's enable.
+    logic target_enable;
+
+    assign target_enable = reset | (request[i] & ~owned[i] & ~reserved[i]);
+
     rtr_clock_gate u_target_gate (
       .clk         (clk),
-      .enable      (newcomer[i]),
+      .enable      (target_enable),
       .test_enable (scan_mode),
       .gated_clock (target_clock)
     );
