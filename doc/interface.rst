@@ -478,7 +478,11 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released synchronously in its own domain.
-Assert each for at least four cycles of its clock.
+Assert each for at least four cycles of its clock. Inside the router the reset reaches
+each unit through a register of its own, so from the fourth rising edge of
+``clk_router`` after ``rst_router_n`` falls every router output is quiet (valid,
+ready and credits low, flit fields zero), and the units leave the reset on the third
+edge after it rises.
 
 Router reset alone (``rst_router_n`` low)
   clears the datapath, the buffers' state, the tables' valid state, the fault list,

@@ -37,10 +37,10 @@ proc read_constraints {} {
 
   # The flow frees the scan enable so that the shift paths through the scan inputs get their checks
   # and hold repair. Both sign-off modes hold the enable itself. It changes only between shift and
-  # capture, so its own paths get ten cycles here rather than none.
+  # capture, so its own paths get ten router cycles here, into either clock domain. A bound on
+  # the port outranks the crossing bounds between the clocks.
   unset_case_analysis [get_ports scan_en]
-  set_multicycle_path -setup 10 -from [get_ports scan_en]
-  set_multicycle_path -hold 9 -from [get_ports scan_en]
+  set_max_delay 10000 -from [get_ports scan_en]
 
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -158,7 +158,8 @@ proc report_timing_summary {stage} {
     set scene [sta::find_scene $corner]
     set worst [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
     set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]
-    append text [format "%s setup WNS %.1f ps TNS %.1f ps\n" $corner $worst $total]
+    set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+    append text [format "%s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps\n" $corner $worst $total $hold]
   }
   with_output_to_variable paths {
     report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 1

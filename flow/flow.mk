@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-FLOW_STAGES = floorplan macros pins power scan global place cts route
+FLOW_STAGES = floorplan macros pins power scan global place cts grt route
 
 # Each stage restarts when the content of its inputs changes, not their dates. Synthesis reads
 # only its own settings, so that a change further down the flow leaves the netlist alone.
@@ -33,6 +33,7 @@ scan_inputs = $(FLOW_COMMON) flow/common.tcl flow/scan.tcl $(wildcard constraint
 global_inputs = $(FLOW_COMMON) flow/common.tcl flow/global.tcl $(wildcard constraints/*.sdc)
 place_inputs = $(FLOW_COMMON) flow/common.tcl flow/place.tcl $(wildcard constraints/*.sdc)
 cts_inputs = $(FLOW_COMMON) flow/common.tcl flow/cts.tcl $(wildcard constraints/*.sdc)
+grt_inputs = $(FLOW_COMMON) flow/common.tcl flow/grt.tcl $(wildcard constraints/*.sdc)
 route_inputs = $(FLOW_COMMON) flow/common.tcl flow/route.tcl $(wildcard constraints/*.sdc)
 
 $(FLOW_DIR)/hash/%: FORCE
@@ -56,12 +57,13 @@ $(FLOW_DIR)/scan.odb: $(FLOW_DIR)/power.odb
 $(FLOW_DIR)/global.odb: $(FLOW_DIR)/scan.odb
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/global.odb
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/place.odb
-$(FLOW_DIR)/route.odb: $(FLOW_DIR)/cts.odb
+$(FLOW_DIR)/grt.odb: $(FLOW_DIR)/cts.odb
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/grt.odb
 
 $(foreach stage,$(FLOW_STAGES),$(FLOW_DIR)/$(stage).odb): $(FLOW_DIR)/%.odb: $(FLOW_DIR)/hash/%
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$*.tcl RUN_LOG_NAME_STEM=$*
 
-.PHONY: synth floorplan macros pins power scan global place cts route ci-flow finish picture check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan macros pins power scan global place cts grt route ci-flow finish picture check-floorplan check-floorplan-bad FORCE
 synth: $(FLOW_DIR)/synth.v
 $(FLOW_STAGES): %: $(FLOW_DIR)/%.odb
 
@@ -73,9 +75,16 @@ PICTURE_STAGE ?= place
 picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture PICTURE_STAGE=$(PICTURE_STAGE)
 
-finish:
-	@echo "finish: fill, GDS and hand-off views follow once routing is run" >&2
-	@false
+# GDS from the routed DEF, merged with the cells' and macros' layouts by the platform's script
+ORFS_RESULTS = $(FLOW_DIR)/orfs/results/asap7/coquille_rtr/base
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/route.odb
+	mkdir -p $(ORFS_RESULTS)
+	cp $(FLOW_DIR)/route.def $(ORFS_RESULTS)/6_final.def
+	rm -f $(ORFS_RESULTS)/6_1_merged.gds $(ORFS_RESULTS)/6_final.gds
+	$(ORFS) do-gds
+	cp $(ORFS_RESULTS)/6_final.gds $@
+
+finish: $(FLOW_DIR)/final.gds
 
 # Floorplan and scan targets, on the placed design or a later one
 FLOORPLAN_DESIGN ?= $(FLOW_DIR)/global.odb

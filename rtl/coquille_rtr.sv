@@ -151,6 +151,27 @@ module coquille_rtr
     .reset      (router_reset)
   );
 
+  // Each unit takes the router reset through a register of its own, so that no reset path
+  // crosses the block from a single flop. Every unit sees the reset one cycle later, all alike.
+  logic [NUM_PORTS-1:0] input_reset;
+  logic [NUM_PORTS-1:0] output_reset;
+  logic                 vc_alloc_reset;
+  logic                 switch_alloc_reset;
+  logic                 fault_map_reset;
+  logic                 reinject_reset;
+  logic                 register_reset;
+
+  (* keep *)
+  always_ff @(posedge clk_router) begin
+    input_reset <= {NUM_PORTS{router_reset}};
+    output_reset <= {NUM_PORTS{router_reset}};
+    vc_alloc_reset <= router_reset;
+    switch_alloc_reset <= router_reset;
+    fault_map_reset <= router_reset;
+    reinject_reset <= router_reset;
+    register_reset <= router_reset;
+  end
+
   rtr_reset_sync u_fabric_reset_sync (
     .clk        (clk_fabric),
     .rst_n      (rst_fabric_n),
@@ -275,6 +296,7 @@ module coquille_rtr
   logic                          inject_tail;
   logic                          inject_phase;
   logic                          inject_accept;
+  logic [NUM_PORTS-1:0]          inject_valid_port;
   logic [NUM_PORTS-1:0]          inject_accept_port;
   logic                          flood_valid;
   logic [127:0]                  flood_flit;
@@ -294,12 +316,16 @@ module coquille_rtr
   logic                          fault_added;
   logic                          overflow_event;
 
+  // Only the local port takes internal flits. Icarus loses the loop index in the output
+  // connections of an instance that has an expression of it among its inputs.
+  assign inject_valid_port = NUM_PORTS'(inject_valid) << PORT_LOC;
+
   for (genvar port = 0; port < NUM_PORTS; port++) begin : g_port
     rtr_input_port #(
       .PORT (port)
     ) u_input_port (
       .clk               (clk_router),
-      .reset             (router_reset),
+      .reset             (input_reset[port]),
       .scan_mode         (scan_mode),
       .in_flit           (in_flit[port]),
       .in_valid          (in_valid[port]),
@@ -349,7 +375,7 @@ module coquille_rtr
       .br_phase          (br_phase[port]),
       .stranded          (stranded[port*NUM_VCS +: NUM_VCS]),
       .drain_start       (drain_start[port*NUM_VCS +: NUM_VCS]),
-      .inject_valid      (port == PORT_LOC ? inject_valid : 1'b0),
+      .inject_valid      (inject_valid_port[port]),
       .inject_flit       (inject_flit),
       .inject_head       (inject_head),
       .inject_tail       (inject_tail),
@@ -363,7 +389,7 @@ module coquille_rtr
       .PORT (port)
     ) u_output_port (
       .clk               (clk_router),
-      .reset             (router_reset),
+      .reset             (output_reset[port]),
       .xbar_valid        (xbar_valid[port]),
       .xbar_vc           (xbar_vc[port]),
       .xbar_head         (xbar_head[port]),
@@ -395,7 +421,7 @@ module coquille_rtr
 
   rtr_vc_alloc u_vc_alloc (
     .clk             (clk_router),
-    .reset           (router_reset),
+    .reset           (vc_alloc_reset),
     .scan_mode       (scan_mode),
     .request         (va_request),
     .request_port    (va_request_port),
@@ -412,7 +438,7 @@ module coquille_rtr
 
   rtr_switch_alloc u_switch_alloc (
     .clk              (clk_router),
-    .reset            (router_reset),
+    .reset            (switch_alloc_reset),
     .request          (sa_request),
     .request_port     (sa_request_port),
     .request_vc       (sa_request_vc),
@@ -444,7 +470,7 @@ module coquille_rtr
     .UPDATE_WIDTH (UPDATE_WIDTH)
   ) u_fault_map (
     .clk               (clk_router),
-    .reset             (router_reset),
+    .reset             (fault_map_reset),
     .scan_mode         (scan_mode),
     .router_enable     (router_enable),
     .node_id           (node_id),
@@ -475,7 +501,7 @@ module coquille_rtr
 
   rtr_reinject u_reinject (
     .clk            (clk_router),
-    .reset          (router_reset),
+    .reset          (reinject_reset),
     .scan_mode      (scan_mode),
     .stranded       (stranded),
     .drain_start    (drain_start),
@@ -496,7 +522,7 @@ module coquille_rtr
 
   rtr_ahb_regs u_ahb_regs (
     .clk_router        (clk_router),
-    .router_reset      (router_reset),
+    .router_reset      (register_reset),
     .rst_router_n      (rst_router_n),
     .clk_fabric        (clk_fabric),
     .fabric_reset      (fabric_reset),

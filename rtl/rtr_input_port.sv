@@ -343,7 +343,9 @@ module rtr_input_port
 
   assign vc_write = {NUM_VCS{write_flit}} & vc_hit;
 
-  assign arriving = '{head: write_new_head, tail: write_tail, mark: write_mark, valid: 1'b0, route: '0};
+  // Fields in declaration order (head, tail, mark, valid, route). Icarus rejects an assignment
+  // pattern on a continuous assign.
+  assign arriving = {write_new_head, write_tail, write_mark, 1'b0, 5'd0};
 
   always_comb begin
     write_address = '0;

@@ -113,9 +113,12 @@ module rtr_vc_alloc
     closed = '0;
     occupied = '0;
     for (int i = 0; i < NUM_INPUT_VCS; i++) begin
+      // Icarus takes no select with two loop indices, so one row is copied out first.
+      logic [NUM_PORTS-1:0] hit;
+      hit = target_port_hit[i];
       for (int q = 0; q < NUM_PORTS; q++) begin
-        closed[q] = closed[q] | ({NUM_VCS{closing[i] & target_port_hit[i][q]}} & target_vc[i]);
-        occupied[q] = occupied[q] | ({NUM_VCS{owned[i] & target_port_hit[i][q]}} & target_vc[i]);
+        closed[q] = closed[q] | ({NUM_VCS{closing[i] & hit[q]}} & target_vc[i]);
+        occupied[q] = occupied[q] | ({NUM_VCS{owned[i] & hit[q]}} & target_vc[i]);
       end
     end
   end
@@ -231,15 +234,16 @@ module rtr_vc_alloc
                             | (contender & ~takes);
   end
 
-  // The gate opens on any picked tail, granted or not, to keep the late grant off its
-  // enable.
+  // A tail can only be granted to an owner whose tail is at the front, so the gate opens
+  // on any such owner. That keeps the switch allocator off the enable, which meets an early
+  // clock at the gate.
   logic state_enable;
   logic gated_clock;
 
   assign state_enable = reset
                       | (|request)
                       | (|release_vc)
-                      | (|sa_grant_tail)
+                      | (|(owned & front_is_tail))
                       | ~&usable;
 
   rtr_clock_gate u_clock_gate (

@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/results/asap7/coquille_rtr/base/6_final.odb"
-gds = "build/flow/results/asap7/coquille_rtr/base/6_final.gds"
+odb = "build/flow/route.odb"
+gds = "build/flow/final.gds"
 
 [[mode]]
 name = "func"

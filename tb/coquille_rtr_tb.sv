@@ -200,13 +200,13 @@ module coquille_rtr_tb;
     if ($isunknown({out_flit[port], out_valid[port], out_vc[port], out_head[port], out_tail[port],
                     out_credit[port], out_ready[port]}))
       bench_log::error($sformatf("%s outputs are unknown", port_name(port)));
-    if (!out_valid[port] && (router_reset_cycles == 0 || router_reset_cycles >= 3) &&
+    if (!out_valid[port] && (router_reset_cycles == 0 || router_reset_cycles >= 4) &&
         (out_flit[port] != '0 || out_vc[port] != '0 || out_head[port] || out_tail[port]))
       bench_log::error($sformatf("%s flit outputs are not zero while valid is low%s", port_name(port),
                                  rst_router_n ? "" : $sformatf(", %0d cycles into router reset", router_reset_cycles)));
     if (quiet_cycles[port] >= 3 && out_credit[port] != '0)
       bench_log::error($sformatf("%s returns a credit while its link is down", port_name(port)));
-    if (router_reset_cycles >= 3 && (out_ready[port] || out_valid[port] || out_credit[port] != '0))
+    if (router_reset_cycles >= 4 && (out_ready[port] || out_valid[port] || out_credit[port] != '0))
       bench_log::error($sformatf("%s is not quiet during router reset", port_name(port)));
     if (ready_must_hold && !out_ready[port])
       bench_log::error($sformatf("%s_out_ready falls", port_name(port)));

@@ -1,0 +1,31 @@
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage cts
+
+# Signals on M2 to M7, clocks from M4; M8 and M9 hold the mesh alone.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+global_route -congestion_iterations 30 -congestion_report_file [file join $reports_dir congestion.rpt] \
+  -allow_congestion
+
+estimate_parasitics -global_routing
+report_timing_summary grt_before_repair
+
+# Repairs on global-route parasitics, then the moved cells are routed again.
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 30 -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental -allow_congestion
+
+global_connect
+check_macros
+check_supplies
+check_constraints
+
+estimate_parasitics -global_routing
+report_timing_summary grt
+save_stage grt
