@@ -24,3 +24,4 @@ help:
 include flow/flow.mk
 include verify.mk
 include murphi/model.mk
+include scripts/scripts.mk
