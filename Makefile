@@ -25,3 +25,4 @@ include flow/flow.mk
 include verify.mk
 include murphi/model.mk
 include scripts/scripts.mk
+include scripts/scan.mk
