@@ -16,10 +16,11 @@ foreach macro [find_macros] {
 }
 
 # Gated branches are listed with the free ones, so the builder balances them together.
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -balance_levels -repair_clock_nets
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable -repair_clock_nets
 
-# Only leaves of the free tree qualify: a leaf behind a clock gate would stop the memory with it.
+# Only leaves of the free tree that clock registers alone qualify. A leaf behind a clock gate
+# would stop the memory with it, and one that feeds clock gates runs early.
 proc behind_gate {inst} {
   while 1 {
     set net [[$inst findITerm A] getNet]
@@ -38,7 +39,20 @@ proc behind_gate {inst} {
 }
 set leaves {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match clkbuf_leaf_* [$inst getName]] && ![behind_gate $inst]} {
+  if {![string match clkbuf_leaf_* [$inst getName]] || [behind_gate $inst]} {
+    continue
+  }
+  set feeds_gate 0
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal]} {
+      foreach load [[$output getNet] getITerms] {
+        if {[string match ICG* [[[$load getInst] getMaster] getName]]} {
+          set feeds_gate 1
+        }
+      }
+    }
+  }
+  if {!$feeds_gate} {
     lappend leaves $inst
   }
 }
@@ -60,6 +74,20 @@ foreach iterm $memory_clocks {
     }
   }
 }
+
+# Trunk: a strong buffer just inside the south edge at each clock pin drives the wire up to
+# the tree's root, so that the port's own weak driver sees a short net. It takes about 40 ps
+# off every insertion delay.
+set block [ord::get_db_block]
+set microns [[ord::get_db_tech] getDbUnitsPerMicron]
+set core_bottom [expr {[[$block getCoreArea] yMin] / double($microns)}]
+foreach clock {clk_router clk_fabric} {
+  set box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $microns}]
+  insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net $clock -location [list $x [expr {$core_bottom + 2.0}]] \
+    -buffer_name ${clock}_trunk -net_name ${clock}_trunk
+}
+detailed_placement
 
 save_stage cts_tree
 
