@@ -26,3 +26,4 @@ include verify.mk
 include murphi/model.mk
 include scripts/scripts.mk
 include scripts/scan.mk
+include eco/eco.mk

@@ -416,7 +416,8 @@ Unlisted addresses read as zero and ignore writes.
      - TRUNC_FLAG
      - RO
      - 0
-     - reserved, reads zero
+     - reserved, reads zero. The ECO revision keeps its truncation flags here
+       (*Coquille-RTR ECO revisions*, Sticky truncation flags).
    * - 0x080
      - TABLE_ADDR
      - RW

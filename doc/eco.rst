@@ -1,0 +1,154 @@
+Coquille-RTR ECO revisions
+==========================
+
+Two changes are prepared for after netlist freeze. The base revision ships with
+neither. The first changes how an output arbitrates between the escape VC and the
+regular VCs, and waits for the pod architects' fairness simulations. The second adds
+a sticky truncation flag per port for the next stepping.
+
+Each change is kept as a patch to the frozen RTL and bench (``eco1_alternate`` and
+``eco2_trunc_flag``), which the make targets of the ECOs apply to a copy of the
+sources. The frozen RTL and scripts stay as they are, so ``make`` still rebuilds the
+base database. For tape-out each change will be made by a script on the routed base
+database, with macro placement, pins and the clock tree left alone. An ECO may add at
+most 150 cells and move at most 1% of the placed instances, and its new flops join
+existing clock leaves and scan chains.
+
+Class alternation at the outputs
+--------------------------------
+
+In the base revision each output arbitrates round-robin over the input ports that
+bid for it. An output VC has one owner, so an output sees at most three bidders, one
+for each of its VCs. When an escape packet meets two regular streams at an output it
+gets a third of the output, and a regular stream gets the same.
+
+With the ECO, an escape request and regular requests that meet at an output are
+granted alternately, and the regular requests share their half round-robin. Each
+output keeps two flops: the class of its last grant, and a contested flag that is set
+when its last two grants went to different classes. While an output is contested it
+offers only the class that did not win last. The mask acts on the output's VCs ahead
+of the input ports' VC choice (the credit and hold mask already does the same), so an
+input whose class is masked picks another of its VCs instead of losing the cycle. A
+cycle without a grant at the output clears the contested flag.
+
+The output pointer moves only on regular grants. Moving it on an escape grant skips
+the regular inputs that sit between the escape input and the last regular winner, and
+one of them can then starve.
+
+For example, take an escape stream from ``xn`` (input 1) and regular streams from
+``yn`` (input 3, VC 0) and ``zn`` (input 5, VC 1), all to ``zp``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arbiter
+     - grants at zp
+     - share of zn
+   * - base revision
+     - 1, 3, 5, 1, 3, 5, ...
+     - 1/3
+   * - alternation, pointer moved by every grant
+     - 1, 3, 1, 3, ...
+     - none
+   * - ECO
+     - 1, 3, 1, 5, 1, 3, 1, 5, ...
+     - 1/4, at most 4 cycles apart
+
+An exact arbiter would take the one escape bid out of each output's seven bids, run
+the round-robin over the regular bids alone and select between the two in the same
+cycle. That needs at least three gates for each of the 49 input and output pairs
+(about 220 cells), and it took 44 ps of the buffer read in trial synthesis (*E01 ECO
+trial synthesis*). Taking the turn from registered grants needs no gate per pair, about
+100 cells in all. It differs from an exact arbiter in two ways:
+
+* Alternation starts only once the escape request has won by round-robin, so an
+  escape request that meets regular streams may first wait for two regular grants
+  (an output has at most two regular bidders).
+* While an output is contested, a cycle in which the class on turn makes no request
+  (its input chose another VC, or its output VC has no credit) is lost at that
+  output, and the contest ends.
+
+The fairness run of the bench checks the example above: over 400 cycles the classes
+must alternate at ``zp`` and neither regular input may wait more than 8 cycles.
+
+Sticky truncation flags
+-----------------------
+
+The register bank keeps one flag per port, set whenever ``TRUNC_COUNT`` of that port
+counts a cut. That is a packet that arrived on the port and was truncated because a
+link went down or a link init ended it. The flag stays set until firmware clears it
+and is also cleared by the router reset. It uses the address that the base revision
+reserves, and the fault interrupt gains a fifth source.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 10 8 56
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x064
+     - TRUNC_FLAG
+     - RW1C
+     - 0
+     - [6:0] a packet that arrived on port ``p`` was cut since the flag was last
+       cleared. Writing 1 clears a flag. A cut in the cycle of the clear wins, so the
+       flag stays set.
+   * - 0x0F0
+     - IRQ_STATUS
+     - RW1C, [4] RO
+     - 0
+     - [4] some TRUNC_FLAG bit is set. The bit follows the flags and is cleared
+       through TRUNC_FLAG, and writes to it are ignored.
+   * - 0x0F4
+     - IRQ_MASK
+     - RW
+     - 0
+     - [4] enables IRQ_STATUS[4]
+
+``irq_fault`` keeps its rule: it is high while a bit is set in both IRQ_STATUS and
+IRQ_MASK. Unlike bits 0 to 3, bit 4 is a level. The OR of the flags is registered in
+the router domain and passes a two-stage synchronizer, so IRQ_STATUS[4] and
+``irq_fault`` follow a set or a clear within four fabric cycles of the router edge
+that changed the flags. A fabric reset clears IRQ_MASK[4] but leaves the flags.
+
+A handler that sees IRQ_STATUS[4] reads TRUNC_FLAG and writes the value back, which
+clears exactly the flags it has read. A flag that is set again in between stays set
+and keeps the interrupt up.
+
+The cut-input run of the bench reads the flag after the first cut, checks the
+interrupt with only IRQ_MASK[4] set, writes ones to the other ports' flags (no
+effect) and then to the flag itself, and checks that the interrupt falls. Every run
+that reads the counters also checks TRUNC_FLAG against the cuts counted since the
+last clear.
+
+Applying the ECOs to the base database
+--------------------------------------
+
+Each ECO will be a script on the routed base database. It inserts the new cells near
+the logic they join, connects them, legalizes them with the least displacement and
+repairs the routing around them. The new flops of the first ECO take the router clock
+leaf of the switch allocator's pointer flops. The flags of the second take the
+register bank's gated clock, and its synchronizer and mask bit the fabric clock leaf
+of the AHB slave. Every new flop joins an existing scan chain of its own clock, the
+fabric flops the fabric chain. Each ECO has its own sign-off configuration with the
+limits of the base, a ``[frozen]`` table for the macros, pins and clock tree, and its
+own make targets.
+
+Both patches were synthesized once against the base netlist (*E01 ECO trial
+synthesis*). Any change of logic re-maps the whole flat block, so a new netlist moves
+by a few hundred cells either way and cannot show whether an ECO stays within 150
+cells. The count that is judged is that of the database script.
+
+Open items
+----------
+
+* The database scripts, the ECO sign-off configurations and their ``[frozen]``
+  tables are not written, because the base is not routed yet.
+* The patched RTL has been run through the bench only. Gate-level simulation,
+  equivalence of the changed database with the patched RTL, coverage and mutation
+  of the new logic have not been run.
+* The pod architects have not approved the first ECO, and its two differences from an
+  exact alternation have not been tried in their fairness simulations.

@@ -1,0 +1,195 @@
+ECO 1, class alternation at the outputs: RTL and bench, as git diff against commit 6095d20
+
+diff --git a/rtl/rtr_switch_alloc.sv b/rtl/rtr_switch_alloc.sv
+index 200fbdc..e90daee 100644
+--- a/rtl/rtr_switch_alloc.sv
++++ b/rtl/rtr_switch_alloc.sv
+@@ -2,9 +2,11 @@
+ //
+ // Input-first separable allocation: each input port picks one of its VCs round-robin
+ // among those with a credit at an output that is not held, and each output then picks
+-// round-robin among the input ports that chose it, after a mask by request class. Both
+-// pointers are thermometer masks of the positions after the last winner, so the whole
+-// decision is two one-hot priority stages with no adders.
++// round-robin among the input ports that chose it. An output whose last two grants went to
++// different classes (escape and regular) is contested, and it offers only the class that
++// did not win last, so the classes alternate there. Both pointers are thermometer masks of
++// the positions after the last winner, so the whole decision is two one-hot priority
++// stages with no adders.
+ module rtr_switch_alloc
+   import rtr_pkg::*;
+ (
+@@ -60,25 +62,31 @@ module rtr_switch_alloc
+   logic [NUM_INPUT_VCS-1:0]         output_open;
+   logic [NUM_INPUT_VCS-1:0]         ready;
+   logic [NUM_INPUT_VCS-1:0][NUM_PORTS-1:0] request_to;
+-  logic [NUM_INPUT_VCS-1:0]         request_escape;
+ 
+   logic [NUM_PORTS-1:0][NUM_VCS-1:0] input_after;
+   logic [NUM_PORTS-1:0][NUM_VCS-1:0] input_after_next;
+   logic [NUM_PORTS-1:0][NUM_VCS-1:0] pick;
+   logic [NUM_PORTS-1:0][1:0]        pick_out_vc;
+-  logic [NUM_PORTS-1:0]             escape_class;
+ 
+   logic [NUM_PORTS-1:0][NUM_PORTS-1:0] output_after;
+   logic [NUM_PORTS-1:0][NUM_PORTS-1:0] bid;
+-  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] masked_bid;
+   logic [NUM_PORTS-1:0][NUM_PORTS-1:0] out_pick;
+   logic [NUM_PORTS-1:0]             escape_pass;
+   logic [NUM_PORTS-1:0]             regular_pass;
++  logic [NUM_PORTS-1:0]             escape_last;
++  logic [NUM_PORTS-1:0]             contested;
++  logic [NUM_PORTS-1:0]             escape_granted;
+   logic [NUM_PORTS-1:0]             advance;
+ 
+-  // credit and hold by output VC
++  // Class turns come from registered grants, so the mask can act on the output VCs ahead
++  // of stage 1. A masked input then picks another of its VCs instead of losing the cycle.
++  assign escape_pass = ~(contested & escape_last);
++  assign regular_pass = ~(contested & ~escape_last);
++
++  // credit, hold and class turn by output VC
+   for (genvar o = 0; o < NUM_INPUT_VCS; o++) begin : g_output_vc
+-    assign output_open[o] = credit_available[o / NUM_VCS][o % NUM_VCS] & ~hold[o / NUM_VCS];
++    assign output_open[o] = credit_available[o / NUM_VCS][o % NUM_VCS] & ~hold[o / NUM_VCS]
++                          & (o % NUM_VCS == VC_ESCAPE ? escape_pass[o / NUM_VCS] : regular_pass[o / NUM_VCS]);
+   end
+ 
+   for (genvar i = 0; i < NUM_INPUT_VCS; i++) begin : g_ready
+@@ -97,8 +105,6 @@ module rtr_switch_alloc
+     for (genvar q = 0; q < NUM_PORTS; q++) begin : g_target
+       assign request_to[i][q] = request_port[i] == 3'(q);
+     end
+-
+-    assign request_escape[i] = request_vc[i] == 2'(VC_ESCAPE);
+   end
+ 
+   // stage 1, one VC per input port
+@@ -124,24 +130,13 @@ module rtr_switch_alloc
+       assign bid[q][p] = |(pick[p] & to_output);
+     end
+ 
+-    assign escape_class[p] = |(pick[p] & request_escape[p*NUM_VCS +: NUM_VCS]);
+-
+     assign grant_vc[p] = {pick[p][2], pick[p][1]};
+     assign grant_tail[p] = |(pick[p] & front_is_tail[p*NUM_VCS +: NUM_VCS]);
+   end
+ 
+-  // Both classes pass the mask in this revision, and every grant moves the pointer.
+-  assign escape_pass = '1;
+-  assign regular_pass = '1;
+-  assign advance = out_granted;
+-
+   // stage 2, one input port per output
+   for (genvar q = 0; q < NUM_PORTS; q++) begin : g_output
+-    for (genvar p = 0; p < NUM_PORTS; p++) begin : g_mask
+-      assign masked_bid[q][p] = bid[q][p] & (escape_class[p] ? escape_pass[q] : regular_pass[q]);
+-    end
+-
+-    assign out_pick[q] = round_robin(masked_bid[q], output_after[q]);
++    assign out_pick[q] = round_robin(bid[q], output_after[q]);
+     assign out_granted[q] = |out_pick[q];
+ 
+     always_comb begin
+@@ -160,12 +155,24 @@ module rtr_switch_alloc
+     end
+   end
+ 
+-  // pointers
++  // An escape grant leaves the output pointer alone. An output sees at most one escape
++  // request, and moving the pointer past it would skip the regular inputs behind it.
++  for (genvar q = 0; q < NUM_PORTS; q++) begin : g_class
++    assign escape_granted[q] = out_granted[q] & out_granted_vc[q][1];
++  end
++
++  assign advance = out_granted & ~escape_granted;
++
++  // pointers and class turns, which end with the first cycle that has no grant
+   always_ff @(posedge clk) begin
+     if (reset) begin
+       input_after <= '0;
+       output_after <= '0;
++      escape_last <= '0;
++      contested <= '0;
+     end else begin
++      contested <= out_granted & (escape_granted ^ escape_last);
++      escape_last <= (escape_last & ~out_granted) | escape_granted;
+       for (int p = 0; p < NUM_PORTS; p++) begin
+         if (grant[p]) begin
+           input_after[p] <= input_after_next[p];
+diff --git a/tb/coquille_rtr_tb.sv b/tb/coquille_rtr_tb.sv
+index 4645268..9d2faba 100644
+--- a/tb/coquille_rtr_tb.sv
++++ b/tb/coquille_rtr_tb.sv
+@@ -2193,6 +2193,63 @@ module coquille_rtr_tb;
+     drain(4000);
+   endtask
+ 
++  // Escape and regular streams meet at zp: xn on VC 2, yn on VC 0 and zn on VC 1, so the output
++  // VC tells the source. The classes must alternate, and zn must not wait behind yn (input 5 behind
++  // input 3 with xn as the escape input).
++  task automatic class_turns();
++    int sources[3];
++    int flits[3];
++    int longest_gap[3];
++    int last_seen[3];
++    int previous_vc;
++    int repeats;
++
++    sources = '{PORT_YN, PORT_ZN, PORT_XN};
++    for (int vc = 0; vc < 3; vc++) begin
++      node_t destination;
++      if (!find_destination(sources[vc], vc, PORT_ZP, vc, destination))
++        bench_log::error($sformatf("test setup: no destination takes %s vc %0d to zp vc %0d", port_name(sources[vc]),
++                                   vc, vc));
++      for (int index = 0; index < 40; index++)
++        void'(send_packet(sources[vc], vc, destination, 9));
++    end
++    step(200);
++
++    previous_vc = -1;
++    repeats = 0;
++    for (int vc = 0; vc < 3; vc++) begin
++      flits[vc] = 0;
++      longest_gap[vc] = 0;
++      last_seen[vc] = 0;
++    end
++    for (int window = 1; window <= 400; window++) begin
++      step(1);
++      if (!out_valid[PORT_ZP])
++        continue;
++      flits[out_vc[PORT_ZP]]++;
++      if (window - last_seen[out_vc[PORT_ZP]] > longest_gap[out_vc[PORT_ZP]])
++        longest_gap[out_vc[PORT_ZP]] = window - last_seen[out_vc[PORT_ZP]];
++      last_seen[out_vc[PORT_ZP]] = window;
++      if (previous_vc >= 0 && (previous_vc == VC_ESCAPE) == (out_vc[PORT_ZP] == VC_ESCAPE))
++        repeats++;
++      previous_vc = out_vc[PORT_ZP];
++    end
++    for (int vc = 0; vc < 3; vc++)
++      if (401 - last_seen[vc] > longest_gap[vc])
++        longest_gap[vc] = 401 - last_seen[vc];
++    for (int vc = 0; vc < 3; vc++)
++      if (neighbours[sources[vc]].queued() == 0)
++        bench_log::error($sformatf("test setup: the stream from %s ends inside the window", port_name(sources[vc])));
++    bench_log::note($sformatf("zp in 400 cycles: %0d escape, %0d yn and %0d zn flits, longest zn gap %0d cycles",
++                              flits[2], flits[0], flits[1], longest_gap[1]));
++    if (repeats > 0)
++      bench_log::error($sformatf("escape and regular flits at zp do not alternate (%0d repeats)", repeats));
++    for (int vc = 0; vc < 2; vc++)
++      if (longest_gap[vc] > 8)
++        bench_log::error($sformatf("%s waits %0d cycles for zp", port_name(sources[vc]), longest_gap[vc]));
++    drain(4000);
++  endtask
++
+   task automatic run_fairness();
+     int worst;
+ 
+@@ -2218,6 +2275,7 @@ module coquille_rtr_tb;
+     end
+     bench_log::note($sformatf("longest wait of a local packet: %0d cycles", worst));
+     drain(3000);
++    class_turns();
+     relookup_under_stream();
+     check_counters();
+     finish_run();
