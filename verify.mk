@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG = signoff/coquille_rtr.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: bench mutants early signoff-sources test
+.PHONY: bench mutants early signoff own-signoff test
 
 # RTL, bench and mutants, as CI runs them
 bench:
@@ -22,6 +22,29 @@ test:
 	for target in bench mutants ci-flow early check-floorplan check-floorplan-bad; do \
 	  echo "=== make $$target"; \
 	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
+	  else echo "=== make $$target failed"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Whole sign-off: every stage from the checkout to GDS, the command on the routed design, then
+# the project's own scripts on the same design. Each miss stands in signoff/pending.
+ROUTED = $(FLOW_DIR)/route.odb
+OWN_SIGNOFF = fourstate fourstate-bad vt-mix vt-mix-bad clock-tree clock-tree-bad \
+  scan-shift scan-shift-bad check-floorplan check-floorplan-bad
+
+signoff: finish
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/coquille_rtr || status=1; \
+	$(MAKE) --no-print-directory own-signoff || status=1; \
+	exit $$status
+
+own-signoff: $(ROUTED)
+	@passed=0; failed=0; \
+	for target in $(OWN_SIGNOFF); do \
+	  echo "=== make $$target"; \
+	  if $(MAKE) --no-print-directory $$target VT_DESIGN=$(ROUTED) CLOCK_DESIGN=$(ROUTED) \
+	    SCAN_DESIGN=$(ROUTED) FLOORPLAN_DESIGN=$(ROUTED); then passed=$$((passed + 1)); \
 	  else echo "=== make $$target failed"; failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \

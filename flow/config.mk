@@ -67,5 +67,7 @@ export SETUP_SLACK_MARGIN = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
-export ROUTING_ADJUSTMENT = 0.25
+# Capacity held back for the detailed router, by layer. Pin access crowds M2 and M3, while
+# M6 carries the east-west traffic over the re-inject store and needs most of its tracks.
+export ROUTING_ADJUSTMENTS = M2 0.35 M3 0.25 M4 0.2 M5 0.15 M6 0.1 M7 0.1
 export GDS_ALLOW_EMPTY = fake.*

@@ -5,7 +5,9 @@ load_stage cts
 # Signals on M2 to M7, clocks from M4; M8 and M9 hold the mesh alone.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_iterations 30 -congestion_report_file [file join $reports_dir congestion.rpt] \
   -allow_congestion
 
