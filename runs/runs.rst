@@ -63,3 +63,12 @@ and macros. A dash means the run did not reach that stage.
      - 
      - 
      - 21,537
+   * - `r06 local rewrite flag <r06_local_rewrite_flag.rst>`_
+     - 7bd7bee
+     - detailed placement with timing repair; tree and global-route trials
+     - -29.4
+     - -2.2
+     - fast -12.7 before the tree
+     - 7 in the probe
+     - 
+     - 21,652
