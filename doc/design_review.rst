@@ -113,14 +113,16 @@ Limits, errors and mode changes
      - minor
      - An output register behind a gate that stayed off in reset kept a stale valid.
      - Gate enables are ORed with the reset, and port registers are not gated.
-     - four-state simulation after reset (not yet part of the project's scripts)
+     - ``make fourstate`` (Icarus, every flop unknown at start), and ``make
+       fourstate-bad``, which removes the ready register's reset and is refused
    * - L7
      - minor
      - With one pointer moved by every grant, the first ECO granted inputs 1, 3, 1, 3 and
        input 5 never won.
      - The pointer moves only on regular grants, and at most one escape request reaches
        an output.
-     - the first ECO's bench run (not yet written)
+     - the first ECO's bench run (``make eco-bench-eco1_alternate``), with the pointer
+       moved by every grant shown to fail in run e01
 
 Budgets
 -------
@@ -141,7 +143,8 @@ Budgets
        flop and broke its port budget.
      - No gates on port registers. One trunk to the centre, then the tree builder below
        it with every gated net listed.
-     - the first clock-tree run and the insertion and skew script (not yet run)
+     - ``make clock-tree`` on the tree trials of run r06 (276 to 339 ps, port registers
+       -18 to +31 ps from the mean at the slow corner) and on the tree of run r07
    * - B2
      - serious
      - The first ECO with a second pointer per class needed 210 to 280 cells and added
@@ -150,7 +153,8 @@ Budgets
      - One pointer and one turn flop per output; the request class is already carried
        to the arbiter; SA keeps 100 ps free; both ECO patches are synthesized against
        the base before freeze.
-     - trial synthesis of both ECO patches (not yet run)
+     - trial synthesis of both ECO patches, run e01 (ECO 1 costs 23 ps on the
+       buffer-read paths and 14 flops)
    * - B3
      - minor
      - The RC row allowed 700 ps of logic after a 240 ps read, 975 ps with derate.
