@@ -152,7 +152,8 @@ Budgets
        move.
      - One pointer and one turn flop per output; the request class is already carried
        to the arbiter; SA keeps 100 ps free; both ECO patches are synthesized against
-       the base before freeze.
+       the base before freeze. The patch as written keeps two flops per output (last
+       class and a contested flag), see *Coquille-RTR ECO revisions*.
      - trial synthesis of both ECO patches, run e01 (ECO 1 costs 23 ps on the
        buffer-read paths and 14 flops)
    * - B3
