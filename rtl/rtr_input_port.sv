@@ -560,9 +560,20 @@ module rtr_input_port
     end
   end
 
+  // The bank gates see an early clock, so their enables come straight from flops: any flit
+  // in the input register, or any route result, opens them, and the entries keep their own
+  // write enables. Their reset term has a flop of its own, away from the reset's fan-out.
+  // No register behind them is reset, so one cycle of delay there changes nothing.
+  logic gate_reset;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    gate_reset <= reset;
+  end
+
   rtr_clock_gate u_access_gate (
     .clk         (clk),
-    .enable      (access_read_q || reset),
+    .enable      (access_read_q || gate_reset),
     .test_enable (scan_mode),
     .gated_clock (access_clock)
   );
@@ -626,7 +637,7 @@ module rtr_input_port
   // per-entry flag bank
   rtr_clock_gate u_flag_gate (
     .clk         (clk),
-    .enable      (write_flit || reset),
+    .enable      (in_valid_q || gate_reset),
     .test_enable (scan_mode),
     .gated_clock (flag_clock)
   );
@@ -644,7 +655,7 @@ module rtr_input_port
   // per-entry route bank
   rtr_clock_gate u_route_gate (
     .clk         (clk),
-    .enable      (write_flit || rc_write || reset),
+    .enable      (in_valid_q || rc_valid || gate_reset),
     .test_enable (scan_mode),
     .gated_clock (route_clock)
   );
