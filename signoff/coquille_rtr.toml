@@ -3,10 +3,14 @@ include = "signoff/coquille_rtr.limits.toml"
 design = "design.json"
 patience = 4
 
+# the flow's build folder; a trial run may name another with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/route.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/route.odb"
+gds = "$flow/final.gds"
 
 [[mode]]
 name = "func"
