@@ -1211,6 +1211,53 @@ module coquille_rtr_tb;
     end
   endtask
 
+  // An input cut rolls back the open packet behind a whole one. The whole one owns its
+  // output VC and waits there for credits, with the open one reserved behind it, so the cut
+  // must leave that VC free again once the whole packet has gone.
+  task automatic cut_behind_whole();
+    packet ahead;
+    packet open_one;
+    int waited;
+
+    neighbours[PORT_ZP].hold_credits = 1;
+    for (int index = 0; index < 3; index++)
+      void'(send_on(PORT_LOCAL, 0, PORT_ZP, 0, 8));
+    drain(400);
+    ahead = send_on(PORT_ZN, 0, PORT_ZP, 0, 5);
+    open_one = send_on(PORT_ZN, 0, PORT_ZP, 0, 9);
+    open_one.pause_after = 3;
+    waited = 0;
+    while (waited < 300 && open_one.flits_in != 4) begin
+      waited++;
+      step(1);
+    end
+    step(20);
+    if (ahead.flits_in != 5 || open_one.flits_in != 4 || ahead.head_out_cycle >= 0)
+      bench_log::error("test setup: the whole packet and the open one are not both waiting at zn");
+
+    register_write(REG_LINK_EN, 32'h7F & ~(32'h1 << PORT_ZN));
+    model.link_enable[PORT_ZN] = 0;
+    model.link_ready[PORT_ZN] = 0;
+    model.rewrite();
+    step(20);
+    neighbours[PORT_ZP].hold_credits = 0;
+    wait_delivered(ahead, 400, "whole packet ahead of a cut one");
+    if (!open_one.cut_at_input || open_one.head_out_cycle >= 0)
+      bench_log::error($sformatf("%s is not discarded at its input", open_one.describe()));
+
+    register_write(REG_LINK_EN, 32'h7F);
+    model.link_enable[PORT_ZN] = 1;
+    model.rewrite();
+    wait_ready(7'h7F, 2000);
+    wait_links(7'(1 << PORT_ZN));
+    wait_rewrite();
+    for (int index = 0; index < 4; index++) begin
+      void'(send_on(PORT_ZN, 0, PORT_ZP, 0, random.range(1, 9)));
+      void'(send_on(PORT_LOCAL, 0, PORT_ZP, 0, random.range(1, 9)));
+    end
+    drain(1000);
+  endtask
+
   task automatic run_cut_input();
     packet first;
     packet second;
@@ -1266,6 +1313,7 @@ module coquille_rtr_tb;
     void'(send_toward(PORT_ZN, 0, PORT_ZP, 4));
     void'(send_toward(PORT_ZN, 1, PORT_LOCAL, 3));
     drain(500);
+    cut_behind_whole();
 
     // both links back; the input VCs take new packets cleanly
     restore_link(PORT_XN);
@@ -1440,6 +1488,134 @@ module coquille_rtr_tb;
     wait_rewrite();
   endtask
 
+  task automatic read_cut_counts(output int counts[PORT_COUNT]);
+    logic [31:0] data;
+    for (int port = 0; port < PORT_COUNT; port++) begin
+      register_read(REG_TRUNC_COUNT + 12'(4 * port), data);
+      counts[port] = int'(data[15:0]);
+    end
+  endtask
+
+  function automatic packet send_on(int port, int vc, int out_port, int out_vc, int length);
+    node_t destination;
+    if (!find_destination(port, vc, out_port, out_vc, destination))
+      bench_log::error($sformatf("test setup: no destination takes %s vc %0d to %s vc %0d", port_name(port), vc,
+                                 port_name(out_port), out_vc));
+    return send_packet(port, vc, destination, length);
+  endfunction
+
+  task automatic disable_links(input bit [6:0] ports);
+    register_write(REG_LINK_EN, 32'(7'h7F & ~ports));
+    for (int port = 0; port < TORUS_PORT_COUNT; port++)
+      if (ports[port]) begin
+        model.link_enable[port] = 0;
+        model.link_ready[port] = 0;
+      end
+    model.rewrite();
+    reroute_dead_outputs(ports);
+  endtask
+
+  // Cuts on the local escape VC. Two packets are stranded at xp and come back through the
+  // re-inject store. The first leaves on yp, stalls there for credits and is cut when yp goes
+  // down. The second then owns zp's VC 2 with no credit, so its head cannot leave, and zp goes
+  // down too. It has not started, so it must be stranded again and delivered, with no second cut.
+  task automatic reinjected_cut();
+    packet first;
+    packet second;
+    packet filler[$];
+    int at_start[PORT_COUNT];
+    int after_first[PORT_COUNT];
+    int after_second[PORT_COUNT];
+    int rise;
+    int waited;
+    longint disabled_cycle;
+
+    // credits held at the far ends: none left on xp VC 0 and zp VC 2, three on yp VC 2
+    neighbours[PORT_XP].hold_credits = 1;
+    neighbours[PORT_YP].hold_credits = 1;
+    neighbours[PORT_ZP].hold_credits = 1;
+    for (int index = 0; index < 3; index++)
+      filler.push_back(send_on(PORT_XN, 0, PORT_XP, 0, 8));
+    filler.push_back(send_on(PORT_YN, VC_ESCAPE, PORT_YP, VC_ESCAPE, 9));
+    filler.push_back(send_on(PORT_YN, VC_ESCAPE, PORT_YP, VC_ESCAPE, 4));
+    filler.push_back(send_on(PORT_ZN, VC_ESCAPE, PORT_ZP, VC_ESCAPE, 9));
+    filler.push_back(send_on(PORT_ZN, VC_ESCAPE, PORT_ZP, VC_ESCAPE, 7));
+
+    first = send_packet(PORT_XN, 0, make_node(9, 9, 6), 9);
+    second = send_packet(PORT_XN, 0, make_node(9, 6, 9), 2);
+    waited = 0;
+    while (waited < 400 && !(first.flits_in == 9 && second.flits_in == 2)) begin
+      waited++;
+      step(1);
+    end
+    foreach (filler[index])
+      wait_delivered(filler[index], 200, "credit filler for a re-injected cut");
+    step(20);
+    if (first.flits_in != 9 || second.flits_in != 2 || first.head_out_cycle >= 0 || second.head_out_cycle >= 0)
+      bench_log::error("test setup: the packets to strand at xp are not whole and waiting");
+    read_cut_counts(at_start);
+
+    // stranded at xp, re-injected towards yp and zp
+    disable_links(7'(1 << PORT_XP));
+    if (first.allowed[first.allowed.size() - 1].port != PORT_YP ||
+        second.allowed[second.allowed.size() - 1].port != PORT_ZP)
+      bench_log::error("test setup: the re-injected packets are not routed to yp and zp");
+    disabled_cycle = cycle;
+    wait_head_out(first, 3000, "re-injected packet to cut");
+    bench_log::note($sformatf("re-injected %s leaves on %s %0d cycles after xp goes down", first.describe(),
+                              port_name(first.out_port), first.head_out_cycle - disabled_cycle));
+    step(20);
+    if (first.out_port != PORT_YP || first.flits_out >= first.length)
+      bench_log::error($sformatf("test setup: %s does not stall on yp", first.describe()));
+
+    // The interface leaves open whether a re-injected packet's cut counts at the port it first
+    // arrived on or at the local port, so either is taken, but exactly one cut.
+    disable_links(7'((1 << PORT_XP) | (1 << PORT_YP)));
+    step(40);
+    if (!first.cut_at_output)
+      bench_log::error($sformatf("%s is not cut when yp goes down", first.describe()));
+    read_cut_counts(after_first);
+    rise = 0;
+    for (int port = 0; port < PORT_COUNT; port++)
+      rise += after_first[port] - at_start[port];
+    if (rise != 1)
+      bench_log::error($sformatf("cut of re-injected %s counts %0d cuts", first.describe(), rise));
+    if (after_first[PORT_LOCAL] != at_start[PORT_LOCAL]) begin
+      board.predicted_cuts[first.source_port]--;
+      board.predicted_cuts[PORT_LOCAL]++;
+      bench_log::note($sformatf("cut of re-injected %s counts at loc", first.describe()));
+    end
+
+    // The second packet was written during a rewrite, so it is looked up once the rewrite
+    // ends. It then owns zp's VC 2 but has no credit for its head.
+    wait_rewrite();
+    register_write(REG_IRQ_STATUS, IRQ_CUT);
+    step(40);
+    if (second.head_out_cycle >= 0)
+      bench_log::error($sformatf("test setup: %s leaves on %s before zp goes down", second.describe(),
+                                 port_name(second.out_port)));
+    disable_links(7'((1 << PORT_XP) | (1 << PORT_YP) | (1 << PORT_ZP)));
+    wait_delivered(second, 800, "packet stranded again after a cut on its VC");
+    read_cut_counts(after_second);
+    for (int port = 0; port < PORT_COUNT; port++)
+      if (after_second[port] != after_first[port])
+        bench_log::error($sformatf("TRUNC_COUNT[%s] counts a cut for %s, whose head had not left",
+                                   port_name(port), second.describe()));
+    expect_register(REG_IRQ_STATUS, 32'h0, IRQ_CUT, "IRQ_STATUS cut bit after a stranded packet");
+
+    neighbours[PORT_XP].hold_credits = 0;
+    neighbours[PORT_YP].hold_credits = 0;
+    neighbours[PORT_ZP].hold_credits = 0;
+    register_write(REG_LINK_EN, 32'h7F);
+    model.link_enable[PORT_XP] = 1;
+    model.link_enable[PORT_YP] = 1;
+    model.link_enable[PORT_ZP] = 1;
+    model.rewrite();
+    wait_ready(7'h7F, 2000);
+    wait_links(7'((1 << PORT_XP) | (1 << PORT_YP) | (1 << PORT_ZP)));
+    wait_rewrite();
+  endtask
+
   task automatic run_cut_output();
     packet cut;
     packet following[$];
@@ -1447,6 +1623,7 @@ module coquille_rtr_tb;
 
     open_router(make_node(6, 6, 6));
     xp_link = port_link(model.node, PORT_XP);
+    reinjected_cut();
     fault_under_packet();
     output_cuts();
     check_counters();
@@ -1850,6 +2027,41 @@ module coquille_rtr_tb;
     finish_run();
   endtask
 
+  // A router reset that comes while a register access waits for the router ends that access
+  // with ERROR. The reset is asserted one fabric cycle into the data phase, well before the
+  // handshake of about ten fabric cycles can finish.
+  task automatic reset_under_access();
+    logic [31:0] data;
+    bit error_response;
+    bit aborted;
+    int data_cycles;
+
+    fork
+      ahb_access(0, REG_STATUS, 32'h0, 3'd2, 0, data, error_response, aborted, data_cycles);
+      begin
+        wait (ahb_hsel);
+        repeat (2) @(posedge clk_fabric);
+        #(router_period * 0.3);
+        rst_router_n = 0;
+        board.forgive_all();
+        model.reset();
+      end
+    join
+    if (!error_response)
+      bench_log::error("an access waiting for the router when the router reset comes does not end with ERROR");
+    if (data_cycles < 3)
+      bench_log::error($sformatf("test setup: the access ends %0d fabric cycles into its data phase, before the reset",
+                                 data_cycles));
+    step(20);
+    rst_router_n = 1;
+    for (int port = 0; port < PORT_COUNT; port++)
+      board.predicted_cuts[port] = 0;
+    board.predicted_drops = 0;
+    repeat (6) @(posedge clk_fabric);
+    expect_register(REG_CTRL, 32'h0, 32'h1, "CTRL after a router reset under an access");
+    check_counters();
+  endtask
+
   task automatic run_router_reset();
     logic [31:0] data;
     bit error_response;
@@ -1959,6 +2171,7 @@ module coquille_rtr_tb;
       send_random(port, 20, 5);
     drain(5000);
     check_counters();
+    reset_under_access();
     finish_run();
   endtask
 
@@ -2193,6 +2406,28 @@ module coquille_rtr_tb;
     drain(4000);
   endtask
 
+  // Two inputs stream to one output on different VCs, so both own their output VC at once
+  // and only the switch allocator shares the link between them.
+  task automatic switch_fairness();
+    packet contender;
+    int span;
+
+    for (int index = 0; index < 60; index++)
+      void'(send_on(PORT_XN, 1, PORT_XP, 1, 9));
+    step(80);
+    contender = send_on(PORT_LOCAL, 0, PORT_XP, 0, 9);
+    wait_delivered(contender, 600, "local packet beside a stream on another VC");
+    span = int'(cycle - contender.head_in_cycle);
+    bench_log::note($sformatf("local packet beside a stream on another VC is out %0d cycles after its head came in",
+                              span));
+    if (span > 60)
+      bench_log::error($sformatf("%s takes %0d cycles to leave beside a stream on another VC", contender.describe(),
+                                 span));
+    if (neighbours[PORT_XN].queued() == 0)
+      bench_log::error("test setup: the stream on xn VC 1 ends before the local packet");
+    drain(3000);
+  endtask
+
   task automatic run_fairness();
     int worst;
 
@@ -2218,6 +2453,7 @@ module coquille_rtr_tb;
     end
     bench_log::note($sformatf("longest wait of a local packet: %0d cycles", worst));
     drain(3000);
+    switch_fairness();
     relookup_under_stream();
     check_counters();
     finish_run();
