@@ -86,3 +86,45 @@ output_ns = [0.0, 0.9]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["loc_out_credit[2]"]
+reason = "the network interface never sends on VC 2, so the local port returns no VC 2 credit (interface, Flit classification)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave has no burst state, so it tells only idle or busy from active transfers by HTRANS[1]"
+
+# Crossings between the router and fabric clocks, and the asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.u_bank.acknowledge", "u_ahb_regs.u_bank.event_toggle", "u_ahb_regs.u_slave.event_seen", "u_ahb_regs.u_slave.request"]
+reason = "four-phase request and acknowledge and the event toggles, each through a two-stage rtr_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.u_slave.request_address", "u_ahb_regs.u_slave.request_write", "u_ahb_regs.u_slave.request_write_data"]
+reason = "held by the fabric side while the request is high, and taken by the router once its synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.u_bank.read_data"]
+to = ["u_ahb_regs.u_slave.router_read_data"]
+reason = "held by the router while the acknowledge is high, and taken by the fabric side once its synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_router_n"]
+to = ["u_router_reset_sync.stages", "u_ahb_regs.u_slave.u_router_reset_sync.first_stage"]
+modes = ["func"]
+reason = "asynchronous router reset pin, asserted at once and released through two-stage synchronizers in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fabric_n"]
+to = ["u_fabric_reset_sync.stages"]
+modes = ["func"]
+reason = "asynchronous fabric reset pin, asserted at once and released through a two-stage synchronizer"
