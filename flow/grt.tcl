@@ -8,7 +8,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 30 -congestion_report_file [file join $reports_dir congestion.rpt] \
+global_route -congestion_iterations 15 -congestion_report_file [file join $reports_dir congestion.rpt] \
   -allow_congestion
 
 estimate_parasitics -global_routing
