@@ -2,6 +2,30 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_stage cts
 
+# Double width and spacing only on the trunks and the nets out of the trees' roots. On all
+# 119 of the tree's nets it slowed global routing several times over (run r07).
+set block [ord::get_db_block]
+set tree_rule NULL
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    set tree_rule [$net getNonDefaultRule]
+    break
+  }
+}
+foreach net [$block getNets] {
+  set root 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match clkbuf_0_* [[$iterm getInst] getName]]} {
+      set root 1
+    }
+  }
+  if {$root || [string match *_trunk [$net getName]]} {
+    $net setNonDefaultRule $tree_rule
+  } elseif {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # Signals on M2 to M7, clocks from M4; M8 and M9 hold the mesh alone.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
