@@ -72,3 +72,12 @@ and macros. A dash means the run did not reach that stage.
      - 7 in the probe
      - 
      - 21,652
+   * - `r07 reset per unit <r07_reset_per_unit.rst>`_
+     - 6b15594
+     - tree; taken on without repair as a first pass
+     - -39.0 placed, -230 after the tree
+     - -3.7 placed, -12.4 after the tree
+     - 
+     - 
+     - 
+     - 21,703
