@@ -58,6 +58,9 @@ export SCAN_FABRIC_CHAIN = 15
 export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
 export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 
+# Timing repair after the tree and after global routing (see flow/cts.tcl)
+export TREE_REPAIR = 0
+
 # Placement
 export PLACE_DENSITY = 0.60
 export HOLD_SLACK_MARGIN = 20
@@ -70,4 +73,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 # Capacity held back for the detailed router, by layer. Pin access crowds M2 and M3, while
 # M6 carries the east-west traffic over the re-inject store and needs most of its tracks.
 export ROUTING_ADJUSTMENTS = M2 0.35 M3 0.25 M4 0.2 M5 0.15 M6 0.1 M7 0.1
+# Each extra global-route iteration takes a minute or more here, and the last hundred or
+# so overflows around the re-inject store are left to the detailed router.
+export CONGESTION_ITERATIONS = 5
 export GDS_ALLOW_EMPTY = fake.*

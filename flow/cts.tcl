@@ -97,8 +97,13 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 30 -skip_last_gasp
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+# Timing repair with propagated clocks spends most of its time in arrival updates here:
+# r07's and r08's setup repair had not printed a pass after 21 and 45 minutes. It runs only
+# when TREE_REPAIR is set.
+if {$::env(TREE_REPAIR)} {
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 30 -skip_last_gasp
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+}
 detailed_placement
 check_placement -verbose
 
