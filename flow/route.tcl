@@ -2,8 +2,9 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_stage grt
 
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc [file join $reports_dir route_drc.rpt] -verbose 1
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+detailed_route -output_drc [file join $reports_dir route_drc.rpt] -verbose 1
 
 # Fill after routing. ASAP7's technology file has no antenna rules, so no diodes are added.
 filler_placement $::env(FILL_CELLS)
