@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG = signoff/coquille_rtr.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: bench mutants early signoff own-signoff test
+.PHONY: bench mutants coverage early signoff own-signoff test
 
 # RTL, bench and mutants, as CI runs them
 bench:
@@ -12,6 +12,10 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
 
+# Line and branch coverage of all runs, in CI from the RTL freeze on
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage
+
 # Constraints and taps on the globally placed database
 early: $(FLOW_DIR)/global.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)/early
@@ -19,7 +23,7 @@ early: $(FLOW_DIR)/global.odb
 # The test command of the README: everything that CI runs
 test:
 	@passed=0; failed=0; \
-	for target in bench mutants ci-flow early check-floorplan check-floorplan-bad; do \
+	for target in bench mutants coverage ci-flow early check-floorplan check-floorplan-bad; do \
 	  echo "=== make $$target"; \
 	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
 	  else echo "=== make $$target failed"; failed=$$((failed + 1)); fi; \

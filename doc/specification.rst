@@ -463,6 +463,13 @@ macros take 9,650 um\ :sup:`2` (14 regfiles of 8.36 x 28 um, seven tables of
 16.72 x 42 um and the 16.72 x 84 um re-inject store). With the plan's 6,400 um\ :sup:`2`
 of cells the core is about 228 x 152 um; the trial synthesis gives the real figure.
 
+At RTL freeze (commit 84f768e, run r08) synthesis gives 9,701 um\ :sup:`2` of standard
+cells, so cells and macros take 19,298 um\ :sup:`2`. At 46% that is a core of
+41,952 um\ :sup:`2`, which the 3:2 aspect makes 250.61 x 167.40 um on the row and track
+grid. A margin of 1.08 um on every side gives a die of 252.77 x 169.56 um, that is
+42,860 um\ :sup:`2`. This die area is the outline that the sign-off limits take as a goal
+(``die_area_um2``) from the freeze on.
+
 Each port's input register, SRAMs and buffer-read register sit at the edge where its
 pins are, and its output register sits between that edge and the centre. The
 crossbar, the allocators and the fault-map unit take the centre, which holds no

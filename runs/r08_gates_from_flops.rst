@@ -1,0 +1,63 @@
+r08 bank gates from flops, routed
+=================================
+
+The RTL of commit 84f768e in its own build folder: the input ports' flag, route and
+access gates are enabled from flops, with a reset flop of their own. Synthesis and
+placement ran on 6 threads, the tree, global and detailed routing on 8, with the flow of
+commits 18b532e and later (``TREE_REPAIR`` off, five global-route iterations).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r07
+     - r08
+   * - cells after synthesis
+     - 83,525
+     - 83,183
+   * - slow setup WNS / TNS, placed
+     - -39.0 ps / -3.7 ns
+     - -45.8 ps / -8.2 ns
+   * - slow setup WNS / TNS after the tree, before repair
+     - -229.8 ps / -12.4 ns (1,064 endpoints)
+     - -99.3 ps / -20.3 ns (1,471 endpoints)
+   * - hold WNS after the tree, slow / fast
+     - 
+     - -82.2 ps / -75.5 ps (no hold repair)
+
+The clock-gate enables no longer appear among the worst paths. The worst after the tree
+now end at the VC allocator's ownership flops, from the input ports' request flags.
+
+Timing repair after the tree ran for 45 minutes without printing its first pass, with the
+process in OpenSTA's arrival search for every move, and was stopped. The tree stage was
+then run again with repair switched off (``TREE_REPAIR = 0``), so the routed design
+carries the tree's timing and no hold buffers. This is the largest open item of the run.
+
+Clock tree
+----------
+
+``make clock-tree`` on the tree database, placement parasitics:
+
+.. code-block:: text
+
+   clock           sinks memories     min ps    mean ps     max ps  spread ps
+   slow  clk_router 11413      36      285.8      327.6      382.5       96.7
+   slow  clk_fabric   121       0      122.9      129.5      139.2       16.3
+   fast  clk_router                    192.9                 276.4       83.5
+
+Both limits are missed at the slow corner (793 sinks over 350 ps, the latest a regfile's
+write clock at 382.5 ps) and the spread at the fast one. The tree-only trial of run r06
+with the same settings had met them (276 to 339 ps). The port registers lie between -6.5
+and +44.5 ps of the mean at the slow corner.
+
+Scan
+----
+
+``make scan-shift`` on the tree database passes: 11,450 scan flops, all in the 16
+chains, the longest 757 flops, chain 15 on ``clk_fabric`` with 107 (333 s).
+
+Global routing
+--------------
+
+Five iterations without timing left overflows around the re-inject store, as in r07
+(192 in 150 cells there), and the detailed router takes them on.
