@@ -45,6 +45,27 @@ proc read_constraints {} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# Timing for repair after the tree. With the port budgets on a reference pin, OpenSTA times the
+# whole design again after every repair move (r08: no pass in 45 minutes, against about 20 moves
+# a minute without). So the repair session reads the constraints as before the tree, with the
+# clocks propagated and the port paths left out: register paths are timed exactly, and the port
+# paths, which a clock edge at time zero would misjudge by the mean insertion delay, are left to
+# sign-off, which times them from the mean arrival.
+proc read_constraints_for_repair {} {
+  set ::clock_tree_built 0
+  read_constraints
+  set_propagated_clock [all_clocks]
+  set_false_path -from [all_inputs]
+  set_false_path -to [all_outputs]
+}
+
+proc read_constraints_after_repair {} {
+  unset_path_exceptions -from [all_inputs]
+  unset_path_exceptions -to [all_outputs]
+  set ::clock_tree_built 1
+  read_constraints
+}
+
 proc load_stage {stage {timing 1}} {
   if {$timing} {
     read_libraries

@@ -59,7 +59,7 @@ export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
 export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 
 # Timing repair after the tree and after global routing (see flow/cts.tcl)
-export TREE_REPAIR = 0
+export TREE_REPAIR = 1
 
 # Placement
 export PLACE_DENSITY = 0.60

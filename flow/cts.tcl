@@ -97,12 +97,13 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-# Timing repair with propagated clocks spends most of its time in arrival updates here:
-# r07's and r08's setup repair had not printed a pass after 21 and 45 minutes. It runs only
-# when TREE_REPAIR is set.
+# Repair on register paths, with the port paths left to sign-off (see common.tcl)
 if {$::env(TREE_REPAIR)} {
+  read_constraints_for_repair
+  estimate_parasitics -placement
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 30 -skip_last_gasp
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  read_constraints_after_repair
 }
 detailed_placement
 check_placement -verbose

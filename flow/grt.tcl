@@ -30,12 +30,9 @@ check_supplies
 # tree stage for TREE_REPAIR).
 if {$::env(TREE_REPAIR)} {
   read_libraries
-  set ::clock_tree_built 1
-  read_constraints
-  set_propagated_clock [all_clocks]
+  read_constraints_for_repair
   set_parasitics
   estimate_parasitics -global_routing
-  report_timing_summary grt_before_repair
 
   repair_design
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 30 -skip_last_gasp
@@ -45,8 +42,9 @@ if {$::env(TREE_REPAIR)} {
   global_route -start_incremental
   global_route -end_incremental -allow_congestion
   global_connect
-  check_constraints
 
+  read_constraints_after_repair
+  check_constraints
   estimate_parasitics -global_routing
   report_timing_summary grt
 }
