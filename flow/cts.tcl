@@ -91,11 +91,8 @@ detailed_placement
 
 save_stage cts_tree
 
-# Port budgets follow the tree from here on.
+# Port budgets follow the tree from here on, after the repair.
 set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-read_constraints
-estimate_parasitics -placement
 
 # Repair on register paths, with the port paths left to sign-off (see common.tcl)
 if {$::env(TREE_REPAIR)} {
@@ -103,8 +100,8 @@ if {$::env(TREE_REPAIR)} {
   estimate_parasitics -placement
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 30 -skip_last_gasp
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-  read_constraints_after_repair
 }
+read_constraints_after_repair
 detailed_placement
 check_placement -verbose
 
