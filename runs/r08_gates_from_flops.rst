@@ -61,3 +61,46 @@ Global routing
 
 Five iterations without timing left overflows around the re-inject store, as in r07
 (192 in 150 cells there), and the detailed router takes them on.
+
+Detailed routing
+----------------
+
+The first iteration of the detailed router on 8 threads took 41 minutes, with a peak of
+32.8 GB, and ended with 43,732 violations:
+
+.. code-block:: text
+
+   Completing 90% with 26702 violations.
+   [INFO DRT-0267] cpu time = 05:15:15, elapsed time = 00:41:35, memory = 31223.01 (MB), peak = 32848.44 (MB)
+   [INFO DRT-0199]   Number of violations = 43732.
+
+It was still in its second iteration when this record was written, so there is no
+routed database, GDS or extracted timing of this RTL yet. The violations follow from
+the global route's overflow around the re-inject store, and from the dense centre.
+Moving the store out of the east-west traffic, or spreading the centre, is the next
+change to try at global routing.
+
+Repair probes
+-------------
+
+Timing repair on the tree database, 4 threads, 40 moves of the slow-corner setup repair:
+
+.. code-block:: text
+
+   port budgets on the reference pin (as sign-off reads them)   no move done in 5 minutes
+   budgets as before the tree, clocks propagated                 20 moves in about a minute, -142.9 (an output port) to -94.8 ps
+   as above, port paths left out (the flow's repair session)     20 moves in about a minute, -99.3 to -83.3 ps
+
+In the session that had just built the tree, the same repair again spent each move in
+OpenSTA's required-time search (r09, stopped), so the flow now builds the tree and repairs
+it in two stages. No repaired tree has been routed yet.
+
+Sign-off on the tree database
+-----------------------------
+
+``signoff run signoff/coquille_rtr.toml -D flow=<r08's synthesized netlist and tree
+database>`` (run so_whole1): lock, design, bench (16 of 16), coverage (99.8% of lines,
+98.9% of branches), mutants, gatesim (24 of 24), size, equiv, structure, crossings,
+placement, grid and macros pass. Routing fails (89,182 of 89,183 signal nets open), and
+every check that needs extracted parasitics or a GDS cannot run. Each stands in
+``signoff/pending``.
