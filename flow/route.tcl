@@ -4,7 +4,13 @@ load_stage grt
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc [file join $reports_dir route_drc.rpt] -verbose 1
+# A first pass may stop the router after a few iterations (ROUTE_END_ITERATION), so that the
+# rest of the flow and sign-off can run on a layout that still has violations.
+set iterations {}
+if {[info exists ::env(ROUTE_END_ITERATION)] && $::env(ROUTE_END_ITERATION) ne ""} {
+  set iterations [list -droute_end_iter $::env(ROUTE_END_ITERATION)]
+}
+detailed_route -output_drc [file join $reports_dir route_drc.rpt] -verbose 1 {*}$iterations
 
 # Fill after routing. ASAP7's technology file has no antenna rules, so no diodes are added.
 filler_placement $::env(FILL_CELLS)
