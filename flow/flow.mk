@@ -80,7 +80,7 @@ picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb
 # GDS from the routed DEF, merged with the cells' and macros' layouts by the platform's script
 ORFS_RESULTS = $(FLOW_DIR)/orfs/results/asap7/coquille_rtr/base
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/route.odb
-	mkdir -p $(ORFS_RESULTS)
+	mkdir -p $(ORFS_RESULTS) $(FLOW_DIR)/logs
 	cp $(FLOW_DIR)/route.def $(ORFS_RESULTS)/6_final.def
 	rm -f $(ORFS_RESULTS)/6_1_merged.gds $(ORFS_RESULTS)/6_final.gds
 	$(ORFS) do-gds
