@@ -144,7 +144,8 @@ Budgets
      - No gates on port registers. One trunk to the centre, then the tree builder below
        it with every gated net listed.
      - ``make clock-tree`` on the tree trials of run r06 (276 to 339 ps, port registers
-       -18 to +31 ps from the mean at the slow corner) and on the tree of run r07
+       -18 to +31 ps from the mean at the slow corner) and on the tree of run r08, which
+       misses both limits (286 to 383 ps, spread 97 ps) and stands as pending
    * - B2
      - serious
      - The first ECO with a second pointer per class needed 210 to 280 cells and added
