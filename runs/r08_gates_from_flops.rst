@@ -99,8 +99,16 @@ Sign-off on the tree database
 -----------------------------
 
 ``signoff run signoff/coquille_rtr.toml -D flow=<r08's synthesized netlist and tree
-database>`` (run so_whole1): lock, design, bench (16 of 16), coverage (99.8% of lines,
-98.9% of branches), mutants, gatesim (24 of 24), size, equiv, structure, crossings,
-placement, grid and macros pass. Routing fails (89,182 of 89,183 signal nets open), and
-every check that needs extracted parasitics or a GDS cannot run. Each stands in
-``signoff/pending``.
+database>``, every check: lock, design, bench (16 of 16), coverage (99.8% of lines,
+98.9% of branches), mutants (29 of 30 and 19 of 20; survivors: the re-inject RAM's clock
+inverted and its gate enable stuck at 1), gatesim (24 of 24), size, equiv, rtl,
+structure, crossings, placement, grid, macros and goals pass; frozen, antenna, rebuilt,
+levels and faults have nothing to judge. Routing fails (89,182 of 89,183 signal nets
+open), record has no recorded row yet, and every check that needs extracted parasitics
+or a GDS cannot run. Figures of that run:
+
+.. code-block:: text
+
+   synth_cells=83161 die_area_um2=42860 core_area_um2=41953 cell_area_um2=12291
+   SIGNOFF FAIL coquille_rtr (not signed off): 15 passed; failed: routing, power, ir, drc, lvs,
+   corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, record
