@@ -74,11 +74,33 @@ The first iteration of the detailed router on 8 threads took 41 minutes, with a 
    [INFO DRT-0267] cpu time = 05:15:15, elapsed time = 00:41:35, memory = 31223.01 (MB), peak = 32848.44 (MB)
    [INFO DRT-0199]   Number of violations = 43732.
 
-It was still in its second iteration when this record was written, so there is no
-routed database, GDS or extracted timing of this RTL yet. The violations follow from
-the global route's overflow around the re-inject store, and from the dense centre.
-Moving the store out of the east-west traffic, or spreading the centre, is the next
-change to try at global routing.
+That run was stopped in its second iteration. A second run on 12 threads with
+``ROUTE_END_ITERATION=1`` stopped the router after two iterations (1 h 04 min, peak
+37.3 GB), so that fill, the GDS and sign-off could run on a layout that still has
+violations:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 43732.
+   [INFO DRT-0199]   Number of violations = 12458.
+   Total wire length = 958959 um.
+   Total number of vias = 1180414.
+
+With parasitics extracted by the flow's own OpenRCX rules, on that layout:
+
+.. code-block:: text
+
+   slow setup WNS 76.7 ps TNS 0.0 ps, hold WNS -69.1 ps
+   fast setup WNS 321.3 ps TNS 0.0 ps, hold WNS -65.3 ps
+
+Setup is met with margin once wires replace the placement estimates, and hold is missed
+by up to 69 ps because no hold repair has run. The violations follow from the global
+route's overflow around the re-inject store, and from the dense centre. Moving the store
+out of the east-west traffic, or spreading the centre, is the next change to try at
+global routing. The GDS was written by the platform's merge script (155 MB).
+
+.. image:: img/r08_route.png
+   :width: 600
 
 Repair probes
 -------------
