@@ -83,10 +83,10 @@ and macros. A dash means the run did not reach that stage.
      - 21,703
    * - `r08 bank gates from flops <r08_gates_from_flops.rst>`_
      - 84f768e (freeze)
-     - tree without repair; detailed routing not finished (43,732 violations after the first iteration)
-     - -45.8 placed, -99.3 after the tree
-     - -8.2 placed, -45.0 after the tree
-     - -82.2 slow, -75.5 fast after the tree
+     - tree without repair; detailed routing stopped after two iterations; GDS
+     - -45.8 placed, -99.3 after the tree, +76.7 routed and extracted
+     - -8.2 placed, -45.0 after the tree, 0 routed
+     - -69.1 slow, -65.3 fast routed (no hold repair)
      - about 190 after 5 iterations
-     - not reached
+     - 12,458 router violations
      - 21,656 placed

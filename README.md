@@ -20,14 +20,16 @@ allocators in the free centre.
 
 The RTL is frozen at commit 84f768e (83,183 cells after synthesis). Figures come from
 that RTL (runs r08 and the sign-off runs named below) unless the row says otherwise.
-**The block is not signed off.** The routed design of this RTL was not finished when
-these figures were taken, and timing repair after the clock tree has not run on it.
+**The block is not signed off.** Its routed layout still has 12,458 router violations
+(the detailed router was stopped after two iterations), and timing repair after the clock
+tree has not run on it, so hold is missed.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| router clock, slow corner | 1.0 ns | -45.8 ps placed (ideal clocks); -99.3 ps after the tree, without repair | r08 |
-| router clock, fast corner | 1.0 ns | +199.7 ps placed, +183.7 ps after the tree | r08 |
-| hold, both corners | no violation | -82.2 ps slow, -75.5 ps fast after the tree, without hold repair | r08 |
+| router clock, slow corner | 1.0 ns | +76.7 ps routed with the flow's extraction; -45.8 ps placed (ideal clocks), -99.3 ps after the tree (estimates) | r08 |
+| router clock, fast corner | 1.0 ns | +321.3 ps routed, +199.7 ps placed | r08 |
+| hold, both corners | no violation | -69.1 ps slow, -65.3 ps fast routed, without hold repair | r08 |
+| routing | no violation | 12,458 router violations after two iterations of the detailed router | r08 |
 | head-flit latency | 8 cycles or less | 7 cycles | bench `test=workload` |
 | throughput, every port | 100% | 100% | bench `test=workload` |
 | coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches, no exclusion | sign-off on r08's tree database |
@@ -65,12 +67,12 @@ Open, each with its figure in `signoff/pending`:
 - Timing repair after the clock tree. With the port budgets on a reference pin,
   OpenSTA re-timed the whole design after each repair move; the flow now repairs in a
   session of its own with the port paths left to sign-off, which a probe showed at
-  about 20 moves a minute, but no run has completed it yet. The routed design carries
-  the tree's timing: -99.3 ps setup and -82.2 ps hold at the slow corner.
+  about 20 moves a minute, but no run has completed it yet. The routed design has no
+  hold buffers and misses hold by up to 69 ps.
 - Routing: global routing leaves about 190 overflows around the re-inject store,
-  which blocks M2 and M4 in the middle of the east-west traffic. Detailed routing of
-  r08 was still running when these figures were taken, so the layout, timing and
-  deck checks of sign-off have not run on a routed design.
+  which blocks M2 and M4 in the middle of the east-west traffic, and the detailed
+  router was stopped after two iterations with 12,458 violations, so that the GDS and
+  sign-off could run on the layout.
 - The clock tree misses the 350 ps insertion and 80 ps spread limits in r08, which a
   tree-only trial with the same settings had met.
 - Cells: 83,183 against the plan's estimate of about 50,000 (the ceiling of sign-off
