@@ -134,3 +134,27 @@ or a GDS cannot run. Figures of that run:
    synth_cells=83161 die_area_um2=42860 core_area_um2=41953 cell_area_um2=12291
    SIGNOFF FAIL coquille_rtr (not signed off): 15 passed; failed: routing, power, ir, drc, lvs,
    corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, record
+
+Sign-off on the routed layout
+-----------------------------
+
+``signoff run ... -D flow=<r08> --only`` placement, macros, grid, routing, antenna,
+power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained,
+exceptions, structure, equiv and goals, on the routed layout and its GDS. At this stop
+placement, structure, equiv, grid, macros, parasitics, corners and power had passed, and
+these had failed:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.24442 ns, g_port[2].u_input_port.br_valid -> g_port[1].u_output_port.out_flit[0];
+        3717 of 24727 endpoints miss, by 335.6 ns in all
+   fail hold/func/SS: -0.1161 ns, xp_in_flit[65] -> g_port[0].u_input_port.in_flit_q[65]; 1348 endpoints
+   fail hold/func/FF: -0.11282 ns; 2663 endpoints
+   fail slew/func/SS: 3054 pins over; worst g_port[0].u_input_port.u_access_gate.u_icg/SE 2.403 ns (at most 0.32)
+   fail shorts: 643 shorts: VDD to VSS to _000005_ to _000079_, ...
+
+Sign-off's setup figure is 320 ps worse than the flow's own extraction read (+76.7 ps):
+its extraction, 5% derates and the reference-pin budgets are the ones that count, and the
+difference is not explained yet. The clock gates' test enables come from ``scan_mode``,
+which the flow holds constant, so no repair ever buffered that net. Routing, DRC, IR,
+clocks and the constraint checks had not printed their result at this stop.

@@ -26,10 +26,10 @@ tree has not run on it, so hold is missed.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| router clock, slow corner | 1.0 ns | +76.7 ps routed with the flow's extraction; -45.8 ps placed (ideal clocks), -99.3 ps after the tree (estimates) | r08 |
-| router clock, fast corner | 1.0 ns | +321.3 ps routed, +199.7 ps placed | r08 |
-| hold, both corners | no violation | -69.1 ps slow, -65.3 ps fast routed, without hold repair | r08 |
-| routing | no violation | 12,458 router violations after two iterations of the detailed router | r08 |
+| router clock, slow corner | 1.0 ns | sign-off: -244.4 ps routed (3,717 endpoints); the flow's own extraction read +76.7 ps; -45.8 ps placed (ideal clocks) | r08 |
+| hold, every corner | no violation | sign-off: -116.1 ps at SS, -112.8 ps at FF, without hold repair | r08 |
+| routing | no violation | 12,458 router violations after two iterations of the detailed router; sign-off's trace finds 643 shorts | r08 |
+| slew and capacitance | Liberty's limits | 3,054 pins over the slew limit at SS (the clock gates' test enables worst), 2 over capacitance | r08 |
 | head-flit latency | 8 cycles or less | 7 cycles | bench `test=workload` |
 | throughput, every port | 100% | 100% | bench `test=workload` |
 | coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches, no exclusion | sign-off on r08's tree database |
