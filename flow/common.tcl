@@ -4,6 +4,19 @@ set flow_dir $::env(FLOW_DIR)
 set reports_dir [file join $flow_dir reports]
 file mkdir $reports_dir
 
+# The printed output of a script, as with_output_to_variable gives it. That command drops an
+# error raised inside, so that a constraint file that stopped halfway read as clean; here the
+# error is raised again.
+proc capture {script} {
+  set ::capture_script $script
+  set ::capture_failed 0
+  with_output_to_variable ::capture_text {
+    set ::capture_failed [catch {uplevel #0 $::capture_script} ::capture_error]
+  }
+  return -code [expr {$::capture_failed ? "error" : "ok"}] \
+    [expr {$::capture_failed ? $::capture_error : $::capture_text}]
+}
+
 proc read_libraries {} {
   define_corners slow fast
   foreach file $::env(SLOW_LIB_FILES) {
@@ -27,11 +40,9 @@ proc set_parasitics {} {
 
 # Reads the functional SDC and stops on any object that it fails to find.
 proc read_constraints {} {
-  with_output_to_variable messages {
-    read_sdc $::env(SDC_FILE)
-  }
+  set messages [capture [list read_sdc $::env(SDC_FILE)]]
   puts -nonewline $messages
-  if {[regexp -line {^.*(not found|matched no|matches no).*$} $messages line]} {
+  if {[regexp -line {^.*(not found|matched no|matches no|Error).*$} $messages line]} {
     error "constraint names nothing: $line"
   }
 
@@ -42,26 +53,96 @@ proc read_constraints {} {
   unset_case_analysis [get_ports scan_en]
   set_max_delay 10000 -from [get_ports scan_en]
 
+  # The test mode too is left free in the flow, so that the port gets its buffer and the net
+  # to every clock gate's test enable gets its slew repair (r08: held constant, the net was
+  # never buffered and sign-off read 2.4 ns at the gates' SE pins). It is static in use.
+  unset_case_analysis [get_ports scan_mode]
+  set_max_delay 10000 -from [get_ports scan_mode]
+
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-# Timing for repair after the tree. With the port budgets on a reference pin, OpenSTA times the
-# whole design again after every repair move (r08: no pass in 45 minutes, against about 20 moves
-# a minute without). So the repair session reads the constraints as before the tree, with the
-# clocks propagated and the port paths left out: register paths are timed exactly, and the port
-# paths, which a clock edge at time zero would misjudge by the mean insertion delay, are left to
-# sign-off, which times them from the mean arrival.
+# Timing for repair after the tree. Sign-off counts the port budgets from the mean clock arrival
+# at the registers, through a reference pin. With such a reference OpenSTA times the whole design
+# again after every repair move (r08: no pass in 45 minutes), so the repair session reads the
+# constraints as before the tree, with the clocks propagated, and moves each port's delay by the
+# mean arrival instead: inputs later and outputs earlier. The slow corner's mean is taken for
+# -max and the fast corner's for -min, which equals sign-off's budget at the corner where each
+# check binds. Parasitics must be estimated before this is called.
+set ::port_shift {}
 proc read_constraints_for_repair {} {
   set ::clock_tree_built 0
+  set ::port_shift {}
+  if {[llength [all_clocks]]} {
+    unset_propagated_clock [all_clocks]
+  }
   read_constraints
   set_propagated_clock [all_clocks]
-  set_false_path -from [all_inputs]
-  set_false_path -to [all_outputs]
+  set shift {}
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    lassign [::clock_arrival::measure $name] - - means
+    foreach {side corner} {max slow min fast} {
+      if {![dict exists $means $corner]} {
+        error "no mean arrival of $name at the $corner corner"
+      }
+      dict set shift $name $side [dict get $means $corner]
+    }
+    puts [format "port budgets of %s moved by the mean arrival: %.1f ps slow, %.1f ps fast" $name \
+      [expr {[dict get $shift $name max] * 1e12}] [expr {[dict get $shift $name min] * 1e12}]]
+  }
+  install_port_shift
+  # Ideal clocks again while the SDC is read, so that it takes no reference pin.
+  unset_propagated_clock [all_clocks]
+  set ::port_shift $shift
+  set ::port_shifted 0
+  read_constraints
+  set ::port_shift {}
+  set_propagated_clock [all_clocks]
+  if {!$::port_shifted} {
+    error "no port delay was moved by the mean arrival"
+  }
+  if {[array exists ::clock_arrival::chosen] && [array size ::clock_arrival::chosen]} {
+    error "the repair constraints took a reference pin"
+  }
+}
+
+# Wraps OpenSTA's port-delay commands once; they move a delay only while ::port_shift is set.
+proc install_port_shift {} {
+  if {[info commands ::sta::flow_input_delay] ne ""} {
+    return
+  }
+  rename ::sta::set_input_delay_cmd ::sta::flow_input_delay
+  rename ::sta::set_output_delay_cmd ::sta::flow_output_delay
+  proc ::sta::set_input_delay_cmd {pin edge clock clock_edge reference source network side add delay} {
+    set delay [::port_shifted_delay $clock $reference $side $delay 1]
+    ::sta::flow_input_delay $pin $edge $clock $clock_edge $reference $source $network $side $add $delay
+  }
+  proc ::sta::set_output_delay_cmd {pin edge clock clock_edge reference source network side add delay} {
+    set delay [::port_shifted_delay $clock $reference $side $delay -1]
+    ::sta::flow_output_delay $pin $edge $clock $clock_edge $reference $source $network $side $add $delay
+  }
+}
+
+proc port_shifted_delay {clock reference side delay sign} {
+  if {![dict size $::port_shift] || $clock eq "NULL"} {
+    return $delay
+  }
+  if {$reference ne "NULL"} {
+    error "a port delay with a reference pin in the repair constraints"
+  }
+  set name [get_name $clock]
+  if {![dict exists $::port_shift $name]} {
+    return $delay
+  }
+  if {$side ni {max min}} {
+    error "port delay for both -min and -max at once ($side); the shift needs them apart"
+  }
+  set ::port_shifted 1
+  return [expr {$delay + $sign * [dict get $::port_shift $name $side]}]
 }
 
 proc read_constraints_after_repair {} {
-  unset_path_exceptions -from [all_inputs]
-  unset_path_exceptions -to [all_outputs]
   set ::clock_tree_built 1
   read_constraints
 }
@@ -97,9 +178,7 @@ proc write_report {name text} {
 
 # Every endpoint timed, every input and output delayed, no loop or unclocked register.
 proc check_constraints {} {
-  with_output_to_variable report {
-    check_setup -verbose
-  }
+  set report [capture {check_setup -verbose}]
   if {[string trim $report] ne ""} {
     puts $report
     error "check_setup is not clean"
@@ -188,9 +267,7 @@ proc report_timing_summary {stage} {
     set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
     append text [format "%s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps\n" $corner $worst $total $hold]
   }
-  with_output_to_variable paths {
-    report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 1
-  }
+  set paths [capture {report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 1}]
   append text $paths
   write_report ${stage}_timing.rpt $text
   puts $text

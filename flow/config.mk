@@ -73,7 +73,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 # Capacity held back for the detailed router, by layer. Pin access crowds M2 and M3, while
 # M6 carries the east-west traffic over the re-inject store and needs most of its tracks.
 export ROUTING_ADJUSTMENTS = M2 0.35 M3 0.25 M4 0.2 M5 0.15 M6 0.1 M7 0.1
-# Each extra global-route iteration takes a minute or more here, and the last hundred or
-# so overflows around the re-inject store are left to the detailed router.
-export CONGESTION_ITERATIONS = 5
+# Each extra global-route iteration takes a minute or more here. Five left about 190 overflows
+# around the re-inject store (r08), which cost the detailed router dearly; ten left 7 on r06.
+export CONGESTION_ITERATIONS = 10
 export GDS_ALLOW_EMPTY = fake.*

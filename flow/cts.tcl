@@ -7,13 +7,12 @@ load_stage tree 0
 read_libraries
 set_parasitics
 
-# Port budgets follow the tree from here on, after the repair.
-set_propagated_clock [all_clocks]
-
-# Repair on register paths, with the port paths left to sign-off (see common.tcl)
+# Repair with the port budgets moved by the mean clock arrival (see common.tcl); the budgets
+# follow the tree through the reference pin from here on, after the repair.
 if {$::env(TREE_REPAIR)} {
-  read_constraints_for_repair
   estimate_parasitics -placement
+  read_constraints_for_repair
+  report_timing_summary cts_before_repair
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 30 -skip_last_gasp
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 }
@@ -28,9 +27,9 @@ check_constraints
 
 estimate_parasitics -placement
 report_timing_summary cts
-with_output_to_variable clocks {
+set clocks [capture {
   report_clock_skew
   report_clock_latency
-}
+}]
 write_report cts_clocks.txt $clocks
 save_stage cts

@@ -30,9 +30,10 @@ check_supplies
 # tree stage for TREE_REPAIR).
 if {$::env(TREE_REPAIR)} {
   read_libraries
-  read_constraints_for_repair
   set_parasitics
   estimate_parasitics -global_routing
+  read_constraints_for_repair
+  report_timing_summary grt_before_repair
 
   repair_design
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 30 -skip_last_gasp

@@ -23,9 +23,9 @@ check_constraints
 
 estimate_parasitics -placement
 report_timing_summary place
-with_output_to_variable area {
+set area [capture {
   report_design_area
   report_cell_usage -verbose
-}
+}]
 write_report place_area.txt $area
 save_stage place
