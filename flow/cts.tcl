@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] repair.tcl]
 
 # The repair runs in a session of its own: in the session that built the tree, each move of
 # r09's repair re-timed the whole design, while the same repair on the saved tree made about

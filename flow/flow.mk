@@ -33,8 +33,8 @@ scan_inputs = $(FLOW_COMMON) flow/common.tcl flow/scan.tcl $(wildcard constraint
 global_inputs = $(FLOW_COMMON) flow/common.tcl flow/global.tcl $(wildcard constraints/*.sdc)
 place_inputs = $(FLOW_COMMON) flow/common.tcl flow/place.tcl $(wildcard constraints/*.sdc)
 tree_inputs = $(FLOW_COMMON) flow/common.tcl flow/tree.tcl $(wildcard constraints/*.sdc)
-cts_inputs = $(FLOW_COMMON) flow/common.tcl flow/cts.tcl $(wildcard constraints/*.sdc)
-grt_inputs = $(FLOW_COMMON) flow/common.tcl flow/grt.tcl $(wildcard constraints/*.sdc)
+cts_inputs = $(FLOW_COMMON) flow/common.tcl flow/repair.tcl flow/cts.tcl $(wildcard constraints/*.sdc)
+grt_inputs = $(FLOW_COMMON) flow/common.tcl flow/repair.tcl flow/grt.tcl $(wildcard constraints/*.sdc)
 route_inputs = $(FLOW_COMMON) flow/common.tcl flow/route.tcl $(wildcard constraints/*.sdc)
 
 $(FLOW_DIR)/hash/%: FORCE
