@@ -27,9 +27,12 @@ global_connect
 check_macros
 check_supplies
 
-# Repairs on global-route parasitics, then the moved cells are routed again (see the clock
-# tree stage for TREE_REPAIR).
-if {$::env(TREE_REPAIR)} {
+# Repairs on global-route parasitics, then the moved cells are routed again. Off unless GRT_REPAIR
+# is set: it takes most of an hour at this size, and r08's placement estimates had read setup about
+# 170 ps worse than its extracted layout did (-99.3 ps after the tree, +76.7 ps routed, no repair),
+# so the repair after the tree, on placement estimates, is the one that the flow relies on.
+set grt_repair [expr {[info exists ::env(GRT_REPAIR)] && $::env(GRT_REPAIR) ne "" ? $::env(GRT_REPAIR) : 0}]
+if {$grt_repair} {
   read_libraries
   set_parasitics
   estimate_parasitics -global_routing
