@@ -8,7 +8,13 @@
 # -max and the fast corner's for -min, which equals sign-off's budget at the corner where each
 # check binds. Parasitics must be estimated before this is called.
 set ::port_shift {}
+#
+# Clock reconvergence pessimism removal is off during the repair. With it on, each move made
+# OpenSTA search the clock paths again: 45 moves a minute on the tree database, against 400
+# with it off. The repair then also fixes the common clock path's derate (about 20 ps), which
+# errs on the safe side.
 proc read_constraints_for_repair {} {
+  set ::sta_crpr_enabled 0
   set ::clock_tree_built 0
   set ::port_shift {}
   if {[llength [all_clocks]]} {
@@ -83,6 +89,7 @@ proc port_shifted_delay {clock reference side delay sign} {
 }
 
 proc read_constraints_after_repair {} {
+  set ::sta_crpr_enabled 1
   set ::clock_tree_built 1
   read_constraints
 }
