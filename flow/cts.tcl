@@ -8,14 +8,25 @@ load_stage tree 0
 read_libraries
 set_parasitics
 
-# Repair with the port budgets moved by the mean clock arrival (see common.tcl); the budgets
-# follow the tree through the reference pin from here on, after the repair.
+# Repair with the port budgets moved by the slow corner's mean arrival (see repair.tcl). Setup
+# repair runs without clock reconvergence pessimism removal: with it, each move made OpenSTA
+# search the clock paths again (45 moves a minute on r09's tree database, against 400 without),
+# and the repair then also covers the common clock path's derate. Hold repair needs the removal,
+# since without it r09 took 27,000 hold buffers. The port paths' hold is left to the hold stage,
+# where the fast corner's mean applies.
 if {$::env(TREE_REPAIR)} {
   estimate_parasitics -placement
-  read_constraints_for_repair
+  read_constraints_for_repair slow
+  set ::sta_crpr_enabled 0
   report_timing_summary cts_before_repair
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 30 -skip_last_gasp
+
+  set ::sta_crpr_enabled 1
+  set_false_path -hold -from [all_inputs]
+  set_false_path -hold -to [all_outputs]
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  unset_path_exceptions -hold -from [all_inputs]
+  unset_path_exceptions -hold -to [all_outputs]
 }
 read_constraints_after_repair
 detailed_placement

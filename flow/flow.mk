@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-FLOW_STAGES = floorplan macros pins power scan global place tree cts grt route
+FLOW_STAGES = floorplan macros pins power scan global place tree cts hold grt route
 
 # Each stage restarts when the content of its inputs changes, not their dates. Synthesis reads
 # only its own settings, so that a change further down the flow leaves the netlist alone.
@@ -34,6 +34,7 @@ global_inputs = $(FLOW_COMMON) flow/common.tcl flow/global.tcl $(wildcard constr
 place_inputs = $(FLOW_COMMON) flow/common.tcl flow/place.tcl $(wildcard constraints/*.sdc)
 tree_inputs = $(FLOW_COMMON) flow/common.tcl flow/tree.tcl $(wildcard constraints/*.sdc)
 cts_inputs = $(FLOW_COMMON) flow/common.tcl flow/repair.tcl flow/cts.tcl $(wildcard constraints/*.sdc)
+hold_inputs = $(FLOW_COMMON) flow/common.tcl flow/repair.tcl flow/hold.tcl $(wildcard constraints/*.sdc)
 grt_inputs = $(FLOW_COMMON) flow/common.tcl flow/repair.tcl flow/grt.tcl $(wildcard constraints/*.sdc)
 route_inputs = $(FLOW_COMMON) flow/common.tcl flow/route.tcl $(wildcard constraints/*.sdc)
 
@@ -59,13 +60,14 @@ $(FLOW_DIR)/global.odb: $(FLOW_DIR)/scan.odb
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/global.odb
 $(FLOW_DIR)/tree.odb: $(FLOW_DIR)/place.odb
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/tree.odb
-$(FLOW_DIR)/grt.odb: $(FLOW_DIR)/cts.odb
+$(FLOW_DIR)/hold.odb: $(FLOW_DIR)/cts.odb
+$(FLOW_DIR)/grt.odb: $(FLOW_DIR)/hold.odb
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/grt.odb
 
 $(foreach stage,$(FLOW_STAGES),$(FLOW_DIR)/$(stage).odb): $(FLOW_DIR)/%.odb: $(FLOW_DIR)/hash/%
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$*.tcl RUN_LOG_NAME_STEM=$*
 
-.PHONY: synth floorplan macros pins power scan global place tree cts grt route ci-flow finish picture check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan macros pins power scan global place tree cts hold grt route ci-flow finish picture check-floorplan check-floorplan-bad FORCE
 synth: $(FLOW_DIR)/synth.v
 $(FLOW_STAGES): %: $(FLOW_DIR)/%.odb
 

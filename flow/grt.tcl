@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] repair.tcl]
 
-load_stage cts 0
+load_stage hold 0
 
 # The tree builder's double spacing is taken off every clock net, the trunks too. With it on
 # the tree's 119 nets, global routing of r07's tree had not finished five iterations when the
@@ -36,7 +36,7 @@ if {$grt_repair} {
   read_libraries
   set_parasitics
   estimate_parasitics -global_routing
-  read_constraints_for_repair
+  read_constraints_for_repair slow
   report_timing_summary grt_before_repair
 
   repair_design

@@ -4,17 +4,12 @@
 # at the registers, through a reference pin. With such a reference OpenSTA times the whole design
 # again after every repair move (r08: no pass in 45 minutes), so the repair session reads the
 # constraints as before the tree, with the clocks propagated, and moves each port's delay by the
-# mean arrival instead: inputs later and outputs earlier. The slow corner's mean is taken for
-# -max and the fast corner's for -min, which equals sign-off's budget at the corner where each
-# check binds. Parasitics must be estimated before this is called.
+# mean arrival instead: inputs later and outputs earlier. One SDC serves every corner, so the
+# means come from one corner, and the session repairs that corner's checks alone where ports
+# count: the slow corner's setup and hold in the cts stage, the fast corner's hold in the hold
+# stage, which loads the fast corner only. Parasitics must be estimated before this is called.
 set ::port_shift {}
-#
-# Clock reconvergence pessimism removal is off during the repair. With it on, each move made
-# OpenSTA search the clock paths again: 45 moves a minute on the tree database, against 400
-# with it off. The repair then also fixes the common clock path's derate (about 20 ps), which
-# errs on the safe side.
-proc read_constraints_for_repair {} {
-  set ::sta_crpr_enabled 0
+proc read_constraints_for_repair {corner} {
   set ::clock_tree_built 0
   set ::port_shift {}
   if {[llength [all_clocks]]} {
@@ -26,14 +21,12 @@ proc read_constraints_for_repair {} {
   foreach clock [all_clocks] {
     set name [get_name $clock]
     lassign [::clock_arrival::measure $name] - - means
-    foreach {side corner} {max slow min fast} {
-      if {![dict exists $means $corner]} {
-        error "no mean arrival of $name at the $corner corner"
-      }
-      dict set shift $name $side [dict get $means $corner]
+    if {![dict exists $means $corner]} {
+      error "no mean arrival of $name at the $corner corner"
     }
-    puts [format "port budgets of %s moved by the mean arrival: %.1f ps slow, %.1f ps fast" $name \
-      [expr {[dict get $shift $name max] * 1e12}] [expr {[dict get $shift $name min] * 1e12}]]
+    dict set shift $name [dict get $means $corner]
+    puts [format "port budgets of %s moved by its mean arrival at the %s corner, %.1f ps" $name $corner \
+      [expr {[dict get $shift $name] * 1e12}]]
   }
   install_port_shift
   # Ideal clocks again while the SDC is read, so that it takes no reference pin.
@@ -85,11 +78,18 @@ proc port_shifted_delay {clock reference side delay sign} {
     return $delay
   }
   set ::port_shifted 1
-  return [expr {$delay + $sign * [dict get $::port_shift $name $side]}]
+  return [expr {$delay + $sign * [dict get $::port_shift $name]}]
 }
 
 proc read_constraints_after_repair {} {
-  set ::sta_crpr_enabled 1
   set ::clock_tree_built 1
   read_constraints
+}
+
+# The fast corner alone, for the hold stage
+proc read_fast_libraries {} {
+  define_corners fast
+  foreach file $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $file
+  }
 }
