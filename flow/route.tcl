@@ -24,5 +24,12 @@ check_constraints
 write_def [file join $flow_dir route.def]
 save_stage route
 
+# extract_parasitics leaves the timer without the wires (r09 timed pin loads alone and read
+# +113 ps, where sign-off read -404 ps), so the extraction goes through a SPEF.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef [file join $flow_dir route.spef]
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
 report_timing_summary route

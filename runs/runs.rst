@@ -90,3 +90,12 @@ and macros. A dash means the run did not reach that stage.
      - about 190 after 5 iterations
      - 12,458 router violations
      - 21,656 placed
+   * - `r09 repair after the tree <r09_repair_after_tree.rst>`_
+     - 84f768e (freeze)
+     - setup and hold repair after the tree, hold stage, routed to GDS; whole sign-off
+     - -9.7 after repair, +113.1 routed (flow), -403.6 at sign-off
+     - -0.3 after repair, 0 routed (flow)
+     - -46.9 at sign-off (FF), -15.3 (SS)
+     - 36 after 10 iterations
+     - 1 router violation; 653 M6.W.2 markers at sign-off
+     - 23,325 routed

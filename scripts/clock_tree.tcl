@@ -47,9 +47,9 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
 # negative-edge register is timed on the falling clock.
 # The SRAMs' clock pins come from the macro loop below; all_registers returns some of them too.
 set sinks {}
-set macro_names [lmap macro [find_macros] {$macro getName}]
+set macro_names [lmap macro [find_macros] {string map {\\ {}} [$macro getName]}]
 foreach pin [all_registers -clock_pins] {
-  if {[get_full_name [get_cells -of_objects $pin]] in $macro_names} continue
+  if {[string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]] in $macro_names} continue
   set cell [get_full_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]
   if {[string match */ICG* $cell]} continue
   set edge [expr {[regexp {/(DFFL|SDFL|DLL)} $cell] ? "fall" : "rise"}]

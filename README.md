@@ -9,52 +9,62 @@ failures and rewrites the tables, and stranded packets are drained into a
 re-inject store. The block is implemented flat in ASAP7 at the slow corner (SS,
 0.63 V, 100 C) with 22 SRAM macros.
 
-![placed layout](runs/img/r08_place.png)
+![routed layout](runs/img/r09_route.png)
 
-The picture is the placed database of run r08: macro columns at the west and east
-edges (regfiles outside, route tables inside), macro rows along the north and south
-edges, the re-inject store on the south edge east of the centre, and the crossbar and
-allocators in the free centre.
+The picture is the routed layout of run r09: macro columns at the west and east edges
+(regfiles outside, route tables inside), macro rows along the north and south edges, the
+re-inject store on the south edge east of the centre, and the crossbar and allocators in
+the free centre.
 
 ## Targets and results
 
-The RTL is frozen at commit 84f768e (83,183 cells after synthesis). Figures come from
-that RTL (runs r08 and the sign-off runs named below) unless the row says otherwise.
-**The block is not signed off.** Its routed layout still has 12,458 router violations
-(the detailed router was stopped after two iterations), and timing repair after the clock
-tree has not run on it, so hold is missed.
+The RTL is frozen at commit 84f768e (83,183 cells after synthesis). The layout figures
+come from run r09, built from an empty build folder with the flow of commit fa7aa55 and
+judged by whole `signoff run`s on its GDS (recorded in `runs/signoff.csv`). The last one
+ends in `SIGNOFF OPEN`: 24 checks pass, and routing, drc, slack, clocks and electrical
+are open.
+**The block is not signed off.** Setup at the slow corner misses by 404 ps on long wires
+that the flow's estimates did not see, hold misses by up to 47 ps, the power grid breaks
+one M6 rule at its stacked vias, and the clock tree misses its limits. Every miss stands
+in `signoff/pending` with its figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| router clock, slow corner | 1.0 ns | sign-off: -244.4 ps routed (3,717 endpoints); the flow's own extraction read +76.7 ps; -45.8 ps placed (ideal clocks) | r08 |
-| hold, every corner | no violation | sign-off: -116.1 ps at SS, -112.8 ps at FF, without hold repair | r08 |
-| routing | no violation | 12,458 router violations after two iterations of the detailed router; sign-off's trace finds 643 shorts | r08 |
-| slew and capacitance | Liberty's limits | 3,054 pins over the slew limit at SS (the clock gates' test enables worst), 2 over capacitance | r08 |
+| router clock, slow corner | 1.0 ns | sign-off: -403.6 ps in func (3,448 endpoints), +6.8 ps in shift; -9.7 ps after repair on placement estimates | r09 |
+| hold, every corner | no violation | sign-off: -15.3 ps at SS, -28.8 ps at TT, -46.9 ps at FF (609 endpoints) | r09 |
+| routing | no violation | 1 router violation (M3 spacing at the re-inject store's corner) after 20 iterations | r09 |
+| DRC | the kit's deck | 653 M6.W.2 markers at the grid's stacked vias from M5 to M8 | r09 |
+| LVS, IR drop | clean, 3% per rail | pass; static IR drop 1.78% | r09 |
+| slew and capacitance | Liberty's limits | 3,373 pins over the slew limit at SS (worst 0.751 ns), 4 over capacitance | r09 |
 | head-flit latency | 8 cycles or less | 7 cycles | bench `test=workload` |
 | throughput, every port | 100% | 100% | bench `test=workload` |
-| coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches, no exclusion | sign-off on r08's tree database |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | sign-off on r08's tree database |
-| cells | about 50,000 (sign-off ceiling 100,000) | 83,183 after synthesis | r08 |
-| outline | 3:2, 46% starting utilization | core 250.61 x 167.40 um, die 252.77 x 169.56 um (42,860 um2) | r08 |
-| clock insertion, skew | 350 ps, 80 ps | 285.8 to 382.5 ps (spread 96.7 ps) slow, spread 83.5 ps fast; missed | r08, `make clock-tree` |
-| port registers against the mean | sign-off's clocks check | -6.5 to +44.5 ps at the slow corner | r08, `make clock-tree` |
-| SLVT share | 35% of cells at most | 15.1% of 83,161 cells after synthesis, 12.2% of 87,307 in the tree database | r08, `make vt-mix` |
-| scan chains | 16, every scan flop | 16 chains, 11,450 flops, shift simulation passes | r08, `make scan-shift` |
-| static IR drop | 3% per rail | VDD 1.66%, VSS 1.23% (the flow's own estimate, placed) | r05 |
+| coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches, no exclusion | sign-off, r09 |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | sign-off, r09 |
+| cells | about 50,000 (sign-off ceiling 100,000) | 83,161 after synthesis, 106,410 placed with taps, tree, repair and hold buffers | r09 |
+| outline | 3:2, 46% starting utilization | core 250.61 x 167.40 um, die 252.77 x 169.56 um (42,860 um2) | r09 |
+| clock insertion, skew | 350 ps, 80 ps | 285.8 to 382.6 ps (spread 96.7 ps) slow, spread 83.7 ps fast; missed | r09, `make clock-tree` |
+| port registers against the mean | 50 ps (sign-off's clocks check) | up to 71.3 ps at SS (144 of 1,979 registers over) | r09 |
+| SLVT share | 35% of cells at most | 11.6% of 106,410 cells in the routed database | r09, `make vt-mix` |
+| scan chains | 16, every scan flop | 16 chains, 11,450 flops, shift simulation passes | r09, `make scan-shift` |
+| power | (recorded) | 245 mW, 205 mW of it in the SRAMs' Liberty figures | r09 |
 
 ## What is closed and what is open
 
 Closed:
 
 - The specification, interface, design review table and ECO document are in `doc/`.
-- The full RTL passes all twelve runs of its self-checking testbench, covers 99.8%
-  of lines and 98.9% of branches, and catches 29 of 30 and 19 of 20 mutants. Gate
-  simulation of the synthesized and tree netlists passes (24 of 24), as do the
-  netlist's equivalence with the synthesized one and with the RTL, structure and
-  clock-domain crossings (sign-off runs on r08's tree database).
+- The full RTL passes its self-checking testbench (16 of 16 items at sign-off), covers
+  99.8% of lines and 98.9% of branches, and catches 29 of 30 and 19 of 20 mutants. Gate
+  simulation (24 of 24 items), equivalence, structure and clock-domain crossings pass
+  (sign-off, r09).
 - The Murphi link and pipeline models pass (`make model`, outside CI).
-- Placed timing of the trial netlist is within 5% of the period at the slow corner
-  (-39 ps in r07, -46 ps in r08).
+- The block has been built from an empty build folder to GDS (r09) and judged by a
+  whole sign-off run in both modes at the three corners: 24 checks pass, among them
+  LVS, IR drop, the constraint checks, parasitics, corners, power, placement, grid,
+  macros and record, and every miss is listed.
+- Timing repair after the clock tree completes: setup on the slow corner, hold of the
+  register paths in the same stage, and hold of the port paths at the fast corner in a
+  hold stage of its own (see run r09 for the port budgets moved by the mean arrival).
 - Both ECO patches are written with their bench tests and synthesized against the
   base (run e01).
 - The project's own scripts: four-state reset simulation in Icarus, Vt mix, clock
@@ -64,19 +74,21 @@ Closed:
 
 Open, each with its figure in `signoff/pending`:
 
-- Timing repair after the clock tree. With the port budgets on a reference pin,
-  OpenSTA re-timed the whole design after each repair move; the flow now repairs in a
-  session of its own with the port paths left to sign-off, which a probe showed at
-  about 20 moves a minute, but no run has completed it yet. The routed design has no
-  hold buffers and misses hold by up to 69 ps.
-- Routing: global routing leaves about 190 overflows around the re-inject store,
-  which blocks M2 and M4 in the middle of the east-west traffic, and the detailed
-  router was stopped after two iterations with 12,458 violations, so that the GDS and
-  sign-off could run on the layout.
-- The clock tree misses the 350 ps insertion and 80 ps spread limits in r08, which a
-  tree-only trial with the same settings had met.
-- Cells: 83,183 against the plan's estimate of about 50,000 (the ceiling of sign-off
-  is 100,000).
+- Setup. The flow's post-route timing had read +113 ps because it never annotated the
+  extracted parasitics (the same fault explains r08's gap). With sign-off's SPEF read
+  into the flow, the flow gives sign-off's -403.6 ps exactly. The worst paths cross the
+  die on weak drivers (an AND3x1 driving 34 fF over 100 um). The route stage now reads
+  its own extraction back, and repair at global route is on again; the next run is
+  judged there.
+- Hold: 609 endpoints at FF, the input port registers and the SRAMs' address pins after
+  routing. A scripted ECO round on the routed database is not written yet.
+- Power grid: the stacked vias from M5 to M8 leave M6 landings 0.774 um tall, over the
+  0.64 um limit of M6.W.2. Narrower M8 straps or M7 straps between are the fix.
+- Clock tree: 285.8 to 382.6 ps, spread 96.7 ps. A tree-only trial on r09's placement
+  (own buffers at the SRAMs' clock pins and the builder's surplus delay buffers taken
+  out) gave 286.4 to 350.8 ps with a spread of 64.4 ps; it is not yet in the flow.
+- Cells: 83,161 after synthesis against the plan's estimate of about 50,000 (the ceiling
+  of sign-off is 100,000).
 - The database ECO scripts and the ECO sign-off configuration are not written.
 - Known weaknesses found by the bench: the re-inject store carries a packet's phase
   in head bit 31, which the interface does not reserve; after one displaced lookup, a
@@ -84,8 +96,12 @@ Open, each with its figure in `signoff/pending`:
   TRUNC_COUNT counts a cut of a re-injected packet is not settled, and the bench
   accepts either; a positive-phase escape packet that needs a negative hop is
   dropped.
+- Mutant survivors: the re-inject RAM's clock inverted and its gate enable stuck at 1.
 - The first ECO patch keeps two flops per output and can delay the first escape grant
   by up to two regular grants; the pod architects have not approved the change.
+- The review's B1 trunk on M7 with double width and spacing is not applied: the trunk
+  buffer is inserted, but the double spacing is taken off every clock net because it
+  slowed global routing several times over.
 
 ## Using the repository
 
@@ -100,8 +116,8 @@ installs the rest.
 | `make test` | everything CI runs: lock, design and bench sign-off, mutants, coverage, the flow through global placement, the early sign-off run and the floorplan check (with its failing case) |
 | `make bench` | `signoff run signoff/coquille_rtr.toml --only lock,design,bench` |
 | `make model` | the Murphi models (about two minutes) |
-| `make synth` ... `make route`, `make finish` | the flow stage by stage in `build/flow`, then the GDS |
-| `make signoff` | every stage to GDS, `signoff run` on it, then `make own-signoff` |
+| `make synth` ... `make route`, `make finish` | the flow stage by stage in `build/flow` (tree, cts, hold, grt and route after placement), then the GDS |
+| `make signoff` | every stage to GDS, `signoff run` on it, then `make own-signoff` (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make own-signoff` | the project's own scripts and their broken cases on the routed design |
 | `make eco-bench-eco1_alternate`, `make eco-bench-eco2_trunc_flag` | the bench of an ECO patch on a patched copy |
 
