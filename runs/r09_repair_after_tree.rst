@@ -119,6 +119,11 @@ whole run (``--out build/signoff/whole2``) ended in ``SIGNOFF OPEN``: 24 passed,
 clocks and electrical are open, each with its row in ``signoff/pending``. The record check
 passed against the figures written by the first run (17 of 17).
 
+``make own-signoff`` on the routed database: 9 of its 10 targets passed. The four-state
+simulation (45 control outputs known in 307 samples), the Vt mix (SLVT 11.6% of 106,410
+cells), the scan shift through all 16 chains and the floorplan check pass, and each
+refuses its broken case. ``make clock-tree`` fails, see below.
+
 Setup: the flow's gap to sign-off explained
 --------------------------------------------
 
