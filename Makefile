@@ -19,6 +19,7 @@ help:
 	@echo "make hold                 hold repair at the fast corner, port paths included"
 	@echo "make grt                  global routing with repair"
 	@echo "make route                detailed routing and fill"
+	@echo "make eco                  repair on the routed layout's extraction, routed again (not yet in the chain to GDS)"
 	@echo "make finish               GDS"
 	@echo "make signoff              every stage to GDS, the signoff command, then own-signoff"
 	@echo "make own-signoff          the own scripts and their broken cases on the routed design"

@@ -37,9 +37,11 @@ ROUTED = $(FLOW_DIR)/route.odb
 OWN_SIGNOFF = fourstate fourstate-bad vt-mix vt-mix-bad clock-tree clock-tree-bad \
   scan-shift scan-shift-bad check-floorplan check-floorplan-bad
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
+SIGNOFF_FLAGS ?=
 signoff: finish
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/coquille_rtr || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/coquille_rtr || status=1; \
 	$(MAKE) --no-print-directory own-signoff || status=1; \
 	exit $$status
 

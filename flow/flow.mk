@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-FLOW_STAGES = floorplan macros pins power scan global place tree cts hold grt route
+FLOW_STAGES = floorplan macros pins power scan global place tree cts hold grt route eco
 
 # Each stage restarts when the content of its inputs changes, not their dates. Synthesis reads
 # only its own settings, so that a change further down the flow leaves the netlist alone.
@@ -37,6 +37,7 @@ cts_inputs = $(FLOW_COMMON) flow/common.tcl flow/repair.tcl flow/cts.tcl $(wildc
 hold_inputs = $(FLOW_COMMON) flow/common.tcl flow/repair.tcl flow/hold.tcl $(wildcard constraints/*.sdc)
 grt_inputs = $(FLOW_COMMON) flow/common.tcl flow/repair.tcl flow/grt.tcl $(wildcard constraints/*.sdc)
 route_inputs = $(FLOW_COMMON) flow/common.tcl flow/route.tcl $(wildcard constraints/*.sdc)
+eco_inputs = $(FLOW_COMMON) flow/common.tcl flow/repair.tcl flow/eco.tcl $(wildcard constraints/*.sdc)
 
 $(FLOW_DIR)/hash/%: FORCE
 	@mkdir -p $(@D)
@@ -63,11 +64,12 @@ $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/tree.odb
 $(FLOW_DIR)/hold.odb: $(FLOW_DIR)/cts.odb
 $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/hold.odb
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/grt.odb
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb
 
 $(foreach stage,$(FLOW_STAGES),$(FLOW_DIR)/$(stage).odb): $(FLOW_DIR)/%.odb: $(FLOW_DIR)/hash/%
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$*.tcl RUN_LOG_NAME_STEM=$*
 
-.PHONY: synth floorplan macros pins power scan global place tree cts hold grt route ci-flow finish picture check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan macros pins power scan global place tree cts hold grt route eco ci-flow finish picture check-floorplan check-floorplan-bad FORCE
 synth: $(FLOW_DIR)/synth.v
 $(FLOW_STAGES): %: $(FLOW_DIR)/%.odb
 
@@ -79,7 +81,8 @@ PICTURE_STAGE ?= place
 picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture PICTURE_STAGE=$(PICTURE_STAGE)
 
-# GDS from the routed DEF, merged with the cells' and macros' layouts by the platform's script
+# GDS from the routed DEF, merged with the cells' and macros' layouts by the platform's script.
+# The ECO round (make eco) is not in this chain yet: its first run did not route (run r10).
 ORFS_RESULTS = $(FLOW_DIR)/orfs/results/asap7/coquille_rtr/base
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/route.odb
 	mkdir -p $(ORFS_RESULTS) $(FLOW_DIR)/logs

@@ -99,3 +99,12 @@ and macros. A dash means the run did not reach that stage.
      - 36 after 10 iterations
      - 1 router violation; 653 M6.W.2 markers at sign-off
      - 23,325 routed
+   * - `r10 first ECO round <r10_eco_round.rst>`_
+     - 84f768e (freeze)
+     - repair on r09's routed extraction; detailed routing stopped at 1,770,023 markers (46.8 GB)
+     - -403.6 before, -99.7 after repair (pessimism removal off, not routed)
+     - -289.8 before
+     - repaired to the margin (1,687 buffers), not routed
+     - 
+     - not routed
+     - 
