@@ -27,11 +27,9 @@ global_connect
 check_macros
 check_supplies
 
-# Repairs on global-route parasitics, then the moved cells are routed again. Off unless GRT_REPAIR
-# is set: it takes most of an hour at this size, and r08's placement estimates had read setup about
-# 170 ps worse than its extracted layout did (-99.3 ps after the tree, +76.7 ps routed, no repair),
-# so the repair after the tree, on placement estimates, is the one that the flow relies on.
-set grt_repair [expr {[info exists ::env(GRT_REPAIR)] && $::env(GRT_REPAIR) ne "" ? $::env(GRT_REPAIR) : 0}]
+# Repairs on global-route parasitics, then the moved cells are routed again. GRT_REPAIR=0 skips
+# them, which saves most of an hour at this size.
+set grt_repair [expr {[info exists ::env(GRT_REPAIR)] && $::env(GRT_REPAIR) ne "" ? $::env(GRT_REPAIR) : $::env(TREE_REPAIR)}]
 if {$grt_repair} {
   read_libraries
   set_parasitics
@@ -40,8 +38,14 @@ if {$grt_repair} {
   report_timing_summary grt_before_repair
 
   repair_design
+  set ::sta_crpr_enabled 0
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 30 -skip_last_gasp
+  set ::sta_crpr_enabled 1
+  set_false_path -hold -from [all_inputs]
+  set_false_path -hold -to [all_outputs]
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  unset_path_exceptions -hold -from [all_inputs]
+  unset_path_exceptions -hold -to [all_outputs]
   detailed_placement
   check_placement -verbose
   global_route -start_incremental

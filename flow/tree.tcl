@@ -4,7 +4,7 @@ load_stage place
 estimate_parasitics -placement
 
 # The SRAM clock pins come off the tree builder's macro tree, which would clock them well before
-# the registers. They are cut here and hung on the nearest leaf of the register tree afterwards.
+# the registers. They are cut here and given buffers of their own on the register tree afterwards.
 set memory_clocks {}
 foreach macro [find_macros] {
   foreach iterm [$macro getITerms] {
@@ -18,6 +18,92 @@ foreach macro [find_macros] {
 # Gated branches are listed with the free ones, so the builder balances them together.
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -repair_clock_nets
+
+# Latency trim
+# The builder's balancer pads branches with delay buffers from its own delay model, which here
+# left the free register tree 22 ps behind the gated branches and the fault map's gate about
+# 20 ps behind the rest. With the tree timed on placement parasitics, a delay buffer is taken out
+# when its branch runs later than the rest of the clock by more than half the buffer's delay.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc clock_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc branch_sinks {inst} {
+  set sinks {}
+  set output [clock_output $inst]
+  if {$output eq "" || [$output getNet] eq "NULL"} {
+    return $sinks
+  }
+  foreach load [[$output getNet] getITerms] {
+    if {[$load isOutputSignal]} continue
+    set master [[[$load getInst] getMaster] getName]
+    if {[string match BUF* $master] || [string match ICG* $master]} {
+      lappend sinks {*}[branch_sinks [$load getInst]]
+    } else {
+      lappend sinks "[[$load getInst] getName]/[[$load getMTerm] getName]"
+    }
+  }
+  return $sinks
+}
+
+proc pin_arrival {name} {
+  return [get_property [sta::find_pin $name] arrival_max_rise]
+}
+
+set block [ord::get_db_block]
+set clock_root [[$block findBTerm clk_router] getNet]
+set removed 0
+for {set pass 0} {$pass < 16} {incr pass} {
+  set total 0.0
+  set count 0
+  foreach load [$clock_root getITerms] {
+    foreach name [branch_sinks [$load getInst]] {
+      set arrival_of($name) [pin_arrival $name]
+      set total [expr {$total + $arrival_of($name)}]
+      incr count
+    }
+  }
+  set trimmed 0
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} continue
+    set names [branch_sinks $inst]
+    if {[llength $names] == 0 || [llength $names] == $count} continue
+    set sum 0.0
+    foreach name $names {
+      set sum [expr {$sum + $arrival_of($name)}]
+    }
+    set lead [expr {$sum / [llength $names] - ($total - $sum) / ($count - [llength $names])}]
+    set input [$inst findITerm A]
+    set output [clock_output $inst]
+    set delay [expr {[pin_arrival "[$inst getName]/[[$output getMTerm] getName]"] - [pin_arrival "[$inst getName]/A"]}]
+    if {$lead <= $delay / 2} continue
+    puts [format "trim %s: %d sinks %.1f ps behind the rest, buffer %.1f ps" [$inst getName] [llength $names] $lead $delay]
+    set upstream [$input getNet]
+    set downstream [$output getNet]
+    foreach load [$downstream getITerms] {
+      if {$load ne $output} {
+        $load disconnect
+        $load connect $upstream
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $downstream
+    incr removed
+    set trimmed 1
+    break
+  }
+  if {!$trimmed} break
+  estimate_parasitics -placement
+}
+puts "$removed delay buffers trimmed"
 
 # Only leaves of the free tree that clock registers alone qualify. A leaf behind a clock gate
 # would stop the memory with it, and one that feeds clock gates runs early.
@@ -37,7 +123,7 @@ proc behind_gate {inst} {
     }
   }
 }
-set leaves {}
+set taps {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match clkbuf_leaf_* [$inst getName]] || [behind_gate $inst]} {
     continue
@@ -52,28 +138,56 @@ foreach inst [[ord::get_db_block] getInsts] {
       }
     }
   }
-  if {!$feeds_gate} {
-    lappend leaves $inst
+  if {$feeds_gate} {
+    continue
+  }
+  set net [[$inst findITerm A] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set taps $net [$iterm getInst]
+    }
   }
 }
+
+# Memory clock buffers
+# An SRAM clock pin loads 25 fF, as much as fifty-five registers. Hung on a leaf, it slowed the
+# leaf's registers and still arrived after the leaf's own long input wire, so each memory gets
+# its own buffer on the net that feeds the nearest leaves. The buffer sits at the memory's pins:
+# set beside the net's driver, it pulled the pins' load through the whole wire, 50 to 80 ps.
+set block [ord::get_db_block]
+set memory_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) end]]
+set memory_pins {}
 foreach iterm $memory_clocks {
-  lassign [$iterm getAvgXY] found x y
+  dict lappend memory_pins [$iterm getInst] $iterm
+}
+set count 0
+dict for {macro pins} $memory_pins {
+  lassign [[lindex $pins 0] getAvgXY] found x y
   set nearest ""
   set best 1e18
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+  dict for {net driver} $taps {
+    lassign [$driver getLocation] tap_x tap_y
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
     if {$distance < $best} {
       set best $distance
-      set nearest $leaf
+      set nearest $net
     }
   }
-  foreach output [$nearest getITerms] {
-    if {[$output isOutputSignal]} {
-      $iterm connect [$output getNet]
-    }
+  set name memory_clock_$count
+  set buffer [odb::dbInst_create $block $memory_buffer clkbuf_$name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $nearest
+  [$buffer findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
   }
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  incr count
 }
+puts "$count memory clock buffers"
+estimate_parasitics -placement
 
 # Trunk: a strong buffer just inside the south edge at each clock pin drives the wire up to
 # the tree's root, so that the port's own weak driver sees a short net. It takes about 40 ps
