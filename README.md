@@ -19,7 +19,8 @@ the free centre.
 ## Targets and results
 
 The RTL is frozen at commit 84f768e (83,183 cells after synthesis). The layout figures
-come from run r09, built from an empty build folder with the flow of commit fa7aa55 and
+come from run r09, built from an empty build folder with the flow of commit fa7aa55 (the
+flow has changed since, see the open items) and
 judged by whole `signoff run`s on its GDS (recorded in `runs/signoff.csv`). The last one
 ends in `SIGNOFF OPEN`: 24 checks pass, and routing, drc, slack, clocks and electrical
 are open.
@@ -78,15 +79,20 @@ Open, each with its figure in `signoff/pending`:
   extracted parasitics (the same fault explains r08's gap). With sign-off's SPEF read
   into the flow, the flow gives sign-off's -403.6 ps exactly. The worst paths cross the
   die on weak drivers (an AND3x1 driving 34 fF over 100 um). The route stage now reads
-  its own extraction back, and repair at global route is on again; the next run is
-  judged there.
+  its own extraction back, and repair at global route is on again (commit 391803e); no
+  run has used either yet.
 - Hold: 609 endpoints at FF, the input port registers and the SRAMs' address pins after
-  routing. A scripted ECO round on the routed database is not written yet.
+  routing.
+- ECO round on the routed database (`make eco`, run r10): its repair took setup from
+  -403.6 to -99.7 ps and hold to the margin, but its detailed routing did not converge
+  (1.77 million markers under kept wires, 46.8 GB) and was stopped. It is not in the
+  chain to GDS.
 - Power grid: the stacked vias from M5 to M8 leave M6 landings 0.774 um tall, over the
   0.64 um limit of M6.W.2. Narrower M8 straps or M7 straps between are the fix.
 - Clock tree: 285.8 to 382.6 ps, spread 96.7 ps. A tree-only trial on r09's placement
   (own buffers at the SRAMs' clock pins and the builder's surplus delay buffers taken
-  out) gave 286.4 to 350.8 ps with a spread of 64.4 ps; it is not yet in the flow.
+  out) gave 286.4 to 350.8 ps with a spread of 64.4 ps. It is in the flow since commit
+  391803e but has not been routed.
 - Cells: 83,161 after synthesis against the plan's estimate of about 50,000 (the ceiling
   of sign-off is 100,000).
 - The database ECO scripts and the ECO sign-off configuration are not written.
@@ -117,6 +123,7 @@ installs the rest.
 | `make bench` | `signoff run signoff/coquille_rtr.toml --only lock,design,bench` |
 | `make model` | the Murphi models (about two minutes) |
 | `make synth` ... `make route`, `make finish` | the flow stage by stage in `build/flow` (tree, cts, hold, grt and route after placement), then the GDS |
+| `make eco` | a repair round on the routed layout's extraction, routed again (not yet in the chain to GDS) |
 | `make signoff` | every stage to GDS, `signoff run` on it, then `make own-signoff` (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make own-signoff` | the project's own scripts and their broken cases on the routed design |
 | `make eco-bench-eco1_alternate`, `make eco-bench-eco2_trunc_flag` | the bench of an ECO patch on a patched copy |
