@@ -108,3 +108,12 @@ and macros. A dash means the run did not reach that stage.
      - 
      - not routed
      - 
+   * - `r11 tree with SRAM buffers and trim <r11_tree_trim.rst>`_
+     - 84f768e (freeze)
+     - tree, repair, hold stage, global routing with repair (stopped in hold repair)
+     - -9.7 after repair (placement estimates), -387.4 at global route, -148.6 after its setup repair
+     - -0.1 after repair, -171.4 at global route
+     - +2.9 fast after the hold stage
+     - 34 after 10 iterations
+     - not routed
+     - 
