@@ -79,8 +79,11 @@ Open, each with its figure in `signoff/pending`:
   extracted parasitics (the same fault explains r08's gap). With sign-off's SPEF read
   into the flow, the flow gives sign-off's -403.6 ps exactly. The worst paths cross the
   die on weak drivers (an AND3x1 driving 34 fF over 100 um). The route stage now reads
-  its own extraction back, and repair at global route is on again (commit 391803e); no
-  run has used either yet.
+  its own extraction back, and repair at global route is on again (commit 391803e). In
+  run r11 global routing showed -387.4 ps where the placement estimates had shown
+  -9.7 ps, and its repair reached -148.6 ps, so the flow's wire estimate before global
+  routing must come closer to the extraction, and the output flit paths need a look at
+  placement.
 - Hold: 609 endpoints at FF, the input port registers and the SRAMs' address pins after
   routing.
 - ECO round on the routed database (`make eco`, run r10): its repair took setup from
@@ -91,8 +94,9 @@ Open, each with its figure in `signoff/pending`:
   0.64 um limit of M6.W.2. Narrower M8 straps or M7 straps between are the fix.
 - Clock tree: 285.8 to 382.6 ps, spread 96.7 ps. A tree-only trial on r09's placement
   (own buffers at the SRAMs' clock pins and the builder's surplus delay buffers taken
-  out) gave 286.4 to 350.8 ps with a spread of 64.4 ps. It is in the flow since commit
-  391803e but has not been routed.
+  out) gave 286.4 to 350.8 ps with a spread of 64.4 ps, and the same in the flow in run
+  r11 (port registers -15.2 to +28.1 ps from the mean). Two SRAM pins stay 0.8 ps over
+  350 ps, and the tree has not been routed.
 - Cells: 83,161 after synthesis against the plan's estimate of about 50,000 (the ceiling
   of sign-off is 100,000).
 - The database ECO scripts and the ECO sign-off configuration are not written.
