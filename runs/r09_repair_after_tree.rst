@@ -181,5 +181,12 @@ ran on it.
 Not checked
 -----------
 
+Edits to the repair procedures, then in ``common.tcl``, changed the content hash of every
+stage three times while r09 was under way. Synthesis to placement were not run again:
+their hashes were renewed by hand after the edited file was checked to read the placed
+database's constraints cleanly, since the edits touched only procedures that those
+stages do not call. The repair procedures now sit in ``flow/repair.tcl``, an input of the
+repairing stages alone. The tree stage of r09 ran once, before those edits.
+
 The slow-corner hold of port paths is not repaired by any stage. The clock-tree trial
 was not routed.
