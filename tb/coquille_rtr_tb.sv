@@ -2595,6 +2595,102 @@ module coquille_rtr_tb;
       bench_log::error("TABLE_CMD ends with ERROR");
   endtask
 
+  // With the neighbour's credits held, the router must send on each VC exactly as many flits as
+  // it holds credits, so a credit lost inside the router shows as a short window.
+  task automatic credit_window(input int port);
+    int offered[3];
+
+    neighbours[port].hold_credits = 1;
+    step(20);
+    for (int vc = 0; vc < 3; vc++) begin
+      offered[vc] = neighbours[port].outstanding[vc];
+      if (offered[vc] != buffer_slots(vc))
+        bench_log::error($sformatf("test setup: %s has %0d VC %0d credits out before the window, expected %0d",
+                                   port_name(port), offered[vc], vc, buffer_slots(vc)));
+    end
+    for (int index = 0; index < 4; index++) begin
+      void'(send_on(PORT_LOCAL, 0, port, 0, 9));
+      void'(send_on(port ^ 1, 1, port, 1, 9));
+      void'(send_on(port ^ 1, VC_ESCAPE, port, VC_ESCAPE, 9));
+    end
+    step(300);
+    for (int vc = 0; vc < 3; vc++)
+      if (neighbours[port].outstanding[vc] != 0)
+        bench_log::error($sformatf("%s: the router sends %0d VC %0d flits on %0d credits", port_name(port),
+                                   offered[vc] - neighbours[port].outstanding[vc], vc, offered[vc]));
+    neighbours[port].hold_credits = 0;
+    drain(3000);
+  endtask
+
+  // The far end of a link comes up first, so its first init is lost, and it repeats the init
+  // while the router streams packets to it. The acknowledgement must find a free slot in the
+  // output register: every flit at the output is checked, and the credits afterwards.
+  task automatic init_midstream(input int port);
+    longint recent[$];
+    int waited;
+
+    // closed, and opened again with this link down at both ends
+    drain(3000);
+    register_write(REG_CTRL, 32'h0);
+    model.open = 0;
+    step(20);
+    neighbours[port].dut_link_up = 0;
+    neighbours[port].view_up = 0;
+    neighbours[port].first_ack_delay = 0;
+    neighbours[port].second_init_delay = 0;
+    model.link_ready[port] = 0;
+    register_write(REG_CTRL, 32'h1);
+    wait_ready(7'h7F, 6000);
+    model.open = 1;
+    model.rewrite();
+    wait_links(7'h7F & ~7'(1 << port));
+
+    // the far end's init arrives before the router's end is up
+    neighbours[port].view_up = 1;
+    step(4);
+    neighbours[port].dut_link_up = 1;
+    waited = 0;
+    while (!neighbours[port].credits_flow && waited < 100) begin
+      waited++;
+      step(1);
+    end
+    step(8);
+    model.link_ready[port] = 1;
+
+    // two inputs keep the output busy past the repeated init
+    for (int index = 0; index < 8; index++) begin
+      void'(send_via(PORT_LOCAL, 0, port, 9));
+      void'(send_via(port ^ 1, 0, port, 9));
+    end
+    waited = 0;
+    while (neighbours[port].send_state != SEND_UP && waited < 200) begin
+      waited++;
+      recent.push_back(board.data_flits_out[port]);
+      if (recent.size() > 8)
+        void'(recent.pop_front());
+      step(1);
+    end
+    if (neighbours[port].inits_sent != 2)
+      bench_log::error($sformatf("test setup: %s is brought up after %0d inits of the far end, expected 2",
+                                 port_name(port), neighbours[port].inits_sent));
+    step(4);
+    if (recent.size() == 0 || board.data_flits_out[port] - recent[0] < 10)
+      bench_log::error($sformatf("test setup: %s is not streaming when the repeated init is acknowledged",
+                                 port_name(port)));
+    drain(3000);
+    credit_window(port);
+  endtask
+
+  task automatic run_init_midstream();
+    open_router(make_node(8, 8, 8));
+    init_midstream(PORT_XP);
+    send_everywhere(10, 5);
+    drain(3000);
+    check_counters();
+    check_status();
+    finish_run();
+  endtask
+
   task automatic run_bringup();
     logic [63:0] data;
     logic [63:0] expected;
@@ -2694,6 +2790,7 @@ module coquille_rtr_tb;
     register_write(12'h0C0, 32'hFFFF_FFFF);
     expect_register(12'h0C0, 32'h0, 32'hFFFF_FFFF, "an unlisted address");
     expect_register(REG_TRUNC_FLAG, 32'h0, 32'hFFFF_FFFF, "TRUNC_FLAG");
+    init_midstream(PORT_XP);
     check_counters();
     check_status();
     finish_run();
@@ -2788,6 +2885,7 @@ module coquille_rtr_tb;
       "deadlock": run_deadlock();
       "fairness": run_fairness();
       "bringup": run_bringup();
+      "init_midstream": run_init_midstream();
       default: bench_log::error($sformatf("no run named %s", test_name));
     endcase
     finish_run();
