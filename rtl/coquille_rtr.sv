@@ -157,6 +157,7 @@ module coquille_rtr
   logic [NUM_PORTS-1:0] output_reset;
   logic                 vc_alloc_reset;
   logic                 switch_alloc_reset;
+  logic                 crossbar_reset;
   logic                 fault_map_reset;
   logic                 reinject_reset;
   logic                 register_reset;
@@ -167,6 +168,7 @@ module coquille_rtr
     output_reset <= {NUM_PORTS{router_reset}};
     vc_alloc_reset <= router_reset;
     switch_alloc_reset <= router_reset;
+    crossbar_reset <= router_reset;
     fault_map_reset <= router_reset;
     reinject_reset <= router_reset;
     register_reset <= router_reset;
@@ -279,6 +281,7 @@ module coquille_rtr
   logic [NUM_PORTS-1:0][127:0]   br_flit;
   logic [NUM_PORTS-1:0]          br_phase;
 
+  // centre register after the crossbar, into the output registers
   logic [NUM_PORTS-1:0]          xbar_valid;
   logic [NUM_PORTS-1:0][1:0]     xbar_vc;
   logic [NUM_PORTS-1:0]          xbar_head;
@@ -453,6 +456,8 @@ module coquille_rtr
   );
 
   rtr_crossbar u_crossbar (
+    .clk        (clk_router),
+    .reset      (crossbar_reset),
     .br_valid   (br_valid),
     .br_port    (br_port),
     .br_vc      (br_vc),

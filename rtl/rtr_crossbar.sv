@@ -1,7 +1,14 @@
-// 7 x 7 crossbar from the buffer-read registers to the output registers
+// 7 x 7 crossbar from the buffer-read registers into the centre register
+//
+// The centre register splits the wire from an input port's buffer-read register to the
+// output register beside the far edge, so each half crosses about half the die. A reset
+// clears the selects instead of the register, which costs 49 gates rather than one per
+// bit and still leaves the register at zero from the first edge of a reset.
 module rtr_crossbar
   import rtr_pkg::*;
 (
+  input  logic                                 clk,
+  input  logic                                 reset,
   input  logic [NUM_PORTS-1:0]                 br_valid,
   input  logic [NUM_PORTS-1:0][2:0]            br_port,
   input  logic [NUM_PORTS-1:0][1:0]            br_vc,
@@ -28,7 +35,7 @@ module rtr_crossbar
   // At most one input targets an output, so a plain AND-OR does the selection.
   for (genvar q = 0; q < NUM_PORTS; q++) begin : g_output
     for (genvar p = 0; p < NUM_PORTS; p++) begin : g_select
-      assign select[q][p] = br_valid[p] & (br_port[p] == 3'(q));
+      assign select[q][p] = ~reset & br_valid[p] & (br_port[p] == 3'(q));
     end
 
     always_comb begin
@@ -38,8 +45,11 @@ module rtr_crossbar
       end
     end
 
-    assign out_valid[q] = |select[q];
-    assign {out_vc[q], out_head[q], out_tail[q], out_flit[q]} = lane_out[q];
+    // centre register
+    always_ff @(posedge clk) begin
+      out_valid[q] <= |select[q];
+      {out_vc[q], out_head[q], out_tail[q], out_flit[q]} <= lane_out[q];
+    end
   end
 
 endmodule

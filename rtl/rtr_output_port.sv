@@ -1,10 +1,11 @@
 // Output port
 //
-// The output register drives the pins with a crossbar flit or with a link init or
-// acknowledgement that the port makes itself, and holds zeros in a cycle without a
-// flit. The port keeps one credit counter per VC, counted only once its own init has
-// been acknowledged. A control flit is placed three edges after a one-cycle hold to the
-// switch allocator, when no granted flit can still be on its way to the register.
+// The output register beside the pins takes a flit from the centre register or a link
+// init or acknowledgement that the port makes itself, and holds zeros in a cycle without
+// a flit. The port keeps one credit counter per VC, counted only once its own init has
+// been acknowledged. A control flit is loaded four edges after a one-cycle hold to the
+// switch allocator, into the slot that the hold left free, because a flit granted just
+// before the hold is still in the buffer-read or centre register until then.
 module rtr_output_port
   import rtr_pkg::*;
 #(
@@ -58,7 +59,7 @@ module rtr_output_port
   logic                          ack_pending;
   logic [SEQUENCE_WIDTH-1:0]     ack_sequence;
 
-  logic [2:0]                    control_stage;
+  logic [3:0]                    control_stage;
   logic                          control_start;
   logic                          control_insert;
   logic                          send_ack;
@@ -143,9 +144,9 @@ module rtr_output_port
     end
   end
 
-  // hold, then two empty stages, then the control flit
+  // hold, then the control flit four edges later
   assign control_start = active & (ack_pending | init_pending) & (control_stage == '0);
-  assign control_insert = active & control_stage[2];
+  assign control_insert = active & control_stage[3];
   assign send_ack = control_insert & ack_pending;
   assign send_init = control_insert & ~ack_pending & init_pending;
 
@@ -155,7 +156,7 @@ module rtr_output_port
     end else if (~active) begin
       control_stage <= '0;
     end else begin
-      control_stage <= {control_stage[1:0], control_start};
+      control_stage <= {control_stage[2:0], control_start};
     end
   end
 
@@ -205,7 +206,7 @@ module rtr_output_port
     end
   end
 
-  // Only out_valid needs a reset, because the crossbar drives zeros without a flit.
+  // Only out_valid needs a reset, because the centre register holds zeros without a flit.
   always_ff @(posedge clk) begin
     if (reset) begin
       out_valid <= 1'b0;
