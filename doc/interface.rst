@@ -247,8 +247,9 @@ cycle, on ``<p>_out_credit``.
 
 The link controllers are assumed to carry flits, credits and control flits with the
 same fixed latency in each direction, in order, and at most three cycles each way
-(the testbench uses two). With two cycles the credit round trip of a VC is 13 cycles,
-so VC 2 with 16 slots still sustains one flit per cycle. Messages in flight when a
+(the testbench uses two). With two cycles the credit round trip of a VC is 14 cycles,
+and with three it is 16, so VC 2 with its 16 slots sustains one flit per cycle on the
+longest link allowed. Messages in flight when a
 link goes down may be lost, but never reordered. Once either end reports the link
 down, neither end reports it up again until both have reported it down; the two ends
 may then report it up in either order. The init and acknowledgement round trip must

@@ -20,7 +20,8 @@ Overview
 A flit enters at an input port, is written into the port's buffer and, if it is a
 head, looked up in the port's own copy of the route table. The head then asks for an
 output VC, and each flit of the packet asks for the switch. Granted flits are read
-from the buffer, cross the 7 x 7 crossbar and leave from the output register.
+from the buffer, cross the 7 x 7 crossbar into a register in the centre of the die,
+and leave from the output register beside the port's pins.
 
 .. list-table:: Units
    :header-rows: 1
@@ -50,7 +51,7 @@ from the buffer, cross the 7 x 7 crossbar and leave from the output register.
      - 
    * - ``rtr_crossbar``
      - 1
-     - 7 x 7, 133 bits (flit, VC, head, tail, valid)
+     - 7 x 7, 133 bits (flit, VC, head, tail, valid), into the centre register
      - 
    * - ``rtr_output_port``
      - 7
@@ -76,9 +77,12 @@ two-stage synchronizer and ``rtr_reset_sync`` a reset synchronizer.
 Pipeline
 --------
 
-A head flit with no contention takes seven cycles from the input pins to the output
-pins, one under the required eight. The spare cycle is kept for a wire stage if
-placement shows that one is needed.
+A head flit with no contention takes eight cycles from the input pins to the output
+pins, the most that the requirements allow. The eighth cycle is a wire stage. In run
+r09 the path from an input port's buffer-read register through the crossbar to an
+output register beside the far edge missed setup by 403.6 ps, so the crossbar now ends
+in a register in the centre and the output register stays beside its pins. Each half
+of the path crosses about half the die.
 
 .. list-table::
    :header-rows: 1
@@ -110,10 +114,25 @@ placement shows that one is needed.
      - buffer read data registered at the input port
    * - ST
      - 7
-     - crossbar into the output register, which drives the pins
+     - crossbar into the centre register
+   * - LT
+     - 8
+     - centre register into the output register beside the port's pins, which drives
+       the pins
 
-Body flits take SA, BR and ST only, so each port moves one flit per cycle. A flit
+Body flits take SA, BR, ST and LT only, so each port moves one flit per cycle. A flit
 written on edge ``k`` can be chosen by SA for edge ``k + 1``.
+
+The output port sends its own link init and acknowledgement flits through a slot of
+the output register that it keeps free. It holds the switch allocator off its output
+for one cycle and loads the control flit on the fourth edge after the hold is set: one
+edge to the grant that the hold left out, then BR, ST and LT. A flit granted in the
+cycle before the hold reaches the output register on the third edge, so a shorter hold
+would put it on the same edge as the control flit, and the control flit would win. The
+hold therefore moves with any stage added between the switch and the pins. For
+example, an init that arrives while the port streams costs the stream one slot: the
+acknowledgement leaves between the flit granted before the hold and the one granted
+after it.
 
 Every head is looked up as it is written. Its result, the output port and output VC,
 is kept in flops beside its buffer entry with a valid bit, because a VC can hold
@@ -135,7 +154,7 @@ VC is a circular queue with its own read and write pointers. The head, tail and 
 flags, the route and its valid bit sit in flops beside each entry.
 
 The split follows from the credit round trip. With the link controllers' two cycles
-each way, a credit comes back 13 cycles after the flit left:
+each way, a credit comes back 14 cycles after the flit left:
 
 .. list-table::
    :header-rows: 1
@@ -150,13 +169,16 @@ each way, a credit comes back 13 cycles after the flit left:
      - 1 + 2 + 1
    * - credit counter, then the next switch allocation
      - 2
-   * - output register of the flit that the credit pays for
-     - 2
+   * - buffer read and centre register, then the output register of the flit that the
+       credit pays for
+     - 3
 
-So a VC needs 13 slots to move one flit per cycle. VC 2 has 16, three to spare,
-which also covers the three-cycle link that the interface allows (17 cycles would
-need 17 slots, so three cycles each way is the longest link at which VC 2 still
-keeps up on its own; VC 0 and VC 1 have 24).
+So a VC needs 14 slots to move one flit per cycle over two-cycle links, and each
+further cycle of link latency each way adds two. The design assumes links of at most
+three cycles each way, as the interface document states. At three cycles the round
+trip is 16 cycles, exactly the 16 slots of VC 2, so VC 2 still moves one flit per
+cycle but has no slot to spare, and a longer link would slow it. VC 0 and VC 1 have
+24 slots.
 
 Routing
 -------
@@ -354,11 +376,15 @@ Input port and allocators
      - a credit of output VC ``(q, w)`` is taken this cycle
    * - ``credit_available[q][w]``, ``hold[q]``
      - output port to SA
-     - the output VC has a credit; the output port keeps its register free for a
-       control flit
+     - the output VC has a credit; registered: no grant to output ``q`` this cycle, so
+       that its output register is free four edges later for a control flit
    * - ``br_valid``, ``br_port``, ``br_vc``, ``br_head``, ``br_tail``, ``br_flit``
      - port to crossbar
      - the BR register: a flit for output ``br_port`` on output VC ``br_vc``
+   * - ``xbar_valid[q]``, ``xbar_vc[q]``, ``xbar_head[q]``, ``xbar_tail[q]``,
+       ``xbar_flit[q]``
+     - crossbar to output port
+     - the centre register: a flit for output ``q``, all zero without one
    * - ``br_drain``, ``br_phase``
      - port to re-inject
      - the BR register holds a drained flit (``br_valid`` is low), with its packet's
@@ -437,8 +463,8 @@ SRAM read takes 240 ps from its clock and an SRAM input needs 55 ps of setup and
      - about 500 ps
      - after the 400 ps input delay; the register sits next to its pins
    * - output register to torus pin
-     - about 480 ps
-     - after the 400 ps output delay
+     - about 471 ps
+     - (970 - 60 - 400 - 15) / 1.05, after the 400 ps output delay
    * - route table read to route flops
      - about 655 ps
      - (970 - 240 - 25 - 15) / 1.05; nibble select and override
@@ -446,10 +472,13 @@ SRAM read takes 240 ps from its clock and an SRAM input needs 55 ps of setup and
      - about 780 ps
      - (970 - 60 - 55 - 15) / 1.05 = 800, less hold buffers on the regfile inputs;
        critical, with 100 ps kept free for the first ECO
-   * - BR register through the crossbar to the output register
-     - about 840 ps
-     - (970 - 60 - 25 - 15) / 1.05 = 829 for 250 um of wire and a 7:1 mux; a wire
-       stage is in reserve
+   * - BR register through the crossbar to the centre register
+     - about 829 ps
+     - (970 - 60 - 25 - 15) / 1.05, for the wire from the edge to the centre and a
+       7:1 mux
+   * - centre register to the output register
+     - about 829 ps
+     - the same, for the wire from the centre to the port's edge
    * - fault-map word to the seven table macros
      - about 800 ps
      - (970 - 60 - 55 - 15) / 1.05; 150 um of wire, may be pipelined
@@ -470,9 +499,18 @@ grid. A margin of 1.08 um on every side gives a die of 252.77 x 169.56 um, that 
 42,860 um\ :sup:`2`. This die area is the outline that the sign-off limits take as a goal
 (``die_area_um2``) from the freeze on.
 
-Each port's input register, SRAMs and buffer-read register sit at the edge where its
-pins are, and its output register sits between that edge and the centre. The
-crossbar, the allocators and the fault-map unit take the centre, which holds no
+The wire stage adds 939 flops to the frozen outline: the 931 of the centre register
+(seven lanes of 133 bits), one more hold stage in each of the seven output ports and
+the crossbar's reset register. At the 0.2916 um\ :sup:`2` of the DFFHQNx1 that synthesis
+uses, that is 274 um\ :sup:`2`, so cells and macros take 19,572 um\ :sup:`2` and the
+starting utilization rises from 46.0% to 46.7%. Counted at the 0.3645 um\ :sup:`2` of
+the SDFHx1 scan flops that they become, it is 46.8%. The 49 gates that clear the
+crossbar's selects in a reset are left out, and the next synthesis gives the real
+figure.
+
+Each port's input register, SRAMs, buffer-read register and output register sit at
+the edge where its pins are. The crossbar with its centre register, the allocators
+and the fault-map unit take the centre, which holds no
 macro. On the west and east each side has two columns of macros: the outer column,
 flush with the edge, holds the four regfiles of its two ports, and the inner one,
 about 20 um further in, holds their two route tables. All macro pins face the

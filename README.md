@@ -37,7 +37,7 @@ in `signoff/pending` with its figure.
 | DRC | the kit's deck | 653 M6.W.2 markers at the grid's stacked vias from M5 to M8 | r09 |
 | LVS, IR drop | clean, 3% per rail | pass; static IR drop 1.78% | r09 |
 | slew and capacitance | Liberty's limits | 3,373 pins over the slew limit at SS (worst 0.751 ns), 4 over capacitance | r09 |
-| head-flit latency | 8 cycles or less | 7 cycles | bench `test=workload` |
+| head-flit latency | 8 cycles or less | 8 cycles | bench `test=workload` |
 | throughput, every port | 100% | 100% | bench `test=workload` |
 | coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches, no exclusion | sign-off, r09 |
 | mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | sign-off, r09 |
