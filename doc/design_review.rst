@@ -49,7 +49,8 @@ Ordinary operation
      - The credit loop inside two routers is about 11 cycles, so 16 escape-VC slots left
        only 5 cycles for the link controllers.
      - The interface fixes the link latency at three cycles or less each way; the credit
-       round trip is 13 cycles at two cycles, under the 16 slots of VC 2.
+       round trip is 14 cycles at two cycles since the wire stage (13 before it), within
+       the 16 slots of VC 2 (see W5).
      - bench ``test=workload`` with two-cycle links
    * - O5
      - minor
@@ -216,3 +217,69 @@ Second reading
      - An access that has waited 16 cycles takes the table for one cycle, and the lookup
        that it displaces is repeated later.
      - bench ``test=bringup`` (table access under a single-flit stream)
+
+Wire stage
+----------
+
+These findings concern the wire stage after the crossbar (specification, Pipeline).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - W1
+     - serious
+     - The neighbour's end of a link comes up first and its first init is lost. This
+       router then streams packets to it, and the neighbour's repeated init arrives
+       mid-stream. The output port still held the switch three edges before it sent the
+       acknowledgement, so a flit granted in the cycle before the hold reached the
+       output register on the acknowledgement's edge and the control mux dropped it.
+       Its credit never came back, a lost body flit left the packet short with no
+       truncation mark, a lost tail made the next head the mark, and no cut was
+       counted.
+     - The hold comes four edges before the output register is loaded, one edge to the
+       grant and one each for BR, ST and LT. The control mux, the acknowledgement
+       state, ``_out_ready`` and the credit input register stay at the edge.
+     - bench ``test=bringup``, whose last phase is the case (``+test=init_midstream``
+       runs it alone), with every flit at the output and a credit window after it
+       checked. With the three-edge hold it failed: a tail on xp VC 0 was lost and the
+       next head interleaved with the open packet, and the window then found 23 VC 0
+       flits sent on 24 credits.
+   * - W2
+     - minor
+     - The stage retimes only the output-register endpoints, while run r09 fails at
+       3,448. Paths inside the head pipeline cannot take a later cycle once a head
+       takes exactly eight, and the first half of the split path now captures in the
+       centre and loses the clock skew that a capture at the far edge had.
+     - On the first run with the corrected wire estimate, the failing endpoints are
+       sorted by destination before and after the stage, and each remaining class is
+       fixed at its cause.
+     - run record of the first run with the wire stage
+   * - W3
+     - minor
+     - The timing budget gave about 480 ps from the output register to a torus pin,
+       but (970 - 60 - 400 - 15) / 1.05 is 471 ps.
+     - The budget row gives 471 ps with its derivation; no constraint quotes the
+       figure, and the 400 ps output delay is unchanged.
+     - specification, Timing budget
+   * - W4
+     - minor
+     - The stage adds 939 flops (931 in the centre register, seven hold stages and a
+       reset register) to the frozen outline, which the floorplan did not count.
+     - The specification's Floorplan gives the starting utilization with them: 46.7%
+       at the DFFHQNx1 area, 46.8% at the SDFHx1 scan-flop area, against 46.0% at the
+       freeze.
+     - Yosys flop count of the RTL (12,568 bits before the stage, 13,507 after); the
+       first synthesis with the wire stage
+   * - W5
+     - minor
+     - The credit round trip grows by one cycle, to 14 cycles at two-cycle links and
+       16 at three, which is exactly the 16 slots of VC 2 with none to spare.
+     - The specification states the link latency that it assumes, at most three cycles
+       each way, beside the round-trip table.
+     - bench ``test=workload`` (100% on every port at two-cycle links)
