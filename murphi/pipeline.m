@@ -21,8 +21,9 @@
 -- re-injected packets stranded again, and drops when no legal hop is left. The store may start with one packet drained
 -- earlier from a VC 2 input in its positive phase.
 --
--- Left out: the buffer read and switch traversal stages (a granted flit
--- leaves in its grant cycle), a second torus input port, the dateline rule
+-- Left out: the buffer read, switch traversal and link traversal stages (a
+-- granted flit leaves in its grant cycle, three edges before the router's
+-- output register takes it), a second torus input port, the dateline rule
 -- (VC 1 packets here turn into a new dimension, so both VCs leave on VC 0),
 -- table accesses over AHB, link-down flits and their flooding, cuts on the
 -- receive side (the link model covers them), the network interface on the
