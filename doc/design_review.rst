@@ -282,4 +282,7 @@ These findings concern the wire stage after the crossbar (specification, Pipelin
        16 at three, which is exactly the 16 slots of VC 2 with none to spare.
      - The specification states the link latency that it assumes, at most three cycles
        each way, beside the round-trip table.
-     - bench ``test=workload`` (100% on every port at two-cycle links)
+     - bench ``test=workload`` (100% on every port at two-cycle links); a trial with
+       three-cycle links in the bench's neighbours, not kept, whose credits came back
+       one cycle later as a router's do: 1,000 VC 2 flits in 1,000 cycles, and 941
+       with one cycle more of round trip
