@@ -27,8 +27,15 @@ proc read_libraries {} {
   }
 }
 
-proc set_parasitics {} {
+proc set_parasitics {{purpose setup}} {
   source $::env(PLATFORM_DIR)/setRC.tcl
+
+  # Signal wires before global routing. Nets through the crowded centre detour on their way
+  # round it, so a placement estimate at the platform's average RC read -46 ps where global
+  # routing of the same placement read -249 ps (run r12). The estimate for setup is scaled to
+  # meet global routing on the worst paths; hold keeps the platform's average, the lighter one.
+  set scale [expr {$purpose eq "hold" ? 1.0 : $::env(WIRE_ESTIMATE_SCALE)}]
+  set_wire_rc -signal -resistance [expr {3.23151e-2 * $scale}] -capacitance [expr {1.73323e-1 * $scale}]
 
   # The platform leaves the mesh layers without resistance, which stops the grid analysis.
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-1

@@ -62,6 +62,8 @@ export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL B
 export TREE_REPAIR = 1
 
 # Placement
+# Setup estimates scale the platform's signal wire RC (see set_parasitics in flow/common.tcl).
+export WIRE_ESTIMATE_SCALE = 1.5
 export PLACE_DENSITY = 0.60
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0

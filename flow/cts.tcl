@@ -22,6 +22,8 @@ if {$::env(TREE_REPAIR)} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 30 -skip_last_gasp
 
   set ::sta_crpr_enabled 1
+  set_parasitics hold
+  estimate_parasitics -placement
   set_false_path -hold -from [all_inputs]
   set_false_path -hold -to [all_outputs]
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
@@ -29,6 +31,7 @@ if {$::env(TREE_REPAIR)} {
   unset_path_exceptions -hold -to [all_outputs]
 }
 read_constraints_after_repair
+set_parasitics
 detailed_placement
 check_placement -verbose
 

@@ -40,11 +40,12 @@ if {$grt_repair} {
   repair_design
   set ::sta_crpr_enabled 0
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 30 -skip_last_gasp
+  # Hold on the routes, input ports included: their budgets move by the slow corner's mean
+  # here, which is later than the fast corner's, so the fast corner's input paths (repaired in
+  # the hold stage) get no padding they don't need. Output hold stays with the hold stage.
   set ::sta_crpr_enabled 1
-  set_false_path -hold -from [all_inputs]
   set_false_path -hold -to [all_outputs]
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-  unset_path_exceptions -hold -from [all_inputs]
   unset_path_exceptions -hold -to [all_outputs]
   detailed_placement
   check_placement -verbose

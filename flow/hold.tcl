@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] repair.tcl]
 # mean arrival (see repair.tcl)
 read_fast_libraries
 read_db [file join $::flow_dir cts.odb]
-set_parasitics
+set_parasitics hold
 estimate_parasitics -placement
 
 if {$::env(TREE_REPAIR)} {
