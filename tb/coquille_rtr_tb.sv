@@ -2675,6 +2675,7 @@ module coquille_rtr_tb;
                                    data_cycles, idle_cycles));
       drain(3000);
     end
+    displaced_lookup();
 
     for (int port = 0; port < PORT_COUNT; port++)
       stored_routes(port);
@@ -2696,6 +2697,70 @@ module coquille_rtr_tb;
     expect_register(REG_TRUNC_FLAG, 32'h0, 32'hFFFF_FFFF, "TRUNC_FLAG");
     check_counters();
     check_status();
+    finish_run();
+  endtask
+
+  // A table access displaces one lookup under single-flit streams on xn, first on one VC, then on
+  // two VCs taking turns. The displaced head is looked up again and the port may lose cycles meanwhile,
+  // but the loss must end: the second half of the window after the access runs at one flit per cycle.
+  localparam int DISPLACED_LOOKUP_LOSS = 40;
+
+  function automatic longint displaced_stream_flits();
+    return board.data_flits_out[PORT_XP] + board.data_flits_out[PORT_YP];
+  endfunction
+
+  task automatic displaced_lookup();
+    for (int streams = 1; streams <= 2; streams++) begin
+      longint start_cycle;
+      longint start_flits;
+      longint half_flits;
+      int lost;
+      int late_lost;
+      int word;
+      logic [63:0] data;
+      int data_cycles;
+
+      for (int index = 0; index < 3400; index++)
+        if (streams == 2 && index % 2 == 1)
+          void'(send_toward(PORT_XN, 1, PORT_YP, 1));
+        else
+          void'(send_toward(PORT_XN, 0, PORT_XP, 1));
+      step(300);
+      start_flits = displaced_stream_flits();
+      step(200);
+      if (displaced_stream_flits() - start_flits != 200)
+        bench_log::error("test setup: the single-flit stream on xn does not run at one flit per cycle");
+
+      start_cycle = cycle;
+      start_flits = displaced_stream_flits();
+      word = random.range(0, 255);
+      read_table_word(PORT_XN, word, data, data_cycles);
+      if (data != model.table_word(PORT_XN, word))
+        bench_log::error($sformatf("table word 0x%02h of xn reads 0x%016h under a stream", word, data));
+      while (cycle < start_cycle + 1000)
+        step(1);
+      half_flits = displaced_stream_flits();
+      step(1000);
+      lost = int'(2000 - (displaced_stream_flits() - start_flits));
+      late_lost = int'(1000 - (displaced_stream_flits() - half_flits));
+      bench_log::note($sformatf("%0d single-flit streams on xn: a displaced lookup costs %0d flit cycles, %0d of them in the second 1000",
+                                streams, lost, late_lost));
+      if (late_lost > 0)
+        bench_log::error($sformatf("%0d streams on xn still lose %0d flit cycles in the second 1000 cycles after a table access",
+                                   streams, late_lost));
+      if (lost > DISPLACED_LOOKUP_LOSS)
+        bench_log::error($sformatf("a displaced lookup under %0d streams on xn costs %0d flit cycles, the limit is %0d",
+                                   streams, lost, DISPLACED_LOOKUP_LOSS));
+      if (neighbours[PORT_XN].queued() == 0)
+        bench_log::error("test setup: the stream on xn ends inside the window");
+      drain(4000);
+    end
+  endtask
+
+  task automatic run_displaced_lookup();
+    open_router(make_node(8, 8, 8));
+    displaced_lookup();
+    check_counters();
     finish_run();
   endtask
 
@@ -2788,6 +2853,7 @@ module coquille_rtr_tb;
       "deadlock": run_deadlock();
       "fairness": run_fairness();
       "bringup": run_bringup();
+      "displaced_lookup": run_displaced_lookup();
       default: bench_log::error($sformatf("no run named %s", test_name));
     endcase
     finish_run();
