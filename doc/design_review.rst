@@ -6,8 +6,9 @@ were given only the requirements and the plan. They worked concrete cases throug
 and reported only faults that they could show with a failing case. A second reading
 of the plan against the requirements added four more cases (S1 to S4). Each row gives
 the failing case, its severity, the fix that the design carries, and the test or run
-that covers it. Bench runs are named as in ``design.json`` (``test=NAME``); the
-Murphi models are run by ``make model``.
+that covers it. The rows under *Found by the bench* came from bench runs after the RTL
+freeze. Bench runs are named as in ``design.json`` (``test=NAME``); the Murphi models
+are run by ``make model``.
 
 Ordinary operation
 ------------------
@@ -216,3 +217,27 @@ Second reading
      - An access that has waited 16 cycles takes the table for one cycle, and the lookup
        that it displaces is repeated later.
      - bench ``test=bringup`` (table access under a single-flit stream)
+
+Found by the bench
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - W1
+     - serious
+     - Single-flit streams on xn VC 0 and VC 1 and one TABLE_CMD read of xn's table. The
+       access displaced one lookup, and each repeated lookup then displaced the lookup
+       of the head arriving with it, so the port lost 22 of every 1000 cycles for as
+       long as the streams lasted.
+     - A repeated lookup gives way to an arriving head, and the port holds back its
+       credits until the lookup gets the table, so the neighbour runs out of credits
+       and leaves a cycle free.
+     - bench ``test=bringup`` (displaced lookup: 27 and 24 flit cycles lost once, with
+       one and two VCs streaming)

@@ -262,6 +262,11 @@ flit in the first cycle in which ``loc_in_valid`` is low. The hold is limited to
 case because a full VC 2 may be waiting for a packet that the network interface can
 only finish with credits.
 
+Every port also holds back its credits while a repeated route lookup waits for a
+cycle in which no head arrives (*Coquille-RTR specification*, Pipeline). The hold
+ends when the lookup is made, at the latest a few cycles after the neighbour has run
+out of credits, so a neighbour needs no rule of its own for it.
+
 Link bring-up
 -------------
 

@@ -118,13 +118,26 @@ written on edge ``k`` can be chosen by SA for edge ``k + 1``.
 Every head is looked up as it is written. Its result, the output port and output VC,
 is kept in flops beside its buffer entry with a valid bit, because a VC can hold
 many queued heads. A head whose lookup could not be made (a rewrite was running, or
-a repeated lookup or a table access took the table) keeps its valid bit clear, and
-the port repeats the lookup once the head is at the front of its VC. For that it
-reads the head from the buffer, taking the read port ahead of the switch for that
-one cycle, and launches the table read from the read data in the next cycle, ahead
-of any head being written. Giving the repeated lookup the read port and the table
-first keeps a stream of new heads on another VC from starving it, and each repeated
-lookup costs the switch a single cycle.
+a table access took the table) keeps its valid bit clear, and the port repeats the
+lookup once the head is at the front of its VC. For that it reads the head from the
+buffer, taking the read port ahead of the switch for that one cycle, and launches
+the table read from the read data in the next cycle.
+
+A head that arrives in that cycle keeps the table, and the repeated lookup tries
+again. Under single-flit packets the table is needed in every cycle, so a repeated
+lookup that took it would displace the next head's lookup, which would then need a
+repeated lookup of its own, and so on for as long as the stream lasts (with two VCs
+streaming, the frozen RTL lost 22 of every 1000 cycles this way in ``test=bringup``).
+Instead, once a repeated lookup has given way, the port holds back its credits until
+the lookup gets the table. The neighbour then runs out of credits, a cycle comes
+with no head, and the chain ends. The hold also keeps a stream of new heads on
+another VC from starving the repeated lookup.
+
+Under a single-flit packet in every cycle, one displaced lookup costs the port at
+most 40 flit cycles. When the displaced head's VC is the only one streaming, the
+table is free only once that VC is full, which takes at most its 24 slots, and the
+repeated lookup and the VC allocation take about eight cycles more. The bench run
+``test=bringup`` measures 27 flit cycles with one VC streaming and 24 with two.
 
 Buffers and credits
 -------------------

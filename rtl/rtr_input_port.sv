@@ -188,6 +188,7 @@ module rtr_input_port
   logic [NUM_VCS-1:0][4:0] vc_read_pointer;
   logic [NUM_VCS-1:0][5:0] vc_write_address;
   logic [NUM_VCS-1:0][4:0] vc_write_pointer;
+  logic [NUM_VCS-1:0]      vc_unrouted;
   logic [NUM_VCS-1:0]      vc_want_relookup;
   logic [NUM_VCS-1:0]      vc_stranded;
   logic [NUM_VCS-1:0]      vc_cut;
@@ -230,6 +231,7 @@ module rtr_input_port
   logic [NUM_VCS-1:0]      peek_select_q;
   logic                    peek_q;
   logic                    lookup_q;
+  logic                    relookup_hold;
 
   // stranded packets looked up again
   logic                    rewrite_busy;
@@ -501,19 +503,19 @@ module rtr_input_port
     end
   end
 
-  // Table port: a rewrite owns it, then a repeated lookup, a head in BW and an AHB
+  // Table port: a rewrite owns it, then a head in BW, a repeated lookup and an AHB
   // access, except that an access which has waited its patience goes first. The
-  // repeated lookup wins over new heads so that a stream of them cannot starve it.
-  // The address is chosen from the input register before the flit is classified, so
-  // an access also waits for any head that turns out not to be written.
+  // address is chosen from the input register before the flit is classified, so a
+  // repeated lookup or an access also waits for any head that turns out not to be
+  // written.
   assign access_busy = access_read_q || access_done;
   assign access_ready = access_request && !access_busy;
   assign access_urgent = access_wait == 5'(TABLE_ACCESS_PATIENCE);
   assign access_first = access_urgent && access_ready;
   assign head_arriving = in_valid_q && in_head_q;
 
-  assign table_relookup = !rewrite_busy && lookup_q && !access_first;
-  assign table_lookup = !rewrite_busy && write_new_head && !lookup_q && !access_first;
+  assign table_relookup = !rewrite_busy && lookup_q && !access_first && !head_arriving;
+  assign table_lookup = !rewrite_busy && write_new_head && !access_first;
   assign table_access = !rewrite_busy && access_ready && (access_urgent || (!head_arriving && !lookup_q));
 
   always_comb begin
@@ -528,10 +530,10 @@ module rtr_input_port
       table_data = table_write_data;
     end else if (access_first) begin
       table_address = access_addr;
-    end else if (lookup_q) begin
-      table_address = buffer_read_data[DEST_LSB + 4 +: 8];
     end else if (head_arriving) begin
       table_address = in_flit_q[DEST_LSB + 4 +: 8];
+    end else if (lookup_q) begin
+      table_address = buffer_read_data[DEST_LSB + 4 +: 8];
     end
   end
 
@@ -557,6 +559,17 @@ module rtr_input_port
       end
       access_read_q <= table_access && !access_write;
       access_done <= (table_access && access_write) || access_read_q;
+    end
+  end
+
+  // A repeated lookup that gave way to a head holds back the port's credits until one
+  // gets the table. Under a head in every cycle it would otherwise displace the next
+  // lookup each time, so the neighbour must run out of credits to leave a free cycle.
+  always_ff @(posedge clk) begin
+    if (reset || table_relookup || !(|vc_unrouted) || rewrite_busy || link_cut_q) begin
+      relookup_hold <= 1'b0;
+    end else if (lookup_q && head_arriving) begin
+      relookup_hold <= 1'b1;
     end
   end
 
@@ -590,7 +603,7 @@ module rtr_input_port
     end else begin
       rc_valid <= table_lookup || table_relookup;
     end
-    if (lookup_q) begin
+    if (lookup_q && !head_arriving) begin
       rc_index <= vc_read_pointer[relookup_vc_q];
       rc_vc <= relookup_vc_q;
       rc_dest <= buffer_read_data[DEST_LSB +: 12];
@@ -878,8 +891,8 @@ module rtr_input_port
     assign stranded[v] = vc_stranded[v] && whole && !clear_pick_q[v];
     assign drain_accept = drain_start[v] && flags.waiting && !vc_owned[v] && whole;
 
-    assign vc_want_relookup[v] = nonempty && front.head && !front.valid && !vc_owned[v]
-                                 && !(rc_valid && rc_vc == 2'(v));
+    assign vc_unrouted[v] = nonempty && front.head && !front.valid && !vc_owned[v];
+    assign vc_want_relookup[v] = vc_unrouted[v] && !(rc_valid && rc_vc == 2'(v));
 
     // The open packet is the front one when no tail is buffered. A cut rolls the write
     // pointer back over it unless its head has already left, in which case its rest is
@@ -1155,8 +1168,9 @@ module rtr_input_port
 
       // The local port holds regular credits while an internal flit waits for a free
       // input cycle, but not while VC 2 is full, because the flit may then wait for a
-      // packet that still needs flits from the network interface.
-      assign credit_hold = LOCAL && inject_valid && escape_room;
+      // packet that still needs flits from the network interface. Every port holds
+      // them while a repeated lookup waits for the table.
+      assign credit_hold = (LOCAL && inject_valid && escape_room) || relookup_hold;
       assign vc_credit_return[v] = returns_enabled && active && pending != '0 && !credit_hold;
       assign pending_base = pending - 5'(vc_credit_return[v]) + 5'(discard_credit && vc_hit[v]) + 5'(pop_early);
 

@@ -2575,8 +2575,8 @@ module coquille_rtr_tb;
   endtask
 
   // TABLE_CMD against a head every cycle
-  // Only the first 30 cycles, while the access waits, need the stream unbroken. Each repeated lookup
-  // displaces the lookup of the head arriving with it, so the stream may stall later on.
+  // Only the first 30 cycles, while the access waits, need the stream unbroken. The lookup that the
+  // access displaces is repeated with the port's credits held, so the stream may stall later on.
   task automatic table_command_under_stream(input int port, input logic [31:0] command, output int data_cycles,
                                             output bit unbroken);
     logic [31:0] unused;
