@@ -348,8 +348,12 @@ phase with which it was stored. In the negative phase the router takes, in order
 preference, a usable negative hop that brings the packet closer (X before Y before
 Z), a usable positive hop that brings it closer if no negative hop is needed, and a
 usable negative hop out of the way. In the positive phase it takes only a usable
-positive hop that brings the packet closer. A packet with no such hop is dropped,
-counted in ``DROP_COUNT`` and signalled by the interrupt. A packet whose table entry
+positive hop that brings the packet closer, and only if no negative hop is needed.
+A packet in its positive phase whose destination lies in the negative direction in
+some dimension is dropped, even when a positive hop would bring it closer, because
+negative-first routing never turns from a positive direction to a negative one. A
+neighbour that routes by these rules never sends such a packet. A packet with no hop
+is dropped, counted in ``DROP_COUNT`` and signalled by the interrupt (IRQ_STATUS[2]). A packet whose table entry
 is 7 is dropped the same way. A flooded link-down flit whose leave port is no longer
 usable when it is routed is dropped without being counted. Usable means the link is up, enabled, brought up and
 not in the fault list. A packet for this node always leaves on the local port.

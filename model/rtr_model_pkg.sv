@@ -141,7 +141,11 @@ package rtr_model_pkg;
     if (destination == here)
       return PORT_LOCAL;
 
+    // a positive phase never turns back to a negative hop
     if (positive_phase) begin
+      for (int dimension = 0; dimension < 3; dimension++)
+        if (coordinate(destination, dimension) < coordinate(here, dimension))
+          return PORT_NONE;
       for (int dimension = 0; dimension < 3; dimension++)
         if (coordinate(destination, dimension) > coordinate(here, dimension) &&
             usable[port_of(dimension, 1)])

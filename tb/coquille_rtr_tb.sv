@@ -636,7 +636,7 @@ module coquille_rtr_tb;
 
   // destination routed from an input VC to an output
   // Escape arrivals in the positive phase get no destination that still needs a negative hop, because
-  // the routing rules leave such a packet's fate open.
+  // such a packet is dropped.
   function automatic bit find_destination(input int in_port, input int vc, input int out_port, input int out_vc,
                                           output node_t destination);
     for (int attempt = 0; attempt < 1000; attempt++) begin
@@ -2366,6 +2366,7 @@ module coquille_rtr_tb;
     for (int port = 0; port < PORT_COUNT; port++)
       send_random(port, 10, 0);
     drain(2000);
+    positive_escape_drops();
     check_counters();
     finish_run();
   endtask
@@ -2764,6 +2765,59 @@ module coquille_rtr_tb;
     finish_run();
   endtask
 
+  // Escape packets in their positive phase whose destination needs a negative hop, most of them
+  // with a positive hop that would bring them closer. Each is dropped and counted, and sets the
+  // drop interrupt; packets beside them that need only positive hops are delivered.
+  task automatic positive_escape_drops();
+    int senders[3];
+    int drops_before;
+    logic [31:0] data;
+    packet dropped[$];
+    packet kept[$];
+
+    senders = '{PORT_XN, PORT_YN, PORT_ZN};
+    register_write(REG_IRQ_MASK, IRQ_DROP);
+    register_write(REG_IRQ_STATUS, IRQ_DROP);
+    register_read(REG_DROP_COUNT, data);
+    drops_before = int'(data[15:0]);
+    foreach (senders[index])
+      for (int lower = 0; lower < 3; lower++) begin
+        int higher;
+        node_t destination;
+        higher = (lower + 1 + index % 2) % 3;
+        if (coordinate(model.node, lower) == 0 || coordinate(model.node, higher) == 15)
+          bench_log::error("test setup: the node leaves no room for a negative and a positive hop");
+        destination = with_coordinate(model.node, lower, random.range(0, coordinate(model.node, lower) - 1));
+        dropped.push_back(send_packet(senders[index], VC_ESCAPE, destination, random.range(1, 9)));
+        destination = with_coordinate(destination, higher, random.range(coordinate(model.node, higher) + 1, 15));
+        dropped.push_back(send_packet(senders[index], VC_ESCAPE, destination, random.range(1, 9)));
+        destination = with_coordinate(model.node, higher, random.range(coordinate(model.node, higher) + 1, 15));
+        kept.push_back(send_packet(senders[index], VC_ESCAPE, destination, random.range(1, 9)));
+      end
+    drain(2000);
+
+    foreach (dropped[index])
+      if (!dropped[index].expect_drop)
+        bench_log::error($sformatf("test setup: the model routes %s", dropped[index].describe()));
+    foreach (kept[index])
+      if (!kept[index].delivered)
+        bench_log::error($sformatf("%s is not delivered beside the dropped ones", kept[index].describe()));
+    expect_register(REG_DROP_COUNT, 32'(drops_before + dropped.size()), 32'hFFFF,
+                    "DROP_COUNT after positive-phase packets that need a negative hop");
+    expect_register(REG_IRQ_STATUS, IRQ_DROP, IRQ_DROP, "IRQ_STATUS drop bit after positive-phase drops");
+    if (!irq_fault)
+      bench_log::error("irq_fault stays low after positive-phase drops");
+    register_write(REG_IRQ_STATUS, IRQ_DROP);
+    register_write(REG_IRQ_MASK, 32'h0);
+  endtask
+
+  task automatic run_positive_escape();
+    open_router(make_node(5, 7, 7));
+    positive_escape_drops();
+    check_counters();
+    finish_run();
+  endtask
+
   // Start
 
   initial begin
@@ -2854,6 +2908,7 @@ module coquille_rtr_tb;
       "fairness": run_fairness();
       "bringup": run_bringup();
       "displaced_lookup": run_displaced_lookup();
+      "positive_escape": run_positive_escape();
       default: bench_log::error($sformatf("no run named %s", test_name));
     endcase
     finish_run();
