@@ -153,7 +153,7 @@ of one packet travel on one VC of a link without interleaving with another packe
 on that VC. Packets on different VCs of a link may interleave flit by flit.
 
 The router reads only the fields below, and only in head flits. Every other bit is
-carried unchanged.
+carried unchanged, and so is bit 31 except in a re-injected head.
 
 .. list-table:: Head flit fields
    :header-rows: 1
@@ -183,6 +183,11 @@ carried unchanged.
    * - 30
      - mark
      - set in a truncation mark
+   * - 31
+     - reserved
+     - sent as 0. The router never reads it from a link. The re-inject store keeps a
+       packet's routing phase here, so a re-injected head leaves with bit 31 clear
+       whatever it arrived with.
    * - 43:32
      - link node
      - link-down only: the node at the lower end of the failed link

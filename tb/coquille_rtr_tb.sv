@@ -26,6 +26,9 @@ module coquille_rtr_tb;
   localparam logic [31:0] IRQ_DROP = 32'h4;
   localparam logic [31:0] IRQ_CUT = 32'h8;
 
+  // reserved head bit, in which the re-inject store keeps a packet's phase
+  localparam int REINJECT_PHASE_BIT = 31;
+
   // Clocks and resets
 
   logic clk_router;
@@ -1624,6 +1627,7 @@ module coquille_rtr_tb;
     open_router(make_node(6, 6, 6));
     xp_link = port_link(model.node, PORT_XP);
     reinjected_cut();
+    reinject_phase();
     fault_under_packet();
     output_cuts();
     check_counters();
@@ -2818,6 +2822,81 @@ module coquille_rtr_tb;
     finish_run();
   endtask
 
+  // Bit 31 of a head is reserved. A head sent with it set keeps it on an ordinary path, leaves the
+  // re-inject store with it clear, and is never routed by it: a VC 0 packet sent with the bit set
+  // comes back in its negative phase. The store keeps the phase of a VC 2 packet, so one in its
+  // positive phase that has only a hop on the dead link left is dropped.
+  task automatic reinject_phase();
+    packet negative;
+    packet positive;
+    packet stuck;
+    packet passing;
+    packet filler[$];
+    node_t here;
+    logic [31:0] data;
+    int drops_before;
+    int waited;
+
+    here = model.node;
+    neighbours[PORT_XP].hold_credits = 1;
+    for (int index = 0; index < 3; index++)
+      filler.push_back(send_on(PORT_LOCAL, 0, PORT_XP, 0, 8));
+    filler.push_back(send_on(PORT_ZN, VC_ESCAPE, PORT_XP, VC_ESCAPE, 9));
+    filler.push_back(send_on(PORT_ZN, VC_ESCAPE, PORT_XP, VC_ESCAPE, 7));
+    foreach (filler[index])
+      wait_delivered(filler[index], 300, "credit filler for the re-inject phase");
+
+    negative = send_packet(PORT_XN, 0, with_coordinate(with_coordinate(here, 0, coordinate(here, 0) + 3), 1,
+                                                       coordinate(here, 1) - 3), 4);
+    negative.flits[0][REINJECT_PHASE_BIT] = 1'b1;
+    positive = send_packet(PORT_XN, VC_ESCAPE, with_coordinate(with_coordinate(here, 0, coordinate(here, 0) + 3), 1,
+                                                               coordinate(here, 1) + 3), 3);
+    stuck = send_packet(PORT_XN, VC_ESCAPE, with_coordinate(here, 0, coordinate(here, 0) + 3), 2);
+    passing = send_on(PORT_YN, 0, PORT_YP, 0, 5);
+    passing.flits[0][REINJECT_PHASE_BIT] = 1'b1;
+    waited = 0;
+    while (waited < 300 && !(negative.flits_in == 4 && positive.flits_in == 3 && stuck.flits_in == 2)) begin
+      waited++;
+      step(1);
+    end
+    step(20);
+    if (negative.flits_in != 4 || positive.flits_in != 3 || stuck.flits_in != 2 || negative.head_out_cycle >= 0 ||
+        positive.head_out_cycle >= 0 || stuck.head_out_cycle >= 0)
+      bench_log::error("test setup: the packets to strand at xp are not whole and waiting");
+    negative.flits[0][REINJECT_PHASE_BIT] = 1'b0;
+    stuck.expect_drop = 1;
+    board.predicted_drops++;
+    register_read(REG_DROP_COUNT, data);
+    drops_before = int'(data[15:0]);
+
+    disable_links(7'(1 << PORT_XP));
+    wait_delivered(negative, 2000, "re-injected packet sent with bit 31 set");
+    wait_delivered(positive, 2000, "re-injected packet in its positive phase");
+    wait_delivered(passing, 2000, "packet sent with bit 31 set");
+    step(40);
+    if (negative.out_port != PORT_YN || positive.out_port != PORT_YP)
+      bench_log::error($sformatf("test setup: re-injected packets leave on %s and %s", port_name(negative.out_port),
+                                 port_name(positive.out_port)));
+    expect_register(REG_DROP_COUNT, 32'(drops_before + 1), 32'hFFFF,
+                    "DROP_COUNT after a positive-phase packet re-injected with no positive hop");
+
+    neighbours[PORT_XP].hold_credits = 0;
+    register_write(REG_LINK_EN, 32'h7F);
+    model.link_enable[PORT_XP] = 1;
+    model.rewrite();
+    wait_ready(7'h7F, 2000);
+    wait_links(7'(1 << PORT_XP));
+    wait_rewrite();
+    register_write(REG_IRQ_STATUS, IRQ_DROP);
+  endtask
+
+  task automatic run_reinject_phase();
+    open_router(make_node(6, 6, 6));
+    reinject_phase();
+    check_counters();
+    finish_run();
+  endtask
+
   // Start
 
   initial begin
@@ -2909,6 +2988,7 @@ module coquille_rtr_tb;
       "bringup": run_bringup();
       "displaced_lookup": run_displaced_lookup();
       "positive_escape": run_positive_escape();
+      "reinject_phase": run_reinject_phase();
       default: bench_log::error($sformatf("no run named %s", test_name));
     endcase
     finish_run();
