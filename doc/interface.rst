@@ -326,7 +326,9 @@ or it enters the fault list), packets are handled as follows.
   the store has room for a packet of nine flits; otherwise it stays in its VC and is
   routed again once the table rewrite has ended.
 
-Each cut is counted in ``TRUNC_COUNT`` of the port on which the packet arrived.
+Each cut is counted in ``TRUNC_COUNT`` of the port on which the packet arrived. A
+re-injected packet arrives again on the local port, so a cut after its re-injection
+counts in ``TRUNC_COUNT[6]`` and not at the port by which it first came in.
 
 Routing
 -------

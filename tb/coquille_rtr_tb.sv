@@ -1545,6 +1545,7 @@ module coquille_rtr_tb;
     filler.push_back(send_on(PORT_ZN, VC_ESCAPE, PORT_ZP, VC_ESCAPE, 7));
 
     first = send_packet(PORT_XN, 0, make_node(9, 9, 6), 9);
+    first.flits[0][REINJECT_PHASE_BIT] = 1'b1;
     second = send_packet(PORT_XN, 0, make_node(9, 6, 9), 2);
     waited = 0;
     while (waited < 400 && !(first.flits_in == 9 && second.flits_in == 2)) begin
@@ -1556,6 +1557,7 @@ module coquille_rtr_tb;
     step(20);
     if (first.flits_in != 9 || second.flits_in != 2 || first.head_out_cycle >= 0 || second.head_out_cycle >= 0)
       bench_log::error("test setup: the packets to strand at xp are not whole and waiting");
+    first.flits[0][REINJECT_PHASE_BIT] = 1'b0;
     read_cut_counts(at_start);
 
     // stranded at xp, re-injected towards yp and zp
@@ -1571,22 +1573,20 @@ module coquille_rtr_tb;
     if (first.out_port != PORT_YP || first.flits_out >= first.length)
       bench_log::error($sformatf("test setup: %s does not stall on yp", first.describe()));
 
-    // The interface leaves open whether a re-injected packet's cut counts at the port it first
-    // arrived on or at the local port, so either is taken, but exactly one cut.
+    // The packet left the store with bit 31 of its head cleared, so it arrived on the local port,
+    // and its cut counts there once.
     disable_links(7'((1 << PORT_XP) | (1 << PORT_YP)));
     step(40);
     if (!first.cut_at_output)
       bench_log::error($sformatf("%s is not cut when yp goes down", first.describe()));
+    board.predicted_cuts[first.source_port]--;
+    board.predicted_cuts[PORT_LOCAL]++;
     read_cut_counts(after_first);
-    rise = 0;
-    for (int port = 0; port < PORT_COUNT; port++)
-      rise += after_first[port] - at_start[port];
-    if (rise != 1)
-      bench_log::error($sformatf("cut of re-injected %s counts %0d cuts", first.describe(), rise));
-    if (after_first[PORT_LOCAL] != at_start[PORT_LOCAL]) begin
-      board.predicted_cuts[first.source_port]--;
-      board.predicted_cuts[PORT_LOCAL]++;
-      bench_log::note($sformatf("cut of re-injected %s counts at loc", first.describe()));
+    for (int port = 0; port < PORT_COUNT; port++) begin
+      rise = after_first[port] - at_start[port];
+      if (rise != int'(port == PORT_LOCAL))
+        bench_log::error($sformatf("cut of re-injected %s counts %0d cuts in TRUNC_COUNT[%s]", first.describe(),
+                                   rise, port_name(port)));
     end
 
     // The second packet was written during a rewrite, so it is looked up once the rewrite
