@@ -153,7 +153,7 @@ of one packet travel on one VC of a link without interleaving with another packe
 on that VC. Packets on different VCs of a link may interleave flit by flit.
 
 The router reads only the fields below, and only in head flits. Every other bit is
-carried unchanged.
+carried unchanged, and so is bit 31 except in a re-injected head.
 
 .. list-table:: Head flit fields
    :header-rows: 1
@@ -183,6 +183,11 @@ carried unchanged.
    * - 30
      - mark
      - set in a truncation mark
+   * - 31
+     - reserved
+     - sent as 0. The router never reads it from a link. The re-inject store keeps a
+       packet's routing phase here, so a re-injected head leaves with bit 31 clear
+       whatever it arrived with.
    * - 43:32
      - link node
      - link-down only: the node at the lower end of the failed link
@@ -263,6 +268,11 @@ flit in the first cycle in which ``loc_in_valid`` is low. The hold is limited to
 case because a full VC 2 may be waiting for a packet that the network interface can
 only finish with credits.
 
+Every port also holds back its credits while a repeated route lookup waits for a
+cycle in which no head arrives (*Coquille-RTR specification*, Pipeline). The hold
+ends when the lookup is made, at the latest a few cycles after the neighbour has run
+out of credits, so a neighbour needs no rule of its own for it.
+
 Link bring-up
 -------------
 
@@ -317,7 +327,9 @@ or it enters the fault list), packets are handled as follows.
   the store has room for a packet of nine flits; otherwise it stays in its VC and is
   routed again once the table rewrite has ended.
 
-Each cut is counted in ``TRUNC_COUNT`` of the port on which the packet arrived.
+Each cut is counted in ``TRUNC_COUNT`` of the port on which the packet arrived. A
+re-injected packet arrives again on the local port, so a cut after its re-injection
+counts in ``TRUNC_COUNT[6]`` and not at the port by which it first came in.
 
 Routing
 -------
@@ -344,8 +356,12 @@ phase with which it was stored. In the negative phase the router takes, in order
 preference, a usable negative hop that brings the packet closer (X before Y before
 Z), a usable positive hop that brings it closer if no negative hop is needed, and a
 usable negative hop out of the way. In the positive phase it takes only a usable
-positive hop that brings the packet closer. A packet with no such hop is dropped,
-counted in ``DROP_COUNT`` and signalled by the interrupt. A packet whose table entry
+positive hop that brings the packet closer, and only if no negative hop is needed.
+A packet in its positive phase whose destination lies in the negative direction in
+some dimension is dropped, even when a positive hop would bring it closer, because
+negative-first routing never turns from a positive direction to a negative one. A
+neighbour that routes by these rules never sends such a packet. A packet with no hop
+is dropped, counted in ``DROP_COUNT`` and signalled by the interrupt (IRQ_STATUS[2]). A packet whose table entry
 is 7 is dropped the same way. A flooded link-down flit whose leave port is no longer
 usable when it is routed is dropped without being counted. Usable means the link is up, enabled, brought up and
 not in the fault list. A packet for this node always leaves on the local port.

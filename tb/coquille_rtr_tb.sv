@@ -26,6 +26,9 @@ module coquille_rtr_tb;
   localparam logic [31:0] IRQ_DROP = 32'h4;
   localparam logic [31:0] IRQ_CUT = 32'h8;
 
+  // reserved head bit, in which the re-inject store keeps a packet's phase
+  localparam int REINJECT_PHASE_BIT = 31;
+
   // Clocks and resets
 
   logic clk_router;
@@ -636,7 +639,7 @@ module coquille_rtr_tb;
 
   // destination routed from an input VC to an output
   // Escape arrivals in the positive phase get no destination that still needs a negative hop, because
-  // the routing rules leave such a packet's fate open.
+  // such a packet is dropped.
   function automatic bit find_destination(input int in_port, input int vc, input int out_port, input int out_vc,
                                           output node_t destination);
     for (int attempt = 0; attempt < 1000; attempt++) begin
@@ -1542,6 +1545,7 @@ module coquille_rtr_tb;
     filler.push_back(send_on(PORT_ZN, VC_ESCAPE, PORT_ZP, VC_ESCAPE, 7));
 
     first = send_packet(PORT_XN, 0, make_node(9, 9, 6), 9);
+    first.flits[0][REINJECT_PHASE_BIT] = 1'b1;
     second = send_packet(PORT_XN, 0, make_node(9, 6, 9), 2);
     waited = 0;
     while (waited < 400 && !(first.flits_in == 9 && second.flits_in == 2)) begin
@@ -1553,6 +1557,7 @@ module coquille_rtr_tb;
     step(20);
     if (first.flits_in != 9 || second.flits_in != 2 || first.head_out_cycle >= 0 || second.head_out_cycle >= 0)
       bench_log::error("test setup: the packets to strand at xp are not whole and waiting");
+    first.flits[0][REINJECT_PHASE_BIT] = 1'b0;
     read_cut_counts(at_start);
 
     // stranded at xp, re-injected towards yp and zp
@@ -1568,22 +1573,20 @@ module coquille_rtr_tb;
     if (first.out_port != PORT_YP || first.flits_out >= first.length)
       bench_log::error($sformatf("test setup: %s does not stall on yp", first.describe()));
 
-    // The interface leaves open whether a re-injected packet's cut counts at the port it first
-    // arrived on or at the local port, so either is taken, but exactly one cut.
+    // The packet left the store with bit 31 of its head cleared, so it arrived on the local port,
+    // and its cut counts there once.
     disable_links(7'((1 << PORT_XP) | (1 << PORT_YP)));
     step(40);
     if (!first.cut_at_output)
       bench_log::error($sformatf("%s is not cut when yp goes down", first.describe()));
+    board.predicted_cuts[first.source_port]--;
+    board.predicted_cuts[PORT_LOCAL]++;
     read_cut_counts(after_first);
-    rise = 0;
-    for (int port = 0; port < PORT_COUNT; port++)
-      rise += after_first[port] - at_start[port];
-    if (rise != 1)
-      bench_log::error($sformatf("cut of re-injected %s counts %0d cuts", first.describe(), rise));
-    if (after_first[PORT_LOCAL] != at_start[PORT_LOCAL]) begin
-      board.predicted_cuts[first.source_port]--;
-      board.predicted_cuts[PORT_LOCAL]++;
-      bench_log::note($sformatf("cut of re-injected %s counts at loc", first.describe()));
+    for (int port = 0; port < PORT_COUNT; port++) begin
+      rise = after_first[port] - at_start[port];
+      if (rise != int'(port == PORT_LOCAL))
+        bench_log::error($sformatf("cut of re-injected %s counts %0d cuts in TRUNC_COUNT[%s]", first.describe(),
+                                   rise, port_name(port)));
     end
 
     // The second packet was written during a rewrite, so it is looked up once the rewrite
@@ -1624,6 +1627,7 @@ module coquille_rtr_tb;
     open_router(make_node(6, 6, 6));
     xp_link = port_link(model.node, PORT_XP);
     reinjected_cut();
+    reinject_phase();
     fault_under_packet();
     output_cuts();
     check_counters();
@@ -2366,6 +2370,7 @@ module coquille_rtr_tb;
     for (int port = 0; port < PORT_COUNT; port++)
       send_random(port, 10, 0);
     drain(2000);
+    positive_escape_drops();
     check_counters();
     finish_run();
   endtask
@@ -2575,8 +2580,8 @@ module coquille_rtr_tb;
   endtask
 
   // TABLE_CMD against a head every cycle
-  // Only the first 30 cycles, while the access waits, need the stream unbroken. Each repeated lookup
-  // displaces the lookup of the head arriving with it, so the stream may stall later on.
+  // Only the first 30 cycles, while the access waits, need the stream unbroken. The lookup that the
+  // access displaces is repeated with the port's credits held, so the stream may stall later on.
   task automatic table_command_under_stream(input int port, input logic [31:0] command, output int data_cycles,
                                             output bit unbroken);
     logic [31:0] unused;
@@ -2771,6 +2776,7 @@ module coquille_rtr_tb;
                                    data_cycles, idle_cycles));
       drain(3000);
     end
+    displaced_lookup();
 
     for (int port = 0; port < PORT_COUNT; port++)
       stored_routes(port);
@@ -2793,6 +2799,198 @@ module coquille_rtr_tb;
     init_midstream(PORT_XP);
     check_counters();
     check_status();
+    finish_run();
+  endtask
+
+  // A table access displaces one lookup under single-flit streams on xn, first on one VC, then on
+  // two VCs taking turns. The displaced head is looked up again and the port may lose cycles meanwhile,
+  // but the loss must end: the second half of the window after the access runs at one flit per cycle.
+  localparam int DISPLACED_LOOKUP_LOSS = 40;
+
+  function automatic longint displaced_stream_flits();
+    return board.data_flits_out[PORT_XP] + board.data_flits_out[PORT_YP];
+  endfunction
+
+  task automatic displaced_lookup();
+    for (int streams = 1; streams <= 2; streams++) begin
+      longint start_cycle;
+      longint start_flits;
+      longint half_flits;
+      int lost;
+      int late_lost;
+      int word;
+      logic [63:0] data;
+      int data_cycles;
+
+      for (int index = 0; index < 3400; index++)
+        if (streams == 2 && index % 2 == 1)
+          void'(send_toward(PORT_XN, 1, PORT_YP, 1));
+        else
+          void'(send_toward(PORT_XN, 0, PORT_XP, 1));
+      step(300);
+      start_flits = displaced_stream_flits();
+      step(200);
+      if (displaced_stream_flits() - start_flits != 200)
+        bench_log::error("test setup: the single-flit stream on xn does not run at one flit per cycle");
+
+      start_cycle = cycle;
+      start_flits = displaced_stream_flits();
+      word = random.range(0, 255);
+      read_table_word(PORT_XN, word, data, data_cycles);
+      if (data != model.table_word(PORT_XN, word))
+        bench_log::error($sformatf("table word 0x%02h of xn reads 0x%016h under a stream", word, data));
+      while (cycle < start_cycle + 1000)
+        step(1);
+      half_flits = displaced_stream_flits();
+      step(1000);
+      lost = int'(2000 - (displaced_stream_flits() - start_flits));
+      late_lost = int'(1000 - (displaced_stream_flits() - half_flits));
+      bench_log::note($sformatf("%0d single-flit streams on xn: a displaced lookup costs %0d flit cycles, %0d of them in the second 1000",
+                                streams, lost, late_lost));
+      if (late_lost > 0)
+        bench_log::error($sformatf("%0d streams on xn still lose %0d flit cycles in the second 1000 cycles after a table access",
+                                   streams, late_lost));
+      if (lost > DISPLACED_LOOKUP_LOSS)
+        bench_log::error($sformatf("a displaced lookup under %0d streams on xn costs %0d flit cycles, the limit is %0d",
+                                   streams, lost, DISPLACED_LOOKUP_LOSS));
+      if (neighbours[PORT_XN].queued() == 0)
+        bench_log::error("test setup: the stream on xn ends inside the window");
+      drain(4000);
+    end
+  endtask
+
+  task automatic run_displaced_lookup();
+    open_router(make_node(8, 8, 8));
+    displaced_lookup();
+    check_counters();
+    finish_run();
+  endtask
+
+  // Escape packets in their positive phase whose destination needs a negative hop, most of them
+  // with a positive hop that would bring them closer. Each is dropped and counted, and sets the
+  // drop interrupt; packets beside them that need only positive hops are delivered.
+  task automatic positive_escape_drops();
+    int senders[3];
+    int drops_before;
+    logic [31:0] data;
+    packet dropped[$];
+    packet kept[$];
+
+    senders = '{PORT_XN, PORT_YN, PORT_ZN};
+    register_write(REG_IRQ_MASK, IRQ_DROP);
+    register_write(REG_IRQ_STATUS, IRQ_DROP);
+    register_read(REG_DROP_COUNT, data);
+    drops_before = int'(data[15:0]);
+    foreach (senders[index])
+      for (int lower = 0; lower < 3; lower++) begin
+        int higher;
+        node_t destination;
+        higher = (lower + 1 + index % 2) % 3;
+        if (coordinate(model.node, lower) == 0 || coordinate(model.node, higher) == 15)
+          bench_log::error("test setup: the node leaves no room for a negative and a positive hop");
+        destination = with_coordinate(model.node, lower, random.range(0, coordinate(model.node, lower) - 1));
+        dropped.push_back(send_packet(senders[index], VC_ESCAPE, destination, random.range(1, 9)));
+        destination = with_coordinate(destination, higher, random.range(coordinate(model.node, higher) + 1, 15));
+        dropped.push_back(send_packet(senders[index], VC_ESCAPE, destination, random.range(1, 9)));
+        destination = with_coordinate(model.node, higher, random.range(coordinate(model.node, higher) + 1, 15));
+        kept.push_back(send_packet(senders[index], VC_ESCAPE, destination, random.range(1, 9)));
+      end
+    drain(2000);
+
+    foreach (dropped[index])
+      if (!dropped[index].expect_drop)
+        bench_log::error($sformatf("test setup: the model routes %s", dropped[index].describe()));
+    foreach (kept[index])
+      if (!kept[index].delivered)
+        bench_log::error($sformatf("%s is not delivered beside the dropped ones", kept[index].describe()));
+    expect_register(REG_DROP_COUNT, 32'(drops_before + dropped.size()), 32'hFFFF,
+                    "DROP_COUNT after positive-phase packets that need a negative hop");
+    expect_register(REG_IRQ_STATUS, IRQ_DROP, IRQ_DROP, "IRQ_STATUS drop bit after positive-phase drops");
+    if (!irq_fault)
+      bench_log::error("irq_fault stays low after positive-phase drops");
+    register_write(REG_IRQ_STATUS, IRQ_DROP);
+    register_write(REG_IRQ_MASK, 32'h0);
+  endtask
+
+  task automatic run_positive_escape();
+    open_router(make_node(5, 7, 7));
+    positive_escape_drops();
+    check_counters();
+    finish_run();
+  endtask
+
+  // Bit 31 of a head is reserved. A head sent with it set keeps it on an ordinary path, leaves the
+  // re-inject store with it clear, and is never routed by it: a VC 0 packet sent with the bit set
+  // comes back in its negative phase. The store keeps the phase of a VC 2 packet, so one in its
+  // positive phase that has only a hop on the dead link left is dropped.
+  task automatic reinject_phase();
+    packet negative;
+    packet positive;
+    packet stuck;
+    packet passing;
+    packet filler[$];
+    node_t here;
+    logic [31:0] data;
+    int drops_before;
+    int waited;
+
+    here = model.node;
+    neighbours[PORT_XP].hold_credits = 1;
+    for (int index = 0; index < 3; index++)
+      filler.push_back(send_on(PORT_LOCAL, 0, PORT_XP, 0, 8));
+    filler.push_back(send_on(PORT_ZN, VC_ESCAPE, PORT_XP, VC_ESCAPE, 9));
+    filler.push_back(send_on(PORT_ZN, VC_ESCAPE, PORT_XP, VC_ESCAPE, 7));
+    foreach (filler[index])
+      wait_delivered(filler[index], 300, "credit filler for the re-inject phase");
+
+    negative = send_packet(PORT_XN, 0, with_coordinate(with_coordinate(here, 0, coordinate(here, 0) + 3), 1,
+                                                       coordinate(here, 1) - 3), 4);
+    negative.flits[0][REINJECT_PHASE_BIT] = 1'b1;
+    positive = send_packet(PORT_XN, VC_ESCAPE, with_coordinate(with_coordinate(here, 0, coordinate(here, 0) + 3), 1,
+                                                               coordinate(here, 1) + 3), 3);
+    stuck = send_packet(PORT_XN, VC_ESCAPE, with_coordinate(here, 0, coordinate(here, 0) + 3), 2);
+    passing = send_on(PORT_YN, 0, PORT_YP, 0, 5);
+    passing.flits[0][REINJECT_PHASE_BIT] = 1'b1;
+    waited = 0;
+    while (waited < 300 && !(negative.flits_in == 4 && positive.flits_in == 3 && stuck.flits_in == 2)) begin
+      waited++;
+      step(1);
+    end
+    step(20);
+    if (negative.flits_in != 4 || positive.flits_in != 3 || stuck.flits_in != 2 || negative.head_out_cycle >= 0 ||
+        positive.head_out_cycle >= 0 || stuck.head_out_cycle >= 0)
+      bench_log::error("test setup: the packets to strand at xp are not whole and waiting");
+    negative.flits[0][REINJECT_PHASE_BIT] = 1'b0;
+    stuck.expect_drop = 1;
+    board.predicted_drops++;
+    register_read(REG_DROP_COUNT, data);
+    drops_before = int'(data[15:0]);
+
+    disable_links(7'(1 << PORT_XP));
+    wait_delivered(negative, 2000, "re-injected packet sent with bit 31 set");
+    wait_delivered(positive, 2000, "re-injected packet in its positive phase");
+    wait_delivered(passing, 2000, "packet sent with bit 31 set");
+    step(40);
+    if (negative.out_port != PORT_YN || positive.out_port != PORT_YP)
+      bench_log::error($sformatf("test setup: re-injected packets leave on %s and %s", port_name(negative.out_port),
+                                 port_name(positive.out_port)));
+    expect_register(REG_DROP_COUNT, 32'(drops_before + 1), 32'hFFFF,
+                    "DROP_COUNT after a positive-phase packet re-injected with no positive hop");
+
+    neighbours[PORT_XP].hold_credits = 0;
+    register_write(REG_LINK_EN, 32'h7F);
+    model.link_enable[PORT_XP] = 1;
+    model.rewrite();
+    wait_ready(7'h7F, 2000);
+    wait_links(7'(1 << PORT_XP));
+    wait_rewrite();
+    register_write(REG_IRQ_STATUS, IRQ_DROP);
+  endtask
+
+  task automatic run_reinject_phase();
+    open_router(make_node(6, 6, 6));
+    reinject_phase();
+    check_counters();
     finish_run();
   endtask
 
@@ -2886,6 +3084,9 @@ module coquille_rtr_tb;
       "fairness": run_fairness();
       "bringup": run_bringup();
       "init_midstream": run_init_midstream();
+      "displaced_lookup": run_displaced_lookup();
+      "positive_escape": run_positive_escape();
+      "reinject_phase": run_reinject_phase();
       default: bench_log::error($sformatf("no run named %s", test_name));
     endcase
     finish_run();
