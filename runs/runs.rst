@@ -117,3 +117,12 @@ and macros. A dash means the run did not reach that stage.
      - 34 after 10 iterations
      - not routed
      - 
+   * - `r12 wire estimate <r12_wire_estimate.rst>`_
+     - 84f768e; 2578d8a (wire stage)
+     - placement trials, each timed again after global routing
+     - wire stage: -148.5 at placement (scaled estimate), -129.7 at global route; 84f768e: -45.8 and -249.4
+     - wire stage: -200.4 and -86.5; 84f768e: -8.2 and -185.8
+     - 
+     - 13 after 10 iterations (84f768e)
+     - not routed
+     - 
