@@ -25,6 +25,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # Floorplan
 export CORE_UTILIZATION = 46
+# The outline frozen at RTL freeze (46% of commit 84f768e's cells and macros): 310 row pairs
+# and 4,641 sites
+export CORE_SIZE = 250.614 167.40
 export CORE_ASPECT_RATIO = 1.5
 export CORE_MARGIN = 1.08
 

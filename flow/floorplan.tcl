@@ -15,7 +15,7 @@ check_constraints
 # The buffers from technology mapping go, because placement buffers the nets afresh.
 remove_buffers
 
-# Outline from the synthesized area
+# Synthesized area, for the report and the floorplan check
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -29,14 +29,10 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-set aspect $::env(CORE_ASPECT_RATIO)
 
-# Height in whole row pairs and width in whole sites, so the rails close at both ends
-set pair 0.54
-set site 0.054
-set height [expr {$pair * round(sqrt($core_area / $aspect) / $pair)}]
-set width [expr {$site * round($core_area / $height / $site)}]
+# The outline was sized at RTL freeze for CORE_UTILIZATION and is fixed from then on, in whole
+# row pairs and sites, so that later RTL changes keep the die, the macros and the pins.
+lassign $::env(CORE_SIZE) width height
 set margin $::env(CORE_MARGIN)
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \
