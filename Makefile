@@ -29,6 +29,9 @@ help:
 	@echo "make check-floorplan      floorplan and scan targets on the placed design"
 	@echo "make check-floorplan-bad  the same check on a broken case, which it must refuse"
 	@echo "make picture              layout picture of a stage (PICTURE_STAGE, default place)"
+	@echo "make handoff              views for the top level from the routed database (HANDOFF_NAME=base|eco, HANDOFF_FLOW)"
+	@echo "make handoff-test         the hand-off checks on broken cases, which they must refuse"
+	@echo "make pin-table            doc/pin_order.csv from the routed database of the base"
 
 include flow/flow.mk
 include verify.mk
@@ -36,3 +39,4 @@ include murphi/model.mk
 include scripts/scripts.mk
 include scripts/scan.mk
 include eco/eco.mk
+include handoff/handoff.mk
