@@ -12,7 +12,7 @@ set channel [open $::env(PLATFORM_DIR)/setRC.tcl]
 foreach line [split [read $channel] \n] {
   if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer resistance]} {
     [[ord::get_db_tech] findLayer $layer] setResistance [expr {$resistance * 1000}]
-    puts "$layer [expr {$resistance * 1000}] ohm a cut"
+    puts [format "%s %.1f ohm a cut" $layer [expr {$resistance * 1000}]]
   }
 }
 close $channel

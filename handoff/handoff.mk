@@ -109,8 +109,8 @@ handoff-reports: $(handoff_work)/database
 	rm -rf $(handoff_dir)/reports
 	mkdir -p $(handoff_dir)/reports
 	cp $(HANDOFF_SIGNOFF)/report.json $(handoff_dir)/reports/
-	cd $(HANDOFF_SIGNOFF) && find timing -name '*.rpt' | cpio -pdm --quiet $(handoff_dir)/reports
-	cd $(HANDOFF_SIGNOFF) && find ir -name '*.log' -o -name '*.csv' | cpio -pdm --quiet $(handoff_dir)/reports
+	cd $(HANDOFF_SIGNOFF) && find timing -name '*.rpt' -exec cp --parents {} $(handoff_dir)/reports \;
+	cd $(HANDOFF_SIGNOFF) && find ir \( -name '*.log' -o -name '*.csv' \) -exec cp --parents {} $(handoff_dir)/reports \;
 
 # Checks of the views
 HANDOFF_SDC_FORBIDDEN = ^[[:space:]]*source|/opt/|/work/|/var/|/home/|/tmp/|\$$::env|FLOW_HOME|PLATFORM_DIR|file join|info script|at_mean_arrival|mean_clock_arrival|reference_pin

@@ -24,7 +24,9 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Mean clock arrival at the registers, from the block's clock pins, and its range
+# Mean clock arrival at the registers, from the block's clock pins, and its range. Like the mean,
+# the range takes each register midway between its early and late arrival, and leaves out the
+# clock gates and SRAMs.
 set arrivals {}
 set report ""
 foreach clock [lsort [lmap object [all_clocks] {get_full_name $object}]] {
@@ -36,16 +38,20 @@ foreach clock [lsort [lmap object [all_clocks] {get_full_name $object}]] {
   }
   set latencies {}
   foreach pin [get_pins -quiet [all_registers -clock $clock -clock_pins]] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {[string is double -strict $arrival]} {
-      lappend latencies $arrival
+    set cell [get_cells -of_objects $pin]
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
+    if {[string match */ICG* [get_full_name [get_lib_cells -of_objects $cell]]]} continue
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {[string is double -strict $early] && [string is double -strict $late]} {
+      lappend latencies [expr {($early + $late) / 2}]
     }
   }
   if {![llength $latencies]} {
     error "$clock reaches no register"
   }
-  append report [format "%s %s: mean %.1f ps, late arrival %.1f to %.1f ps over %d clock pins\n" \
-    $corner $clock $mean [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] [llength $latencies]]
+  append report [format "%s %s: mean %.1f ps, registers %.1f to %.1f ps (%d)\n" $corner $clock $mean \
+    [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] [llength $latencies]]
 }
 write_text $::env(HANDOFF_ARRIVALS) "$arrivals\n"
 write_text [file rootname $::env(HANDOFF_ARRIVALS)].txt $report
