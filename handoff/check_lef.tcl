@@ -104,35 +104,32 @@ foreach name [dict keys $pins] {
 
 # Extent of each routing layer: signal wires, special wires, pins, and the shapes of the cells and
 # macros placed
-proc extend {layer box} {
+proc extend {layer x0 y0 x1 y1} {
   if {[$layer getType] ne "ROUTING"} {
     return
   }
   set name [$layer getName]
   if {[dict exists $::extent $name]} {
-    lassign [dict get $::extent $name] x0 y0 x1 y1
-    dict set ::extent $name [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
-      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    lassign [dict get $::extent $name] a b c d
+    dict set ::extent $name [list [expr {min($a, $x0)}] [expr {min($b, $y0)}] [expr {max($c, $x1)}] [expr {max($d, $y1)}]]
   } else {
-    dict set ::extent $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    dict set ::extent $name [list $x0 $y0 $x1 $y1]
   }
+}
+proc corners {box} {
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 set extent {}
 set decoder [odb::dbWireDecoder]
-set wire_layer ""
+set points [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  set box [$wire getBBox]
   $decoder begin $wire
   while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
-                      $odb::dbWireDecoder_VWIRE]} {
-      set wire_layer [$decoder getLayer]
-      if {![info exists seen($net,[$wire_layer getName])]} {
-        set seen($net,[$wire_layer getName]) 1
-        extend $wire_layer $box
-      }
+    if {$opcode in $points} {
+      lassign [$decoder getPoint] x y
+      extend [$decoder getLayer] $x $y $x $y
     }
   }
 }
@@ -141,10 +138,10 @@ foreach net [$block getNets] {
     foreach sbox [$swire getWires] {
       if {[$sbox isVia]} {
         set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
-        extend [$via getTopLayer] $sbox
-        extend [$via getBottomLayer] $sbox
+        extend [$via getTopLayer] {*}[corners $sbox]
+        extend [$via getBottomLayer] {*}[corners $sbox]
       } else {
-        extend [$sbox getTechLayer] $sbox
+        extend [$sbox getTechLayer] {*}[corners $sbox]
       }
     }
   }
@@ -152,7 +149,7 @@ foreach net [$block getNets] {
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
-      extend [$box getTechLayer] $box
+      extend [$box getTechLayer] {*}[corners $box]
     }
   }
 }
@@ -175,7 +172,7 @@ foreach inst [$block getInsts] {
   }
   foreach layer [dict get $master_layers [$master getName]] {
     if {$layer ne "NULL"} {
-      extend $layer [$inst getBBox]
+      extend $layer {*}[corners [$inst getBBox]]
     }
   }
 }
