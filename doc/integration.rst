@@ -56,6 +56,8 @@ scripts.
    * - ``pin_order.csv``
      - each signal pin with its edge, order, direction, layer and centre. The base's
        table is committed as ``doc/pin_order.csv`` (``make pin-table``).
+   * - ``clock_arrival_SS.txt``, ``_TT.txt``, ``_FF.txt``
+     - mean register arrival of each clock and the range of the register arrivals
    * - ``sha256sums``, ``commit``
      - checksums of the views and the commit that wrote them
 
@@ -107,7 +109,7 @@ that mean, counted from the clock at the block's pin.
      - **[final: FF fabric mean]**
      - **[final: FF fabric range]**
 
-The hand-off writes these figures into ``work/arrival_<corner>.txt`` of its folder.
+The hand-off writes these figures into ``clock_arrival_<corner>.txt``.
 Each register is taken midway between its early and late arrival, and the clock gates
 and SRAMs are left out, as in the mean that sign-off's port budgets use. The arrival
 counts from the pin with no driver in front of it. Sign-off puts a ``BUFx2`` driver

@@ -33,7 +33,7 @@ handoff_parasitics = $(if $(HANDOFF_TRIAL),,$(handoff_spef))
 handoff: handoff-gds handoff-abstract handoff-spef handoff-views handoff-sdc handoff-pins handoff-reports handoff-check
 	@git rev-parse HEAD > $(handoff_dir)/commit
 	@cd $(handoff_dir) && sha256sum $(notdir $(handoff_views) $(handoff_sdcs) $(handoff_spef)) coquille_rtr.gds \
-	  coquille_rtr.lef coquille_rtr.v coquille_rtr_pg.v pin_order.csv > sha256sums
+	  coquille_rtr.lef coquille_rtr.v coquille_rtr_pg.v pin_order.csv clock_arrival_*.txt > sha256sums
 	@echo "hand-off of the $(HANDOFF_NAME) revision in $(handoff_dir)"
 
 handoff-gds: $(handoff_dir)/coquille_rtr.gds

@@ -54,7 +54,7 @@ foreach clock [lsort [lmap object [all_clocks] {get_full_name $object}]] {
     [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] [llength $latencies]]
 }
 write_text $::env(HANDOFF_ARRIVALS) "$arrivals\n"
-write_text [file rootname $::env(HANDOFF_ARRIVALS)].txt $report
+write_text [file join $output_dir clock_arrival_$corner.txt] $report
 puts -nonewline $report
 
 # The source latency is the top's, so it stays out of the model.
