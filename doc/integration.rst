@@ -39,9 +39,8 @@ scripts.
    * - ``coquille_rtr.v``, ``coquille_rtr_pg.v``
      - netlist without and with the supply pins of the cells and macros
    * - ``coquille_rtr.spef``
-     - parasitics from OpenRCX with the platform's extraction rules, with the cuts'
-       resistance from the platform. The rules hold a single process corner, so this
-       one file serves SS, TT and FF.
+     - parasitics from OpenRCX with the platform's extraction rules. The rules hold a
+       single process corner, so this one file serves SS, TT and FF.
    * - ``coquille_rtr_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - timing models from ``write_timing_model``, each written in an OpenROAD session
        that loads that corner's libraries alone, with the SPEF and the functional
