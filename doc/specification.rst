@@ -518,8 +518,11 @@ the crossbar's reset register. At the 0.2916 um\ :sup:`2` of the DFFHQNx1 that s
 uses, that is 274 um\ :sup:`2`, so cells and macros take 19,572 um\ :sup:`2` and the
 starting utilization rises from 46.0% to 46.7%. Counted at the 0.3645 um\ :sup:`2` of
 the SDFHx1 scan flops that they become, it is 46.8%. The 49 gates that clear the
-crossbar's selects in a reset are left out, and the next synthesis gives the real
-figure.
+crossbar's selects in a reset are left out. The synthesis of the RTL with the wire
+stage and the input port's repeated-lookup fix (commit 51adf31) gives 10,027 um\ :sup:`2`
+of standard cells (85,668 cells), so the starting utilization is 46.8%. The flow keeps
+the frozen outline itself (``CORE_SIZE`` in ``flow/config.mk``) rather than sizing it
+from the netlist, which would have grown the core to 253.21 x 168.48 um.
 
 Each port's input register, SRAMs, buffer-read register and output register sit at
 the edge where its pins are. The crossbar with its centre register, the allocators
