@@ -29,7 +29,7 @@ eco-copy-%: eco/%.patch
 # builds the bench from the patched files. Only the bench runs there: the lock and the design
 # check judge files that the patches leave alone, and the project's own run covers them.
 eco-bench-%: eco-copy-%
-	cd $(ECO_ROOT)/$*/src && signoff run signoff/coquille_rtr.toml --only bench --out $(ECO_ROOT)/$*/bench
+	cd $(ECO_ROOT)/$*/src && signoff run signoff/coquille_rtr.toml -j $(NUM_CORES) --only bench --out $(ECO_ROOT)/$*/bench
 
 # The patched bench must refuse the frozen RTL, so the frozen RTL goes back into a patched copy.
 eco-refuse-%: eco/%.patch
@@ -40,7 +40,7 @@ eco-refuse-%: eco/%.patch
 	patch -p1 --batch --no-backup-if-mismatch -d $(ECO_ROOT)/$*/refuse_src < $<
 	rm -rf $(ECO_ROOT)/$*/refuse_src/rtl
 	cd $(ECO_FROM) && cp -r rtl $(ECO_ROOT)/$*/refuse_src/
-	@if cd $(ECO_ROOT)/$*/refuse_src && signoff run signoff/coquille_rtr.toml --only bench \
+	@if cd $(ECO_ROOT)/$*/refuse_src && signoff run signoff/coquille_rtr.toml -j $(NUM_CORES) --only bench \
 	  --out $(ECO_ROOT)/$*/refuse; then \
 	  echo "the bench of $* passes the frozen RTL" >&2; exit 1; \
 	else echo "the bench of $* refuses the frozen RTL"; fi

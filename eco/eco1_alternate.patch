@@ -1,4 +1,4 @@
-ECO 1, class alternation at the outputs: RTL and bench, as git diff against commit 6095d20
+ECO 1, class alternation at the outputs: RTL and bench, as git diff against commit 2578d8a
 
 diff --git a/rtl/rtr_switch_alloc.sv b/rtl/rtr_switch_alloc.sv
 index 200fbdc..e90daee 100644
@@ -118,11 +118,11 @@ index 200fbdc..e90daee 100644
          if (grant[p]) begin
            input_after[p] <= input_after_next[p];
 diff --git a/tb/coquille_rtr_tb.sv b/tb/coquille_rtr_tb.sv
-index 4645268..9d2faba 100644
+index 0adf0c6..147c65c 100644
 --- a/tb/coquille_rtr_tb.sv
 +++ b/tb/coquille_rtr_tb.sv
-@@ -2193,6 +2193,63 @@ module coquille_rtr_tb;
-     drain(4000);
+@@ -2428,6 +2428,63 @@ module coquille_rtr_tb;
+     drain(3000);
    endtask
  
 +  // Escape and regular streams meet at zp: xn on VC 2, yn on VC 0 and zn on VC 1, so the output
@@ -185,10 +185,10 @@ index 4645268..9d2faba 100644
    task automatic run_fairness();
      int worst;
  
-@@ -2218,6 +2275,7 @@ module coquille_rtr_tb;
-     end
+@@ -2454,6 +2511,7 @@ module coquille_rtr_tb;
      bench_log::note($sformatf("longest wait of a local packet: %0d cycles", worst));
      drain(3000);
+     switch_fairness();
 +    class_turns();
      relookup_under_stream();
      check_counters();

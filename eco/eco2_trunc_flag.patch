@@ -1,4 +1,4 @@
-ECO 2, sticky truncation flags: RTL and bench, as git diff against commit 6095d20
+ECO 2, sticky truncation flags: RTL and bench, as git diff against commit 2578d8a
 
 diff --git a/rtl/rtr_ahb_regs.sv b/rtl/rtr_ahb_regs.sv
 index 938e9bc..09c282a 100644
@@ -183,7 +183,7 @@ index 7a011cc..a65b3a1 100644
          register_value[7:0] = table_word;
          register_value[18:16] = table_select;
 diff --git a/tb/coquille_rtr_tb.sv b/tb/coquille_rtr_tb.sv
-index 4645268..a5d872c 100644
+index 0adf0c6..3c839ad 100644
 --- a/tb/coquille_rtr_tb.sv
 +++ b/tb/coquille_rtr_tb.sv
 @@ -25,6 +25,7 @@ module coquille_rtr_tb;
@@ -239,7 +239,7 @@ index 4645268..a5d872c 100644
    // invalid entries read back their fields too
    task automatic check_fault_list();
      expect_register(REG_FAULT_STATUS, {23'b0, model.overflow, 4'b0, 4'(model.fault_count())}, 32'h10F,
-@@ -1234,6 +1265,7 @@ module coquille_rtr_tb;
+@@ -1281,6 +1312,7 @@ module coquille_rtr_tb;
      wait_rewrite();
      check_floods(xn_link, 6'b111101, PORT_XN);
      expect_register(REG_TRUNC_COUNT + 12'(4 * PORT_XN), 32'd1, 32'hFFFF, "TRUNC_COUNT[xn]");
