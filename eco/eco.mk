@@ -84,3 +84,102 @@ eco-compare-bad:
 	@if tclsh eco/eco_compare.tcl eco/tests/bad_summary.txt eco/tests/bad_summary.txt $(ECO_CELL_LIMIT); then \
 	  echo "eco_compare.tcl accepted a summary without allocator timing" >&2; exit 1; \
 	else echo "eco_compare.tcl refused the incomplete summary"; fi
+
+# Database ECOs. Each script runs on the layout of the step before it, the first on the routed
+# base, and the revision carries every step. A step finds the nets it joins by simulating the
+# layout's netlist against the RTL it was built from (eco_match.py), adds its cells, and is then
+# checked against the patched RTL and counted against its start layout.
+ECO_CHAIN ?= eco1_alternate eco2_trunc_flag
+ECO_START ?= $(FLOW_DIR)/route.odb
+ECO_REVISION ?= $(ECO_ROOT)/revision
+ECO_ROUTE ?= 1
+ECO_MOVE_PERCENT = 1
+ECO_OPENROAD = openroad -exit -no_init -no_splash -threads $(NUM_CORES)
+ECO_MATCH_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,L R SL, \
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_2*.lib.gz)))
+ECO_MATCH = python3 eco/eco_match.py
+
+.PHONY: eco-revision eco-count-bad $(foreach name,$(ECO_CHAIN),eco-step-$(name))
+
+# Generic netlist of the RTL with the patches named applied, and the probe wires of a file
+# $(1) folder, $(2) patches, $(3) probe file or nothing
+define eco_reference
+	rm -rf $(1)
+	mkdir -p $(1)/src
+	cd $(ECO_FROM) && cp -r rtl tb $(1)/src/
+	$(foreach patch,$(2),patch -p1 --batch --no-backup-if-mismatch -d $(1)/src < eco/$(patch).patch > /dev/null &&) true
+	$(ECO_MATCH) rtl $(1)/src/rtl/rtr_pkg.sv $$$$(LC_ALL=C ls $(1)/src/rtl/*.sv | grep -v /rtr_pkg.sv) \
+	  $(if $(3),--probes $(3)) --out $(1)
+	$(ORFS) WORK_HOME=$(1)/orfs LOG_DIR=$(1)/logs RTL_FILES="$$$$(cat $(1)/rtl_files)" \
+	  SYNTH_CANONICALIZE_TCL=$(CURDIR)/eco/eco_keep.tcl do-yosys-canonicalize > $(1)/canonicalize.log
+	ECO_CANONICAL=$(1)/orfs/results/asap7/coquille_rtr/base/1_1_yosys_canonicalize.rtlil \
+	  ECO_KEEP="$$$$(cat $(1)/keep)" ECO_REFERENCE=$(1)/reference.v yosys -q -c eco/eco_reference.tcl > $(1)/reference.log
+endef
+
+# $(1) step, $(2) its start layout, $(3) the patches before it
+define eco_step
+$(ECO_REVISION)/$(1)/start.odb: $(2)
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(ECO_REVISION)/$(1)/start.v: $(ECO_REVISION)/$(1)/start.odb
+	ECO_DESIGN=$$< ECO_NETLIST=$$@ $(ECO_OPENROAD) eco/eco_netlist.tcl > $$@.log
+
+$(ECO_REVISION)/$(1)/probe/reference.v: eco/$(1).probes eco/eco_match.py eco/eco_reference.tcl eco/eco_keep.tcl
+	$(call eco_reference,$(ECO_REVISION)/$(1)/probe,$(3),eco/$(1).probes)
+
+$(ECO_REVISION)/$(1)/find.probes: $(ECO_REVISION)/$(1)/start.v $(ECO_REVISION)/$(1)/probe/reference.v
+	$(ECO_MATCH) find $$^ --liberty $(ECO_MATCH_LIBERTY) --probes eco/$(1).probes \
+	  --out $(ECO_REVISION)/$(1)/find.txt > /dev/null || { tail -n 5 $(ECO_REVISION)/$(1)/find.txt; exit 1; }
+
+$(ECO_REVISION)/$(1)/$(1).odb: $(ECO_REVISION)/$(1)/start.odb $(ECO_REVISION)/$(1)/find.probes \
+  eco/$(1).tcl eco/$(1)_patch.v eco/eco_procs.tcl eco/eco_patch.tcl
+	$(ORFS) WORK_HOME=$(ECO_REVISION)/$(1)/orfs LOG_DIR=$(ECO_REVISION)/$(1)/logs \
+	  run RUN_SCRIPT=$(CURDIR)/eco/$(1).tcl RUN_LOG_NAME_STEM=$(1) \
+	  ECO_INPUT=$(ECO_REVISION)/$(1)/start.odb ECO_OUTPUT=$$@ ECO_PROBES=$(ECO_REVISION)/$(1)/find.probes \
+	  ECO_ROUTE=$(ECO_ROUTE)
+
+# the changed layout against the RTL with this step's patch, and the count against its start
+$(ECO_REVISION)/$(1)/check.txt: $(ECO_REVISION)/$(1)/$(1).odb
+	ECO_DESIGN=$$< ECO_NETLIST=$(ECO_REVISION)/$(1)/$(1).v $(ECO_OPENROAD) eco/eco_netlist.tcl > $(ECO_REVISION)/$(1)/netlist.log
+	$(call eco_reference,$(ECO_REVISION)/$(1)/check,$(3) $(1),)
+	$(ECO_MATCH) check $(ECO_REVISION)/$(1)/$(1).v $(ECO_REVISION)/$(1)/check/reference.v \
+	  --liberty $(ECO_MATCH_LIBERTY) --seed 2 --out $$@.partial > /dev/null || { tail -n 12 $$@.partial; exit 1; }
+	mv $$@.partial $$@
+
+$(ECO_REVISION)/$(1)/count.txt: $(ECO_REVISION)/$(1)/start.odb $(ECO_REVISION)/$(1)/$(1).odb eco/eco_count.tcl
+	ECO_START=$$< ECO_DESIGN=$(ECO_REVISION)/$(1)/$(1).odb ECO_REPORT=$$@.partial ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) \
+	  ECO_MOVE_PERCENT=$(ECO_MOVE_PERCENT) $(ECO_OPENROAD) eco/eco_count.tcl > /dev/null || { cat $$@.partial; exit 1; }
+	mv $$@.partial $$@
+
+eco-step-$(1): $(ECO_REVISION)/$(1)/check.txt $(ECO_REVISION)/$(1)/count.txt
+	@cat $(ECO_REVISION)/$(1)/count.txt
+	@tail -n 1 $(ECO_REVISION)/$(1)/check.txt
+endef
+
+$(foreach index,$(shell seq $(words $(ECO_CHAIN))),$(eval $(call eco_step,$(word $(index),$(ECO_CHAIN)),$(if \
+  $(filter 1,$(index)),$(ECO_START),$(ECO_REVISION)/$(word $(shell expr $(index) - 1),$(ECO_CHAIN))/$(word \
+  $(shell expr $(index) - 1),$(ECO_CHAIN)).odb),$(wordlist 1,$(shell expr $(index) - 1),$(ECO_CHAIN)))))
+
+ECO_LAST = $(lastword $(ECO_CHAIN))
+ECO_RESULTS = $(ECO_REVISION)/orfs/results/asap7/coquille_rtr/base
+
+# GDS of the revision, merged from its DEF as the base's is
+$(ECO_REVISION)/final.gds: $(ECO_REVISION)/$(ECO_LAST)/$(ECO_LAST).odb
+	mkdir -p $(ECO_RESULTS) $(ECO_REVISION)/logs
+	cp $(ECO_REVISION)/$(ECO_LAST)/$(ECO_LAST).def $(ECO_RESULTS)/6_final.def
+	rm -f $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds
+	$(ORFS) WORK_HOME=$(ECO_REVISION)/orfs LOG_DIR=$(ECO_REVISION)/logs do-gds
+	cp $(ECO_RESULTS)/6_final.gds $@
+
+eco-revision: $(foreach name,$(ECO_CHAIN),eco-step-$(name)) $(if $(filter 1,$(ECO_ROUTE)),$(ECO_REVISION)/final.gds)
+
+# a layout with one in fifty of its cells moved, which the count must refuse
+eco-count-bad: $(ECO_REVISION)/$(firstword $(ECO_CHAIN))/$(firstword $(ECO_CHAIN)).odb
+	ECO_DESIGN=$< ECO_BAD=$(ECO_REVISION)/moved_cells.odb $(ECO_OPENROAD) eco/tests/moved_cells.tcl \
+	  > $(ECO_REVISION)/moved_cells.log
+	@if ECO_START=$(ECO_REVISION)/$(firstword $(ECO_CHAIN))/start.odb ECO_DESIGN=$(ECO_REVISION)/moved_cells.odb \
+	  ECO_REPORT=$(ECO_REVISION)/moved_cells.txt ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) ECO_MOVE_PERCENT=$(ECO_MOVE_PERCENT) \
+	  $(ECO_OPENROAD) eco/eco_count.tcl > /dev/null; then \
+	  echo "eco_count.tcl passed a layout with moved cells" >&2; exit 1; \
+	else grep -A3 FAIL $(ECO_REVISION)/moved_cells.txt; echo "eco_count.tcl refused the layout with moved cells"; fi

@@ -1,0 +1,9 @@
+# Wires of the base RTL that ECO 1 joins
+u_switch_alloc.out_granted
+u_switch_alloc.out_granted_vc[1]
+u_switch_alloc.out_granted_vc[3]
+u_switch_alloc.out_granted_vc[5]
+u_switch_alloc.out_granted_vc[7]
+u_switch_alloc.out_granted_vc[9]
+u_switch_alloc.out_granted_vc[11]
+u_switch_alloc.out_granted_vc[13]

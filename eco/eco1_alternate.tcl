@@ -1,0 +1,66 @@
+# ECO 1, class alternation at the outputs, on the routed base layout
+source [file join [file dirname [info script]] eco_procs.tcl]
+
+eco_load
+
+proc bits {values} {
+  return "[llength $values]'b[join [lreverse $values] {}]"
+}
+
+set inputs [dict create reset_n [eco_pin_net [eco_register switch_alloc_reset] QN]]
+set outputs {}
+set granted_inverted {}
+set escape_inverted {}
+set loaded_inverted {}
+
+for {set q 0} {$q < 7} {incr q} {
+  # class masks between each output VC's credit flag and the allocator
+  for {set v 0} {$v < 3} {incr v} {
+    set credit [eco_pin_net [eco_register "g_port\[$q\].u_output_port.credit_available\[$v\]"] QN]
+    dict set inputs "credit_n\[[expr {3 * $q + $v}]\]" [eco_take_net $credit eco1]
+    dict set outputs "open_n\[[expr {3 * $q + $v}]\]" [list net $credit]
+  }
+
+  # the output's grant and its escape grant, as the allocator computes them
+  lassign [eco_probe "u_switch_alloc.out_granted\[$q\]"] net polarity
+  dict set inputs "granted_sense\[$q\]" $net
+  lappend granted_inverted [expr {$polarity eq "-"}]
+  lassign [eco_probe "u_switch_alloc.out_granted_vc\[[expr {2 * $q + 1}]\]"] net polarity
+  dict set inputs "escape_sense\[$q\]" $net
+  lappend escape_inverted [expr {$polarity eq "-"}]
+
+  # Pointer bits: the base's next state is read inverted wherever its gate has a complement.
+  # Bit 0 of each pointer is constant and has no flop.
+  set neighbour ""
+  for {set p 0} {$p < 7} {incr p} {
+    set bit [expr {7 * $q + $p}]
+    if {![info exists register_named(u_switch_alloc.output_after\[$bit\])]} {
+      lappend loaded_inverted 0
+      continue
+    }
+    set pointer [eco_register "u_switch_alloc.output_after\[$bit\]"]
+    if {$neighbour eq ""} {
+      set neighbour $pointer
+    }
+    lappend loaded_inverted [eco_complement [eco_pin_net $pointer D]]
+    lassign [eco_take_pin $pointer D eco1] loaded next
+    dict set inputs "pointer_n\[$bit\]" [eco_pin_net $pointer QN]
+    dict set inputs "loaded_sense\[$bit\]" $loaded
+    dict set outputs "pointer_next\[$bit\]" [list net $next]
+  }
+
+  # contested flag and class of the last grant, on the pointer's clock leaf and scan chain
+  foreach register {contested escape_last} {
+    set flop [eco_flop "u_switch_alloc.$register\[$q\]\$_SDFF_PP0_" $neighbour 1]
+    dict set inputs "${register}_n\[$q\]" [eco_pin_net $flop QN]
+    dict set outputs "${register}_next\[$q\]" [list pin [$flop findITerm D]]
+  }
+}
+
+eco_patch eco1 eco1_alternate_patch [list GRANTED_INVERTED [bits $granted_inverted] \
+  ESCAPE_INVERTED [bits $escape_inverted] LOADED_INVERTED [bits $loaded_inverted]] $inputs $outputs
+puts "eco1: [llength $eco_added] cells added, [llength $eco_swapped] gates turned to their complement"
+
+eco_place
+eco_route eco1
+eco_write

@@ -1,0 +1,440 @@
+# Shared steps of the database ECOs: finding objects, adding the mapped patch, flops, scan,
+# placement and incremental routing
+
+set eco_dir [file dirname [file normalize [info script]]]
+set eco_added {}
+set eco_swapped {}
+
+# Layout, and the probe table that eco_match.py wrote for it
+proc eco_load {} {
+  read_db $::env(ECO_INPUT)
+  set ::block [ord::get_db_block]
+  set ::db [ord::get_db]
+  set ::eco_route [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE)}]
+
+  # ODB escapes the brackets in names; the probe table and the RTL write them plain
+  foreach inst [$::block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    set ::inst_named($name) $inst
+    if {[regexp {^(.*)\$_[A-Z0-9]+_[A-Z0-9_]*$} $name -> register]} {
+      set ::register_named($register) $inst
+    }
+  }
+  foreach net [$::block getNets] {
+    set ::net_named([string map {\\ {}} [$net getName]]) $net
+  }
+
+  set ::probes {}
+  set channel [open $::env(ECO_PROBES)]
+  foreach line [split [read $channel] \n] {
+    if {[llength $line] >= 3} {
+      dict set ::probes [lindex $line 0] [lrange $line 1 end]
+    }
+  }
+  close $channel
+
+  # Before any edit: every placed cell's place, and each net's pins, to tell what must be routed again
+  foreach inst [$::block getInsts] {
+    set ::place_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      set ::pins_before([$net getName]) [eco_net_pins $net]
+    }
+  }
+
+  if {$::eco_route} {
+    remove_fillers
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+      -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -start_incremental
+  }
+}
+
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc eco_register {name} {
+  if {![info exists ::register_named($name)]} {
+    error "no register $name in [file tail $::env(ECO_INPUT)]"
+  }
+  return $::register_named($name)
+}
+
+proc eco_net {name} {
+  if {![info exists ::net_named($name)]} {
+    error "no net $name in [file tail $::env(ECO_INPUT)]"
+  }
+  return $::net_named($name)
+}
+
+# A probe is a net and its sense, or two nets that one new gate combines.
+proc eco_probe {name} {
+  if {![dict exists $::probes $name]} {
+    error "the probe table has no $name"
+  }
+  set entry [dict get $::probes $name]
+  if {[llength $entry] == 2} {
+    lassign $entry net polarity
+    return [list [eco_net $net] $polarity]
+  }
+  lassign $entry first first_sense operator second second_sense
+  set gate [dict get {and,+,+ AND2x2 and,-,- NOR2x1 or,+,+ OR2x2 or,-,- NAND2x1} "$operator,$first_sense,$second_sense"]
+  set inst [odb::dbInst_create $::block [$::db findMaster ${gate}_ASAP7_75t_L] "probe_[string map {[ _ ] _ . _} $name]"]
+  lappend ::eco_added $inst
+  [$inst findITerm A] connect [eco_net $first]
+  [$inst findITerm B] connect [eco_net $second]
+  set output [odb::dbNet_create $::block "[$inst getName]_Y"]
+  [$inst findITerm Y] connect $output
+  dict set ::probes $name [list [$output getName] +]
+  set ::net_named([$output getName]) $output
+  return [list $output +]
+}
+
+proc eco_pin_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    error "[$inst getName]/$pin is not connected"
+  }
+  return $net
+}
+
+proc eco_port_net {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "no connected port $name"
+  }
+  return [$bterm getNet]
+}
+
+# Scan links that leave a net, through the buffers that repair put in: each is an SI pin or a
+# scan_out port, with the net it hangs on
+proc eco_scan_leaves {net} {
+  set leaves {}
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend leaves [list $bterm $net]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set cell [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend leaves [list $iterm $net]
+    } elseif {[regexp {^(BUF|HB|INV)} [[$cell getMaster] getName]]} {
+      set output [[$cell findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend leaves {*}[eco_scan_leaves $output]
+      }
+    }
+  }
+  return $leaves
+}
+
+# The driver of a net moves to a new net, which the patch reads; the old net, with every load,
+# is then driven by the patch. A scan link that the net carried moves with the driver, so that
+# the chain does not pass through the patch.
+proc eco_take_net {net tag} {
+  set raw [odb::dbNet_create $::block "${tag}_[$net getName]_base"]
+  set leaves [eco_scan_leaves $net]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    error "net [$net getName] has no driving cell"
+  }
+  $driver disconnect
+  $driver connect $raw
+  foreach leaf $leaves {
+    set pin [lindex $leaf 0]
+    $pin disconnect
+    $pin connect $raw
+  }
+  return $raw
+}
+
+# A register's next state: its D pin leaves the base's net, which the patch reads.
+proc eco_take_pin {inst pin tag} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  $iterm disconnect
+  set new [odb::dbNet_create $::block "${tag}_[$net getName]_$pin"]
+  $iterm connect $new
+  return [list $net $new]
+}
+
+# The complement of a single-load net's driving gate, so that a patch can read the net inverted
+# without an inverter: AND2 becomes NAND2, AO21 becomes AOI21 and so on. Returns 0 where the
+# driver has no complement in the kit or drives other loads.
+set eco_complements {AND2 NAND2 NAND2 AND2 AND3 NAND3 NAND3 AND3 OR2 NOR2 NOR2 OR2 OR3 NOR3 NOR3 OR3
+  AO21 AOI21 AOI21 AO21 AO22 AOI22 AOI22 AO22 AO211 AOI211 AOI211 AO211 AO221 AOI221 AOI221 AO221
+  OA21 OAI21 OAI21 OA21 OA22 OAI22 OAI22 OA22 XOR2 XNOR2 XNOR2 XOR2 BUF INV INV BUF}
+
+proc eco_complement {net} {
+  set driver ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$driver eq "" || $loads != 1 || [llength [$net getBTerms]]} {
+    return 0
+  }
+  if {![regexp {^([A-Z]+[0-9]*)x[0-9a-z]+_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> family flavor]} {
+    return 0
+  }
+  if {![dict exists $::eco_complements $family]} {
+    return 0
+  }
+  set other [dict get $::eco_complements $family]
+  foreach size {x1 x2 x3 x4} {
+    set master [$::db findMaster ${other}${size}_ASAP7_75t_$flavor]
+    if {$master ne "NULL" && [$driver swapMaster $master]} {
+      lappend ::eco_swapped $driver
+      return 1
+    }
+  }
+  return 0
+}
+
+# A new register by its RTL name, on the clock leaf of a neighbouring register. A scan flop joins
+# that neighbour's chain right after it; a synchronizer stage stays out of the chains, as the
+# flow keeps them.
+proc eco_flop {name neighbour scanned} {
+  regexp {_ASAP7_75t_(\w+)$} [[$neighbour getMaster] getName] -> flavor
+  set cell [expr {$scanned ? "SDFHx1_ASAP7_75t_$flavor" : "DFFHQNx1_ASAP7_75t_$flavor"}]
+  set inst [odb::dbInst_create $::block [$::db findMaster $cell] [string map {[ \\[ ] \\]} $name]]
+  lappend ::eco_added $inst
+  [$inst findITerm CLK] connect [eco_pin_net $neighbour CLK]
+  set output [odb::dbNet_create $::block "[$inst getName]_QN"]
+  [$inst findITerm QN] connect $output
+  if {$scanned} {
+    eco_stitch $inst $neighbour
+  }
+  return $inst
+}
+
+proc eco_stitch {inst neighbour} {
+  if {![string match SDFH* [[$neighbour getMaster] getName]]} {
+    error "[$neighbour getName] is no scan flop"
+  }
+  set leaves [eco_scan_leaves [eco_pin_net $neighbour QN]]
+  if {[llength $leaves] != 1} {
+    error "[$neighbour getName] leads to [llength $leaves] scan inputs"
+  }
+  lassign [lindex $leaves 0] next chain
+  $next disconnect
+  $next connect [eco_pin_net $inst QN]
+  [$inst findITerm SI] connect $chain
+  [$inst findITerm SE] connect [eco_port_net scan_en]
+}
+
+# The patch, mapped by yosys with the parameters given, then copied into the layout. Inputs are
+# nets of the layout; an output either drives a net taken over from its old driver or feeds a
+# pin. Gates whose outputs reach no bound output are not copied.
+proc eco_patch {tag top parameters inputs outputs} {
+  set folder [file dirname $::env(ECO_OUTPUT)]
+  set mapped [file join $folder ${tag}_patch.blif]
+  set ::env(ECO_PATCH) [file join $::eco_dir $top.v]
+  set ::env(ECO_TOP) $top
+  set ::env(ECO_PARAMETERS) $parameters
+  set ::env(ECO_MAPPED) $mapped
+  exec yosys -q -c [file join $::eco_dir eco_patch.tcl] > [file join $folder ${tag}_patch.log]
+
+  set channel [open $mapped]
+  set text [string map {"\\\n" " "} [read $channel]]
+  close $channel
+  set gates {}
+  foreach line [split $text \n] {
+    switch -- [lindex $line 0] {
+      .subckt {
+        lappend gates [lrange $line 1 end]
+      }
+      .conn - .names {
+        foreach port [lrange $line 1 end] {
+          if {[dict exists $outputs $port]} {
+            error "the mapped patch drives $port by a bare connection or a constant: $line"
+          }
+        }
+      }
+    }
+  }
+
+  # sweep back from the bound outputs; every kit gate drives Y
+  set live [dict create]
+  foreach port [dict keys $outputs] {
+    dict set live $port 1
+  }
+  set kept {}
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach gate $gates {
+      if {$gate in $kept} continue
+      set driven ""
+      foreach pin [lrange $gate 1 end] {
+        lassign [split $pin =] mterm port
+        if {$mterm eq "Y"} {
+          set driven $port
+        }
+      }
+      if {[dict exists $live $driven]} {
+        lappend kept $gate
+        foreach pin [lrange $gate 1 end] {
+          dict set live [lindex [split $pin =] 1] 1
+        }
+        set changed 1
+      }
+    }
+  }
+
+  set nets {}
+  dict for {port net} $inputs {
+    dict set nets $port $net
+  }
+  dict for {port target} $outputs {
+    lassign $target kind object
+    if {$kind eq "net"} {
+      dict set nets $port $object
+    } else {
+      dict set nets $port [odb::dbNet_create $::block "${tag}_[string map {[ _ ] {}} $port]"]
+      $object connect [dict get $nets $port]
+    }
+  }
+  set count 0
+  foreach gate $kept {
+    set inst [odb::dbInst_create $::block [$::db findMaster [lindex $gate 0]] "${tag}_[incr count]"]
+    lappend ::eco_added $inst
+    foreach pin [lrange $gate 1 end] {
+      lassign [split $pin =] mterm port
+      if {![dict exists $nets $port]} {
+        if {[string match {*\[*} $port] || ![string match {$*} $port]} {
+          error "patch port $port is not bound"
+        }
+        dict set nets $port [odb::dbNet_create $::block "${tag}_net_[dict size $nets]"]
+      }
+      [$inst findITerm $mterm] connect [dict get $nets $port]
+    }
+  }
+  puts "$tag: [llength $kept] gates of [llength $gates] mapped"
+}
+
+# Each new cell goes to the mean place of the cells it connects to, new ones once they are placed.
+proc eco_place {} {
+  set pending $::eco_added
+  for {set pass 0} {$pass < 4 && [llength $pending]} {incr pass} {
+    set waiting {}
+    foreach inst $pending {
+      set xs {}
+      set ys {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[[$iterm getMTerm] getName] eq "CLK"} continue
+        foreach other [$net getITerms] {
+          set cell [$other getInst]
+          if {$cell eq $inst || [$cell getPlacementStatus] eq "NONE"} continue
+          lassign [$cell getLocation] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+      if {[llength $xs] == 0} {
+        lappend waiting $inst
+        continue
+      }
+      set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+      set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+    set pending $waiting
+  }
+  if {[llength $pending]} {
+    error "[llength $pending] new cells connect to nothing placed, such as [[lindex $pending 0] getName]"
+  }
+
+  # Unchanged cells are locked, so that only new and swapped cells are legalized.
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {$inst ni $::eco_added && $inst ni $::eco_swapped && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Wires go on every net whose pins changed or whose cells moved, then the changed nets are routed
+# and the layout filled.
+proc eco_route {tag} {
+  if {!$::eco_route} {
+    puts "$tag: placed, not routed (ECO_ROUTE=0)"
+    return
+  }
+  set changed {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![info exists ::pins_before($name)] || $::pins_before($name) ne [eco_net_pins $net]} {
+      dict set changed $name $net
+    }
+  }
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[info exists ::place_before($name)]
+        && $::place_before($name) eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  set wires 0
+  dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr wires
+    }
+  }
+  puts "$tag: [dict size $changed] nets changed, $wires wires removed"
+
+  global_route -end_incremental -allow_congestion
+  global_connect
+  detailed_route -output_drc [file join [file dirname $::env(ECO_OUTPUT)] ${tag}_drc.rpt] -verbose 1
+  filler_placement $::env(FILL_CELLS)
+}
+
+proc eco_write {} {
+  global_connect
+  check_placement -verbose
+  set output $::env(ECO_OUTPUT)
+  write_def [file rootname $output].def
+  write_db $output.partial
+  file rename -force $output.partial $output
+}
