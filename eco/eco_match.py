@@ -462,12 +462,65 @@ class Simulation:
         return (reset_or_data & enable) | (state & (mask ^ enable))
 
 
-# Two netlists of the same RTL: registers, outputs and macro inputs
+# Two netlists of the same RTL: registers, outputs and macro inputs. Where a function has few
+# sources in both, every combination of them is simulated, which makes the comparison exact;
+# the rest rests on the random states.
+
+EXACT_LIMIT = 22
+
+
+def enumeration(sources):
+    states = 1 << len(sources)
+    fixed = {}
+    for index, key in enumerate(sorted(sources)):
+        period = 1 << index
+        fixed[key] = int(("1" * period + "0" * period) * max(1, states // (2 * period)), 2) & ((1 << states) - 1)
+    return states, fixed
+
+
+def flop_support(circuit, name, memo):
+    kind, first, pins = circuit.flops[name]
+    if kind == "kit":
+        return circuit.support(first, EXACT_LIMIT, memo) if first else frozenset()
+    result = frozenset([f"reg:{name}"])
+    for pin in ("D", "E", "R"):
+        if pin in pins:
+            part = circuit.support(pins[pin], EXACT_LIMIT, memo)
+            if part is None:
+                return None
+            result |= part
+    return result
+
 
 def compare(design, reference, width, seed, report, limit=20):
     design_sim = Simulation(design, width, seed)
     reference_sim = Simulation(reference, width, seed)
+    design_memo = {}
+    reference_memo = {}
     faults = []
+
+    def agree(design_support, reference_support, evaluate):
+        if design_support is not None and reference_support is not None:
+            sources = design_support | reference_support
+            if len(sources) <= EXACT_LIMIT:
+                states, fixed = enumeration(sources)
+                exact = (Simulation(design, states, seed, fixed), Simulation(reference, states, seed, fixed))
+                return evaluate(*exact), True
+        return evaluate(design_sim, reference_sim), False
+
+    def tally(title, items, check):
+        failed = []
+        exact = 0
+        for item in items:
+            same, whole = check(item)
+            exact += whole
+            if not same:
+                failed.append(item)
+        report(f"{title}: {len(items) - len(failed)} agree ({exact} over every state of their sources), "
+               f"{len(failed)} differ")
+        for item in failed[:limit]:
+            report(f"  differs: {item}")
+        return failed
 
     shared = sorted(set(design.flops) & set(reference.flops))
     only_design = sorted(set(design.flops) - set(reference.flops))
@@ -478,28 +531,24 @@ def compare(design, reference, width, seed, report, limit=20):
         report(f"  in one netlist only: {name}")
     faults.extend(only_design + only_reference)
 
-    differing = [name for name in shared if design_sim.next_state(name) != reference_sim.next_state(name)]
-    report(f"next states: {len(shared) - len(differing)} agree, {len(differing)} differ")
-    for name in differing[:limit]:
-        report(f"  differs: {name}")
-    faults.extend(differing)
+    faults.extend(tally("next states", shared, lambda name: agree(
+        flop_support(design, name, design_memo), flop_support(reference, name, reference_memo),
+        lambda d, r: d.next_state(name) == r.next_state(name))))
 
     outputs = [bit for bit in reference.outputs if bit in design.outputs]
     missing = sorted(set(reference.outputs) ^ set(design.outputs))
-    output_faults = [bit for bit in outputs if design_sim.value(bit) != reference_sim.value(bit)]
-    report(f"outputs: {len(outputs) - len(output_faults)} agree, {len(output_faults)} differ, "
-           f"{len(missing)} in one netlist only")
-    for bit in (output_faults + missing)[:limit]:
-        report(f"  output: {bit}")
-    faults.extend(output_faults + missing)
+    if missing:
+        report(f"outputs in one netlist only: {', '.join(missing[:limit])}")
+    faults.extend(missing)
+    faults.extend(tally("outputs", outputs, lambda bit: agree(
+        design.support(bit, EXACT_LIMIT, design_memo), reference.support(bit, EXACT_LIMIT, reference_memo),
+        lambda d, r: d.value(bit) == r.value(bit))))
 
     pins = sorted(set(design.macro_inputs) & set(reference.macro_inputs))
-    pin_faults = [key for key in pins if design_sim.value(design.macro_inputs[key])
-                  != reference_sim.value(reference.macro_inputs[key])]
-    report(f"macro inputs: {len(pins) - len(pin_faults)} agree, {len(pin_faults)} differ")
-    for key in pin_faults[:limit]:
-        report(f"  macro input: {key}")
-    faults.extend(pin_faults)
+    faults.extend(tally("macro inputs", pins, lambda key: agree(
+        design.support(design.macro_inputs[key], EXACT_LIMIT, design_memo),
+        reference.support(reference.macro_inputs[key], EXACT_LIMIT, reference_memo),
+        lambda d, r: d.value(design.macro_inputs[key]) == r.value(reference.macro_inputs[key]))))
 
     for name, simulation in (("design", design_sim), ("reference", reference_sim)):
         if simulation.undriven:
