@@ -99,7 +99,7 @@ ECO_MATCH_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,L R SL, \
   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_2*.lib.gz)))
 ECO_MATCH = python3 eco/eco_match.py
 
-.PHONY: eco-revision eco-count-bad $(foreach name,$(ECO_CHAIN),eco-step-$(name))
+.PHONY: eco-revision eco-signoff eco-count-bad $(foreach name,$(ECO_CHAIN),eco-step-$(name))
 
 # Generic netlist of the RTL with the patches named applied, and the probe wires of a file
 # $(1) folder, $(2) patches, $(3) probe file or nothing
@@ -164,15 +164,45 @@ $(foreach index,$(shell seq $(words $(ECO_CHAIN))),$(eval $(call eco_step,$(word
 ECO_LAST = $(lastword $(ECO_CHAIN))
 ECO_RESULTS = $(ECO_REVISION)/orfs/results/asap7/coquille_rtr/base
 
-# GDS of the revision, merged from its DEF as the base's is
-$(ECO_REVISION)/final.gds: $(ECO_REVISION)/$(ECO_LAST)/$(ECO_LAST).odb
+# The revision: its layout, its sources with every patch of the chain, the netlist that synthesis
+# makes of them (sign-off proves the layout equal to it) and the GDS
+$(ECO_REVISION)/route.odb: $(ECO_REVISION)/$(ECO_LAST)/$(ECO_LAST).odb
+	cp $(ECO_REVISION)/$(ECO_LAST)/$(ECO_LAST).def $(ECO_REVISION)/route.def
+	cp $< $@
+
+$(ECO_REVISION)/src/design.json: $(foreach name,$(ECO_CHAIN),eco/$(name).patch)
+	rm -rf $(ECO_REVISION)/src
+	mkdir -p $(ECO_REVISION)/src
+	cd $(ECO_FROM) && cp -r $(ECO_SOURCES) $(ECO_REVISION)/src/
+	$(foreach name,$(ECO_CHAIN),patch -p1 --batch --no-backup-if-mismatch -d $(ECO_REVISION)/src < eco/$(name).patch &&) true
+
+$(ECO_REVISION)/design.json: $(ECO_REVISION)/src/design.json eco/eco_design.py
+	python3 eco/eco_design.py $(ECO_REVISION)/src $@
+
+$(ECO_REVISION)/synth.v: $(ECO_REVISION)/src/design.json
+	$(MAKE) --no-print-directory synth FLOW_BUILD=$(ECO_REVISION)/synth \
+	  RTL_FILES="$(call eco_rtl,$(ECO_REVISION)/src)"
+	cp $(ECO_REVISION)/synth/synth.v $@
+
+# GDS, merged from the DEF as the base's is
+$(ECO_REVISION)/final.gds: $(ECO_REVISION)/route.odb
 	mkdir -p $(ECO_RESULTS) $(ECO_REVISION)/logs
-	cp $(ECO_REVISION)/$(ECO_LAST)/$(ECO_LAST).def $(ECO_RESULTS)/6_final.def
+	cp $(ECO_REVISION)/route.def $(ECO_RESULTS)/6_final.def
 	rm -f $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds
 	$(ORFS) WORK_HOME=$(ECO_REVISION)/orfs LOG_DIR=$(ECO_REVISION)/logs do-gds
 	cp $(ECO_RESULTS)/6_final.gds $@
 
-eco-revision: $(foreach name,$(ECO_CHAIN),eco-step-$(name)) $(if $(filter 1,$(ECO_ROUTE)),$(ECO_REVISION)/final.gds)
+eco-revision: $(foreach name,$(ECO_CHAIN),eco-step-$(name)) $(ECO_REVISION)/route.odb $(ECO_REVISION)/design.json \
+  $(ECO_REVISION)/synth.v $(if $(filter 1,$(ECO_ROUTE)),$(ECO_REVISION)/final.gds)
+
+# sign-off of the revision, then the scan shift through every chain of its layout
+eco-signoff: eco-revision
+	@status=0; \
+	signoff run signoff/coquille_rtr_eco.toml -D eco=$(ECO_REVISION) -D flow=$(FLOW_BUILD) $(SIGNOFF_FLAGS) \
+	  --out $(SIGNOFF_OUT)/coquille_rtr_eco || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_DESIGN=$(ECO_REVISION)/route.odb SCAN_BUILD=$(ECO_REVISION)/scan || status=1; \
+	$(MAKE) --no-print-directory eco-count-bad || status=1; \
+	exit $$status
 
 # a layout with one in fifty of its cells moved, which the count must refuse
 eco-count-bad: $(ECO_REVISION)/$(firstword $(ECO_CHAIN))/$(firstword $(ECO_CHAIN)).odb
