@@ -11,7 +11,7 @@ set inputs [dict create reset_n [eco_pin_net [eco_register switch_alloc_reset] Q
 set outputs {}
 set granted_inverted {}
 set escape_inverted {}
-set loaded_inverted {}
+set loaded_nets {}
 
 for {set q 0} {$q < 7} {incr q} {
   # class masks between each output VC's credit flag and the allocator
@@ -35,15 +35,16 @@ for {set q 0} {$q < 7} {incr q} {
   for {set p 0} {$p < 7} {incr p} {
     set bit [expr {7 * $q + $p}]
     if {![info exists register_named(u_switch_alloc.output_after\[$bit\])]} {
-      lappend loaded_inverted 0
+      lappend loaded_nets ""
       continue
     }
     set pointer [eco_register "u_switch_alloc.output_after\[$bit\]"]
     if {$neighbour eq ""} {
       set neighbour $pointer
     }
-    lappend loaded_inverted [eco_complement [eco_pin_net $pointer D]]
+    eco_complement [eco_pin_net $pointer D]
     lassign [eco_take_pin $pointer D eco1] loaded next
+    lappend loaded_nets $loaded
     dict set inputs "pointer_n\[$bit\]" [eco_pin_net $pointer QN]
     dict set inputs "loaded_sense\[$bit\]" $loaded
     dict set outputs "pointer_next\[$bit\]" [list net $next]
@@ -57,9 +58,12 @@ for {set q 0} {$q < 7} {incr q} {
   }
 }
 
+eco_settle_swaps
+set loaded_inverted [lmap net $loaded_nets {expr {$net ne "" && [eco_turned $net]}}]
+
 eco_patch eco1 eco1_alternate_patch [list GRANTED_INVERTED [bits $granted_inverted] \
   ESCAPE_INVERTED [bits $escape_inverted] LOADED_INVERTED [bits $loaded_inverted]] $inputs $outputs
-puts "eco1: [llength $eco_added] cells added, [llength $eco_swapped] gates turned to their complement"
+puts "eco1: [llength $eco_added] cells added"
 
 eco_place
 eco_route eco1

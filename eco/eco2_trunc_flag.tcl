@@ -27,7 +27,7 @@ for {set bit 0} {$bit < 6} {incr bit} {
 }
 dict set inputs write_n [eco_pin_net [eco_register $slave.request_write] QN]
 
-set read_inverted {}
+set read_nets {}
 for {set p 0} {$p < 7} {incr p} {
   dict set inputs "write_data_n\[$p\]" [eco_pin_net [eco_register "$slave.request_write_data\[$p\]"] QN]
   for {set k 0} {$k < 2} {incr k} {
@@ -37,8 +37,9 @@ for {set p 0} {$p < 7} {incr p} {
 
   # The flags take the bank's gated clock leaf from the read data register of the same bit.
   set read [eco_register "$bank.read_data\[$p\]"]
-  lappend read_inverted [eco_complement [eco_pin_net $read D]]
+  eco_complement [eco_pin_net $read D]
   lassign [eco_take_pin $read D eco2] loaded next
+  lappend read_nets $loaded
   dict set inputs "read_sense\[$p\]" $loaded
   dict set outputs "read_next\[$p\]" [list net $next]
 
@@ -46,7 +47,6 @@ for {set p 0} {$p < 7} {incr p} {
   dict set inputs "flag_n\[$p\]" [eco_pin_net $flag QN]
   dict set outputs "flag_next\[$p\]" [list pin [$flag findITerm D]]
 }
-lappend parameters READ_INVERTED [bits $read_inverted]
 
 set flagged [eco_flop "$bank.trunc_flagged\$_SDFF_PP0_" [eco_register "$bank.read_data\[0\]"] 1]
 dict set outputs flagged_next [list pin [$flagged findITerm D]]
@@ -73,9 +73,9 @@ lappend parameters MASK_WRITE_INVERTED $inverted
 dict set inputs write_bit [eco_port_net "ahb_hwdata\[4\]"]
 
 set irq [eco_register $slave.irq_fault]
-lappend parameters IRQ_INVERTED [eco_complement [eco_pin_net $irq D]]
-lassign [eco_take_pin $irq D eco2] loaded next
-dict set inputs irq_sense $loaded
+eco_complement [eco_pin_net $irq D]
+lassign [eco_take_pin $irq D eco2] irq_loaded next
+dict set inputs irq_sense $irq_loaded
 dict set outputs irq_next [list net $next]
 
 # status read of bit 4, outside the response to a router access
@@ -90,8 +90,11 @@ set hrdata [eco_port_net "ahb_hrdata\[4\]"]
 dict set inputs hrdata_base [eco_take_net $hrdata eco2]
 dict set outputs hrdata [list net $hrdata]
 
+eco_settle_swaps
+lappend parameters READ_INVERTED [bits [lmap net $read_nets {eco_turned $net}]] IRQ_INVERTED [eco_turned $irq_loaded]
+
 eco_patch eco2 eco2_trunc_flag_patch $parameters $inputs $outputs
-puts "eco2: [llength $eco_added] cells added, [llength $eco_swapped] gates turned to their complement"
+puts "eco2: [llength $eco_added] cells added"
 
 eco_place
 eco_route eco2

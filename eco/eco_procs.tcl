@@ -3,7 +3,7 @@
 
 set eco_dir [file dirname [file normalize [info script]]]
 set eco_added {}
-set eco_swapped {}
+set eco_swapped [dict create]
 
 # Layout, and the probe table that eco_match.py wrote for it
 proc eco_load {} {
@@ -178,40 +178,79 @@ proc eco_take_pin {inst pin tag} {
 }
 
 # The complement of a single-load net's driving gate, so that a patch can read the net inverted
-# without an inverter: AND2 becomes NAND2, AO21 becomes AOI21 and so on. Returns 0 where the
-# driver has no complement in the kit or drives other loads.
+# without an inverter: AND2 becomes NAND2, AO21 becomes AOI21 and so on. The gate keeps its place
+# (eco_settle_swaps); where the kit has no complement, or the net has other loads, nothing changes.
 set eco_complements {AND2 NAND2 NAND2 AND2 AND3 NAND3 NAND3 AND3 OR2 NOR2 NOR2 OR2 OR3 NOR3 NOR3 OR3
   AO21 AOI21 AOI21 AO21 AO22 AOI22 AOI22 AO22 AO211 AOI211 AOI211 AO211 AO221 AOI221 AOI221 AO221
   OA21 OAI21 OAI21 OA21 OA22 OAI22 OAI22 OA22 XOR2 XNOR2 XNOR2 XOR2 BUF INV INV BUF}
 
-proc eco_complement {net} {
-  set driver ""
-  set loads 0
+proc eco_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } else {
-      incr loads
+      return [$iterm getInst]
     }
   }
-  if {$driver eq "" || $loads != 1 || [llength [$net getBTerms]]} {
-    return 0
+  return ""
+}
+
+proc eco_complement {net} {
+  set driver [eco_driver $net]
+  if {$driver eq "" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
+    return
   }
-  if {![regexp {^([A-Z]+[0-9]*)x[0-9a-z]+_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> family flavor]} {
-    return 0
-  }
-  if {![dict exists $::eco_complements $family]} {
-    return 0
+  set old [$driver getMaster]
+  if {![regexp {^([A-Z]+[0-9]*)x[0-9a-z]+_ASAP7_75t_(\w+)$} [$old getName] -> family flavor]
+      || ![dict exists $::eco_complements $family]} {
+    return
   }
   set other [dict get $::eco_complements $family]
   foreach size {x1 x2 x3 x4} {
     set master [$::db findMaster ${other}${size}_ASAP7_75t_$flavor]
     if {$master ne "NULL" && [$driver swapMaster $master]} {
-      lappend ::eco_swapped $driver
-      return 1
+      dict set ::eco_swapped $driver [list $old [$driver getLocation]]
+      return
     }
   }
-  return 0
+}
+
+# A turned gate that no longer fits where it stood is turned back, so that no cell of the start
+# layout moves; its net is then read through an inverter in the patch.
+proc eco_settle_swaps {} {
+  # A gate turned back may find its old place taken by a wider neighbour that stayed, so the
+  # legalization is repeated until no turned gate moves.
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set locked {}
+    foreach inst [$::block getInsts] {
+      if {![dict exists $::eco_swapped $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    set reverted 0
+    dict for {inst before} $::eco_swapped {
+      lassign $before master location
+      if {[$inst getLocation] ne $location} {
+        $inst swapMaster $master
+        $inst setLocation {*}$location
+        dict unset ::eco_swapped $inst
+        incr reverted
+      }
+    }
+    if {$reverted == 0} {
+      puts "[dict size $::eco_swapped] gates turned to their complement in place"
+      return
+    }
+  }
+  error "gates turned to their complement still move after $pass passes"
+}
+
+# 1 where a net is read inverted because its driver was turned
+proc eco_turned {net} {
+  return [dict exists $::eco_swapped [eco_driver $net]]
 }
 
 # A new register by its RTL name, on the clock leaf of a neighbouring register. A scan flop joins
@@ -371,10 +410,10 @@ proc eco_place {} {
     error "[llength $pending] new cells connect to nothing placed, such as [[lindex $pending 0] getName]"
   }
 
-  # Unchanged cells are locked, so that only new and swapped cells are legalized.
+  # Every cell of the start layout is locked, so that only new cells are legalized.
   set locked {}
   foreach inst [$::block getInsts] {
-    if {$inst ni $::eco_added && $inst ni $::eco_swapped && [$inst getPlacementStatus] eq "PLACED"} {
+    if {$inst ni $::eco_added && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
