@@ -127,28 +127,85 @@ last clear.
 Applying the ECOs to the base database
 --------------------------------------
 
-Each ECO will be a script on the routed base database. It inserts the new cells near
-the logic they join, connects them, legalizes them with the least displacement and
-repairs the routing around them. The new flops of the first ECO take the router clock
-leaf of the switch allocator's pointer flops. The flags of the second take the
-register bank's gated clock, and its synchronizer and mask bit the fabric clock leaf
-of the AHB slave. Every new flop joins an existing scan chain of its own clock, the
-fabric flops the fabric chain. Each ECO has its own sign-off configuration with the
-limits of the base, a ``[frozen]`` table for the macros, pins and clock tree, and its
-own make targets.
+The ECO revision carries both changes and is built on the routed base database by one
+script per ECO, ECO 1 first and ECO 2 on its result (``make eco-revision``). Synthesis
+is not run again on the block. Each step goes like this:
 
-Both patches were synthesized once against the base netlist (*E01 ECO trial
-synthesis*). Any change of logic re-maps the whole flat block, so a new netlist moves
-by a few hundred cells either way and cannot show whether an ECO stays within 150
-cells. The count that is judged is that of the database script.
+1. The nets that the ECO joins are found. Register names survive synthesis, so flops are
+   found by name. Combinational wires of the RTL (an output's grant, the register
+   bank's access strobe) are not, and ``eco/eco_match.py`` finds them by simulating the
+   layout's netlist against a generic netlist of the RTL it was built from, with every
+   register, input and macro output given the same values in both. Before any match is
+   taken, every next state, output and macro input of the two netlists must agree. A wire
+   that depends on at most 20 sources is matched over every combination of them; the
+   others over 4,096 random states. A wire that no single net carries is sought as the
+   AND or OR of two nets, and the script then adds that gate.
+2. The ECO's logic is written as a module whose ports are the found nets, and its gates
+   are copied into the database between them. ECO 1 (``eco/eco1_alternate_patch.v``) is
+   drawn in the kit's cells, 16 gates an output, so that its size is known before it
+   runs. ECO 2 (``eco/eco2_trunc_flag_patch.v``) is RTL that yosys and ABC map with the
+   flow's cells and restrictions. Where a patch reads a register's next state, the base
+   gate that drives it is turned to its complement (AND2 to NAND2, AO21 to AOI21) if it
+   still fits where it stands, which saves an inverter.
+3. New flops are named as the patched RTL names them. Each takes the clock net of the
+   neighbouring register that the table below gives, which is a leaf of the base's tree,
+   and joins that register's scan chain right after it. The two synchronizer stages of
+   ECO 2 stay out of the chains, as the flow keeps every synchronizer stage out.
+4. Every cell of the start layout is locked, the new cells are placed at the mean
+   position of what they connect to and legalized, and the changed nets are routed
+   incrementally, with the wires removed first on every net whose pins changed. Fill is
+   placed again and the DEF, the database and the GDS are written.
+5. The changed layout is checked against the RTL with its patches by the same simulation,
+   and counted against its start layout by ``eco/eco_count.tcl``: cells added (at most
+   150), instances moved (at most 1%), and each new flop with its clock net and chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - new registers
+     - clock
+     - neighbour (leaf and chain)
+   * - ``u_switch_alloc.contested[q]``, ``escape_last[q]``
+     - router
+     - the first pointer flop of output q (``output_after``)
+   * - ``u_ahb_regs.u_bank.trunc_flag[p]``, ``trunc_flagged``
+     - bank's gated clock
+     - the bank's read data flop of bit p (bit 0 for ``trunc_flagged``)
+   * - ``u_ahb_regs.u_slave.irq_mask[4]``
+     - fabric
+     - ``irq_mask[3]`` (fabric chain)
+   * - ``u_ahb_regs.u_slave.u_trunc_sync`` stages
+     - fabric
+     - ``irq_mask[3]`` (no chain)
+
+ECO 1 masks the allocator's view of each output VC's credit flag, so the gate goes
+between the credit flop and its loads. A credit flop's output also carries a scan chain
+link, which stays on the flop, so the chain does not pass through the mask.
+
+The revision has its own sign-off configuration (``signoff/coquille_rtr_eco.toml``)
+with the limits of the base. Its equivalence runs against the patched RTL synthesized
+with the flow's settings, and its ``[frozen]`` table keeps the base's placement, pins,
+outline and clock tree. The new cells, the new registers (new sinks on existing leaves)
+and the fill are its only exceptions.
+
+Both patches were also synthesized as whole netlists against the base netlist (*E01 ECO
+trial synthesis*). Any change of logic re-maps the whole flat block, so a new netlist
+moves by a few hundred cells either way and cannot show whether an ECO stays within 150
+cells. The count that is judged is that of the database script. On a placed study
+layout the scripts added 139 cells for ECO 1 and 81 for ECO 2 and moved none (*E02
+database ECOs on the study layout*).
 
 Open items
 ----------
 
-* The database scripts, the ECO sign-off configurations and their ``[frozen]``
-  tables are not written, because the base is not routed yet.
-* The patched RTL has been run through the bench only. Gate-level simulation,
-  equivalence of the changed database with the patched RTL, coverage and mutation
-  of the new logic have not been run.
+* The scripts have run on a placed study layout only. Routing, fill, GDS and timing of
+  the revision wait for the routed base.
+* ECO 1 comes within 11 cells of the limit. Each grant that the base does not carry in
+  the sense the patch needs, and each pointer gate that cannot be turned in place, costs
+  one more cell.
+* The patched RTL has been run through the bench only. Gate-level simulation, sign-off's
+  equivalence of the changed database with the patched RTL, coverage and mutation of
+  the new logic have not been run. The simulation check of the scripts compares the
+  flag read path of ECO 2 and the new flops of ECO 1 over random states only.
 * The pod architects have not approved the first ECO, and its two differences from an
   exact alternation have not been tried in their fairness simulations.

@@ -60,9 +60,11 @@ for {set q 0} {$q < 7} {incr q} {
 
 eco_settle_swaps
 set loaded_inverted [lmap net $loaded_nets {expr {$net ne "" && [eco_turned $net]}}]
+set present [lmap net $loaded_nets {expr {$net ne ""}}]
 
 eco_patch eco1 eco1_alternate_patch [list GRANTED_INVERTED [bits $granted_inverted] \
-  ESCAPE_INVERTED [bits $escape_inverted] LOADED_INVERTED [bits $loaded_inverted]] $inputs $outputs
+  ESCAPE_INVERTED [bits $escape_inverted] POINTER_PRESENT [bits $present] \
+  LOADED_INVERTED [bits $loaded_inverted]] $inputs $outputs
 puts "eco1: [llength $eco_added] cells added"
 
 eco_place

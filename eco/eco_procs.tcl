@@ -301,8 +301,12 @@ proc eco_patch {tag top parameters inputs outputs} {
   set text [string map {"\\\n" " "} [read $channel]]
   close $channel
   set gates {}
+  set ports {}
   foreach line [split $text \n] {
     switch -- [lindex $line 0] {
+      .inputs - .outputs {
+        lappend ports {*}[lrange $line 1 end]
+      }
       .subckt {
         lappend gates [lrange $line 1 end]
       }
@@ -364,7 +368,7 @@ proc eco_patch {tag top parameters inputs outputs} {
     foreach pin [lrange $gate 1 end] {
       lassign [split $pin =] mterm port
       if {![dict exists $nets $port]} {
-        if {[string match {*\[*} $port] || ![string match {$*} $port]} {
+        if {$port in $ports} {
           error "patch port $port is not bound"
         }
         dict set nets $port [odb::dbNet_create $::block "${tag}_net_[dict size $nets]"]

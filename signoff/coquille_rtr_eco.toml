@@ -42,15 +42,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after synthesis by the flow's own script, and the ECOs' new flops join them"
 
-# The macros, pins, outline and clock tree are the base's. The exceptions are the cells that the
-# ECOs add and the fill that is placed again around them.
+# The macros, pins, outline and clock tree are the base's. The new gates change none of these
+# (added cells are no change of placement), so the exceptions are the new registers, which are
+# new sinks of the tree, and the fill that is placed again around the new cells.
 [frozen]
 start = "$flow/route.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "eco1_*",
-  "eco2_*",
-  "probe_*",
   "u_switch_alloc.contested*",
   "u_switch_alloc.escape_last*",
   "u_ahb_regs.u_bank.trunc_flag*",
@@ -58,10 +56,10 @@ except = [
   "u_ahb_regs.u_slave.u_trunc_sync.*",
   "FILLER_*",
 ]
-reason = """eco1_* and eco2_* are the gates of each ECO's patch and probe_* a gate that joins two base nets \
-into a wire that the ECO reads; contested and escape_last (ECO 1) and trunc_flag, trunc_flagged, irq_mask[4] \
-and the two trunc_sync stages (ECO 2) are the new registers, new sinks on existing clock leaves; FILLER_* is \
-the fill, removed before the new cells are placed and put back after routing"""
+reason = """contested and escape_last (ECO 1), and trunc_flag, trunc_flagged, irq_mask[4] and the two \
+trunc_sync stages (ECO 2) are the new registers, each a new sink on the existing clock leaf of its \
+neighbouring register; FILLER_* is the fill, which the ECOs remove before placing their cells and \
+put back after routing"""
 
 # Boundary of the ports that the specification gives no budget, and of the shift mode,
 # as the constraints set them. Drivers and loads hold for every port in both modes.
