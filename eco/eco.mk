@@ -125,7 +125,8 @@ $(ECO_REVISION)/$(1)/start.odb: $(2)
 $(ECO_REVISION)/$(1)/start.v: $(ECO_REVISION)/$(1)/start.odb
 	ECO_DESIGN=$$< ECO_NETLIST=$$@ $(ECO_OPENROAD) eco/eco_netlist.tcl > $$@.log
 
-$(ECO_REVISION)/$(1)/probe/reference.v: eco/$(1).probes eco/eco_match.py eco/eco_reference.tcl eco/eco_keep.tcl
+$(ECO_REVISION)/$(1)/probe/reference.v: eco/$(1).probes eco/eco_match.py eco/eco_reference.tcl eco/eco_keep.tcl \
+  $(wildcard $(ECO_FROM)/rtl/*.sv) $(foreach patch,$(3),eco/$(patch).patch)
 	$(call eco_reference,$(ECO_REVISION)/$(1)/probe,$(3),eco/$(1).probes)
 
 $(ECO_REVISION)/$(1)/find.probes: $(ECO_REVISION)/$(1)/start.v $(ECO_REVISION)/$(1)/probe/reference.v
@@ -140,7 +141,7 @@ $(ECO_REVISION)/$(1)/$(1).odb: $(ECO_REVISION)/$(1)/start.odb $(ECO_REVISION)/$(
 	  ECO_ROUTE=$(ECO_ROUTE)
 
 # the changed layout against the RTL with this step's patch, and the count against its start
-$(ECO_REVISION)/$(1)/check.txt: $(ECO_REVISION)/$(1)/$(1).odb
+$(ECO_REVISION)/$(1)/check.txt: $(ECO_REVISION)/$(1)/$(1).odb eco/$(1).patch
 	ECO_DESIGN=$$< ECO_NETLIST=$(ECO_REVISION)/$(1)/$(1).v $(ECO_OPENROAD) eco/eco_netlist.tcl > $(ECO_REVISION)/$(1)/netlist.log
 	$(call eco_reference,$(ECO_REVISION)/$(1)/check,$(3) $(1),)
 	$(ECO_MATCH) check $(ECO_REVISION)/$(1)/$(1).v $(ECO_REVISION)/$(1)/check/reference.v \

@@ -1,13 +1,7 @@
-// Logic that ECO 1 adds between nets of the base layout, as eco1_alternate.patch defines it,
-// drawn in the kit's cells so that its size is known before it runs: 16 gates an output, one
-// more for each grant found in the opposite sense, and one more for each pointer bit whose next
-// state could not be read inverted (plus one for the output). With two flops an output that is
-// 126 cells at best, against the limit of 150.
-//
-// Each input is a net that the database script found: a register's QN, the next state that the
-// base gives a pointer flop, or an allocator wire that eco_match.py traced. A wire found with the
-// opposite sense costs one inverter. A next state whose driving gate was turned to its
-// complement is read inverted for free; otherwise it costs two gates instead of one.
+// ECO 1's logic between nets of the base layout, drawn in the kit's cells so that its size is
+// known before it runs: 16 gates an output, one more for each grant found in the opposite
+// sense, and one more for each pointer bit whose next state cannot be read inverted (and one
+// for the output). The parameters say which inputs the database script found inverted.
 module eco1_alternate_patch #(
   parameter [6:0]  GRANTED_INVERTED = 7'b0,
   parameter [6:0]  ESCAPE_INVERTED = 7'b0,

@@ -1,7 +1,6 @@
-// Logic that ECO 2 adds between nets of the base layout, as eco2_trunc_flag.patch defines it.
-// Inputs are nets that the database script found (a register's QN, a base next state or a
-// traced wire); a wire found with the opposite sense, or a next state whose driver was turned
-// to its complement, is marked in the parameters.
+// ECO 2's logic between nets of the base layout, mapped to the kit's cells by eco/eco_patch.tcl.
+// Inputs are a register's QN, a base next state or a traced wire, and the parameters say which
+// of them the database script found inverted.
 module eco2_trunc_flag_patch #(
   parameter       ACCESS_INVERTED = 1'b0,
   parameter       RESPOND_INVERTED = 1'b0,

@@ -1,7 +1,5 @@
-# Cells that an ECO added and placed instances that it moved, against the layout it started from,
-# and each new flop with its clock leaf and scan chain
-# openroad -exit eco/eco_count.tcl, with ECO_START, ECO_DESIGN, ECO_REPORT, ECO_CELL_LIMIT and
-# ECO_MOVE_PERCENT set
+# Cells added and instances moved by an ECO against its start layout, and its new flops
+# openroad -exit eco/eco_count.tcl, with ECO_START, ECO_DESIGN, ECO_REPORT, ECO_CELL_LIMIT, ECO_MOVE_PERCENT
 
 proc open_block {path} {
   set db [odb::dbDatabase_create]

@@ -1,16 +1,5 @@
 #!/usr/bin/env python3
-"""Random-state simulation of a gate netlist against a generic netlist of the RTL
-
-Both netlists are simulated with the same random values on every register, input port and
-macro output, matched by name, many states at once. Registers keep their names through
-synthesis and layout, so their next states, the output ports and the macro inputs must agree
-wherever the netlists implement the same RTL.
-
-  find   the database nets that carry wires of the RTL (kept in the reference), for an ECO
-         script that must join existing logic whose gate and net names synthesis chose
-  check  every next state, output and macro input of a changed database against the
-         patched RTL, as a quick screen ahead of sign-off's equivalence proof
-"""
+"""Nets of a layout that carry wires of its RTL, and a layout checked against its RTL, by simulation"""
 
 import argparse
 import gzip

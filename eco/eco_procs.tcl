@@ -1,5 +1,4 @@
-# Shared steps of the database ECOs: finding objects, adding the mapped patch, flops, scan,
-# placement and incremental routing
+# Shared steps of the database ECOs
 
 set eco_dir [file dirname [file normalize [info script]]]
 set eco_added {}
@@ -207,7 +206,7 @@ proc eco_complement {net} {
   foreach size {x1 x2 x3 x4} {
     set master [$::db findMaster ${other}${size}_ASAP7_75t_$flavor]
     if {$master ne "NULL" && [$driver swapMaster $master]} {
-      dict set ::eco_swapped $driver [list $old [$driver getLocation]]
+      dict set ::eco_swapped $driver [list $old [$driver getLocation] [$driver getOrient]]
       return
     }
   }
@@ -232,9 +231,11 @@ proc eco_settle_swaps {} {
     }
     set reverted 0
     dict for {inst before} $::eco_swapped {
-      lassign $before master location
-      if {[$inst getLocation] ne $location} {
+      lassign $before master location orient
+      if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+        # the orient first: setting it moves the cell's box about its origin
         $inst swapMaster $master
+        $inst setOrient $orient
         $inst setLocation {*}$location
         dict unset ::eco_swapped $inst
         incr reverted
@@ -427,6 +428,13 @@ proc eco_place {} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+  foreach inst $locked {
+    set name [$inst getName]
+    lassign $::place_before($name) master location orient
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+      error "$name of the start layout moved"
+    }
+  }
 }
 
 # Wires go on every net whose pins changed or whose cells moved, then the changed nets are routed

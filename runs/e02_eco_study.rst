@@ -74,11 +74,32 @@ The scan shift simulation of the layout with both ECOs passed through all 16 cha
 with 108). The count refused a copy of the ECO 1 layout with one in fifty cells moved
 by a site: 1,721 instances moved, over the 928 allowed.
 
+ECO 1 on an earlier routed layout
+---------------------------------
+
+The base's build folder still held a routed layout from before the wire stage, with a
+clock tree and fill. Its netlist agreed with the study RTL on every register, output and
+macro input. ECO 1 ran on it with incremental global routing, under a test wrapper (kept in the build
+folder, not in the project) that replaced ``detailed_route`` with a message, since no
+detailed routing may be started on this machine for a trial. It found all 14 probe bits
+again (``out_granted_vc[7]`` once more as the NAND of two nets), turned 34 of the 42
+pointer gates in place, added 144 cells (129 patch gates, the NAND and 14 flops) and moved
+no instance. Each new flop took a leaf of the tree, such as
+``clknet_leaf_221_clk_router_regs`` for the flops of outputs 5 and 6. Wires were removed
+on 197 of the 341 changed nets, and global routing ended with congestion (GRT-0115), which
+was not compared with the base's. Fill went back in with 129,583 cells, 41 fewer than the
+base's 129,624.
+
+A turned gate that the legalizer only flipped was turned back with its orientation set
+after its place, and ODB then moved its box onto the row below, over a repair buffer
+(DPL-0033). The orientation is now set first, and the script stops if any cell of the
+start layout has moved.
+
 Not done
 --------
 
-* Incremental routing, fill, GDS and the timing of the changed layout were not run,
-  and the clock nets were not yet leaves of a tree.
+* Detailed routing, GDS and the timing of a changed layout were not run, so router
+  violations and slack before and after are still unknown.
 * The check is a simulation, not a proof: 4,048 of 11,501 next states were compared
   over every state of their sources, among them the flags, the mask bit and the
   interrupt, but the flags' read path and ECO 1's new flops over 4,096 random states,
