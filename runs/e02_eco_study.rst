@@ -69,10 +69,15 @@ Each new flop, with its clock net and its place in a chain (``count.txt``):
    u_ahb_regs.u_slave.u_trunc_sync.first_stage$_DFF_P_: leaf clk_fabric, none, a synchronizer stage
    u_ahb_regs.u_slave.irq_mask\[4\]$_SDFFE_PP0P_: leaf clk_fabric, chain 15, flop 103 from scan_in
 
+The sign-off command's ``frozen`` check on the revision (``--only frozen``, with the study
+layout as the start) passed on ports, pins, pin order, outline, placement and clock tree,
+the 25 new registers being its only changes. It failed on its one exception that matched
+nothing, ``FILLER_*``, since the placed layout has no fill yet.
+
 The scan shift simulation of the layout with both ECOs passed through all 16 chains
 (11,473 scan flops, chain 9 with 763 flops, chain 10 with 772 and the fabric chain
 with 108). The count refused a copy of the ECO 1 layout with one in fifty cells moved
-by a site: 1,721 instances moved, over the 928 allowed.
+by a site: 1,715 instances moved, over the 928 allowed.
 
 ECO 1 on an earlier routed layout
 ---------------------------------
