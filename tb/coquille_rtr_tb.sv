@@ -21,13 +21,13 @@ module coquille_rtr_tb;
   localparam logic [11:0] REG_IRQ_STATUS = 12'h0F0;
   localparam logic [11:0] REG_IRQ_MASK = 12'h0F4;
 
+  // reserved head bit, in which the re-inject store keeps a packet's phase
+  localparam int REINJECT_PHASE_BIT = 31;
+
   localparam logic [31:0] IRQ_FAULT_ADDED = 32'h1;
   localparam logic [31:0] IRQ_OVERFLOW = 32'h2;
   localparam logic [31:0] IRQ_DROP = 32'h4;
   localparam logic [31:0] IRQ_CUT = 32'h8;
-
-  // reserved head bit, in which the re-inject store keeps a packet's phase
-  localparam int REINJECT_PHASE_BIT = 31;
 
   // Clocks and resets
 
