@@ -239,5 +239,5 @@ Found by the bench
      - A repeated lookup gives way to an arriving head, and the port holds back its
        credits until the lookup gets the table, so the neighbour runs out of credits
        and leaves a cycle free.
-     - bench ``test=bringup`` (displaced lookup: 27 and 24 flit cycles lost once, with
-       one and two VCs streaming)
+     - bench ``test=bringup`` (displaced lookup on every port: 27 and 24 flit cycles
+       lost once, with one and two VCs streaming)

@@ -2680,11 +2680,11 @@ module coquille_rtr_tb;
                                    data_cycles, idle_cycles));
       drain(3000);
     end
-    displaced_lookup();
 
     for (int port = 0; port < PORT_COUNT; port++)
       stored_routes(port);
     stored_escape_routes();
+    displaced_lookup();
 
     // accesses that must end with ERROR and change nothing, and addresses that hold nothing
     ahb_access(1, REG_NODE, 32'h0000_0ABC, 3'd1, 0, unused, error_response, aborted, data_cycles);
@@ -2705,61 +2705,77 @@ module coquille_rtr_tb;
     finish_run();
   endtask
 
-  // A table access displaces one lookup under single-flit streams on xn, first on one VC, then on
+  // A table access displaces one lookup under single-flit streams through one port, on one VC or on
   // two VCs taking turns. The displaced head is looked up again and the port may lose cycles meanwhile,
   // but the loss must end: the second half of the window after the access runs at one flit per cycle.
+  // The repeated lookup is every port's own, so the two-VC case runs on each port.
   localparam int DISPLACED_LOOKUP_LOSS = 40;
 
-  function automatic longint displaced_stream_flits();
-    return board.data_flits_out[PORT_XP] + board.data_flits_out[PORT_YP];
+  task automatic displaced_lookup_on(input int port, input int streams, input int window);
+    int outputs[$];
+    longint start_cycle;
+    longint start_flits;
+    longint half_flits;
+    int lost;
+    int late_lost;
+    int word;
+    logic [63:0] data;
+    int data_cycles;
+
+    for (int out_port = 0; out_port < PORT_COUNT; out_port++)
+      if (out_port != port && output_is_legal(port, out_port) && outputs.size() < 2)
+        outputs.push_back(out_port);
+    for (int index = 0; index < window + 600; index++)
+      void'(send_toward(port, index % streams, outputs[index % streams], 1));
+    step(300);
+    start_flits = displaced_stream_flits(outputs);
+    step(200);
+    if (displaced_stream_flits(outputs) - start_flits != 200)
+      bench_log::error($sformatf("test setup: the single-flit stream on %s does not run at one flit per cycle",
+                                 port_name(port)));
+
+    start_cycle = cycle;
+    start_flits = displaced_stream_flits(outputs);
+    word = random.range(0, 255);
+    read_table_word(port, word, data, data_cycles);
+    if (data != model.table_word(port, word))
+      bench_log::error($sformatf("table word 0x%02h of %s reads 0x%016h under a stream", word, port_name(port), data));
+    while (cycle < start_cycle + window / 2)
+      step(1);
+    half_flits = displaced_stream_flits(outputs);
+    step(window / 2);
+    lost = int'(window - (displaced_stream_flits(outputs) - start_flits));
+    late_lost = int'(window / 2 - (displaced_stream_flits(outputs) - half_flits));
+    bench_log::note($sformatf("%0d single-flit streams on %s: a displaced lookup costs %0d flit cycles, %0d of them in the second %0d",
+                              streams, port_name(port), lost, late_lost, window / 2));
+    if (late_lost > 0)
+      bench_log::error($sformatf("%0d streams on %s still lose %0d flit cycles in the second %0d cycles after a table access",
+                                 streams, port_name(port), late_lost, window / 2));
+    if (lost > DISPLACED_LOOKUP_LOSS)
+      bench_log::error($sformatf("a displaced lookup under %0d streams on %s costs %0d flit cycles, the limit is %0d",
+                                 streams, port_name(port), lost, DISPLACED_LOOKUP_LOSS));
+    if (neighbours[port].queued() == 0)
+      bench_log::error($sformatf("test setup: the stream on %s ends inside the window", port_name(port)));
+
+    // the next stream's outputs must not count this one's last flits
+    for (int waited = 0; waited < 2000 && neighbours[port].queued() > 0; waited++)
+      step(1);
+    step(60);
+  endtask
+
+  function automatic longint displaced_stream_flits(int outputs[$]);
+    longint flits;
+    flits = 0;
+    foreach (outputs[index])
+      flits += board.data_flits_out[outputs[index]];
+    return flits;
   endfunction
 
   task automatic displaced_lookup();
-    for (int streams = 1; streams <= 2; streams++) begin
-      longint start_cycle;
-      longint start_flits;
-      longint half_flits;
-      int lost;
-      int late_lost;
-      int word;
-      logic [63:0] data;
-      int data_cycles;
-
-      for (int index = 0; index < 3400; index++)
-        if (streams == 2 && index % 2 == 1)
-          void'(send_toward(PORT_XN, 1, PORT_YP, 1));
-        else
-          void'(send_toward(PORT_XN, 0, PORT_XP, 1));
-      step(300);
-      start_flits = displaced_stream_flits();
-      step(200);
-      if (displaced_stream_flits() - start_flits != 200)
-        bench_log::error("test setup: the single-flit stream on xn does not run at one flit per cycle");
-
-      start_cycle = cycle;
-      start_flits = displaced_stream_flits();
-      word = random.range(0, 255);
-      read_table_word(PORT_XN, word, data, data_cycles);
-      if (data != model.table_word(PORT_XN, word))
-        bench_log::error($sformatf("table word 0x%02h of xn reads 0x%016h under a stream", word, data));
-      while (cycle < start_cycle + 1000)
-        step(1);
-      half_flits = displaced_stream_flits();
-      step(1000);
-      lost = int'(2000 - (displaced_stream_flits() - start_flits));
-      late_lost = int'(1000 - (displaced_stream_flits() - half_flits));
-      bench_log::note($sformatf("%0d single-flit streams on xn: a displaced lookup costs %0d flit cycles, %0d of them in the second 1000",
-                                streams, lost, late_lost));
-      if (late_lost > 0)
-        bench_log::error($sformatf("%0d streams on xn still lose %0d flit cycles in the second 1000 cycles after a table access",
-                                   streams, late_lost));
-      if (lost > DISPLACED_LOOKUP_LOSS)
-        bench_log::error($sformatf("a displaced lookup under %0d streams on xn costs %0d flit cycles, the limit is %0d",
-                                   streams, lost, DISPLACED_LOOKUP_LOSS));
-      if (neighbours[PORT_XN].queued() == 0)
-        bench_log::error("test setup: the stream on xn ends inside the window");
-      drain(4000);
-    end
+    displaced_lookup_on(PORT_XN, 1, 1000);
+    for (int port = 0; port < PORT_COUNT; port++)
+      displaced_lookup_on(port, 2, 1000);
+    drain(4000);
   endtask
 
   task automatic run_displaced_lookup();
