@@ -234,7 +234,7 @@ Found by the bench
      - serious
      - Single-flit streams on xn VC 0 and VC 1 and one TABLE_CMD read of xn's table. The
        access displaced one lookup, and each repeated lookup then displaced the lookup
-       of the head arriving with it, so the port lost 22 of every 1000 cycles for as
+       of the head arriving with it, so the port lost 10 of every 500 cycles for as
        long as the streams lasted.
      - A repeated lookup gives way to an arriving head, and the port holds back its
        credits until the lookup gets the table, so the neighbour runs out of credits

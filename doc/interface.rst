@@ -185,7 +185,7 @@ carried unchanged, and so is bit 31 except in a re-injected head.
      - set in a truncation mark
    * - 31
      - reserved
-     - sent as 0. The router never reads it from a link. The re-inject store keeps a
+     - sent as 0. The router never reads it from its pins. The re-inject store keeps a
        packet's routing phase here, so a re-injected head leaves with bit 31 clear
        whatever it arrived with.
    * - 43:32
@@ -328,7 +328,7 @@ or it enters the fault list), packets are handled as follows.
 
 Each cut is counted in ``TRUNC_COUNT`` of the port on which the packet arrived. A
 re-injected packet arrives again on the local port, so a cut after its re-injection
-counts in ``TRUNC_COUNT[6]`` and not at the port by which it first came in.
+counts in ``TRUNC_COUNT[6]`` (``loc``), not at the port by which it first came in.
 
 Routing
 -------
@@ -360,8 +360,8 @@ A packet in its positive phase whose destination lies in the negative direction 
 some dimension is dropped, even when a positive hop would bring it closer, because
 negative-first routing never turns from a positive direction to a negative one. A
 neighbour that routes by these rules never sends such a packet. A packet with no hop
-is dropped, counted in ``DROP_COUNT`` and signalled by the interrupt (IRQ_STATUS[2]). A packet whose table entry
-is 7 is dropped the same way. A flooded link-down flit whose leave port is no longer
+is dropped, counted in ``DROP_COUNT`` and signalled by the interrupt (IRQ_STATUS[2]).
+A packet whose table entry is 7 is dropped the same way. A flooded link-down flit whose leave port is no longer
 usable when it is routed is dropped without being counted. Usable means the link is up, enabled, brought up and
 not in the fault list. A packet for this node always leaves on the local port.
 

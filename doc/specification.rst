@@ -127,14 +127,15 @@ A head that arrives in that cycle keeps the table, and the repeated lookup tries
 again. Under single-flit packets the table is needed in every cycle, so a repeated
 lookup that took it would displace the next head's lookup, which would then need a
 repeated lookup of its own, and so on for as long as the stream lasts (with two VCs
-streaming, the frozen RTL lost 22 of every 1000 cycles this way in ``test=bringup``).
+streaming, the RTL before this change lost 10 of every 500 cycles this way on each
+port in ``test=bringup``).
 Instead, once a repeated lookup has given way, the port holds back its credits until
 the lookup gets the table. The neighbour then runs out of credits, a cycle comes
 with no head, and the chain ends. The hold also keeps a stream of new heads on
 another VC from starving the repeated lookup.
 
-Under a single-flit packet in every cycle, one displaced lookup costs the port at
-most 40 flit cycles. When the displaced head's VC is the only one streaming, the
+With a single-flit packet arriving in every cycle, one displaced lookup costs the
+port at most 40 flit cycles. When the displaced head's VC is the only one streaming, the
 table is free only once that VC is full, which takes at most its 24 slots, and the
 repeated lookup and the VC allocation take about six cycles more. The bench run
 ``test=bringup`` measures 27 flit cycles with one VC streaming and 24 with two, on
