@@ -18,7 +18,9 @@ the free centre.
 
 ## Targets and results
 
-The RTL is frozen at commit 84f768e (83,183 cells after synthesis). The layout figures
+The RTL is frozen at commit 84f768e (83,183 cells after synthesis), with one change since:
+the input port's credit hold for a repeated lookup (review row W1), which no layout run has
+taken in yet. The layout figures
 come from run r09, built from an empty build folder with the flow of commit fa7aa55 (the
 flow has changed since, see the open items) and
 judged by whole `signoff run`s on its GDS (recorded in `runs/signoff.csv`). The last one
@@ -72,6 +74,13 @@ Closed:
   insertion and spread, scan shift simulation through every chain, and the
   floorplan and scan check; each refuses a broken case (`make own-signoff`).
 - RTL freeze is declared at commit 84f768e.
+- The four weaknesses that the bench had found are settled. Head bit 31 is reserved
+  for the re-inject store, a cut of a re-injected packet counts on the local port, and
+  a positive-phase escape packet that needs a negative hop is dropped and counted; the
+  interface says so and the bench checks each (`test=cut_output` and `test=deadlock`).
+  A repeated lookup no longer displaces the next head's lookup, so one displaced lookup
+  costs a port at most 40 flit cycles (27 measured in `test=bringup`) instead of 2% for
+  as long as a single-flit stream on two VCs lasts.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -100,13 +109,11 @@ Open, each with its figure in `signoff/pending`:
 - Cells: 83,161 after synthesis against the plan's estimate of about 50,000 (the ceiling
   of sign-off is 100,000).
 - The database ECO scripts and the ECO sign-off configuration are not written.
-- Known weaknesses found by the bench: the re-inject store carries a packet's phase
-  in head bit 31, which the interface does not reserve; after one displaced lookup, a
-  continuous single-flit stream on one VC can keep repeating lookups; which port's
-  TRUNC_COUNT counts a cut of a re-injected packet is not settled, and the bench
-  accepts either; a positive-phase escape packet that needs a negative hop is
-  dropped.
 - Mutant survivors: the re-inject RAM's clock inverted and its gate enable stuck at 1.
+  Neither changes a pin in zero-delay simulation: the store never reads in a cycle
+  whose read data is taken, and no register behind the gate changes while its enable
+  is low. The bars are met with both left standing.
+- The input port change of W1 is neither synthesized nor placed yet.
 - The first ECO patch keeps two flops per output and can delay the first escape grant
   by up to two regular grants; the pod architects have not approved the change.
 - The review's B1 trunk on M7 with double width and spacing is not applied: the trunk
