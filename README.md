@@ -19,7 +19,7 @@ the free centre.
 ## Targets and results
 
 The RTL is frozen at commit 84f768e (83,183 cells after synthesis), with one change since:
-the input port's credit hold for a repeated lookup (review row W1), which no layout run has
+the input port's credit hold for a repeated lookup (review row T1), which no layout run has
 taken in yet. The layout figures
 come from run r09, built from an empty build folder with the flow of commit fa7aa55 (the
 flow has changed since, see the open items) and
