@@ -40,13 +40,10 @@ if {$grt_repair} {
   repair_design
   set ::sta_crpr_enabled 0
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 30 -skip_last_gasp
-  # Hold on the routes, input ports included: their budgets move by the slow corner's mean
-  # here, which is later than the fast corner's, so the fast corner's input paths (repaired in
-  # the hold stage) get no padding they don't need. Output hold stays with the hold stage.
+  # Hold is not repaired here. On global-route parasitics each hold buffer re-routed and
+  # re-timed its nets, and neither r11 nor r14 finished a single pass in ten minutes; the
+  # cts and hold stages repair hold before, and the routed ECO round after.
   set ::sta_crpr_enabled 1
-  set_false_path -hold -to [all_outputs]
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-  unset_path_exceptions -hold -to [all_outputs]
   detailed_placement
   check_placement -verbose
   global_route -start_incremental

@@ -126,3 +126,12 @@ and macros. A dash means the run did not reach that stage.
      - 13 after 10 iterations (84f768e)
      - not routed
      - 
+   * - `r15 ECO round with crossing nets unrouted <r15_eco_crossing_nets.rst>`_
+     - 84f768e (r09's routed layout)
+     - ECO repair, first detailed-route iteration (stopped at 35.4 GB)
+     - -97.2 after repair on the extraction (from -403.6)
+     - -18.9 after repair
+     - margin reached (1,663 hold buffers)
+     - 
+     - not routed
+     - 
