@@ -126,6 +126,15 @@ and macros. A dash means the run did not reach that stage.
      - 13 after 10 iterations (84f768e)
      - not routed
      - 
+   * - `r14 wire stage, routed <r14_wire_stage_route.rst>`_
+     - 51adf31 (freeze with the wire stage)
+     - GDS, sign-off
+     - -182.1 at global route, -249.1 signed off (2,272 endpoints)
+     - -159.1 at global route, -244.6 signed off
+     - -76.7 FF, -54.4 TT, -26.8 SS
+     - 15 gcells after 10 iterations
+     - 0 router violations; 649 M6.W.2
+     - 14,704 cells + 9,597 macros
    * - `r15 ECO round with crossing nets unrouted <r15_eco_crossing_nets.rst>`_
      - 84f768e (r09's routed layout)
      - ECO repair, first detailed-route iteration (stopped at 35.4 GB)
