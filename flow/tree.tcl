@@ -15,9 +15,140 @@ foreach macro [find_macros] {
   }
 }
 
+# Clock gates
+# The RTL's gates are ICGx1, each driving a root buffer as large as the tree's root. At x3 the
+# gated branches run about 20 ps sooner, so that the trim below takes one more delay buffer off
+# the free register trunk and every sink arrives earlier (r09's placement: mean 319 to 303 ps).
+set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_R]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+  }
+}
+
 # Gated branches are listed with the free ones, so the builder balances them together.
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -repair_clock_nets
+
+# Long branches
+# The builder leaves some buffers reaching loads 50 to 100 um away: leaves at the macro channels
+# on the H-tree's last level, and the flops of the table read-data gate, which placement spreads
+# between the input port and the register bank (r09: 124.6 ps of slew at the typical corner on
+# 31 of them). Loads more than 35 um from their buffer are grouped and get a buffer of the same
+# size at their centre, fed from the same net as the first, so that they keep their depth.
+set block [ord::get_db_block]
+set reach [expr {35.0 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Buffers below another buffer only: a gate's root stays alone on the gate.
+set tree_buffers {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set feeder [net_driver [[$inst findITerm A] getNet]]
+  if {$feeder ne "" && [string match BUF* [[[$feeder getInst] getMaster] getName]]} {
+    lappend tree_buffers $inst
+  }
+}
+
+set splits 0
+foreach inst $tree_buffers {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  lassign [$inst getLocation] x y
+  set far {}
+  set loads 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    incr loads
+    lassign [$iterm getAvgXY] found load_x load_y
+    set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+    if {$distance > $reach} {
+      lappend far [list $distance $load_x $load_y $iterm]
+    }
+  }
+  if {$loads < 3 || ![llength $far]} continue
+
+  # Farthest load first, with every far load within reach of it
+  set far [lsort -real -decreasing -index 0 $far]
+  while {[llength $far]} {
+    lassign [lindex $far 0] - seed_x seed_y
+    set group {}
+    set rest {}
+    foreach item $far {
+      lassign $item - load_x load_y
+      if {abs($load_x - $seed_x) + abs($load_y - $seed_y) <= $reach} {
+        lappend group $item
+      } else {
+        lappend rest $item
+      }
+    }
+    set far $rest
+
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach item $group {
+      set sum_x [expr {$sum_x + [lindex $item 1]}]
+      set sum_y [expr {$sum_y + [lindex $item 2]}]
+    }
+    set buffer [odb::dbInst_create $block [$inst getMaster] clkbuf_split_$splits]
+    set net [odb::dbNet_create $block clknet_split_$splits]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    foreach item $group {
+      set iterm [lindex $item 3]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation [expr {int($sum_x / [llength $group])}] [expr {int($sum_y / [llength $group])}]
+    $buffer setPlacementStatus PLACED
+    incr splits
+  }
+}
+puts "$splits long branches split"
+
+# Leaves at their loads' centre
+# The builder leaves some leaf buffers at one end of their flops. At the east edge such nets
+# crossed the macro channel and detoured in global routing, with 116 ps of slew at the typical
+# corner on the xp input port's flag registers. A leaf more than 5 um from the centre of its
+# loads is moved there.
+set recentred 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  set loads 0
+  set leaf 1
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUF* [$master getName]] || [$master isBlock]} {
+      set leaf 0
+      break
+    }
+    lassign [$iterm getAvgXY] found load_x load_y
+    set sum_x [expr {$sum_x + $load_x}]
+    set sum_y [expr {$sum_y + $load_y}]
+    incr loads
+  }
+  if {!$leaf || $loads == 0} continue
+  lassign [$inst getLocation] x y
+  set centre_x [expr {int($sum_x / $loads)}]
+  set centre_y [expr {int($sum_y / $loads)}]
+  if {abs($centre_x - $x) + abs($centre_y - $y) > 5.0 * [[ord::get_db_tech] getDbUnitsPerMicron]} {
+    $inst setLocation $centre_x $centre_y
+    incr recentred
+  }
+}
+puts "$recentred leaves moved to their loads' centre"
 
 # Latency trim
 # The builder's balancer pads branches with delay buffers from its own delay model, which here
