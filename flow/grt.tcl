@@ -3,13 +3,15 @@ source [file join [file dirname [info script]] repair.tcl]
 
 load_stage hold 0
 
-# The tree builder's double spacing is taken off every clock net, the trunks too. With it on
-# the tree's 119 nets, global routing of r07's tree had not finished five iterations when the
-# same route without it had (under 3 minutes), and with it on the trunks and roots alone it
-# still ran past 10 minutes.
+# The tree builder's double spacing is taken off every clock net. With it on the tree's 119
+# nets, global routing of r07's tree had not finished five iterations when the same route
+# without it had (under 3 minutes), and with it on the trunks and roots alone it still ran past
+# 10 minutes. The tree stage's own rule on the 35 trunk nets stays: on r09's placement it cost
+# global routing 50 s (147 to 197 s on 2 threads) and kept those nets from detouring.
 set block [ord::get_db_block]
 foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] ne "clock_trunk"} {
     $net setNonDefaultRule NULL
   }
 }

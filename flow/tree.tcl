@@ -332,6 +332,30 @@ foreach clock {clk_router clk_fabric} {
   insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net $clock -location [list $x [expr {$core_bottom + 2.0}]] \
     -buffer_name ${clock}_trunk -net_name ${clock}_trunk
 }
+
+# Trunk rule
+# Global routing detours trunk nets round the congested centre: on r09's routed tree the
+# register root came 27 ps late and one half of the gate tree 25 ps. With double spacing on
+# these nets their global routes were 14% shorter and the worst trunk slew fell from 137 to
+# 57 ps (run r12). The rule keeps the minimum width, because the kit's deck refuses a width that
+# is an even multiple of the minimum (M4.W.3 to M7.W.3). The grt stage keeps this rule and takes
+# off the builder's own.
+create_ndr -name clock_trunk -spacing *2
+set trunk_nets {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(clk_(router|fabric)_trunk|delaybuf_|clkbuf_regs_|clkbuf_[0-2]_([0-9_]*_)?(clk_router|clk_router_regs|clk_fabric)$)} \
+        [$inst getName]]} {
+    lappend trunk_nets [[[$inst findITerm Y] getNet] getName]
+  }
+}
+foreach clock {clk_router clk_fabric} {
+  lappend trunk_nets [[[$block findBTerm $clock] getNet] getName]
+}
+foreach net [lsort -unique $trunk_nets] {
+  assign_ndr -ndr clock_trunk -net $net
+}
+puts "clock_trunk rule on [llength [lsort -unique $trunk_nets]] nets"
+
 detailed_placement
 
 global_connect
