@@ -142,10 +142,12 @@ Budgets
        84 ps apart, so a gated input register landed 50 to 70 ps after a free allocator
        flop and broke its port budget.
      - No gates on port registers. One trunk to the centre, then the tree builder below
-       it with every gated net listed.
+       it with every gated net listed. The trunk nets carry double spacing through global
+       routing. Double width is not legal in the kit (M4.W.3 to M7.W.3).
      - ``make clock-tree`` on the tree trials of run r06 (276 to 339 ps, port registers
        -18 to +31 ps from the mean at the slow corner) and on the tree of run r08, which
-       misses both limits (286 to 383 ps, spread 97 ps) and stands as pending
+       misses both limits (286 to 383 ps, spread 97 ps) and stands as pending; run r12's
+       global routing of its tree with and without the trunk rule
    * - B2
      - serious
      - The first ECO with a second pointer per class needed 210 to 280 cells and added

@@ -117,3 +117,12 @@ and macros. A dash means the run did not reach that stage.
      - 34 after 10 iterations
      - not routed
      - 
+   * - `r12 tree with split branches and a trunk rule <r12_tree_branches.rst>`_
+     - 84f768e (freeze)
+     - tree; its global routing timed for the clocks alone
+     - 
+     - 
+     - 
+     - 
+     - not routed
+     - 

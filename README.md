@@ -92,11 +92,12 @@ Open, each with its figure in `signoff/pending`:
   chain to GDS.
 - Power grid: the stacked vias from M5 to M8 leave M6 landings 0.774 um tall, over the
   0.64 um limit of M6.W.2. Narrower M8 straps or M7 straps between are the fix.
-- Clock tree: 285.8 to 382.6 ps, spread 96.7 ps. A tree-only trial on r09's placement
-  (own buffers at the SRAMs' clock pins and the builder's surplus delay buffers taken
-  out) gave 286.4 to 350.8 ps with a spread of 64.4 ps, and the same in the flow in run
-  r11 (port registers -15.2 to +28.1 ps from the mean). Two SRAM pins stay 0.8 ps over
-  350 ps, and the tree has not been routed.
+- Clock tree: 285.8 to 382.6 ps, spread 96.7 ps on r09's layout. The tree stage of run
+  r12 gives 272.0 to 332.3 ps with a spread of 60.3 ps on r09's placement and passes
+  `make clock-tree`. Globally routed, its port registers stay within 49.3 ps of the mean
+  at SS and its clock pins' slew at 41.9 ps at TT, against sign-off's 71.3 ps and
+  124.6 ps on r09's routed tree. That leaves under 1 ps on the port registers, and the
+  tree has not been routed in detail.
 - Cells: 83,161 after synthesis against the plan's estimate of about 50,000 (the ceiling
   of sign-off is 100,000).
 - The database ECO scripts and the ECO sign-off configuration are not written.
