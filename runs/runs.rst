@@ -126,6 +126,15 @@ and macros. A dash means the run did not reach that stage.
      - 13 after 10 iterations (84f768e)
      - not routed
      - 
+   * - `r13 tree with split branches and a trunk rule <r13_tree_branches.rst>`_
+     - 84f768e (freeze)
+     - tree; its global routing timed for the clocks alone
+     - 
+     - 
+     - 
+     - 
+     - not routed
+     - 
    * - `r15 ECO round with crossing nets unrouted <r15_eco_crossing_nets.rst>`_
      - 84f768e (r09's routed layout)
      - ECO repair, first detailed-route iteration (stopped at 35.4 GB)
