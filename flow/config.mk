@@ -41,13 +41,17 @@ export FLIT_TOP_LAYER = M7
 export PIN_SIDE_LAYER = M6
 export PIN_TOP_LAYER = M7
 
-# Power grid straps: width, spacing, pitch and offset in um. The M8 straps are narrow and close, so that
-# the M5 runs up to them stay short, and the M9 straps are the block's supply pins.
-export STRAPS_M5 = 0.12 0.072 5.4 0.3
+# Power grid straps: width, spacing, pitch and offset in um. The M9 straps are the block's supply
+# pins. Each M8 strap lies between two M6 pairs, clear of both, so that the stacked vias down to M5
+# meet no M6 strap. The M5 straps are 2.7 um apart so that the cells at the ends of short rows
+# beside the macros stay close to one.
+export STRAPS_M5 = 0.12 0.072 2.7 0.3
 export STRAPS_M6 = 0.288 0.096 5.4 0.513
-export STRAPS_M8 = 0.8 1.9 5.4 1.6
-export STRAPS_M9 = 1.6 3.8 10.8 5.0
-export MACRO_STRAPS_M5 = 0.12 0.96 2.16 0.3
+export STRAPS_M8 = 1.6 1.1 5.4 2.055
+export STRAPS_M9 = 1.6 1.1 5.4 5.0
+export MACRO_STRAPS_M5 = 0.12 0.42 1.08 0.3
+# Rows of cuts in the stacked vias from M5 to M8, which set the height of their M6 landing
+export STACK_VIA_ROWS = 8
 export TAP_DISTANCE = 25
 
 # Scan
