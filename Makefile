@@ -29,6 +29,8 @@ help:
 	@echo "make check-floorplan      floorplan and scan targets on the placed design"
 	@echo "make check-floorplan-bad  the same check on a broken case, which it must refuse"
 	@echo "make picture              layout picture of a stage (PICTURE_STAGE, default place)"
+	@echo "make feed-points          the top level's bump feed points on M9 (flow/feed_points.toml)"
+	@echo "make grid-drop            static drop from those feed points, grid rebuilt on DROP_DESIGN (a -bad case too)"
 
 include flow/flow.mk
 include verify.mk

@@ -79,3 +79,32 @@ clock-tree-bad: $(CLOCK_DESIGN)
 	  echo "clock-tree failed for another reason, see $$report" >&2; exit 1; }
 	@sed -n '/^FAIL/,$$p' $(scripts_dir)/clock_tree_bad_slow.txt
 	@echo "clock-tree refused the broken clock tree"
+
+# Static drop from the top level's feed points (flow/feed_points.toml) with the grid of the current
+# settings rebuilt on a placed or routed database, and instance power from a sign-off power report
+DROP_DESIGN ?= $(FLOW_DIR)/route.odb
+DROP_POWER ?= build/signoff/coquille_rtr/power/instances.tsv
+DROP_SOURCES ?= flow/feed_points.toml
+drop_run = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/grid_drop.tcl RUN_LOG_NAME_STEM=$(1) \
+  DROP_DESIGN=$(abspath $(DROP_DESIGN)) DROP_POWER=$(abspath $(DROP_POWER)) DROP_SOURCES=$(abspath $(2)) \
+  DROP_LIMITS=$(CURDIR)/signoff/coquille_rtr.limits.toml DROP_REGRID=1
+
+.PHONY: feed-points grid-drop grid-drop-bad
+feed-points:
+	python3 scripts/feed_points.py
+
+grid-drop: $(DROP_DESIGN)
+	$(call drop_run,grid_drop,$(DROP_SOURCES))
+
+# The grid of run r09 (0.8 um M8 straps, M9 every 10.8 um, M5 every 5.4 um) under the same bumps,
+# which must not pass
+grid-drop-bad: $(DROP_DESIGN)
+	@mkdir -p $(FLOW_DIR)/logs
+	python3 scripts/feed_points.py --straps '1.6 3.8 10.8 5.0' --out $(FLOW_DIR)/feed_points_r09.toml
+	@if $(call drop_run,grid_drop_bad,$(FLOW_DIR)/feed_points_r09.toml) STRAPS_M5='0.12 0.072 5.4 0.3' STRAPS_M8='0.8 1.9 5.4 1.6' \
+	  STRAPS_M9='1.6 3.8 10.8 5.0' MACRO_STRAPS_M5='0.12 0.96 2.16 0.3' > $(FLOW_DIR)/logs/grid_drop_bad.out; then \
+	  echo "grid-drop passed the r09 grid" >&2; exit 1; fi
+	@grep -q "static drop over the limit" $(FLOW_DIR)/logs/grid_drop_bad.out || { \
+	  tail -20 $(FLOW_DIR)/logs/grid_drop_bad.out; echo "grid-drop failed for another reason" >&2; exit 1; }
+	@grep "drop .* mV" $(FLOW_DIR)/logs/grid_drop_bad.out
+	@echo "grid-drop refused the r09 grid"
