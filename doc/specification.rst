@@ -503,21 +503,144 @@ cycles. The cell figures of each run are in ``runs/runs.rst``.
 Power grid
 ----------
 
-The grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch over the whole core
-and over every macro (the macros' supply pins are M4 bars), and an M8 and M9 mesh
-of 0.8 um straps at a 5.4 um pitch on M8 and 1.6 um straps at a 10.8 um pitch on
-M9 (``STRAPS_M8`` and ``STRAPS_M9`` in ``flow/config.mk``). The M9 straps are the
-block's supply pins. The mesh was sized
-for a static drop within 3% with the macros at 4 mW (regfiles) and 6 mW (single-port
-RAMs), 104 mW in all, and the standard cells at the flow's own power estimate.
+The grid has M1 and M2 rails under the rows, M5 and M6 straps over the whole core, and
+a mesh of wide M8 and M9 straps whose M9 straps are the block's supply pins. M7 carries
+no straps, because the flit pins on the north and south edges and the north-south
+routes need its tracks. The macros' supply pins are M4 bars, and each macro has a grid
+of its own with M5 straps closer than the core's, joined to the M6 straps and to the
+M8 mesh above. The settings are ``STRAPS_M5`` to ``STRAPS_M9``, ``MACRO_STRAPS_M5`` and
+``STACK_VIA_ROWS`` in ``flow/config.mk``, and ``flow/grid.tcl`` builds the grid. Offsets
+are from the core's lower left corner to the centre of the first strap, which is VSS.
 
-A hand estimate for the logic, fed along the M9 straps with a 21 mV budget and about
-5 uA/um2 of current, gives about 0.3 mV in the M1 and M2 rails to the M5 straps,
-0.7 mV in the via stacks up to M5, 0.4 mV along M5 to the nearest M8 strap, 0.2 mV
-along M8 to M9 and 1.5 mV in the M5 to M8 via stacks, about 3 mV in all. A regfile
-draws about five times the logic's density, which gives about 5 mV or 0.7%. The
-flow's own static analysis, which puts each macro's current into one point, is the
-upper bound: on the placed database of run r05 it gave 1.66% on VDD and 1.23% on
-VSS, where the first grid (M8 every 10.8 um, M9 every 21.6 um) had given 3.63% on
-VDD. These are estimates until the sign-off command's drop check runs on a routed
-database with the real feed points.
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 15 15 15
+
+   * - straps
+     - width (um)
+     - spacing (um)
+     - pitch (um)
+     - offset (um)
+   * - M1 and M2 rails
+     - 0.018
+     -
+     - 0.54
+     - 0
+   * - M5
+     - 0.12
+     - 0.072
+     - 2.7
+     - 0.3
+   * - M6
+     - 0.288
+     - 0.096
+     - 5.4
+     - 0.513
+   * - M8
+     - 1.6
+     - 1.1
+     - 5.4
+     - 2.055
+   * - M9
+     - 1.6
+     - 1.1
+     - 5.4
+     - 5.0
+   * - M5 over a macro
+     - 0.12
+     - 0.42
+     - 1.08
+     - 0.3
+
+Vias join M1 to M2, M2 to M5 and M5 to M6 wherever they cross, M4 to M5 over the
+macros, and M8 to M9 with a cut pitch of 0.114 um. M5 reaches M8 through stacked
+vias (cut pitch 0.34 um across and 0.08 um along the M8 strap), whose M6 and M7
+landings are as tall as their rows of cuts. The kit's deck allows no M6 shape taller
+than 0.64 um (M6.W.2). In run r09 the stack had ten rows under the 0.8 um M8 straps,
+and its 0.774 um landings gave 653 markers in sign-off. The stack now has at most
+eight rows, so its M6 landing is 0.614 um tall whatever the width of the M8 strap.
+Each M8 strap lies between two M6 pairs and clear of both, so no stack meets an M6
+strap. The power stage stops when a supply shape is taller than 0.64 um on M6 or
+wider on M7.
+
+The M5 straps are 2.7 um apart, so that the cells at the ends of the short rows in
+the channels between macros are close to one. With them 5.4 um apart
+(``make grid-drop STRAPS_M5='0.12 0.072 5.4 0.3'``), VSS dropped 20.5 mV (2.92%) at a
+cluster of clock and hold buffers at a row end beside a north route table, 5 um from
+the nearest strap, against 14.8 mV at 2.7 um. On the power stage's database the supply shapes, with a
+signal wire's width and spacing around them, cover 17.5% of the M5 track length and
+1.5% of the M7 track length (8.4% and 0.95% with r09's grid). A global route of r09's
+cells with the flow's layers and adjustments overflowed 33 times with this grid and
+43 times with r09's.
+
+On the power stage's layout, with the cells that are not yet placed left out,
+sign-off's drc check finds no marker beyond the via rules that stock blocks break
+too. With r09's grid the same windows held 792 markers of M6.W.2.
+
+Supply from the top level
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top level feeds the block from bumps above M9, at a 40 um pitch with VDD and VSS
+alternating, so that each net's nearest bumps are 56.6 um apart. The block draws
+about 245 mW, 350 mA on each net, which is about 20 mA a bump. The array is placed
+with 7 columns and 5 rows centred on the die (the first bump at 6.39, 4.78 um), so
+that a column of bumps lies over each edge column of regfiles. A bump's 20 um pad
+feeds the M9 straps of its net that lie wholly under it, and the analysis takes
+these as points 4 um apart along each strap. ``make feed-points`` writes them to
+``flow/feed_points.toml`` in the form of the sign-off configuration's ``[power]``
+sources.
+
+Static drop
+~~~~~~~~~~~
+
+``make grid-drop`` rebuilds the grid of the current settings on a placed or routed
+database, takes each instance's power from a sign-off power report (with the limits
+file's added power of each macro), and feeds each net at the points of
+``flow/feed_points.toml``. The analysis puts each macro's current into one point, so
+the regfiles are an upper bound. Its figures on run r09's routed database, with the
+power of r09's sign-off (245.0 mW), are below. The rows marked sign-off are the
+sign-off command's own drop check on the same databases, with the feed points given
+as its ``[power]`` sources, and r09's sign-off, which fed every M9 strap along its
+whole length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 20 20
+
+   * - grid
+     - feed
+     - VDD
+     - VSS
+   * - this grid
+     - 35 bumps at 40 um
+     - 16.5 mV, 2.35%
+     - 14.8 mV, 2.11%
+   * - this grid, sign-off
+     - 35 bumps at 40 um
+     - 15.5 mV, 2.22%
+     - 13.8 mV, 1.97%
+   * - this grid
+     - 24 bumps at 40 um, 6 by 4
+     - 21.8 mV, 3.11%
+     - 22.5 mV, 3.21%
+   * - r09's straps (``make grid-drop-bad``)
+     - 35 bumps at 40 um
+     - 35.0 mV, 5.00%
+     - 33.3 mV, 4.75%
+   * - r09's grid, sign-off
+     - 35 bumps at 40 um
+     - 31.5 mV, 4.50%
+     - 29.0 mV, 4.14%
+   * - r09's grid, r09's sign-off
+     - every M9 strap
+     - 12.4 mV, 1.78%
+     - 10.3 mV, 1.47%
+
+The worst points are the regfiles of the west and east columns (g_port[1]'s lower
+regfile at 5.26, 128.30 um for VDD), each drawing about 14 mA. The 6 by 4 array
+(``scripts/feed_points.py --columns 6 --rows 4``), centred on the die like the other
+but with its outer columns 26 um in from the edges, misses the limit, so the top level
+must line a column of bumps up with each edge column of regfiles. The sign-off
+command's worst VSS point is a north regfile (g_port[5]'s upper regfile at 85.49,
+154.37 um). A routed run of this grid has not been made yet, so its cells and
+current may differ from r09's.
