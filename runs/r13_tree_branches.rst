@@ -62,7 +62,7 @@ the repair and hold buffers of later stages are not in it.
 
    * - figure
      - r11 flow
-     - r12
+     - r13
    * - slow insertion min / mean / max, spread
      - 286.4 / 318.9 / 350.8 ps, 64.4 ps
      - 272.0 / 302.5 / 332.3 ps, 60.3 ps
