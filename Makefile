@@ -34,6 +34,8 @@ help:
 	@echo "make handoff              views for the top level from the routed database (HANDOFF_NAME=base|eco, HANDOFF_FLOW)"
 	@echo "make handoff-test         the hand-off checks on broken cases, which they must refuse"
 	@echo "make pin-table            doc/pin_order.csv from the routed database of the base"
+	@echo "make feed-points          the top level's bump feed points on M9 (flow/feed_points.toml)"
+	@echo "make grid-drop            static drop from those feed points, grid rebuilt on DROP_DESIGN (a -bad case too)"
 
 include flow/flow.mk
 include verify.mk

@@ -126,6 +126,15 @@ and macros. A dash means the run did not reach that stage.
      - 13 after 10 iterations (84f768e)
      - not routed
      - 
+   * - `r13 tree with split branches and a trunk rule <r13_tree_branches.rst>`_
+     - 84f768e (freeze)
+     - tree; its global routing timed for the clocks alone
+     - 
+     - 
+     - 
+     - 
+     - not routed
+     - 
    * - `r14 wire stage, routed <r14_wire_stage_route.rst>`_
      - 51adf31 (freeze with the wire stage)
      - GDS, sign-off
