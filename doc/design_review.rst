@@ -262,7 +262,7 @@ These findings concern the wire stage after the crossbar (specification, Pipelin
      - On the first run with the corrected wire estimate, the failing endpoints are
        sorted by destination before and after the stage, and each remaining class is
        fixed at its cause.
-     - run r14, whose record sorts the failing endpoints by start and end unit (the crossbar paths fall from -249 ps to -65.5 ps; the output ports' credit reads remain at -249.1 ps)
+     - run r14, whose record sorts the failing endpoints by start and end unit (no output flit register fails, where run r12 read -249.4 ps on them at global routing of the old netlist; the first half, into the centre register, misses by 65.5 ps; the output ports' credit reads remain at -249.1 ps)
    * - W3
      - minor
      - The timing budget gave about 480 ps from the output register to a torus pin,
