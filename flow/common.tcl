@@ -76,7 +76,7 @@ proc load_stage {stage {timing 1}} {
   read_db [file join $::flow_dir $stage.odb]
 
   # Once the tree is built, port budgets follow it and clocks are propagated.
-  set ::clock_tree_built [expr {$stage in {tree cts hold grt route}}]
+  set ::clock_tree_built [expr {$stage in {tree cts hold grt grthold route}}]
   if {$timing} {
     read_constraints
     if {$::clock_tree_built} {

@@ -73,6 +73,8 @@ export TREE_REPAIR = 1
 export WIRE_ESTIMATE_SCALE = 1.5
 export PLACE_DENSITY = 0.60
 export HOLD_SLACK_MARGIN = 20
+# Hold margin on the global route's wires, for what detailed routing changes after it
+export GRT_HOLD_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
 # Routing

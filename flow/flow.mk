@@ -36,6 +36,7 @@ tree_inputs = $(FLOW_COMMON) flow/common.tcl flow/tree.tcl $(wildcard constraint
 cts_inputs = $(FLOW_COMMON) flow/common.tcl flow/repair.tcl flow/cts.tcl $(wildcard constraints/*.sdc)
 hold_inputs = $(FLOW_COMMON) flow/common.tcl flow/repair.tcl flow/hold.tcl $(wildcard constraints/*.sdc)
 grt_inputs = $(FLOW_COMMON) flow/common.tcl flow/repair.tcl flow/grt.tcl $(wildcard constraints/*.sdc)
+grthold_inputs = $(FLOW_COMMON) flow/common.tcl flow/repair.tcl flow/grthold.tcl $(wildcard constraints/*.sdc)
 route_inputs = $(FLOW_COMMON) flow/common.tcl flow/route.tcl $(wildcard constraints/*.sdc)
 eco_inputs = $(FLOW_COMMON) flow/common.tcl flow/repair.tcl flow/eco.tcl $(wildcard constraints/*.sdc)
 
@@ -63,15 +64,21 @@ $(FLOW_DIR)/tree.odb: $(FLOW_DIR)/place.odb
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/tree.odb
 $(FLOW_DIR)/hold.odb: $(FLOW_DIR)/cts.odb
 $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/hold.odb
-$(FLOW_DIR)/route.odb: $(FLOW_DIR)/grt.odb
+$(FLOW_DIR)/grthold.odb: $(FLOW_DIR)/grt.odb
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/grthold.odb
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb
 
 $(foreach stage,$(FLOW_STAGES),$(FLOW_DIR)/$(stage).odb): $(FLOW_DIR)/%.odb: $(FLOW_DIR)/hash/%
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$*.tcl RUN_LOG_NAME_STEM=$*
 
-.PHONY: synth floorplan macros pins power scan global place tree cts hold grt route eco ci-flow finish picture check-floorplan check-floorplan-bad FORCE
+# Hold on the global route's wires, a session for each corner
+$(FLOW_DIR)/grthold.odb: $(FLOW_DIR)/hash/grthold
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grthold.tcl RUN_LOG_NAME_STEM=grthold_slow HOLD_CORNER=slow
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grthold.tcl RUN_LOG_NAME_STEM=grthold_fast HOLD_CORNER=fast
+
+.PHONY: synth floorplan macros pins power scan global place tree cts hold grt grthold route eco ci-flow finish picture check-floorplan check-floorplan-bad FORCE
 synth: $(FLOW_DIR)/synth.v
-$(FLOW_STAGES): %: $(FLOW_DIR)/%.odb
+$(FLOW_STAGES) grthold: %: $(FLOW_DIR)/%.odb
 
 # CI runs the flow through global placement.
 ci-flow: global

@@ -39,7 +39,9 @@ if {$grt_repair} {
   read_constraints_for_repair slow
   report_timing_summary grt_before_repair
 
-  repair_design
+  # Detailed routes are longer than their global routes: r14 met the slew limit here and
+  # sign-off then read 350 pins over it (worst 0.481 ns against 0.32).
+  repair_design -slew_margin 20 -cap_margin 10
   set ::sta_crpr_enabled 0
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 30 -skip_last_gasp
   # Hold is not repaired here. On global-route parasitics each hold buffer re-routed and
@@ -57,4 +59,11 @@ if {$grt_repair} {
   estimate_parasitics -global_routing
   report_timing_summary grt
 }
+
+# The global route's wires, for hold repair in the next stage
+if {!$grt_repair} {
+  read_libraries
+  set_parasitics
+}
+estimate_parasitics -global_routing -spef_file [file join $flow_dir grt.spef]
 save_stage grt
