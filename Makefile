@@ -18,6 +18,7 @@ help:
 	@echo "make cts                  clock tree, with the SRAM clocks on register leaves, setup and register hold repair"
 	@echo "make hold                 hold repair at the fast corner, port paths included"
 	@echo "make grt                  global routing with repair"
+	@echo "make grthold              hold repair on the global route's wires, slow corner then both"
 	@echo "make route                detailed routing and fill"
 	@echo "make eco                  repair on the routed layout's extraction, routed again (not yet in the chain to GDS)"
 	@echo "make finish               GDS"
