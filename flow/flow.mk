@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-FLOW_STAGES = floorplan macros pins power scan global place tree cts hold grt route eco
+FLOW_STAGES = floorplan macros pins power scan global place tree cts hold grt route eco_repair eco_route eco
 
 # Each stage restarts when the content of its inputs changes, not their dates. Synthesis reads
 # only its own settings, so that a change further down the flow leaves the netlist alone.
@@ -37,11 +37,32 @@ cts_inputs = $(FLOW_COMMON) flow/common.tcl flow/repair.tcl flow/cts.tcl $(wildc
 hold_inputs = $(FLOW_COMMON) flow/common.tcl flow/repair.tcl flow/hold.tcl $(wildcard constraints/*.sdc)
 grt_inputs = $(FLOW_COMMON) flow/common.tcl flow/repair.tcl flow/grt.tcl $(wildcard constraints/*.sdc)
 route_inputs = $(FLOW_COMMON) flow/common.tcl flow/route.tcl $(wildcard constraints/*.sdc)
-eco_inputs = $(FLOW_COMMON) flow/common.tcl flow/repair.tcl flow/eco.tcl $(wildcard constraints/*.sdc)
+eco_repair_inputs = $(FLOW_COMMON) flow/common.tcl flow/repair.tcl flow/eco_repair.tcl $(wildcard constraints/*.sdc)
+eco_route_inputs = $(FLOW_COMMON) flow/common.tcl flow/eco_route.tcl
+eco_inputs = $(FLOW_COMMON) flow/common.tcl flow/eco.tcl
+
+# Routed ECO round: hold margin in ps and the most cells that it may add. Their values count
+# in the repair stage's hash.
+export ECO_HOLD_MARGIN ?= 10
+export ECO_MAX_CELLS ?= 200
+eco_repair_settings = $(ECO_HOLD_MARGIN) $(ECO_MAX_CELLS)
+
+# Router iterations in each round of the ECO route, and rounds in which held nets under
+# markers are released
+export ECO_ROUTE_ITERATIONS ?= 10
+export ECO_ROUTE_ROUNDS ?= 3
+eco_route_settings = $(ECO_ROUTE_ITERATIONS) $(ECO_ROUTE_ROUNDS)
+
+# The router's memory grew by about 1.3 GB for each tenth of the die in its first iteration,
+# even with 1,257 nets to route, and passed 14 GB. Two malloc arenas, and large blocks given
+# back to the system when freed, are set for the ECO route.
+$(FLOW_DIR)/eco_route.odb: export MALLOC_ARENA_MAX = 2
+$(FLOW_DIR)/eco_route.odb: export MALLOC_MMAP_THRESHOLD_ = 131072
+$(FLOW_DIR)/eco_route.odb: export MALLOC_TRIM_THRESHOLD_ = 131072
 
 $(FLOW_DIR)/hash/%: FORCE
 	@mkdir -p $(@D)
-	@{ echo '$(FLOW_SETTINGS)'; sha1sum $($*_inputs); \
+	@{ echo '$(FLOW_SETTINGS)'; $(if $($*_settings),echo '$($*_settings)';) sha1sum $($*_inputs); \
 	  grep -E '^export ($(subst $(space),|,$(strip $(SYNTH_SETTINGS)))) ' flow/config.mk; } | sha1sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
 
@@ -64,12 +85,14 @@ $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/tree.odb
 $(FLOW_DIR)/hold.odb: $(FLOW_DIR)/cts.odb
 $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/hold.odb
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/grt.odb
-$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb
+$(FLOW_DIR)/eco_repair.odb: $(FLOW_DIR)/route.odb
+$(FLOW_DIR)/eco_route.odb: $(FLOW_DIR)/eco_repair.odb
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco_route.odb
 
 $(foreach stage,$(FLOW_STAGES),$(FLOW_DIR)/$(stage).odb): $(FLOW_DIR)/%.odb: $(FLOW_DIR)/hash/%
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$*.tcl RUN_LOG_NAME_STEM=$*
 
-.PHONY: synth floorplan macros pins power scan global place tree cts hold grt route eco ci-flow finish picture check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan macros pins power scan global place tree cts hold grt route eco_repair eco_route eco ci-flow finish picture check-floorplan check-floorplan-bad FORCE
 synth: $(FLOW_DIR)/synth.v
 $(FLOW_STAGES): %: $(FLOW_DIR)/%.odb
 
@@ -82,7 +105,7 @@ picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture PICTURE_STAGE=$(PICTURE_STAGE)
 
 # GDS from the routed DEF, merged with the cells' and macros' layouts by the platform's script.
-# The ECO round (make eco) is not in this chain yet: its first run did not route (run r10).
+# The ECO round (make eco) is not in this chain yet.
 ORFS_RESULTS = $(FLOW_DIR)/orfs/results/asap7/coquille_rtr/base
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/route.odb
 	mkdir -p $(ORFS_RESULTS) $(FLOW_DIR)/logs
@@ -106,3 +129,17 @@ check-floorplan-bad:
 	  CHECK_DESIGN=$(FLOW_DIR)/bad_floorplan.odb; then \
 	  echo "check-floorplan passed a broken floorplan" >&2; exit 1; \
 	else echo "check-floorplan refused the broken floorplan"; fi
+
+# Sign-off's budgets at SS, TT and FF on a routed stage and its own extraction, one corner a
+# session (make timing-route after the ECO repair stage has extracted route.odb, timing-eco)
+TIMING_CORNERS = SS TT FF
+TIMING_SPEF_route = eco_before.spef
+TIMING_SPEF_eco = eco.spef
+define corner_timing
+.PHONY: timing-$(1) $(foreach corner,$(TIMING_CORNERS),timing-$(1)-$(corner))
+timing-$(1): $(foreach corner,$(TIMING_CORNERS),timing-$(1)-$(corner))
+$(foreach corner,$(TIMING_CORNERS),timing-$(1)-$(corner)):
+	$$(ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/corner_timing.tcl RUN_LOG_NAME_STEM=$$@ \
+	  TIMING_STAGE=$(1) TIMING_SPEF=$(TIMING_SPEF_$(1)) TIMING_CORNER=$$(lastword $$(subst -, ,$$@))
+endef
+$(foreach stage,route eco,$(eval $(call corner_timing,$(stage))))

@@ -1,0 +1,159 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] repair.tcl]
+
+proc hold_violations {} {
+  return [sta::endpoint_violation_count min]
+}
+
+proc report_fast {stage} {
+  set scene [sta::find_scene fast]
+  set text [format "fast hold WNS %.1f ps TNS %.1f ps, %d endpoints failing\n" \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]] [hold_violations]]
+  append text [capture {report_checks -path_delay min -group_path_count 5 -digits 1}]
+  write_report ${stage}_timing.rpt $text
+  puts $text
+}
+
+# The fast corner alone, as in the hold stage. With both corners loaded, the port budgets can
+# follow only one corner's mean arrival, and the slow corner's port paths then read up to 96 ps
+# of false hold misses, which the resizer padded with buffers (1,439 endpoints against 903).
+load_stage route 0
+read_fast_libraries
+set_parasitics hold
+
+# Routed layout, timed on its own extraction. extract_parasitics does not annotate the timer,
+# so the wires go through a SPEF.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef [file join $flow_dir eco_before.spef]
+write_spef $spef
+read_spef -corner fast $spef
+
+# Sign-off's budgets, with a reference pin, could not be replaced after the repair, so the
+# session keeps the repair's.
+read_constraints_for_repair fast
+report_fast eco_before
+
+# Connectivity and placement before the round
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set pins_before([$net getName]) [net_pins $net]
+}
+foreach inst [$block getInsts] {
+  set cell_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Incremental session
+remove_fillers
+set cells_before [llength [$block getInsts]]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# The round may add at most ECO_MAX_CELLS cells. The resizer takes its own limit as a share of
+# all cells and stops with RSZ-0060 when it passes it, but it counted 381 buffers where 665
+# cells came in on r14's layout, so it gets half the cap. The stage counts the cells itself.
+set cap $::env(ECO_MAX_CELLS)
+set cap_percent [expr {0.5 * 100.0 * $cap / $cells_before}]
+puts [format "ECO: at most %d new cells (%d cells, the resizer %.3f%% of them)" $cap $cells_before $cap_percent]
+
+if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $cap_percent} message]} {
+  if {![string match *RSZ-0060* $message]} {
+    error $message
+  }
+  puts "ECO: the cap of $cap new cells (ECO_MAX_CELLS) stopped hold repair with [hold_violations]\
+    endpoints still failing; the cells placed so far are kept and routed"
+}
+set added [expr {[llength [$block getInsts]] - $cells_before}]
+
+# New cells by master and name
+set kinds {}
+set prefixes {}
+foreach inst [$block getInsts] {
+  if {![info exists cell_before([$inst getName])]} {
+    dict incr kinds [[$inst getMaster] getName]
+    dict incr prefixes [regsub {[0-9_]+$} [$inst getName] {}]
+  }
+}
+puts "ECO: $added new cells: $kinds; by name: $prefixes"
+
+# Legalize with the untouched cells locked, so that only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists cell_before($name)] && [lindex $cell_before($name) 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets that lose their wires: those whose pins changed and those on a new, resized or moved cell
+set moved {}
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists cell_before($name)]} {
+    lappend moved $inst
+  } elseif {$cell_before($name) ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    lappend moved $inst
+    incr resized
+  }
+}
+set changed {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
+    dict set changed $name $net
+  }
+}
+foreach inst $moved {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+
+set wires 0
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr wires
+  }
+}
+puts "ECO: $added cells added, $resized changed or moved; [dict size $changed] nets to route again,\
+  $wires wires removed; [hold_violations] hold endpoints still fail before routing"
+if {$added > $cap} {
+  error "the round added $added cells, over the cap of $cap (ECO_MAX_CELLS)"
+}
+
+global_route -end_incremental -congestion_report_file [file join $reports_dir eco_congestion.rpt]
+
+# Timing of the repaired netlist, new nets without wires
+report_fast eco_repair
+write_def [file join $flow_dir eco_repair.def]
+save_stage eco_repair
