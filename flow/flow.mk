@@ -53,13 +53,6 @@ export ECO_ROUTE_ITERATIONS ?= 10
 export ECO_ROUTE_ROUNDS ?= 3
 eco_route_settings = $(ECO_ROUTE_ITERATIONS) $(ECO_ROUTE_ROUNDS)
 
-# The router's memory grew by about 1.3 GB for each tenth of the die in its first iteration,
-# even with 1,257 nets to route, and passed 14 GB. Two malloc arenas, and large blocks given
-# back to the system when freed, are set for the ECO route.
-$(FLOW_DIR)/eco_route.odb: export MALLOC_ARENA_MAX = 2
-$(FLOW_DIR)/eco_route.odb: export MALLOC_MMAP_THRESHOLD_ = 131072
-$(FLOW_DIR)/eco_route.odb: export MALLOC_TRIM_THRESHOLD_ = 131072
-
 $(FLOW_DIR)/hash/%: FORCE
 	@mkdir -p $(@D)
 	@{ echo '$(FLOW_SETTINGS)'; $(if $($*_settings),echo '$($*_settings)';) sha1sum $($*_inputs); \
