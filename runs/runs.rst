@@ -153,3 +153,12 @@ and macros. A dash means the run did not reach that stage.
      - 
      - not routed
      - 
+   * - `r17 ECO stage on r14's routed layout <r17_eco_stage.rst>`_
+     - 51adf31 (r14's routed layout)
+     - ECO hold repair at FF; ECO route of the 1,257 open nets not finished (14 GB cgroup)
+     - -249.1 before the round, not timed after
+     - -244.6 before the round, not timed after
+     - -76.7 FF before (737 endpoints); -56.0 FF after repair, before routing (400 in the repair's budgets)
+     - 
+     - not routed; 2,510 router violations after the first iteration
+     - +635 hold buffers (BUFx2)
