@@ -22,12 +22,10 @@ load_stage route 0
 read_fast_libraries
 set_parasitics hold
 
-# Routed layout, timed on its own extraction. extract_parasitics does not annotate the timer,
-# so the wires go through a SPEF.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef [file join $flow_dir eco_before.spef]
-write_spef $spef
-read_spef -corner fast $spef
+# Routed layout, timed on the route stage's extraction. Extracting again here would
+# re-encode the wires and drop the router's patches (on r14's layout 210,025 patches became
+# 2,096), and the DEF of this stage carries the kept wires into the ECO's layout.
+read_spef -corner fast [file join $flow_dir route.spef]
 
 # Sign-off's budgets, with a reference pin, could not be replaced after the repair, so the
 # session keeps the repair's.

@@ -85,7 +85,7 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco_route.odb
 $(foreach stage,$(FLOW_STAGES),$(FLOW_DIR)/$(stage).odb): $(FLOW_DIR)/%.odb: $(FLOW_DIR)/hash/%
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$*.tcl RUN_LOG_NAME_STEM=$*
 
-.PHONY: synth floorplan macros pins power scan global place tree cts hold grt route eco_repair eco_route eco ci-flow finish picture check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan macros pins power scan global place tree cts hold grt route eco_repair eco_route eco eco-splice-bad ci-flow finish picture check-floorplan check-floorplan-bad FORCE
 synth: $(FLOW_DIR)/synth.v
 $(FLOW_STAGES): %: $(FLOW_DIR)/%.odb
 
@@ -124,9 +124,9 @@ check-floorplan-bad:
 	else echo "check-floorplan refused the broken floorplan"; fi
 
 # Sign-off's budgets at SS, TT and FF on a routed stage and its own extraction, one corner a
-# session (make timing-route after the ECO repair stage has extracted route.odb, timing-eco)
+# session (make timing-route, timing-eco)
 TIMING_CORNERS = SS TT FF
-TIMING_SPEF_route = eco_before.spef
+TIMING_SPEF_route = route.spef
 TIMING_SPEF_eco = eco.spef
 define corner_timing
 .PHONY: timing-$(1) $(foreach corner,$(TIMING_CORNERS),timing-$(1)-$(corner))
@@ -136,3 +136,17 @@ $(foreach corner,$(TIMING_CORNERS),timing-$(1)-$(corner)):
 	  TIMING_STAGE=$(1) TIMING_SPEF=$(TIMING_SPEF_$(1)) TIMING_CORNER=$$(lastword $$(subst -, ,$$@))
 endef
 $(foreach stage,route eco,$(eval $(call corner_timing,$(stage))))
+
+# The splice's shorts check on a broken case, which it must refuse: one net of r14's routed
+# layout given the wires of another (SPLICE_BASE, a DEF with every net routed)
+SPLICE_BASE ?= $(FLOW_DIR)/route.def
+SPLICE_BAD = $(FLOW_DIR)/splice_bad
+eco-splice-bad:
+	mkdir -p $(SPLICE_BAD)
+	ln -sf $(abspath $(SPLICE_BASE)) $(SPLICE_BAD)/eco_repair.def
+	tclsh tests/cases/bad_splice.tcl $(SPLICE_BASE) $(SPLICE_BAD)/eco_route.def
+	@if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco_splice_bad FLOW_DIR=$(SPLICE_BAD) \
+	  > $(SPLICE_BAD)/eco.log 2>&1; then echo "the ECO splice passed a net with another's wires" >&2; exit 1; \
+	elif grep -q "shorts between spliced and kept wires" $(SPLICE_BAD)/eco.log; then \
+	  grep "shorts between" -A 2 $(SPLICE_BAD)/eco.log; echo "the ECO splice refused the broken case"; \
+	else echo "the ECO splice stopped on the broken case, but not at its shorts check" >&2; exit 1; fi

@@ -6,8 +6,8 @@ fe8f8b3), with the ECO stage of commit df34c60. Every session ran on 4 threads i
 memory cgroup of 14 GB, because the base run's full detailed route needed the rest of the
 machine.
 
-The stage is now three sessions. ``eco_repair`` extracts the routed layout, repairs hold at
-the fast corner under a cap on new cells, legalizes with every old cell locked and takes
+The stage is now three sessions. ``eco_repair`` times the routed layout on the route stage's
+extraction, repairs hold at the fast corner under a cap on new cells, legalizes with every old cell locked and takes
 the wires off the nets whose pins changed. ``eco_route`` starts from the repair stage's DEF
 and routes only the nets without wires. The nets near them are made special, with their
 wires copied as special shapes, so that the router treats them as fixed. ``eco`` then
@@ -18,7 +18,7 @@ with sign-off's port budgets, one corner a session.
 Before the round
 ----------------
 
-``make timing-route`` on r14's layout and the stage's own extraction gave sign-off's
+``make timing-route`` on r14's layout and the flow's own extraction gave sign-off's
 figures exactly at SS and TT. At FF it counted 737 failing hold endpoints, while sign-off
 counted 729.
 
@@ -143,12 +143,38 @@ rules on M2 and M3, where the new buffers' pins meet wires that the router may n
 The stage would have released the held nets named in those markers after its tenth
 iteration and routed them again. It did not get that far.
 
+Router patches
+--------------
+
+The repair stage first extracted the layout itself, like the stages before it. That
+extraction re-encodes the wires of the database. The repair stage's DEF then held 2,096
+patches (``RECT``) against 210,025 in a DEF written from r14's database, and 268,347
+branch points (``NEW``) against 2,665,391. The SPEF itself was the same as the route
+stage's, apart from its date line. So the spliced layout would have lost the patches of
+every kept net, and the routing attempts above held the nearby wires without their
+patches. The repair stage now reads the route stage's SPEF (``route.spef``) instead of
+extracting, and ``make timing-route`` reads the same file.
+
+The repair stage ran again on the route stage's SPEF, with the same cap. It gave the
+same figures (489 failing endpoints before, 635 hold buffers, 400 endpoints and -56.0 ps
+after), and its DEF kept 209,291 patches and 2,656,160 branch points. The routing
+attempts were not repeated on it.
+
 Not done
 --------
 
 No routed layout came out of this round, so ``make timing-eco`` did not run and there is
-no slack after the round at any corner. The splice and the shorts check in
-``flow/eco.tcl`` never ran, so that check has not yet been seen to fail. The release of
+no slack after the round at any corner. The splice in ``flow/eco.tcl`` never ran on a routed
+round. Its shorts check was seen to fail on a broken case (``make eco-splice-bad``: one net
+of r14's layout given another net's wires), in about a minute for the whole layout:
+
+.. code-block:: text
+
+   Error: eco.tcl, 137 1 shorts between spliced and kept wires, such as
+     _018746_ and _074701_ on M2 at (220.716, 35.748)
+   the ECO splice refused the broken case
+
+The check covers shorts on metal only, not spacing. The release of
 held nets under markers or DRT-1231 in ``flow/eco_route.tcl`` was never reached. Setup
 repair by sizing is not in the stage: the fast-corner session cannot see slow-corner
 setup. The third attempt also ran with two malloc arenas and a fixed mmap threshold of 128 kB
