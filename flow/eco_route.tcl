@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] common.tcl]
 # made special, with their wires copied as special shapes, and the router takes them as fixed
 # obstacles. Nets farther away lose their wires in this session alone, since flow/eco.tcl
 # takes every net but the routed ones from the repair stage's DEF. The session starts from
-# that DEF, because OpenROAD's notes on held nets report a crash from an .odb.
+# that DEF, because signoff's notes on closing (ECOs) report a crash from an .odb.
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
