@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-FLOW_STAGES = floorplan macros pins power scan global place tree cts hold grt route eco
+FLOW_STAGES = floorplan macros pins power scan global place tree cts hold grt route eco_repair eco_route eco
 
 # Each stage restarts when the content of its inputs changes, not their dates. Synthesis reads
 # only its own settings, so that a change further down the flow leaves the netlist alone.
@@ -38,11 +38,25 @@ hold_inputs = $(FLOW_COMMON) flow/common.tcl flow/repair.tcl flow/hold.tcl $(wil
 grt_inputs = $(FLOW_COMMON) flow/common.tcl flow/repair.tcl flow/grt.tcl $(wildcard constraints/*.sdc)
 grthold_inputs = $(FLOW_COMMON) flow/common.tcl flow/repair.tcl flow/grthold.tcl $(wildcard constraints/*.sdc)
 route_inputs = $(FLOW_COMMON) flow/common.tcl flow/route.tcl $(wildcard constraints/*.sdc)
-eco_inputs = $(FLOW_COMMON) flow/common.tcl flow/repair.tcl flow/eco.tcl $(wildcard constraints/*.sdc)
+eco_repair_inputs = $(FLOW_COMMON) flow/common.tcl flow/repair.tcl flow/eco_repair.tcl $(wildcard constraints/*.sdc)
+eco_route_inputs = $(FLOW_COMMON) flow/common.tcl flow/eco_route.tcl
+eco_inputs = $(FLOW_COMMON) flow/common.tcl flow/eco.tcl
+
+# Routed ECO round: hold margin in ps and the most cells that it may add. Their values count
+# in the repair stage's hash.
+export ECO_HOLD_MARGIN ?= 10
+export ECO_MAX_CELLS ?= 200
+eco_repair_settings = $(ECO_HOLD_MARGIN) $(ECO_MAX_CELLS)
+
+# Router iterations in each round of the ECO route, and rounds in which held nets under
+# markers are released
+export ECO_ROUTE_ITERATIONS ?= 10
+export ECO_ROUTE_ROUNDS ?= 3
+eco_route_settings = $(ECO_ROUTE_ITERATIONS) $(ECO_ROUTE_ROUNDS)
 
 $(FLOW_DIR)/hash/%: FORCE
 	@mkdir -p $(@D)
-	@{ echo '$(FLOW_SETTINGS)'; sha1sum $($*_inputs); \
+	@{ echo '$(FLOW_SETTINGS)'; $(if $($*_settings),echo '$($*_settings)';) sha1sum $($*_inputs); \
 	  grep -E '^export ($(subst $(space),|,$(strip $(SYNTH_SETTINGS)))) ' flow/config.mk; } | sha1sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
 
@@ -66,17 +80,19 @@ $(FLOW_DIR)/hold.odb: $(FLOW_DIR)/cts.odb
 $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/hold.odb
 $(FLOW_DIR)/grthold.odb: $(FLOW_DIR)/grt.odb
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/grthold.odb
-$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb
+$(FLOW_DIR)/eco_repair.odb: $(FLOW_DIR)/route.odb
+$(FLOW_DIR)/eco_route.odb: $(FLOW_DIR)/eco_repair.odb
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco_route.odb
 
 $(foreach stage,$(FLOW_STAGES),$(FLOW_DIR)/$(stage).odb): $(FLOW_DIR)/%.odb: $(FLOW_DIR)/hash/%
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$*.tcl RUN_LOG_NAME_STEM=$*
 
-# Hold on the global route's wires, a session for each corner
+# Hold on the global route's wires, the slow corner's session and then both corners'
 $(FLOW_DIR)/grthold.odb: $(FLOW_DIR)/hash/grthold
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grthold.tcl RUN_LOG_NAME_STEM=grthold_slow HOLD_CORNER=slow
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grthold.tcl RUN_LOG_NAME_STEM=grthold_fast HOLD_CORNER=fast
 
-.PHONY: synth floorplan macros pins power scan global place tree cts hold grt grthold route eco ci-flow finish picture check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan macros pins power scan global place tree cts hold grt grthold route eco_repair eco_route eco eco-splice-bad ci-flow finish picture check-floorplan check-floorplan-bad FORCE
 synth: $(FLOW_DIR)/synth.v
 $(FLOW_STAGES) grthold: %: $(FLOW_DIR)/%.odb
 
@@ -89,7 +105,7 @@ picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture PICTURE_STAGE=$(PICTURE_STAGE)
 
 # GDS from the routed DEF, merged with the cells' and macros' layouts by the platform's script.
-# The ECO round (make eco) is not in this chain yet: its first run did not route (run r10).
+# The ECO round (make eco) is not in this chain yet.
 ORFS_RESULTS = $(FLOW_DIR)/orfs/results/asap7/coquille_rtr/base
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/route.odb
 	mkdir -p $(ORFS_RESULTS) $(FLOW_DIR)/logs
@@ -113,3 +129,31 @@ check-floorplan-bad:
 	  CHECK_DESIGN=$(FLOW_DIR)/bad_floorplan.odb; then \
 	  echo "check-floorplan passed a broken floorplan" >&2; exit 1; \
 	else echo "check-floorplan refused the broken floorplan"; fi
+
+# Sign-off's budgets at SS, TT and FF on a routed stage and its own extraction, one corner a
+# session (make timing-route, timing-eco)
+TIMING_CORNERS = SS TT FF
+TIMING_SPEF_route = route.spef
+TIMING_SPEF_eco = eco.spef
+define corner_timing
+.PHONY: timing-$(1) $(foreach corner,$(TIMING_CORNERS),timing-$(1)-$(corner))
+timing-$(1): $(foreach corner,$(TIMING_CORNERS),timing-$(1)-$(corner))
+$(foreach corner,$(TIMING_CORNERS),timing-$(1)-$(corner)):
+	$$(ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/corner_timing.tcl RUN_LOG_NAME_STEM=$$@ \
+	  TIMING_STAGE=$(1) TIMING_SPEF=$(TIMING_SPEF_$(1)) TIMING_CORNER=$$(lastword $$(subst -, ,$$@))
+endef
+$(foreach stage,route eco,$(eval $(call corner_timing,$(stage))))
+
+# The splice's shorts check on a broken case, which it must refuse: one net of r14's routed
+# layout given the wires of another (SPLICE_BASE, a DEF with every net routed)
+SPLICE_BASE ?= $(FLOW_DIR)/route.def
+SPLICE_BAD = $(FLOW_DIR)/splice_bad
+eco-splice-bad:
+	mkdir -p $(SPLICE_BAD)
+	ln -sf $(abspath $(SPLICE_BASE)) $(SPLICE_BAD)/eco_repair.def
+	tclsh tests/cases/bad_splice.tcl $(SPLICE_BASE) $(SPLICE_BAD)/eco_route.def
+	@if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco_splice_bad FLOW_DIR=$(SPLICE_BAD) \
+	  > $(SPLICE_BAD)/eco.log 2>&1; then echo "the ECO splice passed a net with another's wires" >&2; exit 1; \
+	elif grep -q "shorts between spliced and kept wires" $(SPLICE_BAD)/eco.log; then \
+	  grep "shorts between" -A 2 $(SPLICE_BAD)/eco.log; echo "the ECO splice refused the broken case"; \
+	else echo "the ECO splice stopped on the broken case, but not at its shorts check" >&2; exit 1; fi
