@@ -18,7 +18,7 @@ help:
 	@echo "make cts                  clock tree, with the SRAM clocks on register leaves, setup and register hold repair"
 	@echo "make hold                 hold repair at the fast corner, port paths included"
 	@echo "make grt                  global routing with repair"
-	@echo "make grthold              hold repair on the global route's wires, slow corner then both"
+	@echo "make grthold              hold repair on the global route's wires (slow, both corners' registers, fast)"
 	@echo "make route                detailed routing and fill"
 	@echo "make eco                  hold repair on the routed layout, only the changed nets routed again (not yet in the chain to GDS)"
 	@echo "make eco-splice-bad       the ECO splice's shorts check on a broken case, which it must refuse"

@@ -33,7 +33,7 @@ test:
 
 # Whole sign-off: every stage from the checkout to GDS, the command on the routed design, then
 # the project's own scripts on the same design. Each miss stands in signoff/pending.
-ROUTED = $(FLOW_DIR)/route.odb
+ROUTED = $(FLOW_DIR)/final.odb
 OWN_SIGNOFF = fourstate fourstate-bad vt-mix vt-mix-bad clock-tree clock-tree-bad \
   scan-shift scan-shift-bad check-floorplan check-floorplan-bad
 

@@ -90,7 +90,7 @@ eco-compare-bad:
 # layout's netlist against the RTL it was built from (eco_match.py), adds its cells, and is then
 # checked against the patched RTL and counted against its start layout.
 ECO_CHAIN ?= eco1_alternate eco2_trunc_flag
-ECO_START ?= $(FLOW_DIR)/route.odb
+ECO_START ?= $(FLOW_DIR)/final.odb
 ECO_REVISION ?= $(ECO_ROOT)/revision
 ECO_ROUTE ?= 1
 ECO_MOVE_PERCENT = 1

@@ -79,6 +79,11 @@ export HOLD_SLACK_MARGIN = 20
 export GRT_HOLD_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
+# Threshold-voltage swap on the routed layout: failing setup paths taken, and the hold slack in ps
+# that a cell must keep on every path through it
+export FINAL_SWAP_PATHS = 3000
+export FINAL_HOLD_GUARD = 20
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

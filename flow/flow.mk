@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-FLOW_STAGES = floorplan macros pins power scan global place tree cts hold grt route eco_repair eco_route eco
+FLOW_STAGES = floorplan macros pins power scan global place tree cts hold grt route final eco_repair eco_route eco
 
 # Each stage restarts when the content of its inputs changes, not their dates. Synthesis reads
 # only its own settings, so that a change further down the flow leaves the netlist alone.
@@ -38,6 +38,7 @@ hold_inputs = $(FLOW_COMMON) flow/common.tcl flow/repair.tcl flow/hold.tcl $(wil
 grt_inputs = $(FLOW_COMMON) flow/common.tcl flow/repair.tcl flow/grt.tcl $(wildcard constraints/*.sdc)
 grthold_inputs = $(FLOW_COMMON) flow/common.tcl flow/repair.tcl flow/grthold.tcl $(wildcard constraints/*.sdc)
 route_inputs = $(FLOW_COMMON) flow/common.tcl flow/route.tcl $(wildcard constraints/*.sdc)
+final_inputs = $(FLOW_COMMON) flow/common.tcl flow/repair.tcl flow/final.tcl $(wildcard constraints/*.sdc)
 eco_repair_inputs = $(FLOW_COMMON) flow/common.tcl flow/repair.tcl flow/eco_repair.tcl $(wildcard constraints/*.sdc)
 eco_route_inputs = $(FLOW_COMMON) flow/common.tcl flow/eco_route.tcl
 eco_inputs = $(FLOW_COMMON) flow/common.tcl flow/eco.tcl
@@ -80,6 +81,7 @@ $(FLOW_DIR)/hold.odb: $(FLOW_DIR)/cts.odb
 $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/hold.odb
 $(FLOW_DIR)/grthold.odb: $(FLOW_DIR)/grt.odb
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/grthold.odb
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/route.odb
 $(FLOW_DIR)/eco_repair.odb: $(FLOW_DIR)/route.odb
 $(FLOW_DIR)/eco_route.odb: $(FLOW_DIR)/eco_repair.odb
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco_route.odb
@@ -87,12 +89,12 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco_route.odb
 $(foreach stage,$(FLOW_STAGES),$(FLOW_DIR)/$(stage).odb): $(FLOW_DIR)/%.odb: $(FLOW_DIR)/hash/%
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$*.tcl RUN_LOG_NAME_STEM=$*
 
-# Hold on the global route's wires, the slow corner's session and then both corners'
+# Hold on the global route's wires: the slow corner, both corners' register paths, the fast corner
 $(FLOW_DIR)/grthold.odb: $(FLOW_DIR)/hash/grthold
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grthold.tcl RUN_LOG_NAME_STEM=grthold_slow HOLD_CORNER=slow
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grthold.tcl RUN_LOG_NAME_STEM=grthold_fast HOLD_CORNER=fast
+	$(foreach session,slow both fast,$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grthold.tcl \
+	  RUN_LOG_NAME_STEM=grthold_$(session) HOLD_SESSION=$(session) &&) true
 
-.PHONY: synth floorplan macros pins power scan global place tree cts hold grt grthold route eco_repair eco_route eco eco-splice-bad ci-flow finish picture check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan macros pins power scan global place tree cts hold grt grthold route final eco_repair eco_route eco eco-splice-bad ci-flow finish picture check-floorplan check-floorplan-bad FORCE
 synth: $(FLOW_DIR)/synth.v
 $(FLOW_STAGES) grthold: %: $(FLOW_DIR)/%.odb
 
@@ -107,9 +109,9 @@ picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb
 # GDS from the routed DEF, merged with the cells' and macros' layouts by the platform's script.
 # The ECO round (make eco) is not in this chain yet.
 ORFS_RESULTS = $(FLOW_DIR)/orfs/results/asap7/coquille_rtr/base
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/route.odb
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
 	mkdir -p $(ORFS_RESULTS) $(FLOW_DIR)/logs
-	cp $(FLOW_DIR)/route.def $(ORFS_RESULTS)/6_final.def
+	cp $(FLOW_DIR)/final.def $(ORFS_RESULTS)/6_final.def
 	rm -f $(ORFS_RESULTS)/6_1_merged.gds $(ORFS_RESULTS)/6_final.gds
 	$(ORFS) do-gds
 	cp $(ORFS_RESULTS)/6_final.gds $@

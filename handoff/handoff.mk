@@ -2,7 +2,7 @@
 
 HANDOFF_NAME ?= base
 HANDOFF_FLOW ?= $(FLOW_DIR)
-HANDOFF_DB ?= $(HANDOFF_FLOW)/route.odb
+HANDOFF_DB ?= $(HANDOFF_FLOW)/final.odb
 HANDOFF_GDS ?= $(HANDOFF_FLOW)/final.gds
 HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)/coquille_rtr
 HANDOFF_BUILD ?= build/handoff

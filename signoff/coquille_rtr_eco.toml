@@ -46,7 +46,7 @@ reason = "the scan chains are stitched after synthesis by the flow's own script,
 # (added cells are no change of placement), so the exceptions are the new registers, which are
 # new sinks of the tree, and the fill that is placed again around the new cells.
 [frozen]
-start = "$flow/route.odb"
+start = "$flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   "u_switch_alloc.contested*",
