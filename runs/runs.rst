@@ -162,3 +162,21 @@ and macros. A dash means the run did not reach that stage.
      - 
      - not routed; 2,510 router violations after the first iteration
      - +635 hold buffers (BUFx2)
+   * - `r19 pin channels past the macro corners <r19_store_corner.rst>`_
+     - 51adf31 (r16's netlist)
+     - placement, global route without a tree
+     - -169.3 at placement
+     - -220.7 at placement
+     - 
+     - 2 in 2 gcells (14 in 10 with the old channels)
+     - not routed
+     - 
+   * - `r20 setup studies at placement <r20_setup_placement.rst>`_
+     - 51adf31 (r16's netlist)
+     - placement
+     - -217.1 timing driven (-169.9 without); the allocator region diverged
+     - -369.5 timing driven (-220.7 without)
+     - 
+     - 
+     - not routed
+     - 
