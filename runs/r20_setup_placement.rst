@@ -1,13 +1,13 @@
-r20 setup studies at placement
-==============================
+r20 setup studies
+=================
 
 Setup at the slow corner missed by 249 ps in r14, and the worst class is the credit
 read: an output port's ``credit_available`` register, the switch allocator's two
 round-robin stages, the grant, and the VC allocator's next-state logic into
 ``u_vc_alloc.reserved`` (or the input ports' registers for the 1,303 endpoints of the
 other class). These studies took r16's netlist (RTL 51adf31) and looked for the cause
-before changing anything, then tried two placement remedies. All were judged at
-placement, on 3 threads.
+before changing anything, then tried two placement remedies, judged at placement on 3
+threads, and a threshold-voltage swap on r14's routed layout.
 
 Where the time goes
 -------------------
@@ -86,10 +86,30 @@ signal nets of the cone (``dbNet setWeight``) left the placement unchanged, cell
 cell in the cone's spread (118.1 to 171.3 um in x, 89.3 to 120.1 um in y, as without
 weights). The placer reads no net weight.
 
+Threshold-voltage swap on the routed layout
+------------------------------------------
+
+The final stage (``flow/final.tcl``, commit 7633079) ran on r14's routed database with
+its own extraction (``route.spef``), on 2 threads. It takes the cells of the 3,000 worst
+failing setup paths at the slow corner and gives each its SLVT flavour, which has the
+same footprint and pins, unless a path through the cell has less than 20 ps of hold
+slack. Its timing before the swap matched sign-off's for r14 (-249.1 ps, fast hold
+-76.7 ps).
+
+.. code-block:: text
+
+   before: slow setup WNS -249.1 ps TNS -244.4 ns, fast hold WNS -76.7 ps, slow hold WNS -23.2 ps
+   after:  slow setup WNS -227.4 ps TNS -166.3 ns, fast hold WNS -76.7 ps, slow hold WNS -23.2 ps
+   5217 cells to SLVT, 564 left for hold (guard 20 ps)
+
+The swap raises the SLVT share by about 4.7 points (12.9% of r14's cells were SLVT,
+against a limit of 35%). It needs no routing, so it is the last stage before the GDS.
+
 Result
 ------
 
-Neither remedy shortened the credit read. With the wire stage of r14 these are three
-different attempts at setup, and the miss stays in ``signoff/pending`` with the figure of
-the latest routed run. What remains is the allocators' own depth (24 cells and 699 ps
-without wires), which only a change of their RTL would shorten; none was made.
+Neither placement remedy shortened the credit read, and the swap takes 22 ps off it.
+With the wire stage of r14 these are three different attempts at setup, and the miss
+stays in ``signoff/pending`` with the figure of the latest routed run. What remains is
+the allocators' own depth (24 cells and 699 ps without wires), which only a change of
+their RTL would shorten; none was made.

@@ -171,11 +171,11 @@ and macros. A dash means the run did not reach that stage.
      - 2 in 2 gcells (14 in 10 with the old channels)
      - not routed
      - 
-   * - `r20 setup studies at placement <r20_setup_placement.rst>`_
-     - 51adf31 (r16's netlist)
-     - placement
-     - -217.1 timing driven (-169.9 without); the allocator region diverged
-     - -369.5 timing driven (-220.7 without)
+   * - `r20 setup studies <r20_setup_placement.rst>`_
+     - 51adf31 (r16's netlist; r14's routed layout)
+     - placement; threshold-voltage swap on r14's routed layout
+     - -217.1 timing driven (-169.9 without); the allocator region diverged; -249.1 to -227.4 by the swap
+     - -369.5 timing driven (-220.7 without); -244.4 to -166.3 by the swap
      - 
      - 
      - not routed
