@@ -118,24 +118,18 @@ put store [expr {($center + $east_inner) / 2 - $store_width / 2}] $bottom R0
 check_macros
 
 # Keep-outs around every macro. A soft blockage along the pin side keeps the global placer's logic
-# out of the pin channel, and the legalizer can still put the hold buffers there. The channel runs
-# on past both ends of the macro, because the nets to the last pins turn the corner: global routing
-# overflowed at the re-inject store's north-west corner in r09, r14 and r16 (10 to 15 gcells), and
-# r09's detailed route left a spacing violation there.
+# out of the pin channel, and the legalizer can still put the hold buffers there.
 set keepout [expr {round($::env(MACRO_KEEPOUT) * $micron)}]
 set channel [expr {round($::env(MACRO_PIN_CHANNEL) * $micron)}]
-set core [$block getCoreArea]
 foreach macro [find_macros] {
   set box [$macro getBBox]
   odb::dbBlockage_create $block \
     [expr {[$box xMin] - $keepout}] [expr {[$box yMin] - $keepout}] \
     [expr {[$box xMax] + $keepout}] [expr {[$box yMax] + $keepout}]
-  set bottom [expr {max([$box yMin] - $keepout - $channel, [$core yMin])}]
-  set top [expr {min([$box yMax] + $keepout + $channel, [$core yMax])}]
   if {[$macro getOrient] eq "MY"} {
-    set channel_box [list [expr {[$box xMax] + $keepout}] $bottom [expr {[$box xMax] + $keepout + $channel}] $top]
+    set channel_box [list [expr {[$box xMax] + $keepout}] [$box yMin] [expr {[$box xMax] + $keepout + $channel}] [$box yMax]]
   } else {
-    set channel_box [list [expr {[$box xMin] - $keepout - $channel}] $bottom [expr {[$box xMin] - $keepout}] $top]
+    set channel_box [list [expr {[$box xMin] - $keepout - $channel}] [$box yMin] [expr {[$box xMin] - $keepout}] [$box yMax]]
   }
   [odb::dbBlockage_create $block {*}$channel_box] setSoft
 }
