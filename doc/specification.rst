@@ -540,8 +540,7 @@ channel of about 10 um. The north row sits above the inner columns' route tables
 which stay below about y = 110 um. The re-inject SRAM stands on the south edge beside
 the crossbar area, not under it, with the AHB slave and the re-inject unit next to it.
 Every macro has a 1.08 um keep-out, and along its pin side a 5 um channel where the
-global placer puts no logic. The channel runs 5 um past both ends of the macro, because
-the nets to the last pins turn the corner there (run r19).
+global placer puts no logic.
 
 Flit pins use M6 on the west and east edges and M7 on the north and south, so they
 pass over the edge macros, whose obstructions stop at M4. Signals route on M2 to M7,

@@ -64,8 +64,6 @@ export SCAN_FABRIC_CHAIN = 15
 # Clock tree
 export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
 export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
-# Widest leaf cluster, um
-export CTS_CLUSTER_DIAMETER = 10
 
 # Timing repair after the tree and after global routing (see flow/cts.tcl)
 export TREE_REPAIR = 1

@@ -26,13 +26,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# Gated branches are listed with the free ones, so the builder balances them together. With the
-# builder's own cluster limit, r16 had leaves of 20 flops over 25 x 13 um whose wire took 110 ps
-# more than a compact leaf's at the fast corner on global-route wires, which no placement estimate
-# showed (hold -50.5 ps there after the hold repair). Leaves are now kept within
-# CTS_CLUSTER_DIAMETER.
+# Gated branches are listed with the free ones, so the builder balances them together.
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -sink_clustering_enable -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets
 
 # Long branches
 # The builder leaves some buffers reaching loads 50 to 100 um away: leaves at the macro channels
