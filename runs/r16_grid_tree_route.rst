@@ -63,8 +63,8 @@ Stages
      - -50.5 ps fast
      - 
 
-Global routing overflowed in 10 gcells, 8 of them at the re-inject store's north-west
-corner (x = 157.9 um, y = 83.2 to 87.8 um), as in r14. Run r19 takes the cause away.
+Global routing reported 10 congested gcells, 9 of them at the re-inject store's north-west
+corner (x = 157.9 um, y = 83.2 to 87.8 um), as in r14.
 
 Hold on global-route wires
 --------------------------
@@ -83,13 +83,40 @@ with 112 ps between their clock arrivals:
 
 Leaf 82's flops lie within 2.8 x 4.1 um, leaf 83's over 24.7 x 12.7 um. The tree builder's
 own cluster limit allowed such leaves (33 of 687 over 25 um of half-perimeter, 16 over 35 um),
-and their wire delay moves with every global route. The next runs limit leaf clusters to
-10 um (commit 2ac741d; 11 of 751 leaves over 25 um on the same placement).
+and their wire delay moves with every global route. A limit of 10 um on leaf clusters
+(commit 2ac741d; 11 of 751 leaves over 25 um on the same placement) was judged at global
+route in run r18 and did not help there; it was taken back.
 
 Detailed routing
 ----------------
 
-DETAILED_ROUTE_PLACEHOLDER
+The router reached 0 violations after 22 iterations, the last ones on stubborn tiles, in
+2 h 58 min on 12 threads (23 h 5 min of CPU) with a peak of 43.2 GB. r14 had taken
+56.5 min and 8 h 48 min of CPU on the grid of r09. The first iteration alone took 5 h 13
+min of CPU against r14's 2 h 12 min, and the markers fell more slowly:
+
+.. code-block:: text
+
+   63904 22228 20425 2986 941 404 322 272 233 118 95 90 90 37 14 10 10 10 5 5 5 0
+
+The new grid's M5 straps every 2.7 um and the wider M8 and M9 straps take tracks and
+via sites that r14's router had; the congestion map of the global route did not show
+the difference. The next run must allow three hours of detailed routing with the machine
+to itself.
+
+The flow's extraction after routing:
+
+.. code-block:: text
+
+   slow setup WNS -327.5 ps TNS -429548.4 ps, hold WNS -9.3 ps
+   fast setup WNS 65.4 ps TNS 0.0 ps, hold WNS -52.0 ps
+
+Hold improved on r14 (-76.7 to -52.0 ps at the fast corner, -23.2 to -9.3 ps at the
+slow one), and setup lost 78 ps. The worst setup paths now run from the input ports'
+``br_valid`` register into the crossbar's centre register, and they lose 120 ps to the
+clock alone: the launching flop is clocked at 415.1 ps and the capturing one at 295.0 ps.
+``br_valid``'s output drives 28.3 fF at 371 ps of slew into a chain of six BUFx16f. Which
+leaf clocks ``br_valid`` late was not traced in this run.
 
 Sign-off
 --------

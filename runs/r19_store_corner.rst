@@ -36,5 +36,8 @@ and 10 congestion iterations, so that only the channel differs.
      - -169.9 ps / -220.7 ns
      - -169.3 ps / -220.7 ns
 
-The placement with the new channels is the start of run r18. Detailed routing was not
-run on it here.
+The placement with the new channels was the start of run r18. There, once the tree, its
+repair and the hold buffers were in, global routing overflowed again in 10 gcells, 8 of
+them at the same corner: the legalizer puts those buffers into the soft channel. The
+change was taken back (commit 258eb36). A blockage that also holds at legalization is
+the next thing to try.

@@ -180,3 +180,12 @@ and macros. A dash means the run did not reach that stage.
      - 
      - not routed
      - 
+   * - `r18 smaller leaf clusters, judged at global route <r18_leaf_clusters.rst>`_
+     - 51adf31 (r16's netlist, r19's placement)
+     - global route and its hold repair
+     - -230.3 at global route (r16: -173.8)
+     - -286.3 at global route
+     - -63.3 slow, -90.1 fast at global route before grthold
+     - 10 gcells (9 at the store's corner)
+     - not routed
+     - 
