@@ -121,4 +121,45 @@ leaf clocks ``br_valid`` late was not traced in this run.
 Sign-off
 --------
 
-SIGNOFF_PLACEHOLDER
+The final stage swapped 8,214 cells to SLVT and kept 539 for hold (20 ps guard):
+
+.. code-block:: text
+
+   before: slow setup WNS -327.5 ps TNS -433.0 ns, fast hold WNS -52.0 ps, slow hold WNS -9.3 ps
+   after:  slow setup WNS -218.9 ps TNS -178.0 ns, fast hold WNS -52.0 ps, slow hold WNS -9.3 ps
+
+A whole ``signoff run --record`` on the final layout was killed by its 16 GB memory
+limit after lock, size, placement, structure, design, crossings, grid, equiv and bench
+had passed (bench 16 of 16). The layout checks then ran on their own
+(``--only routing,drc,lvs,slack,clocks,electrical,parasitics,corners,ir,power,goals,macros,placement``),
+so ``runs/signoff.csv`` was not renewed and mutants, coverage, gatesim, rtl and the
+timing constraint checks were not run on r16:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r14
+     - r16
+   * - setup, func, SS
+     - -249.1 ps, 2,272 endpoints
+     - -218.9 ps, 1,949 endpoints (TNS -178 ns)
+   * - hold, SS / TT / FF
+     - -26.8 / -54.4 / -76.7 ps (29 / 198 / 729 endpoints)
+     - -9.3 / -35.7 / -52.0 ps (1 / 9 / 101 endpoints)
+   * - slew over the limit, SS / TT / FF
+     - 350 / 10 / 18 pins
+     - 204 / 30 / 16 pins; 1 pin over capacitance
+   * - DRC (kit deck)
+     - 649 M6.W.2
+     - clean; fails only on its stale pending row
+   * - LVS, parasitics, corners, power, IR, macros, placement
+     - pass
+     - pass (IR from the top level's bumps)
+
+The deck ran on 89 of the die's 442 windows, as sign-off draws them, and it reports
+91,787 markers in 16 rules that stock blocks break too, which it does not judge. The own
+scripts on the final layout passed 9 of 10: the clock-tree script read a spread of 80.1 ps
+at the slow corner against 80 (259.4 to 339.5 ps), with the port registers within
+28.9 ps of their mean. The sign-off figures for routing, clocks and goals had not come
+when this record was written.

@@ -189,3 +189,12 @@ and macros. A dash means the run did not reach that stage.
      - 10 gcells (9 at the store's corner)
      - not routed
      - 
+   * - `r16 new grid and tree, routed <r16_grid_tree_route.rst>`_
+     - 51adf31 (freeze with the wire stage)
+     - GDS, final stage, sign-off's layout checks
+     - -173.8 at global route, -327.5 routed, -218.9 signed off after the swap (1,949 endpoints)
+     - -187.6 at global route, -178 signed off
+     - -52.0 FF, -35.7 TT, -9.3 SS
+     - 10 gcells after 10 iterations
+     - 0 router violations; DRC clean
+     - 115,382 cells

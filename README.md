@@ -9,9 +9,9 @@ failures and rewrites the tables, and stranded packets are drained into a
 re-inject store. The block is implemented flat in ASAP7 at the slow corner (SS,
 0.63 V, 100 C) with 22 SRAM macros.
 
-![routed layout](runs/img/r14_route.png)
+![routed layout](runs/img/r16_route.png)
 
-The picture is the routed layout of run r14: macro columns at the west and east edges
+The picture is the routed layout of run r16: macro columns at the west and east edges
 (regfiles outside, route tables inside), macro rows along the north and south edges, the
 re-inject store on the south edge east of the centre, and the crossbar with its centre
 register and the allocators in the free centre.
@@ -22,36 +22,39 @@ The RTL is frozen at commit 51adf31 (85,668 cells and 10,027 um2 after synthesis
 differs from the first freeze (84f768e) by two changes with their reasons: the wire
 stage after the crossbar, which splits the crossbar-to-output path that r09's sign-off
 showed at -403.6 ps, and the input port's repeated-lookup fix (review row T1), whose
-bench test failed first. The layout figures come from run r14, built from the synthesis
-with the flow of commit fe8f8b3 and judged by a whole `signoff run` on its GDS
-(recorded in `runs/signoff.csv`): `SIGNOFF FAIL` with 23 checks passed, drc, slack, clocks and electrical open, and routing failed only on its stale pending row (0 router violations), which is now removed.
-**The block is not signed off.** Setup at the slow corner misses by 249 ps on the output ports' credit reads, hold misses by up to 77 ps, the power grid of that run breaks M6.W.2 at its stacked vias, and port registers sit up to 85 ps from the mean clock arrival. Every miss stands in `signoff/pending` with
-its figure.
+bench test failed first. The layout figures come from run r16: the same synthesis as
+r14, the stages to global routing from the flow of commits 35e0c78 and d8eef4b, the hold
+repair on global-route wires of commit 62657ed, detailed routing, and the final stage of
+commit 7633079 (see `runs/r16_grid_tree_route.rst`). A whole `signoff run` on it was
+killed by its memory limit after the function and logic checks it reached had passed,
+so the layout checks ran alone; `runs/signoff.csv` still holds r14's figures.
+**The block is not signed off.** Setup at the slow corner misses by 219 ps on the output
+ports' credit reads, hold by up to 52 ps at FF on 101 endpoints, 204 pins break the slew
+limit, and the clock-tree spread is 0.1 ps over its limit. Every miss stands in
+`signoff/pending` with its figure.
 
-The flow at the head of the repository has moved on since r14 and has not been routed:
-the power grid of the specification's Power grid section (M6.W.2 clean on the power
-stage, static drop 2.22% and 1.97% from the top level's bumps on r09's cells), the
-clock tree of run r13 and the feed points in the sign-off configuration. The next
-`make signoff` rebuilds every stage from the floorplan on.
+The flow at the head differs from r16's only in the hold repair on global-route wires,
+which now runs the slow corner, both corners' register paths and the fast corner in
+three sessions (not routed).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| router clock, slow corner | 1.0 ns | sign-off: -249.1 ps in func (2,272 endpoints), +9.9 ps in shift; +0.5 ps at TT | r14 |
-| hold, every corner | no violation | sign-off: -26.8 ps at SS, -54.4 ps at TT, -76.7 ps at FF (729 endpoints) | r14 |
-| routing | no violation | 0 router violations after 11 iterations | r14 |
-| DRC | the kit's deck | 649 M6.W.2 markers at the grid's stacked vias from M5 to M8 (the grid at the head is clean on its power stage, not routed) | r14 |
-| LVS, IR drop | clean, 3% per rail | LVS passes; drop passes fed over every M9 strap. From the top level's bumps: 2.22% VDD, 1.97% VSS for the grid at the head on r09's cells (4.50% and 4.14% for the grid of r09 and r14, on r09's cells) | r14; specification, Power grid |
-| slew and capacitance | Liberty's limits | 350 pins over the slew limit at SS (worst 0.481 ns), 10 at TT, 18 at FF; none over capacitance | r14 |
+| router clock, slow corner | 1.0 ns | sign-off: -218.9 ps in func (1,949 endpoints, TNS -178 ns); r14: +9.9 ps in shift, +0.5 ps at TT | r16 |
+| hold, every corner | no violation | sign-off: -9.3 ps at SS (1 endpoint), -35.7 ps at TT (9), -52.0 ps at FF (101) | r16 |
+| routing | no violation | 0 router violations after 22 iterations (2 h 58 min, 12 threads, 43.2 GB) | r16 |
+| DRC | the kit's deck | clean on the deck's windows (the M6.W.2 markers of r14 are gone) | r16 |
+| LVS, IR drop | clean, 3% per rail | LVS passes; drop passes from the top level's bumps (2.22% VDD, 1.97% VSS for this grid on r09's cells, `make grid-drop`) | r16; specification, Power grid |
+| slew and capacitance | Liberty's limits | 204 pins over the slew limit at SS (worst 0.646 ns), 30 at TT, 16 at FF; 1 pin over capacitance (24.5 fF against 23.0) | r16 |
 | head-flit latency | 8 cycles or less | 8 cycles | bench `test=workload` |
 | throughput, every port | 100% | 100% | bench `test=workload` |
-| coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches, no exclusion | sign-off, r14 |
+| coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches, no exclusion (the RTL is unchanged since) | sign-off, r14 |
 | mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | sign-off, r14 |
 | cells | about 50,000 (sign-off ceiling 150,000) | 85,668 after synthesis, 111,400 routed with taps, tree, repair and hold buffers | r14 |
 | outline | 3:2, 46% starting utilization at freeze, die area at most 42,861 um2 | core 250.61 x 167.40 um, die 252.77 x 169.56 um (42,860 um2); 46.8% with the wire stage | r14 (goals pass) |
-| clock insertion, skew | 350 ps, 80 ps | 278.8 to 335.9 ps (spread 57.0 ps) slow, spread 54.9 ps fast | r14, `make clock-tree` |
-| port registers against the mean | 50 ps | up to 79.7 ps at SS, 81.6 ps at TT, 84.8 ps at FF (178 of 1,977 over at SS) | r14 |
-| clock-pin slew at TT | 60 ps | 77.8 ps on 17 pins | r14 |
-| SLVT share | 35% of cells at most | 12.9% of 111,400 cells | r14, `make vt-mix` |
+| clock insertion, skew | 350 ps, 80 ps | 259.4 to 339.5 ps, spread 80.1 ps slow (fails by 0.1 ps) | r16, `make clock-tree` |
+| port registers against the mean | 50 ps | within 28.9 ps at SS by the own script (r16); sign-off's clocks check not read for r16; r14: up to 84.8 ps | r16, r14 |
+| clock-pin slew at TT | 60 ps | r14: 77.8 ps on 17 pins; not read for r16 | r14 |
+| SLVT share | 35% of cells at most | 19.9% of 115,382 cells | r16, `make vt-mix` |
 | scan chains | 16, every scan flop | 16 chains, 12,396 flops (longest 820), shift simulation passes | r14, `make scan-shift` |
 | power | (recorded) | 249 mW | r14 |
 
@@ -80,6 +83,11 @@ Closed:
   not the per-layer RC, made global routing read -249 ps where placement read -46 ps.
   The flow now scales the signal wire RC by 1.5 for setup estimates, and on the
   wire-stage netlist placement and global routing then agree within 13%.
+- DRC (run r16): the power grid of the specification's Power grid section is clean
+  under the kit's deck, and the static drop from the top level's bumps passes.
+- Hold is repaired on the global route's own wires (`make grthold`), the slow corner's
+  port paths included, and the final stage swaps the cells of failing setup paths to
+  SLVT on the routed layout without new wires (`make final`, in the chain to GDS).
 - The outline is fixed at the freeze's core (250.61 x 167.40 um, die 42,860 um2), so
   that RTL changes keep the die, the macros and the pins.
 - Both ECO patches are rebased on the frozen RTL; their benches pass on it (16 of 16
@@ -95,28 +103,36 @@ Closed:
 
 Open, each with its figure in `signoff/pending` where sign-off or an own script judges it:
 
-- Setup (r14 -249.1 ps). The wire stage removed the output flit paths; what misses now
-  is the read of each output port's credits by the input ports' switch allocation and
-  the VC allocator, about 20 gates from one edge through the centre to another (run
-  r14's endpoint classes). Next: the credit counters beside the allocators, with only
-  the credit input register at the edge. The first of three attempts at setup.
-- Hold (r14 -76.7 ps at FF). Hold repair on global-route parasitics made no pass in
-  ten minutes and was taken out of the global-route stage, and the slow corner's port
-  hold (zp_link_up into the fault map) is repaired by no stage.
-- Routed ECO stage (runs r10 and r15). Unrouting the nets that cross new cells did not
-  keep the router's memory down (35 GB at 20% of its first iteration on a 4,000-cell
-  round); `make eco` stays out of the chain to GDS.
-- Power grid and clock tree of the head (specification, Power grid; run r13) are not
-  routed yet. In r14, 649 M6.W.2 markers, port registers up to 85 ps from the mean and
-  a clock-pin slew of 77.8 ps at TT remain.
-- Slew: 350 pins at SS, the worst at the crossbar's centre register inputs.
-- Routing: r09's M3 spacing violation at the re-inject store's corner did not come
-  back in r14, but its cause (the crowded north-west corner of the store, 15 congested
-  gcells there at global route) was not changed.
+- Setup (r16 -218.9 ps). What misses is the read of each output port's credits by the
+  switch allocation and the VC allocator: 24 cells and 699 ps of logic without wires
+  (run r20). Three attempts have missed it: the wire stage (r14), timing-driven global
+  placement (r20: -217.1 ps at placement against -169.9) and a placement region or net
+  weights for the allocators' cone (r20: the placer diverged in the region and reads no
+  net weight). The final stage's threshold-voltage swap takes the routed layout from
+  -327.5 to -218.9 ps (r16; TNS -433.0 to -178.0 ns) without touching a wire. What is left is the
+  allocators' own depth, which only an RTL change would shorten.
+- Hold (r16: -52.0 ps at FF on 101 endpoints, from r14's -76.7 ps on 729). The `grthold` stage now repairs hold on the global route's own
+  wires, the slow corner's port paths included, and reaches its 15 ps margin there
+  (r16). The new global route that follows read -50.5 ps again at the fast corner,
+  behind clock leaves spread over 25 um whose wire delay moves with each global route.
+  Smaller leaf clusters (run r18) did not help at global route and were taken back;
+  the instability is not explained.
+- Routed ECO stage (run r17). Hold repair under a cell cap works, but routing the 1,257
+  changed nets did not fit 14 GB: the router's memory grows with the part of the die
+  that it covers, not with the number of nets. `make eco` stays out of the chain to GDS.
+  The threshold-voltage swap of the final stage needs no routing and is in the chain.
+- Clocks: r16's tree misses the spread limit by 0.1 ps (own script); sign-off's clocks
+  check was not read for r16. Slew: 204 pins at SS in r16 despite the 20% margin at
+  global route.
+- Routing: r16 routed to 0 violations, but took 2 h 58 min and 23 h of CPU (r14: 56.5
+  min), and global routing still reports the re-inject store's north-west corner
+  congested (9 of 10 gcells). Pin channels past the macros' ends cleared it on a
+  placement alone (run r19), not once the tree and hold buffers were legalized into the
+  soft channel (run r18), and were taken back.
 - The ECO revision is not built on a routed base; its scripts, count check and
   sign-off configuration are written and tried on a placed database (run e02). The
-  hand-off views are not written for r14, and `doc/integration.rst` still holds
-  placeholders for the final figures.
+  hand-off views are not written for a run after r09, and `doc/integration.rst` still
+  holds placeholders for the final figures.
 - Cells: 85,668 after synthesis against the plan's estimate of about 50,000.
 - The first ECO patch keeps two flops per output and can delay the first escape grant
   by up to two regular grants (see *Coquille-RTR ECO revisions*).
@@ -134,7 +150,7 @@ installs the rest.
 | `make test` | everything CI runs: lock, design and bench sign-off, mutants, coverage, the flow through global placement, the early sign-off run and the floorplan check (with its failing case) |
 | `make bench` | `signoff run signoff/coquille_rtr.toml --only lock,design,bench` |
 | `make model` | the Murphi models (about two minutes) |
-| `make synth` ... `make route`, `make finish` | the flow stage by stage in `build/flow` (tree, cts, hold, grt and route after placement), then the GDS |
+| `make synth` ... `make route`, `make final`, `make finish` | the flow stage by stage in `build/flow` (tree, cts, hold, grt, grthold, route and final after placement), then the GDS |
 | `make eco` | a repair round on the routed layout's extraction, routed again (not yet in the chain to GDS) |
 | `make signoff` | every stage to GDS, `signoff run` on it, then `make own-signoff` (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make own-signoff` | the project's own scripts and their broken cases on the routed design |
