@@ -25,7 +25,7 @@ showed at -403.6 ps, and the input port's repeated-lookup fix (review row T1), w
 bench test failed first. The layout figures come from run r16: the same synthesis as
 r14, the stages to global routing from the flow of commits 35e0c78 and d8eef4b, the hold
 repair on global-route wires of commit 62657ed, detailed routing, and the final stage of
-commit 7633079 (see `runs/r16_grid_tree_route.rst`). A whole `signoff run` on it was
+commit 7633079 (run record r16). A whole `signoff run` on it was
 killed by its memory limit after the function and logic checks it reached had passed,
 so the layout checks ran alone; `runs/signoff.csv` still holds r14's figures.
 **The block is not signed off.** Setup at the slow corner misses by 219 ps on the output
