@@ -161,5 +161,8 @@ The deck ran on 89 of the die's 442 windows, as sign-off draws them, and it repo
 91,787 markers in 16 rules that stock blocks break too, which it does not judge. The own
 scripts on the final layout passed 9 of 10: the clock-tree script read a spread of 80.1 ps
 at the slow corner against 80 (259.4 to 339.5 ps), with the port registers within
-28.9 ps of their mean. The sign-off figures for routing, clocks and goals had not come
-when this record was written.
+28.9 ps of their mean. Sign-off's routing check passed. Its clocks check read port registers up to 101.5 ps
+from their mean at SS (42 of 1,977 over 50 ps; r14: 79.7 ps and 178), 94.4 ps at TT and
+91.5 ps at FF, and one clock pin at 73.6 ps of slew at TT (``u_crossbar.out_flit[510]``,
+on the spread leaf above). Goals could not be judged in a run without the bench; the die
+area goal passed.

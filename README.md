@@ -41,7 +41,7 @@ three sessions (not routed).
 |---|---|---|---|
 | router clock, slow corner | 1.0 ns | sign-off: -218.9 ps in func (1,949 endpoints, TNS -178 ns); r14: +9.9 ps in shift, +0.5 ps at TT | r16 |
 | hold, every corner | no violation | sign-off: -9.3 ps at SS (1 endpoint), -35.7 ps at TT (9), -52.0 ps at FF (101) | r16 |
-| routing | no violation | 0 router violations after 22 iterations (2 h 58 min, 12 threads, 43.2 GB) | r16 |
+| routing | no violation | 0 router violations after 22 iterations (2 h 58 min, 12 threads, 43.2 GB); sign-off's routing check passes | r16 |
 | DRC | the kit's deck | clean on the deck's windows (the M6.W.2 markers of r14 are gone) | r16 |
 | LVS, IR drop | clean, 3% per rail | LVS passes; drop passes from the top level's bumps (2.22% VDD, 1.97% VSS for this grid on r09's cells, `make grid-drop`) | r16; specification, Power grid |
 | slew and capacitance | Liberty's limits | 204 pins over the slew limit at SS (worst 0.646 ns), 30 at TT, 16 at FF; 1 pin over capacitance (24.5 fF against 23.0) | r16 |
@@ -52,8 +52,8 @@ three sessions (not routed).
 | cells | about 50,000 (sign-off ceiling 150,000) | 85,668 after synthesis, 111,400 routed with taps, tree, repair and hold buffers | r14 |
 | outline | 3:2, 46% starting utilization at freeze, die area at most 42,861 um2 | core 250.61 x 167.40 um, die 252.77 x 169.56 um (42,860 um2); 46.8% with the wire stage | r14 (goals pass) |
 | clock insertion, skew | 350 ps, 80 ps | 259.4 to 339.5 ps, spread 80.1 ps slow (fails by 0.1 ps) | r16, `make clock-tree` |
-| port registers against the mean | 50 ps | within 28.9 ps at SS by the own script (r16); sign-off's clocks check not read for r16; r14: up to 84.8 ps | r16, r14 |
-| clock-pin slew at TT | 60 ps | r14: 77.8 ps on 17 pins; not read for r16 | r14 |
+| port registers against the mean | 50 ps | sign-off: up to 101.5 ps at SS (42 of 1,977 over), 94.4 ps at TT, 91.5 ps at FF (the own script, on placement estimates of the clock wires, reads 28.9 ps) | r16 |
+| clock-pin slew at TT | 60 ps | 73.6 ps on 1 pin | r16 |
 | SLVT share | 35% of cells at most | 19.9% of 115,382 cells | r16, `make vt-mix` |
 | scan chains | 16, every scan flop | 16 chains, 12,396 flops (longest 820), shift simulation passes | r14, `make scan-shift` |
 | power | (recorded) | 249 mW | r14 |
@@ -121,8 +121,8 @@ Open, each with its figure in `signoff/pending` where sign-off or an own script 
   changed nets did not fit 14 GB: the router's memory grows with the part of the die
   that it covers, not with the number of nets. `make eco` stays out of the chain to GDS.
   The threshold-voltage swap of the final stage needs no routing and is in the chain.
-- Clocks: r16's tree misses the spread limit by 0.1 ps (own script); sign-off's clocks
-  check was not read for r16. Slew: 204 pins at SS in r16 despite the 20% margin at
+- Clocks: in r16, port registers up to 101.5 ps from their mean at SS (42 over 50 ps),
+  one clock pin at 73.6 ps of slew at TT, and the own script's spread 0.1 ps over 80 ps. Slew: 204 pins at SS in r16 despite the 20% margin at
   global route.
 - Routing: r16 routed to 0 violations, but took 2 h 58 min and 23 h of CPU (r14: 56.5
   min), and global routing still reports the re-inject store's north-west corner
