@@ -22,14 +22,14 @@ proc read_def_nets {file} {
     $nets [string range $text $end end]]
 }
 
-# The repair stage's layout, with the nets that the ECO routed spliced in from eco_route.def.
+# The repair sessions' layout, with the nets that the ECO routed spliced in from eco_route.def.
 # Every other net keeps its wires exactly as the base run left them.
-lassign [read_def_nets [file join $flow_dir eco_repair.def]] before title nets after
+lassign [read_def_nets [file join $flow_dir eco_slew.def]] before title nets after
 lassign [read_def_nets [file join $flow_dir eco_route.def]] - - routed -
 set spliced 0
 dict for {name entry} $routed {
   if {![dict exists $nets $name]} {
-    error "net $name of eco_route.def is not in eco_repair.def"
+    error "net $name of eco_route.def is not in eco_slew.def"
   }
   dict set nets $name $entry
   incr spliced

@@ -18,11 +18,12 @@ proc report_fast {stage} {
 # The fast corner alone, as in the hold stage. With both corners loaded, the port budgets can
 # follow only one corner's mean arrival, and the slow corner's port paths then read up to 96 ps
 # of false hold misses, which the resizer padded with buffers (1,439 endpoints against 903).
-load_stage route 0
+load_stage final 0
 read_fast_libraries
 set_parasitics hold
 
-# Routed layout, timed on the route stage's extraction. Extracting again here would
+# Routed layout after the final stage's threshold-voltage swap, which changed no wire, timed on
+# the route stage's extraction. Extracting again here would
 # re-encode the wires and drop the router's patches (on r14's layout 210,025 patches became
 # 2,096), and the DEF of this stage carries the kept wires into the ECO's layout.
 read_spef -corner fast [file join $flow_dir route.spef]

@@ -6,13 +6,13 @@ source [file join [file dirname [info script]] common.tcl]
 # made special, with their wires copied as special shapes, and the router takes them as fixed
 # obstacles. Nets farther away lose their wires in this session alone, since flow/eco.tcl
 # takes every net but the routed ones from the repair stage's DEF. The session starts from
-# that DEF, because signoff's notes on closing (ECOs) report a crash from an .odb.
+# the slew session's DEF, because signoff's notes on closing (ECOs) report a crash from an .odb.
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
-read_def [file join $flow_dir eco_repair.def]
+read_def [file join $flow_dir eco_slew.def]
 set block [ord::get_db_block]
 
 proc hold_net {net} {

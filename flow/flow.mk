@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-FLOW_STAGES = floorplan macros pins power scan global place tree cts hold grt route final eco_repair eco_route eco
+FLOW_STAGES = floorplan macros pins power scan global place tree cts hold grt route final eco_repair eco_slew eco_route eco
 
 # Each stage restarts when the content of its inputs changes, not their dates. Synthesis reads
 # only its own settings, so that a change further down the flow leaves the netlist alone.
@@ -40,6 +40,7 @@ grthold_inputs = $(FLOW_COMMON) flow/common.tcl flow/repair.tcl flow/grthold.tcl
 route_inputs = $(FLOW_COMMON) flow/common.tcl flow/route.tcl $(wildcard constraints/*.sdc)
 final_inputs = $(FLOW_COMMON) flow/common.tcl flow/repair.tcl flow/final.tcl $(wildcard constraints/*.sdc)
 eco_repair_inputs = $(FLOW_COMMON) flow/common.tcl flow/repair.tcl flow/eco_repair.tcl $(wildcard constraints/*.sdc)
+eco_slew_inputs = $(FLOW_COMMON) flow/common.tcl flow/eco_slew.tcl $(wildcard constraints/*.sdc)
 eco_route_inputs = $(FLOW_COMMON) flow/common.tcl flow/eco_route.tcl
 eco_inputs = $(FLOW_COMMON) flow/common.tcl flow/eco.tcl
 
@@ -48,6 +49,9 @@ eco_inputs = $(FLOW_COMMON) flow/common.tcl flow/eco.tcl
 export ECO_HOLD_MARGIN ?= 10
 export ECO_MAX_CELLS ?= 200
 eco_repair_settings = $(ECO_HOLD_MARGIN) $(ECO_MAX_CELLS)
+# Slew and capacitance margin in percent of the limits for the slew session, which has the same cap
+export ECO_SLEW_MARGIN ?= 10
+eco_slew_settings = $(ECO_SLEW_MARGIN) $(ECO_MAX_CELLS)
 
 # Router iterations in each round of the ECO route, and rounds in which held nets under
 # markers are released
@@ -82,8 +86,9 @@ $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/hold.odb
 $(FLOW_DIR)/grthold.odb: $(FLOW_DIR)/grt.odb
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/grthold.odb
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/route.odb
-$(FLOW_DIR)/eco_repair.odb: $(FLOW_DIR)/route.odb
-$(FLOW_DIR)/eco_route.odb: $(FLOW_DIR)/eco_repair.odb
+$(FLOW_DIR)/eco_repair.odb: $(FLOW_DIR)/final.odb
+$(FLOW_DIR)/eco_slew.odb: $(FLOW_DIR)/eco_repair.odb
+$(FLOW_DIR)/eco_route.odb: $(FLOW_DIR)/eco_slew.odb
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco_route.odb
 
 $(foreach stage,$(FLOW_STAGES),$(FLOW_DIR)/$(stage).odb): $(FLOW_DIR)/%.odb: $(FLOW_DIR)/hash/%
@@ -94,7 +99,7 @@ $(FLOW_DIR)/grthold.odb: $(FLOW_DIR)/hash/grthold
 	$(foreach session,slow both fast,$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grthold.tcl \
 	  RUN_LOG_NAME_STEM=grthold_$(session) HOLD_SESSION=$(session) &&) true
 
-.PHONY: synth floorplan macros pins power scan global place tree cts hold grt grthold route final eco_repair eco_route eco eco-splice-bad ci-flow finish picture check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan macros pins power scan global place tree cts hold grt grthold route final eco_repair eco_slew eco_route eco eco-splice-bad ci-flow finish picture check-floorplan check-floorplan-bad FORCE
 synth: $(FLOW_DIR)/synth.v
 $(FLOW_STAGES) grthold: %: $(FLOW_DIR)/%.odb
 
@@ -152,7 +157,7 @@ SPLICE_BASE ?= $(FLOW_DIR)/route.def
 SPLICE_BAD = $(FLOW_DIR)/splice_bad
 eco-splice-bad:
 	mkdir -p $(SPLICE_BAD)
-	ln -sf $(abspath $(SPLICE_BASE)) $(SPLICE_BAD)/eco_repair.def
+	ln -sf $(abspath $(SPLICE_BASE)) $(SPLICE_BAD)/eco_slew.def
 	tclsh tests/cases/bad_splice.tcl $(SPLICE_BASE) $(SPLICE_BAD)/eco_route.def
 	@if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco_splice_bad FLOW_DIR=$(SPLICE_BAD) \
 	  > $(SPLICE_BAD)/eco.log 2>&1; then echo "the ECO splice passed a net with another's wires" >&2; exit 1; \
