@@ -1,5 +1,8 @@
 source [file join [file dirname [info script]] common.tcl]
 
+# The unrouted layout, the slew session's DEF unless an ECO step names its own
+set eco_route_input [expr {[info exists ::env(ECO_ROUTE_INPUT)] ? $::env(ECO_ROUTE_INPUT) : "eco_slew.def"}]
+
 # A DEF's text before its NETS section, the section's title line, its entries by net name,
 # and the text from END NETS on
 proc read_def_nets {file} {
@@ -24,12 +27,12 @@ proc read_def_nets {file} {
 
 # The repair sessions' layout, with the nets that the ECO routed spliced in from eco_route.def.
 # Every other net keeps its wires exactly as the base run left them.
-lassign [read_def_nets [file join $flow_dir eco_slew.def]] before title nets after
+lassign [read_def_nets [file join $flow_dir $eco_route_input]] before title nets after
 lassign [read_def_nets [file join $flow_dir eco_route.def]] - - routed -
 set spliced 0
 dict for {name entry} $routed {
   if {![dict exists $nets $name]} {
-    error "net $name of eco_route.def is not in eco_slew.def"
+    error "net $name of eco_route.def is not in $eco_route_input"
   }
   dict set nets $name $entry
   incr spliced

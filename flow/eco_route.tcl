@@ -7,12 +7,14 @@ source [file join [file dirname [info script]] common.tcl]
 # obstacles. Nets farther away lose their wires in this session alone, since flow/eco.tcl
 # takes every net but the routed ones from the repair stage's DEF. The session starts from
 # the slew session's DEF, because signoff's notes on closing (ECOs) report a crash from an .odb.
+# A database ECO step names its own placed DEF instead (ECO_ROUTE_INPUT, in FLOW_DIR).
+set eco_route_input [expr {[info exists ::env(ECO_ROUTE_INPUT)] ? $::env(ECO_ROUTE_INPUT) : "eco_slew.def"}]
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
-read_def [file join $flow_dir eco_slew.def]
+read_def [file join $flow_dir $eco_route_input]
 set block [ord::get_db_block]
 
 proc hold_net {net} {
