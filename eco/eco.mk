@@ -87,8 +87,10 @@ eco-compare-bad:
 
 # Database ECOs. Each script runs on the layout of the step before it, the first on the routed
 # base, and the revision carries every step. A step finds the nets it joins by simulating the
-# layout's netlist against the RTL it was built from (eco_match.py), adds its cells, and is then
-# checked against the patched RTL and counted against its start layout.
+# layout's netlist against the RTL it was built from (eco_match.py), adds and places its cells,
+# and is then checked against the patched RTL and counted against its start layout. With
+# ECO_ROUTE=1 the flow's ECO route and splice sessions route the changed nets in between; a plain
+# detailed_route on the routed base routes every net again (run r17: past 14 GB in two minutes).
 ECO_CHAIN ?= eco1_alternate eco2_trunc_flag
 ECO_START ?= $(FLOW_DIR)/final.odb
 ECO_REVISION ?= $(ECO_ROOT)/revision
@@ -116,6 +118,17 @@ define eco_reference
 	  ECO_KEEP="$$$$(cat $(1)/keep)" ECO_REFERENCE=$(1)/reference.v yosys -q -c eco/eco_reference.tcl > $(1)/reference.log
 endef
 
+# A session of the flow's routed ECO round on a step's placed DEF, in the step's folder
+# $(1) step, $(2) flow script
+eco_flow_session = $(ORFS) WORK_HOME=$(ECO_REVISION)/$(1)/orfs LOG_DIR=$(ECO_REVISION)/$(1)/logs \
+  run RUN_SCRIPT=$(CURDIR)/flow/$(2).tcl RUN_LOG_NAME_STEM=$(2) FLOW_DIR=$(ECO_REVISION)/$(1) \
+  ECO_ROUTE_INPUT=placed.def
+
+# The steps' layouts are made again when ECO_ROUTE changes.
+$(ECO_REVISION)/route_setting: FORCE
+	@mkdir -p $(@D)
+	@echo '$(ECO_ROUTE)' | cmp -s - $@ || echo '$(ECO_ROUTE)' > $@
+
 # $(1) step, $(2) its start layout, $(3) the patches before it
 define eco_step
 $(ECO_REVISION)/$(1)/start.odb: $(2)
@@ -133,12 +146,26 @@ $(ECO_REVISION)/$(1)/find.probes: $(ECO_REVISION)/$(1)/start.v $(ECO_REVISION)/$
 	$(ECO_MATCH) find $$^ --liberty $(ECO_MATCH_LIBERTY) --probes eco/$(1).probes \
 	  --out $(ECO_REVISION)/$(1)/find.txt > /dev/null || { tail -n 5 $(ECO_REVISION)/$(1)/find.txt; exit 1; }
 
-$(ECO_REVISION)/$(1)/$(1).odb: $(ECO_REVISION)/$(1)/start.odb $(ECO_REVISION)/$(1)/find.probes \
+# placed, without fill and without wires on the changed nets
+$(ECO_REVISION)/$(1)/placed.odb: $(ECO_REVISION)/$(1)/start.odb $(ECO_REVISION)/$(1)/find.probes \
   eco/$(1).tcl eco/$(1)_patch.v eco/eco_procs.tcl eco/eco_patch.tcl
 	$(ORFS) WORK_HOME=$(ECO_REVISION)/$(1)/orfs LOG_DIR=$(ECO_REVISION)/$(1)/logs \
 	  run RUN_SCRIPT=$(CURDIR)/eco/$(1).tcl RUN_LOG_NAME_STEM=$(1) \
-	  ECO_INPUT=$(ECO_REVISION)/$(1)/start.odb ECO_OUTPUT=$$@ ECO_PROBES=$(ECO_REVISION)/$(1)/find.probes \
-	  ECO_ROUTE=$(ECO_ROUTE)
+	  ECO_INPUT=$(ECO_REVISION)/$(1)/start.odb ECO_OUTPUT=$$@ ECO_PROBES=$(ECO_REVISION)/$(1)/find.probes
+
+# The step's layout: routed and filled by the flow's ECO sessions in the step's folder, or the
+# placed one as it is
+$(ECO_REVISION)/$(1)/$(1).odb: $(ECO_REVISION)/$(1)/placed.odb $(ECO_REVISION)/route_setting \
+  $(if $(filter 1,$(ECO_ROUTE)),flow/common.tcl flow/eco_route.tcl flow/eco.tcl)
+ifeq ($(ECO_ROUTE),1)
+	$(call eco_flow_session,$(1),eco_route)
+	$(call eco_flow_session,$(1),eco)
+	cp $(ECO_REVISION)/$(1)/eco.def $(ECO_REVISION)/$(1)/$(1).def
+	cp $(ECO_REVISION)/$(1)/eco.odb $$@
+else
+	cp $(ECO_REVISION)/$(1)/placed.def $(ECO_REVISION)/$(1)/$(1).def
+	cp $(ECO_REVISION)/$(1)/placed.odb $$@
+endif
 
 # the changed layout against the RTL with this step's patch, and the count against its start
 $(ECO_REVISION)/$(1)/check.txt: $(ECO_REVISION)/$(1)/$(1).odb eco/$(1).patch
@@ -199,7 +226,7 @@ eco-revision: $(foreach name,$(ECO_CHAIN),eco-step-$(name)) $(ECO_REVISION)/rout
 # sign-off of the revision, then the scan shift through every chain of its layout
 eco-signoff: eco-revision
 	@status=0; \
-	signoff run signoff/coquille_rtr_eco.toml -D eco=$(ECO_REVISION) -D flow=$(FLOW_BUILD) $(SIGNOFF_FLAGS) \
+	signoff run signoff/coquille_rtr_eco.toml -D eco=$(ECO_REVISION) -D start=$(abspath $(ECO_START)) $(SIGNOFF_FLAGS) \
 	  --out $(SIGNOFF_OUT)/coquille_rtr_eco || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_DESIGN=$(ECO_REVISION)/route.odb SCAN_BUILD=$(ECO_REVISION)/scan || status=1; \
 	$(MAKE) --no-print-directory eco-count-bad || status=1; \

@@ -9,7 +9,10 @@ proc eco_load {} {
   read_db $::env(ECO_INPUT)
   set ::block [ord::get_db_block]
   set ::db [ord::get_db]
-  set ::eco_route [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE)}]
+
+  # The routed base is filled to the last site, so the fill goes before any cell is placed.
+  # flow/eco.tcl fills the layout again once it is routed.
+  remove_fillers
 
   # ODB escapes the brackets in names; the probe table and the RTL write them plain
   foreach inst [$::block getInsts] {
@@ -40,16 +43,6 @@ proc eco_load {} {
     if {[$net getSigType] ni {POWER GROUND}} {
       set ::pins_before([$net getName]) [eco_net_pins $net]
     }
-  }
-
-  if {$::eco_route} {
-    remove_fillers
-    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-      -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-    foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
-      set_global_routing_layer_adjustment $layer $adjustment
-    }
-    global_route -start_incremental
   }
 }
 
@@ -94,6 +87,12 @@ proc eco_probe {name} {
   lappend ::eco_added $inst
   [$inst findITerm A] connect [eco_net $first]
   [$inst findITerm B] connect [eco_net $second]
+  set driver [eco_driver [eco_net $first]]
+  if {$driver ne ""} {
+    # starts on its first input's driver, as a new flop does on its neighbour (eco_flop)
+    $inst setLocation {*}[$driver getLocation]
+    $inst setPlacementStatus PLACED
+  }
   set output [odb::dbNet_create $::block "[$inst getName]_Y"]
   [$inst findITerm Y] connect $output
   dict set ::probes $name [list [$output getName] +]
@@ -220,7 +219,7 @@ proc eco_settle_swaps {} {
   for {set pass 0} {$pass < 4} {incr pass} {
     set locked {}
     foreach inst [$::block getInsts] {
-      if {![dict exists $::eco_swapped $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+      if {![dict exists $::eco_swapped $inst] && $inst ni $::eco_added && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
       }
@@ -263,6 +262,12 @@ proc eco_flop {name neighbour scanned} {
   set inst [odb::dbInst_create $::block [$::db findMaster $cell] [string map {[ \\[ ] \\]} $name]]
   lappend ::eco_added $inst
   [$inst findITerm CLK] connect [eco_pin_net $neighbour CLK]
+
+  # The legalizer in eco_settle_swaps takes unplaced cells as well, from the origin, where the
+  # routed base has no free site. So the flop starts on its neighbour's place until eco_place.
+  $inst setLocation {*}[$neighbour getLocation]
+  $inst setPlacementStatus PLACED
+
   set output [odb::dbNet_create $::block "[$inst getName]_QN"]
   [$inst findITerm QN] connect $output
   if {$scanned} {
@@ -437,13 +442,9 @@ proc eco_place {} {
   }
 }
 
-# Wires go on every net whose pins changed or whose cells moved, then the changed nets are routed
-# and the layout filled.
-proc eco_route {tag} {
-  if {!$::eco_route} {
-    puts "$tag: placed, not routed (ECO_ROUTE=0)"
-    return
-  }
+# Nets whose pins changed or whose cells moved or were turned lose their wires, so that the
+# layout written is the unrouted input of flow/eco_route.tcl.
+proc eco_clear_wires {tag} {
   set changed {}
   foreach net [$::block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
@@ -474,11 +475,6 @@ proc eco_route {tag} {
     }
   }
   puts "$tag: [dict size $changed] nets changed, $wires wires removed"
-
-  global_route -end_incremental -allow_congestion
-  global_connect
-  detailed_route -output_drc [file join [file dirname $::env(ECO_OUTPUT)] ${tag}_drc.rpt] -verbose 1
-  filler_placement $::env(FILL_CELLS)
 }
 
 proc eco_write {} {
