@@ -3,10 +3,11 @@ include = "signoff/coquille_rtr.limits.toml"
 design = "$eco/design.json"
 patience = 4
 
-# The base's build folder and the revision's; eco/eco.mk writes the revision's design.json,
-# which names the patched copy of the RTL and bench.
+# The base's final routed layout, which the first ECO step starts from, and the revision's
+# folder. eco/eco.mk gives both (make eco-signoff) and writes the revision's design.json, which
+# names the patched copy of the RTL and bench.
 [vars]
-flow = "build/flow"
+start = "build/flow/final.odb"
 eco = "build/eco/revision"
 
 # The synthesized netlist is the patched RTL's, so that equivalence proves the changed layout
@@ -46,7 +47,7 @@ reason = "the scan chains are stitched after synthesis by the flow's own script,
 # (added cells are no change of placement), so the exceptions are the new registers, which are
 # new sinks of the tree, and the fill that is placed again around the new cells.
 [frozen]
-start = "$flow/final.odb"
+start = "$start"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   "u_switch_alloc.contested*",
