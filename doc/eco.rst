@@ -151,10 +151,15 @@ is not run again on the block. Each step goes like this:
    neighbouring register that the table below gives, which is a leaf of the base's tree,
    and joins that register's scan chain right after it. The two synchronizer stages of
    ECO 2 stay out of the chains, as the flow keeps every synchronizer stage out.
-4. Every cell of the start layout is locked, the new cells are placed at the mean
-   position of what they connect to and legalized, and the changed nets are routed
-   incrementally, with the wires removed first on every net whose pins changed. Fill is
-   placed again and the DEF, the database and the GDS are written.
+4. The fill is removed and every cell of the start layout is locked. The new cells are
+   placed at the mean position of what they connect to and legalized, and every net
+   whose pins changed loses its wires. This placed layout is written as a DEF, and the
+   flow's own ECO sessions route it in the step's folder (``flow/eco_route.tcl``, then
+   ``flow/eco.tcl``). Only the nets without wires are routed, with the nets near them
+   held as fixed shapes, and the routed nets are spliced back into the placed DEF with a
+   check for shorts against the kept wires. Fill is placed again, and the revision's
+   GDS is written from the last step's DEF. A plain ``detailed_route`` is not used,
+   because on a routed block it routes every net again.
 5. The changed layout is checked against the RTL with its patches by the same simulation,
    and counted against its start layout by ``eco/eco_count.tcl``: cells added (at most
    150), instances moved (at most 1%), and each new flop with its clock net and chain.
@@ -191,16 +196,16 @@ and the fill are its only exceptions.
 Both patches were also synthesized as whole netlists against the base netlist (*E01 ECO
 trial synthesis*). Any change of logic re-maps the whole flat block, so a new netlist
 moves by a few hundred cells either way and cannot show whether an ECO stays within 150
-cells. The count that is judged is that of the database script. On a placed study
-layout the scripts added 139 cells for ECO 1 and 81 for ECO 2 and moved none (*E02
-database ECOs on the study layout*).
+cells. The count that is judged is that of the database script. On r16's routed
+layout the scripts added 148 cells for ECO 1 and 82 for ECO 2 and moved none (*E03
+database ECOs on r16's routed layout, placed only*).
 
 Open items
 ----------
 
-* The scripts have run on a placed study layout only. Routing, fill, GDS and timing of
-  the revision wait for the routed base.
-* ECO 1 comes within 11 cells of the limit. Each grant that the base does not carry in
+* The scripts have run on r16's routed layout up to placement. Routing, fill, GDS and
+  timing of the revision have not been run.
+* ECO 1 comes within 2 cells of the limit on r16. Each grant that the base does not carry in
   the sense the patch needs, and each pointer gate that cannot be turned in place, costs
   one more cell.
 * The patched RTL has been run through the bench only. Gate-level simulation, sign-off's

@@ -93,7 +93,7 @@ Closed:
 - Both ECO patches are rebased on the frozen RTL; their benches pass on it (16 of 16
   items each), and each patched bench refused the RTL without its ECO (on commit 2578d8a). The ECO scripts for the routed database,
   their count check (seen to refuse a bad case) and `signoff/coquille_rtr_eco.toml` are
-  written and were tried on a placed database (run e02).
+  written, and the scripts ran on r16's routed layout up to placement (run e03).
 - `make handoff` writes the views for the top level (GDS, LEF abstract, netlists, SPEF,
   a Liberty view per corner from a session of its own, standalone SDC, pin order and
   the sign-off reports); it was tried in full on r09's routed database.
@@ -129,8 +129,8 @@ Open, each with its figure in `signoff/pending` where sign-off or an own script 
   congested (9 of 10 gcells). Pin channels past the macros' ends cleared it on a
   placement alone (run r19), not once the tree and hold buffers were legalized into the
   soft channel (run r18), and were taken back.
-- The ECO revision is not built on a routed base; its scripts, count check and
-  sign-off configuration are written and tried on a placed database (run e02). The
+- The ECO revision is placed on r16's routed layout but not routed (run e03): ECO 1
+  adds 148 cells against the limit of 150, and neither step moves a cell. The
   hand-off views are not written for a run after r09, and `doc/integration.rst` still
   holds placeholders for the final figures.
 - Cells: 85,668 after synthesis against the plan's estimate of about 50,000.
