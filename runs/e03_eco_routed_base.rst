@@ -110,7 +110,9 @@ Not done
 * Routing. With ``ECO_ROUTE=1`` each step's placed DEF (``placed.def``, no fill, no
   wires on the changed nets) now goes to ``flow/eco_route.tcl`` and ``flow/eco.tcl`` in
   the step's folder. Only ``make -n`` was run on that path. ECO 1's DEF was read back in
-  OpenROAD with 345 nets without wires, 330 of them with two pins or more.
+  OpenROAD with 345 nets without wires, 330 of them with two pins or more. The splice
+  still reads the slew session's DEF when no input is named: ``make eco-splice-bad`` on
+  r16's ``final.def`` refused its broken case with one short on M2.
 * GDS, timing, the new loads on the clock leaves and sign-off of the revision, which
   all need the routed revision.
 * The check is a simulation over random states for the flags' read path and ECO 1's new
