@@ -57,10 +57,9 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
 }
 global_route -start_incremental
 
+# repair_design takes no buffer limit, so the cap is checked once it is done
 set cap $::env(ECO_MAX_CELLS)
-set cap_percent [expr {0.5 * 100.0 * $cap / $cells_before}]
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) \
-  -max_buffer_percent $cap_percent
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 set added [expr {[llength [$block getInsts]] - $cells_before}]
 
 set kinds {}
