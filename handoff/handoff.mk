@@ -19,7 +19,10 @@ handoff_views = $(foreach corner,$(HANDOFF_CORNERS),$(handoff_dir)/coquille_rtr_
 handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(handoff_dir)/$(mode)_$(corner).sdc))
 handoff_spef = $(handoff_dir)/coquille_rtr.spef
 handoff_scripts = handoff/common.tcl
-handoff_session = $(ORFS) WORK_HOME=$(handoff_work)/orfs LOG_DIR=$(handoff_dir)/logs run \
+# Each session prints its run time and peak memory, which on the full block decide how many can share
+# the machine.
+handoff_session = env time -f "handoff session $(2): %e s, peak %M KB" \
+  $(ORFS) WORK_HOME=$(handoff_work)/orfs LOG_DIR=$(handoff_dir)/logs run \
   HANDOFF_DB=$(abspath $(HANDOFF_DB)) HANDOFF_DIR=$(handoff_dir) HANDOFF_TRIAL=$(HANDOFF_TRIAL) \
   RUN_SCRIPT=$(CURDIR)/handoff/$(1).tcl RUN_LOG_NAME_STEM=$(2)
 
