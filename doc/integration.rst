@@ -9,10 +9,12 @@ level routes nothing across it. This document gives the top level what the views
 leave out. What the pins mean and how the router behaves at them is in the interface
 document (*Coquille-RTR interface*).
 
-Figures in bold brackets, such as **[final: SS mean]**, come from the final run of
-each revision and are filled in once that run has been signed off. Every other figure
-names the run that made it. Figures that rest on the SRAMs' typical-only Liberty or
-on their abstract views are marked as estimates.
+The base's figures come from run r16, the newest routed layout, and from its
+hand-off. Run r16 is not signed off (see What is not signed off), so they can still
+change. Figures in bold brackets, such as **[final: power, ECO]**, belong to the ECO
+revision, which has not been built yet. Every figure names the run that made it.
+Figures that rest on the SRAMs' typical-only Liberty or on their abstract views are
+marked as estimates.
 
 Hand-off views
 --------------
@@ -60,8 +62,14 @@ scripts.
    * - ``sha256sums``, ``commit``
      - checksums of the views and the commit that wrote them
 
-The SPEF of the hand-off trial on run r09's routed database is identical to the one
-that sign-off extracted from that database, apart from its date line.
+Sign-off extracts the same parasitics for SS, TT and FF. In run r16 the hand-off SPEF
+is identical to each of them apart from its date line.
+
+On run r16 (115,382 cells) the hand-off took 12 minutes with four threads, one session
+at a time. A timing view took 2 to 2.5 minutes and 2.0 GB, the extraction one minute
+and 0.8 GB, and no session needed more. The LEF check found all 2,044 pins with their
+shapes and an obstruction over each of M1 to M9, and every standalone constraint file
+read back into the same 6,146 constraints as its mode's own files.
 
 The timing models hold the functional mode, in which ``scan_en`` and ``scan_mode``
 are held at 0, so these two pins have no arcs. Shift timing at the top is done with
@@ -70,6 +78,22 @@ clock uncertainty, so the top applies its own. On the outline study's placement 
 models came out identical with and without them. Every port is registered, so no arc
 of the models passes through an SRAM. The SRAMs' typical Liberty, which serves every
 corner, still gives the load of their clock pins on the tree.
+
+Each view of run r16 holds 3,066 arcs: 1,009 clock-to-output arcs, 1,028 setup and
+1,025 hold checks, and the earliest and latest clock tree path of each clock. Besides
+``scan_en`` and ``scan_mode``, two pins have no arc. ``loc_out_credit[2]`` is tied
+low in the netlist and ``ahb_htrans[0]`` is read by nothing. We timed every output
+of r16 with the SPEF and without derates, and compared the late arrival with the
+views at a 4 fF load. The views lie within -0.6 to +12.0 ps of the timer at SS and
+within -0.3 to +5.6 ps at FF.
+
+Note that a clock-to-output arc holds the late arrival only. At FF the timer's early
+arrival lies 11 to 20 ps before the arc's faster edge on 918 of the 1,009 outputs,
+mostly because the clock reaches the register earlier. On the AHB read data and
+response pins, which are decoded from several registers, it lies up to 106 ps before
+(``ahb_hrdata[2]``), and at SS up to 197 ps. So the top must check hold on the
+block's outputs with the netlist, the SPEF and the standalone constraints, not with
+the views.
 
 Clocks
 ------
@@ -84,7 +108,7 @@ the AHB master at the block's clock pin arrival plus the block's mean register a
 of the same corner. In the standalone constraints each port delay already includes
 that mean, counted from the clock at the block's pin.
 
-.. list-table:: Mean register arrival after the clock pin, and the range of the register arrivals
+.. list-table:: Mean register arrival after the clock pin, and the range of the register arrivals (run r16, ps)
    :header-rows: 1
 
    * - corner
@@ -92,40 +116,75 @@ that mean, counted from the clock at the block's pin.
      - ``clk_router`` registers
      - ``clk_fabric`` mean
      - ``clk_fabric`` registers
-   * - SS
-     - **[final: SS router mean]**
-     - **[final: SS router range]**
-     - **[final: SS fabric mean]**
-     - **[final: SS fabric range]**
+   * - SS, estimate
+     - 303.9
+     - 251.3 to 406.6
+     - 113.7
+     - 107.4 to 124.8
    * - TT
-     - **[final: TT router mean]**
-     - **[final: TT router range]**
-     - **[final: TT fabric mean]**
-     - **[final: TT fabric range]**
-   * - FF
-     - **[final: FF router mean]**
-     - **[final: FF router range]**
-     - **[final: FF fabric mean]**
-     - **[final: FF fabric range]**
+     - 248.8
+     - 202.9 to 344.3
+     - 94.0
+     - 87.3 to 104.9
+   * - FF, estimate
+     - 221.4
+     - 176.9 to 314.1
+     - 84.5
+     - 77.4 to 95.7
 
-The hand-off writes these figures into ``clock_arrival_<corner>.txt``.
-Each register is taken midway between its early and late arrival, and the clock gates
-and SRAMs are left out, as in the mean that sign-off's port budgets use. The arrival
-counts from the pin with no driver in front of it. Sign-off puts a ``BUFx2`` driver
-in front of every input, so its own clock figures are larger by that driver's delay,
-14.4 ps at SS in run r09. The Liberty views give the insertion to every sink, SRAMs
-included, as the clock pins' ``min_clock_tree_path`` and ``max_clock_tree_path``.
-Where an SRAM clock pin sets one of them, it is an estimate at SS and FF.
+The hand-off writes these figures into ``clock_arrival_<corner>.txt``. The mean is the
+figure that the top balances to. Each register is taken midway between its early and
+late arrival, and the clock gates and SRAMs are left out, as in the mean that
+sign-off's port budgets use. Run r16 has 12,301 such registers on ``clk_router`` and
+121 on ``clk_fabric``. The tree still drives the SRAMs' clock pins, whose load comes
+from their typical Liberty, so the SS and FF figures are estimates.
 
-For orientation, the hand-off trial on run r09's routed database gave a mean of
-330.9 ps (SS), 267.8 ps (TT) and 236.0 ps (FF) for ``clk_router``, with registers from
-271.7 to 402.6 ps at SS, and 107.0, 87.5 and 77.9 ps for ``clk_fabric``. The flow now
-builds the tree of run r11, which on placement estimates brought the slow spread of
-r09's tree from 96.7 to 64.4 ps.
+The arrival counts from the pin with no driver in front of it. Sign-off puts a
+``BUFx2`` driver in front of every input, so its own means are larger by that
+driver's delay. In run r16 sign-off read 318.3, 258.3 and 228.1 ps for ``clk_router``
+at SS, TT and FF, which is 14.4, 9.5 and 6.7 ps above the hand-off, and 128.6, 103.8
+and 91.4 ps for ``clk_fabric``. Note that the standalone constraints keep that driver
+on the clock pins. A timer that reads one of them on its own therefore sees the
+registers later than the mean in the port delays, by 14.4 ps at SS for
+``clk_router``. Against sign-off, its inputs then gain that much inside the block and
+its outputs lose it.
 
-Sign-off allows the port registers 50 ps either way from the mean. The final run puts
-them **[final: port registers against the mean, SS, TT and FF]** from it, and the
-top's own tree must leave room for that skew on the links.
+The Liberty views give the insertion delay to every sink, SRAMs included, as the clock
+pins' ``min_clock_tree_path`` and ``max_clock_tree_path``. They come without derates
+and are set by flops in every corner of run r16. The SRAM clock pins lie inside the
+range (at SS from 272.8 to 397.6 ps with the derates of the constraints, against
+232.9 to 435.2 ps for the flops).
+
+.. list-table:: Insertion delay at the clock pins in the Liberty views, rising edge (run r16, ps)
+   :header-rows: 1
+
+   * - corner
+     - ``clk_router`` earliest
+     - ``clk_router`` latest
+     - ``clk_fabric`` earliest
+     - ``clk_fabric`` latest
+   * - SS, estimate
+     - 245.1
+     - 414.5
+     - 105.2
+     - 128.4
+   * - TT
+     - 199.0
+     - 351.1
+     - 85.5
+     - 108.0
+   * - FF, estimate
+     - 173.6
+     - 320.2
+     - 75.8
+     - 98.6
+
+Sign-off allows the port registers of ``clk_router`` 50 ps either way from the mean,
+and those of ``clk_fabric`` 100 ps. Run r16's sign-off puts the ``clk_router`` port
+registers up to 101.5 ps from it at SS (42 of 1,977 over the limit), 94.4 ps at TT and
+91.5 ps at FF (37 over at each), and the ``clk_fabric`` ones within 11.2 ps. The worst
+is ``g_port[2].u_output_port.credit_pulse[1]``, which is late. The top's own tree must
+leave room for that skew on the links.
 
 Ports
 -----
@@ -238,64 +297,71 @@ holds an odd number of flops and inverters. ``make scan-shift`` simulates every 
 of the routed netlist and reports its length and polarity. The synchronizer stages and
 the reset synchronizers' flops, which have an asynchronous reset, are not scanned.
 
-.. list-table::
+.. list-table:: Scan chains (base from run r16, ``make scan-shift``)
    :header-rows: 1
 
    * - chains
      - clock
      - flops in each, base
-     - flops in each, ECO
-     - polarity
+     - polarity, base
+     - flops in each and polarity, ECO
    * - 0 to 14
      - ``clk_router``
-     - **[final: lengths of chains 0 to 14, base]**
-     - **[final: lengths of chains 0 to 14, ECO]**
-     - **[final: polarity of each chain]**
+     - 819, and 820 in chains 3, 7, 11 and 14
+     - inverting, except chains 3, 7, 11 and 14
+     - **[final: lengths and polarity of chains 0 to 14, ECO]**
    * - 15
      - ``clk_fabric``
-     - **[final: length of chain 15, base]**
-     - **[final: length of chain 15, ECO]**
-     - **[final: polarity]**
+     - 107
+     - inverting
+     - **[final: length and polarity of chain 15, ECO]**
 
-For orientation, run r09 stitched 11,450 flops. A placement of the same RTL with the
-current flow (the outline study) has 756 or 757 of them in each of chains 0 to 14 and
-107 in chain 15, and leaves 22 synchronizer stages and 4 reset-synchronizer flops out.
-The wire stage adds 939 flops to the router chains.
+No chain of run r16 holds an inverter between its flops, so the polarity follows the
+length. The chains hold all 12,396 scan flops of the netlist, and the shift simulation
+passed on every chain with at least 884 bits checked at each ``scan_out``.
 
 Power
 -----
 
-``VDD`` and ``VSS`` are each 23 vertical M9 straps, 1.6 um wide, from y = 1.071 to
-168.489 um. The ``VSS`` straps start at x = 5.28 um and the ``VDD`` straps at
-x = 10.68 um, each net at a pitch of 10.8 um, so the two alternate every 5.4 um. The
+``VDD`` and ``VSS`` are vertical M9 straps, 1.6 um wide, each net at a pitch of
+5.4 um, so the two alternate every 2.7 um. In run r16 there are 46 ``VSS`` straps
+from x = 5.28 um and 45 ``VDD`` straps from x = 7.98 um (left edges), all starting at
+y = 1.071 um and ending at y = 168.489 um (``VSS``) or 168.635 um (``VDD``). The
 straps are the block's only supply pins. The obstruction on M9 covers the rest of the
-block, so the top feeds the straps from above them, by vias or by bumps placed over
-them, and must feed every strap.
+block, so the top feeds the straps from above them.
 
-Sign-off judges the static drop inside the block with every strap fed along its whole
-length, against a limit of 3% of the supply on each rail. The drop that the top adds
-between its bumps and the straps comes on top of the block's share:
+The top feeds them from the bump array of the specification (*Coquille-RTR
+specification*, Supply from the top level): 35 bumps at a 40 um pitch with ``VDD`` and
+``VSS`` alternating, in 7 columns and 5 rows centred on the die, with the first bump
+at 6.39, 4.78 um. A column of bumps must lie over each edge column of regfiles, and
+each bump's pad feeds the straps of its net that lie wholly under it. A 6 by 4 array
+misses the drop limit.
+
+Sign-off judges the static drop inside the block fed at the points of that array on
+the M9 straps (221 on ``VDD`` and 230 on ``VSS``), against a limit of 3% of the supply
+on each rail. The drop that the top adds up to its bumps comes on top of the block's
+share:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - base
+     - base (run r16)
      - ECO
    * - static drop on ``VDD``, estimate
-     - **[final: VDD drop, base]**
+     - 15.6 mV, 2.23%, at ``g_port[1]``'s lower regfile (5.26, 128.30 um)
      - **[final: VDD drop, ECO]**
    * - static drop on ``VSS``, estimate
-     - **[final: VSS drop, base]**
+     - 13.8 mV, 1.97%, at ``g_port[4]``'s upper regfile (167.29, 154.37 um)
      - **[final: VSS drop, ECO]**
    * - power at TT, estimate
-     - **[final: power, base]**
+     - 250.3 mW, 205.2 mW of it in the SRAMs
      - **[final: power, ECO]**
 
-For orientation, run r09 dropped 1.78% on ``VDD`` and 1.47% on ``VSS`` and drew
-245 mW, 205 mW of it in the SRAMs' Liberty figures. The drop takes each SRAM at the
-4 mW (regfile) or 6 mW (RAM) that the sign-off limits set, and the power takes the
-SRAMs from their typical Liberty, so both are estimates.
+The power is sign-off's, on the workload test in the functional mode. It takes each
+SRAM at its typical Liberty power plus the 4 mW (regfile) or 6 mW (RAM) that the
+sign-off limits add, which in run r16 is 101.2 mW and 104 mW for the 22 SRAMs. The
+drop takes each instance at that power, so both figures are estimates.
 
 Base and ECO revisions
 ----------------------
@@ -332,7 +398,8 @@ afresh.
        adds 8 ``clk_router`` flops and 3 ``clk_fabric`` flops, the latter in chain 15.
        **[final: cells added and instances moved by each ECO]**
    * - sign-off
-     - **[final: verdict of the base]**
+     - not signed off. Run r16's layout checks leave setup, hold, the clocks and
+       the electrical checks open.
      - **[final: verdict of the ECO revision]**
 
 Firmware for the ECO revision must read TRUNC_FLAG and write the value back to clear
@@ -341,39 +408,20 @@ it when IRQ_STATUS[4] is set. The pod architects have not approved the first cha
 What is not signed off
 ----------------------
 
-At this commit the base revision is not signed off. Its last whole sign-off ran on
-run r09, before the wire stage and the new tree, and ended open on these items:
+At this commit the base revision is not signed off. On run r16, the newest routed
+layout, a whole sign-off run was stopped by its memory limit after the function and
+logic checks that it reached had passed, so the layout checks ran alone. They end open
+on setup at SS, on hold at every corner, on the clocks (the port registers' skew and
+one clock pin's slew at TT) and on slew and capacitance. Routing, LVS, the drop and
+the parasitics pass, and DRC finds no violation on the deck's windows. The base's
+open items stand in the repository's list of pending items with their figures. Of
+these the port registers' skew (see Clocks) bears on the top's own tree.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 82
-
-   * - item
-     - state in run r09
-   * - setup
-     - -403.6 ps in func at SS over 3,448 endpoints, on long wires from the
-       buffer-read registers to the output registers. The centre register of the wire
-       stage splits that path.
-   * - hold
-     - -15.3 ps at SS, -28.8 ps at TT and -46.9 ps at FF over 609 endpoints (input port
-       registers and SRAM address pins). The SRAM pins' figures are estimates.
-   * - clocks
-     - port registers up to 71.3 ps from the mean at SS, over the 50 ps allowed
-   * - electrical
-     - 3,373 pins over the slew limit at SS and 4 over capacitance
-   * - routing
-     - one M3 spacing violation at the re-inject store's corner
-   * - DRC
-     - 653 M6.W.2 markers at the power grid's stacked vias from M5 to M8
-   * - clock tree
-     - 285.8 to 382.5 ps at SS, spread 96.7 ps, against 350 ps and 80 ps
-
-The ECO revision has not been built, because its database scripts and its sign-off
-configuration are not written yet. The final run's open items stand in the
-repository's list of pending items with their figures: **[final: open items of the
-base]** and **[final: open items of the ECO revision]**.
+The ECO revision has not been built on a routed base. Its scripts and sign-off
+configuration are written and were tried on a placed database. Its open items will
+stand in the same list: **[final: open items of the ECO revision]**.
 
 Some limits stay whatever the final run gives. The SRAMs have typical Liberty only, taken
 at every corner with a 10% derate either way, so their timing at SS and FF and their
-power are estimates. The IR drop assumes ideal feeding of every M9 strap. Scan capture
+power are estimates. The IR drop takes ideal supplies at the bump points. Scan capture
 is not timed as a mode of its own, and the timing views hold the functional mode only.
