@@ -56,7 +56,8 @@ scripts.
        which the target accepts only if that run judged the same database
    * - ``pin_order.csv``
      - each signal pin with its edge, order, direction, layer and centre. The base's
-       table is committed as ``doc/pin_order.csv`` (``make pin-table``).
+       table is committed as ``doc/pin_order.csv`` (``make pin-table``, from run r09).
+       Run r16's table holds the same rows.
    * - ``clock_arrival_SS.txt``, ``_TT.txt``, ``_FF.txt``
      - mean register arrival of each clock and the range of the register arrivals
    * - ``sha256sums``, ``commit``
