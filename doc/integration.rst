@@ -329,10 +329,10 @@ Power
 from x = 5.28 um and 45 ``VDD`` straps from x = 7.98 um (left edges), all starting at
 y = 1.071 um and ending at y = 168.489 um (``VSS``) or 168.635 um (``VDD``). The
 straps are the block's only supply pins. The obstruction on M9 covers the rest of the
-block, so the top feeds the straps from above them.
+block, so the top feeds the straps from above.
 
 The top feeds them from the bump array of the specification (*Coquille-RTR
-specification*, Supply from the top level): 35 bumps at a 40 um pitch with ``VDD`` and
+specification*, Supply from the top level), which has 35 bumps at a 40 um pitch with ``VDD`` and
 ``VSS`` alternating, in 7 columns and 5 rows centred on the die, with the first bump
 at 6.39, 4.78 um. A column of bumps must lie over each edge column of regfiles, and
 each bump's pad feeds the straps of its net that lie wholly under it. A 6 by 4 array
