@@ -35,9 +35,10 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
 # on the H-tree's last level, and the flops of the table read-data gate, which placement spreads
 # between the input port and the register bank (r09: 124.6 ps of slew at the typical corner on
 # 31 of them). Loads more than 35 um from their buffer are grouped and get a buffer of the same
-# size at their centre, fed from the same net as the first, so that they keep their depth.
+# size, fed from the same net as the first, so that they keep their depth.
 set block [ord::get_db_block]
 set reach [expr {35.0 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set near [expr {8.0 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
 
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -108,7 +109,15 @@ foreach inst $tree_buffers {
       $iterm disconnect
       $iterm connect $net
     }
-    $buffer setLocation [expr {int($sum_x / [llength $group])}] [expr {int($sum_y / [llength $group])}]
+    # Beside the first buffer, so that the long wire hangs on the new buffer's own net. At the
+    # loads' centre the long wire loaded the shared parent net, and on r16's routed layout such a
+    # branch reached its leaves about 85 ps after its siblings (clkbuf_split_23: 126.6 ps against
+    # 40.1 for the sibling clkbuf_5_18_0 at SS), which set the port registers' skew.
+    set centre_x [expr {$sum_x / [llength $group]}]
+    set centre_y [expr {$sum_y / [llength $group]}]
+    set span [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
+    set share [expr {$span > $near ? $near / $span : 1.0}]
+    $buffer setLocation [expr {int($x + $share * ($centre_x - $x))}] [expr {int($y + $share * ($centre_y - $y))}]
     $buffer setPlacementStatus PLACED
     incr splits
   }
