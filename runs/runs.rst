@@ -198,3 +198,12 @@ and macros. A dash means the run did not reach that stage.
      - 10 gcells after 10 iterations
      - 0 router violations; DRC clean
      - 115,382 cells
+   * - `r22 split buffers beside their parent <r22_split_buffers.rst>`_
+     - 51adf31 (r16's netlist and placement)
+     - global route
+     - -131.8 at global route (r16: -173.8)
+     - -121.3 at global route
+     - -8.0 slow, -60.1 fast at global route before grthold
+     - 12 gcells
+     - not routed
+     - clock spread 142.3 ps on the global route's SPEF (r16: 151.1)
