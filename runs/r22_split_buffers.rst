@@ -73,3 +73,8 @@ is not counted on. The change is kept because it removes the long wire from the 
 nets. What is left is that the tree is built and trimmed on a clock-wire estimate that
 is about half the routed delay on long nets; timing the trim on global-route parasitics
 is the next step for the clock class. Not routed.
+
+.. image:: img/r22_grt.png
+   :width: 100%
+
+The globally routed layout of r22 (``make picture PICTURE_STAGE=grt``).
