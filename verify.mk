@@ -33,7 +33,10 @@ test:
 
 # Whole sign-off: every stage from the checkout to GDS, the command on the routed design, then
 # the project's own scripts on the same design. Each miss stands in signoff/pending.
+# The clock-tree script reads the route stage's extraction: on the placement estimate it read
+# r16's spread as 80.1 ps, on the extraction 157.7 ps.
 ROUTED = $(FLOW_DIR)/final.odb
+ROUTED_SPEF = $(FLOW_DIR)/route.spef
 OWN_SIGNOFF = fourstate fourstate-bad vt-mix vt-mix-bad clock-tree clock-tree-bad \
   scan-shift scan-shift-bad check-floorplan check-floorplan-bad
 
@@ -49,7 +52,7 @@ own-signoff: $(ROUTED)
 	@passed=0; failed=0; \
 	for target in $(OWN_SIGNOFF); do \
 	  echo "=== make $$target"; \
-	  if $(MAKE) --no-print-directory $$target VT_DESIGN=$(ROUTED) CLOCK_DESIGN=$(ROUTED) \
+	  if $(MAKE) --no-print-directory $$target VT_DESIGN=$(ROUTED) CLOCK_DESIGN=$(ROUTED) CLOCK_SPEF=$(ROUTED_SPEF) \
 	    SCAN_DESIGN=$(ROUTED) FLOORPLAN_DESIGN=$(ROUTED); then passed=$$((passed + 1)); \
 	  else echo "=== make $$target failed"; failed=$$((failed + 1)); fi; \
 	done; \

@@ -161,9 +161,9 @@ proc held_nets_in {file pattern} {
   return $nets
 }
 
-# A held net can block a new cell's pin, and the router then cannot mend the marker, or
-# stops with DRT-1231 (a pin without an access point), as it did on untouched nets of a routed
-# block. Held nets named in either are released, lose their wires and are routed as well.
+# A held net can block a new cell's pin, and the router then stops with DRT-1231 (a pin without
+# an access point), as it did on untouched nets of a routed block. Held nets named there are
+# released, lose their wires, and the route starts again.
 for {set round 1} {1} {incr round} {
   if {[catch route_open_nets message]} {
     if {![string match *DRT-1231* $message]} {
@@ -172,21 +172,23 @@ for {set round 1} {1} {incr round} {
     set blocked [held_nets_in $route_log *DRT-1231*]
     set cause "DRT-1231"
   } else {
-    if {![file exists $drc_report]} {
-      break
+    # A second detailed_route in this session stopped on DRT-0218 (guide not connected to
+    # design) on nets that the first had routed (r21), so markers left after the route are
+    # only reported.
+    if {[file exists $drc_report]} {
+      set channel [open $drc_report]
+      set markers [llength [lsearch -all [split [read $channel] \n] *violation*]]
+      close $channel
+      puts "ECO: $markers router markers left after $::env(ECO_ROUTE_ITERATIONS) iterations, on\
+        [llength [held_nets_in $drc_report *srcs*]] held nets"
     }
-    set blocked [held_nets_in $drc_report *srcs*]
-    set cause "router markers"
+    break
   }
   if {![llength $blocked]} {
-    if {$cause eq "DRT-1231"} {
-      error "DRT-1231 named no held net"
-    }
-    break
+    error "DRT-1231 named no held net"
   }
   if {$round >= $::env(ECO_ROUTE_ROUNDS)} {
-    puts "ECO: $cause on [llength $blocked] held nets after $round rounds, left as they are"
-    break
+    error "DRT-1231 on [llength $blocked] held nets after $round rounds"
   }
   foreach net $blocked {
     release_net $net

@@ -47,14 +47,13 @@ eco_inputs = $(FLOW_COMMON) flow/common.tcl flow/eco.tcl
 # Routed ECO round: hold margin in ps and the most cells that it may add. Their values count
 # in the repair stage's hash.
 export ECO_HOLD_MARGIN ?= 10
-export ECO_MAX_CELLS ?= 200
+export ECO_MAX_CELLS ?= 600
 eco_repair_settings = $(ECO_HOLD_MARGIN) $(ECO_MAX_CELLS)
 # Slew and capacitance margin in percent of the limits for the slew session, which has the same cap
 export ECO_SLEW_MARGIN ?= 10
 eco_slew_settings = $(ECO_SLEW_MARGIN) $(ECO_MAX_CELLS)
 
-# Router iterations in each round of the ECO route, and rounds in which held nets under
-# markers are released
+# ECO route: router iterations, and tries after a pin without access (DRT-1231) on a held net
 export ECO_ROUTE_ITERATIONS ?= 10
 export ECO_ROUTE_ROUNDS ?= 3
 eco_route_settings = $(ECO_ROUTE_ITERATIONS) $(ECO_ROUTE_ROUNDS)
@@ -111,8 +110,8 @@ PICTURE_STAGE ?= place
 picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture PICTURE_STAGE=$(PICTURE_STAGE)
 
-# GDS from the routed DEF, merged with the cells' and macros' layouts by the platform's script.
-# The ECO round (make eco) is not in this chain yet.
+# GDS from the final DEF, merged with the cells' and macros' layouts by the platform's script.
+# The ECO round (make eco) is not in this chain: its routing has not converged (r17, r21).
 ORFS_RESULTS = $(FLOW_DIR)/orfs/results/asap7/coquille_rtr/base
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
 	mkdir -p $(ORFS_RESULTS) $(FLOW_DIR)/logs
