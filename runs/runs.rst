@@ -207,3 +207,12 @@ and macros. A dash means the run did not reach that stage.
      - 12 gcells
      - not routed
      - clock spread 142.3 ps on the global route's SPEF (r16: 151.1)
+   * - `r21 ECO round on r16's routed layout <r21_eco_round.rst>`_
+     - 51adf31 (r16's routed layout)
+     - ECO hold and slew repair; ECO route not converged (four attempts)
+     - -218.9 before the round, not timed after
+     - 
+     - -52.0 FF before; +10.0 FF in the repair's budgets after repair, before routing
+     - 
+     - 601 router markers after 10 iterations (best attempt)
+     - +337 hold buffers, +146 slew buffers
