@@ -124,6 +124,9 @@ eco_flow_session = $(ORFS) WORK_HOME=$(ECO_REVISION)/$(1)/orfs LOG_DIR=$(ECO_REV
   run RUN_SCRIPT=$(CURDIR)/flow/$(2).tcl RUN_LOG_NAME_STEM=$(2) FLOW_DIR=$(ECO_REVISION)/$(1) \
   ECO_ROUTE_INPUT=placed.def
 
+eco_route_session = $(ORFS) WORK_HOME=$(ECO_REVISION)/$(1)/orfs LOG_DIR=$(ECO_REVISION)/$(1)/logs \
+  run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl FLOW_DIR=$(ECO_REVISION)/$(1) ECO_ROUTE_INPUT=placed.def
+
 # The steps' layouts are made again when ECO_ROUTE changes.
 $(ECO_REVISION)/route_setting: FORCE
 	@mkdir -p $(@D)
@@ -156,9 +159,9 @@ $(ECO_REVISION)/$(1)/placed.odb: $(ECO_REVISION)/$(1)/start.odb $(ECO_REVISION)/
 # The step's layout: routed and filled by the flow's ECO sessions in the step's folder, or the
 # placed one as it is
 $(ECO_REVISION)/$(1)/$(1).odb: $(ECO_REVISION)/$(1)/placed.odb $(ECO_REVISION)/route_setting \
-  $(if $(filter 1,$(ECO_ROUTE)),flow/common.tcl flow/eco_route.tcl flow/eco.tcl)
+  $(if $(filter 1,$(ECO_ROUTE)),flow/common.tcl flow/eco_route.tcl flow/eco.tcl flow/def_nets.tcl)
 ifeq ($(ECO_ROUTE),1)
-	$(call eco_flow_session,$(1),eco_route)
+	$(call eco_route_passes,$(call eco_route_session,$(1)),$(ECO_REVISION)/$(1))
 	$(call eco_flow_session,$(1),eco)
 	cp $(ECO_REVISION)/$(1)/eco.def $(ECO_REVISION)/$(1)/$(1).def
 	cp $(ECO_REVISION)/$(1)/eco.odb $$@

@@ -3,27 +3,7 @@ source [file join [file dirname [info script]] common.tcl]
 # The unrouted layout, the slew session's DEF unless an ECO step names its own
 set eco_route_input [expr {[info exists ::env(ECO_ROUTE_INPUT)] ? $::env(ECO_ROUTE_INPUT) : "eco_slew.def"}]
 
-# A DEF's text before its NETS section, the section's title line, its entries by net name,
-# and the text from END NETS on
-proc read_def_nets {file} {
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  set start [expr {[string first "\nNETS " $text] + 1}]
-  set end [expr {[string first "\nEND NETS" $text] + 1}]
-  if {$start == 0 || $end == 0} {
-    error "$file has no NETS section"
-  }
-  set title_end [string first "\n" $text $start]
-  set nets {}
-  set name ""
-  foreach line [split [string range $text [expr {$title_end + 1}] [expr {$end - 2}]] \n] {
-    regexp {^\s*- (\S+)} $line - name
-    dict append nets $name $line\n
-  }
-  return [list [string range $text 0 [expr {$start - 1}]] [string range $text $start $title_end] \
-    $nets [string range $text $end end]]
-}
+source [file join [file dirname [info script]] def_nets.tcl]
 
 # The repair sessions' layout, with the nets that the ECO routed spliced in from eco_route.def.
 # Every other net keeps its wires exactly as the base run left them.
@@ -38,13 +18,7 @@ dict for {name entry} $routed {
   incr spliced
 }
 set def [file join $flow_dir eco_spliced.def]
-set channel [open $def w]
-puts -nonewline $channel $before$title
-dict for {name entry} $nets {
-  puts -nonewline $channel $entry
-}
-puts -nonewline $channel $after
-close $channel
+write_def_nets $def $before $title $nets $after
 set routed_names [dict map {name entry} $routed {list}]
 unset nets routed before after
 puts "ECO: $spliced nets spliced from the routed DEF"

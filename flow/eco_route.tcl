@@ -8,13 +8,19 @@ source [file join [file dirname [info script]] common.tcl]
 # takes every net but the routed ones from the repair stage's DEF. The session starts from
 # the slew session's DEF, because signoff's notes on closing (ECOs) report a crash from an .odb.
 # A database ECO step names its own placed DEF instead (ECO_ROUTE_INPUT, in FLOW_DIR).
+# The route runs in passes, each a session of its own (ECO_ROUTE_PASS), since the router
+# stopped with DRT-0218 on a second route in one session (r21). A pass after the first starts
+# from the layout that the one before it left, with the nets named in its markers unrouted.
+source [file join [file dirname [info script]] def_nets.tcl]
 set eco_route_input [expr {[info exists ::env(ECO_ROUTE_INPUT)] ? $::env(ECO_ROUTE_INPUT) : "eco_slew.def"}]
+set pass $::env(ECO_ROUTE_PASS)
+set pass_input [expr {$pass == 1 ? $eco_route_input : "eco_route_in$pass.def"}]
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
-read_def [file join $flow_dir $eco_route_input]
+read_def [file join $flow_dir $pass_input]
 set block [ord::get_db_block]
 
 proc hold_net {net} {
@@ -86,9 +92,11 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set bin [expr {10 * $dbu}]
 set near {}
 set open 0
+set open_names {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} continue
   incr open
+  dict set open_names [string map {\\ {}} [$net getName]] 1
   foreach key [net_bins $net [expr {10 * $dbu}]] {
     dict set near $key 1
   }
@@ -116,7 +124,7 @@ foreach net [$block getNets] {
     incr dropped
   }
 }
-puts "ECO: $open nets to route; $held nets near them held as special, $dropped farther ones left out"
+puts "ECO: pass $pass, $open nets to route; $held nets near them held as special, $dropped farther ones left out"
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -134,8 +142,8 @@ proc route_open_nets {} {
     -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
 }
 
-# Held signal nets named in some lines of a report
-proc held_nets_in {file pattern} {
+# Signal nets named in some lines of a report, held ones only or all
+proc held_nets_in {file pattern {held_only 1}} {
   set channel [open $file]
   set lines [lsearch -all -inline [split [read $channel] \n] $pattern]
   close $channel
@@ -153,8 +161,8 @@ proc held_nets_in {file pattern} {
         }
       }
     }
-    if {$net ne "NULL" && [$net isSpecial] && [$net getSigType] ni {POWER GROUND}
-        && [llength [$net getSWires]] && $net ni $nets} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $net in $nets} continue
+    if {!$held_only || ([$net isSpecial] && [llength [$net getSWires]])} {
       lappend nets $net
     }
   }
@@ -172,16 +180,6 @@ for {set round 1} {1} {incr round} {
     set blocked [held_nets_in $route_log *DRT-1231*]
     set cause "DRT-1231"
   } else {
-    # A second detailed_route in this session stopped on DRT-0218 (guide not connected to
-    # design) on nets that the first had routed (r21), so markers left after the route are
-    # only reported.
-    if {[file exists $drc_report]} {
-      set channel [open $drc_report]
-      set markers [llength [lsearch -all [split [read $channel] \n] *violation*]]
-      close $channel
-      puts "ECO: $markers router markers left after $::env(ECO_ROUTE_ITERATIONS) iterations, on\
-        [llength [held_nets_in $drc_report *srcs*]] held nets"
-    }
     break
   }
   if {![llength $blocked]} {
@@ -196,6 +194,60 @@ for {set round 1} {1} {incr round} {
   puts "ECO: $cause on [llength $blocked] held nets, released and routed again"
 }
 
-# Only the routed nets are taken from this DEF (see flow/eco.tcl)
-write_def [file join $flow_dir eco_route.def]
-save_stage eco_route
+# Markers left after this pass, and the nets named in them
+set markers 0
+set released {}
+if {[file exists $drc_report]} {
+  set channel [open $drc_report]
+  set markers [llength [lsearch -all [split [read $channel] \n] *violation*]]
+  close $channel
+  foreach net [held_nets_in $drc_report *srcs* 0] {
+    lappend released [string map {\\ {}} [$net getName]]
+  }
+}
+
+# The nets routed so far, in eco_route.def, which flow/eco.tcl splices into the unrouted layout.
+# A net routed again in a later pass takes that pass's wires.
+set pass_def [file join $flow_dir eco_route_pass$pass.def]
+write_def $pass_def
+lassign [read_def_nets $pass_def] - - pass_nets -
+set routed {}
+set routed_file [file join $flow_dir eco_route.def]
+if {$pass > 1} {
+  lassign [read_def_nets $routed_file] - - routed -
+}
+set taken 0
+dict for {name entry} $pass_nets {
+  if {[dict exists $open_names [string map {\\ {}} $name]]} {
+    dict set routed $name $entry
+    incr taken
+  }
+}
+if {$taken != $open} {
+  error "pass $pass routed $open nets, but its DEF holds $taken of them"
+}
+write_def_nets $routed_file "ECO routed nets\n" "NETS [dict size $routed] ;\n" $routed "END NETS\n"
+puts "ECO: pass $pass left $markers router markers on [llength $released] nets;\
+  [dict size $routed] nets routed in all"
+
+if {$markers == 0 || $pass >= $::env(ECO_ROUTE_PASSES)} {
+  save_stage eco_route
+} else {
+  # Next pass: this pass's input with its routed nets, and the nets under markers unrouted
+  lassign [read_def_nets [file join $flow_dir $pass_input]] before title nets after
+  dict for {name entry} $routed {
+    dict set nets $name $entry
+  }
+  set names {}
+  dict for {name entry} $nets {
+    dict set names [string map {\\ {}} $name] $name
+  }
+  foreach name $released {
+    if {![dict exists $names $name]} {
+      error "net $name under a marker is not in $pass_input"
+    }
+    set key [dict get $names $name]
+    dict set nets $key [strip_wires [dict get $nets $key]]
+  }
+  write_def_nets [file join $flow_dir eco_route_in[expr {$pass + 1}].def] $before $title $nets $after
+}

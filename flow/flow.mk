@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-FLOW_STAGES = floorplan macros pins power scan global place tree cts hold grt route final eco_repair eco_slew eco_route eco
+FLOW_STAGES = floorplan macros pins power scan global place tree cts hold grt route final eco_repair eco_slew eco
 
 # Each stage restarts when the content of its inputs changes, not their dates. Synthesis reads
 # only its own settings, so that a change further down the flow leaves the netlist alone.
@@ -41,8 +41,8 @@ route_inputs = $(FLOW_COMMON) flow/common.tcl flow/route.tcl $(wildcard constrai
 final_inputs = $(FLOW_COMMON) flow/common.tcl flow/repair.tcl flow/final.tcl $(wildcard constraints/*.sdc)
 eco_repair_inputs = $(FLOW_COMMON) flow/common.tcl flow/repair.tcl flow/eco_repair.tcl $(wildcard constraints/*.sdc)
 eco_slew_inputs = $(FLOW_COMMON) flow/common.tcl flow/eco_slew.tcl $(wildcard constraints/*.sdc)
-eco_route_inputs = $(FLOW_COMMON) flow/common.tcl flow/eco_route.tcl
-eco_inputs = $(FLOW_COMMON) flow/common.tcl flow/eco.tcl
+eco_route_inputs = $(FLOW_COMMON) flow/common.tcl flow/eco_route.tcl flow/def_nets.tcl
+eco_inputs = $(FLOW_COMMON) flow/common.tcl flow/eco.tcl flow/def_nets.tcl
 
 # Routed ECO round: hold margin in ps and the most cells that it may add. Their values count
 # in the repair stage's hash.
@@ -53,10 +53,18 @@ eco_repair_settings = $(ECO_HOLD_MARGIN) $(ECO_MAX_CELLS)
 export ECO_SLEW_MARGIN ?= 10
 eco_slew_settings = $(ECO_SLEW_MARGIN) $(ECO_MAX_CELLS)
 
-# ECO route: router iterations, and tries after a pin without access (DRT-1231) on a held net
+# ECO route: router iterations in each pass, tries after a pin without access (DRT-1231) on a
+# held net, and passes
 export ECO_ROUTE_ITERATIONS ?= 10
 export ECO_ROUTE_ROUNDS ?= 3
-eco_route_settings = $(ECO_ROUTE_ITERATIONS) $(ECO_ROUTE_ROUNDS)
+export ECO_ROUTE_PASSES ?= 3
+eco_route_settings = $(ECO_ROUTE_ITERATIONS) $(ECO_ROUTE_ROUNDS) $(ECO_ROUTE_PASSES)
+
+# The ECO route's passes, each a session, until one leaves no marker or the last has run
+# $(1) the session's command, $(2) its folder
+eco_route_passes = rm -f $(2)/eco_route.odb $(2)/eco_route_in*.def $(2)/eco_route_pass*.def; \
+  $(foreach pass,$(shell seq $(ECO_ROUTE_PASSES)),test -f $(2)/eco_route.odb || \
+  $(1) RUN_LOG_NAME_STEM=eco_route_$(pass) ECO_ROUTE_PASS=$(pass) || exit 1;) test -f $(2)/eco_route.odb
 
 $(FLOW_DIR)/hash/%: FORCE
 	@mkdir -p $(@D)
@@ -93,6 +101,9 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco_route.odb
 $(foreach stage,$(FLOW_STAGES),$(FLOW_DIR)/$(stage).odb): $(FLOW_DIR)/%.odb: $(FLOW_DIR)/hash/%
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$*.tcl RUN_LOG_NAME_STEM=$*
 
+$(FLOW_DIR)/eco_route.odb: $(FLOW_DIR)/hash/eco_route
+	$(call eco_route_passes,$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl,$(FLOW_DIR))
+
 # Hold on the global route's wires: the slow corner, both corners' register paths, the fast corner
 $(FLOW_DIR)/grthold.odb: $(FLOW_DIR)/hash/grthold
 	$(foreach session,slow both fast,$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grthold.tcl \
@@ -100,7 +111,7 @@ $(FLOW_DIR)/grthold.odb: $(FLOW_DIR)/hash/grthold
 
 .PHONY: synth floorplan macros pins power scan global place tree cts hold grt grthold route final eco_repair eco_slew eco_route eco eco-splice-bad ci-flow finish picture check-floorplan check-floorplan-bad FORCE
 synth: $(FLOW_DIR)/synth.v
-$(FLOW_STAGES) grthold: %: $(FLOW_DIR)/%.odb
+$(FLOW_STAGES) grthold eco_route: %: $(FLOW_DIR)/%.odb
 
 # CI runs the flow through global placement.
 ci-flow: global
