@@ -166,3 +166,29 @@ from their mean at SS (42 of 1,977 over 50 ps; r14: 79.7 ps and 178), 94.4 ps at
 91.5 ps at FF, and one clock pin at 73.6 ps of slew at TT (``u_crossbar.out_flit[510]``,
 on the spread leaf above). Goals could not be judged in a run without the bench; the die
 area goal passed.
+
+Whole sign-off
+--------------
+
+A later ``signoff run signoff/coquille_rtr.toml --record -j 8`` on the same final layout,
+alone on the machine apart from lighter runs and without a memory limit, took 34 minutes
+and renewed ``runs/signoff.csv`` (setup -0.2189 ns, hold -0.0520 ns, 250.3 mW,
+cell area 15,016 um2, wire 1,031 mm):
+
+.. code-block:: text
+
+   OPEN  electrical   1 of 13 items passed, 749 s
+   OPEN  slack        35 of 42 items passed, 752 s
+   PASS  drc          3 of 3 items passed, 1576 s
+   PASS  mutants      2 of 2 items passed, 1758 s
+   PASS  routing      6 of 6 items passed, 1775 s
+   OPEN  clocks       11 of 16 items passed, 1860 s
+   PASS  rtl          6 of 6 items passed, 2025 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF OPEN coquille_rtr (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The three open checks are those of the pending list, with the figures above. The own
+clock-tree script now reads the route stage's extraction (commit db1f7ee). On r16 it reads
+a spread of 157.7 ps at SS (272.6 to 430.3 ps, 2,323 sinks over 350 ps) and 140.5 ps at
+FF, with port registers up to 102.6 ps after their mean at SS, close to sign-off's
+101.5 ps. The 80.1 ps above came from the placement estimate of the clock wires.
