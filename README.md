@@ -25,21 +25,23 @@ showed at -403.6 ps, and the input port's repeated-lookup fix (review row T1), w
 bench test failed first. The layout figures come from run r16: the same synthesis as
 r14, the stages to global routing from the flow of commits 35e0c78 and d8eef4b, the hold
 repair on global-route wires of commit 62657ed, detailed routing, and the final stage of
-commit 7633079 (run record r16). A whole `signoff run` on it was
-killed by its memory limit after the function and logic checks it reached had passed,
-so the layout checks ran alone; `runs/signoff.csv` still holds r14's figures.
+commit 7633079 (run record r16). A whole `signoff run --record` on it passed 25 checks
+and left slack, clocks and electrical open; `runs/signoff.csv` holds its figures.
 **The block is not signed off.** Setup at the slow corner misses by 219 ps on the output
 ports' credit reads, hold by up to 52 ps at FF on 101 endpoints, 204 pins break the slew
-limit, and the clock-tree spread is 0.1 ps over its limit. Every miss stands in
-`signoff/pending` with its figure.
+limit, and the clock tree spreads over 157.7 ps on the routed extraction with port
+registers up to 101.5 ps from their mean. Every miss stands in `signoff/pending` with its
+figure.
 
-The flow at the head differs from r16's only in the hold repair on global-route wires,
-which now runs the slow corner, both corners' register paths and the fast corner in
-three sessions (not routed).
+The flow at the head differs from r16's in three places, none of them routed yet: the
+tree's split buffers stand beside the buffer they split (run r22), the hold repair on
+global-route wires runs the slow corner, both corners' register paths and the fast corner
+in three sessions, and the routed ECO round (out of the chain to GDS) has a slew session
+and routes in passes (run r21).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| router clock, slow corner | 1.0 ns | sign-off: -218.9 ps in func (1,949 endpoints, TNS -178 ns); r14: +9.9 ps in shift, +0.5 ps at TT | r16 |
+| router clock, slow corner | 1.0 ns | sign-off: -218.9 ps in func (1,949 endpoints, TNS -178 ns); +26.5 ps in shift; func +31.3 ps at TT, +111.2 ps at FF | r16 |
 | hold, every corner | no violation | sign-off: -9.3 ps at SS (1 endpoint), -35.7 ps at TT (9), -52.0 ps at FF (101) | r16 |
 | routing | no violation | 0 router violations after 22 iterations (2 h 58 min, 12 threads, 43.2 GB); sign-off's routing check passes | r16 |
 | DRC | the kit's deck | clean on the deck's windows (the M6.W.2 markers of r14 are gone) | r16 |
@@ -47,16 +49,16 @@ three sessions (not routed).
 | slew and capacitance | Liberty's limits | 204 pins over the slew limit at SS (worst 0.646 ns), 30 at TT, 16 at FF; 1 pin over capacitance (24.5 fF against 23.0) | r16 |
 | head-flit latency | 8 cycles or less | 8 cycles | bench `test=workload` |
 | throughput, every port | 100% | 100% | bench `test=workload` |
-| coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches, no exclusion (the RTL is unchanged since) | sign-off, r14 |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | sign-off, r14 |
+| coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches, no exclusion | sign-off, r16 |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | sign-off, r16 |
 | cells | about 50,000 (sign-off ceiling 150,000) | 85,668 after synthesis, 111,400 routed with taps, tree, repair and hold buffers | r14 |
 | outline | 3:2, 46% starting utilization at freeze, die area at most 42,861 um2 | core 250.61 x 167.40 um, die 252.77 x 169.56 um (42,860 um2); 46.8% with the wire stage | r14 (goals pass) |
-| clock insertion, skew | 350 ps, 80 ps | 259.4 to 339.5 ps, spread 80.1 ps slow (fails by 0.1 ps) | r16, `make clock-tree` |
-| port registers against the mean | 50 ps | sign-off: up to 101.5 ps at SS (42 of 1,977 over), 94.4 ps at TT, 91.5 ps at FF (the own script, on placement estimates of the clock wires, reads 28.9 ps) | r16 |
+| clock insertion, skew | 350 ps, 80 ps | on the routed extraction 272.6 to 430.3 ps, spread 157.7 ps slow (2,323 sinks over 350 ps), 140.5 ps fast | r16, `make clock-tree` |
+| port registers against the mean | 50 ps | sign-off: up to 101.5 ps at SS (42 of 1,977 over), 94.4 ps at TT, 91.5 ps at FF; the own script reads 102.6 ps at SS | r16 |
 | clock-pin slew at TT | 60 ps | 73.6 ps on 1 pin | r16 |
 | SLVT share | 35% of cells at most | 19.9% of 115,382 cells | r16, `make vt-mix` |
 | scan chains | 16, every scan flop | 16 chains, 12,396 flops (longest 820), shift simulation passes | r14, `make scan-shift` |
-| power | (recorded) | 249 mW | r14 |
+| power | (recorded) | 250.3 mW at TT | r16 |
 
 ## What is closed and what is open
 
@@ -96,7 +98,12 @@ Closed:
   written, and the scripts ran on r16's routed layout up to placement (run e03).
 - `make handoff` writes the views for the top level (GDS, LEF abstract, netlists, SPEF,
   a Liberty view per corner from a session of its own, standalone SDC, pin order and
-  the sign-off reports); it was tried in full on r09's routed database.
+  the sign-off reports). It ran in full on r16's final layout in 12 minutes (no session
+  over 2.1 GB), its three checks refuse their broken cases, and `doc/integration.rst`
+  carries r16's figures (clock means per corner, drop, power, scan chains). The views'
+  limits found there are listed in that document: a clock-to-output arc holds the late
+  arrival only, the standalone SDCs keep the driving cell on the clock pins, and the
+  Liberty views have no supply pins.
 - The project's own scripts: four-state reset simulation in Icarus, Vt mix, clock
   insertion and spread, scan shift simulation through every chain, and the floorplan
   and scan check; each refuses a broken case (`make own-signoff`).
@@ -117,22 +124,34 @@ Open, each with its figure in `signoff/pending` where sign-off or an own script 
   behind clock leaves spread over 25 um whose wire delay moves with each global route.
   Smaller leaf clusters (run r18) did not help at global route and were taken back;
   the instability is not explained.
-- Routed ECO stage (run r17). Hold repair under a cell cap works, but routing the 1,257
-  changed nets did not fit 14 GB: the router's memory grows with the part of the die
-  that it covers, not with the number of nets. `make eco` stays out of the chain to GDS.
-  The threshold-voltage swap of the final stage needs no routing and is in the chain.
+- Routed ECO stage (runs r17, r21). On r16 the round repairs what it should before
+  routing: 337 buffers take fast-corner hold from -52.0 to +10.0 ps in the repair's
+  budgets, and 146 buffers go on the slow corner's slew misses. Its route of the 901
+  changed nets has not converged: with nearby nets held as fixed wires it left 601
+  markers after 10 iterations (31 min, 26.9 GB), and a second route in the same session
+  stopped with DRT-0218. Routing more nets around the new cells, an incremental global
+  route from the DEF and a plain `detailed_route` (a full route again) were worse. The
+  route now runs in passes, a session each, the next pass starting with the nets under
+  the last pass's markers unrouted. `make eco` stays out of the chain to GDS; the
+  threshold-voltage swap of the final stage needs no routing and is in the chain.
 - Clocks: in r16, port registers up to 101.5 ps from their mean at SS (42 over 50 ps),
-  one clock pin at 73.6 ps of slew at TT, and the own script's spread 0.1 ps over 80 ps. Slew: 204 pins at SS in r16 despite the 20% margin at
-  global route.
+  one clock pin at 73.6 ps of slew at TT, and a spread of 157.7 ps on the routed
+  extraction. The tree is built and trimmed on a placement estimate of the clock wires
+  that reads long branches at about half their routed delay (run r22: 64.6 ps estimated,
+  110.9 at global route, 126.6 routed on one split branch). Split buffers beside their
+  parent (r22, at the head) take 9 ps off the spread at global route but leave the port
+  registers where they were; timing the tree's trim on global-route parasitics is next.
+  Slew: 204 pins at SS in r16 despite the 20% margin at global route.
 - Routing: r16 routed to 0 violations, but took 2 h 58 min and 23 h of CPU (r14: 56.5
   min), and global routing still reports the re-inject store's north-west corner
   congested (9 of 10 gcells). Pin channels past the macros' ends cleared it on a
   placement alone (run r19), not once the tree and hold buffers were legalized into the
   soft channel (run r18), and were taken back.
 - The ECO revision is placed on r16's routed layout but not routed (run e03): ECO 1
-  adds 148 cells against the limit of 150, and neither step moves a cell. The
-  hand-off views are not written for a run after r09, and `doc/integration.rst` still
-  holds placeholders for the final figures.
+  adds 148 cells against the limit of 150, and neither step moves a cell. Its routing
+  is the ECO round's, which has not converged. One of ECO 1's turned gates is a hold
+  buffer of r16 (BUFx2 to INVx1), whose delay is lost; hold is not yet timed on the
+  revision. The ECO figures in `doc/integration.rst` are still placeholders.
 - Cells: 85,668 after synthesis against the plan's estimate of about 50,000.
 - The first ECO patch keeps two flops per output and can delay the first escape grant
   by up to two regular grants (see *Coquille-RTR ECO revisions*).
@@ -151,7 +170,7 @@ installs the rest.
 | `make bench` | `signoff run signoff/coquille_rtr.toml --only lock,design,bench` |
 | `make model` | the Murphi models (about two minutes) |
 | `make synth` ... `make route`, `make final`, `make finish` | the flow stage by stage in `build/flow` (tree, cts, hold, grt, grthold, route and final after placement), then the GDS |
-| `make eco` | a repair round on the routed layout's extraction, routed again (not yet in the chain to GDS) |
+| `make eco` | the routed ECO round: hold at FF, slew at SS, the changed nets routed in passes (not yet in the chain to GDS) |
 | `make signoff` | every stage to GDS, `signoff run` on it, then `make own-signoff` (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make own-signoff` | the project's own scripts and their broken cases on the routed design |
 | `make eco-bench-eco1_alternate`, `make eco-bench-eco2_trunc_flag` | the bench of an ECO patch on a patched copy |
