@@ -133,8 +133,8 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
 }
 
 # Guides for the open nets. The held wires already take their share of each layer.
-set route_log [file join $reports_dir eco_route.txt]
-set drc_report [file join $reports_dir eco_drc.rpt]
+set route_log [file join $reports_dir eco_route_$pass.txt]
+set drc_report [file join $reports_dir eco_drc_$pass.rpt]
 proc route_open_nets {} {
   global_route -allow_congestion -congestion_report_file [file join $::reports_dir eco_congestion.rpt]
   file delete $::drc_report
