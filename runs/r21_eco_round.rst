@@ -74,12 +74,36 @@ Four ways of routing the 901 nets without wires were tried. None converged.
      - track assignment over 563,834 vertical and 421,983 horizontal wires, the full
        route again (r16's took 2 h 58 min); stopped
 
-The first attempt is the best: it leaves a few hundred markers where a new buffer's pin
-meets a held wire. A second round has to start from a layout with the first round's nets
-spliced in and the named held nets stripped of their wires, in a session of its own,
-since the router does not take a second route in the same session. The stage now
-reports markers after its route and no longer tries a second one in the same session
-(commit db1f7ee). The ECO round stays out of the chain to GDS.
+The first attempt is the best. Since the router does not take a second route in the same
+session, the route now runs in passes, each a session of its own (commit 8dec073): a pass
+after the first starts from the layout that the one before it left, with the routed nets
+spliced in and every net named in its markers stripped of its wires. Two passes ran with
+``make eco_route`` on 10 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - nets routed
+     - held / left out
+     - markers after 10 iterations
+   * - 1
+     - 901
+     - 110,488 / 6,275
+     - 601, on 499 nets (the same run as the first attempt, step for step)
+   * - 2
+     - 503
+     - 94,735 / 22,426
+     - 2,010, on 1,086 nets (10,763 after the first iteration)
+
+The second pass made things worse, and the third was stopped. Its markers are mostly
+shorts and end-of-line rules on M2 (1,005) and M3 (505), and they sit in two places:
+941 of the 2,010 within 20 um of (145, 105) and about 500 around (115, 80), both in the
+crowded centre of the crossbar and the allocators, where most of the hold buffers went.
+Releasing only the nets named in markers leaves every other wire of such a spot fixed,
+so the released nets find no room. The next step is to take the wires off every net in
+a window round each cluster of the first pass's markers, and to route that window as a
+whole. The ECO round stays out of the chain to GDS.
 
 What this leaves
 ----------------

@@ -214,5 +214,5 @@ and macros. A dash means the run did not reach that stage.
      - 
      - -52.0 FF before; +10.0 FF in the repair's budgets after repair, before routing
      - 
-     - 601 router markers after 10 iterations (best attempt)
+     - 601 router markers after the first pass, 2,010 after the second
      - +337 hold buffers, +146 slew buffers

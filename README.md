@@ -132,7 +132,9 @@ Open, each with its figure in `signoff/pending` where sign-off or an own script 
   stopped with DRT-0218. Routing more nets around the new cells, an incremental global
   route from the DEF and a plain `detailed_route` (a full route again) were worse. The
   route now runs in passes, a session each, the next pass starting with the nets under
-  the last pass's markers unrouted. `make eco` stays out of the chain to GDS; the
+  the last pass's markers unrouted; the second pass left 2,010 markers, nearly all in two
+  crowded spots of the centre, where only the named nets could move. Clearing whole
+  windows round the markers is next. `make eco` stays out of the chain to GDS; the
   threshold-voltage swap of the final stage needs no routing and is in the chain.
 - Clocks: in r16, port registers up to 101.5 ps from their mean at SS (42 over 50 ps),
   one clock pin at 73.6 ps of slew at TT, and a spread of 157.7 ps on the routed
