@@ -216,3 +216,12 @@ and macros. A dash means the run did not reach that stage.
      - 
      - 601 router markers after the first pass, 2,010 after the second
      - +337 hold buffers, +146 slew buffers
+   * - `r23 the head's flow from a clean clone <r23_clean_head.rst>`_
+     - 51adf31 (synthesis from a clean clone)
+     - hold repair on global-route wires; detailed route running
+     - -131.8 at global route, -121.5 after grthold
+     - -121.3 at global route
+     - +15.0 on the repair's wires, -53.2 fast on the next global route
+     - 12 gcells (as r22)
+     - detailed route not finished when recorded
+     - 
