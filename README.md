@@ -37,7 +37,9 @@ The flow at the head differs from r16's in three places, none of them routed yet
 tree's split buffers stand beside the buffer they split (run r22), the hold repair on
 global-route wires runs the slow corner, both corners' register paths and the fast corner
 in three sessions, and the routed ECO round (out of the chain to GDS) has a slew session
-and routes in passes (run r21).
+and routes in passes (run r21). Run r23 builds the head's flow from a clean clone; it
+repeated r16's placement and r22's global route exactly, and its detailed route had
+started when this was written.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -122,8 +124,11 @@ Open, each with its figure in `signoff/pending` where sign-off or an own script 
   wires, the slow corner's port paths included, and reaches its 15 ps margin there
   (r16). The new global route that follows read -50.5 ps again at the fast corner,
   behind clock leaves spread over 25 um whose wire delay moves with each global route.
-  Smaller leaf clusters (run r18) did not help at global route and were taken back;
-  the instability is not explained.
+  Smaller leaf clusters (run r18) did not help at global route and were taken back,
+  and the three-session repair of the head (run r23) again reached +15.0 ps on its own
+  wires and read -53.2 ps on the next global route; the instability is not explained.
+  The routed ECO round, which would mend the rest on the routed extraction, does not
+  route yet (below).
 - Routed ECO stage (runs r17, r21). On r16 the round repairs what it should before
   routing: 337 buffers take fast-corner hold from -52.0 to +10.0 ps in the repair's
   budgets, and 146 buffers go on the slow corner's slew misses. Its route of the 901
