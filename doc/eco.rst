@@ -154,10 +154,10 @@ is not run again on the block. Each step goes like this:
 4. The fill is removed and every cell of the start layout is locked. The new cells are
    placed at the mean position of what they connect to and legalized, and every net
    whose pins changed loses its wires. This placed layout is written as a DEF, and the
-   flow's own ECO sessions route it in the step's folder (``flow/eco_route.tcl``, then
-   ``flow/eco.tcl``). Only the nets without wires are routed, with the nets near them
-   held as fixed shapes, and the routed nets are spliced back into the placed DEF with a
-   check for shorts against the kept wires. Fill is placed again, and the revision's
+   flow's own ECO sessions route it in the step's folder (``flow/eco_route.tcl`` in
+   passes, then ``flow/eco.tcl``). Only the nets without wires are routed, with the nets
+   near them held as fixed shapes, and the routed nets are spliced back into the placed
+   DEF with a check for shorts against the kept wires. Fill is placed again, and the revision's
    GDS is written from the last step's DEF. A plain ``detailed_route`` is not used,
    because on a routed block it routes every net again.
 5. The changed layout is checked against the RTL with its patches by the same simulation,
@@ -204,7 +204,12 @@ Open items
 ----------
 
 * The scripts have run on r16's routed layout up to placement. Routing, fill, GDS and
-  timing of the revision have not been run.
+  timing of the revision have not been run. The same routing has not converged on the
+  base's own ECO round either (*R21 ECO round on r16's routed layout*: 601 markers after
+  the first pass, 2,010 after the second, in the crowded centre).
+* One of ECO 1's turned gates on r16 is a hold buffer (``hold35200``, BUFx2 to INVx1), so
+  its hold delay is lost on a pointer's next state. Hold of the revision is not yet
+  timed.
 * ECO 1 comes within 2 cells of the limit on r16. Each grant that the base does not carry in
   the sense the patch needs, and each pointer gate that cannot be turned in place, costs
   one more cell.
