@@ -53,13 +53,13 @@ started when this was written.
 | throughput, every port | 100% | 100% | bench `test=workload` |
 | coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches, no exclusion | sign-off, r16 |
 | mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | sign-off, r16 |
-| cells | about 50,000 (sign-off ceiling 150,000) | 85,668 after synthesis, 111,400 routed with taps, tree, repair and hold buffers | r14 |
+| cells | about 50,000 (sign-off ceiling 150,000) | 85,668 after synthesis, 115,382 routed with taps, tree, repair and hold buffers | r16 |
 | outline | 3:2, 46% starting utilization at freeze, die area at most 42,861 um2 | core 250.61 x 167.40 um, die 252.77 x 169.56 um (42,860 um2); 46.8% with the wire stage | r14 (goals pass) |
 | clock insertion, skew | 350 ps, 80 ps | on the routed extraction 272.6 to 430.3 ps, spread 157.7 ps slow (2,323 sinks over 350 ps), 140.5 ps fast | r16, `make clock-tree` |
 | port registers against the mean | 50 ps | sign-off: up to 101.5 ps at SS (42 of 1,977 over), 94.4 ps at TT, 91.5 ps at FF; the own script reads 102.6 ps at SS | r16 |
 | clock-pin slew at TT | 60 ps | 73.6 ps on 1 pin | r16 |
 | SLVT share | 35% of cells at most | 19.9% of 115,382 cells | r16, `make vt-mix` |
-| scan chains | 16, every scan flop | 16 chains, 12,396 flops (longest 820), shift simulation passes | r14, `make scan-shift` |
+| scan chains | 16, every scan flop | 16 chains, 12,396 flops (longest 820), shift simulation passes | r16, `make scan-shift` |
 | power | (recorded) | 250.3 mW at TT | r16 |
 
 ## What is closed and what is open
