@@ -100,8 +100,10 @@ The second pass made things worse, and the third was stopped. Its markers are mo
 shorts and end-of-line rules on M2 (1,005) and M3 (505), and they sit in two places:
 941 of the 2,010 within 20 um of (145, 105) and about 500 around (115, 80), both in the
 crowded centre of the crossbar and the allocators, where most of the hold buffers went.
-Releasing only the nets named in markers leaves every other wire of such a spot fixed,
-so the released nets find no room. The next step is to take the wires off every net in
+Few of the 483 new cells are there (the largest groups, 20 um square, hold 58 and 46
+cells along the west edge at 80 to 100 um), so these markers come from the released nets
+routed again through the centre. Releasing only the nets named in markers leaves every
+other wire of such a spot fixed, so the released nets find no room. The next step is to take the wires off every net in
 a window round each cluster of the first pass's markers, and to route that window as a
 whole. The ECO round stays out of the chain to GDS.
 
