@@ -88,9 +88,9 @@ eco-compare-bad:
 # Database ECOs. Each script runs on the layout of the step before it, the first on the routed
 # base, and the revision carries every step. A step finds the nets it joins by simulating the
 # layout's netlist against the RTL it was built from (eco_match.py), adds and places its cells,
-# and is then checked against the patched RTL and counted against its start layout. With
-# ECO_ROUTE=1 the flow's ECO route and splice sessions route the changed nets in between; a plain
-# detailed_route on the routed base routes every net again (run r17: past 14 GB in two minutes).
+# and is then checked against the patched RTL and counted against its start layout. Each step
+# gives its changed nets guides by an incremental global route and leaves them without wires;
+# with ECO_ROUTE=1 the revision is then routed once, as the flow's ECO round is.
 ECO_CHAIN ?= eco1_alternate eco2_trunc_flag
 ECO_START ?= $(FLOW_DIR)/final.odb
 ECO_REVISION ?= $(ECO_ROOT)/revision
@@ -118,16 +118,15 @@ define eco_reference
 	  ECO_KEEP="$$$$(cat $(1)/keep)" ECO_REFERENCE=$(1)/reference.v yosys -q -c eco/eco_reference.tcl > $(1)/reference.log
 endef
 
-# A session of the flow's routed ECO round on a step's placed DEF, in the step's folder
-# $(1) step, $(2) flow script
-eco_flow_session = $(ORFS) WORK_HOME=$(ECO_REVISION)/$(1)/orfs LOG_DIR=$(ECO_REVISION)/$(1)/logs \
-  run RUN_SCRIPT=$(CURDIR)/flow/$(2).tcl RUN_LOG_NAME_STEM=$(2) FLOW_DIR=$(ECO_REVISION)/$(1) \
-  ECO_ROUTE_INPUT=placed.def
+# The revision's route: the flow's ECO route session on the last step's layout, which takes
+# every signal wire off and routes the block again on the kept guides (flow/eco_reroute.tcl),
+# then the flow's ECO session, which fills it and writes its DEF and extraction (flow/eco.tcl)
+ECO_ROUTED = $(ECO_REVISION)/routed
+eco_flow_session = $(ORFS) WORK_HOME=$(ECO_ROUTED)/orfs LOG_DIR=$(ECO_ROUTED)/logs \
+  run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1) FLOW_DIR=$(ECO_ROUTED) \
+  ECO_ROUTE_MODE=reroute ECO_ROUTE_INPUT=placed
 
-eco_route_session = $(ORFS) WORK_HOME=$(ECO_REVISION)/$(1)/orfs LOG_DIR=$(ECO_REVISION)/$(1)/logs \
-  run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl FLOW_DIR=$(ECO_REVISION)/$(1) ECO_ROUTE_INPUT=placed.def
-
-# The steps' layouts are made again when ECO_ROUTE changes.
+# The revision's layout is made again when ECO_ROUTE changes.
 $(ECO_REVISION)/route_setting: FORCE
 	@mkdir -p $(@D)
 	@echo '$(ECO_ROUTE)' | cmp -s - $@ || echo '$(ECO_ROUTE)' > $@
@@ -156,19 +155,11 @@ $(ECO_REVISION)/$(1)/placed.odb: $(ECO_REVISION)/$(1)/start.odb $(ECO_REVISION)/
 	  run RUN_SCRIPT=$(CURDIR)/eco/$(1).tcl RUN_LOG_NAME_STEM=$(1) \
 	  ECO_INPUT=$(ECO_REVISION)/$(1)/start.odb ECO_OUTPUT=$$@ ECO_PROBES=$(ECO_REVISION)/$(1)/find.probes
 
-# The step's layout: routed and filled by the flow's ECO sessions in the step's folder, or the
-# placed one as it is
-$(ECO_REVISION)/$(1)/$(1).odb: $(ECO_REVISION)/$(1)/placed.odb $(ECO_REVISION)/route_setting \
-  $(if $(filter 1,$(ECO_ROUTE)),flow/common.tcl flow/eco_route.tcl flow/eco.tcl flow/def_nets.tcl)
-ifeq ($(ECO_ROUTE),1)
-	$(call eco_route_passes,$(call eco_route_session,$(1)),$(ECO_REVISION)/$(1))
-	$(call eco_flow_session,$(1),eco)
-	cp $(ECO_REVISION)/$(1)/eco.def $(ECO_REVISION)/$(1)/$(1).def
-	cp $(ECO_REVISION)/$(1)/eco.odb $$@
-else
+# The step's layout, placed, with guides on its changed nets and no wires on them. The revision
+# is routed once, after the last step ($(ECO_REVISION)/routed).
+$(ECO_REVISION)/$(1)/$(1).odb: $(ECO_REVISION)/$(1)/placed.odb
 	cp $(ECO_REVISION)/$(1)/placed.def $(ECO_REVISION)/$(1)/$(1).def
 	cp $(ECO_REVISION)/$(1)/placed.odb $$@
-endif
 
 # the changed layout against the RTL with this step's patch, and the count against its start
 $(ECO_REVISION)/$(1)/check.txt: $(ECO_REVISION)/$(1)/$(1).odb eco/$(1).patch
@@ -197,9 +188,22 @@ ECO_RESULTS = $(ECO_REVISION)/orfs/results/asap7/coquille_rtr/base
 
 # The revision: its layout, its sources with every patch of the chain, the netlist that synthesis
 # makes of them (sign-off proves the layout equal to it) and the GDS
-$(ECO_REVISION)/route.odb: $(ECO_REVISION)/$(ECO_LAST)/$(ECO_LAST).odb
+$(ECO_ROUTED)/eco.odb: $(ECO_REVISION)/$(ECO_LAST)/$(ECO_LAST).odb flow/common.tcl flow/eco_reroute.tcl flow/eco.tcl
+	rm -rf $(ECO_ROUTED)
+	mkdir -p $(ECO_ROUTED)
+	cp $< $(ECO_ROUTED)/placed.odb
+	$(call eco_flow_session,eco_reroute)
+	$(call eco_flow_session,eco)
+
+# The revision's layout: routed and filled, or with ECO_ROUTE=0 the last step's placed layout
+$(ECO_REVISION)/route.odb: $(ECO_REVISION)/route_setting $(if $(filter 1,$(ECO_ROUTE)),$(ECO_ROUTED)/eco.odb,$(ECO_REVISION)/$(ECO_LAST)/$(ECO_LAST).odb)
+ifeq ($(ECO_ROUTE),1)
+	cp $(ECO_ROUTED)/eco.def $(ECO_REVISION)/route.def
+	cp $(ECO_ROUTED)/eco.odb $@
+else
 	cp $(ECO_REVISION)/$(ECO_LAST)/$(ECO_LAST).def $(ECO_REVISION)/route.def
-	cp $< $@
+	cp $(ECO_REVISION)/$(ECO_LAST)/$(ECO_LAST).odb $@
+endif
 
 $(ECO_REVISION)/src/design.json: $(foreach name,$(ECO_CHAIN),eco/$(name).patch)
 	rm -rf $(ECO_REVISION)/src

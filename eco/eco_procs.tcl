@@ -14,6 +14,15 @@ proc eco_load {} {
   # flow/eco.tcl fills the layout again once it is routed.
   remove_fillers
 
+  # An incremental global route over the edits, so that each net whose pins change or move gets
+  # guides of its own and every other net keeps the base's (flow/eco_reroute.tcl routes on them)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+
   # ODB escapes the brackets in names; the probe table and the RTL write them plain
   foreach inst [$::block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
@@ -478,6 +487,7 @@ proc eco_clear_wires {tag} {
 }
 
 proc eco_write {} {
+  global_route -end_incremental
   global_connect
   check_placement -verbose
   set output $::env(ECO_OUTPUT)

@@ -41,7 +41,7 @@ route_inputs = $(FLOW_COMMON) flow/common.tcl flow/route.tcl $(wildcard constrai
 final_inputs = $(FLOW_COMMON) flow/common.tcl flow/repair.tcl flow/final.tcl $(wildcard constraints/*.sdc)
 eco_repair_inputs = $(FLOW_COMMON) flow/common.tcl flow/repair.tcl flow/eco_repair.tcl $(wildcard constraints/*.sdc)
 eco_slew_inputs = $(FLOW_COMMON) flow/common.tcl flow/eco_slew.tcl $(wildcard constraints/*.sdc)
-eco_route_inputs = $(FLOW_COMMON) flow/common.tcl flow/eco_route.tcl flow/def_nets.tcl
+eco_route_inputs = $(FLOW_COMMON) flow/common.tcl flow/eco_route.tcl flow/eco_reroute.tcl flow/def_nets.tcl
 eco_inputs = $(FLOW_COMMON) flow/common.tcl flow/eco.tcl flow/def_nets.tcl
 
 # Routed ECO round: hold margin in ps and the most cells that it may add. Their values count
@@ -53,12 +53,16 @@ eco_repair_settings = $(ECO_HOLD_MARGIN) $(ECO_MAX_CELLS)
 export ECO_SLEW_MARGIN ?= 10
 eco_slew_settings = $(ECO_SLEW_MARGIN) $(ECO_MAX_CELLS)
 
-# ECO route: router iterations in each pass, tries after a pin without access (DRT-1231) on a
-# held net, and passes
+# ECO route. ECO_ROUTE_MODE = reroute (flow/eco_reroute.tcl) takes every signal wire off and
+# routes the whole block again on the kept guides. ECO_ROUTE_MODE = passes (flow/eco_route.tcl)
+# routes only the changed nets among held wires, in passes; it did not converge (r17, r21).
+# For passes: router iterations in each pass, tries after a pin without access (DRT-1231) on a
+# held net, and passes.
+export ECO_ROUTE_MODE ?= reroute
 export ECO_ROUTE_ITERATIONS ?= 10
 export ECO_ROUTE_ROUNDS ?= 3
 export ECO_ROUTE_PASSES ?= 3
-eco_route_settings = $(ECO_ROUTE_ITERATIONS) $(ECO_ROUTE_ROUNDS) $(ECO_ROUTE_PASSES)
+eco_route_settings = $(ECO_ROUTE_MODE) $(ECO_ROUTE_ITERATIONS) $(ECO_ROUTE_ROUNDS) $(ECO_ROUTE_PASSES)
 
 # The ECO route's passes, each a session, until one leaves no marker or the last has run
 # $(1) the session's command, $(2) its folder
@@ -102,7 +106,11 @@ $(foreach stage,$(FLOW_STAGES),$(FLOW_DIR)/$(stage).odb): $(FLOW_DIR)/%.odb: $(F
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$*.tcl RUN_LOG_NAME_STEM=$*
 
 $(FLOW_DIR)/eco_route.odb: $(FLOW_DIR)/hash/eco_route
+ifeq ($(ECO_ROUTE_MODE),reroute)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_reroute.tcl RUN_LOG_NAME_STEM=eco_route
+else
 	$(call eco_route_passes,$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl,$(FLOW_DIR))
+endif
 
 # Hold on the global route's wires: the slow corner, both corners' register paths, the fast corner
 $(FLOW_DIR)/grthold.odb: $(FLOW_DIR)/hash/grthold
@@ -169,7 +177,7 @@ eco-splice-bad:
 	mkdir -p $(SPLICE_BAD)
 	ln -sf $(abspath $(SPLICE_BASE)) $(SPLICE_BAD)/eco_slew.def
 	tclsh tests/cases/bad_splice.tcl $(SPLICE_BASE) $(SPLICE_BAD)/eco_route.def
-	@if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco_splice_bad FLOW_DIR=$(SPLICE_BAD) \
+	@if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco_splice_bad FLOW_DIR=$(SPLICE_BAD) ECO_ROUTE_MODE=passes \
 	  > $(SPLICE_BAD)/eco.log 2>&1; then echo "the ECO splice passed a net with another's wires" >&2; exit 1; \
 	elif grep -q "shorts between spliced and kept wires" $(SPLICE_BAD)/eco.log; then \
 	  grep "shorts between" -A 2 $(SPLICE_BAD)/eco.log; echo "the ECO splice refused the broken case"; \
