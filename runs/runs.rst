@@ -218,10 +218,19 @@ and macros. A dash means the run did not reach that stage.
      - +337 hold buffers, +146 slew buffers
    * - `r23 the head's flow from a clean clone <r23_clean_head.rst>`_
      - 51adf31 (synthesis from a clean clone)
-     - hold repair on global-route wires; detailed route running
+     - hold repair on global-route wires; detailed route ended with the session
      - -131.8 at global route, -121.5 after grthold
      - -121.3 at global route
      - +15.0 on the repair's wires, -53.2 fast on the next global route
      - 12 gcells (as r22)
-     - detailed route not finished when recorded
+     - not routed
      - 
+   * - `r25 hold repair at global route with the guides kept <r25_grthold_guides.rst>`_
+     - 711ca49 (r23's global route)
+     - hold repair at global route, trial only
+     - -121.5 after grthold (as r23)
+     - 
+     - -92.4 fast on guides read back (r23's layout: -134.5 read so, -53.2 in-session)
+     - 
+     - not routed
+     - not adopted
