@@ -38,6 +38,6 @@ After the fast session's own global route, fast hold read -53.2 ps again, as in 
 (+15.0 ps on the repair's wires, -50.5 ps on the next global route). The three sessions
 do not remove that instability.
 
-The detailed route did not finish: the session that ran it ended two minutes after its
+The detailed route did not finish: the session that ran it ended a few minutes after its
 start, during pin access, and the run ended with it. The clean build therefore stands at
 ``grthold``; its route was not run again, since the ECO round of run r24 took the machine.
