@@ -33,10 +33,10 @@ test:
 
 # Whole sign-off: every stage from the checkout to GDS, the command on the routed design, then
 # the project's own scripts on the same design. Each miss stands in signoff/pending.
-# The clock-tree script reads the route stage's extraction: on the placement estimate it read
+# The clock-tree script reads the routed layout's extraction: on the placement estimate it read
 # r16's spread as 80.1 ps, on the extraction 157.7 ps.
-ROUTED = $(FLOW_DIR)/final.odb
-ROUTED_SPEF = $(FLOW_DIR)/route.spef
+ROUTED = $(FLOW_LAYOUT)
+ROUTED_SPEF = $(FLOW_LAYOUT_SPEF)
 OWN_SIGNOFF = fourstate fourstate-bad vt-mix vt-mix-bad clock-tree clock-tree-bad \
   scan-shift scan-shift-bad check-floorplan check-floorplan-bad
 

@@ -151,15 +151,17 @@ is not run again on the block. Each step goes like this:
    neighbouring register that the table below gives, which is a leaf of the base's tree,
    and joins that register's scan chain right after it. The two synchronizer stages of
    ECO 2 stay out of the chains, as the flow keeps every synchronizer stage out.
-4. The fill is removed and every cell of the start layout is locked. The new cells are
-   placed at the mean position of what they connect to and legalized, and every net
-   whose pins changed loses its wires. This placed layout is written as a DEF, and the
-   flow's own ECO sessions route it in the step's folder (``flow/eco_route.tcl`` in
-   passes, then ``flow/eco.tcl``). Only the nets without wires are routed, with the nets
-   near them held as fixed shapes, and the routed nets are spliced back into the placed
-   DEF with a check for shorts against the kept wires. Fill is placed again, and the revision's
-   GDS is written from the last step's DEF. A plain ``detailed_route`` is not used,
-   because on a routed block it routes every net again.
+4. The fill is removed and every cell of the start layout is locked. An incremental
+   global route is opened before the first edit. The new cells are placed at the mean
+   position of what they connect to and legalized, every net whose pins changed loses
+   its wires, and the incremental global route gives those nets guides of their own;
+   every other net keeps the base's guides. This placed layout is the step's result,
+   and the next step starts from it. After the last step the revision is routed once by
+   the flow's ECO route session (``flow/eco_reroute.tcl``), which takes every signal wire
+   off and routes the whole block on the kept guides, and then filled by ``flow/eco.tcl``,
+   which also writes the DEF that the revision's GDS is streamed from. Routing only the
+   changed nets among the kept wires, in passes, did not converge on the base's own ECO
+   round (*R21 ECO round on r16's routed layout*), so it is no longer used here.
 5. The changed layout is checked against the RTL with its patches by the same simulation,
    and counted against its start layout by ``eco/eco_count.tcl``: cells added (at most
    150), instances moved (at most 1%), and each new flop with its clock net and chain.

@@ -92,7 +92,7 @@ eco-compare-bad:
 # gives its changed nets guides by an incremental global route and leaves them without wires;
 # with ECO_ROUTE=1 the revision is then routed once, as the flow's ECO round is.
 ECO_CHAIN ?= eco1_alternate eco2_trunc_flag
-ECO_START ?= $(FLOW_DIR)/final.odb
+ECO_START ?= $(FLOW_LAYOUT)
 ECO_REVISION ?= $(ECO_ROOT)/revision
 ECO_ROUTE ?= 1
 ECO_MOVE_PERCENT = 1

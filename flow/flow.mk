@@ -18,6 +18,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOW_STAGES = floorplan macros pins power scan global place tree cts hold grt route final eco_repair eco_slew eco
 
+# The layout that sign-off reads, the hand-off writes and the GDS is streamed from: the routed ECO
+# round's, with its extraction
+FLOW_LAYOUT = $(FLOW_DIR)/eco.odb
+FLOW_LAYOUT_SPEF = $(FLOW_DIR)/eco.spef
+
 # Each stage restarts when the content of its inputs changes, not their dates. Synthesis reads
 # only its own settings, so that a change further down the flow leaves the netlist alone.
 FLOW_COMMON = flow/config.mk
@@ -129,12 +134,12 @@ PICTURE_STAGE ?= place
 picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture PICTURE_STAGE=$(PICTURE_STAGE)
 
-# GDS from the final DEF, merged with the cells' and macros' layouts by the platform's script.
-# The ECO round (make eco) is not in this chain: its routing has not converged (r17, r21).
+# GDS from the ECO round's DEF, merged with the cells' and macros' layouts by the platform's
+# script. The round routes the whole block again on the kept guides (run r24).
 ORFS_RESULTS = $(FLOW_DIR)/orfs/results/asap7/coquille_rtr/base
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
+$(FLOW_DIR)/final.gds: $(FLOW_LAYOUT)
 	mkdir -p $(ORFS_RESULTS) $(FLOW_DIR)/logs
-	cp $(FLOW_DIR)/final.def $(ORFS_RESULTS)/6_final.def
+	cp $(FLOW_DIR)/eco.def $(ORFS_RESULTS)/6_final.def
 	rm -f $(ORFS_RESULTS)/6_1_merged.gds $(ORFS_RESULTS)/6_final.gds
 	$(ORFS) do-gds
 	cp $(ORFS_RESULTS)/6_final.gds $@

@@ -1,8 +1,14 @@
 # Hand-off views of a revision for the top level, from its routed database
 
 HANDOFF_NAME ?= base
+# The ECO revision's layout, GDS and sign-off run (eco/eco.mk)
+ifeq ($(HANDOFF_NAME),eco)
+HANDOFF_DB ?= $(ECO_REVISION)/route.odb
+HANDOFF_GDS ?= $(ECO_REVISION)/final.gds
+HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)/coquille_rtr_eco
+endif
 HANDOFF_FLOW ?= $(FLOW_DIR)
-HANDOFF_DB ?= $(HANDOFF_FLOW)/final.odb
+HANDOFF_DB ?= $(FLOW_LAYOUT)
 HANDOFF_GDS ?= $(HANDOFF_FLOW)/final.gds
 HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)/coquille_rtr
 HANDOFF_BUILD ?= build/handoff

@@ -1,7 +1,7 @@
 # Scan shift simulation of the stitched netlist
 
 SCAN_BUILD ?= build/scan
-SCAN_DESIGN ?= $(FLOW_DIR)/final.odb
+SCAN_DESIGN ?= $(FLOW_LAYOUT)
 SCAN_NETLIST ?=
 PYTHON ?= python3
 

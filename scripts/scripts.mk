@@ -82,7 +82,7 @@ clock-tree-bad: $(CLOCK_DESIGN)
 
 # Static drop from the top level's feed points (flow/feed_points.toml) with the grid of the current
 # settings rebuilt on a placed or routed database, and instance power from a sign-off power report
-DROP_DESIGN ?= $(FLOW_DIR)/final.odb
+DROP_DESIGN ?= $(FLOW_LAYOUT)
 DROP_POWER ?= build/signoff/coquille_rtr/power/instances.tsv
 DROP_SOURCES ?= flow/feed_points.toml
 drop_run = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/grid_drop.tcl RUN_LOG_NAME_STEM=$(1) \

@@ -7,7 +7,7 @@ patience = 4
 # folder. eco/eco.mk gives both (make eco-signoff) and writes the revision's design.json, which
 # names the patched copy of the RTL and bench.
 [vars]
-start = "build/flow/final.odb"
+start = "build/flow/eco.odb"
 eco = "build/eco/revision"
 
 # The synthesized netlist is the patched RTL's, so that equivalence proves the changed layout
