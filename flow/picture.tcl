@@ -1,7 +1,8 @@
 # Layout picture of one stage, through KLayout
 set stage $::env(PICTURE_STAGE)
 read_db [file join $::env(FLOW_DIR) $stage.odb]
-set def [file join $::env(FLOW_DIR) $stage.def]
+# A DEF of its own, since the stage's DEF may be what the GDS is streamed from
+set def [file join $::env(FLOW_DIR) $stage.picture.def]
 write_def $def
 
 set lefs [list $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)]
