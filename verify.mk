@@ -31,8 +31,9 @@ test:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Whole sign-off: every stage from the checkout to GDS, the command on the routed design, then
-# the project's own scripts on the same design. Each miss stands in signoff/pending.
+# Whole sign-off of both revisions: every stage from the checkout to GDS, the command on the
+# routed design and the project's own scripts on the same design, then the ECO revision built
+# on that layout and signed off (eco/eco.mk). Each miss stands in signoff/pending.
 # The clock-tree script reads the routed layout's extraction: on the placement estimate it read
 # r16's spread as 80.1 ps, on the extraction 157.7 ps.
 ROUTED = $(FLOW_LAYOUT)
@@ -46,6 +47,7 @@ signoff: finish
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/coquille_rtr || status=1; \
 	$(MAKE) --no-print-directory own-signoff || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 own-signoff: $(ROUTED)
