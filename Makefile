@@ -29,6 +29,7 @@ help:
 	@echo "make own-signoff          the own scripts and their broken cases on the routed design"
 	@echo "make fourstate, vt-mix, clock-tree, scan-shift   one own script (each has a -bad case)"
 	@echo "make eco-bench-NAME       bench of an ECO patch applied to a copy (eco1_alternate, eco2_trunc_flag)"
+	@echo "make eco-patches          every ECO patch's bench and its trial synthesis against the base netlist"
 	@echo "make eco-revision         both ECOs on the routed base by their scripts, each checked and counted"
 	@echo "make eco-signoff          the signoff command on the ECO revision, its scan shift and the count's bad case"
 	@echo "make ci-flow              the flow through global placement, as CI runs it"

@@ -9,9 +9,9 @@ ECO_FROM ?= .
 ECO_BASE_NETLIST ?= $(FLOW_DIR)/synth.v
 ECO_CELL_LIMIT = 150
 
-.PHONY: eco eco-test eco-base-timing eco-compare-bad
+.PHONY: eco-patches eco-test eco-base-timing eco-compare-bad
 
-eco: $(foreach name,$(ECO_PATCHES),eco-bench-$(name) eco-compare-$(name))
+eco-patches: $(foreach name,$(ECO_PATCHES),eco-bench-$(name) eco-compare-$(name))
 
 # the ECO checks on inputs that they must refuse
 eco-test: eco-compare-bad $(foreach name,$(ECO_PATCHES),eco-refuse-$(name))
