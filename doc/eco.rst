@@ -205,10 +205,11 @@ database ECOs on r16's routed layout, placed only*).
 Open items
 ----------
 
-* The scripts have run on r16's routed layout up to placement. Routing, fill, GDS and
-  timing of the revision have not been run. The same routing has not converged on the
-  base's own ECO round either (*R21 ECO round on r16's routed layout*: 601 markers after
-  the first pass, 2,010 after the second, in the crowded centre).
+* The scripts have run on r16's routed layout up to placement (run e03). The revision's
+  route, fill, GDS and timing have not been run. Its route is the one that the base's
+  own ECO round converged with (*R24 ECO round routed again on the kept guides*: 0
+  router markers after 17 iterations, 2 h 10 min on 12 threads), a full detailed route
+  of the block on the kept guides rather than an incremental one.
 * One of ECO 1's turned gates on r16 is a hold buffer (``hold35200``, BUFx2 to INVx1), so
   its hold delay is lost on a pointer's next state. Hold of the revision is not yet
   timed.

@@ -225,6 +225,15 @@ and macros. A dash means the run did not reach that stage.
      - 12 gcells (as r22)
      - not routed
      - 
+   * - `r24 ECO round routed again on the kept guides <r24_eco_reroute.rst>`_
+     - 51adf31 (r16's routed layout, r21's repair)
+     - ECO round routed and filled; sign-off timing and routing
+     - -220.1 signed off (2,131 endpoints)
+     - -192.5 signed off
+     - -17.0 FF (11), -10.5 TT (2), SS passes
+     - 
+     - 0 router markers after 17 iterations (2 h 10 min, 44.5 GB)
+     - +483 cells; 17 slew pins at SS (r16: 204)
    * - `r25 hold repair at global route with the guides kept <r25_grthold_guides.rst>`_
      - 711ca49 (r23's global route)
      - hold repair at global route, trial only

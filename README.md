@@ -33,22 +33,30 @@ limit, and the clock tree spreads over 157.7 ps on the routed extraction with po
 registers up to 101.5 ps from their mean. Every miss stands in `signoff/pending` with its
 figure.
 
-The flow at the head differs from r16's in three places, none of them routed yet: the
-tree's split buffers stand beside the buffer they split (run r22), the hold repair on
-global-route wires runs the slow corner, both corners' register paths and the fast corner
-in three sessions, and the routed ECO round (out of the chain to GDS) has a slew session
-and routes in passes (run r21). Run r23 builds the head's flow from a clean clone; it
-repeated r16's placement and r22's global route exactly, and its detailed route had
-started when this was written.
+The routed ECO round now converges and is in the chain to GDS (run r24, commits 4d0f69a
+and ba287d9): on r16's final layout it added 337 hold buffers at FF and 146 slew buffers
+at SS, took every signal wire off and routed the whole block again on the kept guides,
+to 0 router markers in 2 h 10 min. Sign-off's timing and routing checks on the round's
+layout (`--only timing,routing`, not a whole run): hold at FF -52.0 to -17.0 ps (101 to
+11 endpoints), at TT -35.7 to -10.5 ps, at SS clean; slew pins 204 to 17 at SS, 30 to 1
+at TT, 16 to 0 at FF; setup -220.1 ps (r16 -218.9). The whole sign-off of r24 and
+`runs/signoff.csv` have not been renewed; the table below gives r24's figures where it
+names r24, r16's elsewhere.
+
+The flow at the head differs from r16's before routing in two places: the tree's split
+buffers stand beside the buffer they split (run r22), and the hold repair on
+global-route wires runs in three sessions. A clean build of the head (run r23 and a
+second clone of commit 274b9d7) repeated r16's placement and r22's global route exactly;
+neither has been routed yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| router clock, slow corner | 1.0 ns | sign-off: -218.9 ps in func (1,949 endpoints, TNS -178 ns); +26.5 ps in shift; func +31.3 ps at TT, +111.2 ps at FF | r16 |
-| hold, every corner | no violation | sign-off: -9.3 ps at SS (1 endpoint), -35.7 ps at TT (9), -52.0 ps at FF (101) | r16 |
-| routing | no violation | 0 router violations after 22 iterations (2 h 58 min, 12 threads, 43.2 GB); sign-off's routing check passes | r16 |
+| router clock, slow corner | 1.0 ns | sign-off: -220.1 ps in func (2,131 endpoints, TNS -192.5 ns); r16: -218.9 ps, +26.5 ps in shift, func +31.3 ps at TT, +111.2 ps at FF | r24, r16 |
+| hold, every corner | no violation | sign-off (timing only): SS clean, -10.5 ps at TT (2 endpoints), -17.0 ps at FF (11); r16 had -9.3, -35.7 and -52.0 ps | r24 |
+| routing | no violation | 0 router violations after 22 iterations (2 h 58 min, 12 threads, 43.2 GB); sign-off's routing check passes; the ECO round's route: 0 after 17 iterations (2 h 10 min, 44.5 GB) | r16, r24 |
 | DRC | the kit's deck | clean on the deck's windows (the M6.W.2 markers of r14 are gone) | r16 |
 | LVS, IR drop | clean, 3% per rail | LVS passes; drop passes from the top level's bumps (2.22% VDD, 1.97% VSS for this grid on r09's cells, `make grid-drop`) | r16; specification, Power grid |
-| slew and capacitance | Liberty's limits | 204 pins over the slew limit at SS (worst 0.646 ns), 30 at TT, 16 at FF; 1 pin over capacitance (24.5 fF against 23.0) | r16 |
+| slew and capacitance | Liberty's limits | 17 pins over the slew limit at SS (worst 0.458 ns), 1 at TT, 0 at FF; 1 pin over capacitance (25.0 fF against 23.0); r16 had 204, 30 and 16 slew pins | r24 |
 | head-flit latency | 8 cycles or less | 8 cycles | bench `test=workload` |
 | throughput, every port | 100% | 100% | bench `test=workload` |
 | coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches, no exclusion | sign-off, r16 |
@@ -89,6 +97,11 @@ Closed:
   wire-stage netlist placement and global routing then agree within 13%.
 - DRC (run r16): the power grid of the specification's Power grid section is clean
   under the kit's deck, and the static drop from the top level's bumps passes.
+- The routed ECO stage converges (run r24): after hold and slew repair on the routed
+  extraction, the round takes every signal wire off and routes the whole block again on
+  the kept guides (the repaired nets get new ones from an incremental global route), to
+  0 router markers; the detailed route is a full one, not an incremental one. It is in
+  the chain to GDS, and sign-off, the hand-off and the own scripts read its layout.
 - Hold is repaired on the global route's own wires (`make grthold`), the slow corner's
   port paths included, and the final stage swaps the cells of failing setup paths to
   SLVT on the routed layout without new wires (`make final`, in the chain to GDS).
@@ -120,27 +133,17 @@ Open, each with its figure in `signoff/pending` where sign-off or an own script 
   net weight). The final stage's threshold-voltage swap takes the routed layout from
   -327.5 to -218.9 ps (r16; TNS -433.0 to -178.0 ns) without touching a wire. What is left is the
   allocators' own depth, which only an RTL change would shorten.
-- Hold (r16: -52.0 ps at FF on 101 endpoints, from r14's -76.7 ps on 729). The `grthold` stage now repairs hold on the global route's own
-  wires, the slow corner's port paths included, and reaches its 15 ps margin there
-  (r16). The new global route that follows read -50.5 ps again at the fast corner,
-  behind clock leaves spread over 25 um whose wire delay moves with each global route.
-  Smaller leaf clusters (run r18) did not help at global route and were taken back,
-  and the three-session repair of the head (run r23) again reached +15.0 ps on its own
-  wires and read -53.2 ps on the next global route; the instability is not explained.
-  The routed ECO round, which would mend the rest on the routed extraction, does not
-  route yet (below).
-- Routed ECO stage (runs r17, r21). On r16 the round repairs what it should before
-  routing: 337 buffers take fast-corner hold from -52.0 to +10.0 ps in the repair's
-  budgets, and 146 buffers go on the slow corner's slew misses. Its route of the 901
-  changed nets has not converged: with nearby nets held as fixed wires it left 601
-  markers after 10 iterations (31 min, 26.9 GB), and a second route in the same session
-  stopped with DRT-0218. Routing more nets around the new cells, an incremental global
-  route from the DEF and a plain `detailed_route` (a full route again) were worse. The
-  route now runs in passes, a session each, the next pass starting with the nets under
-  the last pass's markers unrouted; the second pass left 2,010 markers, nearly all in two
-  crowded spots of the centre, where only the named nets could move. Clearing whole
-  windows round the markers is next. `make eco` stays out of the chain to GDS; the
-  threshold-voltage swap of the final stage needs no routing and is in the chain.
+- Hold (r24, sign-off's timing checks: -17.0 ps at FF on 11 endpoints, -10.5 ps at TT on
+  2, SS clean; r16 had -52.0 ps on 101). The `grthold` stage reaches its 15 ps margin on
+  the global route's wires, but the global route that follows reads about -53 ps again
+  (r16, r23); keeping the guides in that stage was tried at global route and not adopted
+  (run r25: global-route estimates from guides read back disagree with in-session ones,
+  so only a detailed route can judge it). The routed ECO round mends most of it on the
+  route stage's extraction (r24); the rest comes from the round's new wires, and a
+  second round on its own extraction, another full route, has not been run.
+- Slew and capacitance (r24): 17 pins over the slew limit at SS, 1 at TT, and one pin
+  over capacitance at every corner (25.0 fF against 23.0), left by the ECO round's slew
+  session (r16: 204 slew pins).
 - Clocks: in r16, port registers up to 101.5 ps from their mean at SS (42 over 50 ps),
   one clock pin at 73.6 ps of slew at TT, and a spread of 157.7 ps on the routed
   extraction. The tree is built and trimmed on a placement estimate of the clock wires
@@ -148,17 +151,19 @@ Open, each with its figure in `signoff/pending` where sign-off or an own script 
   110.9 at global route, 126.6 routed on one split branch). Split buffers beside their
   parent (r22, at the head) take 9 ps off the spread at global route but leave the port
   registers where they were; timing the tree's trim on global-route parasitics is next.
-  Slew: 204 pins at SS in r16 despite the 20% margin at global route.
+  The clock figures of r24 were still being computed when this was written.
 - Routing: r16 routed to 0 violations, but took 2 h 58 min and 23 h of CPU (r14: 56.5
   min), and global routing still reports the re-inject store's north-west corner
   congested (9 of 10 gcells). Pin channels past the macros' ends cleared it on a
   placement alone (run r19), not once the tree and hold buffers were legalized into the
   soft channel (run r18), and were taken back.
 - The ECO revision is placed on r16's routed layout but not routed (run e03): ECO 1
-  adds 148 cells against the limit of 150, and neither step moves a cell. Its routing
-  is the ECO round's, which has not converged. One of ECO 1's turned gates is a hold
-  buffer of r16 (BUFx2 to INVx1), whose delay is lost; hold is not yet timed on the
-  revision. The ECO figures in `doc/integration.rst` are still placeholders.
+  adds 148 cells against the limit of 150, and neither step moves a cell. Its steps now
+  give their changed nets guides by an incremental global route, and the revision is
+  routed once after the last step as the base's ECO round is (commit 4d0f69a); that has
+  not been run. One of ECO 1's turned gates is a hold buffer of r16 (BUFx2 to INVx1),
+  whose delay is lost; hold is not yet timed on the revision. The ECO figures in
+  `doc/integration.rst` are still placeholders.
 - Cells: 85,668 after synthesis against the plan's estimate of about 50,000.
 - The first ECO patch keeps two flops per output and can delay the first escape grant
   by up to two regular grants (see *Coquille-RTR ECO revisions*).
@@ -176,9 +181,10 @@ installs the rest.
 | `make test` | everything CI runs: lock, design and bench sign-off, mutants, coverage, the flow through global placement, the early sign-off run and the floorplan check (with its failing case) |
 | `make bench` | `signoff run signoff/coquille_rtr.toml --only lock,design,bench` |
 | `make model` | the Murphi models (about two minutes) |
-| `make synth` ... `make route`, `make final`, `make finish` | the flow stage by stage in `build/flow` (tree, cts, hold, grt, grthold, route and final after placement), then the GDS |
-| `make eco` | the routed ECO round: hold at FF, slew at SS, the changed nets routed in passes (not yet in the chain to GDS) |
-| `make signoff` | every stage to GDS, `signoff run` on it, then `make own-signoff` (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make synth` ... `make route`, `make final`, `make eco`, `make finish` | the flow stage by stage in `build/flow` (tree, cts, hold, grt, grthold, route, final and the ECO round after placement), then the GDS from the ECO round's layout |
+| `make eco` | the routed ECO round: hold at FF, slew at SS, the whole block routed again on the kept guides, fill (in the chain to GDS) |
+| `make eco-patches` | each ECO patch's bench and trial synthesis against the base netlist |
+| `make signoff` | both revisions: every stage to GDS, `signoff run` on it and `make own-signoff`, then `make eco-signoff` on the ECO revision built on that layout (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make own-signoff` | the project's own scripts and their broken cases on the routed design |
 | `make eco-bench-eco1_alternate`, `make eco-bench-eco2_trunc_flag` | the bench of an ECO patch on a patched copy |
 | `make eco-revision` | both ECOs as scripts on the routed base database (see `doc/eco.rst`) |
