@@ -41,3 +41,10 @@ do not remove that instability.
 The detailed route did not finish: the session that ran it ended a few minutes after its
 start, during pin access, and the run ended with it. The clean build therefore stands at
 ``grthold``; its route was not run again, since the ECO round of run r24 took the machine.
+
+A second clean clone of commit 274b9d7 (build folder under ``/var/cache``, 3 threads, run
+beside r24's route) built ``make grthold`` from an empty folder in 2 h 40 min and gave the
+same figures at every stage (placement -169.9 ps, global route -131.8 ps, the three
+``grthold`` sessions +15.1, +15.0 and +15.0 ps, then -53.2 ps after the new global route).
+Brought to commit 88f9cd0, which changed no stage's inputs, it went on with ``make finish``
+on 12 threads from the detailed route.

@@ -76,9 +76,20 @@ Sign-off on the round's layout
    * - capacitance pins over the limit
      - 1 (``_125839_/Y``, 24.5 fF against 23.0)
      - 1 (the same pin, 25.0 fF at SS)
+   * - port registers from the mean, SS / TT / FF
+     - 101.5 / 94.4 / 91.5 ps
+     - 97.0 / 90.1 / 87.4 ps (44 of 1,977 over 50 ps at SS)
+   * - clock-pin slew at TT
+     - 73.6 ps, 1 pin
+     - 76.4 ps, the same pin (``u_crossbar.out_flit[510]``)
    * - router markers
      - 0
      - 0
+
+The run gave SIGNOFF PARTIAL with routing, parasitics, corners, sdc, constrained and
+exceptions passing and slack, clocks and electrical open (22 min on 12 cores). The
+whole sign-off, the own scripts and ``runs/signoff.csv`` were not run on this layout: the
+clean build's detailed route took the machine's memory after it.
 
 The worst hold path left is a scan shift, ``g_port[1].u_input_port.br_flit[106]/QN`` to
 ``g_port[3].u_input_port.br_vc[0]/SI``, the same in both modes. The two worst slew pins

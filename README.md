@@ -45,9 +45,11 @@ names r24, r16's elsewhere.
 
 The flow at the head differs from r16's before routing in two places: the tree's split
 buffers stand beside the buffer they split (run r22), and the hold repair on
-global-route wires runs in three sessions. A clean build of the head (run r23 and a
-second clone of commit 274b9d7) repeated r16's placement and r22's global route exactly;
-neither has been routed yet.
+global-route wires runs in three sessions. A clean build of the head (run r23, and a
+second clone of commit 274b9d7 on 3 threads, 2 h 40 min to `grthold`) repeated r16's
+placement and r22's global route exactly. The second clone, brought to commit 88f9cd0
+(no stage input changed), started `make finish` at its detailed route at 16:01 on 12
+threads; it had not finished when this was written.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -64,8 +66,8 @@ neither has been routed yet.
 | cells | about 50,000 (sign-off ceiling 150,000) | 85,668 after synthesis, 115,382 routed with taps, tree, repair and hold buffers | r16 |
 | outline | 3:2, 46% starting utilization at freeze, die area at most 42,861 um2 | core 250.61 x 167.40 um, die 252.77 x 169.56 um (42,860 um2); 46.8% with the wire stage | r14 (goals pass) |
 | clock insertion, skew | 350 ps, 80 ps | on the routed extraction 272.6 to 430.3 ps, spread 157.7 ps slow (2,323 sinks over 350 ps), 140.5 ps fast | r16, `make clock-tree` |
-| port registers against the mean | 50 ps | sign-off: up to 101.5 ps at SS (42 of 1,977 over), 94.4 ps at TT, 91.5 ps at FF; the own script reads 102.6 ps at SS | r16 |
-| clock-pin slew at TT | 60 ps | 73.6 ps on 1 pin | r16 |
+| port registers against the mean | 50 ps | sign-off: up to 97.0 ps at SS (44 of 1,977 over), 90.1 ps at TT, 87.4 ps at FF; r16: 101.5, 94.4 and 91.5 ps, the own script 102.6 ps at SS | r24, r16 |
+| clock-pin slew at TT | 60 ps | 76.4 ps on 1 pin (r16: 73.6 ps, the same pin) | r24 |
 | SLVT share | 35% of cells at most | 19.9% of 115,382 cells | r16, `make vt-mix` |
 | scan chains | 16, every scan flop | 16 chains, 12,396 flops (longest 820), shift simulation passes | r16, `make scan-shift` |
 | power | (recorded) | 250.3 mW at TT | r16 |
@@ -151,7 +153,9 @@ Open, each with its figure in `signoff/pending` where sign-off or an own script 
   110.9 at global route, 126.6 routed on one split branch). Split buffers beside their
   parent (r22, at the head) take 9 ps off the spread at global route but leave the port
   registers where they were; timing the tree's trim on global-route parasitics is next.
-  The clock figures of r24 were still being computed when this was written.
+  On r24's layout sign-off reads port registers up to 97.0 ps from their mean at SS
+  (44 over 50 ps), 90.1 at TT and 87.4 at FF, and the same clock pin at 76.4 ps of slew
+  at TT; the own clock-tree script has not been run on it.
 - Routing: r16 routed to 0 violations, but took 2 h 58 min and 23 h of CPU (r14: 56.5
   min), and global routing still reports the re-inject store's north-west corner
   congested (9 of 10 gcells). Pin channels past the macros' ends cleared it on a
