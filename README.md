@@ -27,11 +27,11 @@ r14, the stages to global routing from the flow of commits 35e0c78 and d8eef4b, 
 repair on global-route wires of commit 62657ed, detailed routing, and the final stage of
 commit 7633079 (run record r16). A whole `signoff run --record` on it passed 25 checks
 and left slack, clocks and electrical open; `runs/signoff.csv` holds its figures.
-**The block is not signed off.** Setup at the slow corner misses by 219 ps on the output
-ports' credit reads, hold by up to 52 ps at FF on 101 endpoints, 204 pins break the slew
-limit, and the clock tree spreads over 157.7 ps on the routed extraction with port
-registers up to 101.5 ps from their mean. Every miss stands in `signoff/pending` with its
-figure.
+**The block is not signed off.** On the ECO round's layout (run r24) setup at the slow
+corner misses by 220 ps on the output ports' credit reads, hold by up to 17 ps at FF on
+11 endpoints, 17 pins break the slew limit and one the capacitance limit, and port
+registers sit up to 97.0 ps from their mean; on r16's routed extraction the clock tree
+spreads over 157.7 ps. Every miss stands in `signoff/pending` with its figure.
 
 The routed ECO round now converges and is in the chain to GDS (run r24, commits 4d0f69a
 and ba287d9): on r16's final layout it added 337 hold buffers at FF and 146 slew buffers
