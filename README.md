@@ -196,7 +196,10 @@ installs the rest.
 | `make feed-points`, `make grid-drop` | the top level's bump feed points and the static drop from them |
 
 `build/` may be a link to a folder under `/var/cache`. Every stage is rebuilt when
-the content of its inputs changes. A run of sign-off on another flow folder takes
+the content of its inputs changes. The chain to GDS holds two full detailed routes, the
+route stage's and the ECO round's, each about 2 h 10 min to 3 h on 12 threads at a peak
+of 44 GB, so each needs the machine alone; from an empty build folder the base takes
+about 9 hours (runs r16, r23, r24), and `make signoff` adds the ECO revision's route. A run of sign-off on another flow folder takes
 `-D flow=FOLDER`.
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
