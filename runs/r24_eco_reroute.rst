@@ -82,13 +82,17 @@ Sign-off on the round's layout
    * - clock-pin slew at TT
      - 73.6 ps, 1 pin
      - 76.4 ps, the same pin (``u_crossbar.out_flit[510]``)
+   * - own clock-tree script, on the layout's extraction
+     - 272.6 to 430.3 ps, spread 157.7 ps at SS, 140.5 ps at FF
+     - 272.2 to 428.4 ps, spread 156.2 ps at SS (2,530 sinks over 350 ps), 139.3 ps at FF
    * - router markers
      - 0
      - 0
 
 The run gave SIGNOFF PARTIAL with routing, parasitics, corners, sdc, constrained and
 exceptions passing and slack, clocks and electrical open (22 min on 12 cores). The
-whole sign-off, the own scripts and ``runs/signoff.csv`` were not run on this layout: the
+whole sign-off, the own scripts but the clock-tree script (``make clock-tree`` on
+``eco.odb`` and ``eco.spef``), and ``runs/signoff.csv`` were not run on this layout: the
 clean build's detailed route took the machine's memory after it.
 
 The worst hold path left is a scan shift, ``g_port[1].u_input_port.br_flit[106]/QN`` to

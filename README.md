@@ -30,8 +30,8 @@ and left slack, clocks and electrical open; `runs/signoff.csv` holds its figures
 **The block is not signed off.** On the ECO round's layout (run r24) setup at the slow
 corner misses by 220 ps on the output ports' credit reads, hold by up to 17 ps at FF on
 11 endpoints, 17 pins break the slew limit and one the capacitance limit, and port
-registers sit up to 97.0 ps from their mean; on r16's routed extraction the clock tree
-spreads over 157.7 ps. Every miss stands in `signoff/pending` with its figure.
+registers sit up to 97.0 ps from their mean; the clock tree spreads over 156.2 ps
+on the round's extraction. Every miss stands in `signoff/pending` with its figure.
 
 The routed ECO round now converges and is in the chain to GDS (run r24, commits 4d0f69a
 and ba287d9): on r16's final layout it added 337 hold buffers at FF and 146 slew buffers
@@ -65,7 +65,7 @@ threads; it had not finished when this was written.
 | mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | sign-off, r16 |
 | cells | about 50,000 (sign-off ceiling 150,000) | 85,668 after synthesis, 115,382 routed with taps, tree, repair and hold buffers | r16 |
 | outline | 3:2, 46% starting utilization at freeze, die area at most 42,861 um2 | core 250.61 x 167.40 um, die 252.77 x 169.56 um (42,860 um2); 46.8% with the wire stage | r14 (goals pass) |
-| clock insertion, skew | 350 ps, 80 ps | on the routed extraction 272.6 to 430.3 ps, spread 157.7 ps slow (2,323 sinks over 350 ps), 140.5 ps fast | r16, `make clock-tree` |
+| clock insertion, skew | 350 ps, 80 ps | on the ECO round's extraction 272.2 to 428.4 ps, spread 156.2 ps slow (2,530 sinks over 350 ps), 139.3 ps fast (r16: 157.7 and 140.5 ps) | r24, `make clock-tree` |
 | port registers against the mean | 50 ps | sign-off: up to 97.0 ps at SS (44 of 1,977 over), 90.1 ps at TT, 87.4 ps at FF; r16: 101.5, 94.4 and 91.5 ps, the own script 102.6 ps at SS | r24, r16 |
 | clock-pin slew at TT | 60 ps | 76.4 ps on 1 pin (r16: 73.6 ps, the same pin) | r24 |
 | SLVT share | 35% of cells at most | 19.9% of 115,382 cells | r16, `make vt-mix` |
@@ -155,7 +155,8 @@ Open, each with its figure in `signoff/pending` where sign-off or an own script 
   registers where they were; timing the tree's trim on global-route parasitics is next.
   On r24's layout sign-off reads port registers up to 97.0 ps from their mean at SS
   (44 over 50 ps), 90.1 at TT and 87.4 at FF, and the same clock pin at 76.4 ps of slew
-  at TT; the own clock-tree script has not been run on it.
+  at TT; the own clock-tree script reads 272.2 to 428.4 ps at SS (spread 156.2 ps, 2,530
+  sinks over 350 ps) and a spread of 139.3 ps at FF on the round's extraction.
 - Routing: r16 routed to 0 violations, but took 2 h 58 min and 23 h of CPU (r14: 56.5
   min), and global routing still reports the re-inject store's north-west corner
   congested (9 of 10 gcells). Pin channels past the macros' ends cleared it on a
