@@ -91,7 +91,7 @@ Sign-off on the round's layout
 
 The run gave SIGNOFF PARTIAL with routing, parasitics, corners, sdc, constrained and
 exceptions passing and slack, clocks and electrical open (22 min on 12 cores). The
-whole sign-off, the own scripts but the clock-tree script (``make clock-tree`` on
+whole sign-off, the own scripts other than the clock-tree script (``make clock-tree`` on
 ``eco.odb`` and ``eco.spef``), and ``runs/signoff.csv`` were not run on this layout: the
 clean build's detailed route took the machine's memory after it.
 
