@@ -9,7 +9,7 @@ if {$eco_route_mode eq "reroute"} {
   set block [ord::get_db_block]
 } elseif {$eco_route_mode eq "passes"} {
   # The unrouted layout, the slew session's DEF unless an ECO step names its own
-  set eco_route_input [expr {[info exists ::env(ECO_ROUTE_INPUT)] ? $::env(ECO_ROUTE_INPUT) : "eco_slew.def"}]
+  set eco_route_input [expr {[info exists ::env(ECO_ROUTE_INPUT)] ? $::env(ECO_ROUTE_INPUT) : "eco_repair.def"}]
 
   source [file join [file dirname [info script]] def_nets.tcl]
 

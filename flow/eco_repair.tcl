@@ -18,15 +18,60 @@ proc report_fast {stage} {
 # The fast corner alone, as in the hold stage. With both corners loaded, the port budgets can
 # follow only one corner's mean arrival, and the slow corner's port paths then read up to 96 ps
 # of false hold misses, which the resizer padded with buffers (1,439 endpoints against 903).
-load_stage final 0
+# The session follows the slew session, so that no later buffer speeds up a path that it
+# repaired (run r24).
+load_stage eco_slew 0
 read_fast_libraries
 set_parasitics hold
 
-# Routed layout after the final stage's threshold-voltage swap, which changed no wire, timed on
-# the route stage's extraction. Extracting again here would
-# re-encode the wires and drop the router's patches (on r14's layout 210,025 patches became
-# 2,096), and the DEF of this stage carries the kept wires into the ECO's layout.
-read_spef -corner fast [file join $flow_dir route.spef]
+# The route stage's extraction, without the nets that the slew session changed. Extracting
+# again here would re-encode the wires and drop the router's patches (on r14's layout 210,025
+# patches became 2,096). The changed nets' wires are gone, and a net that lost its far loads to
+# a new buffer would keep the whole old net's capacitance in the extraction, which makes its
+# driver look slow and hides the hold misses that the buffer caused. Those nets and the new ones
+# are timed without wires, which makes their paths faster than they will be: the repair errs on
+# the safe side.
+proc spef_without {source target nets} {
+  set in [open $source r]
+  set out [open $target w]
+  set skip 0
+  set section header
+  set dropped 0
+  while {[gets $in line] >= 0} {
+    if {$section eq "header" && $line eq "*NAME_MAP"} {
+      set section names
+    } elseif {$section eq "names" && [regexp {^\*(\d+) (\S+)$} $line -> index name]} {
+      if {[dict exists $nets [string map {\\ {}} $name]]} {
+        set stale($index) 1
+      }
+    } elseif {[string match {\*D_NET *} $line]} {
+      set section nets
+      set skip [info exists stale([string range [lindex [split $line] 1] 1 end])]
+      incr dropped $skip
+    }
+    if {!$skip} {
+      puts $out $line
+    } elseif {$line eq "*END"} {
+      set skip 0
+    }
+  }
+  close $in
+  close $out
+  return $dropped
+}
+set open_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  if {[$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
+    dict set open_nets [$net getName] 1
+  }
+}
+set spef [file join $flow_dir eco_repair_input.spef]
+set dropped [spef_without [file join $flow_dir route.spef] $spef $open_nets]
+puts "ECO: [dict size $open_nets] nets without wires after the slew session, $dropped of them\
+  dropped from the route stage's extraction"
+read_spef -corner fast $spef
+file delete $spef
 
 # Sign-off's budgets, with a reference pin, could not be replaced after the repair, so the
 # session keeps the repair's.

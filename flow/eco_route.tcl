@@ -12,7 +12,7 @@ source [file join [file dirname [info script]] common.tcl]
 # stopped with DRT-0218 on a second route in one session (r21). A pass after the first starts
 # from the layout that the one before it left, with the nets named in its markers unrouted.
 source [file join [file dirname [info script]] def_nets.tcl]
-set eco_route_input [expr {[info exists ::env(ECO_ROUTE_INPUT)] ? $::env(ECO_ROUTE_INPUT) : "eco_slew.def"}]
+set eco_route_input [expr {[info exists ::env(ECO_ROUTE_INPUT)] ? $::env(ECO_ROUTE_INPUT) : "eco_repair.def"}]
 set pass $::env(ECO_ROUTE_PASS)
 set pass_input [expr {$pass == 1 ? $eco_route_input : "eco_route_in$pass.def"}]
 read_lef $::env(TECH_LEF)

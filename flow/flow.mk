@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-FLOW_STAGES = floorplan macros pins power scan global place tree cts hold grt route final eco_repair eco_slew eco
+FLOW_STAGES = floorplan macros pins power scan global place tree cts hold grt route final eco_slew eco_repair eco
 
 # The layout that sign-off reads, the hand-off writes and the GDS is streamed from: the routed ECO
 # round's, with its extraction
@@ -50,8 +50,10 @@ eco_route_inputs = $(FLOW_COMMON) flow/common.tcl flow/eco_route.tcl flow/eco_re
 eco_inputs = $(FLOW_COMMON) flow/common.tcl flow/eco.tcl flow/def_nets.tcl
 
 # Routed ECO round: hold margin in ps and the most cells that it may add. Their values count
-# in the repair stage's hash.
-export ECO_HOLD_MARGIN ?= 10
+# in the repair stage's hash. In r24 the round left hold at +10 ps on the route stage's
+# extraction where sign-off read -6.8 ps after the round's route (an input port's credit into
+# its pulse register): the margin covers that difference.
+export ECO_HOLD_MARGIN ?= 20
 export ECO_MAX_CELLS ?= 600
 eco_repair_settings = $(ECO_HOLD_MARGIN) $(ECO_MAX_CELLS)
 # Slew and capacitance margin in percent of the limits for the slew session, which has the same cap
@@ -102,9 +104,9 @@ $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/hold.odb
 $(FLOW_DIR)/grthold.odb: $(FLOW_DIR)/grt.odb
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/grthold.odb
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/route.odb
-$(FLOW_DIR)/eco_repair.odb: $(FLOW_DIR)/final.odb
-$(FLOW_DIR)/eco_slew.odb: $(FLOW_DIR)/eco_repair.odb
-$(FLOW_DIR)/eco_route.odb: $(FLOW_DIR)/eco_slew.odb
+$(FLOW_DIR)/eco_slew.odb: $(FLOW_DIR)/final.odb
+$(FLOW_DIR)/eco_repair.odb: $(FLOW_DIR)/eco_slew.odb
+$(FLOW_DIR)/eco_route.odb: $(FLOW_DIR)/eco_repair.odb
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco_route.odb
 
 $(foreach stage,$(FLOW_STAGES),$(FLOW_DIR)/$(stage).odb): $(FLOW_DIR)/%.odb: $(FLOW_DIR)/hash/%
@@ -180,7 +182,7 @@ SPLICE_BASE ?= $(FLOW_DIR)/route.def
 SPLICE_BAD = $(FLOW_DIR)/splice_bad
 eco-splice-bad:
 	mkdir -p $(SPLICE_BAD)
-	ln -sf $(abspath $(SPLICE_BASE)) $(SPLICE_BAD)/eco_slew.def
+	ln -sf $(abspath $(SPLICE_BASE)) $(SPLICE_BAD)/eco_repair.def
 	tclsh tests/cases/bad_splice.tcl $(SPLICE_BASE) $(SPLICE_BAD)/eco_route.def
 	@if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco_splice_bad FLOW_DIR=$(SPLICE_BAD) ECO_ROUTE_MODE=passes \
 	  > $(SPLICE_BAD)/eco.log 2>&1; then echo "the ECO splice passed a net with another's wires" >&2; exit 1; \
