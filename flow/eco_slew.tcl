@@ -61,9 +61,9 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
 global_route -start_incremental
 
 # Drivers that the resizer may not size. In r24 every pin that sign-off read over the slew limit
-# after the round sat on a net driven by a scan flop's QN (SDFHx1, the only scan flop that the flow
-# places; the family is kept from synthesis and the resizer by DONT_USE_CELLS) towards a repeater
-# 25 to 40 um away: the repeater's distance suits a buffer's drive, not the flop's. Such a flop
+# after the round sat on a net driven by the QN of an SDFHx1 scan flop (the scan stage gives each
+# flop the scan flop of its drive; DONT_USE_CELLS keeps the SDF* family from the resizer) towards
+# a repeater 25 to 40 um away: the repeater's distance suits a buffer's drive, not the flop's. Such a flop
 # takes the next drive strength of its family (x2, x3, x4) until its net meets the limits; the
 # net's wires stay, so the extraction still holds for it. A net that still misses its capacitance
 # limit at a driver without a larger size gets a buffer beside the driver.
