@@ -120,3 +120,36 @@ Hold at FF and TT and the slew misses fell by most of their number but are not g
 Each ECO session repaired on the route stage's extraction; the new wires of the round
 differ from that, and a second round would repair on the round's own extraction
 (``eco.spef``) at the cost of another full route.
+
+Cause of the misses left (read after the run)
+---------------------------------------------
+
+Read afterwards from sign-off's layout and extraction of this run and of r16, in OpenROAD
+sessions of the sign-off's libraries, constraints and SPEF for FF and SS (scripts under
+the build folder, not committed):
+
+- Hold at FF. The clock arrival at each of the 12,444 register clock pins moved by
+  +1.0 ps on average between r16 and r24 (from -4.2 to +8.6 ps), so the round's new
+  clock wires do not explain the misses. Four of the eleven are scan inputs whose driving
+  output lost its load in the slew session: in r16 the net ``_006687_`` ran from
+  ``g_port[1].u_input_port.br_flit[106]/QN`` to eight logic inputs and the scan input of
+  ``g_port[3].u_input_port.br_vc[0]``; in r24 it holds the QN, that scan input and the
+  new buffer ``wire37746`` (BUFx3), which took the eight far loads. The QN turned fast,
+  and the scan input, ``clkbuf_leaf_54`` against the launch's ``clkbuf_leaf_55`` (50 ps
+  later), went from over +30 ps in r16 to -17.0 ps. The slew session ran after the hold
+  session, so nothing repaired it. The other misses are input ports' paths (credits into
+  ``credit_pulse``, flits into ``in_flit_q``, -6.8 to -0.3 ps), which the hold session
+  had left at +10 ps or more on the route stage's extraction.
+- Slew at SS. Each of the 17 pins is on a net driven by the QN of an ``SDFHx1`` scan
+  flop (``br_flit[124]``, ``access_read_data[56]``, ``[44]``, ``[0]``, ``br_flit[120]``,
+  ``br_flit[75]``), whose load is a repeater of the resizer 25 to 40 um away (30 fF on
+  ``_006565_``) and a neighbour's scan input. ``DONT_USE_CELLS`` holds the ``SDF*``
+  family, so the resizer could not size the flop, and its own estimate of the segment
+  did not see the miss.
+- Capacitance. ``_125839_`` (AOI21x1, the largest AOI21) drives two BUFx6f repeaters over
+  22.7 fF of wire: 25.0 fF against 23.0; no larger cell exists for the resizer to take.
+
+The round was changed for these causes (commit 113e175): the slew session runs first,
+sizes such scan flops up while their wires and extraction still hold and puts a buffer
+beside a driver over its capacitance limit that has no larger size; the hold session
+follows, times the changed nets without the old extraction, and repairs to 20 ps.
