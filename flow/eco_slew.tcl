@@ -43,6 +43,10 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
+# The route stage's fill comes out, so that new and resized cells find room; the ECO stage fills
+# again after routing.
+remove_fillers
+
 set block [ord::get_db_block]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
