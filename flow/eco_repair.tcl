@@ -109,10 +109,10 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
 }
 global_route -start_incremental
 
-# The round may add at most ECO_MAX_CELLS cells. The resizer takes its own limit as a share of
+# The hold session may add at most ECO_HOLD_CELLS cells. The resizer takes its own limit as a share of
 # all cells and stops with RSZ-0060 when it passes it, but it counted 381 buffers where 665
 # cells came in on r14's layout, so it gets half the cap. The stage counts the cells itself.
-set cap $::env(ECO_MAX_CELLS)
+set cap $::env(ECO_HOLD_CELLS)
 set cap_percent [expr {0.5 * 100.0 * $cap / $cells_before}]
 puts [format "ECO: at most %d new cells (%d cells, the resizer %.3f%% of them)" $cap $cells_before $cap_percent]
 
@@ -120,7 +120,7 @@ if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer
   if {![string match *RSZ-0060* $message]} {
     error $message
   }
-  puts "ECO: the cap of $cap new cells (ECO_MAX_CELLS) stopped hold repair with [hold_violations]\
+  puts "ECO: the cap of $cap new cells (ECO_HOLD_CELLS) stopped hold repair with [hold_violations]\
     endpoints still failing; the cells placed so far are kept and routed"
 }
 set added [expr {[llength [$block getInsts]] - $cells_before}]
@@ -192,7 +192,7 @@ dict for {name net} $changed {
 puts "ECO: $added cells added, $resized changed or moved; [dict size $changed] nets to route again,\
   $wires wires removed; [hold_violations] hold endpoints still fail before routing"
 if {$added > $cap} {
-  error "the round added $added cells, over the cap of $cap (ECO_MAX_CELLS)"
+  error "the round added $added cells, over the cap of $cap (ECO_HOLD_CELLS)"
 }
 
 global_route -end_incremental -congestion_report_file [file join $reports_dir eco_congestion.rpt]

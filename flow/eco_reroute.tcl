@@ -47,15 +47,87 @@ proc guided {net} {
   return 1
 }
 
-proc reroute_block {open} {
+proc unguided_nets {} {
   set unguided {}
   foreach net [routed_nets] {
     if {![guided $net]} {
-      lappend unguided [$net getName]
+      lappend unguided $net
     }
   }
+  return $unguided
+}
+
+# The gcell line at or before (down 1) or at or after (down 0) a coordinate
+proc grid_line {lines value down} {
+  set best [expr {$down ? [lindex $lines 0] : [lindex $lines end]}]
+  foreach line $lines {
+    if {$down && $line <= $value && $line > $best} {
+      set best $line
+    }
+    if {!$down && $line >= $value && $line < $best} {
+      set best $line
+    }
+  }
+  return $best
+}
+
+# Each cell of the net that no guide reaches gets the guides nearest to it stretched over it, on
+# the same layers, out to gcell lines.
+proc extend_guides {net} {
+  set grid [$::block getGCellGrid]
+  set xs [lsort -integer [$grid getGridX]]
+  set ys [lsort -integer [$grid getGridY]]
+  foreach iterm [$net getITerms] {
+    set cell [[$iterm getInst] getBBox]
+    set nearest ""
+    set distance -1
+    set covered 0
+    foreach guide [$net getGuides] {
+      set g [$guide getBox]
+      set dx [expr {max(0, max([$g xMin] - [$cell xMax], [$cell xMin] - [$g xMax]))}]
+      set dy [expr {max(0, max([$g yMin] - [$cell yMax], [$cell yMin] - [$g yMax]))}]
+      if {$dx == 0 && $dy == 0} {
+        set covered 1
+        break
+      }
+      if {$distance < 0 || $dx + $dy < $distance} {
+        set distance [expr {$dx + $dy}]
+        set nearest [list [$g xMin] [$g yMin] [$g xMax] [$g yMax]]
+      }
+    }
+    if {$covered || $nearest eq ""} continue
+    lassign $nearest x0 y0 x1 y1
+    set box [odb::new_Rect \
+      [grid_line $xs [expr {min($x0, [$cell xMin])}] 1] [grid_line $ys [expr {min($y0, [$cell yMin])}] 1] \
+      [grid_line $xs [expr {max($x1, [$cell xMax])}] 0] [grid_line $ys [expr {max($y1, [$cell yMax])}] 0]]
+    foreach guide [$net getGuides] {
+      set g [$guide getBox]
+      if {[list [$g xMin] [$g yMin] [$g xMax] [$g yMax]] eq $nearest} {
+        odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] $box 0
+      }
+    }
+    puts "ECO: guides of [$net getName] stretched over [[$iterm getInst] getName]"
+  }
+}
+
+proc reroute_block {open} {
+  # A net can keep guides that miss one of its cells when the repair's incremental global route
+  # did not see the cell move: in the clean build of the head (run r26) a hold buffer that the
+  # legalizer put one row below its driver kept that net's old guides (a new connection across
+  # the reach of a gcell; connecting the net again in an incremental global route did not renew
+  # them). The nearest guides are stretched over such a cell, as the router would patch them.
+  set unguided [unguided_nets]
   if {[llength $unguided]} {
-    error "[llength $unguided] nets with a cell outside their guides, such as [lrange $unguided 0 4]"
+    puts "ECO: [llength $unguided] nets with a cell outside their guides, such as\
+      [lmap net [lrange $unguided 0 4] {$net getName}]"
+    foreach net $unguided {
+      extend_guides $net
+    }
+    set unguided [unguided_nets]
+  }
+  if {[llength $unguided]} {
+    error "[llength $unguided] nets with a cell outside their guides, such as\
+      [lmap net [lrange $unguided 0 4] {$net getName}]"
   }
   set wires 0
   foreach net [$::block getNets] {

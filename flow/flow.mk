@@ -49,15 +49,19 @@ eco_slew_inputs = $(FLOW_COMMON) flow/common.tcl flow/eco_slew.tcl $(wildcard co
 eco_route_inputs = $(FLOW_COMMON) flow/common.tcl flow/eco_route.tcl flow/eco_reroute.tcl flow/def_nets.tcl
 eco_inputs = $(FLOW_COMMON) flow/common.tcl flow/eco.tcl flow/def_nets.tcl
 
-# Routed ECO round: hold margin in ps and the most cells that it may add. Their values count
-# in the repair stage's hash. In r24 the round left hold at +10 ps on the route stage's
-# extraction where sign-off read -6.8 ps after the round's route (an input port's credit into
-# its pulse register): the margin covers that difference.
+# Routed ECO round. Its settings count in the hash of the session that reads them.
+# Hold session: margin in ps and the most cells that it may add. In r24 the round left hold at
+# +10 ps on the route stage's extraction where sign-off read -6.8 ps after the round's route (an
+# input port's credit into its pulse register): the margin covers that difference. With a cap
+# of 600, the clean build of the head (run r26) stopped at 302 hold buffers with 7 endpoints
+# still failing at FF (the resizer takes half the cap).
 export ECO_HOLD_MARGIN ?= 20
-export ECO_MAX_CELLS ?= 600
-eco_repair_settings = $(ECO_HOLD_MARGIN) $(ECO_MAX_CELLS)
-# Slew and capacitance margin in percent of the limits for the slew session, which has the same cap
+export ECO_HOLD_CELLS ?= 1000
+eco_repair_settings = $(ECO_HOLD_MARGIN) $(ECO_HOLD_CELLS)
+# Slew session: margin in percent of the slew and capacitance limits, and the most cells that it
+# may add
 export ECO_SLEW_MARGIN ?= 10
+export ECO_MAX_CELLS ?= 600
 eco_slew_settings = $(ECO_SLEW_MARGIN) $(ECO_MAX_CELLS)
 
 # ECO route. ECO_ROUTE_MODE = reroute (flow/eco_reroute.tcl) takes every signal wire off and
