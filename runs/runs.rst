@@ -243,3 +243,12 @@ and macros. A dash means the run did not reach that stage.
      - 
      - not routed
      - not adopted
+   * - `r26 clean build of the head routed, with the reordered ECO round <r26_clean_route_eco_round.rst>`_
+     - 51adf31 (second clean clone of r23)
+     - detailed route, final stage, ECO round's slew and hold sessions; the round's route running
+     - -314.7 routed, -265.4 after the final stage (flow's timing)
+     - -177.5 after the final stage
+     - -24.3 fast routed; -26.2 fast (7) after the round's hold session
+     - 
+     - 0 router violations after 20 iterations (2 h 17 min, 42.8 GB)
+     - +113 slew and +501 hold buffers; 21 scan flops sized up
