@@ -116,12 +116,25 @@ set cap $::env(ECO_HOLD_CELLS)
 set cap_percent [expr {0.5 * 100.0 * $cap / $cells_before}]
 puts [format "ECO: at most %d new cells (%d cells, the resizer %.3f%% of them)" $cap $cells_before $cap_percent]
 
-if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $cap_percent} message]} {
-  if {![string match *RSZ-0060* $message]} {
-    error $message
+# Two passes. The resizer gives each endpoint under the margin one buffer before any gets a
+# second, so with the margin alone the cap ran out on the 2,088 endpoints under 20 ps while the
+# 7 worst kept their first buffer and -26.2 ps (run r26, with caps of 600 and 1,000 alike).
+# The failing endpoints are repaired to zero first, then the rest to the margin within the cap.
+proc repair_hold {margin percent} {
+  if {[catch {repair_timing -hold -hold_margin $margin -max_buffer_percent $percent} message]} {
+    if {![string match *RSZ-0060* $message]} {
+      error $message
+    }
+    puts "ECO: the cap of $::env(ECO_HOLD_CELLS) new cells (ECO_HOLD_CELLS) stopped hold repair at a margin of\
+      $margin ps with [hold_violations] endpoints still failing; the cells placed so far are kept"
   }
-  puts "ECO: the cap of $cap new cells (ECO_HOLD_CELLS) stopped hold repair with [hold_violations]\
-    endpoints still failing; the cells placed so far are kept and routed"
+}
+repair_hold 0 $cap_percent
+set added [expr {[llength [$block getInsts]] - $cells_before}]
+puts "ECO: $added hold buffers for the failing endpoints, [hold_violations] still failing"
+set left_percent [expr {0.5 * 100.0 * ($cap - $added) / $cells_before}]
+if {$left_percent > 0} {
+  repair_hold $::env(ECO_HOLD_MARGIN) $left_percent
 }
 set added [expr {[llength [$block getInsts]] - $cells_before}]
 
