@@ -44,11 +44,13 @@ ECO round, reordered
        resizer, read on the extraction that the changed nets no longer match
      - 113 buffers on 72 nets, 1 cell resized, 22 cells changed or moved, 266 nets to
        route again
-   * - hold at FF (commit a646e3e), margin 20 ps, the 118 nets that the slew session
-       changed taken out of the extraction
-     - -39.4 ps, 72 endpoints failing (TNS -601.3 ps); 2,088 under the margin
-     - -26.2 ps, 7 endpoints failing (TNS -48.8 ps)
-     - 501 hold buffers (the resizer's cap), 991 nets to route again
+   * - hold at FF (commit f671b08), the 118 nets that the slew session changed taken out
+       of the extraction; failing endpoints to 0 ps first, then the rest to 20 ps within
+       the cap
+     - -39.4 ps, 72 endpoints failing (TNS -601.3 ps); 2,090 under the margin
+     - 0 failing after 103 buffers; +5.9 ps after 450 more, when the cap stopped the
+       margin's pass
+     - 553 hold buffers, 985 nets to route again
 
 The first try of the slew session stopped in detailed placement (DPL-0036): it reads
 the final stage now, whose fill was still in (commit 33ca0f0 takes it out). The first
@@ -60,12 +62,12 @@ such a cell (tried on that layout: the check then passes) and gives the hold ses
 a cap of its own (1,000).
 
 With 501 buffers in place of 302 the 7 endpoints stayed exactly where they were
-(-26.2 ps, TNS -48.8 ps): the resizer reports that it cannot repair them within the
-margin (RSZ-0064), and the extra buffers went to endpoints between 0 and 20 ps. The
-worst is ``g_port[5].u_input_port.g_vc[1].packet_route[0]`` to
-``u_vc_alloc.owned[17]``, then ``u_ahb_regs.u_bank.drop_registered[3]`` and ``[0]``
-(-9.1, -6.6 ps), ``g_port[1].u_input_port.br_flit[110]`` (-3.9 ps) and
-``g_port[1].u_output_port.out_flit[117]`` (-1.8 ps). The session times the nets
-without wires without any wire, so these figures are pessimistic; sign-off decides.
+(-26.2 ps, TNS -48.8 ps), the worst ``g_port[5].u_input_port.g_vc[1].packet_route[0]/QN``
+through one new hold buffer to the scan input of ``u_vc_alloc.owned[17]``, whose clock
+comes 56 ps later. The resizer gives each endpoint under the margin one buffer before
+any gets a second, so the cap ran out on the 2,088 endpoints under 20 ps first. Commit
+f671b08 repairs the failing endpoints to zero first (103 buffers for 72 endpoints, none
+left), then the rest to the margin within the cap; the route of the second try (commit
+a646e3e's hold session, 501 buffers) was stopped a minute after its start.
 
-The round's detailed route of the whole block started at 19:35 on 12 threads.
+The round's detailed route of the whole block started at 19:44 on 12 threads.

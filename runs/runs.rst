@@ -248,7 +248,7 @@ and macros. A dash means the run did not reach that stage.
      - detailed route, final stage, ECO round's slew and hold sessions; the round's route running
      - -314.7 routed, -265.4 after the final stage (flow's timing)
      - -177.5 after the final stage
-     - -24.3 fast routed; -26.2 fast (7) after the round's hold session
+     - -24.3 fast routed; +5.9 fast after the round's hold session (553 buffers)
      - 
      - 0 router violations after 20 iterations (2 h 17 min, 42.8 GB)
-     - +113 slew and +501 hold buffers; 21 scan flops sized up
+     - +113 slew and +553 hold buffers; 21 scan flops sized up
