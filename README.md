@@ -47,9 +47,13 @@ The flow at the head differs from r16's before routing in two places: the tree's
 buffers stand beside the buffer they split (run r22), and the hold repair on
 global-route wires runs in three sessions. A clean build of the head (run r23, and a
 second clone of commit 274b9d7 on 3 threads, 2 h 40 min to `grthold`) repeated r16's
-placement and r22's global route exactly. The second clone, brought to commit 88f9cd0
-(no stage input changed), started `make finish` at its detailed route at 16:01 on 12
-threads; it had not finished when this was written.
+placement and r22's global route exactly. The second clone routed to 0 violations in 20
+iterations (run r26: 2 h 17 min on 12 threads, 42.8 GB) and went through the final stage
+and the ECO round's repair sessions, which now follow the causes that r24's misses showed
+(commits 113e175 to f671b08: the slew session first, with scan flops sized up, then hold
+with the changed nets' stale extraction left out, failing endpoints first). The round's
+detailed route of that build was running when this was written; its sign-off has not
+been run, so no figure below comes from it.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -140,12 +144,21 @@ Open, each with its figure in `signoff/pending` where sign-off or an own script 
   the global route's wires, but the global route that follows reads about -53 ps again
   (r16, r23); keeping the guides in that stage was tried at global route and not adopted
   (run r25: global-route estimates from guides read back disagree with in-session ones,
-  so only a detailed route can judge it). The routed ECO round mends most of it on the
-  route stage's extraction (r24); the rest comes from the round's new wires, and a
-  second round on its own extraction, another full route, has not been run.
+  so only a detailed route can judge it). The routed ECO round mends most of it (r24).
+  What r24 left has two causes, read from its sign-off layout and extraction (r24
+  record): the slew session, which ran after the hold session, buffered the far loads of
+  four register outputs that also feed a neighbour's scan input, so those outputs turned
+  fast (up to -17.0 ps); and sign-off read input-port paths up to 17 ps below the flow's
+  figure for them. The round now runs the slew session first and repairs hold to 20 ps
+  after it (run r26: +5.9 ps at FF before its route, on 553 buffers); its routed result
+  is not yet signed off.
 - Slew and capacitance (r24): 17 pins over the slew limit at SS, 1 at TT, and one pin
   over capacitance at every corner (25.0 fF against 23.0), left by the ECO round's slew
-  session (r16: 204 slew pins).
+  session (r16: 204 slew pins). Every slew pin was on a net driven by an `SDFHx1` scan
+  flop's output, which `DONT_USE_CELLS` keeps from the resizer, and the capacitance pin
+  on an AOI21x1, the largest of its kind. The round now sizes such flops up (r26: 21
+  flops, 92 slew pins to 12 before the resizer) and puts a buffer beside a driver over
+  its capacitance limit that has no larger size; not yet signed off.
 - Clocks: in r16, port registers up to 101.5 ps from their mean at SS (42 over 50 ps),
   one clock pin at 73.6 ps of slew at TT, and a spread of 157.7 ps on the routed
   extraction. The tree is built and trimmed on a placement estimate of the clock wires
