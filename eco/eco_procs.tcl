@@ -187,6 +187,9 @@ proc eco_take_pin {inst pin tag} {
 # The complement of a single-load net's driving gate, so that a patch can read the net inverted
 # without an inverter: AND2 becomes NAND2, AO21 becomes AOI21 and so on. The gate keeps its place
 # (eco_settle_swaps); where the kit has no complement, or the net has other loads, nothing changes.
+# A hold buffer of the base (the resizer names them holdN) is never turned: as an inverter it
+# would lose the delay that its path's hold needs (run e03 turned hold35200 from BUFx2 to INVx1),
+# so its net is read through an inverter in the patch.
 set eco_complements {AND2 NAND2 NAND2 AND2 AND3 NAND3 NAND3 AND3 OR2 NOR2 NOR2 OR2 OR3 NOR3 NOR3 OR3
   AO21 AOI21 AOI21 AO21 AO22 AOI22 AOI22 AO22 AO211 AOI211 AOI211 AO211 AO221 AOI221 AOI221 AO221
   OA21 OAI21 OAI21 OA21 OA22 OAI22 OAI22 OA22 XOR2 XNOR2 XNOR2 XOR2 BUF INV INV BUF}
@@ -203,6 +206,9 @@ proc eco_driver {net} {
 proc eco_complement {net} {
   set driver [eco_driver $net]
   if {$driver eq "" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
+    return
+  }
+  if {[regexp {^hold[0-9]+$} [$driver getName]]} {
     return
   }
   set old [$driver getMaster]
