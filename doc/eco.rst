@@ -210,9 +210,10 @@ Open items
   own ECO round converged with (*R24 ECO round routed again on the kept guides*: 0
   router markers after 17 iterations, 2 h 10 min on 12 threads), a full detailed route
   of the block on the kept guides rather than an incremental one.
-* One of ECO 1's turned gates on r16 is a hold buffer (``hold35200``, BUFx2 to INVx1), so
-  its hold delay is lost on a pointer's next state. Hold of the revision is not yet
-  timed.
+* On r16 one of ECO 1's turned gates was a hold buffer (``hold35200``, BUFx2 to INVx1),
+  whose hold delay on a pointer's next state was lost (run e03). The steps now leave the
+  base's hold buffers as they are and read such a net through a patch inverter, which
+  costs a cell; this has not been run. Hold of the revision is not yet timed.
 * ECO 1 comes within 2 cells of the limit on r16. Each grant that the base does not carry in
   the sense the patch needs, and each pointer gate that cannot be turned in place, costs
   one more cell.

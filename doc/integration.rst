@@ -9,8 +9,9 @@ level routes nothing across it. This document gives the top level what the views
 leave out. What the pins mean and how the router behaves at them is in the interface
 document (*Coquille-RTR interface*).
 
-The base's figures come from run r16, the newest routed layout, and from its
-hand-off. Run r16 is not signed off (see What is not signed off), so they can still
+The base's figures come from run r16's final layout and from its hand-off. Later runs
+routed the ECO round's layout (r24, r26), on which neither the hand-off nor a whole
+sign-off has been run. Run r16 is not signed off (see What is not signed off), so they can still
 change. Figures in bold brackets, such as **[final: power, ECO]**, belong to the ECO
 revision, which has not been built yet. Every figure names the run that made it.
 Figures that rest on the SRAMs' typical-only Liberty or on their abstract views are
@@ -409,17 +410,16 @@ it when IRQ_STATUS[4] is set. The pod architects have not approved the first cha
 What is not signed off
 ----------------------
 
-At this commit the base revision is not signed off. On run r16, the newest routed
-layout, a whole sign-off run was stopped by its memory limit after the function and
-logic checks that it reached had passed, so the layout checks ran alone. They end open
-on setup at SS, on hold at every corner, on the clocks (the port registers' skew and
-one clock pin's slew at TT) and on slew and capacitance. Routing, LVS, the drop and
-the parasitics pass, and DRC finds no violation on the deck's windows. The base's
+At this commit the base revision is not signed off. A whole sign-off run on run r16's
+final layout passed 25 checks and left three open: setup at SS and hold at every
+corner, the clocks (the port registers' skew and one clock pin's slew at TT), and slew
+and capacitance. Routing, LVS, the drop and the parasitics pass, and DRC finds no
+violation on the deck's windows. The base's
 open items stand in the repository's list of pending items with their figures. Of
 these the port registers' skew (see Clocks) bears on the top's own tree.
 
-The ECO revision has not been built on a routed base. Its scripts and sign-off
-configuration are written and were tried on a placed database. Its open items will
+The ECO revision has not been routed. Its scripts ran on r16's routed layout up to
+placement (run e03), and its sign-off configuration is written. Its open items will
 stand in the same list: **[final: open items of the ECO revision]**.
 
 Some limits stay whatever the final run gives. The SRAMs have typical Liberty only, taken

@@ -192,3 +192,12 @@ clock-tree script now reads the route stage's extraction (commit db1f7ee). On r1
 a spread of 157.7 ps at SS (272.6 to 430.3 ps, 2,323 sinks over 350 ps) and 140.5 ps at
 FF, with port registers up to 102.6 ps after their mean at SS, close to sign-off's
 101.5 ps. The 80.1 ps above came from the placement estimate of the clock wires.
+
+Hand-off
+--------
+
+``make handoff`` ran in full on this run's final layout in 12 minutes, and the base's
+figures in the integration notes come from it and from this run's sign-off reports
+(commit 83df649): the clock means and ranges per corner, the views' insertion delays,
+the straps and bump array, the drop (2.23% VDD, 1.97% VSS), the power (250.3 mW) and the
+scan chain lengths. The session logs of that hand-off were not kept with this record.

@@ -71,3 +71,7 @@ left), then the rest to the margin within the cap; the route of the second try (
 a646e3e's hold session, 501 buffers) was stopped a minute after its start.
 
 The round's detailed route of the whole block started at 19:44 on 12 threads.
+Its router markers after the first five iterations were 65,052, 21,299, 18,542, 2,357 and
+640 (at 21:08, 84 minutes in). The machine was then replaced while the route ran, and the
+build folder went with it, so the round's route, its GDS and its sign-off were not seen.
+The next clean build of the head (run r27) starts again from an empty folder.

@@ -245,10 +245,19 @@ and macros. A dash means the run did not reach that stage.
      - not adopted
    * - `r26 clean build of the head routed, with the reordered ECO round <r26_clean_route_eco_round.rst>`_
      - 51adf31 (second clean clone of r23)
-     - detailed route, final stage, ECO round's slew and hold sessions; the round's route running
+     - detailed route, final stage, ECO round's slew and hold sessions; the round's route lost with the machine
      - -314.7 routed, -265.4 after the final stage (flow's timing)
      - -177.5 after the final stage
      - -24.3 fast routed; +5.9 fast after the round's hold session (553 buffers)
      - 
      - 0 router violations after 20 iterations (2 h 17 min, 42.8 GB)
      - +113 slew and +553 hold buffers; 21 scan flops sized up
+   * - `r27 clean build of the head on a new machine <r27_new_machine_rebuild.rst>`_
+     - 51adf31 (fresh clone of 03e7ea3)
+     - global route (as r23), detailed route running
+     - -131.8 after repair at global route (as r23)
+     - -121.3
+     - +15.0 fast after grthold, -53.2 on the next global route (as r23)
+     - 
+     - 
+     - CI rehearsal passed (7 of 7, 13 min 27 s)

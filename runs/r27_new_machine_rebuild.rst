@@ -1,0 +1,70 @@
+r27 clean build of the head on a new machine
+============================================
+
+The machine was replaced between sessions, and every build folder under ``/var/cache``
+went with it, run r26's among them. A fresh clone of commit 03e7ea3 (the head then; the
+commits after it change only the ECO revision's steps and the records) was given an
+empty build folder under ``/var/cache`` and ran ``make signoff NUM_CORES=12
+SIGNOFF_FLAGS="--record -j 12"`` from synthesis, with the machine to itself apart from a
+CI rehearsal in its first half hour.
+
+CI rehearsal
+------------
+
+``.ci/run`` on another fresh clone of commit 03e7ea3 with an empty ``HOME``: 7 passed,
+0 failed, exit 0, 13 min 27 s (lock, design, bench 16 of 16, mutants, coverage, the flow
+through global placement with its early sign-off, the floorplan check and its broken
+case). Its sign-off reports give the figures that the README quotes for the RTL:
+
+.. code-block:: text
+
+   bench      16 of 16; head-flit latency 8 cycles (8 to 8), port throughput 100%
+   coverage   99.826 % of lines (1146 of 1148), 98.95 % of branches (471 of 476)
+   mutants    29 of 30 caught (1 other proved equivalent), control 19 of 20
+              survivors: the re-inject RAM's clock inverted, its gate enable stuck at 1
+
+Stages to global routing
+------------------------
+
+Every stage repeated runs r16, r22 and r23 exactly, on a new machine. Times are those of
+the stage's database on 12 threads, from the start of ``make`` at 21:14.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - done at
+     - figures (the flow's own timing)
+     - as before
+   * - synthesis
+     - 21:17
+     -
+     -
+   * - floorplan to global placement
+     - 21:21
+     -
+     -
+   * - placement
+     - 21:32
+     - slow setup -169.9 ps, TNS -220.7 ns; 1,011 buffers
+     - r16, r23
+   * - tree, cts
+     - 21:36, 21:58
+     - 12,842 hold buffers; slow setup -175.5 ps, fast hold -52.7 ps
+     - r22, r23
+   * - hold (fast corner, port paths)
+     - 22:01
+     - 3,431 hold buffers, fast hold +4.6 ps
+     - r22, r23
+   * - global route with repair
+     - 22:37
+     - 415 buffers; slow setup -131.8 ps (TNS -121.3 ns), fast hold -60.1 ps
+     - r22, r23
+   * - ``grthold``, three sessions
+     - 22:50
+     - slow +15.1 ps (13 buffers), both +15.0 ps (2,143), fast +15.0 ps (310); fast hold
+       -53.2 ps after the next global route
+     - r23
+
+The stages before detailed routing took 1 h 36 min on 12 threads (r23's second clone: 2 h
+40 min on 3 threads).

@@ -33,47 +33,47 @@ corner misses by 220 ps on the output ports' credit reads, hold by up to 17 ps a
 registers sit up to 97.0 ps from their mean; the clock tree spreads over 156.2 ps
 on the round's extraction. Every miss stands in `signoff/pending` with its figure.
 
-The routed ECO round now converges and is in the chain to GDS (run r24, commits 4d0f69a
-and ba287d9): on r16's final layout it added 337 hold buffers at FF and 146 slew buffers
-at SS, took every signal wire off and routed the whole block again on the kept guides,
-to 0 router markers in 2 h 10 min. Sign-off's timing and routing checks on the round's
-layout (`--only timing,routing`, not a whole run): hold at FF -52.0 to -17.0 ps (101 to
-11 endpoints), at TT -35.7 to -10.5 ps, at SS clean; slew pins 204 to 17 at SS, 30 to 1
-at TT, 16 to 0 at FF; setup -220.1 ps (r16 -218.9). The whole sign-off of r24 and
-`runs/signoff.csv` have not been renewed; the table below gives r24's figures where it
-names r24, r16's elsewhere.
+The routed ECO round converged once (run r24, commits 4d0f69a and ba287d9, with the
+hold session before the slew session): on r16's final layout it added 337 hold buffers
+at FF and 146 slew buffers at SS, took every signal wire off and routed the whole block
+again on the kept guides, to 0 router markers in 2 h 10 min. Sign-off's timing and
+routing checks on the round's layout (`--only timing,routing`, not a whole run): hold at
+FF -52.0 to -17.0 ps (101 to 11 endpoints), at TT -35.7 to -10.5 ps, at SS clean; slew
+pins 204 to 17 at SS, 30 to 1 at TT, 16 to 0 at FF; setup -220.1 ps (r16 -218.9). The
+whole sign-off of r24 and `runs/signoff.csv` have not been renewed; the table below gives
+r24's figures where it names r24, r16's elsewhere.
 
 The flow at the head differs from r16's before routing in two places: the tree's split
 buffers stand beside the buffer they split (run r22), and the hold repair on
-global-route wires runs in three sessions. A clean build of the head (run r23, and a
-second clone of commit 274b9d7 on 3 threads, 2 h 40 min to `grthold`) repeated r16's
-placement and r22's global route exactly. The second clone routed to 0 violations in 20
-iterations (run r26: 2 h 17 min on 12 threads, 42.8 GB) and went through the final stage
-and the ECO round's repair sessions, which now follow the causes that r24's misses showed
-(commits 113e175 to f671b08: the slew session first, with scan flops sized up, then hold
-with the changed nets' stale extraction left out, failing endpoints first). The round's
-detailed route of that build was running when this was written; its sign-off has not
-been run, so no figure below comes from it.
+global-route wires runs in three sessions. The ECO round now runs its slew session first,
+with scan flops sized up, then hold with the changed nets' stale extraction left out,
+failing endpoints first (commits 113e175 to f671b08, from the causes of r24's misses). A
+clean build of the head routed to 0 violations in 20 iterations (run r26: 2 h 17 min on
+12 threads, 42.8 GB) and went through the final stage and the reordered round's repair
+sessions; the machine was replaced while the round's route ran, and the build went with
+it. Run r27 builds the head again from an empty folder on the new machine: every stage
+to global routing repeated r23 exactly, in 1 h 36 min on 12 threads. No figure below
+comes from r26 or r27 yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| router clock, slow corner | 1.0 ns | sign-off: -220.1 ps in func (2,131 endpoints, TNS -192.5 ns); r16: -218.9 ps, +26.5 ps in shift, func +31.3 ps at TT, +111.2 ps at FF | r24, r16 |
+| router clock, slow corner | 1.0 ns | sign-off: -220.1 ps in func (2,131 endpoints, TNS -192.5 ns); r16: -218.9 ps | r24, r16 |
 | hold, every corner | no violation | sign-off (timing only): SS clean, -10.5 ps at TT (2 endpoints), -17.0 ps at FF (11); r16 had -9.3, -35.7 and -52.0 ps | r24 |
 | routing | no violation | 0 router violations after 22 iterations (2 h 58 min, 12 threads, 43.2 GB); sign-off's routing check passes; the ECO round's route: 0 after 17 iterations (2 h 10 min, 44.5 GB) | r16, r24 |
 | DRC | the kit's deck | clean on the deck's windows (the M6.W.2 markers of r14 are gone) | r16 |
-| LVS, IR drop | clean, 3% per rail | LVS passes; drop passes from the top level's bumps (2.22% VDD, 1.97% VSS for this grid on r09's cells, `make grid-drop`) | r16; specification, Power grid |
+| LVS, IR drop | clean, 3% per rail | LVS and sign-off's drop check pass; 2.22% VDD, 1.97% VSS for this grid from the top level's bumps (`make grid-drop`) | r16; specification, Power grid |
 | slew and capacitance | Liberty's limits | 17 pins over the slew limit at SS (worst 0.458 ns), 1 at TT, 0 at FF; 1 pin over capacitance (25.0 fF against 23.0); r16 had 204, 30 and 16 slew pins | r24 |
-| head-flit latency | 8 cycles or less | 8 cycles | bench `test=workload` |
-| throughput, every port | 100% | 100% | bench `test=workload` |
-| coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches, no exclusion | sign-off, r16 |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | sign-off, r16 |
+| head-flit latency | 8 cycles or less | 8 cycles | bench `test=workload`, r27 |
+| throughput, every port | 100% | 100% | bench `test=workload`, r27 |
+| coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches, no exclusion | sign-off, r27 (CI rehearsal) |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | sign-off, r27 (CI rehearsal) |
 | cells | about 50,000 (sign-off ceiling 150,000) | 85,668 after synthesis, 115,382 routed with taps, tree, repair and hold buffers | r16 |
 | outline | 3:2, 46% starting utilization at freeze, die area at most 42,861 um2 | core 250.61 x 167.40 um, die 252.77 x 169.56 um (42,860 um2); 46.8% with the wire stage | r14 (goals pass) |
 | clock insertion, skew | 350 ps, 80 ps | on the ECO round's extraction 272.2 to 428.4 ps, spread 156.2 ps slow (2,530 sinks over 350 ps), 139.3 ps fast (r16: 157.7 and 140.5 ps) | r24, `make clock-tree` |
 | port registers against the mean | 50 ps | sign-off: up to 97.0 ps at SS (44 of 1,977 over), 90.1 ps at TT, 87.4 ps at FF; r16: 101.5, 94.4 and 91.5 ps, the own script 102.6 ps at SS | r24, r16 |
 | clock-pin slew at TT | 60 ps | 76.4 ps on 1 pin (r16: 73.6 ps, the same pin) | r24 |
-| SLVT share | 35% of cells at most | 19.9% of 115,382 cells | r16, `make vt-mix` |
-| scan chains | 16, every scan flop | 16 chains, 12,396 flops (longest 820), shift simulation passes | r16, `make scan-shift` |
+| SLVT share | 35% of cells at most | 19.9% of 115,382 cells (own script; the figure is not in r16's record) | r16, `make vt-mix` |
+| scan chains | 16, every scan flop | 16 chains, 12,396 flops (longest 820), shift simulation passes | r14, `make scan-shift` |
 | power | (recorded) | 250.3 mW at TT | r16 |
 
 ## What is closed and what is open
@@ -85,11 +85,11 @@ Closed:
 - The RTL with the wire stage passes its self-checking testbench (16 of 16 items),
   with the head-flit latency at exactly 8 cycles and 100% throughput on every port,
   covers 99.8% of lines and 98.9% of branches, and catches 29 of 30 and 19 of 20
-  mutants (sign-off, r14). The Murphi link and pipeline models pass
+  mutants (sign-off in the CI rehearsal of run r27, commit 03e7ea3). The Murphi link and pipeline models pass
   (`make model`, outside CI).
 - The four weaknesses that the bench had found are settled: head bit 31 is reserved,
-  one displaced lookup costs a port at most 40 flit cycles (an input-port fix, 27
-  measured), a cut of a re-injected packet counts on the local port, and a
+  one displaced lookup costs a port at most 40 flit cycles (an input-port fix; 27 and
+  24 measured by bench `test=bringup`), a cut of a re-injected packet counts on the local port, and a
   positive-phase escape packet that needs a negative hop is dropped and counted. The
   interface says so and the bench checks each.
 - The two mutant survivors (the re-inject RAM's clock inverted, its gate enable stuck
@@ -102,26 +102,23 @@ Closed:
   The flow now scales the signal wire RC by 1.5 for setup estimates, and on the
   wire-stage netlist placement and global routing then agree within 13%.
 - DRC (run r16): the power grid of the specification's Power grid section is clean
-  under the kit's deck, and the static drop from the top level's bumps passes.
-- The routed ECO stage converges (run r24): after hold and slew repair on the routed
-  extraction, the round takes every signal wire off and routes the whole block again on
-  the kept guides (the repaired nets get new ones from an incremental global route), to
-  0 router markers; the detailed route is a full one, not an incremental one. It is in
-  the chain to GDS, and sign-off, the hand-off and the own scripts read its layout.
+  under the kit's deck, and the static drop from the top level's bumps passes. Both
+  were judged on r16's final layout, not on the ECO round's layout that the chain now
+  streams.
 - Hold is repaired on the global route's own wires (`make grthold`), the slow corner's
   port paths included, and the final stage swaps the cells of failing setup paths to
   SLVT on the routed layout without new wires (`make final`, in the chain to GDS).
 - The outline is fixed at the freeze's core (250.61 x 167.40 um, die 42,860 um2), so
   that RTL changes keep the die, the macros and the pins.
-- Both ECO patches are rebased on the frozen RTL; their benches pass on it (16 of 16
-  items each), and each patched bench refused the RTL without its ECO (on commit 2578d8a). The ECO scripts for the routed database,
+- Both ECO patches are rebased on the frozen RTL; their benches passed (16 of 16 items
+  each) and each patched bench refused the RTL without its ECO on the wire-stage RTL
+  of commit 2578d8a (run e01). The ECO scripts for the routed database,
   their count check (seen to refuse a bad case) and `signoff/coquille_rtr_eco.toml` are
   written, and the scripts ran on r16's routed layout up to placement (run e03).
 - `make handoff` writes the views for the top level (GDS, LEF abstract, netlists, SPEF,
   a Liberty view per corner from a session of its own, standalone SDC, pin order and
-  the sign-off reports). It ran in full on r16's final layout in 12 minutes (no session
-  over 2.1 GB), its three checks refuse their broken cases, and `doc/integration.rst`
-  carries r16's figures (clock means per corner, drop, power, scan chains). The views'
+  the sign-off reports). It ran in full on r16's final layout in 12 minutes, its three
+  checks refuse their broken cases, and the integration notes carry r16's figures (clock means per corner, drop, power, scan chains). The views'
   limits found there are listed in that document: a clock-to-output arc holds the late
   arrival only, the standalone SDCs keep the driving cell on the clock pins, and the
   Liberty views have no supply pins.
@@ -131,7 +128,7 @@ Closed:
 
 Open, each with its figure in `signoff/pending` where sign-off or an own script judges it:
 
-- Setup (r16 -218.9 ps). What misses is the read of each output port's credits by the
+- Setup (sign-off: r24 -220.1 ps, r16 -218.9 ps). What misses is the read of each output port's credits by the
   switch allocation and the VC allocator: 24 cells and 699 ps of logic without wires
   (run r20). Three attempts have missed it: the wire stage (r14), timing-driven global
   placement (r20: -217.1 ps at placement against -169.9) and a placement region or net
@@ -150,15 +147,20 @@ Open, each with its figure in `signoff/pending` where sign-off or an own script 
   four register outputs that also feed a neighbour's scan input, so those outputs turned
   fast (up to -17.0 ps); and sign-off read input-port paths up to 17 ps below the flow's
   figure for them. The round now runs the slew session first and repairs hold to 20 ps
-  after it (run r26: +5.9 ps at FF before its route, on 553 buffers); its routed result
-  is not yet signed off.
+  after it (run r26: +5.9 ps at FF before its route, on 553 buffers); that route was
+  lost with the machine, and run r27 builds it again.
 - Slew and capacitance (r24): 17 pins over the slew limit at SS, 1 at TT, and one pin
-  over capacitance at every corner (25.0 fF against 23.0), left by the ECO round's slew
+  over capacitance (25.0 fF against 23.0 at SS), left by the ECO round's slew
   session (r16: 204 slew pins). Every slew pin was on a net driven by an `SDFHx1` scan
   flop's output, which `DONT_USE_CELLS` keeps from the resizer, and the capacitance pin
   on an AOI21x1, the largest of its kind. The round now sizes such flops up (r26: 21
   flops, 92 slew pins to 12 before the resizer) and puts a buffer beside a driver over
-  its capacitance limit that has no larger size; not yet signed off.
+  its capacitance limit that has no larger size. r26 had no capacitance pin before the
+  session, so that buffer has not been seen at work, and its routed result was lost
+  with the machine.
+- The routed ECO round in its present order (slew, then hold, then the route) has not
+  yet finished a route: r26's was lost with the machine after five iterations (640
+  markers). The earlier order converged in r24.
 - Clocks: in r16, port registers up to 101.5 ps from their mean at SS (42 over 50 ps),
   one clock pin at 73.6 ps of slew at TT, and a spread of 157.7 ps on the routed
   extraction. The tree is built and trimmed on a placement estimate of the clock wires
@@ -179,10 +181,12 @@ Open, each with its figure in `signoff/pending` where sign-off or an own script 
   adds 148 cells against the limit of 150, and neither step moves a cell. Its steps now
   give their changed nets guides by an incremental global route, and the revision is
   routed once after the last step as the base's ECO round is (commit 4d0f69a); that has
-  not been run. One of ECO 1's turned gates is a hold buffer of r16 (BUFx2 to INVx1),
-  whose delay is lost; hold is not yet timed on the revision. The ECO figures in
-  `doc/integration.rst` are still placeholders.
-- Cells: 85,668 after synthesis against the plan's estimate of about 50,000.
+  not been run. In e03 one of ECO 1's turned gates was a hold buffer of r16 (BUFx2 to
+  INVx1), whose delay was lost; the steps now leave hold buffers as they are and read
+  such a net through a patch inverter (commit b4c1fa4, not yet run), so ECO 1's count
+  of 148 cells may change. Hold is not yet timed on the revision. The ECO figures in
+  the integration notes are still placeholders.
+- Cells: 85,668 after synthesis against the specification's estimate of about 50,000.
 - The first ECO patch keeps two flops per output and can delay the first escape grant
   by up to two regular grants (see *Coquille-RTR ECO revisions*).
 
@@ -205,23 +209,30 @@ installs the rest.
 | `make signoff` | both revisions: every stage to GDS, `signoff run` on it and `make own-signoff`, then `make eco-signoff` on the ECO revision built on that layout (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make own-signoff` | the project's own scripts and their broken cases on the routed design |
 | `make eco-bench-eco1_alternate`, `make eco-bench-eco2_trunc_flag` | the bench of an ECO patch on a patched copy |
-| `make eco-revision` | both ECOs as scripts on the routed base database (see `doc/eco.rst`) |
-| `make handoff` | the views for the top level from a routed database (`doc/integration.rst`) |
+| `make eco-revision` | both ECOs as scripts on the routed base database (*Coquille-RTR ECO revisions*) |
+| `make handoff` | the views for the top level from a routed database (*Coquille-RTR integration*) |
 | `make feed-points`, `make grid-drop` | the top level's bump feed points and the static drop from them |
 
 `build/` may be a link to a folder under `/var/cache`. Every stage is rebuilt when
 the content of its inputs changes. The chain to GDS holds two full detailed routes, the
 route stage's and the ECO round's, each about 2 h 10 min to 3 h on 12 threads at a peak
-of 44 GB, so each needs the machine alone; from an empty build folder the base takes
-about 9 hours (runs r16, r23, r24), and `make signoff` adds the ECO revision's route. A run of sign-off on another flow folder takes
+of 44 GB, so each needs the machine alone. From an empty build folder the base reaches its GDS
+in about 6 h 30 min on 12 threads (1 h 36 min to global routing in r27, 2 h 17 min of
+detailed routing in r26, 2 h 10 min for the round's route in r24, and the sessions
+between), a whole sign-off takes another 35 minutes (r16), and `make signoff` adds the
+ECO revision and its route. This is longer than one working session, so a build resumes
+from the stages that its folder holds. A run of sign-off on another flow folder takes
 `-D flow=FOLDER`.
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Documents
 
-- `doc/specification.rst`: how the router works, its floorplan, clocking and budgets
-- `doc/interface.rst`: ports, flit formats, link bring-up, register map and resets
-- `doc/design_review.rst`: the plan review table and the tests that cover it
-- `doc/eco.rst`: the two ECO revisions
-- `runs/runs.rst`: the table of runs and a record of each
+| document | file | contents |
+|---|---|---|
+| *Coquille-RTR specification* | `doc/specification.rst` | how the router works, its floorplan, clocking and budgets |
+| *Coquille-RTR interface* | `doc/interface.rst` | ports, flit formats, link bring-up, register map and resets |
+| *Design review* | `doc/design_review.rst` | the review table of the design and the tests that cover it |
+| *Coquille-RTR ECO revisions* | `doc/eco.rst` | the two ECO revisions |
+| *Coquille-RTR integration* | `doc/integration.rst` | what the top level needs beside the hand-off views |
+| *Runs* | `runs/runs.rst` | the table of runs and a record of each |
