@@ -196,7 +196,8 @@ outline and clock tree. The new cells, the new registers (new sinks on existing 
 and the fill are its only exceptions.
 
 Both patches were also synthesized as whole netlists against the base netlist (*E01 ECO
-trial synthesis*). Any change of logic re-maps the whole flat block, so a new netlist
+trial synthesis*, and on the frozen RTL *E04 ECO patches on the frozen RTL*: ECO 1 +371
+cells and 10.0 ps off the buffer read, ECO 2 -43 cells). Any change of logic re-maps the whole flat block, so a new netlist
 moves by a few hundred cells either way and cannot show whether an ECO stays within 150
 cells. The count that is judged is that of the database script. On r16's routed
 layout the scripts added 148 cells for ECO 1 and 82 for ECO 2 and moved none (*E03

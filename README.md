@@ -110,9 +110,8 @@ Closed:
   SLVT on the routed layout without new wires (`make final`, in the chain to GDS).
 - The outline is fixed at the freeze's core (250.61 x 167.40 um, die 42,860 um2), so
   that RTL changes keep the die, the macros and the pins.
-- Both ECO patches are rebased on the frozen RTL; their benches passed (16 of 16 items
-  each) and each patched bench refused the RTL without its ECO on the wire-stage RTL
-  of commit 2578d8a (run e01). The ECO scripts for the routed database,
+- Both ECO patches are rebased on the frozen RTL; their benches pass on it (16 of 16
+  items each) and each patched bench refuses the frozen RTL (run e04, commit 9190ba4). The ECO scripts for the routed database,
   their count check (seen to refuse a bad case) and `signoff/coquille_rtr_eco.toml` are
   written, and the scripts ran on r16's routed layout up to placement (run e03).
 - `make handoff` writes the views for the top level (GDS, LEF abstract, netlists, SPEF,
