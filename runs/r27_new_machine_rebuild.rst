@@ -68,3 +68,50 @@ the stage's database on 12 threads, from the start of ``make`` at 21:14.
 
 The stages before detailed routing took 1 h 36 min on 12 threads (r23's second clone: 2 h
 40 min on 3 threads).
+
+Clock estimate against the global route
+---------------------------------------
+
+The clock class's next step was to calibrate the tree stage's clock-wire estimate on the
+global route. One OpenROAD session read r27's global route (``grt.odb``) at the slow corner
+with propagated clocks and no derates, and took the late arrival at each of the 12,475
+register clock pins (``CLK``) under the placement estimate that the tree stage uses (M5's
+RC), under that RC scaled by 1.5, 2.0 and 2.5, and under the global route's own
+extraction (``grt_slow.spef``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock-wire estimate
+     - mean arrival
+     - global route minus estimate, mean
+     - its standard deviation
+     - 99th percentile of its deviation
+   * - M5's RC (the tree stage's)
+     - 301.3 ps
+     - +29.6 ps
+     - 21.2 ps
+     - 57.4 ps
+   * - x 1.5
+     - 357.4 ps
+     - -26.5 ps
+     - 18.0 ps
+     - 45.3 ps
+   * - x 2.0
+     - 423.2 ps
+     - -92.3 ps
+     - 21.7 ps
+     - 48.6 ps
+   * - x 2.5
+     - 498.0 ps
+     - -167.1 ps
+     - 33.3 ps
+     - 71.7 ps
+
+The global route's mean arrival is 330.9 ps. Per clock net, the global route's wire delay
+exceeds the estimate by about 0.6 ps on nets under 35 um of half-perimeter, 2 to 5 ps on
+nets of 35 to 100 um, and 22 ps on the ten nets over 100 um. No single scale brings the
+estimate within a few picoseconds of the global route at every register: the error is
+set per branch, by the routes that each long net takes, not by the RC per micron. Scaling
+the clock estimate is therefore not adopted; the tree's trim must be timed on a global
+route of the clock nets themselves. This was measured only and not built.
