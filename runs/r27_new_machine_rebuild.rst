@@ -72,8 +72,8 @@ The stages before detailed routing took 1 h 36 min on 12 threads (r23's second c
 Clock estimate against the global route
 ---------------------------------------
 
-The clock class's next step was to calibrate the tree stage's clock-wire estimate on the
-global route. One OpenROAD session read r27's global route (``grt.odb``) at the slow corner
+Whether the tree stage's clock-wire estimate can be calibrated on the global route was
+measured while the route ran. One OpenROAD session read r27's global route (``grt.odb``) at the slow corner
 with propagated clocks and no derates, and took the late arrival at each of the 12,475
 register clock pins (``CLK``) under the placement estimate that the tree stage uses (M5's
 RC), under that RC scaled by 1.5, 2.0 and 2.5, and under the global route's own
@@ -111,7 +111,8 @@ extraction (``grt_slow.spef``):
 The global route's mean arrival is 330.9 ps. Per clock net, the global route's wire delay
 exceeds the estimate by about 0.6 ps on nets under 35 um of half-perimeter, 2 to 5 ps on
 nets of 35 to 100 um, and 22 ps on the ten nets over 100 um. No single scale brings the
-estimate within a few picoseconds of the global route at every register: the error is
-set per branch, by the routes that each long net takes, not by the RC per micron. Scaling
+estimate within a few picoseconds of the global route at every register. The error
+differs from branch to branch, and it grows with the length of the long nets rather than
+with the RC per micron (the route's detours were not traced net by net). Scaling
 the clock estimate is therefore not adopted; the tree's trim must be timed on a global
 route of the clock nets themselves. This was measured only and not built.
