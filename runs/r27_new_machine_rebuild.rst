@@ -116,3 +116,57 @@ differs from branch to branch, and it grows with the length of the long nets rat
 with the RC per micron (the route's detours were not traced net by net). Scaling
 the clock estimate is therefore not adopted; the tree's trim must be timed on a global
 route of the clock nets themselves. This was measured only and not built.
+
+Detailed route, final stage and the ECO round's sessions
+--------------------------------------------------------
+
+The detailed route started at 22:50 and repeated r26 marker for marker:
+
+.. code-block:: text
+
+   62889 20760 17928 2405 519 185 92 53 47 46 25 23 19 17 17 17 1 1 1 0
+   [INFO DRT-0267] cpu time = 13:57:00, elapsed time = 01:30:44, memory = 34090.45 (MB), peak = 42773.49 (MB)
+
+It took 1 h 31 min and 14 h of CPU against r26's 2 h 17 min and 22 h, on the same 12
+threads and the same markers; r26 shared its machine with lighter sessions, and the new
+machine may also be faster. Every stage after it gave r26's figures exactly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - done at
+     - figures (the flow's own timing on the route stage's extraction)
+   * - route
+     - 00:27
+     - slow setup -314.7 ps (TNS -306.0 ns), slow hold +8.2 ps
+   * - final (threshold-voltage swap)
+     - 00:32
+     - slow setup -314.7 to -265.4 ps, TNS -306.5 to -177.5 ns; 8,075 cells to SLVT, 521
+       left for hold; fast hold -20.8 ps
+   * - ECO round, slew session
+     - 00:34
+     - 92 slew pins at SS, none over capacitance; 21 scan flops sized up, 12 pins left;
+       113 buffers on 72 nets, 266 nets to route again
+   * - ECO round, hold session
+     - 00:36
+     - fast hold -39.4 ps on 72 endpoints to none failing after 103 buffers, +5.9 ps after
+       553; 985 nets to route again
+
+The worst setup path after the final stage is r16's class, an output port's credit read
+into the VC allocator, with 42 ps of clock skew against it:
+
+.. code-block:: text
+
+   Startpoint: g_port[1].u_output_port.credit_available[2]$_SDFF_PP0_
+   Endpoint: u_vc_alloc.reserved[11]$_SDFF_PP0_
+    370.0  370.0   clock network delay (propagated)
+    107.5  623.2 v wire12839/Y (BUFx12f_ASAP7_75t_SL)
+    132.4 1080.8 ^ _106379_/Y (NAND2x2_ASAP7_75t_SL)
+    110.8 1224.3 ^ rebuffer15911/Y (BUFx6f_ASAP7_75t_SL)
+          1543.1   data arrival time
+    327.7 1327.7   clock network delay (propagated)
+   -265.4   slack (VIOLATED)
+
+Three stages of about 110 to 130 ps each drive the long wires between the output port at
+the edge and the allocator in the centre; the other 24 cells take about 800 ps.
