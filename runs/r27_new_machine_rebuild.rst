@@ -169,4 +169,4 @@ into the VC allocator, with 42 ps of clock skew against it:
    -265.4   slack (VIOLATED)
 
 Three stages of about 110 to 130 ps each drive the long wires between the output port at
-the edge and the allocator in the centre; the other 24 cells take about 800 ps.
+the edge and the allocator in the centre; the other 22 cells after the flop take 758 ps.
