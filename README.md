@@ -166,13 +166,14 @@ Open, each with its figure in `signoff/pending` where sign-off or an own script 
   that reads long branches at about half their routed delay (run r22: 64.6 ps estimated,
   110.9 at global route, 126.6 routed on one split branch). Split buffers beside their
   parent (r22, at the head) take 9 ps off the spread at global route but leave the port
-  registers where they were; timing the tree's trim on global-route parasitics is next.
+  registers where they were; timing the tree's trim on global-route parasitics is next, since no uniform scale of the clock-wire estimate comes closer to the global route than a deviation of 18.0 ps per register (run r27, 12,475 clock pins).
   On r24's layout sign-off reads port registers up to 97.0 ps from their mean at SS
   (44 over 50 ps), 90.1 at TT and 87.4 at FF, and the same clock pin at 76.4 ps of slew
   at TT; the own clock-tree script reads 272.2 to 428.4 ps at SS (spread 156.2 ps, 2,530
   sinks over 350 ps) and a spread of 139.3 ps at FF on the round's extraction.
 - Routing: r16 routed to 0 violations, but took 2 h 58 min and 23 h of CPU (r14: 56.5
-  min), and global routing still reports the re-inject store's north-west corner
+  min on the earlier grid); the head's route took 2 h 17 min in r26 and 1 h 31 min (14 h
+  of CPU) on the new machine in r27, with the same markers. Global routing still reports the re-inject store's north-west corner
   congested (9 of 10 gcells). Pin channels past the macros' ends cleared it on a
   placement alone (run r19), not once the tree and hold buffers were legalized into the
   soft channel (run r18), and were taken back.
