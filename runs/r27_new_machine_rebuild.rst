@@ -170,3 +170,21 @@ into the VC allocator, with 42 ps of clock skew against it:
 
 Three stages of about 110 to 130 ps each drive the long wires between the output port at
 the edge and the allocator in the centre; the other 22 cells after the flop take 758 ps.
+
+The ECO round's route
+---------------------
+
+The round's detailed route of the whole block on the kept guides (985 nets with new
+guides) started at 00:36 and reached 0 markers after 17 iterations:
+
+.. code-block:: text
+
+   65052 21299 18542 2357 640 278 145 57 50 46 33 13 9 9 1 1 0
+   ECO: the route left 0 router markers
+   [INFO DRT-0267] cpu time = 14:43:33, elapsed time = 01:38:29, memory = 36230.91 (MB), peak = 45635.08 (MB)
+
+Its first five iterations are r26's. The peak of 45.6 GB is the highest of any run so far
+(r24: 44.5 GB) and leaves the 48 GB machine about 2 GB, so nothing else may run beside
+it. The ``eco`` stage then filled the layout (126,863 filler cells) and extracted it
+(``eco.spef``, 02:22), and the GDS was streamed from it. The reordered round is the first
+to route in the chain at the head, from the clean build, without a hand-started session.
