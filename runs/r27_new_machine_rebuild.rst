@@ -188,3 +188,59 @@ Its first five iterations are r26's. The peak of 45.6 GB is the highest of any r
 it. The ``eco`` stage then filled the layout (126,863 filler cells) and extracted it
 (``eco.spef``, 02:22), and the GDS was streamed from it. The reordered round is the first
 to route in the chain at the head, from the clean build, without a hand-started session.
+
+Sign-off of the head's layout
+-----------------------------
+
+``make signoff`` went on to the whole ``signoff run --record -j 12`` on the round's
+layout (22 min) and renewed ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN coquille_rtr (not signed off): 25 passed; open: slack, clocks, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r24 (r16's layout after the earlier round)
+     - r27 (the head's layout after the reordered round)
+   * - setup, func, SS
+     - -220.1 ps, 2,131 endpoints (TNS -192.5 ns)
+     - -286.0 ps, 1,722 endpoints (TNS -188 ns); TT -24.1 ps on 8
+   * - hold, SS / TT / FF
+     - passes / -10.5 ps (2) / -17.0 ps (11)
+     - passes / passes / -6.2 ps (2, ``xp_in_vc[0]`` into ``g_port[0].u_input_port.vc_hit[1]``)
+   * - slew pins over the limit, SS / TT / FF
+     - 17 / 1 / 0
+     - 90 / 31 / 3 (worst ``_092868_/A``, 0.525 ns)
+   * - capacitance pins over the limit
+     - 1
+     - none
+   * - port registers from the mean, SS / TT / FF
+     - 97.0 / 90.1 / 87.4 ps (44 over 50 ps at SS)
+     - 59.9 / 58.4 / 57.4 ps (8 over at SS, the worst ``u_ahb_regs.u_bank.read_data[10]``)
+   * - clock-pin slew at TT
+     - 76.4 ps, 1 pin
+     - 75.9 ps, 3 pins (the worst ``u_crossbar.out_flit[510]``)
+   * - own clock-tree script, SS
+     - 272.2 to 428.4 ps, spread 156.2 ps
+     - 282.4 to 390.3 ps, spread 107.9 ps (1,609 sinks over 350 ps)
+   * - power, wire
+     - 
+     - 250.2 mW, 1,027 mm
+
+Lock, size, placement, structure, design, crossings, bench (16 of 16), equivalence,
+grid, coverage, LVS, parasitics, corners, power, gatesim (24 of 24), macros, DRC, IR,
+mutants, rtl, exceptions, constrained, sdc and goals pass.
+
+The clocks gained most: the split buffers beside their parent (run r22) were not in r24's
+tree, and the port registers now sit within 60 ps of their mean. Hold at FF is down to 2
+input-port endpoints. Setup lost 66 ps against r24; the final stage had left -265.4 ps
+on the flow's own extraction, and the round's 553 hold buffers and 113 slew buffers sit
+on the same layout. Slew got worse: the hold session now runs after the slew session,
+and seven of the 90 pins at SS are inputs of its buffers, on the nets of seven flop
+outputs that are over the limit themselves (``u_vc_alloc.g_target[4].vc_q[0]/QN`` at
+0.507 ns drives ``hold36825``). The hold session does not repair the slew of the nets it
+loads; that is the next change for the electrical class. Not traced further in this run.
