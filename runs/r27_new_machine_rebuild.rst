@@ -240,7 +240,8 @@ tree, and the port registers now sit within 60 ps of their mean. Hold at FF is d
 input-port endpoints. Setup lost 66 ps against r24; the final stage had left -265.4 ps
 on the flow's own extraction, and the round's 553 hold buffers and 113 slew buffers sit
 on the same layout. Slew got worse: the hold session now runs after the slew session,
-and seven of the 90 pins at SS are inputs of its buffers, on the nets of seven flop
-outputs that are over the limit themselves (``u_vc_alloc.g_target[4].vc_q[0]/QN`` at
-0.507 ns drives ``hold36825``). The hold session does not repair the slew of the nets it
+and seven of the 90 pins at SS are inputs of its buffers. Seven are flop outputs over
+the limit, and two of those share their slew with a new hold buffer, so they drive it
+(``u_vc_alloc.g_target[4].vc_q[0]/QN`` and ``hold36825/A`` at 0.507 ns, ``vc_q[1]`` of
+target 3 and ``hold36696/A`` at 0.479 ns). The hold session does not repair the slew of the nets it
 loads; that is the next change for the electrical class. Not traced further in this run.
