@@ -22,59 +22,53 @@ The RTL is frozen at commit 51adf31 (85,668 cells and 10,027 um2 after synthesis
 differs from the first freeze (84f768e) by two changes with their reasons: the wire
 stage after the crossbar, which splits the crossbar-to-output path that r09's sign-off
 showed at -403.6 ps, and the input port's repeated-lookup fix (review row T1), whose
-bench test failed first. The layout figures come from run r16: the same synthesis as
-r14, the stages to global routing from the flow of commits 35e0c78 and d8eef4b, the hold
-repair on global-route wires of commit 62657ed, detailed routing, and the final stage of
-commit 7633079 (run record r16). A whole `signoff run --record` on it passed 25 checks
-and left slack, clocks and electrical open; `runs/signoff.csv` holds its figures.
-**The block is not signed off.** On the ECO round's layout (run r24) setup at the slow
-corner misses by 220 ps on the output ports' credit reads, hold by up to 17 ps at FF on
-11 endpoints, 17 pins break the slew limit and one the capacitance limit, and port
-registers sit up to 97.0 ps from their mean; the clock tree spreads over 156.2 ps
-on the round's extraction. Every miss stands in `signoff/pending` with its figure.
+bench test failed first.
 
-The routed ECO round converged once (run r24, commits 4d0f69a and ba287d9, with the
-hold session before the slew session): on r16's final layout it added 337 hold buffers
-at FF and 146 slew buffers at SS, took every signal wire off and routed the whole block
-again on the kept guides, to 0 router markers in 2 h 10 min. Sign-off's timing and
-routing checks on the round's layout (`--only timing,routing`, not a whole run): hold at
-FF -52.0 to -17.0 ps (101 to 11 endpoints), at TT -35.7 to -10.5 ps, at SS clean; slew
-pins 204 to 17 at SS, 30 to 1 at TT, 16 to 0 at FF; setup -220.1 ps (r16 -218.9). The
-whole sign-off of r24 and `runs/signoff.csv` have not been renewed; the table below gives
-r24's figures where it names r24, r16's elsewhere.
+The layout figures come from run r27, a build of commit 03e7ea3 (RTL 51adf31) from an
+empty build folder by one `make signoff NUM_CORES=12 SIGNOFF_FLAGS="--record -j 12"` on
+the machine that replaced the earlier one: every stage to GDS, the routed ECO round
+included (its route reached 0 markers in 17 iterations, 1 h 38 min, peak 45.6 GB), then
+the whole `signoff run --record`, which passed 25 checks and left slack, clocks and
+electrical open; `runs/signoff.csv` holds its figures. The commits after 03e7ea3 change
+only the ECO revision's steps, the records and the documents. **The block is not signed
+off.** Setup at the slow corner misses by 286 ps on the output ports' credit reads into
+the VC allocator, hold by 6.2 ps at FF on 2 input-port endpoints, 90 pins break the slew
+limit at SS, and port registers sit up to 59.9 ps from their mean, with a spread of
+107.9 ps over the block's registers on the layout's extraction. Every miss stands in
+`signoff/pending` with its figure. The own scripts and the ECO revision of that build
+had not finished when this was written.
 
-The flow at the head differs from r16's before routing in two places: the tree's split
-buffers stand beside the buffer they split (run r22), and the hold repair on
-global-route wires runs in three sessions. The ECO round now runs its slew session first,
-with scan flops sized up, then hold with the changed nets' stale extraction left out,
-failing endpoints first (commits 113e175 to f671b08, from the causes of r24's misses). A
-clean build of the head routed to 0 violations in 20 iterations (run r26: 2 h 17 min on
-12 threads, 42.8 GB) and went through the final stage and the reordered round's repair
-sessions; the machine was replaced while the round's route ran, and the build went with
-it. Run r27 builds the head again from an empty folder on the new machine: every stage
-to global routing repeated r23 exactly, in 1 h 36 min on 12 threads. No figure below
-comes from r26 or r27 yet.
+The earlier layouts: run r16 (commit 7633079) passed 25 checks with the same three open,
+and the routed ECO round first converged on it in run r24 (commits 4d0f69a and ba287d9,
+with the hold session before the slew session): sign-off's timing checks on that layout
+read setup -220.1 ps, hold -17.0 ps at FF on 11 endpoints, 17 slew pins and port
+registers up to 97.0 ps from their mean. The head's flow differs from r16's in the
+tree's split buffers beside their parent (run r22), the three hold sessions on
+global-route wires, and the round's order: slew first, with scan flops sized up, then
+hold with the changed nets' stale extraction left out, failing endpoints first (commits
+113e175 to f671b08). Run r26 built the same head but lost its round's route with the
+machine; r27 repeated r23 and r26 stage by stage, marker for marker.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| router clock, slow corner | 1.0 ns | sign-off: -220.1 ps in func (2,131 endpoints, TNS -192.5 ns); r16: -218.9 ps | r24, r16 |
-| hold, every corner | no violation | sign-off (timing only): SS clean, -10.5 ps at TT (2 endpoints), -17.0 ps at FF (11); r16 had -9.3, -35.7 and -52.0 ps | r24 |
-| routing | no violation | 0 router violations after 22 iterations (2 h 58 min, 12 threads, 43.2 GB); sign-off's routing check passes; the ECO round's route: 0 after 17 iterations (2 h 10 min, 44.5 GB) | r16, r24 |
-| DRC | the kit's deck | clean on the deck's windows (the M6.W.2 markers of r14 are gone) | r16 |
-| LVS, IR drop | clean, 3% per rail | LVS and sign-off's drop check pass; 2.22% VDD, 1.97% VSS for this grid from the top level's bumps (`make grid-drop`) | r16; specification, Power grid |
-| slew and capacitance | Liberty's limits | 17 pins over the slew limit at SS (worst 0.458 ns), 1 at TT, 0 at FF; 1 pin over capacitance (25.0 fF against 23.0); r16 had 204, 30 and 16 slew pins | r24 |
+| router clock, slow corner | 1.0 ns | sign-off: -286.0 ps in func (1,722 endpoints, TNS -188 ns), -24.1 ps at TT (8); r24 -220.1 ps | r27, r24 |
+| hold, every corner | no violation | sign-off: SS and TT clean, -6.2 ps at FF on 2 endpoints; r24 had -10.5 ps at TT and -17.0 ps at FF | r27 |
+| routing | no violation | sign-off's routing check passes; 0 router violations after 20 iterations (1 h 31 min, 12 threads, 42.8 GB), the ECO round's route 0 after 17 (1 h 38 min, 45.6 GB) | r27 |
+| DRC | the kit's deck | passes on the deck's windows | r27 |
+| LVS, IR drop | clean, 3% per rail | LVS and sign-off's drop check pass; 2.22% VDD, 1.97% VSS for this grid from the top level's bumps (`make grid-drop`) | r27; specification, Power grid |
+| slew and capacitance | Liberty's limits | 90 pins over the slew limit at SS (worst 0.525 ns), 31 at TT, 3 at FF; none over capacitance; r24 had 17, 1 and 0 slew pins and 1 capacitance pin | r27 |
 | head-flit latency | 8 cycles or less | 8 cycles | bench `test=workload`, r27 |
 | throughput, every port | 100% | 100% | bench `test=workload`, r27 |
 | coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches, no exclusion | sign-off, r27 (CI rehearsal) |
 | mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | sign-off, r27 (CI rehearsal) |
 | cells | about 50,000 (sign-off ceiling 150,000) | 85,668 after synthesis, 115,382 routed with taps, tree, repair and hold buffers | r16 |
 | outline | 3:2, 46% starting utilization at freeze, die area at most 42,861 um2 | core 250.61 x 167.40 um, die 252.77 x 169.56 um (42,860 um2); 46.8% with the wire stage | r14 (goals pass) |
-| clock insertion, skew | 350 ps, 80 ps | on the ECO round's extraction 272.2 to 428.4 ps, spread 156.2 ps slow (2,530 sinks over 350 ps), 139.3 ps fast (r16: 157.7 and 140.5 ps) | r24, `make clock-tree` |
-| port registers against the mean | 50 ps | sign-off: up to 97.0 ps at SS (44 of 1,977 over), 90.1 ps at TT, 87.4 ps at FF; r16: 101.5, 94.4 and 91.5 ps, the own script 102.6 ps at SS | r24, r16 |
-| clock-pin slew at TT | 60 ps | 76.4 ps on 1 pin (r16: 73.6 ps, the same pin) | r24 |
+| clock insertion, skew | 350 ps, 80 ps | on the layout's extraction 282.4 to 390.3 ps, spread 107.9 ps slow (1,609 sinks over 350 ps); r24: 272.2 to 428.4 ps, spread 156.2 ps | r27, `make clock-tree` |
+| port registers against the mean | 50 ps | sign-off: up to 59.9 ps at SS (8 of 1,977 over), 58.4 ps at TT, 57.4 ps at FF; r24: 97.0, 90.1 and 87.4 ps | r27, r24 |
+| clock-pin slew at TT | 60 ps | 75.9 ps on 3 pins (the worst u_crossbar.out_flit[510], as in r24 and r16) | r27 |
 | SLVT share | 35% of cells at most | 19.9% of 115,382 cells (own script; the figure is not in r16's record) | r16, `make vt-mix` |
 | scan chains | 16, every scan flop | 16 chains, 12,396 flops (longest 820), shift simulation passes | r14, `make scan-shift` |
-| power | (recorded) | 250.3 mW at TT | r16 |
+| power | (recorded) | 250.2 mW at TT | r27 |
 
 ## What is closed and what is open
 
@@ -101,10 +95,13 @@ Closed:
   not the per-layer RC, made global routing read -249 ps where placement read -46 ps.
   The flow now scales the signal wire RC by 1.5 for setup estimates, and on the
   wire-stage netlist placement and global routing then agree within 13%.
-- DRC (run r16): the power grid of the specification's Power grid section is clean
-  under the kit's deck, and the static drop from the top level's bumps passes. Both
-  were judged on r16's final layout, not on the ECO round's layout that the chain now
-  streams.
+- DRC, LVS and the drop (runs r16 and r27): the power grid of the specification's Power
+  grid section is clean under the kit's deck, and the static drop from the top level's
+  bumps passes, on the ECO round's layout that the chain streams (r27).
+- The routed ECO round converges in the chain at the head (run r27): after the slew and
+  hold sessions on the routed extraction it takes every signal wire off and routes the
+  whole block again on the kept guides, to 0 router markers in 17 iterations. The
+  detailed route is a full one, not an incremental one.
 - Hold is repaired on the global route's own wires (`make grthold`), the slow corner's
   port paths included, and the final stage swaps the cells of failing setup paths to
   SLVT on the routed layout without new wires (`make final`, in the chain to GDS).
@@ -127,7 +124,7 @@ Closed:
 
 Open, each with its figure in `signoff/pending` where sign-off or an own script judges it:
 
-- Setup (sign-off: r24 -220.1 ps, r16 -218.9 ps). What misses is the read of each output port's credits by the
+- Setup (sign-off: r27 -286.0 ps at SS and -24.1 ps at TT, r24 -220.1 ps). What misses is the read of each output port's credits by the
   switch allocation and the VC allocator: 24 cells and 699 ps of logic without wires
   (run r20). Three attempts have missed it: the wire stage (r14), timing-driven global
   placement (r20: -217.1 ps at placement against -169.9) and a placement region or net
@@ -146,21 +143,27 @@ Open, each with its figure in `signoff/pending` where sign-off or an own script 
   four register outputs that also feed a neighbour's scan input, so those outputs turned
   fast (up to -17.0 ps); and sign-off read input-port paths up to 17 ps below the flow's
   figure for them. The round now runs the slew session first and repairs hold to 20 ps
-  after it (run r26: +5.9 ps at FF before its route, on 553 buffers); that route was
-  lost with the machine, and run r27 builds it again.
-- Slew and capacitance (r24): 17 pins over the slew limit at SS, 1 at TT, and one pin
+  after it (+5.9 ps at FF before its route, on 553 buffers, r26 and r27). On r27's
+  routed layout sign-off reads SS and TT clean and -6.2 ps at FF on 2 input-port
+  endpoints (`xp_in_vc[0]` into `g_port[0].u_input_port.vc_hit[1]`).
+- Slew and capacitance (r24, then r27): 17 pins over the slew limit at SS, 1 at TT, and one pin
   over capacitance (25.0 fF against 23.0 at SS), left by the ECO round's slew
   session (r16: 204 slew pins). Every slew pin was on a net driven by an `SDFHx1` scan
   flop's output, which `DONT_USE_CELLS` keeps from the resizer, and the capacitance pin
   on an AOI21x1, the largest of its kind. The round now sizes such flops up (r26: 21
   flops, 92 slew pins to 12 before the resizer) and puts a buffer beside a driver over
-  its capacitance limit that has no larger size. r26 had no capacitance pin before the
-  session, so that buffer has not been seen at work, and its routed result was lost
-  with the machine.
-- The routed ECO round in its present order (slew, then hold, then the route) has not
-  yet finished a route: r26's was lost with the machine after five iterations (640
-  markers). The earlier order converged in r24.
-- Clocks: in r16, port registers up to 101.5 ps from their mean at SS (42 over 50 ps),
+  its capacitance limit that has no larger size (not seen at work: r26 and r27 had no
+  capacitance pin before the session). On r27's routed layout no pin is over
+  capacitance, but 90 pins are over the slew limit at SS (31 at TT, 3 at FF). Seven of
+  them are inputs of the hold session's buffers, which now come after the slew session
+  and load their drivers' nets without a slew repair of their own; that is the next
+  change.
+- Clocks: on r27's layout, with the split buffers beside their parent, sign-off reads port
+  registers up to 59.9 ps from their mean at SS (8 of 1,977 over 50 ps), 58.4 at TT and
+  57.4 at FF, and 3 clock pins over 60 ps of slew at TT (75.9 ps); the own clock-tree
+  script reads 282.4 to 390.3 ps at SS, a spread of 107.9 ps. Three attempts are
+  recorded (r13, r18, r22). Before that,
+  in r16, port registers up to 101.5 ps from their mean at SS (42 over 50 ps),
   one clock pin at 73.6 ps of slew at TT, and a spread of 157.7 ps on the routed
   extraction. The tree is built and trimmed on a placement estimate of the clock wires
   that reads long branches at about half their routed delay (run r22: 64.6 ps estimated,
