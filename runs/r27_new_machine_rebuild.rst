@@ -245,3 +245,9 @@ the limit, and two of those share their slew with a new hold buffer, so they dri
 (``u_vc_alloc.g_target[4].vc_q[0]/QN`` and ``hold36825/A`` at 0.507 ns, ``vc_q[1]`` of
 target 3 and ``hold36696/A`` at 0.479 ns). The hold session does not repair the slew of the nets it
 loads; that is the next change for the electrical class. Not traced further in this run.
+
+.. image:: img/r27_eco.png
+   :width: 100%
+
+The layout after the ECO round, filled (``flow/picture.tcl`` with ``PICTURE_STAGE=eco``
+on r27's build).

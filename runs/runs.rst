@@ -254,10 +254,10 @@ and macros. A dash means the run did not reach that stage.
      - +113 slew and +553 hold buffers; 21 scan flops sized up
    * - `r27 clean build of the head on a new machine <r27_new_machine_rebuild.rst>`_
      - 51adf31 (fresh clone of 03e7ea3)
-     - global route (as r23), detailed route running
-     - -131.8 after repair at global route (as r23)
-     - -121.3
-     - +15.0 fast after grthold, -53.2 on the next global route (as r23)
+     - every stage to GDS and the whole sign-off by one ``make signoff`` (25 passed; slack, clocks, electrical open)
+     - -286.0 signed off (1,722 endpoints), -24.1 at TT
+     - -188 signed off
+     - -6.2 FF (2), SS and TT pass
      - 
-     - 
-     - CI rehearsal passed (7 of 7, 13 min 27 s)
+     - 0 router violations after 20 iterations (1 h 31 min), the round's route 0 after 17 (1 h 38 min, 45.6 GB); DRC passes
+     - 90 slew pins at SS; port registers within 59.9 ps

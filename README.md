@@ -9,9 +9,9 @@ failures and rewrites the tables, and stranded packets are drained into a
 re-inject store. The block is implemented flat in ASAP7 at the slow corner (SS,
 0.63 V, 100 C) with 22 SRAM macros.
 
-![routed layout](runs/img/r16_route.png)
+![routed layout](runs/img/r27_eco.png)
 
-The picture is the routed layout of run r16: macro columns at the west and east edges
+The picture is the routed and filled layout of run r27 after the ECO round: macro columns at the west and east edges
 (regfiles outside, route tables inside), macro rows along the north and south edges, the
 re-inject store on the south edge east of the centre, and the crossbar with its centre
 register and the allocators in the free centre.
