@@ -251,3 +251,10 @@ loads; that is the next change for the electrical class. Not traced further in t
 
 The layout after the ECO round, filled (``flow/picture.tcl`` with ``PICTURE_STAGE=eco``
 on r27's build).
+
+The own scripts on the same layout, as ``make signoff`` ran them after sign-off:
+four-state reset passes (45 control outputs known in 307 samples) and refuses its
+register without reset; the Vt mix passes (SLVT 19.9% of 114,974 cells, LVT 19.5%, RVT
+60.6%) and refuses its netlist over the share; the clock-tree script fails as above
+(spread 107.9 ps at SS, ``clk_fabric`` 124.3 to 143.7 ps). The scan shift and floorplan
+checks and the ECO revision were still to run when this record was written.

@@ -61,12 +61,12 @@ machine; r27 repeated r23 and r26 stage by stage, marker for marker.
 | throughput, every port | 100% | 100% | bench `test=workload`, r27 |
 | coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches, no exclusion | sign-off, r27 (CI rehearsal) |
 | mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | sign-off, r27 (CI rehearsal) |
-| cells | about 50,000 (sign-off ceiling 150,000) | 85,668 after synthesis, 115,382 routed with taps, tree, repair and hold buffers | r16 |
+| cells | about 50,000 (sign-off ceiling 150,000) | 85,668 after synthesis, 114,974 routed with tree, repair and hold buffers (taps, fill and macros not counted) | r27 |
 | outline | 3:2, 46% starting utilization at freeze, die area at most 42,861 um2 | core 250.61 x 167.40 um, die 252.77 x 169.56 um (42,860 um2); 46.8% with the wire stage | r14 (goals pass) |
 | clock insertion, skew | 350 ps, 80 ps | on the layout's extraction 282.4 to 390.3 ps, spread 107.9 ps slow (1,609 sinks over 350 ps); r24: 272.2 to 428.4 ps, spread 156.2 ps | r27, `make clock-tree` |
 | port registers against the mean | 50 ps | sign-off: up to 59.9 ps at SS (8 of 1,977 over), 58.4 ps at TT, 57.4 ps at FF; r24: 97.0, 90.1 and 87.4 ps | r27, r24 |
 | clock-pin slew at TT | 60 ps | 75.9 ps on 3 pins (the worst u_crossbar.out_flit[510], as in r24 and r16) | r27 |
-| SLVT share | 35% of cells at most | 19.9% of 115,382 cells (own script; the figure is not in r16's record) | r16, `make vt-mix` |
+| SLVT share | 35% of cells at most | 19.9% of 114,974 cells | r27, `make vt-mix` |
 | scan chains | 16, every scan flop | 16 chains, 12,396 flops (longest 820), shift simulation passes | r14, `make scan-shift` |
 | power | (recorded) | 250.2 mW at TT | r27 |
 
