@@ -10,8 +10,10 @@ leave out. What the pins mean and how the router behaves at them is in the inter
 document (*Coquille-RTR interface*).
 
 The base's figures come from run r16's final layout and from its hand-off. Later runs
-routed the ECO round's layout (r24, r26), on which neither the hand-off nor a whole
-sign-off has been run. Run r16 is not signed off (see What is not signed off), so they can still
+routed the ECO round's layout (r24, r27). A whole sign-off ran on r27's (setup -286.0
+ps at SS, hold -6.2 ps at FF on 2 endpoints, port registers within 59.9 ps of their
+mean, 90 slew pins at SS), but the hand-off has not been run on it, so the figures below
+are still r16's. Run r16 is not signed off (see What is not signed off), so they can still
 change. Figures in bold brackets, such as **[final: power, ECO]**, belong to the ECO
 revision, which has not been built yet. Every figure names the run that made it.
 Figures that rest on the SRAMs' typical-only Liberty or on their abstract views are
