@@ -256,5 +256,7 @@ The own scripts on the same layout, as ``make signoff`` ran them after sign-off:
 four-state reset passes (45 control outputs known in 307 samples) and refuses its
 register without reset; the Vt mix passes (SLVT 19.9% of 114,974 cells, LVT 19.5%, RVT
 60.6%) and refuses its netlist over the share; the clock-tree script fails as above
-(spread 107.9 ps at SS, ``clk_fabric`` 124.3 to 143.7 ps). The scan shift and floorplan
-checks and the ECO revision were still to run when this record was written.
+(spread 107.9 ps at SS, ``clk_fabric`` 124.3 to 143.7 ps). The scan shift simulation
+passes through all 16 chains (12,396 flops, longest 820, 1,704 cycles, at least 884 bits
+checked at every scan output). Its broken case, the floorplan check and the ECO revision
+were still to run when this record was written.

@@ -67,7 +67,7 @@ machine; r27 repeated r23 and r26 stage by stage, marker for marker.
 | port registers against the mean | 50 ps | sign-off: up to 59.9 ps at SS (8 of 1,977 over), 58.4 ps at TT, 57.4 ps at FF; r24: 97.0, 90.1 and 87.4 ps | r27, r24 |
 | clock-pin slew at TT | 60 ps | 75.9 ps on 3 pins (the worst u_crossbar.out_flit[510], as in r24 and r16) | r27 |
 | SLVT share | 35% of cells at most | 19.9% of 114,974 cells | r27, `make vt-mix` |
-| scan chains | 16, every scan flop | 16 chains, 12,396 flops (longest 820), shift simulation passes | r14, `make scan-shift` |
+| scan chains | 16, every scan flop | 16 chains, 12,396 flops (longest 820), shift simulation passes | r27, `make scan-shift` |
 | power | (recorded) | 250.2 mW at TT | r27 |
 
 ## What is closed and what is open
