@@ -50,15 +50,25 @@ for {set q 0} {$q < 7} {incr q} {
     dict set outputs "pointer_next\[$bit\]" [list net $next]
   }
 
-  # contested flag and class of the last grant, on the pointer's clock leaf and scan chain
+  set pointer_flop($q) $neighbour
+}
+
+# Turned gates settle before the new flops exist. A flop starts on its neighbour's place, and
+# legalizing the flops beside the turned gates pushed gates out of place, which were then turned
+# back and read through two patch gates instead of one: on r27's base 28 of 40 gates stayed
+# turned with the flops present and the step added 153 cells, over the limit of 150; settled
+# without them, 34 stay turned and the step adds 144.
+eco_settle_swaps
+
+# contested flag and class of the last grant of each output, on the clock leaf and scan chain of
+# its pointer
+for {set q 0} {$q < 7} {incr q} {
   foreach register {contested escape_last} {
-    set flop [eco_flop "u_switch_alloc.$register\[$q\]\$_SDFF_PP0_" $neighbour 1]
+    set flop [eco_flop "u_switch_alloc.$register\[$q\]\$_SDFF_PP0_" $pointer_flop($q) 1]
     dict set inputs "${register}_n\[$q\]" [eco_pin_net $flop QN]
     dict set outputs "${register}_next\[$q\]" [list pin [$flop findITerm D]]
   }
 }
-
-eco_settle_swaps
 set loaded_inverted [lmap net $loaded_nets {expr {$net ne "" && [eco_turned $net]}}]
 set present [lmap net $loaded_nets {expr {$net ne ""}}]
 

@@ -1,7 +1,9 @@
 // ECO 1's logic between nets of the base layout, drawn in the kit's cells so that its size is
-// known before it runs: 16 gates an output, one more for each grant found in the opposite
-// sense, and one more for each pointer bit whose next state cannot be read inverted (and one
-// for the output). The parameters say which inputs the database script found inverted.
+// known before it runs: 16 gates an output; one more for each pointer bit whose next state
+// cannot be read inverted, and one for the output's escape grant in its waiting sense that such
+// bits read; one more for each grant found in the opposite sense, which for the escape grant is
+// then also its waiting sense. The parameters say which inputs the database script found
+// inverted.
 module eco1_alternate_patch #(
   parameter [6:0]  GRANTED_INVERTED = 7'b0,
   parameter [6:0]  ESCAPE_INVERTED = 7'b0,
@@ -60,8 +62,14 @@ module eco1_alternate_patch #(
 
     // An escape grant holds the pointer: next = escape ? ~reset & pointer : base next state.
     NAND2x1_ASAP7_75t_L u_hold (.A(escape_granted), .B(reset_n), .Y(hold_n));
+    // An escape grant found in the opposite sense is already the waiting sense: no second
+    // inverter after the first (run r27's base found two such outputs).
     if (POINTER_PRESENT[7*q +: 7] & ~LOADED_INVERTED[7*q +: 7]) begin : g_escape_waiting
-      INVx1_ASAP7_75t_L u_invert (.A(escape_granted), .Y(escape_waiting));
+      if (ESCAPE_INVERTED[q]) begin : g_sensed
+        assign escape_waiting = escape_sense[q];
+      end else begin : g_inverted
+        INVx1_ASAP7_75t_L u_invert (.A(escape_granted), .Y(escape_waiting));
+      end
     end
     for (genvar p = 0; p < 7; p++) begin : g_pointer
       if (!POINTER_PRESENT[7*q + p]) begin : g_absent
