@@ -206,16 +206,19 @@ database ECOs on r16's routed layout, placed only*).
 Open items
 ----------
 
-* The scripts have run on r16's routed layout up to placement (run e03). The revision's
-  route, fill, GDS and timing have not been run. Its route is the one that the base's
-  own ECO round converged with (*R24 ECO round routed again on the kept guides*: 0
-  router markers after 17 iterations, 2 h 10 min on 12 threads), a full detailed route
-  of the block on the kept guides rather than an incremental one.
+* The scripts have run on r16's routed layout up to placement (run e03) and on r27's
+  routed layout into the revision's route, which was lost with the machine (*E05 database
+  ECOs on r27's routed layout, route lost*: ECO 1 first added 153 cells, over the limit,
+  and after commit 5a31f38 144). The revision's route, fill, GDS and timing have not been
+  seen to finish. Its route is the one that the base's own ECO round converged with (*R24
+  ECO round routed again on the kept guides*: 0 router markers after 17 iterations, 2 h
+  10 min on 12 threads), a full detailed route of the block on the kept guides rather
+  than an incremental one.
 * On r16 one of ECO 1's turned gates was a hold buffer (``hold35200``, BUFx2 to INVx1),
   whose hold delay on a pointer's next state was lost (run e03). The steps now leave the
   base's hold buffers as they are and read such a net through a patch inverter, which
   costs a cell; this has not been run. Hold of the revision is not yet timed.
-* ECO 1 comes within 2 cells of the limit on r16. Each grant that the base does not carry in
+* ECO 1 comes within 2 cells of the limit on r16 and within 6 on r27. Each grant that the base does not carry in
   the sense the patch needs, and each pointer gate that cannot be turned in place, costs
   one more cell.
 * The patched RTL has been run through the bench only. Gate-level simulation, sign-off's

@@ -180,15 +180,14 @@ Open, each with its figure in `signoff/pending` where sign-off or an own script 
   congested (9 of 10 gcells). Pin channels past the macros' ends cleared it on a
   placement alone (run r19), not once the tree and hold buffers were legalized into the
   soft channel (run r18), and were taken back.
-- The ECO revision is placed on r16's routed layout but not routed (run e03): ECO 1
-  adds 148 cells against the limit of 150, and neither step moves a cell. Its steps now
-  give their changed nets guides by an incremental global route, and the revision is
-  routed once after the last step as the base's ECO round is (commit 4d0f69a); that has
-  not been run. In e03 one of ECO 1's turned gates was a hold buffer of r16 (BUFx2 to
-  INVx1), whose delay was lost; the steps now leave hold buffers as they are and read
-  such a net through a patch inverter (commit b4c1fa4, not yet run), so ECO 1's count
-  of 148 cells may change. Hold is not yet timed on the revision. The ECO figures in
-  the integration notes are still placeholders.
+- The ECO revision has not been routed, timed or signed off on any base. On r16's routed
+  layout both steps ran to placement (run e03: ECO 1 148 cells, ECO 2 82, none moved). On
+  r27's layout ECO 1 first added 153 cells, over the limit of 150, and its count refused
+  it; commit 5a31f38 settles the turned gates before the new flops are placed and reads an
+  escape grant found inverted without a second inverter, and the step then added 144
+  cells, moved none and passed its check. The revision's route that followed was lost
+  with the machine (run e05). Hold of the revision is not yet timed, and the ECO figures
+  in the integration notes are still placeholders.
 - Cells: 85,668 after synthesis against the specification's estimate of about 50,000.
 - The first ECO patch keeps two flops per output and can delay the first escape grant
   by up to two regular grants (see *Coquille-RTR ECO revisions*).
