@@ -217,7 +217,8 @@ Open items
 * On r16 one of ECO 1's turned gates was a hold buffer (``hold35200``, BUFx2 to INVx1),
   whose hold delay on a pointer's next state was lost (run e03). The steps now leave the
   base's hold buffers as they are and read such a net through a patch inverter, which
-  costs a cell; this has not been run. Hold of the revision is not yet timed.
+  costs a cell; the step ran so on r27 (run e05), whose lost logs were not read for such
+  a buffer. Hold of the revision is not yet timed.
 * ECO 1 comes within 2 cells of the limit on r16 and within 6 on r27. Each grant that the base does not carry in
   the sense the patch needs, and each pointer gate that cannot be turned in place, costs
   one more cell.
