@@ -21,7 +21,7 @@ help:
 	@echo "make grthold              hold repair on the global route's wires (slow, both corners' registers, fast)"
 	@echo "make route                detailed routing and fill"
 	@echo "make final                threshold-voltage swap on the failing setup paths of the routed layout"
-	@echo "make eco                  ECO round on the routed layout: hold at FF, slew at SS, the block routed again on kept guides, fill (in the chain to GDS)"
+	@echo "make eco                  ECO round on the routed layout: slew at SS, hold at FF, slew at SS of the nets the hold session changed (on their global route), the block routed again on kept guides, fill (in the chain to GDS)"
 	@echo "make eco-splice-bad       the ECO splice's shorts check on a broken case, which it must refuse"
 	@echo "make timing-route, timing-eco   SS, TT and FF with sign-off's budgets, one corner a session"
 	@echo "make finish               GDS, streamed from the ECO round's DEF"

@@ -8,8 +8,8 @@ if {$eco_route_mode eq "reroute"} {
   load_stage eco_route 0
   set block [ord::get_db_block]
 } elseif {$eco_route_mode eq "passes"} {
-  # The unrouted layout, the slew session's DEF unless an ECO step names its own
-  set eco_route_input [expr {[info exists ::env(ECO_ROUTE_INPUT)] ? $::env(ECO_ROUTE_INPUT) : "eco_repair.def"}]
+  # The unrouted layout, the last repair session's DEF unless an ECO step names its own
+  set eco_route_input [expr {[info exists ::env(ECO_ROUTE_INPUT)] ? $::env(ECO_ROUTE_INPUT) : "eco_reslew.def"}]
 
   source [file join [file dirname [info script]] def_nets.tcl]
 

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] repair.tcl]
+source [file join [file dirname [info script]] eco_nets.tcl]
 
 proc hold_violations {} {
   return [sta::endpoint_violation_count min]
@@ -24,48 +25,12 @@ load_stage eco_slew 0
 read_fast_libraries
 set_parasitics hold
 
-# The route stage's extraction, without the nets that the slew session changed. Extracting
-# again here would re-encode the wires and drop the router's patches (on r14's layout 210,025
-# patches became 2,096). The changed nets' wires are gone, and a net that lost its far loads to
-# a new buffer would keep the whole old net's capacitance in the extraction, which makes its
-# driver look slow and hides the hold misses that the buffer caused. Those nets and the new ones
-# are timed without wires, which makes their paths faster than they will be: the repair errs on
-# the safe side.
-proc spef_without {source target nets} {
-  set in [open $source r]
-  set out [open $target w]
-  set skip 0
-  set section header
-  set dropped 0
-  while {[gets $in line] >= 0} {
-    if {$section eq "header" && $line eq "*NAME_MAP"} {
-      set section names
-    } elseif {$section eq "names" && [regexp {^\*(\d+) (\S+)$} $line -> index name]} {
-      if {[dict exists $nets [string map {\\ {}} $name]]} {
-        set stale($index) 1
-      }
-    } elseif {[string match {\*D_NET *} $line]} {
-      set section nets
-      set skip [info exists stale([string range [lindex [split $line] 1] 1 end])]
-      incr dropped $skip
-    }
-    if {!$skip} {
-      puts $out $line
-    } elseif {$line eq "*END"} {
-      set skip 0
-    }
-  }
-  close $in
-  close $out
-  return $dropped
-}
-set open_nets {}
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-  if {[$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
-    dict set open_nets [$net getName] 1
-  }
-}
+# The route stage's extraction, without the nets that the slew session changed (spef_without).
+# The changed nets' wires are gone, and a net that lost its far loads to a new buffer would keep
+# the whole old net's capacitance in the extraction, which makes its driver look slow and hides
+# the hold misses that the buffer caused. Those nets and the new ones are timed without wires,
+# which makes their paths faster than they will be: the repair errs on the safe side.
+set open_nets [open_nets]
 set spef [file join $flow_dir eco_repair_input.spef]
 set dropped [spef_without [file join $flow_dir route.spef] $spef $open_nets]
 puts "ECO: [dict size $open_nets] nets without wires after the slew session, $dropped of them\
@@ -79,25 +44,8 @@ read_constraints_for_repair fast
 report_fast eco_before
 
 # Connectivity and placement before the round
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
 set block [ord::get_db_block]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set pins_before([$net getName]) [net_pins $net]
-}
-foreach inst [$block getInsts] {
-  set cell_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+record_layout
 
 # Incremental session
 remove_fillers
@@ -142,67 +90,18 @@ set added [expr {[llength [$block getInsts]] - $cells_before}]
 set kinds {}
 set prefixes {}
 foreach inst [$block getInsts] {
-  if {![info exists cell_before([$inst getName])]} {
+  if {![info exists ::cell_before([$inst getName])]} {
     dict incr kinds [[$inst getMaster] getName]
     dict incr prefixes [regsub {[0-9_]+$} [$inst getName] {}]
   }
 }
 puts "ECO: $added new cells: $kinds; by name: $prefixes"
 
-# Legalize with the untouched cells locked, so that only new and resized cells move
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists cell_before($name)] && [lindex $cell_before($name) 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Nets that lose their wires: those whose pins changed and those on a new, resized or moved cell
-set moved {}
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![info exists cell_before($name)]} {
-    lappend moved $inst
-  } elseif {$cell_before($name) ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    lappend moved $inst
-    incr resized
-  }
-}
-set changed {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
-    dict set changed $name $net
-  }
-}
-foreach inst $moved {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set changed [$net getName] $net
-    }
-  }
-}
-
-set wires 0
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr wires
-  }
-}
-puts "ECO: $added cells added, $resized changed or moved; [dict size $changed] nets to route again,\
+# Legalize with the untouched cells locked, so that only new and resized cells move, and take
+# the wires off the nets whose pins changed and those on a new, resized or moved cell
+legalize_changed
+lassign [unwire_changed] resized changed wires
+puts "ECO: $added cells added, $resized changed or moved; $changed nets to route again,\
   $wires wires removed; [hold_violations] hold endpoints still fail before routing"
 if {$added > $cap} {
   error "the round added $added cells, over the cap of $cap (ECO_HOLD_CELLS)"

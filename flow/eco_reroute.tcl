@@ -10,7 +10,7 @@ source [file join [file dirname [info script]] common.tcl]
 # A database ECO step names its own placed database instead (ECO_ROUTE_INPUT, a stage in
 # FLOW_DIR).
 set input [expr {[info exists ::env(ECO_ROUTE_INPUT)] && $::env(ECO_ROUTE_INPUT) ne "" ?
-  $::env(ECO_ROUTE_INPUT) : "eco_repair"}]
+  $::env(ECO_ROUTE_INPUT) : "eco_reslew"}]
 load_stage $input 0
 set block [ord::get_db_block]
 

@@ -6,13 +6,13 @@ source [file join [file dirname [info script]] common.tcl]
 # made special, with their wires copied as special shapes, and the router takes them as fixed
 # obstacles. Nets farther away lose their wires in this session alone, since flow/eco.tcl
 # takes every net but the routed ones from the repair stage's DEF. The session starts from
-# the slew session's DEF, because signoff's notes on closing (ECOs) report a crash from an .odb.
+# the last repair session's DEF, because signoff's notes on closing (ECOs) report a crash from an .odb.
 # A database ECO step names its own placed DEF instead (ECO_ROUTE_INPUT, in FLOW_DIR).
 # The route runs in passes, each a session of its own (ECO_ROUTE_PASS), since the router
 # stopped with DRT-0218 on a second route in one session (r21). A pass after the first starts
 # from the layout that the one before it left, with the nets named in its markers unrouted.
 source [file join [file dirname [info script]] def_nets.tcl]
-set eco_route_input [expr {[info exists ::env(ECO_ROUTE_INPUT)] ? $::env(ECO_ROUTE_INPUT) : "eco_repair.def"}]
+set eco_route_input [expr {[info exists ::env(ECO_ROUTE_INPUT)] ? $::env(ECO_ROUTE_INPUT) : "eco_reslew.def"}]
 set pass $::env(ECO_ROUTE_PASS)
 set pass_input [expr {$pass == 1 ? $eco_route_input : "eco_route_in$pass.def"}]
 read_lef $::env(TECH_LEF)

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] eco_nets.tcl]
 
 # Slew and capacitance repair of the routed ECO round, its first session. Sign-off judges slew at
 # every corner, and the slow corner has the most misses (r16: 204 pins at SS, 30 at TT, 16 at FF,
@@ -32,29 +33,12 @@ proc slew_report {stage} {
 }
 set before [slew_report eco_slew_before]
 
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
 # The route stage's fill comes out, so that new and resized cells find room; the ECO stage fills
 # again after routing.
 remove_fillers
 
 set block [ord::get_db_block]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set pins_before([$net getName]) [net_pins $net]
-}
-foreach inst [$block getInsts] {
-  set cell_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+record_layout
 set cells_before [llength [$block getInsts]]
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -136,66 +120,13 @@ set cap $::env(ECO_MAX_CELLS)
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 set added [expr {[llength [$block getInsts]] - $cells_before}]
 
-set kinds {}
-foreach inst [$block getInsts] {
-  if {![info exists cell_before([$inst getName])]} {
-    dict incr kinds [[$inst getMaster] getName]
-  }
-}
+set kinds [new_cells]
 puts "ECO slew: $added new cells: $kinds"
 
 # Legalize with the untouched cells locked
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists cell_before($name)] && [lindex $cell_before($name) 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-set moved {}
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![info exists cell_before($name)]} {
-    lappend moved $inst
-  } elseif {$cell_before($name) ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    lappend moved $inst
-    incr resized
-  }
-}
-set changed {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
-    dict set changed $name $net
-  }
-}
-foreach inst $moved {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set changed [$net getName] $net
-    }
-  }
-}
-set wires 0
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr wires
-  }
-}
-puts "ECO slew: $added cells added, $resized changed or moved; [dict size $changed] nets to route again,\
+legalize_changed
+lassign [unwire_changed] resized changed wires
+puts "ECO slew: $added cells added, $resized changed or moved; $changed nets to route again,\
   $wires wires removed"
 if {$added > $cap} {
   error "the slew round added $added cells, over the cap of $cap (ECO_MAX_CELLS)"

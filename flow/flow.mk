@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-FLOW_STAGES = floorplan macros pins power scan global place tree cts hold grt route final eco_slew eco_repair eco
+FLOW_STAGES = floorplan macros pins power scan global place tree cts hold grt route final eco_slew eco_repair eco_reslew eco
 
 # The layout that sign-off reads, the hand-off writes and the GDS is streamed from: the routed ECO
 # round's, with its extraction
@@ -44,8 +44,9 @@ grt_inputs = $(FLOW_COMMON) flow/common.tcl flow/repair.tcl flow/grt.tcl $(wildc
 grthold_inputs = $(FLOW_COMMON) flow/common.tcl flow/repair.tcl flow/grthold.tcl $(wildcard constraints/*.sdc)
 route_inputs = $(FLOW_COMMON) flow/common.tcl flow/route.tcl $(wildcard constraints/*.sdc)
 final_inputs = $(FLOW_COMMON) flow/common.tcl flow/repair.tcl flow/final.tcl $(wildcard constraints/*.sdc)
-eco_repair_inputs = $(FLOW_COMMON) flow/common.tcl flow/repair.tcl flow/eco_repair.tcl $(wildcard constraints/*.sdc)
-eco_slew_inputs = $(FLOW_COMMON) flow/common.tcl flow/eco_slew.tcl $(wildcard constraints/*.sdc)
+eco_repair_inputs = $(FLOW_COMMON) flow/common.tcl flow/repair.tcl flow/eco_nets.tcl flow/eco_repair.tcl $(wildcard constraints/*.sdc)
+eco_slew_inputs = $(FLOW_COMMON) flow/common.tcl flow/eco_nets.tcl flow/eco_slew.tcl $(wildcard constraints/*.sdc)
+eco_reslew_inputs = $(FLOW_COMMON) flow/common.tcl flow/eco_nets.tcl flow/eco_reslew.tcl $(wildcard constraints/*.sdc)
 eco_route_inputs = $(FLOW_COMMON) flow/common.tcl flow/eco_route.tcl flow/eco_reroute.tcl flow/def_nets.tcl
 eco_inputs = $(FLOW_COMMON) flow/common.tcl flow/eco.tcl flow/def_nets.tcl
 
@@ -63,6 +64,12 @@ eco_repair_settings = $(ECO_HOLD_MARGIN) $(ECO_HOLD_CELLS)
 export ECO_SLEW_MARGIN ?= 10
 export ECO_MAX_CELLS ?= 600
 eco_slew_settings = $(ECO_SLEW_MARGIN) $(ECO_MAX_CELLS)
+# Slew session after the hold session (flow/eco_reslew.tcl): the libraries' slew limit in ps, which
+# sign-off reads, and the margin in percent that covers its global-route estimate (run r27: 0.92
+# to 1.18 times the slew after the route)
+export ECO_SLEW_LIMIT ?= 320
+export ECO_RESLEW_MARGIN ?= 20
+eco_reslew_settings = $(ECO_SLEW_LIMIT) $(ECO_RESLEW_MARGIN) $(ECO_MAX_CELLS) $(ECO_HOLD_MARGIN)
 
 # ECO route. ECO_ROUTE_MODE = reroute (flow/eco_reroute.tcl) takes every signal wire off and
 # routes the whole block again on the kept guides. ECO_ROUTE_MODE = passes (flow/eco_route.tcl)
@@ -110,7 +117,8 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/grthold.odb
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/route.odb
 $(FLOW_DIR)/eco_slew.odb: $(FLOW_DIR)/final.odb
 $(FLOW_DIR)/eco_repair.odb: $(FLOW_DIR)/eco_slew.odb
-$(FLOW_DIR)/eco_route.odb: $(FLOW_DIR)/eco_repair.odb
+$(FLOW_DIR)/eco_reslew.odb: $(FLOW_DIR)/eco_repair.odb
+$(FLOW_DIR)/eco_route.odb: $(FLOW_DIR)/eco_reslew.odb
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco_route.odb
 
 $(foreach stage,$(FLOW_STAGES),$(FLOW_DIR)/$(stage).odb): $(FLOW_DIR)/%.odb: $(FLOW_DIR)/hash/%
@@ -128,7 +136,7 @@ $(FLOW_DIR)/grthold.odb: $(FLOW_DIR)/hash/grthold
 	$(foreach session,slow both fast,$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grthold.tcl \
 	  RUN_LOG_NAME_STEM=grthold_$(session) HOLD_SESSION=$(session) &&) true
 
-.PHONY: synth floorplan macros pins power scan global place tree cts hold grt grthold route final eco_repair eco_slew eco_route eco eco-splice-bad ci-flow finish picture check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan macros pins power scan global place tree cts hold grt grthold route final eco_repair eco_slew eco_reslew eco_route eco eco-splice-bad ci-flow finish picture check-floorplan check-floorplan-bad FORCE
 synth: $(FLOW_DIR)/synth.v
 $(FLOW_STAGES) grthold eco_route: %: $(FLOW_DIR)/%.odb
 
@@ -186,7 +194,7 @@ SPLICE_BASE ?= $(FLOW_DIR)/route.def
 SPLICE_BAD = $(FLOW_DIR)/splice_bad
 eco-splice-bad:
 	mkdir -p $(SPLICE_BAD)
-	ln -sf $(abspath $(SPLICE_BASE)) $(SPLICE_BAD)/eco_repair.def
+	ln -sf $(abspath $(SPLICE_BASE)) $(SPLICE_BAD)/eco_reslew.def
 	tclsh tests/cases/bad_splice.tcl $(SPLICE_BASE) $(SPLICE_BAD)/eco_route.def
 	@if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco_splice_bad FLOW_DIR=$(SPLICE_BAD) ECO_ROUTE_MODE=passes \
 	  > $(SPLICE_BAD)/eco.log 2>&1; then echo "the ECO splice passed a net with another's wires" >&2; exit 1; \
