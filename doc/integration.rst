@@ -10,10 +10,10 @@ leave out. What the pins mean and how the router behaves at them is in the inter
 document (*Coquille-RTR interface*).
 
 The base's figures come from run r16's final layout and from its hand-off. Later runs
-routed the ECO round's layout (r24, r27). A whole sign-off ran on r27's (setup -286.0
-ps at SS, hold -6.2 ps at FF on 2 endpoints, port registers within 59.9 ps of their
-mean, 90 slew pins at SS), but the hand-off has not been run on it, so the figures below
-are still r16's. Run r16 is not signed off (see What is not signed off), so they can still
+routed the ECO round's layout (r24, r27, r28). A whole sign-off ran on r28's (setup
+-273.8 ps at SS, hold -7.0 ps at FF on 4 endpoints, port registers within 58.5 ps of
+their mean, 8 slew pins at SS), and ``make handoff`` ran on it in full, but its figures
+have not been read into this document yet, so the figures below are still r16's. Run r16 is not signed off (see What is not signed off), so they can still
 change. Figures in bold brackets, such as **[final: power, ECO]**, belong to the ECO
 revision, which has not been built yet. Every figure names the run that made it.
 Figures that rest on the SRAMs' typical-only Liberty or on their abstract views are
@@ -86,9 +86,8 @@ corner, still gives the load of their clock pins on the tree.
 Each view of run r16 holds 3,066 arcs: 1,009 clock-to-output arcs, 1,028 setup and
 1,025 hold checks, and the earliest and latest clock tree path of each clock. Besides
 ``scan_en`` and ``scan_mode``, two pins have no arc. ``loc_out_credit[2]`` is tied
-low in the netlist and ``ahb_htrans[0]`` is read by nothing. We timed every output
-of r16 with the SPEF and without derates, and compared the late arrival with the
-views at a 4 fF load. The views lie within -0.6 to +12.0 ps of the timer at SS and
+low in the netlist and ``ahb_htrans[0]`` is read by nothing. Every output of r16 was timed with the SPEF and without derates, and its late arrival
+compared with the views at a 4 fF load. The views lie within -0.6 to +12.0 ps of the timer at SS and
 within -0.3 to +5.6 ps at FF.
 
 Note that a clock-to-output arc holds the late arrival only. At FF the timer's early

@@ -261,3 +261,12 @@ and macros. A dash means the run did not reach that stage.
      - 
      - 0 router violations after 20 iterations (1 h 31 min), the round's route 0 after 17 (1 h 38 min, 45.6 GB); DRC passes
      - 90 slew pins at SS; port registers within 59.9 ps
+   * - `r28 clean build with a slew session after the hold session <r28_reslew_session.rst>`_
+     - 51adf31 (fresh clone, flow of ff3797f)
+     - every stage to GDS, the whole sign-off (25 passed; slack, clocks, electrical open), own scripts and the hand-off
+     - -273.8 signed off (1,690 endpoints), -12.3 at TT
+     - -182.8 signed off
+     - -7.0 FF (4), SS and TT pass
+     - 
+     - 0 router violations after 20 iterations (1 h 29 min), the round's route 0 after 15 (1 h 31 min, 46.4 GB); DRC passes
+     - 8 slew pins at SS (r27: 90); port registers within 58.5 ps

@@ -9,9 +9,9 @@ failures and rewrites the tables, and stranded packets are drained into a
 re-inject store. The block is implemented flat in ASAP7 at the slow corner (SS,
 0.63 V, 100 C) with 22 SRAM macros.
 
-![routed layout](runs/img/r27_eco.png)
+![routed layout](runs/img/r28_eco.png)
 
-The picture is the routed and filled layout of run r27 after the ECO round: macro columns at the west and east edges
+The picture is the routed and filled layout of run r28 after the ECO round: macro columns at the west and east edges
 (regfiles outside, route tables inside), macro rows along the north and south edges, the
 re-inject store on the south edge east of the centre, and the crossbar with its centre
 register and the allocators in the free centre.
@@ -24,19 +24,21 @@ stage after the crossbar, which splits the crossbar-to-output path that r09's si
 showed at -403.6 ps, and the input port's repeated-lookup fix (review row T1), whose
 bench test failed first.
 
-The layout figures come from run r27, a build of commit 03e7ea3 (RTL 51adf31) from an
-empty build folder by one `make signoff NUM_CORES=12 SIGNOFF_FLAGS="--record -j 12"` on
-the machine that replaced the earlier one: every stage to GDS, the routed ECO round
-included (its route reached 0 markers in 17 iterations, 1 h 38 min, peak 45.6 GB), then
-the whole `signoff run --record`, which passed 25 checks and left slack, clocks and
-electrical open; `runs/signoff.csv` holds its figures. The commits after 03e7ea3 change
-only the ECO revision's steps, the records and the documents. **The block is not signed
-off.** Setup at the slow corner misses by 286 ps on the output ports' credit reads into
-the VC allocator, hold by 6.2 ps at FF on 2 input-port endpoints, 90 pins break the slew
-limit at SS, and port registers sit up to 59.9 ps from their mean, with a spread of
-107.9 ps over the block's registers on the layout's extraction. Every miss stands in
-`signoff/pending` with its figure. The own scripts and the ECO revision of that build
-had not finished when this was written.
+The layout figures come from run r28, a build of the flow of commit ff3797f (RTL 51adf31)
+from an empty build folder on a replaced machine, on 12 threads: every stage to GDS with
+the routed ECO round, which now has a slew session after its hold session (its route
+reached 0 markers in 15 iterations, 1 h 31 min, peak 46.4 GB), then the whole
+`signoff run --record` (25 checks passed; slack, clocks and electrical open; its figures
+are in `runs/signoff.csv`), `make own-signoff` (9 of 10 pass, the clock-tree script
+fails) and `make handoff`. The build began at commit 5a31f38 with `make final` and went
+on at ff3797f; the commits between change only the ECO round's scripts and settings, so
+every earlier stage kept its content hash. The commits after ff3797f change only the
+records and the documents. **The block is not signed off.** Setup at the slow corner
+misses by 273.8 ps on the output ports' credit reads into the VC allocator, hold by 7.0 ps
+at FF on 4 input-port endpoints, 8 pins break the slew limit at SS (90 in r27), and port
+registers sit up to 58.5 ps from their mean, with a spread of 106.1 ps over the block's
+registers on the layout's extraction. Every miss stands in `signoff/pending` with its
+figure. The ECO revision has not been built on r28.
 
 The earlier layouts: run r16 (commit 7633079) passed 25 checks with the same three open,
 and the routed ECO round first converged on it in run r24 (commits 4d0f69a and ba287d9,
@@ -51,24 +53,24 @@ machine; r27 repeated r23 and r26 stage by stage, marker for marker.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| router clock, slow corner | 1.0 ns | sign-off: -286.0 ps in func (1,722 endpoints, TNS -188 ns), -24.1 ps at TT (8); r24 -220.1 ps | r27, r24 |
-| hold, every corner | no violation | sign-off: SS and TT clean, -6.2 ps at FF on 2 endpoints; r24 had -10.5 ps at TT and -17.0 ps at FF | r27 |
-| routing | no violation | sign-off's routing check passes; 0 router violations after 20 iterations (1 h 31 min, 12 threads, 42.8 GB), the ECO round's route 0 after 17 (1 h 38 min, 45.6 GB) | r27 |
-| DRC | the kit's deck | passes on the deck's windows | r27 |
-| LVS, IR drop | clean, 3% per rail | LVS and sign-off's drop check pass; 2.22% VDD, 1.97% VSS for this grid from the top level's bumps (`make grid-drop`) | r27; specification, Power grid |
-| slew and capacitance | Liberty's limits | 90 pins over the slew limit at SS (worst 0.525 ns), 31 at TT, 3 at FF; none over capacitance; r24 had 17, 1 and 0 slew pins and 1 capacitance pin | r27 |
+| router clock, slow corner | 1.0 ns | sign-off: -273.8 ps in func (1,690 endpoints, TNS -182.8 ns), -12.3 ps at TT (4); r27 -286.0 ps, r24 -220.1 ps | r28, r24 |
+| hold, every corner | no violation | sign-off: SS and TT clean, -7.0 ps at FF on 4 endpoints; r27 -6.2 ps on 2; r24 had -10.5 ps at TT and -17.0 ps at FF | r28 |
+| routing | no violation | sign-off's routing check passes; 0 router violations after 20 iterations (1 h 29 min, 12 threads, 43.2 GB), the ECO round's route 0 after 15 (1 h 31 min, 46.4 GB) | r28 |
+| DRC | the kit's deck | passes on the deck's windows | r28 |
+| LVS, IR drop | clean, 3% per rail | LVS and sign-off's drop check pass (r28); 2.22% VDD, 1.97% VSS for this grid from the top level's bumps (`make grid-drop`) | r28, r27; specification, Power grid |
+| slew and capacitance | Liberty's limits | 8 pins over the slew limit at SS (worst 0.381 ns), 3 at TT, 2 at FF; none over capacitance; r27 had 90, 31 and 3 | r28 |
 | head-flit latency | 8 cycles or less | 8 cycles | bench `test=workload`, r27 |
 | throughput, every port | 100% | 100% | bench `test=workload`, r27 |
 | coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches, no exclusion | sign-off, r27 (CI rehearsal) |
 | mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | sign-off, r27 (CI rehearsal) |
-| cells | about 50,000 (sign-off ceiling 150,000) | 85,668 after synthesis, 114,974 routed with tree, repair and hold buffers (taps, fill and macros not counted) | r27 |
+| cells | about 50,000 (sign-off ceiling 150,000) | 85,668 after synthesis, 114,979 routed with tree, repair and hold buffers (taps, fill and macros not counted) | r28 |
 | outline | 3:2, 46% starting utilization at freeze, die area at most 42,861 um2 | core 250.61 x 167.40 um, die 252.77 x 169.56 um (42,860 um2); 46.8% with the wire stage | r14 (goals pass) |
-| clock insertion, skew | 350 ps, 80 ps | on the layout's extraction 282.4 to 390.3 ps, spread 107.9 ps slow (1,609 sinks over 350 ps); r24: 272.2 to 428.4 ps, spread 156.2 ps | r27, `make clock-tree` |
-| port registers against the mean | 50 ps | sign-off: up to 59.9 ps at SS (8 of 1,977 over), 58.4 ps at TT, 57.4 ps at FF; r24: 97.0, 90.1 and 87.4 ps | r27, r24 |
-| clock-pin slew at TT | 60 ps | 75.9 ps on 3 pins (the worst u_crossbar.out_flit[510], as in r24 and r16) | r27 |
-| SLVT share | 35% of cells at most | 19.9% of 114,974 cells | r27, `make vt-mix` |
-| scan chains | 16, every scan flop | 16 chains, 12,396 flops (longest 820), shift simulation passes | r27, `make scan-shift` |
-| power | (recorded) | 250.2 mW at TT | r27 |
+| clock insertion, skew | 350 ps, 80 ps | on the layout's extraction 282.5 to 388.6 ps, spread 106.1 ps slow; r27: 282.4 to 390.3 ps, spread 107.9 ps | r28, `make clock-tree` |
+| port registers against the mean | 50 ps | sign-off: up to 58.5 ps at SS (8 of 1,977 over), 57.0 ps at TT, 56.0 ps at FF; r24: 97.0, 90.1 and 87.4 ps | r28, r24 |
+| clock-pin slew at TT | 60 ps | 75.9 ps on 3 pins (the worst u_crossbar.out_flit[510], as in r27, r24 and r16) | r28 |
+| SLVT share | 35% of cells at most | 19.9% of 114,979 cells | r28, `make vt-mix` |
+| scan chains | 16, every scan flop | 16 chains, 12,396 flops (longest 820), shift simulation passes | r28, `make scan-shift` |
+| power | (recorded) | 250.2 mW at TT | r28 |
 
 ## What is closed and what is open
 
@@ -145,7 +147,8 @@ Open, each with its figure in `signoff/pending` where sign-off or an own script 
   figure for them. The round now runs the slew session first and repairs hold to 20 ps
   after it (+5.9 ps at FF before its route, on 553 buffers, r26 and r27). On r27's
   routed layout sign-off reads SS and TT clean and -6.2 ps at FF on 2 input-port
-  endpoints (`xp_in_vc[0]` into `g_port[0].u_input_port.vc_hit[1]`).
+  endpoints (`xp_in_vc[0]` into `g_port[0].u_input_port.vc_hit[1]`); on r28's, -7.0 ps
+  on 4 such endpoints, not yet traced.
 - Slew and capacitance (r24, then r27): 17 pins over the slew limit at SS, 1 at TT, and one pin
   over capacitance (25.0 fF against 23.0 at SS), left by the ECO round's slew
   session (r16: 204 slew pins). Every slew pin was on a net driven by an `SDFHx1` scan
@@ -156,8 +159,12 @@ Open, each with its figure in `signoff/pending` where sign-off or an own script 
   capacitance pin before the session). On r27's routed layout no pin is over
   capacitance, but 90 pins are over the slew limit at SS (31 at TT, 3 at FF). Seven of
   them are inputs of the hold session's buffers, which now come after the slew session
-  and load their drivers' nets without a slew repair of their own; that is the next
-  change.
+  and load their drivers' nets without a slew repair of their own. The round now has a
+  third session after the hold session (`flow/eco_reslew.tcl`, commit ff3797f), which
+  times the changed nets on their global route and sizes their drivers up, or buffers
+  them where a size would break hold. On r28's layout sign-off reads 8 pins over the
+  limit at SS (3 at TT, 2 at FF); the worst is on the far net of one of that session's
+  own buffers (a BUFx4f of RVT with 9 loads), the rest not yet traced (run r28).
 - Clocks: on r27's layout, with the split buffers beside their parent, sign-off reads port
   registers up to 59.9 ps from their mean at SS (8 of 1,977 over 50 ps), 58.4 at TT and
   57.4 at FF, and 3 clock pins over 60 ps of slew at TT (75.9 ps); the own clock-tree
@@ -206,7 +213,7 @@ installs the rest.
 | `make bench` | `signoff run signoff/coquille_rtr.toml --only lock,design,bench` |
 | `make model` | the Murphi models (about two minutes) |
 | `make synth` ... `make route`, `make final`, `make eco`, `make finish` | the flow stage by stage in `build/flow` (tree, cts, hold, grt, grthold, route, final and the ECO round after placement), then the GDS from the ECO round's layout |
-| `make eco` | the routed ECO round: slew at SS (scan flops sized up, then the resizer), hold at FF, the whole block routed again on the kept guides, fill (in the chain to GDS) |
+| `make eco` | the routed ECO round: slew at SS (scan flops sized up, then the resizer), hold at FF, slew at SS of the nets that the hold session changed (on their global route), the whole block routed again on the kept guides, fill (in the chain to GDS) |
 | `make eco-patches` | each ECO patch's bench and trial synthesis against the base netlist |
 | `make signoff` | both revisions: every stage to GDS, `signoff run` on it and `make own-signoff`, then `make eco-signoff` on the ECO revision built on that layout (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make own-signoff` | the project's own scripts and their broken cases on the routed design |
