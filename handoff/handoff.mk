@@ -23,7 +23,8 @@ handoff_dir = $(abspath $(HANDOFF_BUILD))/$(HANDOFF_NAME)
 handoff_work = $(handoff_dir)/work
 handoff_views = $(foreach corner,$(HANDOFF_CORNERS),$(handoff_dir)/coquille_rtr_$(corner).lib)
 handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(handoff_dir)/$(mode)_$(corner).sdc))
-handoff_spef = $(handoff_dir)/coquille_rtr.spef
+handoff_extraction = $(handoff_work)/extracted.spef
+handoff_spefs = $(foreach corner,$(HANDOFF_CORNERS),$(handoff_dir)/coquille_rtr_$(corner).spef)
 handoff_scripts = handoff/common.tcl
 # Each session prints its run time and peak memory, which on the full block decide how many can share
 # the machine.
@@ -33,7 +34,7 @@ handoff_session = env time -f "handoff session $(2): %e s, peak %M KB" \
   RUN_SCRIPT=$(CURDIR)/handoff/$(1).tcl RUN_LOG_NAME_STEM=$(2)
 
 # A trial's views are timed without parasitics, so they do not wait for the SPEF.
-handoff_parasitics = $(if $(HANDOFF_TRIAL),,$(handoff_spef))
+handoff_parasitics = $(if $(HANDOFF_TRIAL),,$(handoff_dir)/coquille_rtr_%.spef)
 
 .PHONY: handoff handoff-gds handoff-abstract handoff-spef handoff-views handoff-sdc handoff-pins \
   handoff-reports handoff-check handoff-check-lef handoff-check-sdc handoff-test handoff-check-lef-bad \
@@ -41,13 +42,13 @@ handoff_parasitics = $(if $(HANDOFF_TRIAL),,$(handoff_spef))
 
 handoff: handoff-gds handoff-abstract handoff-spef handoff-views handoff-sdc handoff-pins handoff-reports handoff-check
 	@git rev-parse HEAD > $(handoff_dir)/commit
-	@cd $(handoff_dir) && sha256sum $(notdir $(handoff_views) $(handoff_sdcs) $(handoff_spef)) coquille_rtr.gds \
+	@cd $(handoff_dir) && sha256sum $(notdir $(handoff_views) $(handoff_sdcs) $(handoff_spefs)) coquille_rtr.gds \
 	  coquille_rtr.lef coquille_rtr.v coquille_rtr_pg.v pin_order.csv clock_arrival_*.txt > sha256sums
 	@echo "hand-off of the $(HANDOFF_NAME) revision in $(handoff_dir)"
 
 handoff-gds: $(handoff_dir)/coquille_rtr.gds
 handoff-abstract: $(handoff_dir)/coquille_rtr.lef
-handoff-spef: $(handoff_spef)
+handoff-spef: $(handoff_spefs)
 handoff-views: $(handoff_views)
 handoff-sdc: $(handoff_sdcs)
 handoff-pins: $(handoff_dir)/pin_order.csv
@@ -72,8 +73,12 @@ $(handoff_dir)/coquille_rtr.lef $(handoff_dir)/coquille_rtr.v $(handoff_dir)/coq
 	$(call handoff_session,abstract,abstract) HANDOFF_LEF=$(handoff_dir)/coquille_rtr.lef \
 	  HANDOFF_NETLIST=$(handoff_dir)/coquille_rtr.v HANDOFF_PG_NETLIST=$(handoff_dir)/coquille_rtr_pg.v
 
-$(handoff_spef): $(handoff_work)/database handoff/extract.tcl $(handoff_scripts)
+$(handoff_extraction): $(handoff_work)/database handoff/extract.tcl $(handoff_scripts)
 	$(call handoff_session,extract,extract) HANDOFF_SPEF=$@
+
+# The kit's extraction rules hold one process corner, so each corner's file is the same extraction.
+$(handoff_dir)/coquille_rtr_%.spef: $(handoff_extraction)
+	cp $< $@
 
 # Timing views, one session a corner, from the functional constraints without their driving cell
 $(handoff_work)/views.sdc: $(wildcard constraints/*.sdc) handoff/resolve_sdc.tcl
@@ -84,7 +89,7 @@ $(handoff_work)/views.sdc: $(wildcard constraints/*.sdc) handoff/resolve_sdc.tcl
 $(handoff_dir)/coquille_rtr_%.lib: $(handoff_work)/views.sdc $(handoff_work)/database $(handoff_parasitics) \
     handoff/views.tcl $(handoff_scripts)
 	$(call handoff_session,views,views_$*) HANDOFF_CORNER=$* HANDOFF_SDC=$(handoff_work)/views.sdc \
-	  HANDOFF_SPEF=$(handoff_spef) HANDOFF_VIEW=$@ HANDOFF_ARRIVALS=$(handoff_work)/arrival_$*.tcl
+	  HANDOFF_SPEF=$(handoff_dir)/coquille_rtr_$*.spef HANDOFF_VIEW=$@ HANDOFF_ARRIVALS=$(handoff_work)/arrival_$*.tcl
 	@grep -c 'timing_type' $@ | sed 's/^/handoff: arcs in $(notdir $@): /'
 
 $(handoff_work)/arrival_%.tcl: $(handoff_dir)/coquille_rtr_%.lib ;
