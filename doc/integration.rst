@@ -9,15 +9,15 @@ level routes nothing across it. This document gives the top level what the views
 leave out. What the pins mean and how the router behaves at them is in the interface
 document (*Coquille-RTR interface*).
 
-The base's figures come from run r16's final layout and from its hand-off. Later runs
-routed the ECO round's layout (r24, r27, r28). A whole sign-off ran on r28's (setup
--273.8 ps at SS, hold -7.0 ps at FF on 4 endpoints, port registers within 58.5 ps of
-their mean, 8 slew pins at SS), and ``make handoff`` ran on it in full, but its figures
-have not been read into this document yet, so the figures below are still r16's. Run r16 is not signed off (see What is not signed off), so they can still
-change. Figures in bold brackets, such as **[final: power, ECO]**, belong to the ECO
-revision, which has not been built yet. Every figure names the run that made it.
-Figures that rest on the SRAMs' typical-only Liberty or on their abstract views are
-marked as estimates.
+The base's figures come from run r28, a build of commit ff3797f (RTL 51adf31) from an
+empty build folder. They are read from its hand-off and from the whole sign-off run on
+the same layout, which is the ECO round's routed and filled layout. Run r28 is not signed
+off (see What is not signed off), so its figures can still change. A few comparisons
+need a timer session beside the views that neither the hand-off nor sign-off runs. Those
+are still run r16's and say so. Figures in bold brackets, such as
+**[final: power, ECO]**, belong to the ECO revision, which has not been built yet. Every
+figure names the run that made it. Figures that rest on the SRAMs' typical-only Liberty
+or on their abstract views are marked as estimates.
 
 Hand-off views
 --------------
@@ -43,9 +43,10 @@ scripts.
        holds a shape (M1 to M9). The hand-off checks both against the database.
    * - ``coquille_rtr.v``, ``coquille_rtr_pg.v``
      - netlist without and with the supply pins of the cells and macros
-   * - ``coquille_rtr.spef``
-     - parasitics from OpenRCX with the platform's extraction rules. The rules hold a
-       single process corner, so this one file serves SS, TT and FF.
+   * - ``coquille_rtr_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - parasitics from OpenRCX with the platform's extraction rules, one file for each
+       corner. The rules hold a single process corner, so the three files hold the same
+       extraction. Each timing view is written with the file of its corner.
    * - ``coquille_rtr_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - timing models from ``write_timing_model``, each written in an OpenROAD session
        that loads that corner's libraries alone, with the SPEF and the functional
@@ -60,20 +61,23 @@ scripts.
    * - ``pin_order.csv``
      - each signal pin with its edge, order, direction, layer and centre. The base's
        table is committed as ``doc/pin_order.csv`` (``make pin-table``, from run r09).
-       Run r16's table holds the same rows.
+       Run r28's table holds the same rows.
    * - ``clock_arrival_SS.txt``, ``_TT.txt``, ``_FF.txt``
      - mean register arrival of each clock and the range of the register arrivals
    * - ``sha256sums``, ``commit``
      - checksums of the views and the commit that wrote them
 
-Sign-off extracts the same parasitics for SS, TT and FF. In run r16 the hand-off SPEF
-is identical to each of them apart from its date line.
+Sign-off likewise extracts identical parasitics for SS, TT and FF. Run r28's hand-off
+(commit ff3797f) wrote the extraction once, as ``coquille_rtr.spef``, and that file is
+identical to each of the three SPEF files of r28's sign-off apart from its date line.
 
-On run r16 (115,382 cells) the hand-off took 12 minutes with four threads, one session
-at a time. A timing view took 2 to 2.5 minutes and 2.0 GB, the extraction one minute
-and 0.8 GB, and no session needed more. The LEF check found all 2,044 pins with their
-shapes and an obstruction over each of M1 to M9, and every standalone constraint file
-read back into the same 6,146 constraints as its mode's own files.
+On run r28 (114,979 cells) the hand-off ran with three threads, one session at a time,
+beside the sign-off run. The hand-off prints the run time and peak memory of each
+session, and in run r28 the sessions took 7 min 52 s together. A timing view took 83
+to 96 s and 2.0 GB, the extraction 59 s and 0.8 GB and the LEF check 49 s and 0.9 GB,
+and no other session needed more than 1.3 GB. The LEF check found all 2,044 pins with
+their shapes and an obstruction over each of M1 to M9, and every standalone constraint
+file read back into the same 6,146 constraints as its mode's own files.
 
 The timing models hold the functional mode, in which ``scan_en`` and ``scan_mode``
 are held at 0, so these two pins have no arcs. Shift timing at the top is done with
@@ -83,17 +87,24 @@ models came out identical with and without them. Every port is registered, so no
 of the models passes through an SRAM. The SRAMs' typical Liberty, which serves every
 corner, still gives the load of their clock pins on the tree.
 
-Each view of run r16 holds 3,066 arcs: 1,009 clock-to-output arcs, 1,028 setup and
+Each view of run r28 holds 3,066 arcs: 1,009 clock-to-output arcs, 1,028 setup and
 1,025 hold checks, and the earliest and latest clock tree path of each clock. Besides
-``scan_en`` and ``scan_mode``, two pins have no arc. ``loc_out_credit[2]`` is tied
-low in the netlist and ``ahb_htrans[0]`` is read by nothing. Every output of r16 was timed with the SPEF and without derates, and its late arrival
-compared with the views at a 4 fF load. The views lie within -0.6 to +12.0 ps of the timer at SS and
-within -0.3 to +5.6 ps at FF.
+``scan_en`` and ``scan_mode``, two signal pins have no arc. ``loc_out_credit[2]`` is
+tied low in the netlist and ``ahb_htrans[0]`` is read by nothing. The supply pins
+``VDD`` and ``VSS`` also appear in each view of run r28, as inputs with no capacitance
+and no arc.
 
-Note that a clock-to-output arc holds the late arrival only. At FF the timer's early
-arrival lies 11 to 20 ps before the arc's faster edge on 918 of the 1,009 outputs,
-mostly because the clock reaches the register earlier. On the AHB read data and
-response pins, which are decoded from several registers, it lies up to 106 ps before
+The views were last checked against the timer in run r16, and the figures of this
+paragraph and the next are still r16's. Neither r28's hand-off nor its sign-off
+compares the views with the timer, and that comparison has not been run on r28's
+netlist and SPEF. In run r16 every output was timed with the SPEF and without derates,
+and its late arrival compared with the views at a 4 fF load. The views lay within -0.6
+to +12.0 ps of the timer at SS and within -0.3 to +5.6 ps at FF.
+
+Note that a clock-to-output arc holds the late arrival only. At FF in run r16 the
+timer's early arrival lay 11 to 20 ps before the arc's faster edge on 918 of the 1,009
+outputs, mostly because the clock reaches the register earlier. On the AHB read data and
+response pins, which are decoded from several registers, it lay up to 106 ps before
 (``ahb_hrdata[2]``), and at SS up to 197 ps. So the top must check hold on the
 block's outputs with the netlist, the SPEF and the standalone constraints, not with
 the views.
@@ -111,7 +122,7 @@ the AHB master at the block's clock pin arrival plus the block's mean register a
 of the same corner. In the standalone constraints each port delay already includes
 that mean, counted from the clock at the block's pin.
 
-.. list-table:: Mean register arrival after the clock pin, and the range of the register arrivals (run r16, ps)
+.. list-table:: Mean register arrival after the clock pin, and the range of the register arrivals (run r28, hand-off, ps)
    :header-rows: 1
 
    * - corner
@@ -120,45 +131,47 @@ that mean, counted from the clock at the block's pin.
      - ``clk_fabric`` mean
      - ``clk_fabric`` registers
    * - SS, estimate
-     - 303.9
-     - 251.3 to 406.6
-     - 113.7
-     - 107.4 to 124.8
+     - 297.1
+     - 260.5 to 363.5
+     - 112.6
+     - 106.3 to 124.4
    * - TT
-     - 248.8
-     - 202.9 to 344.3
-     - 94.0
-     - 87.3 to 104.9
+     - 243.3
+     - 209.5 to 308.2
+     - 92.9
+     - 86.4 to 104.5
    * - FF, estimate
-     - 221.4
-     - 176.9 to 314.1
-     - 84.5
-     - 77.4 to 95.7
+     - 216.6
+     - 182.4 to 281.3
+     - 83.5
+     - 76.4 to 95.3
 
 The hand-off writes these figures into ``clock_arrival_<corner>.txt``. The mean is the
 figure that the top balances to. Each register is taken midway between its early and
 late arrival, and the clock gates and SRAMs are left out, as in the mean that
-sign-off's port budgets use. Run r16 has 12,301 such registers on ``clk_router`` and
+sign-off's port budgets use. Run r28 has 12,301 such registers on ``clk_router`` and
 121 on ``clk_fabric``. The tree still drives the SRAMs' clock pins, whose load comes
 from their typical Liberty, so the SS and FF figures are estimates.
 
 The arrival counts from the pin with no driver in front of it. Sign-off puts a
 ``BUFx2`` driver in front of every input, so its own means are larger by that
-driver's delay. In run r16 sign-off read 318.3, 258.3 and 228.1 ps for ``clk_router``
-at SS, TT and FF, which is 14.4, 9.5 and 6.7 ps above the hand-off, and 128.6, 103.8
-and 91.4 ps for ``clk_fabric``. Note that the standalone constraints keep that driver
+driver's delay. In run r28 sign-off read 311.6, 252.8 and 223.3 ps for ``clk_router``
+at SS, TT and FF, which is 14.4, 9.5 and 6.7 ps above the hand-off, and 127.4, 102.7
+and 90.3 ps for ``clk_fabric``. Note that the standalone constraints keep that driver
 on the clock pins. A timer that reads one of them on its own therefore sees the
 registers later than the mean in the port delays, by 14.4 ps at SS for
 ``clk_router``. Against sign-off, its inputs then gain that much inside the block and
 its outputs lose it.
 
 The Liberty views give the insertion delay to every sink, SRAMs included, as the clock
-pins' ``min_clock_tree_path`` and ``max_clock_tree_path``. They come without derates
-and are set by flops in every corner of run r16. The SRAM clock pins lie inside the
-range (at SS from 272.8 to 397.6 ps with the derates of the constraints, against
-232.9 to 435.2 ps for the flops).
+pins' ``min_clock_tree_path`` and ``max_clock_tree_path``. They come without derates.
+Which sinks set them was last timed in run r16, where flops set them in every corner
+and the SRAM clock pins lay inside the range (at SS from 272.8 to 397.6 ps with the
+derates of the constraints, against 232.9 to 435.2 ps for the flops). Those figures are
+still r16's, since run r28's sign-off reports the arrival at the registers' clock pins
+but not at the SRAMs'.
 
-.. list-table:: Insertion delay at the clock pins in the Liberty views, rising edge (run r16, ps)
+.. list-table:: Insertion delay at the clock pins in the Liberty views, rising edge (run r28, hand-off, ps)
    :header-rows: 1
 
    * - corner
@@ -167,27 +180,27 @@ range (at SS from 272.8 to 397.6 ps with the derates of the constraints, against
      - ``clk_fabric`` earliest
      - ``clk_fabric`` latest
    * - SS, estimate
-     - 245.1
-     - 414.5
-     - 105.2
-     - 128.4
+     - 253.2
+     - 373.0
+     - 104.1
+     - 128.0
    * - TT
-     - 199.0
-     - 351.1
-     - 85.5
-     - 108.0
+     - 204.1
+     - 316.1
+     - 84.6
+     - 107.5
    * - FF, estimate
-     - 173.6
-     - 320.2
-     - 75.8
-     - 98.6
+     - 178.0
+     - 288.4
+     - 74.9
+     - 98.2
 
 Sign-off allows the port registers of ``clk_router`` 50 ps either way from the mean,
-and those of ``clk_fabric`` 100 ps. Run r16's sign-off puts the ``clk_router`` port
-registers up to 101.5 ps from it at SS (42 of 1,977 over the limit), 94.4 ps at TT and
-91.5 ps at FF (37 over at each), and the ``clk_fabric`` ones within 11.2 ps. The worst
-is ``g_port[2].u_output_port.credit_pulse[1]``, which is late. The top's own tree must
-leave room for that skew on the links.
+and those of ``clk_fabric`` 100 ps. Run r28's sign-off puts the ``clk_router`` port
+registers up to 58.5 ps from it at SS, 57.0 ps at TT and 56.0 ps at FF, with 8 of
+1,977 over the limit at each corner, and the ``clk_fabric`` ones within 11.9 ps. The
+worst is ``u_ahb_regs.u_bank.read_data[10]``, which is late (370.1 ps against a mean
+of 311.6 ps at SS). The top's clock tree must leave room for that skew at the ports.
 
 Ports
 -----
@@ -300,7 +313,7 @@ holds an odd number of flops and inverters. ``make scan-shift`` simulates every 
 of the routed netlist and reports its length and polarity. The synchronizer stages and
 the reset synchronizers' flops, which have an asynchronous reset, are not scanned.
 
-.. list-table:: Scan chains (base from run r16, ``make scan-shift``)
+.. list-table:: Scan chains (base from run r28, ``make scan-shift``)
    :header-rows: 1
 
    * - chains
@@ -319,7 +332,7 @@ the reset synchronizers' flops, which have an asynchronous reset, are not scanne
      - inverting
      - **[final: length and polarity of chain 15, ECO]**
 
-No chain of run r16 holds an inverter between its flops, so the polarity follows the
+No chain of run r28 holds an inverter between its flops, so the polarity follows the
 length. The chains hold all 12,396 scan flops of the netlist, and the shift simulation
 passed on every chain with at least 884 bits checked at each ``scan_out``.
 
@@ -327,7 +340,7 @@ Power
 -----
 
 ``VDD`` and ``VSS`` are vertical M9 straps, 1.6 um wide, each net at a pitch of
-5.4 um, so the two alternate every 2.7 um. In run r16 there are 46 ``VSS`` straps
+5.4 um, so the two alternate every 2.7 um. Run r28's abstract holds 46 ``VSS`` straps
 from x = 5.28 um and 45 ``VDD`` straps from x = 7.98 um (left edges), all starting at
 y = 1.071 um and ending at y = 168.489 um (``VSS``) or 168.635 um (``VDD``). The
 straps are the block's only supply pins. The obstruction on M9 covers the rest of the
@@ -349,7 +362,7 @@ share:
    :header-rows: 1
 
    * - figure
-     - base (run r16)
+     - base (run r28, sign-off)
      - ECO
    * - static drop on ``VDD``, estimate
      - 15.6 mV, 2.23%, at ``g_port[1]``'s lower regfile (5.26, 128.30 um)
@@ -358,12 +371,12 @@ share:
      - 13.8 mV, 1.97%, at ``g_port[4]``'s upper regfile (167.29, 154.37 um)
      - **[final: VSS drop, ECO]**
    * - power at TT, estimate
-     - 250.3 mW, 205.2 mW of it in the SRAMs
+     - 250.2 mW, 205.2 mW of it in the SRAMs
      - **[final: power, ECO]**
 
 The power is sign-off's, on the workload test in the functional mode. It takes each
 SRAM at its typical Liberty power plus the 4 mW (regfile) or 6 mW (RAM) that the
-sign-off limits add, which in run r16 is 101.2 mW and 104 mW for the 22 SRAMs. The
+sign-off limits add, which in run r28 is 101.2 mW and 104 mW for the 22 SRAMs. The
 drop takes each instance at that power, so both figures are estimates.
 
 Base and ECO revisions
@@ -401,8 +414,8 @@ afresh.
        adds 8 ``clk_router`` flops and 3 ``clk_fabric`` flops, the latter in chain 15.
        **[final: cells added and instances moved by each ECO]**
    * - sign-off
-     - not signed off. Run r16's layout checks leave setup, hold, the clocks and
-       the electrical checks open.
+     - not signed off. Run r28's sign-off leaves setup and hold, the clocks and the
+       electrical checks open.
      - **[final: verdict of the ECO revision]**
 
 Firmware for the ECO revision must read TRUNC_FLAG and write the value back to clear
@@ -411,13 +424,84 @@ it when IRQ_STATUS[4] is set. The pod architects have not approved the first cha
 What is not signed off
 ----------------------
 
-At this commit the base revision is not signed off. A whole sign-off run on run r16's
-final layout passed 25 checks and left three open: setup at SS and hold at every
-corner, the clocks (the port registers' skew and one clock pin's slew at TT), and slew
-and capacitance. Routing, LVS, the drop and the parasitics pass, and DRC finds no
-violation on the deck's windows. The base's
-open items stand in the repository's list of pending items with their figures. Of
-these the port registers' skew (see Clocks) bears on the top's own tree.
+At this commit the base revision is not signed off. The whole sign-off run on run
+r28's layout passed 25 checks and left three open: the slack, the clocks and the
+electrical checks. Routing, LVS, the drop and the parasitics pass, and DRC finds no
+violation on the 89 windows that the deck ran on. The base's open items stand in the
+repository's list of pending items with the same figures.
+
+.. list-table:: Open items of the base revision (run r28)
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - item
+     - figure
+     - where it comes from
+   * - setup
+     - -273.8 ps at SS, 1,690 of 26,619 endpoints missing (TNS -182.8 ns), and
+       -12.3 ps at TT on 4 endpoints
+     - the credit read into the VC allocator, worst from
+       ``g_port[1].u_output_port.credit_available[2]`` into
+       ``u_vc_alloc.reserved[14]``
+   * - hold
+     - -7.0 ps at FF on 4 endpoints in both modes, SS and TT clean
+     - traced in the table below
+   * - slew
+     - 8 pins over the 320 ps limit at SS (worst ``_087810_/A1`` at 381 ps), 3 at TT
+       and 2 at FF, none over capacitance
+     - the loads of one net, as below
+   * - port registers
+     - up to 58.5 ps from their mean at SS, 57.0 ps at TT and 56.0 ps at FF, with 8
+       of 1,977 over the limit at each corner
+     - the clock tree, worst ``u_ahb_regs.u_bank.read_data[10]`` (see Clocks)
+   * - clock-pin slew
+     - 75.9 ps at TT on 3 pins, against 60 ps
+     - the clock tree, worst ``u_crossbar.out_flit[510]``
+   * - clock-tree spread
+     - 106.1 ps at SS (282.5 to 388.6 ps), against 80 ps
+     - the project's clock-tree script (``make own-signoff``) on the layout's extraction
+
+The four hold misses were traced in sign-off's FF hold report:
+
+.. list-table:: Hold misses at FF (run r28, sign-off)
+   :header-rows: 1
+   :widths: 20 34 10 36
+
+   * - from
+     - to
+     - slack
+     - cause
+   * - ``xp_in_vc[0]``
+     - ``g_port[0].u_input_port.vc_hit[1]``
+     - -7.0 ps
+     - capture clock late, as below
+   * - ``xp_in_vc[0]``
+     - ``g_port[0].u_input_port.vc_hit[2]``
+     - -5.3 ps
+     - capture clock late, as below
+   * - ``yp_in_flit[68]``
+     - ``g_port[2].u_input_port.in_flit_q[68]``
+     - -0.9 ps
+     - an input path, not traced further
+   * - ``u_vc_alloc.g_target[3].vc_q[1]``
+     - ``u_vc_alloc.owned[3]``, scan input
+     - -0.6 ps
+     - a buffer of the slew session, as below
+
+Both ``vc_hit`` registers hang on the clock leaf ``clkbuf_leaf_238_clk_router_regs``,
+which reaches them at 274 ps on the check's late clock path. The input delay counts from
+the register that sign-off takes for the mean, ``g_port[1].u_input_port.in_flit_q[17]``,
+whose mean arrival at FF is 223.3 ps. The same check takes that register at its early
+arrival of 206 ps. The two misses therefore come from the skew between these port
+registers and the mean that the port budget counts from, not from a short data path.
+The last miss passes through ``reslew_buffer4``, which the ECO round's slew session
+after the hold session put beside ``vc_q[1]`` of target 3, where a larger flop would
+have cut its hold slack.
+
+All 8 slew pins at SS are loads of the net ``_005092_``. Its driver is
+``reslew_buffer2``, a ``BUFx4f_ASAP7_75t_R`` that the same session put beside
+``g_port[6].u_input_port.br_flit[108]``, and the net has 9 far loads. Of these items the
+port registers' skew (see Clocks) bears on the top's clock tree.
 
 The ECO revision has not been routed. Its scripts ran on r16's routed layout up to
 placement (run e03), and its sign-off configuration is written. Its open items will
