@@ -101,7 +101,7 @@ ECO_MATCH_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,L R SL, \
   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_2*.lib.gz)))
 ECO_MATCH = python3 eco/eco_match.py
 
-.PHONY: eco-revision eco-signoff eco-count-bad $(foreach name,$(ECO_CHAIN),eco-step-$(name))
+.PHONY: eco-revision eco-signoff eco-count-bad eco-picture $(foreach name,$(ECO_CHAIN),eco-step-$(name))
 
 # Generic netlist of the RTL with the patches named applied, and the probe wires of a file
 # $(1) folder, $(2) patches, $(3) probe file or nothing
@@ -229,6 +229,21 @@ $(ECO_REVISION)/final.gds: $(ECO_REVISION)/route.odb
 
 eco-revision: $(foreach name,$(ECO_CHAIN),eco-step-$(name)) $(ECO_REVISION)/route.odb $(ECO_REVISION)/design.json \
   $(ECO_REVISION)/synth.v $(if $(filter 1,$(ECO_ROUTE)),$(ECO_REVISION)/final.gds)
+
+# Picture of the revision with its added and turned cells in red: every component that is new
+# against the start layout or has another master there, fill and taps left out
+ECO_MARKS = $(ECO_REVISION)/changed_cells.txt
+$(ECO_MARKS): $(ECO_REVISION)/route.odb
+	awk '/^COMPONENTS/ { inside = 1; next } /^END COMPONENTS/ { inside = 0 } \
+	  inside && $$1 == "-" && $$2 !~ /^(FILLER|TAP|PHY)/ { if (FNR == NR) master[$$2] = $$3; \
+	  else if (master[$$2] != $$3) print $$2, $$3 }' $(basename $(ECO_START)).def $(ECO_REVISION)/route.def > $@.partial
+	test -s $@.partial
+	mv $@.partial $@
+
+eco-picture: $(ECO_MARKS)
+	$(ORFS) WORK_HOME=$(ECO_ROUTED)/orfs LOG_DIR=$(ECO_ROUTED)/logs run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl \
+	  RUN_LOG_NAME_STEM=picture FLOW_DIR=$(ECO_ROUTED) PICTURE_STAGE=eco PICTURE_MARKS=$(abspath $(ECO_MARKS))
+	@echo "changed cells: $$(wc -l < $(ECO_MARKS)), picture $(ECO_ROUTED)/reports/eco.png"
 
 # sign-off of the revision, then the scan shift through every chain of its layout
 eco-signoff: eco-revision

@@ -7,7 +7,11 @@ write_def $def
 
 set lefs [list $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)]
 set png [file join $::env(FLOW_DIR) reports $stage.png]
+set marks {}
+if {[info exists ::env(PICTURE_MARKS)] && $::env(PICTURE_MARKS) ne ""} {
+  set marks [list -rd marks=$::env(PICTURE_MARKS)]
+}
 exec klayout -zz -r [file join [file dirname [info script]] picture.py] \
-  -rd layout=$def -rd lefs=[join $lefs] -rd png=$png
+  -rd layout=$def -rd lefs=[join $lefs] -rd png=$png {*}$marks
 file delete $def
 puts "wrote $png"
