@@ -186,9 +186,32 @@ $(foreach index,$(shell seq $(words $(ECO_CHAIN))),$(eval $(call eco_step,$(word
 ECO_LAST = $(lastword $(ECO_CHAIN))
 ECO_RESULTS = $(ECO_REVISION)/orfs/results/asap7/coquille_rtr/base
 
+# The steps' new cells sized on the last step's layout (eco/eco_size.tcl), then counted against it
+ECO_SIZED = $(ECO_REVISION)/size/sized.odb
+eco_changed_cells = awk '/^COMPONENTS/ { inside = 1; next } /^END COMPONENTS/ { inside = 0 } \
+  inside && $$1 == "-" && $$2 !~ /^(FILLER|TAP|PHY)/ { if (FNR == NR) master[$$2] = $$3; \
+  else if (!($$2 in master)) print $$2, $$3, "new"; else if (master[$$2] != $$3) print $$2, $$3, "turned" }' $(1) $(2)
+
+$(ECO_REVISION)/size/changed_cells.txt: $(ECO_REVISION)/$(ECO_LAST)/$(ECO_LAST).odb
+	mkdir -p $(@D)
+	$(call eco_changed_cells,$(basename $(ECO_START)).def,$(ECO_REVISION)/$(ECO_LAST)/$(ECO_LAST).def) > $@.partial
+	test -s $@.partial
+	mv $@.partial $@
+
+$(ECO_SIZED): $(ECO_REVISION)/$(ECO_LAST)/$(ECO_LAST).odb $(ECO_REVISION)/size/changed_cells.txt eco/eco_size.tcl \
+  flow/common.tcl flow/eco_nets.tcl
+	$(ORFS) WORK_HOME=$(ECO_REVISION)/size/orfs LOG_DIR=$(ECO_REVISION)/size/logs \
+	  run RUN_SCRIPT=$(CURDIR)/eco/eco_size.tcl RUN_LOG_NAME_STEM=eco_size FLOW_DIR=$(ECO_REVISION)/size \
+	  ECO_INPUT=$(ECO_REVISION)/$(ECO_LAST)/$(ECO_LAST).odb ECO_OUTPUT=$@ ECO_CHANGED=$(ECO_REVISION)/size/changed_cells.txt
+
+$(ECO_REVISION)/size/count.txt: $(ECO_SIZED) eco/eco_count.tcl
+	ECO_START=$(ECO_REVISION)/$(ECO_LAST)/$(ECO_LAST).odb ECO_DESIGN=$< ECO_REPORT=$@.partial ECO_CELL_LIMIT=0 \
+	  ECO_MOVE_PERCENT=$(ECO_MOVE_PERCENT) $(ECO_OPENROAD) eco/eco_count.tcl > /dev/null || { cat $@.partial; exit 1; }
+	mv $@.partial $@
+
 # The revision: its layout, its sources with every patch of the chain, the netlist that synthesis
 # makes of them (sign-off proves the layout equal to it) and the GDS
-$(ECO_ROUTED)/eco.odb: $(ECO_REVISION)/$(ECO_LAST)/$(ECO_LAST).odb flow/common.tcl flow/eco_reroute.tcl flow/eco.tcl
+$(ECO_ROUTED)/eco.odb: $(ECO_SIZED) flow/common.tcl flow/eco_reroute.tcl flow/eco.tcl
 	rm -rf $(ECO_ROUTED)
 	mkdir -p $(ECO_ROUTED)
 	cp $< $(ECO_ROUTED)/placed.odb
@@ -227,16 +250,14 @@ $(ECO_REVISION)/final.gds: $(ECO_REVISION)/route.odb
 	$(ORFS) WORK_HOME=$(ECO_REVISION)/orfs LOG_DIR=$(ECO_REVISION)/logs do-gds
 	cp $(ECO_RESULTS)/6_final.gds $@
 
-eco-revision: $(foreach name,$(ECO_CHAIN),eco-step-$(name)) $(ECO_REVISION)/route.odb $(ECO_REVISION)/design.json \
+eco-revision: $(foreach name,$(ECO_CHAIN),eco-step-$(name)) $(ECO_REVISION)/size/count.txt $(ECO_REVISION)/route.odb $(ECO_REVISION)/design.json \
   $(ECO_REVISION)/synth.v $(if $(filter 1,$(ECO_ROUTE)),$(ECO_REVISION)/final.gds)
 
 # Picture of the revision with its added and turned cells in red: every component that is new
 # against the start layout or has another master there, fill and taps left out
 ECO_MARKS = $(ECO_REVISION)/changed_cells.txt
 $(ECO_MARKS): $(ECO_REVISION)/route.odb
-	awk '/^COMPONENTS/ { inside = 1; next } /^END COMPONENTS/ { inside = 0 } \
-	  inside && $$1 == "-" && $$2 !~ /^(FILLER|TAP|PHY)/ { if (FNR == NR) master[$$2] = $$3; \
-	  else if (master[$$2] != $$3) print $$2, $$3 }' $(basename $(ECO_START)).def $(ECO_REVISION)/route.def > $@.partial
+	$(call eco_changed_cells,$(basename $(ECO_START)).def,$(ECO_REVISION)/route.def) > $@.partial
 	test -s $@.partial
 	mv $@.partial $@
 

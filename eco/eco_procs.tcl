@@ -149,12 +149,57 @@ proc eco_scan_leaves {net} {
   return $leaves
 }
 
+# Loads of a net that lead to scan links alone: an SI pin, or a buffer whose whole fanout ends
+# in scan links (the hold buffers that repair put on a link). A buffer with other loads is passed
+# through to the links behind it, which then leave it.
+proc eco_scan_entries {net} {
+  set entries {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set cell [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend entries $iterm
+    } elseif {[regexp {^(BUF|HB|INV)} [[$cell getMaster] getName]]} {
+      set output [[$cell findITerm Y] getNet]
+      if {$output eq "NULL"} continue
+      if {[eco_scan_only $output]} {
+        lappend entries $iterm
+      } else {
+        lappend entries {*}[lmap leaf [eco_scan_leaves $output] {lindex $leaf 0}]
+      }
+    }
+  }
+  return $entries
+}
+
+proc eco_scan_only {net} {
+  foreach bterm [$net getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} {
+      return 0
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set cell [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} continue
+    if {![regexp {^(BUF|HB|INV)} [[$cell getMaster] getName]]} {
+      return 0
+    }
+    set output [[$cell findITerm Y] getNet]
+    if {$output eq "NULL" || ![eco_scan_only $output]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # The driver of a net moves to a new net, which the patch reads; the old net, with every load,
-# is then driven by the patch. A scan link that the net carried moves with the driver, so that
-# the chain does not pass through the patch.
+# is then driven by the patch. A scan link that the net carried moves with the driver, hold
+# buffers and all, so that the chain does not pass through the patch. On r28's base the links
+# moved without their buffers, and sign-off read hold at -54.0 ps at FF on two of them.
 proc eco_take_net {net tag} {
   set raw [odb::dbNet_create $::block "${tag}_[$net getName]_base"]
-  set leaves [eco_scan_leaves $net]
+  set leaves [lmap entry [eco_scan_entries $net] {list $entry}]
   set driver ""
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {

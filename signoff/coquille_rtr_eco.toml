@@ -45,7 +45,7 @@ reason = "the scan chains are stitched after synthesis by the flow's own script,
 
 # The macros, pins, outline and clock tree are the base's. The new gates change none of these
 # (added cells are no change of placement), so the exceptions are the new registers, which are
-# new sinks of the tree, and the fill that is placed again around the new cells.
+# new sinks of the tree. The fill that the ECOs place again is not seen as a change.
 [frozen]
 start = "$start"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -55,12 +55,10 @@ except = [
   "u_ahb_regs.u_bank.trunc_flag*",
   "u_ahb_regs.u_slave.irq_mask*4*",
   "u_ahb_regs.u_slave.u_trunc_sync.*",
-  "FILLER_*",
 ]
 reason = """contested and escape_last (ECO 1), and trunc_flag, trunc_flagged, irq_mask[4] and the two \
 trunc_sync stages (ECO 2) are the new registers, each a new sink on the existing clock leaf of its \
-neighbouring register; FILLER_* is the fill, which the ECOs remove before placing their cells and \
-put back after routing"""
+neighbouring register"""
 
 # Boundary of the ports that the specification gives no budget, and of the shift mode,
 # as the constraints set them. Drivers and loads hold for every port in both modes.
