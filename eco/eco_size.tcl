@@ -28,10 +28,12 @@ global_route -start_incremental
 set new_cells {}
 set channel [open $::env(ECO_CHANGED)]
 foreach line [split [read $channel] \n] {
-  if {[lindex $line 2] eq "new"} {
-    set inst [$block findInst [lindex $line 0]]
+  # DEF names keep their escapes, as the database's do, so the line is not read as a list.
+  lassign [regexp -all -inline {\S+} $line] name master kind
+  if {$kind eq "new"} {
+    set inst [$block findInst $name]
     if {$inst eq "NULL"} {
-      error "the new cell [lindex $line 0] is not in $::env(ECO_INPUT)"
+      error "the new cell $name is not in $::env(ECO_INPUT)"
     }
     lappend new_cells $inst
   }
