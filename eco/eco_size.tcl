@@ -45,12 +45,7 @@ if {![llength $new_cells]} {
 }
 
 proc output_pin {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      return [sta::db_to_sta_pin $iterm]
-    }
-  }
-  return ""
+  return [lindex [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction==output"] 0]
 }
 
 proc path_slack {pin side corner} {
@@ -103,6 +98,11 @@ proc faster_vt {master} {
   set name ${stem}_ASAP7_75t_SL
   return [expr {[llength [get_lib_cells -quiet */$name]] ? $name : ""}]
 }
+
+# Placement estimates read the new nets shorter than their route: as in the ECO round's slew
+# session, the limit is lowered by ECO_RESLEW_MARGIN percent.
+set limit [expr {$::env(ECO_SLEW_LIMIT) * (1.0 - $::env(ECO_RESLEW_MARGIN) / 100.0)}]
+set_max_transition $limit [current_design]
 
 record_layout
 set hold_margin $::env(ECO_HOLD_MARGIN)
