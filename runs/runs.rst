@@ -270,3 +270,52 @@ and macros. A dash means the run did not reach that stage.
      - 
      - 0 router violations after 20 iterations (1 h 29 min), the round's route 0 after 15 (1 h 31 min, 46.4 GB); DRC passes
      - 8 slew pins at SS (r27: 90); port registers within 58.5 ps
+
+ECO revision runs
+-----------------
+
+One row per run of the ECO patches or of the ECO steps on a base layout. Counts are
+against the limits of *Coquille-RTR ECO revisions* (150 cells added and 1% of the placed
+instances moved, each ECO); timing is sign-off's where the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 22 24 24
+
+   * - run
+     - base
+     - stage reached
+     - cells added / turned / moved
+     - result
+   * - `e01 ECO trial synthesis <e01_eco_synthesis.rst>`_
+     - RTL of 2578d8a
+     - each patch's bench and trial synthesis
+     - 
+     - both benches pass; slow-corner paths of the switch allocation timed per patch
+   * - `e02 database ECOs on the study layout <e02_eco_study.rst>`_
+     - placed study layout (fb3c78d)
+     - both steps to legalization
+     - see the record
+     - first run of the scripts; no tree, no route
+   * - `e03 database ECOs on r16's routed layout <e03_eco_routed_base.rst>`_
+     - r16 routed
+     - both steps to placement
+     - ECO 1 148 / ECO 2 82, none moved
+     - no detailed route on that machine
+   * - `e04 ECO patches on the frozen RTL <e04_patches_frozen_rtl.rst>`_
+     - RTL 51adf31
+     - benches, refusals, trial synthesis
+     - 
+     - both patched benches pass and refuse the frozen RTL
+   * - `e05 database ECOs on r27's routed layout <e05_eco_r27_base.rst>`_
+     - r27 routed and filled
+     - both steps; the route lost with the machine
+     - ECO 1 first 153 (refused by its count), then within the limit
+     - nothing after the start of the route was seen
+   * - `e06 the ECO revision on r28's layout <e06_eco_r28_base.rst>`_
+     - r28 routed and filled (commit 2e09c76)
+     - both steps, route, GDS and the whole sign-off
+     - ECO 1 144 / 34 / 0; ECO 2 82 / 3 / 0
+     - SIGNOFF FAIL (25 passed; frozen, slack, clocks, electrical): setup SS -1,242.5 ps,
+       hold FF -54.0 ps, 101 slew pins at SS; 0 router markers after 17 iterations
+       (1 h 36 min, 43.8 GB)
