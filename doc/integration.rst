@@ -14,9 +14,12 @@ empty build folder. They are read from its hand-off and from the whole sign-off 
 the same layout, which is the ECO round's routed and filled layout. Run r28 is not signed
 off (see What is not signed off), so its figures can still change. A few comparisons
 need a timer session beside the views that neither the hand-off nor sign-off runs. Those
-are still run r16's and say so. Figures in bold brackets, such as
-**[final: power, ECO]**, belong to the ECO revision, which has not been built yet. Every
-figure names the run that made it. Figures that rest on the SRAMs' typical-only Liberty
+are still run r16's and say so. The ECO revision's figures come from run e06, its first
+build, on r28's layout at commit 2e09c76. That revision was signed off with three
+classes failing and has since had fixes that no routed build has carried yet (see
+What is not signed off), and its hand-off has not run, so where a figure of the ECO
+revision was not read from e06's sign-off the table says so. Every figure names the run
+that made it. Figures that rest on the SRAMs' typical-only Liberty
 or on their abstract views are marked as estimates.
 
 Hand-off views
@@ -325,12 +328,14 @@ the reset synchronizers' flops, which have an asynchronous reset, are not scanne
      - ``clk_router``
      - 819, and 820 in chains 3, 7, 11 and 14
      - inverting, except chains 3, 7, 11 and 14
-     - **[final: lengths and polarity of chains 0 to 14, ECO]**
+     - not read: run e06's shift simulation passed on every chain (12,419 scan flops
+       in all, 23 more than the base), but its per-chain lengths were lost with the
+       machine before they were read
    * - 15
      - ``clk_fabric``
      - 107
      - inverting
-     - **[final: length and polarity of chain 15, ECO]**
+     - not read (as for chains 0 to 14)
 
 No chain of run r28 holds an inverter between its flops, so the polarity follows the
 length. The chains hold all 12,396 scan flops of the netlist, and the shift simulation
@@ -366,13 +371,14 @@ share:
      - ECO
    * - static drop on ``VDD``, estimate
      - 15.6 mV, 2.23%, at ``g_port[1]``'s lower regfile (5.26, 128.30 um)
-     - **[final: VDD drop, ECO]**
+     - not read: run e06's drop check passed, but its figure was lost with the machine
+       before it was read into this table
    * - static drop on ``VSS``, estimate
      - 13.8 mV, 1.97%, at ``g_port[4]``'s upper regfile (167.29, 154.37 um)
-     - **[final: VSS drop, ECO]**
+     - not read (as for ``VDD``)
    * - power at TT, estimate
      - 250.2 mW, 205.2 mW of it in the SRAMs
-     - **[final: power, ECO]**
+     - not read (as for the drop)
 
 The power is sign-off's, on the workload test in the functional mode. It takes each
 SRAM at its typical Liberty power plus the 4 mW (regfile) or 6 mW (RAM) that the
@@ -412,11 +418,15 @@ afresh.
      - 
      - at most 150 cells per change. ECO 1 adds 14 ``clk_router`` flops, and ECO 2
        adds 8 ``clk_router`` flops and 3 ``clk_fabric`` flops, the latter in chain 15.
-       **[final: cells added and instances moved by each ECO]**
+       Run e06: ECO 1 added 144 cells and turned 34 base gates in place, ECO 2 added
+       82 and turned 3; neither moved an instance.
    * - sign-off
      - not signed off. Run r28's sign-off leaves setup and hold, the clocks and the
        electrical checks open.
-     - **[final: verdict of the ECO revision]**
+     - not signed off. Run e06's sign-off failed setup and hold (-1,242.5 ps at SS,
+       -54.0 ps at FF), the clocks (the base's port skew and clock-pin slew) and the
+       electrical checks (101 slew pins, 3 capacitance pins, all on the patch's nets),
+       and its frozen check on a wrong exception; 25 checks passed.
 
 Firmware for the ECO revision must read TRUNC_FLAG and write the value back to clear
 it when IRQ_STATUS[4] is set. The pod architects have not approved the first change.
@@ -503,9 +513,26 @@ All 8 slew pins at SS are loads of the net ``_005092_``. Its driver is
 ``g_port[6].u_input_port.br_flit[108]``, and the net has 9 far loads. Of these items the
 port registers' skew (see Clocks) bears on the top's clock tree.
 
-The ECO revision has not been routed. Its scripts ran on r16's routed layout up to
-placement (run e03), and its sign-off configuration is written. Its open items will
-stand in the same list: **[final: open items of the ECO revision]**.
+The ECO revision was built once, on r28's layout (run e06, commit 2e09c76): both steps,
+the route of the whole block on the kept guides (0 router markers) and the whole
+sign-off, which failed four classes. Its open items stand in the same list under
+``coquille_rtr_eco``:
+
+* Setup at SS, -1,242.5 ps on 1,761 endpoints, from ECO 1's new flops through patch
+  gates of the smallest drive on long nets into ``u_switch_alloc.contested``; -657.9 ps
+  at TT; -16.0 ps in the shift mode through a gate of ECO 2.
+* Hold at FF, -54.0 ps on 14 endpoints, on a scan link that ECO 1 took over without
+  its four hold buffers; ECO 2's own paths from ``cut_registered`` into ``trunc_flag``,
+  -29.2 ps, which the bank's gated clock reaches about 70 ps after their launch.
+* 101 slew pins at SS and 3 capacitance pins, each on a net of the patch.
+* The clocks: the base's port skew and clock-pin slew, unchanged by the ECOs.
+* The frozen check, on an exception for the fill that sign-off does not count as a
+  change.
+
+Since run e06 the steps carry a taken net's scan links over with their hold buffers, a
+sizing step gives the patch's cells on failing paths or over a limit a larger drive or
+SLVT, and the fill left the frozen exceptions. No routed revision has carried these
+fixes yet, and ECO 2's own hold paths still have no delay cells.
 
 Some limits stay whatever the final run gives. The SRAMs have typical Liberty only, taken
 at every corner with a 10% derate either way, so their timing at SS and FF and their
