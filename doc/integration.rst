@@ -371,14 +371,15 @@ share:
      - ECO
    * - static drop on ``VDD``, estimate
      - 15.6 mV, 2.23%, at ``g_port[1]``'s lower regfile (5.26, 128.30 um)
-     - not read: run e06's drop check passed, but its figure was lost with the machine
-       before it was read into this table
+     - not comparable: run e06's configuration had no feed points, so its drop
+       check (0.89%, passed) took the supply as ideal on every strap; the
+       configuration now feeds the bump points as the base's does
    * - static drop on ``VSS``, estimate
      - 13.8 mV, 1.97%, at ``g_port[4]``'s upper regfile (167.29, 154.37 um)
-     - not read (as for ``VDD``)
+     - not comparable (as for ``VDD``)
    * - power at TT, estimate
      - 250.2 mW, 205.2 mW of it in the SRAMs
-     - not read (as for the drop)
+     - not read: lost with the machine before it was read
 
 The power is sign-off's, on the workload test in the functional mode. It takes each
 SRAM at its typical Liberty power plus the 4 mW (regfile) or 6 mW (RAM) that the
