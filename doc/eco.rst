@@ -206,25 +206,38 @@ database ECOs on r16's routed layout, placed only*).
 Open items
 ----------
 
-* The scripts have run on r16's routed layout up to placement (run e03) and on r27's
-  routed layout into the revision's route, which was lost with the machine (*E05 database
-  ECOs on r27's routed layout, route lost*: ECO 1 first added 153 cells, over the limit,
-  and after commit 5a31f38 144). The revision's route, fill, GDS and timing have not been
-  seen to finish. Its route is the one that the base's own ECO round converged with (*R24
-  ECO round routed again on the kept guides*: 0 router markers after 17 iterations, 2 h
-  10 min on 12 threads), a full detailed route of the block on the kept guides rather
-  than an incremental one.
+* The revision was built and signed off once, on r28's routed layout (*E06 the ECO
+  revision routed and signed off on r28's layout*, commit 2e09c76): ECO 1 added 144
+  cells and turned 34, ECO 2 added 82 and turned 3, neither moved an instance; the route
+  of the whole block on the kept guides reached 0 markers after 17 iterations (1 h 36
+  min on 12 threads, 43.8 GB), and equivalence with the patched RTL, DRC, LVS, routing
+  and the scan shift through all 16 chains passed. Setup (-1,242.5 ps at SS, through the
+  patch's minimum-drive gates on long nets), hold (-54.0 ps at FF, a scan link that ECO 1
+  took over without its hold buffers; -29.2 ps on ECO 2's own paths into ``trunc_flag``),
+  101 slew and 3 capacitance pins on the patch's nets, the base's clock items and the
+  frozen check (on a wrong exception) failed. Its open items stand in ``signoff/pending``
+  under ``coquille_rtr_eco``.
+* Since run e06 the steps carry a taken net's scan links over with their hold buffers,
+  a sizing step (``eco/eco_size.tcl``) gives the patch's cells on failing paths or over a
+  limit a larger drive or SLVT without adding a cell, the fill left the frozen
+  exceptions, and the revision's drop is fed at the top level's bump points as the
+  base's is. No routed revision has carried these yet. ECO 2's own hold paths still
+  have no delay cells.
+* The revision's route takes every signal wire off and routes the whole block on the
+  kept guides (1 h 36 min in run e06), as the base's own ECO round does, rather than
+  routing only the changed nets among kept wires, which did not converge on the base's
+  round (runs r17 and r21). It has not been tried on the revision's few hundred changed
+  nets.
 * On r16 one of ECO 1's turned gates was a hold buffer (``hold35200``, BUFx2 to INVx1),
   whose hold delay on a pointer's next state was lost (run e03). The steps now leave the
   base's hold buffers as they are and read such a net through a patch inverter, which
-  costs a cell; the step ran so on r27 (run e05), whose lost logs were not read for such
-  a buffer. Hold of the revision is not yet timed.
+  costs a cell; the steps ran so on r27 and r28 (runs e05 and e06), whose logs were not
+  read for such a buffer.
 * ECO 1 comes within 2 cells of the limit on r16 and within 6 on r27. Each grant that the base does not carry in
   the sense the patch needs, and each pointer gate that cannot be turned in place, costs
   one more cell.
-* The patched RTL has been run through the bench only. Gate-level simulation, sign-off's
-  equivalence of the changed database with the patched RTL, coverage and mutation of
-  the new logic have not been run. The simulation check of the scripts compares the
+* Sign-off's bench, mutants, gate-level simulation and equivalence of the
+  changed database with the patched RTL passed on the revision of run e06. The simulation check of the scripts compares the
   flag read path of ECO 2 and the new flops of ECO 1 over random states only.
 * The pod architects have not approved the first ECO, and its two differences from an
   exact alternation have not been tried in their fairness simulations.
