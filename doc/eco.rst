@@ -155,7 +155,13 @@ is not run again on the block. Each step goes like this:
    global route is opened before the first edit. The new cells are placed at the mean
    position of what they connect to and legalized, every net whose pins changed loses
    its wires, and the incremental global route gives those nets guides of their own;
-   every other net keeps the base's guides. This placed layout is the step's result,
+   every other net keeps the base's guides. Before the wires go, the step times each
+   data or scan input of a flop whose net it changed at both corners on placement
+   estimates, and puts ``BUFx2_ASAP7_75t_R`` buffers beside the flop in front of each
+   input whose hold slack is under 20 ps, while its setup slack keeps 50 ps and the ECO
+   stays within 150 cells (``eco_hold`` in ``eco/eco_procs.tcl``). Run e06 read ECO 2's
+   paths into the new ``trunc_flag`` flops at -29.2 ps at FF, behind the bank's gated
+   clock. This placed layout is the step's result,
    and the next step starts from it. After the last step the revision is routed once by
    the flow's ECO route session (``flow/eco_reroute.tcl``), which takes every signal wire
    off and routes the whole block on the kept guides, and then filled by ``flow/eco.tcl``,
@@ -221,8 +227,9 @@ Open items
   a sizing step (``eco/eco_size.tcl``) gives the patch's cells on failing paths or over a
   limit a larger drive or SLVT without adding a cell, the fill left the frozen
   exceptions, and the revision's drop is fed at the top level's bump points as the
-  base's is. No routed revision has carried these yet. ECO 2's own hold paths still
-  have no delay cells.
+  base's is, and each step buffers the hold of the flop inputs that it joined
+  (``eco_hold``; its mechanics were run on a placed base only). No routed revision has
+  carried these yet.
 * The revision's route takes every signal wire off and routes the whole block on the
   kept guides (1 h 36 min in run e06), as the base's own ECO round does, rather than
   routing only the changed nets among kept wires, which did not converge on the base's

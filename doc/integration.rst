@@ -533,7 +533,8 @@ sign-off, which failed four classes. Its open items stand in the same list under
 Since run e06 the steps carry a taken net's scan links over with their hold buffers, a
 sizing step gives the patch's cells on failing paths or over a limit a larger drive or
 SLVT, and the fill left the frozen exceptions. No routed revision has carried these
-fixes yet, and ECO 2's own hold paths still have no delay cells.
+fixes yet, nor the hold buffers that each step now puts in front of the flop inputs
+that it joined.
 
 Some limits stay whatever the final run gives. The SRAMs have typical Liberty only, taken
 at every corner with a 10% derate either way, so their timing at SS and FF and their

@@ -96,6 +96,10 @@ ECO_START ?= $(FLOW_LAYOUT)
 ECO_REVISION ?= $(ECO_ROOT)/revision
 ECO_ROUTE ?= 1
 ECO_MOVE_PERCENT = 1
+# Hold buffers that a step puts in front of the flop inputs it joined (eco_hold in eco/eco_procs.tcl):
+# the slowest buffer that the flow may use, and the setup slack in ps that a buffered pin keeps
+ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
+ECO_HOLD_SETUP_GUARD = 50
 ECO_OPENROAD = openroad -exit -no_init -no_splash -threads $(NUM_CORES)
 ECO_MATCH_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,L R SL, \
   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_2*.lib.gz)))
@@ -150,10 +154,11 @@ $(ECO_REVISION)/$(1)/find.probes: $(ECO_REVISION)/$(1)/start.v $(ECO_REVISION)/$
 
 # placed, without fill and without wires on the changed nets
 $(ECO_REVISION)/$(1)/placed.odb: $(ECO_REVISION)/$(1)/start.odb $(ECO_REVISION)/$(1)/find.probes \
-  eco/$(1).tcl eco/$(1)_patch.v eco/eco_procs.tcl eco/eco_patch.tcl
+  eco/$(1).tcl eco/$(1)_patch.v eco/eco_procs.tcl eco/eco_patch.tcl flow/common.tcl
 	$(ORFS) WORK_HOME=$(ECO_REVISION)/$(1)/orfs LOG_DIR=$(ECO_REVISION)/$(1)/logs \
 	  run RUN_SCRIPT=$(CURDIR)/eco/$(1).tcl RUN_LOG_NAME_STEM=$(1) \
-	  ECO_INPUT=$(ECO_REVISION)/$(1)/start.odb ECO_OUTPUT=$$@ ECO_PROBES=$(ECO_REVISION)/$(1)/find.probes
+	  ECO_INPUT=$(ECO_REVISION)/$(1)/start.odb ECO_OUTPUT=$$@ ECO_PROBES=$(ECO_REVISION)/$(1)/find.probes \
+	  ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_HOLD_SETUP_GUARD=$(ECO_HOLD_SETUP_GUARD)
 
 # The step's layout, placed, with guides on its changed nets and no wires on them. The revision
 # is routed once, after the last step ($(ECO_REVISION)/routed).

@@ -78,5 +78,6 @@ eco_patch eco1 eco1_alternate_patch [list GRANTED_INVERTED [bits $granted_invert
 puts "eco1: [llength $eco_added] cells added"
 
 eco_place
+eco_hold eco1
 eco_clear_wires eco1
 eco_write

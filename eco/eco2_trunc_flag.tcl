@@ -97,5 +97,6 @@ eco_patch eco2 eco2_trunc_flag_patch $parameters $inputs $outputs
 puts "eco2: [llength $eco_added] cells added"
 
 eco_place
+eco_hold eco2
 eco_clear_wires eco2
 eco_write

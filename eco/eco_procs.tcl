@@ -1,11 +1,14 @@
 # Shared steps of the database ECOs
 
 set eco_dir [file dirname [file normalize [info script]]]
+source [file join $eco_dir .. flow common.tcl]
 set eco_added {}
 set eco_swapped [dict create]
 
 # Layout, and the probe table that eco_match.py wrote for it
 proc eco_load {} {
+  # The libraries come before the layout, so that eco_hold can time the step's edits.
+  read_libraries
   read_db $::env(ECO_INPUT)
   set ::block [ord::get_db_block]
   set ::db [ord::get_db]
@@ -479,8 +482,11 @@ proc eco_place {} {
   if {[llength $pending]} {
     error "[llength $pending] new cells connect to nothing placed, such as [[lindex $pending 0] getName]"
   }
+  eco_legalize
+}
 
-  # Every cell of the start layout is locked, so that only new cells are legalized.
+# Every cell of the start layout is locked, so that only new cells are legalized.
+proc eco_legalize {} {
   set locked {}
   foreach inst [$::block getInsts] {
     if {$inst ni $::eco_added && [$inst getPlacementStatus] eq "PLACED"} {
@@ -500,6 +506,104 @@ proc eco_place {} {
       error "$name of the start layout moved"
     }
   }
+}
+
+# Hold of what the step joined. Each data or scan input of a flop whose net the step changed is
+# timed at both corners on placement estimates. Run e06 read ECO 2's paths from cut_registered into
+# the new trunc_flag flops at -29.2 ps at FF, since the bank's gated clock reaches the flags about
+# 70 ps after the launching registers, and a taken scan link at -54.0 ps. Such a pin gets delay
+# buffers (ECO_HOLD_CELL) in front of it, beside its flop, until its hold slack reaches
+# ECO_HOLD_MARGIN at both corners, as long as its setup slack at the slow corner keeps
+# ECO_HOLD_SETUP_GUARD and the ECO stays within its cell limit. Slacks are in ps, as the
+# constraints give them.
+proc eco_hold_slack {pin delay} {
+  set worst 1e9
+  foreach corner {slow fast} {
+    set paths [find_timing_paths -to $pin -path_delay $delay -corner $corner]
+    if {[llength $paths]} {
+      set slack [get_property [lindex $paths 0] slack]
+      if {$slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+proc eco_hold_pins {} {
+  set pins {}
+  foreach inst [$::block getInsts] {
+    if {![string match {*DFF*} [[$inst getMaster] getName]] && ![string match {SDF*} [[$inst getMaster] getName]]} continue
+    foreach name {D SI} {
+      set iterm [$inst findITerm $name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      if {[info exists ::pins_before([$net getName])] && $::pins_before([$net getName]) eq [eco_net_pins $net]} continue
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc eco_hold {tag} {
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+  set_parasitics hold
+  set margin $::env(ECO_HOLD_MARGIN)
+  set guard $::env(ECO_HOLD_SETUP_GUARD)
+  set master [$::db findMaster $::env(ECO_HOLD_CELL)]
+  if {$master eq "NULL"} {
+    error "no cell $::env(ECO_HOLD_CELL)"
+  }
+  set budget [expr {$::env(ECO_CELL_LIMIT) - [llength $::eco_added]}]
+  set pins [eco_hold_pins]
+  set added 0
+  set short {}
+  for {set round 1} {$round <= 6} {incr round} {
+    estimate_parasitics -placement
+    set inserted 0
+    set short {}
+    foreach iterm $pins {
+      set inst [$iterm getInst]
+      set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name==[[$iterm getMTerm] getName]"]
+      set hold [eco_hold_slack $pin min]
+      if {$hold >= $margin} continue
+      set setup [eco_hold_slack $pin max]
+      if {$setup < $guard || $added >= $budget} {
+        lappend short [list [$inst getName]/[[$iterm getMTerm] getName] $hold $setup]
+        continue
+      }
+      set buffer [odb::dbInst_create $::block $master "${tag}_hold_$added"]
+      set output [odb::dbNet_create $::block "${tag}_hold_net_$added"]
+      set net [$iterm getNet]
+      $iterm disconnect
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      $iterm connect $output
+      $buffer setLocation {*}[$inst getLocation]
+      $buffer setPlacementStatus PLACED
+      lappend ::eco_added $buffer
+      incr added
+      incr inserted
+    }
+    puts "$tag: hold round $round, [llength $pins] changed flop inputs, $inserted buffers added"
+    if {!$inserted} break
+  }
+  foreach item $short {
+    lassign $item name hold setup
+    puts [format "%s: hold at %s left at %.1f ps (setup %.1f ps, %d of %d cells left)" $tag $name $hold $setup       [expr {$budget - $added}] $::env(ECO_CELL_LIMIT)]
+  }
+  if {$added} {
+    eco_legalize
+  }
+  estimate_parasitics -placement
+  set worst 1e9
+  foreach iterm $pins {
+    set pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "lib_pin_name==[[$iterm getMTerm] getName]"]
+    set worst [expr {min($worst, [eco_hold_slack $pin min])}]
+  }
+  puts [format "%s: %d hold buffers, worst hold of the changed flop inputs %.1f ps on placement estimates"     $tag $added $worst]
 }
 
 # Nets whose pins changed or whose cells moved or were turned lose their wires, so that the

@@ -115,7 +115,7 @@ Open, each with its figure in `signoff/pending`:
   placement estimate that reads long branches at about half their routed delay. Three
   attempts are recorded (r13, r18, r22).
 - **ECO revision**: setup, hold, electrical and clocks as in the table (run e06); the
-  sizing step, the scan-link fix and ECO 2's hold need a routed revision. Its route is
+  sizing step, the scan-link fix and the steps' hold buffers are not yet in a routed revision. Its route is
   a full route of the block on kept guides, not an incremental one (see *Coquille-RTR
   ECO revisions*).
 - **Fresh-clone build**: `make signoff` builds the base to GDS in about 4 h 50 min on
