@@ -270,6 +270,15 @@ and macros. A dash means the run did not reach that stage.
      - 
      - 0 router violations after 20 iterations (1 h 29 min), the round's route 0 after 15 (1 h 31 min, 46.4 GB); DRC passes
      - 8 slew pins at SS (r27: 90); port registers within 58.5 ps
+   * - `r29 fresh clone of the release head rebuilt on a replaced machine <r29_fresh_clone_rebuild.rst>`_
+     - 51adf31 (fresh clone of 136c9d7)
+     - every stage to GDS by ``make signoff`` (5 h 33 min on a slower machine); sign-off still running at the session's end (the checks read: 19 passed, slack and electrical open)
+     - -314.7 routed, -265.4 after the final stage (flow's timing), as r28
+     - -177.5 after the final stage
+     - +5.9 fast after the round's hold session (553 buffers), as r28
+     - 
+     - 0 router violations after 20 iterations (1 h 45 min, 42.8 GB), the round's route 0 after 15 (1 h 32 min, 45.5 GB), r28's markers
+     - every stage's figures equal to r28's
 
 ECO revision runs
 -----------------

@@ -1,0 +1,113 @@
+r29 fresh clone of the release head rebuilt on a replaced machine
+==================================================================
+
+The machine was replaced between sessions, and every build folder under ``/var/cache``
+went with it (runs r28 and e06 among them). A fresh clone of commit 136c9d7, the head
+then, was given an empty build folder under ``/var/cache`` and ran
+
+.. code-block:: text
+
+   make signoff NUM_CORES=12 SIGNOFF_FLAGS="--record -j 12"
+
+from 22:19, with the machine to itself apart from the CI rehearsal in its first quarter
+hour. The commits after 136c9d7 change only the ECO steps, the ECO sign-off
+configuration, the records and the documents, so the base's stages have the same inputs
+at the head. The replaced machine is a Debian 13 host whose single-thread stages run
+slower than the last one's: the global route's repair took 45 min against 24 in r28, and
+the detailed route 1 h 45 min against 1 h 29 min, on the same 12 threads.
+
+CI rehearsal
+------------
+
+``.ci/run`` on another fresh clone (commit 93c8e93) with an empty ``HOME``: 7 passed, 0
+failed, exit 0, 16 min 10 s, peak 2.1 GB. Its bench figures: head-flit latency 8 cycles,
+throughput 100% on every port, 99.8% of lines and 98.9% of branches covered, mutants 29
+of 30 and 19 of 20 (the two known survivors).
+
+Stages
+------
+
+Every stage gave run r28's figures exactly, on the same 12 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - done at
+     - figures (the flow's own timing), as r28
+   * - synthesis, floorplan, macros, pins
+     - 22:22
+     - 
+   * - power, scan, global placement
+     - 22:26
+     - 
+   * - placement
+     - 22:40
+     - 
+   * - tree, cts
+     - 22:45, 23:10
+     - 12,842 hold buffers; slow setup -175.5 ps
+   * - hold
+     - 23:13
+     - 
+   * - global route with repair
+     - 23:58
+     - slow setup -131.8 ps
+   * - ``grthold``, three sessions
+     - 00:13
+     - 13 (slow), 2,143 (both corners' registers) and 310 (fast) buffers, each session
+       at its 15 ps margin
+   * - route
+     - 02:04
+     - 0 router markers after 20 iterations (1 h 44 min 38 s, peak 42.8 GB); slow setup
+       -314.7 ps, slow hold +8.2 ps
+   * - final (threshold-voltage swap)
+     - 02:08
+     - setup -314.7 to -265.4 ps (TNS -177.5 ns); 8,075 cells to SLVT
+   * - ECO round, slew, hold and reslew sessions
+     - 02:10, 02:11, 02:13
+     - 21 scan flops sized and 113 buffers; 103 + 450 hold buffers (+5.9 ps at FF);
+       19 drivers sized and 5 buffers; 1,263 nets without wires
+
+The router's markers by iteration were r28's:
+
+.. code-block:: text
+
+   62889 20760 17928 2405 519 185 92 53 47 46 25 23 19 17 17 17 1 1 1 0
+
+The pin order table written from this build's pins stage (``handoff/pin_order.tcl`` on
+``pins.odb``) holds the same 2,042 rows as the committed ``doc/pin_order.csv``.
+
+The round's route
+-----------------
+
+The round's route of the whole block on the kept guides (1,263 nets without wires, 115,511
+signal wires removed) started at about 02:14 and reached 0 markers after 15 iterations,
+r28's sequence:
+
+.. code-block:: text
+
+   64900 21043 18400 2287 482 186 119 97 82 65 47 12 7 7 0
+   ECO: the route left 0 router markers
+   [INFO DRT-0267] cpu time = 14:03:52, elapsed time = 01:31:54, memory = 37738.29 (MB), peak = 45537.47 (MB)
+
+The ``eco`` stage filled the layout and wrote its extraction at 03:51, and the GDS was
+streamed at 03:52, 5 h 33 min after the build began. The sign-off run started at once.
+
+What this run shows, and what it does not
+-----------------------------------------
+
+The base's chain is repeatable from a fresh clone on another machine, stage by stage and
+marker for marker, so run r28's layout and sign-off figures are those of the head. The
+whole ``make signoff`` (the base to GDS and its sign-off, the own scripts, then the ECO
+revision and its sign-off) takes longer than one working session: on this machine the
+base alone took 5 h 33 min to its GDS, and the ECO revision needs about 2 h 30 min more
+(run e06). The session ended its work at 04:14, while the sign-off run
+(``signoff run --record -j 12``, started at 03:52) was still on its last checks, so its
+verdict and report were not read. Its printed lines up to then: lock, size, placement,
+structure, design, grid, crossings, bench (16 of 16), equiv, coverage, LVS, parasitics,
+corners, macros, power, gate-level simulation, IR, DRC and mutants passed; slack (38 of
+42 items) and electrical (7 of 13) were open under their pending rows; frozen, rebuilt
+and antenna were not applicable. Routing, clocks and the rest had not printed. The own
+scripts, the release bars and the ECO revision were not reached. The build folder keeps
+every stage to the GDS, so a later session on the same folder resumes at the sign-off.

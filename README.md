@@ -26,7 +26,8 @@ off.**
 
 - **Base revision**: `SIGNOFF OPEN` (25 checks passed; slack, clocks and electrical
   open, each row in `signoff/pending`). Its layout figures come from run r28, a build of
-  the flow of commit ff3797f from an empty build folder on 12 threads. The release bars
+  the flow of commit ff3797f from an empty build folder on 12 threads, which run r29, a
+  fresh clone of commit 136c9d7 on a replaced machine, repeated stage by stage. The release bars
   (`signoff run --release`) were run on r28's layout in an earlier session, whose
   verdict was lost with the machine before it was read.
 - **ECO revision**: built and signed off once, in run e06 at commit 2e09c76 on r28's
@@ -118,10 +119,14 @@ Open, each with its figure in `signoff/pending`:
   sizing step, the scan-link fix and the steps' hold buffers are not yet in a routed revision. Its route is
   a full route of the block on kept guides, not an incremental one (see *Coquille-RTR
   ECO revisions*).
-- **Fresh-clone build**: `make signoff` builds the base to GDS in about 4 h 50 min on
-  12 threads and the ECO revision in about 2 h 30 min more, which is longer than one
-  working session of the machine; the release check that `make signoff` on a fresh
-  clone gives the figures above end to end has not been completed.
+- **Fresh-clone build**: a fresh clone of commit 136c9d7 on a replaced, slower machine
+  (run r29) gave r28's figures at every stage, marker for marker, through the ECO
+  round's route and the GDS, and its sign-off was still running when the session ended
+  (19 checks passed, slack and electrical open, the rest not yet printed). `make signoff` builds the base to GDS in about 4 h 50
+  min on 12 threads (r28; 5 h 45 min on r29's machine) and the ECO revision in about
+  2 h 30 min more, which is longer than one working session, so the check that one
+  `make signoff` on a fresh clone gives every figure above, both revisions included,
+  has not been completed.
 - Cells: 85,668 after synthesis against the specification's estimate of about 50,000.
 - The first ECO keeps two flops per output and can delay the first escape grant by up
   to two regular grants (*Coquille-RTR ECO revisions*).
@@ -153,7 +158,8 @@ installs the rest.
 the content of its inputs changes, not their dates. The chain to GDS holds two full
 detailed routes, the route stage's and the ECO round's, each about 1 h 30 min on 12
 threads at a peak of 43 to 46 GB, so each needs the 48 GB machine alone. From an empty
-build folder the base reaches its GDS in about 4 h 50 min on 12 threads (r28), a whole
+build folder the base reaches its GDS in about 4 h 50 min on 12 threads (r28; about
+5 h 45 min on the slower machine of r29, with the same figures), a whole
 sign-off takes another 20 minutes at `-j 12`, and `make signoff` then builds the ECO
 revision (its steps, the sizing step and a full route of about 1 h 36 min, run e06) and
 signs it off. A build resumes from the stages that its folder holds. Runs repeat
