@@ -111,3 +111,40 @@ corners, macros, power, gate-level simulation, IR, DRC and mutants passed; slack
 and antenna were not applicable. Routing, clocks and the rest had not printed. The own
 scripts, the release bars and the ECO revision were not reached. The build folder keeps
 every stage to the GDS, so a later session on the same folder resumes at the sign-off.
+
+Sign-off and own scripts, in the next session on the same folder
+-----------------------------------------------------------------
+
+The build folder survived into the next session. The same clone, pulled to commit
+9492bde (which changes only the ECO steps, records and documents, so every base stage
+kept its inputs' content), ran the same ``make signoff NUM_CORES=12 SIGNOFF_FLAGS="--record
+-j 12"`` from 04:32. It started at the base's sign-off, as the stages' content hashes
+said, and built nothing before it.
+
+.. code-block:: text
+
+   SIGNOFF OPEN coquille_rtr (not signed off): 25 passed; open: slack, clocks, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run took 21 min (1,271 s on 12 cores). Every open item printed r28's figures: setup
+-273.85 ps in func at SS (1,690 of 26,619 endpoints, 182.8 ns in all) and -12.3 ps at TT
+(4); hold -7.0 ps at FF on 4 endpoints in both modes; 8 slew pins at SS (worst
+``_087810_/A1`` 0.3808 ns), 3 at TT, 2 at FF; port registers 58.5 ps from the mean at SS,
+57.0 at TT, 56.0 at FF (8 of 1,977); clock-pin slew 75.9 ps at TT on 3 of 12,422 pins. The
+15 figures that ``--record`` wrote to ``runs/signoff.csv`` equal the committed ones, so
+the file did not change.
+
+The own scripts (``make own-signoff``) then gave 9 passed and 1 failed, the listed miss:
+
+- ``clock-tree`` fails: at SS 1,568 sinks over 350 ps of insertion (the latest
+  ``g_port[0].u_input_port.entry_route[52]`` at 388.6 ps) and a spread of 106.1 ps
+  (282.5 to 388.6 ps); at FF a spread of 102.0 ps (193.5 to 295.6 ps). Its broken case is
+  refused.
+- ``fourstate``, ``vt-mix`` (19.9% SLVT of 114,979 cells), ``scan-shift`` (16 chains,
+  12,396 of 12,396 scan flops, longest 820, 168 s) and ``check-floorplan`` pass, and each
+  refuses its broken case.
+
+The base revision's result at the head is therefore r28's, from a fresh clone on another
+machine, in two sessions on one build folder: 5 h 33 min to the GDS, then 21 min of
+sign-off and 14 min of own scripts.
+

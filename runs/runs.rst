@@ -272,7 +272,7 @@ and macros. A dash means the run did not reach that stage.
      - 8 slew pins at SS (r27: 90); port registers within 58.5 ps
    * - `r29 fresh clone of the release head rebuilt on a replaced machine <r29_fresh_clone_rebuild.rst>`_
      - 51adf31 (fresh clone of 136c9d7)
-     - every stage to GDS by ``make signoff`` (5 h 33 min on a slower machine); sign-off still running at the session's end (the checks read: 19 passed, slack and electrical open)
+     - every stage to GDS by ``make signoff`` (5 h 33 min on a slower machine); its sign-off, resumed on the same folder in the next session: SIGNOFF OPEN (25 passed; slack, clocks, electrical open), own scripts 9 passed, clock-tree failed (spread 106.1 ps), all as r28
      - -314.7 routed, -265.4 after the final stage (flow's timing), as r28
      - -177.5 after the final stage
      - +5.9 fast after the round's hold session (553 buffers), as r28
