@@ -147,8 +147,14 @@ dict for {name master} $sized {
   puts "  $name $master"
 }
 
-report_worst_slack -max -corner slow -digits 1
-report_worst_slack -min -corner fast -digits 1
+# report_worst_slack takes no corner in this OpenROAD, so the worst path of each corner is found.
+foreach {side corner label} {max slow "setup at the slow corner" min fast "hold at the fast corner"} {
+  set paths [find_timing_paths -path_delay $side -corner $corner -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    error "no timed path for $label"
+  }
+  puts [format "ECO size: worst %s %.1f ps" $label [get_property [lindex $paths 0] slack]]
+}
 puts "ECO size: [dict size [over_limit_drivers]] drivers over a limit after sizing"
 
 # Only the changed cells move, and no cell is added.
