@@ -148,3 +148,20 @@ The base revision's result at the head is therefore r28's, from a fresh clone on
 machine, in two sessions on one build folder: 5 h 33 min to the GDS, then 21 min of
 sign-off and 14 min of own scripts.
 
+Release bars
+------------
+
+``signoff run signoff/coquille_rtr.toml --release -j 8`` ran on the same folder at commit
+9492bde from 05:13, with its own output folder, beside the ECO revision's first steps. It
+took 33 min (1,952 s on 8 cores):
+
+.. code-block:: text
+
+   SIGNOFF FAIL coquille_rtr (not signed off): 26 passed; failed: slack, clocks, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults
+
+The three classes that the ordinary run leaves open under ``signoff/pending`` fail under
+the release bars with the same items (slack 38 of 42, clocks 11 of 16, electrical 7 of
+13). The record check, which the release bars add, compared 17 figures with
+``runs/signoff.csv`` and passed. The base revision is not released as signed off.
+

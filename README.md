@@ -27,9 +27,11 @@ off.**
 - **Base revision**: `SIGNOFF OPEN` (25 checks passed; slack, clocks and electrical
   open, each row in `signoff/pending`). Its layout figures come from run r28, a build of
   the flow of commit ff3797f from an empty build folder on 12 threads, which run r29, a
-  fresh clone of commit 136c9d7 on a replaced machine, repeated stage by stage. The release bars
-  (`signoff run --release`) were run on r28's layout in an earlier session, whose
-  verdict was lost with the machine before it was read.
+  fresh clone of commit 136c9d7 on a replaced machine, repeated stage by stage, then
+  signed off at commit 9492bde with the same verdict and figures (own scripts: 9 passed,
+  clock-tree failed). The release bars (`signoff run --release`, run r29's folder at
+  commit 9492bde): `SIGNOFF FAIL` (26 passed; slack, clocks, electrical failed, the
+  pending items, which the release bars do not accept).
 - **ECO revision**: built and signed off once, in run e06 at commit 2e09c76 on r28's
   layout: `SIGNOFF FAIL` (25 passed; frozen, slack, clocks, electrical failed). Its
   open classes now stand in `signoff/pending` under `coquille_rtr_eco`, and the fixes
