@@ -165,3 +165,16 @@ the release bars with the same items (slack 38 of 42, clocks 11 of 16, electrica
 13). The record check, which the release bars add, compared 17 figures with
 ``runs/signoff.csv`` and passed. The base revision is not released as signed off.
 
+Hand-off
+--------
+
+``make handoff HANDOFF_NAME=base NUM_CORES=3`` wrote the base's views from this folder at
+commit 7d291f4 (05:53 to 06:10, 609 s in its sessions, the largest at 1.3 GB): GDS, LEF
+abstract, both netlists, SPEF and Liberty views for SS, TT and FF (a session a corner),
+the constraints of both modes for each corner, the sign-off reports and the pin order,
+with their checksums. Its own checks passed (abstract against the database, standalone
+constraints against the flow's). The mean register arrivals that it wrote equal those
+in the integration notes from r28's hand-off (``clk_router`` 297.1, 243.3 and 216.6 ps
+at SS, TT and FF), and its pin order equals the committed ``doc/pin_order.csv`` row for
+row.
+
