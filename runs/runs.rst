@@ -328,3 +328,10 @@ instances moved, each ECO); timing is sign-off's where the row says so.
      - SIGNOFF FAIL (25 passed; frozen, slack, clocks, electrical): setup SS -1,242.5 ps,
        hold FF -54.0 ps, 101 slew pins at SS; 0 router markers after 17 iterations
        (1 h 36 min, 43.8 GB)
+   * - `e07 the ECO revision with scan links, hold buffers and sizing <e07_eco_r29_base.rst>`_
+     - r29 routed and filled (commits 9492bde and 7d291f4)
+     - both steps with their hold buffers, the sizing step, route, GDS, the whole sign-off, the release bars and the hand-off
+     - ECO 1 150 (6 hold buffers) / 34 / 0; ECO 2 84 (2) / 3 / 0; 140 sized, 43 moved
+     - SIGNOFF OPEN (26 passed; slack, clocks, electrical): setup SS -879.1 ps, hold FF
+       -38.3 ps, 117 slew pins at SS; 0 router markers after 17 iterations (2 h 02 min,
+       45.0 GB)
