@@ -161,7 +161,8 @@ is not run again on the block. Each step goes like this:
    input whose hold slack is under 20 ps, while its setup slack keeps 50 ps and the ECO
    stays within 150 cells (``eco_hold`` in ``eco/eco_procs.tcl``). Run e06 read ECO 2's
    paths into the new ``trunc_flag`` flops at -29.2 ps at FF, behind the bank's gated
-   clock. This placed layout is the step's result,
+   clock; in run e07 ECO 2's step met the margin with 2 buffers, and ECO 1's used 6
+   and then reached the 150 cells. This placed layout is the step's result,
    and the next step starts from it. After the last step the revision is routed once by
    the flow's ECO route session (``flow/eco_reroute.tcl``), which takes every signal wire
    off and routes the whole block on the kept guides, and then filled by ``flow/eco.tcl``,
@@ -212,39 +213,48 @@ database ECOs on r16's routed layout, placed only*).
 Open items
 ----------
 
-* The revision was built and signed off once, on r28's routed layout (*E06 the ECO
-  revision routed and signed off on r28's layout*, commit 2e09c76): ECO 1 added 144
-  cells and turned 34, ECO 2 added 82 and turned 3, neither moved an instance; the route
-  of the whole block on the kept guides reached 0 markers after 17 iterations (1 h 36
-  min on 12 threads, 43.8 GB), and equivalence with the patched RTL, DRC, LVS, routing
-  and the scan shift through all 16 chains passed. Setup (-1,242.5 ps at SS, through the
-  patch's minimum-drive gates on long nets), hold (-54.0 ps at FF, a scan link that ECO 1
-  took over without its hold buffers; -29.2 ps on ECO 2's own paths into ``trunc_flag``),
-  101 slew and 3 capacitance pins on the patch's nets, the base's clock items and the
-  frozen check (on a wrong exception) failed. Its open items stand in ``signoff/pending``
-  under ``coquille_rtr_eco``.
-* Since run e06 the steps carry a taken net's scan links over with their hold buffers,
-  a sizing step (``eco/eco_size.tcl``) gives the patch's cells on failing paths or over a
-  limit a larger drive or SLVT without adding a cell, the fill left the frozen
-  exceptions, and the revision's drop is fed at the top level's bump points as the
-  base's is, and each step buffers the hold of the flop inputs that it joined
-  (``eco_hold``; its mechanics were run on a placed base only). No routed revision has
-  carried these yet.
+* The revision was built and signed off twice. Run e06 (*E06 the ECO revision routed
+  and signed off on r28's layout*, commit 2e09c76) failed frozen, slack, clocks and
+  electrical. Run e07 (*E07 the ECO revision with scan links, hold buffers and sizing, on
+  r29's layout*, commits 9492bde and 7d291f4) carries the scan links kept with their
+  hold buffers, the steps' hold buffers, the sizing step, the frozen exceptions without
+  the fill and the drop fed at the bumps. ECO 1 added 150 cells (6 hold buffers) and
+  turned 34, ECO 2 added 84 (2) and turned 3, neither moved an instance, and the sizing
+  step sized 140 new cells and moved 43 of them in legalization. The route of the whole
+  block on the kept guides reached 0 markers after 17 iterations (2 h 02 min on 12
+  threads, 45.0 GB). Sign-off: ``SIGNOFF OPEN``, 26 passed, the frozen check, equivalence
+  with the patched RTL, DRC, LVS, routing, the drop (2.23%) and the scan shift through
+  all 16 chains among them.
+* Open in e07, each in ``signoff/pending`` under ``coquille_rtr_eco``: setup -879.1 ps at
+  SS (e06: -1,242.5 ps), from ECO 1's new flop ``escape_last[3]`` driving 63.0 fF through
+  patch gates into the output ports' credit registers, -426.1 ps at TT and -192.3 ps at
+  FF, and -23.8 ps in the shift mode through ``eco2_8``; hold -38.3 ps at FF (e06:
+  -54.0 ps), on the scan link into ``u_ahb_regs.u_bank.access_request[2]`` that ECO 1's
+  hold step left when its 150 cells were spent; 117 slew pins at SS (worst 0.772 ns)
+  and 1 capacitance pin, all on the patch's nets; and the base's clock items.
+* The cause of the remaining setup, slew and capacitance misses is the same in both runs:
+  each patch cell is placed at the mean of the cells it joins, which for ECO 1 lie across
+  the allocators, so its nets are long. Sizing took the drivers a step up but cannot
+  shorten the nets; buffers on them, or placing the new flops beside their loads, would,
+  and ECO 1 has no cell left for buffers. The base's own setup miss (-273.8 ps on the
+  credit read into the VC allocator) lies under these paths as well, so the revision
+  cannot meet setup while the base misses.
 * The revision's route takes every signal wire off and routes the whole block on the
-  kept guides (1 h 36 min in run e06), as the base's own ECO round does, rather than
-  routing only the changed nets among kept wires, which did not converge on the base's
-  round (runs r17 and r21). It has not been tried on the revision's few hundred changed
-  nets.
+  kept guides (1 h 36 min in run e06, 2 h 02 min in e07 on a slower machine), as the
+  base's own ECO round does, rather than routing only the changed nets among kept wires,
+  which did not converge on the base's round (runs r17 and r21). It has not been tried
+  on the revision's few hundred changed nets.
 * On r16 one of ECO 1's turned gates was a hold buffer (``hold35200``, BUFx2 to INVx1),
   whose hold delay on a pointer's next state was lost (run e03). The steps now leave the
   base's hold buffers as they are and read such a net through a patch inverter, which
-  costs a cell; the steps ran so on r27 and r28 (runs e05 and e06), whose logs were not
-  read for such a buffer.
-* ECO 1 comes within 2 cells of the limit on r16 and within 6 on r27. Each grant that the base does not carry in
+  costs a cell; the steps ran so on r27, r28 and r29 (runs e05 to e07), whose logs were
+  not read for such a buffer.
+* ECO 1 comes within 2 cells of the limit on r16 and within 6 on r27 and r28, and its
+  hold buffers take it to the limit on r29 (run e07). Each grant that the base does not carry in
   the sense the patch needs, and each pointer gate that cannot be turned in place, costs
   one more cell.
 * Sign-off's bench, mutants, gate-level simulation and equivalence of the
-  changed database with the patched RTL passed on the revision of run e06. The simulation check of the scripts compares the
+  changed database with the patched RTL passed on the revisions of runs e06 and e07. The simulation check of the scripts compares the
   flag read path of ECO 2 and the new flops of ECO 1 over random states only.
 * The pod architects have not approved the first ECO, and its two differences from an
   exact alternation have not been tried in their fairness simulations.

@@ -14,12 +14,11 @@ empty build folder. They are read from its hand-off and from the whole sign-off 
 the same layout, which is the ECO round's routed and filled layout. Run r28 is not signed
 off (see What is not signed off), so its figures can still change. A few comparisons
 need a timer session beside the views that neither the hand-off nor sign-off runs. Those
-are still run r16's and say so. The ECO revision's figures come from run e06, its first
-build, on r28's layout at commit 2e09c76. That revision was signed off with three
-classes failing and has since had fixes that no routed build has carried yet (see
-What is not signed off), and its hand-off has not run, so where a figure of the ECO
-revision was not read from e06's sign-off the table says so. Every figure names the run
-that made it. Figures that rest on the SRAMs' typical-only Liberty
+are still run r16's and say so. Run r29, a fresh clone on another machine, rebuilt
+r28's layout with the same figures at every stage, and its sign-off and hand-off gave
+r28's figures again. The ECO revision's figures come from run e07, its second build, on
+r29's layout with the steps of commit 9492bde and the sizing step of 7d291f4, and from
+its hand-off. Every figure names the run that made it. Figures that rest on the SRAMs' typical-only Liberty
 or on their abstract views are marked as estimates.
 
 Hand-off views
@@ -328,18 +327,23 @@ the reset synchronizers' flops, which have an asynchronous reset, are not scanne
      - ``clk_router``
      - 819, and 820 in chains 3, 7, 11 and 14
      - inverting, except chains 3, 7, 11 and 14
-     - not read: run e06's shift simulation passed on every chain (12,419 scan flops
-       in all, 23 more than the base), but its per-chain lengths were lost with the
-       machine before they were read
+     - run e07: as the base, except chain 8 with 823 flops and chain 9 with 837, both
+       inverting (ECO 1 adds 4 flops to chain 8 and 10 to chain 9, ECO 2 adds 8 to
+       chain 9)
    * - 15
      - ``clk_fabric``
      - 107
      - inverting
-     - not read (as for chains 0 to 14)
+     - run e07: 108 flops (ECO 2 adds ``irq_mask[4]``), so the chain no longer
+       inverts
 
 No chain of run r28 holds an inverter between its flops, so the polarity follows the
 length. The chains hold all 12,396 scan flops of the netlist, and the shift simulation
-passed on every chain with at least 884 bits checked at each ``scan_out``.
+passed on every chain with at least 884 bits checked at each ``scan_out``. In run e07
+the ECO revision's chains hold all 12,419 scan flops, and its shift simulation passed on
+every chain with at least 901 bits checked at each ``scan_out``. A test program for the
+ECO revision must take chain 15's changed polarity and the three longer chains into
+account.
 
 Power
 -----
@@ -371,15 +375,13 @@ share:
      - ECO
    * - static drop on ``VDD``, estimate
      - 15.6 mV, 2.23%, at ``g_port[1]``'s lower regfile (5.26, 128.30 um)
-     - not comparable: run e06's configuration had no feed points, so its drop
-       check (0.89%, passed) took the supply as ideal on every strap; the
-       configuration now feeds the bump points as the base's does
+     - run e07, sign-off: 15.6 mV, 2.23%, at the same place
    * - static drop on ``VSS``, estimate
      - 13.8 mV, 1.97%, at ``g_port[4]``'s upper regfile (167.29, 154.37 um)
-     - not comparable (as for ``VDD``)
+     - run e07: 13.8 mV, 1.97%, at the same place
    * - power at TT, estimate
      - 250.2 mW, 205.2 mW of it in the SRAMs
-     - not read: lost with the machine before it was read
+     - run e07: 250.1 mW
 
 The power is sign-off's, on the workload test in the functional mode. It takes each
 SRAM at its typical Liberty power plus the 4 mW (regfile) or 6 mW (RAM) that the
@@ -419,15 +421,16 @@ afresh.
      - 
      - at most 150 cells per change. ECO 1 adds 14 ``clk_router`` flops, and ECO 2
        adds 8 ``clk_router`` flops and 3 ``clk_fabric`` flops, the latter in chain 15.
-       Run e06: ECO 1 added 144 cells and turned 34 base gates in place, ECO 2 added
-       82 and turned 3; neither moved an instance.
+       Run e07: ECO 1 added 150 cells (6 of them hold buffers) and turned 34 base gates
+       in place, ECO 2 added 84 (2 hold buffers) and turned 3; neither moved an
+       instance, and the sizing step then sized 140 of the new cells.
    * - sign-off
      - not signed off. Run r28's sign-off leaves setup and hold, the clocks and the
        electrical checks open.
-     - not signed off. Run e06's sign-off failed setup and hold (-1,242.5 ps at SS,
-       -54.0 ps at FF), the clocks (the base's port skew and clock-pin slew) and the
-       electrical checks (101 slew pins, 3 capacitance pins, all on the patch's nets),
-       and its frozen check on a wrong exception; 25 checks passed.
+     - not signed off. Run e07's sign-off leaves setup and hold open (-879.1 ps at SS,
+       -38.3 ps at FF), the clocks (the base's port skew and clock-pin slew) and the
+       electrical checks (117 slew pins at SS, 1 capacitance pin, all on the patch's
+       nets); 26 checks passed, the frozen check among them.
 
 Firmware for the ECO revision must read TRUNC_FLAG and write the value back to clear
 it when IRQ_STATUS[4] is set. The pod architects have not approved the first change.
@@ -514,27 +517,24 @@ All 8 slew pins at SS are loads of the net ``_005092_``. Its driver is
 ``g_port[6].u_input_port.br_flit[108]``, and the net has 9 far loads. Of these items the
 port registers' skew (see Clocks) bears on the top's clock tree.
 
-The ECO revision was built once, on r28's layout (run e06, commit 2e09c76): both steps,
-the route of the whole block on the kept guides (0 router markers) and the whole
-sign-off, which failed four classes. Its open items stand in the same list under
-``coquille_rtr_eco``:
+The ECO revision was built twice, on r28's layout (run e06, commit 2e09c76) and on
+r29's (run e07, with the scan links kept, the steps' hold buffers and the sizing step):
+both steps, the route of the whole block on the kept guides (0 router markers) and the
+whole sign-off. Run e07's sign-off leaves three classes open, which stand in the same
+list under ``coquille_rtr_eco``:
 
-* Setup at SS, -1,242.5 ps on 1,761 endpoints, from ECO 1's new flops through patch
-  gates of the smallest drive on long nets into ``u_switch_alloc.contested``; -657.9 ps
-  at TT; -16.0 ps in the shift mode through a gate of ECO 2.
-* Hold at FF, -54.0 ps on 14 endpoints, on a scan link that ECO 1 took over without
-  its four hold buffers; ECO 2's own paths from ``cut_registered`` into ``trunc_flag``,
-  -29.2 ps, which the bank's gated clock reaches about 70 ps after their launch.
-* 101 slew pins at SS and 3 capacitance pins, each on a net of the patch.
+* Setup at SS, -879.1 ps on 1,772 endpoints (e06: -1,242.5 ps), from ECO 1's new flop
+  ``u_switch_alloc.escape_last[3]``, whose output drives 63.0 fF, through patch gates
+  into the output ports' credit registers; -426.1 ps at TT, -192.3 ps at FF; -23.8 ps in
+  the shift mode through a gate of ECO 2.
+* Hold, -38.3 ps at FF on 10 endpoints, -25.1 ps at SS and -32.8 ps at TT, worst on the
+  scan link into ``u_ahb_regs.u_bank.access_request[2]``, which ECO 1's hold step
+  could not buffer once its 150 cells were spent.
+* 117 slew pins at SS and 1 capacitance pin, each on a net of the patch.
 * The clocks: the base's port skew and clock-pin slew, unchanged by the ECOs.
-* The frozen check, on an exception for the fill that sign-off does not count as a
-  change.
 
-Since run e06 the steps carry a taken net's scan links over with their hold buffers, a
-sizing step gives the patch's cells on failing paths or over a limit a larger drive or
-SLVT, and the fill left the frozen exceptions. No routed revision has carried these
-fixes yet, nor the hold buffers that each step now puts in front of the flop inputs
-that it joined.
+ECO 1's cells sit at the mean of the cells they join, tens of microns from their loads,
+and buffering their nets would need cells that its limit of 150 no longer leaves.
 
 Some limits stay whatever the final run gives. The SRAMs have typical Liberty only, taken
 at every corner with a 10% derate either way, so their timing at SS and FF and their
