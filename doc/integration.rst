@@ -155,6 +155,12 @@ sign-off's port budgets use. Run r28 has 12,301 such registers on ``clk_router``
 121 on ``clk_fabric``. The tree still drives the SRAMs' clock pins, whose load comes
 from their typical Liberty, so the SS and FF figures are estimates.
 
+The ECO revision's hand-off (run e07, commit 7d291f4) gives ``clk_router`` means of
+297.2, 243.4 and 216.8 ps over 12,323 registers and ``clk_fabric`` means of 113.6, 93.8
+and 84.4 ps over 124 at SS, TT and FF, within 1 ps of the base's, so a top balanced to
+either revision suits both. Run r29's hand-off of the base gave r28's figures above.
+Its LEF abstract and pin order are byte for byte those of the base's hand-off.
+
 The arrival counts from the pin with no driver in front of it. Sign-off puts a
 ``BUFx2`` driver in front of every input, so its own means are larger by that
 driver's delay. In run r28 sign-off read 311.6, 252.8 and 223.3 ps for ``clk_router``

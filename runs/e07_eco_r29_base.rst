@@ -146,6 +146,62 @@ The worst hold, -38.3 ps at FF, is the scan link from
 for want of cells. ECO 1's scan-link fix removed e06's worst (-54.0 ps). The shift-mode
 setup miss is e06's path through ``eco2_8``, now 7.8 ps worse after the route.
 
+Hand-off
+--------
+
+``make handoff HANDOFF_NAME=eco NUM_CORES=4`` wrote the revision's views from the same
+folder at commit 7d291f4 (439 s in its sessions, the largest, each timing view, at
+2.0 GB), beside the release run. Its checks passed: the LEF abstract agrees with the
+database (2,044 pins, obstructions on M1 to M9) and the standalone constraints of both
+modes agree with the flow's. The LEF abstract and the pin order are byte for byte the
+base's (r29's hand-off), as the frozen pins and outline require. The mean register
+arrivals moved by at most 1 ps against the base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk_router`` mean, base (r29)
+     - ``clk_router`` mean, ECO
+     - ``clk_fabric`` mean, base
+     - ``clk_fabric`` mean, ECO
+   * - SS
+     - 297.1 ps (12,301 registers)
+     - 297.2 ps (12,323)
+     - 112.6 ps (121)
+     - 113.6 ps (124)
+   * - TT
+     - 243.3
+     - 243.4
+     - 92.9
+     - 93.8
+   * - FF
+     - 216.6
+     - 216.8
+     - 83.5
+     - 84.4
+
+The project's clock-tree script (``make clock-tree`` with ``CLOCK_DESIGN`` the
+revision's ``route.odb`` and ``CLOCK_SPEF`` its hand-off extraction) fails as the base's
+does: at SS 1,612 sinks over 350 ps, 282.8 to 388.5 ps, a spread of 105.7 ps
+(base: 282.5 to 388.6 ps, 106.1 ps); at FF a spread of 101.7 ps (base 102.0 ps).
+
+Release bars
+------------
+
+``signoff run signoff/coquille_rtr_eco.toml -D eco=... -D start=... --release -j 8`` ran
+on the same folder at commit 7d291f4 with its own output folder, beside the hand-off
+(27 min, 1,597 s on 8 cores):
+
+.. code-block:: text
+
+   SIGNOFF FAIL coquille_rtr_eco (not signed off): 27 passed; failed: slack, clocks,
+   electrical; not applicable: antenna, rebuilt, levels, faults
+
+The three pending classes fail with the same items as in the ordinary run (slack 32 of
+42, clocks 11 of 16, electrical 0 of 13), and the record check, which compared 17
+figures with ``runs/signoff.csv``, passed. The revision is not released as signed off.
+
 What this run shows, and what it does not
 -----------------------------------------
 

@@ -32,41 +32,42 @@ off.**
   clock-tree failed). The release bars (`signoff run --release`, run r29's folder at
   commit 9492bde): `SIGNOFF FAIL` (26 passed; slack, clocks, electrical failed, the
   pending items, which the release bars do not accept).
-- **ECO revision**: built and signed off once, in run e06 at commit 2e09c76 on r28's
-  layout: `SIGNOFF FAIL` (25 passed; frozen, slack, clocks, electrical failed). Its
-  open classes now stand in `signoff/pending` under `coquille_rtr_eco`, and the fixes
-  made since (scan links kept with their hold buffers, a sizing step, the frozen
-  exception, the drop fed at the bumps) have not been built into a routed revision.
-  Its hand-off has not run, and no `--release` run has been made on it.
+- **ECO revision**: `SIGNOFF OPEN` (26 passed; slack, clocks and electrical open, each
+  row in `signoff/pending` under `coquille_rtr_eco`), run e07 on r29's layout with the
+  steps of commit 9492bde and the sizing step of commit 7d291f4 (its first build, run
+  e06 at commit 2e09c76, failed with frozen open too). The release bars (run e07's folder, commit 7d291f4):
+  `SIGNOFF FAIL` (27 passed; slack, clocks, electrical failed, the pending items). Its
+  hand-off ran on e07's layout.
 
 ## Targets and results
 
 Each figure names its run; the base's come from run r28 (flow of commit ff3797f, RTL
-51adf31) and the ECO revision's from run e06 (commit 2e09c76), both sign-off's own
+51adf31), which run r29 repeated at commit 9492bde, and the ECO revision's from run e07
+(commits 9492bde and 7d291f4, on r29's layout), both sign-off's own
 figures unless the row says otherwise. The bench figures come from the CI rehearsal of
 commit 93c8e93 (`.ci/run` on a fresh clone, 7 passed, 16 min 10 s).
 
-| target | limit | base (r28) | ECO revision (e06) |
+| target | limit | base (r28, r29) | ECO revision (e07) |
 |---|---|---|---|
-| setup, router clock | 1.0 ns at SS, every corner | -273.8 ps at SS (1,690 endpoints, TNS -182.8 ns), -12.3 ps at TT (4) | -1,242.5 ps at SS (1,761, TNS -1,612 ns), -657.9 ps at TT; shift -16.0 ps |
-| hold | every corner | -7.0 ps at FF (4 endpoints); SS and TT pass | -54.0 ps at FF (14), -46.5 ps at SS (2), -50.8 ps at TT (4) |
-| slew, capacitance | Liberty's limits | 8 slew pins at SS (worst 0.381 ns), 3 at TT, 2 at FF; none over capacitance | 101 slew pins at SS (worst 0.973 ns), 3 over capacitance |
-| port registers from the mean | 50 ps | 58.5 ps at SS (8 of 1,977 over), 57.0 at TT, 56.0 at FF | 65.2 ps at SS (the same 8 over) |
-| clock-pin slew at TT | 60 ps | 75.9 ps on 3 pins | 76.2 ps on the same 3 |
-| insertion, spread (own script) | 350 ps, 80 ps | 282.5 to 388.6 ps at SS, spread 106.1 ps | not run |
-| routing | no violation | passes; 0 router markers after 20 iterations (1 h 29 min), the ECO round's route 0 after 15 (1 h 31 min, 46.4 GB) | passes; 0 after 17 iterations (1 h 36 min, 43.8 GB) |
+| setup, router clock | 1.0 ns at SS, every corner | -273.8 ps at SS (1,690 endpoints, TNS -182.8 ns), -12.3 ps at TT (4) | -879.1 ps at SS (1,772, TNS -1,048 ns), -426.1 ps at TT, -192.3 ps at FF; shift -23.8 ps (e06: -1,242.5 ps at SS) |
+| hold | every corner | -7.0 ps at FF (4 endpoints); SS and TT pass | -38.3 ps at FF (10), -25.1 ps at SS (1), -32.8 ps at TT (2) (e06: -54.0 ps at FF) |
+| slew, capacitance | Liberty's limits | 8 slew pins at SS (worst 0.381 ns), 3 at TT, 2 at FF; none over capacitance | 117 slew pins at SS (worst 0.772 ns), 76 at TT, 50 at FF; 1 over capacitance at SS (63.0 fF), 2 at FF (e06: 101 at SS, worst 0.973 ns) |
+| port registers from the mean | 50 ps | 58.5 ps at SS (8 of 1,977 over), 57.0 at TT, 56.0 at FF | 63.1 ps at SS (the same 8 over), 60.6 at TT, 59.3 at FF |
+| clock-pin slew at TT | 60 ps | 75.9 ps on 3 pins | 75.5 ps on the same 3 |
+| insertion, spread (own script) | 350 ps, 80 ps | 282.5 to 388.6 ps at SS, spread 106.1 ps | 282.8 to 388.5 ps at SS, spread 105.7 ps (`make clock-tree` on e07's layout and its hand-off extraction) |
+| routing | no violation | passes; 0 router markers after 20 iterations (1 h 29 min), the ECO round's route 0 after 15 (1 h 31 min, 46.4 GB) | passes; 0 after 17 iterations (2 h 02 min, 45.0 GB, on r29's slower machine) |
 | DRC, LVS | the kit's deck, clean | pass | pass |
 | equivalence | netlist against RTL | passes | passes, against the patched RTL |
-| static drop | 3% a rail, fed at the top's bumps | 2.23% VDD, 1.97% VSS | 0.89% on ideal supplies (no feed points then), not comparable |
-| frozen base | macros, pins, outline, tree kept | not applicable | failed on a wrong exception (the fill), since removed |
-| ECO size | 150 cells added and 1% moved, each ECO | | ECO 1: 144 added, 34 turned, 0 moved; ECO 2: 82, 3, 0 |
+| static drop | 3% a rail, fed at the top's bumps | 2.23% VDD, 1.97% VSS | 2.23% VDD, 1.97% VSS |
+| frozen base | macros, pins, outline, tree kept | not applicable | passes (234 cells added, 37 base cells turned, none moved) |
+| ECO size | 150 cells added and 1% moved, each ECO | | ECO 1: 150 added (6 hold buffers), 34 turned, 0 moved; ECO 2: 84 (2), 3, 0; sizing: 140 sized, 43 moved |
 | scan | 16 chains, every scan flop, shift passes | 16 chains, 12,396 flops (longest 820), passes (`make scan-shift`) | 16 chains, 12,419 flops, passes |
-| head-flit latency, throughput | 8 cycles or less, 100% each port | 8 cycles, 100% (bench `test=workload`, CI rehearsal) | the patched bench passes (e06) |
-| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.8% lines, 98.9% branches; 29 of 30, 19 of 20 (CI rehearsal) | passes (e06) |
-| cells | about 50,000 (ceiling 150,000) | 85,668 after synthesis, 114,979 routed (without taps, fill, macros) | +226 |
+| head-flit latency, throughput | 8 cycles or less, 100% each port | 8 cycles, 100% (bench `test=workload`, CI rehearsal) | the patched bench passes (e07, 16 of 16) |
+| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.8% lines, 98.9% branches; 29 of 30, 19 of 20 (CI rehearsal) | passes (e07) |
+| cells | about 50,000 (ceiling 150,000) | 85,668 after synthesis, 114,979 routed (without taps, fill, macros) | +234 |
 | die area | 42,861 um2 at most | 42,860 um2 (252.77 x 169.56 um) | the base's |
-| SLVT share | 35% of cells at most | 19.9% (`make vt-mix`) | not run |
-| power | recorded | 250.2 mW at TT (205.2 mW in the SRAMs, an estimate) | not read |
+| SLVT share | 35% of cells at most | 19.9% (`make vt-mix`) | 20.0% of 115,213 cells (`scripts/vt_mix.py` on e07's layout) |
+| power | recorded | 250.2 mW at TT (205.2 mW in the SRAMs, an estimate) | 250.1 mW at TT (an estimate, as the base) |
 
 ## What is closed and what is open
 
@@ -87,17 +88,21 @@ Closed:
   reslew sessions, which converges in the chain to GDS (r27, r28). DRC, LVS, routing,
   equivalence and the drop from the top's bumps pass on r28's layout.
 - The ECO revision's scripts, checks and counts (each refuses its broken case), its
-  sign-off configuration, and one routed and signed-off build (run e06).
+  sign-off configuration, and two routed and signed-off builds (runs e06 and e07); in
+  e07 the frozen check, equivalence with the patched RTL, DRC, LVS, routing, the drop
+  and the scan shift through all 16 chains pass.
 - `make handoff` writes every view for the top level (GDS, LEF abstract, netlists with
   and without supply pins, one SPEF a corner, one Liberty view a corner each from a
   session of its own and an SDC without a driving cell, standalone SDC of both modes,
-  pin order, sign-off reports) and refuses its broken cases. It ran on r28's layout.
+  pin order, sign-off reports) and refuses its broken cases. It ran on r28's and r29's
+  base layouts and on e07's ECO revision, whose LEF abstract and pin order equal the
+  base's.
   The Liberty views carry `VDD` and `VSS` as input pins with no capacitance and no arc,
   and a clock-to-output arc holds the late arrival only (see *Coquille-RTR
   integration*).
 - The project's own scripts, each with a broken case that it refuses: four-state reset,
   Vt mix, clock insertion and spread, scan shift through every chain, the floorplan
-  and scan check (`make own-signoff`: 9 of 10 pass on r28; the clock-tree script fails).
+  and scan check (`make own-signoff`: 9 of 10 pass on r28 and r29; the clock-tree script fails).
 
 Open, each with its figure in `signoff/pending`:
 
@@ -117,18 +122,22 @@ Open, each with its figure in `signoff/pending`:
   of slew at TT, a spread of 106.1 ps over the registers. The tree is trimmed on a
   placement estimate that reads long branches at about half their routed delay. Three
   attempts are recorded (r13, r18, r22).
-- **ECO revision**: setup, hold, electrical and clocks as in the table (run e06); the
-  sizing step, the scan-link fix and the steps' hold buffers are not yet in a routed revision. Its route is
-  a full route of the block on kept guides, not an incremental one (see *Coquille-RTR
-  ECO revisions*).
-- **Fresh-clone build**: a fresh clone of commit 136c9d7 on a replaced, slower machine
-  (run r29) gave r28's figures at every stage, marker for marker, through the ECO
-  round's route and the GDS, and its sign-off was still running when the session ended
-  (19 checks passed, slack and electrical open, the rest not yet printed). `make signoff` builds the base to GDS in about 4 h 50
-  min on 12 threads (r28; 5 h 45 min on r29's machine) and the ECO revision in about
-  2 h 30 min more, which is longer than one working session, so the check that one
-  `make signoff` on a fresh clone gives every figure above, both revisions included,
-  has not been completed.
+- **ECO revision**: setup, hold, electrical and clocks as in the table (run e07). The
+  setup, slew and capacitance misses are on ECO 1's new nets: its cells sit at the mean
+  of the cells they join, and its 150-cell limit, reached with 6 hold buffers, leaves no
+  buffer for their outputs; the one hold miss is a scan link that the same limit left
+  unbuffered. Under them lies the base's own setup miss. Two builds are recorded (e06,
+  e07), the second with the scan-link fix, the hold buffers and the sizing step. Its
+  route is a full route of the block on kept guides, not an incremental one (see
+  *Coquille-RTR ECO revisions*).
+- **Fresh-clone build**: a fresh clone with an empty build folder (run r29, from commit
+  136c9d7, pulled to 9492bde and 7d291f4 between sessions) gave r28's figures at every
+  stage, marker for marker, then the base's sign-off, own scripts and hand-off, and the
+  ECO revision of run e07. It took two sessions on one build folder, not one
+  uninterrupted `make signoff`: the base to GDS took 5 h 33 min on 12 threads on
+  r29's machine (4 h 50 min for r28), and the ECO revision about 3 h more, and
+  `make signoff` at 9492bde stopped at the ECO sizing step on a command flag that this
+  OpenROAD lacks, fixed in 7d291f4 and resumed with `make eco-signoff`.
 - Cells: 85,668 after synthesis against the specification's estimate of about 50,000.
 - The first ECO keeps two flops per output and can delay the first escape grant by up
   to two regular grants (*Coquille-RTR ECO revisions*).
@@ -161,11 +170,12 @@ the content of its inputs changes, not their dates. The chain to GDS holds two f
 detailed routes, the route stage's and the ECO round's, each about 1 h 30 min on 12
 threads at a peak of 43 to 46 GB, so each needs the 48 GB machine alone. From an empty
 build folder the base reaches its GDS in about 4 h 50 min on 12 threads (r28; about
-5 h 45 min on the slower machine of r29, with the same figures), a whole
-sign-off takes another 20 minutes at `-j 12`, and `make signoff` then builds the ECO
-revision (its steps, the sizing step and a full route of about 1 h 36 min, run e06) and
-signs it off. A build resumes from the stages that its folder holds. Runs repeat
-exactly at a fixed thread count (r27 and r28 gave the same figures on 12 threads), so
+5 h 33 min on the slower machine of r29, with the same figures), a whole
+sign-off takes another 21 minutes at `-j 12`, the own scripts 14, and `make signoff`
+then builds the ECO revision (its steps about 10 minutes, the sizing step about 25,
+a full route of 1 h 36 min in e06 and 2 h 02 min in e07 on r29's machine) and signs it
+off in about 20 minutes more: about 9 h in all on r29's machine. A build resumes from the stages that its folder holds. Runs repeat
+exactly at a fixed thread count (r27, r28 and r29 gave the same figures on 12 threads), so
 pin `NUM_CORES`. A run of sign-off on another flow folder takes `-D flow=FOLDER`.
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
