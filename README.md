@@ -45,7 +45,8 @@ Each figure names its run; the base's come from run r28 (flow of commit ff3797f,
 51adf31), which run r29 repeated at commit 9492bde, and the ECO revision's from run e07
 (commits 9492bde and 7d291f4, on r29's layout), both sign-off's own
 figures unless the row says otherwise. The bench figures come from the CI rehearsal of
-commit 93c8e93 (`.ci/run` on a fresh clone, 7 passed, 16 min 10 s).
+commit 7ba3a22 (`.ci/run` on a fresh clone with an empty `HOME`, 7 passed, 16 min 10 s),
+which gave those of commit 93c8e93's rehearsal.
 
 | target | limit | base (r28, r29) | ECO revision (e07) |
 |---|---|---|---|
@@ -78,7 +79,7 @@ Closed:
 - The RTL with the wire stage passes its self-checking bench (16 of 16 items), with the
   head-flit latency at exactly 8 cycles and 100% throughput on every port, covers 99.8%
   of lines and 98.9% of branches, and catches 29 of 30 and 19 of 20 mutants (CI
-  rehearsal of commit 93c8e93). The Murphi link and pipeline models pass (`make model`,
+  rehearsals of commits 93c8e93 and 7ba3a22). The Murphi link and pipeline models pass (`make model`,
   outside CI). The four weaknesses that the bench had found are settled in the RTL or
   the interface, each with its test; the two mutant survivors (the re-inject RAM's clock
   inverted, its gate enable stuck at 1) are argued in the design review and stand.
