@@ -35,7 +35,7 @@ off.**
 - **ECO revision**: `SIGNOFF OPEN` (26 passed; slack, clocks and electrical open, each
   row in `signoff/pending` under `coquille_rtr_eco`), run e07 on r29's layout with the
   steps of commit 9492bde and the sizing step of commit 7d291f4 (its first build, run
-  e06 at commit 2e09c76, failed with frozen open too). The release bars (run e07's folder, commit 7d291f4):
+  e06 at commit 2e09c76, was `SIGNOFF FAIL`, its frozen check failing as well). The release bars (run e07's folder, commit 7d291f4):
   `SIGNOFF FAIL` (27 passed; slack, clocks, electrical failed, the pending items). Its
   hand-off ran on e07's layout.
 
