@@ -45,7 +45,8 @@ and the route table and the link-down flit use these numbers.
    * - ``<p>_out_flit``, ``_out_valid``, ``_out_vc``, ``_out_head``, ``_out_tail``
      - 128, 1, 2, 1, 1
      - out
-     - flit to the neighbour; all zero in a cycle with ``_out_valid`` low
+     - flit to the neighbour; all zero in a cycle with ``_out_valid`` low, from the
+       fourth rising edge after ``rst_router_n`` falls (Resets)
    * - ``<p>_in_credit``
      - 3
      - in
@@ -213,7 +214,11 @@ VC 0. They are consumed at the input register, take no buffer slot and return no
 credit. The sender needs no credit to send one.
 
 A link-down flit is a single-flit packet on VC 2. A router floods one to each usable
-torus neighbour when it adds a link to its fault list. The receiving router consumes
+torus neighbour when it adds a link to its fault list after a link-down flit or a
+local link failure, which is a fall of a torus port's ``_link_up`` while its link
+enable is set and the router is open. The copies leave after the rewrite that the
+addition starts. A torus port usable both when the link is added and when its copy
+is routed gets one, and a port usable at only one of those times may. The receiving router consumes
 it at the input register and returns its VC 2 credit one to three cycles later. It
 never leaves a router on another port.
 
@@ -283,8 +288,9 @@ An output port is active when its ``_link_up`` is high, its link enable is set a
 the router is open (the local port has no ``_link_up`` and counts it as high). When
 it becomes active, its credit counters are zero. It then sends link init number
 ``s`` (an 8-bit count that goes up by one for each init sent) and waits for an
-acknowledgement carrying ``s``. If none comes within 32 cycles it sends init
-``s + 1``. It ignores acknowledgements with another number and every credit that
+acknowledgement carrying ``s``. If no acknowledgement carrying ``s`` reaches its
+input pins within 30 cycles after init ``s`` was on its output pins, it sends init
+``s + 1``, which leaves 38 cycles after init ``s``. It ignores acknowledgements with another number and every credit that
 arrives before the matching acknowledgement, and it sends no data while it waits.
 From the matching acknowledgement on, it counts the credits that arrive, and the
 link can carry traffic (for routing, a torus link must also be absent from the
@@ -348,7 +354,9 @@ coordinates 15 and 0) or when it continues in the dimension it arrived in on VC 
 and on VC 0 otherwise.
 
 When the entry's escape bit is set, or its output is a torus link that is not usable
-now, the packet leaves on VC 2. On VC 2 packets are routed by logic with
+now, the packet leaves on VC 2. An entry whose torus port is not usable now is
+overridden by the negative-first hop of the negative phase, whether or not its escape
+bit is set. On VC 2 packets are routed by logic with
 negative-first routing over the mesh that the torus makes without its wraparound
 links. A packet is in its positive phase when it arrived travelling in a positive
 direction (on ``xn``, ``yn`` or ``zn``); a packet from the local port's VC 2 keeps the
@@ -371,9 +379,9 @@ Register map
 
 The AHB-Lite slave takes 32-bit accesses at word addresses (``ahb_hsize`` = 2 and
 ``ahb_haddr[1:0]`` = 0). Any other size or alignment ends with an ERROR response and
-has no effect. Registers below 0x0F0 live in the router clock domain and are reached
-through a handshake: an access to them takes about 10 fabric cycles, and during a
-router reset it ends with an ERROR response. The interrupt registers at 0x0F0 and
+has no effect. Every address below 0x0F0, listed or not, is in the router clock
+domain and is reached through a handshake: an access to it takes about 10 fabric
+cycles, and during a router reset it ends with an ERROR response. The interrupt registers at 0x0F0 and
 0x0F4 live in the fabric domain and answer with no wait state in every router state.
 Unlisted addresses read as zero and ignore writes.
 
@@ -391,7 +399,10 @@ Unlisted addresses read as zero and ignore writes.
      - RW
      - 0
      - [0] enable. Setting it starts a full table rewrite, and the router opens when it
-       ends. Clearing it closes the router.
+       ends. Writing 1 while it is set starts nothing. Clearing it closes the router:
+       every port goes inactive as at a link fall. A packet inside may be cut
+       (TRUNC_COUNT), dropped as unreachable (DROP_COUNT) or delivered whole after the
+       router reopens. None is delivered twice or continued after the reopening.
    * - 0x004
      - NODE
      - RW
@@ -455,14 +466,15 @@ Unlisted addresses read as zero and ignore writes.
      - TABLE_CMD
      - WO
      - 
-     - [0] read the word into TABLE_DATA, [1] write TABLE_DATA into the word. The
-       write transfer completes once the table access has been done.
+     - [0] read the word into TABLE_DATA, [1] write TABLE_DATA into the word. Writing 3
+       is a write. The write transfer completes once the table access has been done.
    * - 0x0F0
      - IRQ_STATUS
      - RW1C
      - 0
-     - [0] a link was added to the fault list, [1] fault-list overflow, [2] a packet
-       was dropped as unreachable, [3] a packet was cut
+     - [0] a link-down flit or a local link failure added a link to the fault list,
+       [1] fault-list overflow, [2] a packet was dropped as unreachable, [3] a packet
+       was cut
    * - 0x0F4
      - IRQ_MASK
      - RW

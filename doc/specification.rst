@@ -209,10 +209,11 @@ nibble and decides the output VC:
 * VC 2 arrivals are routed by logic with negative-first routing over the mesh (the
   torus without its wraparound links), in the phase that the arrival port or the
   stored phase gives. The table is not used.
-* An entry with the escape bit set leaves on VC 2 through the entry's port.
 * An entry whose torus port is not usable now is overridden: the packet takes the
-  negative-first hop of its negative phase on VC 2. This is how the routers next to
-  a failure avoid it before any rewrite has finished.
+  negative-first hop of its negative phase on VC 2, whether or not the entry's escape
+  bit is set. This is how the routers next to a failure avoid it before any rewrite
+  has finished.
+* Otherwise an entry with the escape bit set leaves on VC 2 through the entry's port.
 * An entry of 7, or a negative-first decision with no legal hop, drops the packet.
 * Otherwise the packet leaves on VC 1 if the hop crosses the dateline or continues
   the dimension it arrived in on VC 1, and on VC 0 if not.
