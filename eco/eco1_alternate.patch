@@ -118,10 +118,66 @@ index 200fbdc..e90daee 100644
          if (grant[p]) begin
            input_after[p] <= input_after_next[p];
 diff --git a/tb/coquille_rtr_tb.sv b/tb/coquille_rtr_tb.sv
-index 0adf0c6..147c65c 100644
+index 971ff76..c3697ed 100644
 --- a/tb/coquille_rtr_tb.sv
 +++ b/tb/coquille_rtr_tb.sv
-@@ -2428,6 +2428,63 @@ module coquille_rtr_tb;
+@@ -866,6 +866,47 @@ module coquille_rtr_tb;
+ 
+   // Runs
+ 
++  // Packets alone in the router take xn to zp in turn on VC 0, VC 2 and VC 0 again. An output that
++  // meets one class at a time must not lose a cycle to the class of a grant long past, so every flit
++  // must leave exactly 8 cycles after it came in.
++  task automatic class_change_alone();
++    int classes[3];
++
++    classes = '{0, VC_ESCAPE, 0};
++    foreach (classes[index]) begin
++      packet item;
++      longint arrivals[$];
++      longint departures[$];
++      string latencies;
++      bit late;
++
++      item = send_via(PORT_XN, classes[index], PORT_ZP, 5);
++      for (int waited = 0; waited < 200 && departures.size() < item.length; waited++) begin
++        step(1);
++        if (in_valid[PORT_XN])
++          arrivals.push_back(cycle);
++        if (out_valid[PORT_ZP])
++          departures.push_back(cycle);
++      end
++      if (departures.size() < item.length)
++        bench_log::error($sformatf("%s leaves %0d of its flits on zp", item.describe(), departures.size()));
++
++      latencies = "";
++      late = 0;
++      foreach (departures[flit]) begin
++        longint latency;
++        latency = flit < arrivals.size() ? departures[flit] - arrivals[flit] : -1;
++        latencies = {latencies, $sformatf(" %0d", latency)};
++        if (latency != 8)
++          late = 1;
++      end
++      if (late)
++        bench_log::error($sformatf("%s takes%s cycles per flit from xn to zp, each must take 8", item.describe(),
++                                   latencies));
++      step(200);
++    end
++  endtask
++
+   task automatic run_workload();
+     int pairs[PORT_COUNT];
+     int latency;
+@@ -889,6 +930,7 @@ module coquille_rtr_tb;
+     $display("FIGURE head_latency_cycles %0d", latency);
+     if (latency > 8)
+       bench_log::error($sformatf("head latency %0d cycles, the limit is 8", latency));
++    class_change_alone();
+ 
+     // one flit per cycle on every port, 9-flit and 1-flit packets back to back
+     for (int port = 0; port < PORT_COUNT; port++) begin
+@@ -2433,6 +2475,63 @@ module coquille_rtr_tb;
      drain(3000);
    endtask
  
@@ -185,7 +241,7 @@ index 0adf0c6..147c65c 100644
    task automatic run_fairness();
      int worst;
  
-@@ -2454,6 +2511,7 @@ module coquille_rtr_tb;
+@@ -2459,6 +2558,7 @@ module coquille_rtr_tb;
      bench_log::note($sformatf("longest wait of a local packet: %0d cycles", worst));
      drain(3000);
      switch_fairness();
