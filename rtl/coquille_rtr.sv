@@ -315,7 +315,7 @@ module coquille_rtr
 
   // events for counters and the interrupt
   logic [NUM_PORTS-1:0][1:0]     cut_count;
-  logic [NUM_PORTS-1:0]          drop_event;
+  logic [NUM_PORTS-1:0][1:0]     drop_count;
   logic                          fault_added;
   logic                          overflow_event;
 
@@ -385,7 +385,7 @@ module coquille_rtr
       .inject_phase      (inject_phase),
       .inject_accept     (inject_accept_port[port]),
       .cut_count         (cut_count[port]),
-      .drop_event        (drop_event[port])
+      .drop_count        (drop_count[port])
     );
 
     rtr_output_port #(
@@ -564,7 +564,7 @@ module coquille_rtr
     .access_done       (access_done),
     .access_read_data  (access_read_data),
     .cut_count         (cut_count),
-    .drop_event        (drop_event),
+    .drop_count        (drop_count),
     .fault_added       (fault_added),
     .overflow_event    (overflow_event)
   );

@@ -40,7 +40,7 @@ module rtr_ahb_regs
   input  logic [NUM_PORTS-1:0]           access_done,
   input  logic [NUM_PORTS-1:0][63:0]     access_read_data,
   input  logic [NUM_PORTS-1:0][1:0]      cut_count,
-  input  logic [NUM_PORTS-1:0]           drop_event,
+  input  logic [NUM_PORTS-1:0][1:0]      drop_count,
   input  logic                           fault_added,
   input  logic                           overflow_event
 );
@@ -113,7 +113,7 @@ module rtr_ahb_regs
     .access_done        (access_done),
     .access_read_data   (access_read_data),
     .cut_count          (cut_count),
-    .drop_event         (drop_event),
+    .drop_count         (drop_count),
     .fault_added        (fault_added),
     .overflow_event     (overflow_event)
   );

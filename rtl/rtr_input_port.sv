@@ -74,7 +74,7 @@ module rtr_input_port
   output logic                    inject_accept,
 
   output logic [1:0]              cut_count,
-  output logic                    drop_event
+  output logic [1:0]              drop_count
 );
 
   localparam bit LOCAL = PORT == PORT_LOC;
@@ -1200,12 +1200,12 @@ module rtr_input_port
       out_credit <= '0;
       owned_q <= '0;
       cut_count <= '0;
-      drop_event <= 1'b0;
+      drop_count <= '0;
     end else begin
       out_credit <= vc_credit_return;
       owned_q <= vc_owned;
       cut_count <= 2'(vc_cut[0]) + 2'(vc_cut[1]) + 2'(vc_cut[2]);
-      drop_event <= |vc_drop;
+      drop_count <= 2'(vc_drop[0]) + 2'(vc_drop[1]) + 2'(vc_drop[2]);
     end
   end
 

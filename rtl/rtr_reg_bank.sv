@@ -38,7 +38,7 @@ module rtr_reg_bank
   input  logic [NUM_PORTS-1:0]           access_done,
   input  logic [NUM_PORTS-1:0][63:0]     access_read_data,
   input  logic [NUM_PORTS-1:0][1:0]      cut_count,
-  input  logic [NUM_PORTS-1:0]           drop_event,
+  input  logic [NUM_PORTS-1:0][1:0]      drop_count,
   input  logic                           fault_added,
   input  logic                           overflow_event
 );
@@ -90,7 +90,7 @@ module rtr_reg_bank
 
   // event inputs, registered where they arrive
   logic [NUM_PORTS-1:0][1:0] cut_registered;
-  logic [NUM_PORTS-1:0]      drop_registered;
+  logic [NUM_PORTS-1:0][1:0] drop_registered;
   logic                      added_registered;
   logic                      overflow_registered;
 
@@ -102,7 +102,7 @@ module rtr_reg_bank
       overflow_registered <= 1'b0;
     end else begin
       cut_registered <= cut_count;
-      drop_registered <= drop_event;
+      drop_registered <= drop_count;
       added_registered <= fault_added;
       overflow_registered <= overflow_event;
     end
@@ -210,13 +210,13 @@ module rtr_reg_bank
 
   // counters
   logic [COUNT_WIDTH-1:0] trunc_count [NUM_PORTS];
-  logic [COUNT_WIDTH-1:0] drop_count;
-  logic [2:0]             drops;
+  logic [COUNT_WIDTH-1:0] drop_total;
+  logic [4:0]             drops;
 
   always_comb begin
     drops = '0;
     for (int p = 0; p < NUM_PORTS; p++) begin
-      drops = drops + 3'(drop_registered[p]);
+      drops = drops + 5'(drop_registered[p]);
     end
   end
 
@@ -225,7 +225,7 @@ module rtr_reg_bank
       for (int p = 0; p < NUM_PORTS; p++) begin
         trunc_count[p] <= '0;
       end
-      drop_count <= '0;
+      drop_total <= '0;
     end else begin
       for (int p = 0; p < NUM_PORTS; p++) begin
         logic [COUNT_WIDTH:0] cut_sum;
@@ -234,8 +234,8 @@ module rtr_reg_bank
       end
       begin
         logic [COUNT_WIDTH:0] drop_sum;
-        drop_sum = {1'b0, drop_count} + (COUNT_WIDTH + 1)'(drops);
-        drop_count <= drop_sum[COUNT_WIDTH] ? '1 : drop_sum[COUNT_WIDTH-1:0];
+        drop_sum = {1'b0, drop_total} + (COUNT_WIDTH + 1)'(drops);
+        drop_total <= drop_sum[COUNT_WIDTH] ? '1 : drop_sum[COUNT_WIDTH-1:0];
       end
     end
   end
@@ -277,7 +277,7 @@ module rtr_reg_bank
         register_value[8] = fault_overflow;
       end
       WORD_DROP_COUNT: begin
-        register_value[COUNT_WIDTH-1:0] = drop_count;
+        register_value[COUNT_WIDTH-1:0] = drop_total;
       end
       WORD_TABLE_ADDR: begin
         register_value[7:0] = table_word;
