@@ -192,19 +192,25 @@ module rtr_ahb_slave (
   logic [3:0] irq_mask;
   logic [3:0] event_reference;
   logic [3:0] event_new;
+  logic [1:0] reset_hold;
+  logic       events_hidden;
   logic [31:0] local_read_data;
 
   assign local_write = state == STATE_IDLE && phase_valid && !phase_bad && !phase_router
                     && phase_write && !reset;
 
-  // One flop more than the synchronizer, so that the toggles cleared by a router reset
-  // arrive only while router_in_reset already hides them.
+  // A router reset clears the toggles, and we must not take that for an event. The
+  // clear comes at least two router cycles before the pin rises, so it is sampled no
+  // later than the rise, but after a short reset it still reaches event_new up to two
+  // cycles after router_in_reset falls. Events therefore stay hidden two cycles longer.
   always_ff @(posedge clk) begin
     event_seen <= event_sampled;
     event_reference <= event_seen;
+    reset_hold <= {reset_hold[0], router_in_reset};
   end
 
-  assign event_new = (event_seen ^ event_reference) & {4{!router_in_reset}};
+  assign events_hidden = router_in_reset || (|reset_hold);
+  assign event_new = (event_seen ^ event_reference) & {4{!events_hidden}};
 
   always_ff @(posedge clk) begin
     if (reset) begin
