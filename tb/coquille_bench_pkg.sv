@@ -18,6 +18,9 @@ package coquille_bench_pkg;
   // Cycles that an output may keep sending after its link was taken away
   localparam longint OUTPUT_GRACE = 8;
 
+  // Longest link the interface allows, in cycles each way
+  localparam int LINK_LATENCY_MAX = 3;
+
   function automatic int buffer_slots(int vc);
     return vc == VC_ESCAPE ? 16 : 24;
   endfunction
@@ -680,8 +683,9 @@ package coquille_bench_pkg;
     bit far_end_was_up;
     bit router_end_down;
     bit far_end_down;
-    beat_t to_router[2];
-    beat_t from_router[2];
+    int link_latency;
+    beat_t to_router[LINK_LATENCY_MAX];
+    beat_t from_router[LINK_LATENCY_MAX];
 
     // sending side
     int send_state;
@@ -690,6 +694,9 @@ package coquille_bench_pkg;
     int inits_sent;
     int second_init_delay;
     int credits[3];
+    // cycles from taking a credit in to spending it
+    int credit_delay;
+    time_queue credit_due[3];
     packet_queue queue[3];
     packet current[3];
     int current_index[3];
@@ -727,10 +734,12 @@ package coquille_bench_pkg;
       far_end_was_up = 1;
       router_end_down = 0;
       far_end_down = 0;
-      to_router[0] = idle_beat();
-      to_router[1] = idle_beat();
-      from_router[0] = idle_beat();
-      from_router[1] = idle_beat();
+      link_latency = 2;
+      for (int stage = 0; stage < LINK_LATENCY_MAX; stage++) begin
+        to_router[stage] = idle_beat();
+        from_router[stage] = idle_beat();
+      end
+      credit_delay = 0;
       send_state = SEND_DOWN;
       init_sequence = 8'(random.next());
       release_min = 2;
@@ -741,6 +750,7 @@ package coquille_bench_pkg;
       last_vc = 0;
       for (int vc = 0; vc < 3; vc++) begin
         queue[vc] = new();
+        credit_due[vc] = new();
         release_time[vc] = new();
         credits[vc] = 0;
         current[vc] = null;
@@ -796,14 +806,24 @@ package coquille_bench_pkg;
     // Cut the physical link: everything on the wire is lost
     function void set_wire(bit up);
       if (wire_up && !up) begin
-        board.lost_on_wire(to_router[0]);
-        board.lost_on_wire(to_router[1]);
-        to_router[0] = idle_beat();
-        to_router[1] = idle_beat();
-        from_router[0] = idle_beat();
-        from_router[1] = idle_beat();
+        for (int stage = 0; stage < LINK_LATENCY_MAX; stage++) begin
+          board.lost_on_wire(to_router[stage]);
+          to_router[stage] = idle_beat();
+          from_router[stage] = idle_beat();
+        end
       end
       wire_up = up;
+    endfunction
+
+    // Lengthening a link puts quiet stages ahead of the beats on it, and the router's ready carries on
+    // through them. Shorten a link only when nothing is on it, because its last stages are dropped.
+    function void set_link_latency(int cycles);
+      for (int stage = link_latency; stage < cycles; stage++) begin
+        to_router[stage] = idle_beat();
+        from_router[stage] = idle_beat();
+        from_router[stage].ready = from_router[link_latency - 1].ready;
+      end
+      link_latency = cycles;
     endfunction
 
     // Replace the rest of the packet being sent on this VC by a truncation mark
@@ -832,6 +852,8 @@ package coquille_bench_pkg;
     function void restart();
       for (int vc = 0; vc < 3; vc++) begin
         credits[vc] = 0;
+        while (credit_due[vc].size() > 0)
+          void'(credit_due[vc].pop());
         current[vc] = null;
         current_index[vc] = 0;
       end
@@ -864,6 +886,8 @@ package coquille_bench_pkg;
       control_times.delete();
       for (int vc = 0; vc < 3; vc++) begin
         credits[vc] = 0;
+        while (credit_due[vc].size() > 0)
+          void'(credit_due[vc].pop());
         pending_credits[vc] = 0;
         outstanding[vc] = 0;
         if (current[vc] != null)
@@ -900,6 +924,12 @@ package coquille_bench_pkg;
       return beat;
     endfunction
 
+    function void take_credit(int vc);
+      credits[vc]++;
+      if (credits[vc] > buffer_slots(vc))
+        bench_log::error($sformatf("%s: router returns more VC %0d credits than the buffer holds", name(), vc));
+    endfunction
+
     function void receive(beat_t beat);
       logic [1:0] flit_type;
 
@@ -907,11 +937,10 @@ package coquille_bench_pkg;
         if (beat.credit[vc]) begin
           if (local_port && vc == VC_ESCAPE)
             bench_log::error("the local port returns a VC 2 credit");
-          if (send_state == SEND_UP) begin
-            credits[vc]++;
-            if (credits[vc] > buffer_slots(vc))
-              bench_log::error($sformatf("%s: router returns more VC %0d credits than the buffer holds", name(), vc));
-          end
+          if (send_state == SEND_UP && credit_delay > 0)
+            credit_due[vc].push(cycle + longint'(credit_delay));
+          else if (send_state == SEND_UP)
+            take_credit(vc);
         end
 
       if (!beat.valid)
@@ -997,9 +1026,10 @@ package coquille_bench_pkg;
       int chosen;
 
       cycle = now;
-      arriving = from_router[1];
-      drive = to_router[1];
-      from_router[1] = from_router[0];
+      arriving = from_router[link_latency - 1];
+      drive = to_router[link_latency - 1];
+      for (int stage = link_latency - 1; stage > 0; stage--)
+        from_router[stage] = from_router[stage - 1];
       from_router[0] = wire_up ? router_side : idle_beat();
 
       now_active = wire_up && view_up && arriving.ready;
@@ -1009,6 +1039,13 @@ package coquille_bench_pkg;
 
       if (active)
         receive(arriving);
+
+      // credits through our own pipeline
+      for (int vc = 0; vc < 3; vc++)
+        while (credit_due[vc].size() > 0 && credit_due[vc].front() <= cycle) begin
+          void'(credit_due[vc].pop());
+          take_credit(vc);
+        end
 
       // free slots of our own buffer
       for (int vc = 0; vc < 3; vc++)
@@ -1077,7 +1114,8 @@ package coquille_bench_pkg;
         sent.tail = forced.tail;
       end
 
-      to_router[1] = to_router[0];
+      for (int stage = link_latency - 1; stage > 0; stage--)
+        to_router[stage] = to_router[stage - 1];
       to_router[0] = wire_up ? sent : idle_beat();
       return wire_up ? drive : idle_beat();
     endfunction

@@ -153,6 +153,7 @@ module coquille_rtr_tb;
   bit ready_must_hold;
   bit ahb_lock;
   bit ahb_previous_error_wait;
+  bit session_watch_on;
 
   // Clocks: the fabric period is twice the router's plus 4 ps, so that fabric edges fall on odd picoseconds,
   // never on a router edge, and drift through every phase of the router clock.
@@ -921,7 +922,54 @@ module coquille_rtr_tb;
 
     drain(4000);
     check_counters();
+    escape_stream_long_links();
     finish_run();
+  endtask
+
+  // A VC 2 stream from xp to xn over links of three cycles each way. The xp neighbour is timed as a
+  // router of this design: a credit that reaches its pins pays for a flit on its output pins six cycles
+  // later. The xn neighbour frees each slot as the flit arrives, so the loop that must keep up is the
+  // one through xp's VC 2 buffer.
+  localparam int LONG_LINK_LATENCY = 3;
+  localparam int NEIGHBOUR_CREDIT_DELAY = 5;
+  localparam int ESCAPE_STREAM_PACKETS = 70;
+  localparam int ESCAPE_STREAM_WINDOW = 400;
+
+  task automatic escape_stream_long_links();
+    packet stream[$];
+    longint start_flits;
+    longint carried;
+
+    drain(3000);
+    neighbours[PORT_XP].set_link_latency(LONG_LINK_LATENCY);
+    neighbours[PORT_XN].set_link_latency(LONG_LINK_LATENCY);
+    neighbours[PORT_XP].credit_delay = NEIGHBOUR_CREDIT_DELAY;
+    neighbours[PORT_XN].release_min = 0;
+    neighbours[PORT_XN].release_max = 0;
+    step(20);
+
+    for (int index = 0; index < ESCAPE_STREAM_PACKETS; index++)
+      stream.push_back(send_on(PORT_XP, VC_ESCAPE, PORT_XN, VC_ESCAPE, 9));
+    wait_head_out(stream[0], 200, "VC 2 stream over three-cycle links");
+    step(100);
+    start_flits = board.data_flits_out[PORT_XN];
+    step(ESCAPE_STREAM_WINDOW);
+    carried = board.data_flits_out[PORT_XN] - start_flits;
+    bench_log::note($sformatf("xn carries %0d flits of a VC 2 stream in %0d cycles over three-cycle links",
+                              carried, ESCAPE_STREAM_WINDOW));
+    if (carried != longint'(ESCAPE_STREAM_WINDOW))
+      bench_log::error($sformatf("VC 2 over three-cycle links: xn carries %0d flits in %0d cycles, must be %0d",
+                                 carried, ESCAPE_STREAM_WINDOW, ESCAPE_STREAM_WINDOW));
+    if (stream[ESCAPE_STREAM_PACKETS - 1].head_out_cycle >= 0)
+      bench_log::error("test setup: the VC 2 stream ends inside the window");
+    drain(3000);
+
+    neighbours[PORT_XP].credit_delay = 0;
+    neighbours[PORT_XN].release_min = 2;
+    neighbours[PORT_XN].release_max = 2;
+    step(20);
+    neighbours[PORT_XP].set_link_latency(2);
+    neighbours[PORT_XN].set_link_latency(2);
   endtask
 
   // every input to every output, U-turns included
@@ -1619,6 +1667,155 @@ module coquille_rtr_tb;
     wait_rewrite();
   endtask
 
+  // After the port is brought up again, nothing of the cut packet may leave on it: no body flit or
+  // tail without its head, and no truncation mark.
+  task automatic watch_new_session(input int port, input packet cut, input string how);
+    bit went_down;
+    bit new_session;
+    went_down = 0;
+    new_session = 0;
+    while (session_watch_on) begin
+      beat_t beat;
+      @(negedge clk_router);
+      if (!out_ready[port])
+        went_down = 1;
+      else if (went_down)
+        new_session = 1;
+      beat = output_pins(port);
+      if (!new_session || !beat.valid || is_control(beat))
+        continue;
+      if (beat.head && beat.flit == MARK_FLIT) begin
+        bench_log::error($sformatf("%s vc %0d: truncation mark of %s, cut by %s, leaves after the new bring-up",
+                                   port_name(port), beat.vc, cut.describe(), how));
+      end else if (!beat.head) begin
+        int index;
+        string kind;
+        index = -1;
+        foreach (cut.flits[position])
+          if (position > 0 && cut.flits[position] == beat.flit)
+            index = position;
+        if (beat.tail)
+          kind = "tail";
+        else
+          kind = "body flit";
+        bench_log::error($sformatf("%s vc %0d: %s (flit %0d) of %s, cut by %s, leaves with no head after the new bring-up",
+                                   port_name(port), beat.vc, kind, index, cut.describe(), how));
+      end else begin
+        bench_log::error($sformatf("%s vc %0d: head 0x%032h leaves in the new session before any packet was sent",
+                                   port_name(port), beat.vc, beat.flit));
+      end
+    end
+  endtask
+
+  // A packet from xn is leaving on out_port, one flit about every third cycle, when firmware takes
+  // the port out of service for 60 cycles, by its link enable or by closing the router. The packet is
+  // cut once, the rest of it is discarded at xn with its credits returned, nothing of it leaves after
+  // the new bring-up, and the port then carries a whole packet.
+  task automatic inactive_output_cut(input int out_port, input bit by_closing);
+    packet cut;
+    packet after;
+    int counts_before[PORT_COUNT];
+    int counts_after[PORT_COUNT];
+    int credits_before[3];
+    int predicted_before;
+    int saved_gap;
+    int waited;
+    string how;
+
+    how = by_closing ? "closing the router" : $sformatf("clearing the %s link enable", port_name(out_port));
+    drain(2000);
+    for (int vc = 0; vc < 3; vc++)
+      credits_before[vc] = neighbours[PORT_XN].credits[vc];
+    read_cut_counts(counts_before);
+    predicted_before = board.predicted_cuts[PORT_XN];
+
+    // The neighbour holds the packet after its fifth flit until the port is out of service, so that
+    // the AHB write cannot come too late for it.
+    saved_gap = neighbours[PORT_XN].gap_percent;
+    neighbours[PORT_XN].gap_percent = 67;
+    cut = send_on(PORT_XN, 0, out_port, 0, 9);
+    cut.pause_after = 4;
+    waited = 0;
+    while (cut.flits_out < 2 && waited < 300) begin
+      waited++;
+      step(1);
+    end
+    if (cut.flits_out < 2)
+      bench_log::error($sformatf("test setup: %s does not start on %s", cut.describe(), port_name(out_port)));
+
+    session_watch_on = 1;
+    fork
+      watch_new_session(out_port, cut, how);
+    join_none
+    if (by_closing) begin
+      register_write(REG_CTRL, 32'h0);
+      model.open = 0;
+    end else begin
+      register_write(REG_LINK_EN, 32'h7F & ~(32'h1 << out_port));
+      if (out_port < TORUS_PORT_COUNT) begin
+        model.link_enable[out_port] = 0;
+        model.link_ready[out_port] = 0;
+      end
+      model.rewrite();
+    end
+    step(20);
+    cut.pause_after = -1;
+    step(40);
+    if (!cut.cut_at_output || cut.flits_out >= cut.length)
+      bench_log::error($sformatf("test setup: %s is not leaving on %s when it is taken out of service",
+                                 cut.describe(), port_name(out_port)));
+
+    if (by_closing) begin
+      register_write(REG_CTRL, 32'h1);
+      wait_ready(7'h7F, 6000);
+      model.open = 1;
+      model.rewrite();
+      wait_links(7'h7F);
+    end else begin
+      register_write(REG_LINK_EN, 32'h7F);
+      if (out_port < TORUS_PORT_COUNT)
+        model.link_enable[out_port] = 1;
+      model.rewrite();
+      wait_ready(7'h7F, 2000);
+      wait_links(7'(1 << out_port));
+    end
+    step(100);
+    wait_rewrite();
+    session_watch_on = 0;
+    step(2);
+    neighbours[PORT_XN].gap_percent = saved_gap;
+
+    // Closing the router also cuts the packet at xn, which the scoreboard counts as a second cut.
+    board.predicted_cuts[PORT_XN] = predicted_before + 1;
+    read_cut_counts(counts_after);
+    for (int port = 0; port < PORT_COUNT; port++)
+      if (counts_after[port] - counts_before[port] != int'(port == PORT_XN))
+        bench_log::error($sformatf("TRUNC_COUNT[%s] counts %0d cuts for %s, cut by %s, expected %0d",
+                                   port_name(port), counts_after[port] - counts_before[port], cut.describe(),
+                                   how, int'(port == PORT_XN)));
+    for (int vc = 0; vc < 3; vc++)
+      if (neighbours[PORT_XN].credits[vc] != credits_before[vc])
+        bench_log::error($sformatf("xn holds %0d VC %0d credits after %s was cut by %s, %0d before",
+                                   neighbours[PORT_XN].credits[vc], vc, cut.describe(), how,
+                                   credits_before[vc]));
+
+    after = send_on(PORT_XN, 0, out_port, 0, 9);
+    wait_delivered(after, 300, $sformatf("packet on %s after %s", port_name(out_port), how));
+  endtask
+
+  // yp is the reference: a torus port with its link pin held high
+  task automatic inactive_output_cuts();
+    for (int port = 0; port < TORUS_PORT_COUNT; port++)
+      if (!neighbours[port].brought_up())
+        restore_link(port);
+    clear_fault_list();
+    check_status();
+    inactive_output_cut(PORT_YP, 0);
+    inactive_output_cut(PORT_YP, 1);
+    inactive_output_cut(PORT_LOCAL, 0);
+    inactive_output_cut(PORT_LOCAL, 1);
+  endtask
+
   task automatic run_cut_output();
     packet cut;
     packet following[$];
@@ -1702,6 +1899,7 @@ module coquille_rtr_tb;
       wait_rewrite();
     end
 
+    inactive_output_cuts();
     send_everywhere(10, 0);
     drain(3000);
     check_status();
@@ -3037,6 +3235,7 @@ module coquille_rtr_tb;
     fabric_cycles = 0;
     ahb_lock = 0;
     ahb_previous_error_wait = 0;
+    session_watch_on = 0;
     rst_router_n = 0;
     rst_fabric_n = 0;
     ahb_hsel = 0;
