@@ -1765,6 +1765,17 @@ module coquille_rtr_tb;
       bench_log::error($sformatf("test setup: %s is not leaving on %s when it is taken out of service",
                                  cut.describe(), port_name(out_port)));
 
+    // xn stays up under a link enable, so the rest of the packet is discarded there now
+    if (!by_closing) begin
+      if (cut.flits_in != cut.length)
+        bench_log::error($sformatf("test setup: the rest of %s has not reached xn", cut.describe()));
+      for (int vc = 0; vc < 3; vc++)
+        if (neighbours[PORT_XN].credits[vc] != credits_before[vc])
+          bench_log::error($sformatf("xn holds %0d VC %0d credits while %s is out of service after %s was cut, %0d before",
+                                     neighbours[PORT_XN].credits[vc], vc, port_name(out_port), cut.describe(),
+                                     credits_before[vc]));
+    end
+
     if (by_closing) begin
       register_write(REG_CTRL, 32'h1);
       wait_ready(7'h7F, 6000);
