@@ -1,7 +1,7 @@
 ECO 1, class alternation at the outputs: RTL and bench, as git diff against commit 2578d8a
 
 diff --git a/rtl/rtr_switch_alloc.sv b/rtl/rtr_switch_alloc.sv
-index 200fbdc..e90daee 100644
+index 200fbdc..b661de2 100644
 --- a/rtl/rtr_switch_alloc.sv
 +++ b/rtl/rtr_switch_alloc.sv
 @@ -2,9 +2,11 @@
@@ -11,15 +11,15 @@ index 200fbdc..e90daee 100644
 -// round-robin among the input ports that chose it, after a mask by request class. Both
 -// pointers are thermometer masks of the positions after the last winner, so the whole
 -// decision is two one-hot priority stages with no adders.
-+// round-robin among the input ports that chose it. An output whose last two grants went to
-+// different classes (escape and regular) is contested, and it offers only the class that
-+// did not win last, so the classes alternate there. Both pointers are thermometer masks of
-+// the positions after the last winner, so the whole decision is two one-hot priority
-+// stages with no adders.
++// round-robin among the input ports that chose it. An output that granted the two classes
++// (escape and regular) in the last two cycles is contested, and it offers only the class
++// that did not win last, so the classes alternate there. Both pointers are thermometer
++// masks of the positions after the last winner, so the whole decision is two one-hot
++// priority stages with no adders.
  module rtr_switch_alloc
    import rtr_pkg::*;
  (
-@@ -60,25 +62,31 @@ module rtr_switch_alloc
+@@ -60,25 +62,32 @@ module rtr_switch_alloc
    logic [NUM_INPUT_VCS-1:0]         output_open;
    logic [NUM_INPUT_VCS-1:0]         ready;
    logic [NUM_INPUT_VCS-1:0][NUM_PORTS-1:0] request_to;
@@ -37,16 +37,17 @@ index 200fbdc..e90daee 100644
    logic [NUM_PORTS-1:0][NUM_PORTS-1:0] out_pick;
    logic [NUM_PORTS-1:0]             escape_pass;
    logic [NUM_PORTS-1:0]             regular_pass;
++  logic [NUM_PORTS-1:0]             granted_last;
 +  logic [NUM_PORTS-1:0]             escape_last;
-+  logic [NUM_PORTS-1:0]             contested;
++  logic [NUM_PORTS-1:0]             contested_n;
 +  logic [NUM_PORTS-1:0]             escape_granted;
    logic [NUM_PORTS-1:0]             advance;
  
 -  // credit and hold by output VC
 +  // Class turns come from registered grants, so the mask can act on the output VCs ahead
 +  // of stage 1. A masked input then picks another of its VCs instead of losing the cycle.
-+  assign escape_pass = ~(contested & escape_last);
-+  assign regular_pass = ~(contested & ~escape_last);
++  assign escape_pass = contested_n | ~escape_last;
++  assign regular_pass = contested_n | escape_last;
 +
 +  // credit, hold and class turn by output VC
    for (genvar o = 0; o < NUM_INPUT_VCS; o++) begin : g_output_vc
@@ -56,7 +57,7 @@ index 200fbdc..e90daee 100644
    end
  
    for (genvar i = 0; i < NUM_INPUT_VCS; i++) begin : g_ready
-@@ -97,8 +105,6 @@ module rtr_switch_alloc
+@@ -97,8 +106,6 @@ module rtr_switch_alloc
      for (genvar q = 0; q < NUM_PORTS; q++) begin : g_target
        assign request_to[i][q] = request_port[i] == 3'(q);
      end
@@ -65,7 +66,7 @@ index 200fbdc..e90daee 100644
    end
  
    // stage 1, one VC per input port
-@@ -124,24 +130,13 @@ module rtr_switch_alloc
+@@ -124,24 +131,13 @@ module rtr_switch_alloc
        assign bid[q][p] = |(pick[p] & to_output);
      end
  
@@ -91,32 +92,45 @@ index 200fbdc..e90daee 100644
      assign out_granted[q] = |out_pick[q];
  
      always_comb begin
-@@ -160,12 +155,24 @@ module rtr_switch_alloc
+@@ -160,12 +156,25 @@ module rtr_switch_alloc
      end
    end
  
 -  // pointers
-+  // An escape grant leaves the output pointer alone. An output sees at most one escape
-+  // request, and moving the pointer past it would skip the regular inputs behind it.
++  // An escape grant while contested leaves the output pointer alone. The mask let the escape
++  // request through, and moving the pointer past it would skip the regular inputs behind it.
++  // Any other grant moves the pointer, so an escape request that wins by round-robin cannot
++  // stay ahead of the regular ones.
 +  for (genvar q = 0; q < NUM_PORTS; q++) begin : g_class
 +    assign escape_granted[q] = out_granted[q] & out_granted_vc[q][1];
 +  end
 +
-+  assign advance = out_granted & ~escape_granted;
++  assign advance = out_granted & ~(escape_granted & ~contested_n);
 +
-+  // pointers and class turns, which end with the first cycle that has no grant
++  // Pointers and class turns. The contested flag is active low because the kit's flops have
++  // only an inverted output, which then drives the mask without an inverter.
    always_ff @(posedge clk) begin
      if (reset) begin
        input_after <= '0;
        output_after <= '0;
-+      escape_last <= '0;
-+      contested <= '0;
++      contested_n <= '1;
      end else begin
-+      contested <= out_granted & (escape_granted ^ escape_last);
-+      escape_last <= (escape_last & ~out_granted) | escape_granted;
++      contested_n <= ~(out_granted & granted_last & (escape_granted ^ escape_last));
        for (int p = 0; p < NUM_PORTS; p++) begin
          if (grant[p]) begin
            input_after[p] <= input_after_next[p];
+@@ -179,4 +188,11 @@ module rtr_switch_alloc
+     end
+   end
+ 
++  // The previous cycle's grant and its class need no reset. A reset clears the contested flag
++  // whatever they hold, and the mask reads the class only while the flag is set.
++  always_ff @(posedge clk) begin
++    granted_last <= out_granted;
++    escape_last <= escape_granted;
++  end
++
+ endmodule
 diff --git a/tb/coquille_rtr_tb.sv b/tb/coquille_rtr_tb.sv
 index 0adf0c6..147c65c 100644
 --- a/tb/coquille_rtr_tb.sv

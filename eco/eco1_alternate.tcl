@@ -25,9 +25,11 @@ for {set q 0} {$q < 7} {incr q} {
   lassign [eco_probe "u_switch_alloc.out_granted\[$q\]"] net polarity
   dict set inputs "granted_sense\[$q\]" $net
   lappend granted_inverted [expr {$polarity eq "-"}]
+  set grant_net(granted_last,$q) [list $net $polarity]
   lassign [eco_probe "u_switch_alloc.out_granted_vc\[[expr {2 * $q + 1}]\]"] net polarity
   dict set inputs "escape_sense\[$q\]" $net
   lappend escape_inverted [expr {$polarity eq "-"}]
+  set grant_net(escape_last,$q) [list $net $polarity]
 
   # Pointer bits: the base's next state is read inverted wherever its gate has a complement.
   # Bit 0 of each pointer is constant and has no flop.
@@ -56,17 +58,25 @@ for {set q 0} {$q < 7} {incr q} {
 # Turned gates settle before the new flops exist. A flop starts on its neighbour's place, and
 # legalizing the flops beside the turned gates pushed gates out of place, which were then turned
 # back and read through two patch gates instead of one: on r27's base 28 of 40 gates stayed
-# turned with the flops present and the step added 153 cells, over the limit of 150; settled
-# without them, 34 stay turned and the step adds 144.
+# turned with the flops present, and 34 settled without them.
 eco_settle_swaps
 
-# contested flag and class of the last grant of each output, on the clock leaf and scan chain of
-# its pointer
+# Contested flag (active low), and the grant and class of the last cycle, of each output, on the
+# clock leaf and scan chain of its pointer. A grant found in its true sense goes straight to its
+# flop; the patch inverts the others.
 for {set q 0} {$q < 7} {incr q} {
-  foreach register {contested escape_last} {
-    set flop [eco_flop "u_switch_alloc.$register\[$q\]\$_SDFF_PP0_" $pointer_flop($q) 1]
+  set flop [eco_flop "u_switch_alloc.contested_n\[$q\]\$_SDFF_PP1_" $pointer_flop($q) 1]
+  dict set inputs "contested\[$q\]" [eco_pin_net $flop QN]
+  dict set outputs "contested_n_next\[$q\]" [list pin [$flop findITerm D]]
+  foreach register {granted_last escape_last} {
+    set flop [eco_flop "u_switch_alloc.$register\[$q\]\$_DFF_P_" $pointer_flop($q) 1]
     dict set inputs "${register}_n\[$q\]" [eco_pin_net $flop QN]
-    dict set outputs "${register}_next\[$q\]" [list pin [$flop findITerm D]]
+    lassign $grant_net($register,$q) net polarity
+    if {$polarity eq "-"} {
+      dict set outputs "${register}_next\[$q\]" [list pin [$flop findITerm D]]
+    } else {
+      [$flop findITerm D] connect $net
+    }
   }
 }
 set loaded_inverted [lmap net $loaded_nets {expr {$net ne "" && [eco_turned $net]}}]

@@ -371,6 +371,7 @@ proc eco_patch {tag top parameters inputs outputs} {
   close $channel
   set gates {}
   set ports {}
+  set renamed [dict create]
   foreach line [split $text \n] {
     switch -- [lindex $line 0] {
       .inputs - .outputs {
@@ -380,6 +381,12 @@ proc eco_patch {tag top parameters inputs outputs} {
         lappend gates [lrange $line 1 end]
       }
       .conn - .names {
+        # An output that yosys wrote as an alias of an inner gate's net is driven by that gate.
+        lassign [lrange $line 1 end] source target
+        if {[lindex $line 0] eq ".conn" && [dict exists $outputs $target] && $source ni $ports} {
+          dict set renamed $source $target
+          continue
+        }
         foreach port [lrange $line 1 end] {
           if {[dict exists $outputs $port]} {
             error "the mapped patch drives $port by a bare connection or a constant: $line"
@@ -388,6 +395,12 @@ proc eco_patch {tag top parameters inputs outputs} {
       }
     }
   }
+  set gates [lmap gate $gates {
+    lmap pin $gate {
+      lassign [split $pin =] mterm port
+      expr {[dict exists $renamed $port] ? "$mterm=[dict get $renamed $port]" : $pin}
+    }
+  }]
 
   # sweep back from the bound outputs; every kit gate drives Y
   set live [dict create]
