@@ -24,16 +24,21 @@ gets a third of the output, and a regular stream gets the same.
 
 With the ECO, an escape request and regular requests that meet at an output are
 granted alternately, and the regular requests share their half round-robin. Each
-output keeps two flops: the class of its last grant, and a contested flag that is set
-when its last two grants went to different classes. While an output is contested it
-offers only the class that did not win last. The mask acts on the output's VCs ahead
-of the input ports' VC choice (the credit and hold mask already does the same), so an
-input whose class is masked picks another of its VCs instead of losing the cycle. A
-cycle without a grant at the output clears the contested flag.
+output keeps three flops: whether it granted in the previous cycle, the class of that
+grant, and a contested flag. The flag is set when the output grants one class in a
+cycle and granted the other class in the cycle before, and it is cleared by any other
+cycle. While an output is contested it offers only the class that did not win last.
+Grants of one class, or grants of the two classes with an idle cycle between them,
+never set the flag, so an output with requests of one class only loses no cycle. The
+mask acts on the output's VCs ahead of the input ports' VC choice (the credit and hold
+mask already does the same), so an input whose class is masked picks another of its
+VCs instead of losing the cycle.
 
-The output pointer moves only on regular grants. Moving it on an escape grant skips
-the regular inputs that sit between the escape input and the last regular winner, and
-one of them can then starve.
+The output pointer moves on every grant except an escape grant made while the output
+is contested. Moving it on such a grant skips the regular inputs that sit between the
+escape input and the last regular winner, and one of them can then starve. An escape
+grant outside a contest moves the pointer past the escape input, so an escape stream
+that wins by round-robin cannot keep regular requests that arrive later waiting.
 
 For example, take an escape stream from ``xn`` (input 1) and regular streams from
 ``yn`` (input 3, VC 0) and ``zn`` (input 5, VC 1), all to ``zp``:
@@ -59,14 +64,16 @@ the round-robin over the regular bids alone and select between the two in the sa
 cycle. That needs at least three gates for each of the 49 input and output pairs
 (about 220 cells), and it took 44 ps of the buffer read in trial synthesis (*E01 ECO
 trial synthesis*). Taking the turn from registered grants needs no gate per pair, about
-100 cells in all. It differs from an exact arbiter in two ways:
+130 cells in all. It differs from an exact arbiter in two ways:
 
 * Alternation starts only once the escape request has won by round-robin, so an
   escape request that meets regular streams may first wait for two regular grants
   (an output has at most two regular bidders).
 * While an output is contested, a cycle in which the class on turn makes no request
   (its input chose another VC, or its output VC has no credit) is lost at that
-  output, and the contest ends.
+  output, and the contest ends. This also holds where the classes meet only at a
+  hand-over, when one class's last flit is granted in the cycle before the other
+  class's first.
 
 The fairness run of the bench checks the example above: over 400 cycles the classes
 must alternate at ``zp`` and neither regular input may wait more than 8 cycles.
@@ -142,11 +149,11 @@ is not run again on the block. Each step goes like this:
    AND or OR of two nets, and the script then adds that gate.
 2. The ECO's logic is written as a module whose ports are the found nets, and its gates
    are copied into the database between them. ECO 1 (``eco/eco1_alternate_patch.v``) is
-   drawn in the kit's cells, 16 gates an output, so that its size is known before it
-   runs. ECO 2 (``eco/eco2_trunc_flag_patch.v``) is RTL that yosys and ABC map with the
-   flow's cells and restrictions. Where a patch reads a register's next state, the base
-   gate that drives it is turned to its complement (AND2 to NAND2, AO21 to AOI21) if it
-   still fits where it stands, which saves an inverter.
+   drawn in the kit's cells, 15 gates and 3 flops an output, so that its size is known
+   before it runs. ECO 2 (``eco/eco2_trunc_flag_patch.v``) is RTL that yosys and ABC map
+   with the flow's cells and restrictions. Where a patch reads a register's next state,
+   the base gate that drives it is turned to its complement (AND2 to NAND2, AO21 to
+   AOI21) if it still fits where it stands, which saves an inverter.
 3. New flops are named as the patched RTL names them. Each takes the clock net of the
    neighbouring register that the table below gives, which is a leaf of the base's tree,
    and joins that register's scan chain right after it. The two synchronizer stages of
@@ -179,7 +186,7 @@ is not run again on the block. Each step goes like this:
    * - new registers
      - clock
      - neighbour (leaf and chain)
-   * - ``u_switch_alloc.contested[q]``, ``escape_last[q]``
+   * - ``u_switch_alloc.contested_n[q]``, ``granted_last[q]``, ``escape_last[q]``
      - router
      - the first pointer flop of output q (``output_after``)
    * - ``u_ahb_regs.u_bank.trunc_flag[p]``, ``trunc_flagged``
