@@ -413,12 +413,21 @@ Unlisted addresses read as zero and ignore writes.
      - RO, W1C
      - 0
      - [3:0] number of valid fault-list entries, [8] overflow (write 1 to clear)
+   * - 0x014
+     - FAULT_ADD
+     - WO
+     - 
+     - [11:0] link node, [13:12] link dimension. A write adds the link to the fault list
+       in the lowest free entry and starts a table rewrite. A link already listed is
+       ignored. When the list is full the link is not added and the overflow bit and its
+       interrupt are set.
    * - 0x020 + 4i
      - FAULT[i], i = 0..7
      - RW
      - 0
      - [11:0] link node, [13:12] link dimension, [31] valid. A write replaces the
-       entry and starts a table rewrite.
+       entry and starts a table rewrite. Firmware writes an entry only to replace or
+       clear one that it has read as valid.
    * - 0x040 + 4p
      - TRUNC_COUNT[p], p = 0..6
      - RO
@@ -482,15 +491,24 @@ Concurrent requests
   it displaces is repeated later, as a lookup that meets a rewrite is.
 * A table access during a rewrite waits for the rewrite to end. A later rewrite
   overwrites entries written through TABLE_CMD.
-* A FAULT[i] write and a link-down flit or a local link failure in the same cycle:
-  the hardware addition is made first, into the lowest free entry, and the register
-  write then replaces entry ``i``. Either way the rewrite restarts.
+* A FAULT_ADD write and a link-down flit or a local link failure in the same cycle:
+  the hardware additions are made first and the firmware's after them, so the two
+  never land in one entry. A firmware add of a link that hardware adds in the same
+  cycle is ignored as already listed.
 * A link-down flit that names a link already listed is ignored. When the list is full
   an unlisted one is dropped, the overflow bit and its interrupt are set, and nothing
   is flooded or rewritten.
 * The order in which stranded packets of different input VCs enter the re-inject
   store, and in which re-injected packets and flooded link-down flits enter the local
   port, is free. A packet is never interleaved with another on one VC.
+
+Hardware fills free entries at any time, so an entry that firmware has read as free
+may hold a new link by the time firmware writes it. Firmware therefore adds a link
+only through FAULT_ADD. To remove or replace a link, it reads the entries, finds the
+valid one that holds the link and writes that entry, with valid clear to remove it.
+Hardware never changes a valid entry, so the entry still holds the link that firmware
+read. FAULT_ADD and FAULT[i] writes flood nothing and set no IRQ_STATUS[0], and
+FAULT_ADD reads as zero.
 
 Resets
 ------

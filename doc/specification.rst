@@ -225,6 +225,20 @@ a positive to a negative direction, so no cycle of channel waits can close, and 
 packets never use a wraparound link or leave VC 2. Negative hops taken out of the
 way lower the sum of the coordinates, so the negative phase always ends.
 
+The fault list
+~~~~~~~~~~~~~~
+
+The fault-map unit holds the eight entries of the fault list. In each cycle it screens
+up to seven new links: those named by link-down flits on the six torus ports, and one
+from a local slot that takes a local link failure (the lowest port first) or, when no
+failure waits, a FAULT_ADD write. A link is dropped when it is listed, when firmware
+writes it into an entry in that cycle, or when a link being added or an earlier
+candidate of the cycle names it. In the next cycle the links left take the free entries
+in that order, the lowest entry first, so a firmware add never takes an entry from a
+hardware addition of its cycle. A link that finds no free entry is dropped and sets
+the overflow bit. Every addition restarts the table rewrite, but only a hardware
+addition is flooded and raises the fault-added event.
+
 The table rewrite
 ~~~~~~~~~~~~~~~~~
 

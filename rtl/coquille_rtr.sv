@@ -309,6 +309,8 @@ module coquille_rtr
   logic                          fault_write;
   logic [2:0]                    fault_write_index;
   logic [14:0]                   fault_write_data;
+  logic                          fault_add;
+  logic [LINK_ID_WIDTH-1:0]      fault_add_link;
   logic                          overflow_clear;
   logic [FAULT_ENTRIES-1:0][14:0] fault_list;
   logic                          fault_overflow;
@@ -487,6 +489,8 @@ module coquille_rtr
     .fault_write       (fault_write),
     .fault_write_index (fault_write_index),
     .fault_write_data  (fault_write_data),
+    .fault_add         (fault_add),
+    .fault_add_link    (fault_add_link),
     .overflow_clear    (overflow_clear),
     .router_open       (router_open),
     .rewrite_busy      (rewrite_busy),
@@ -556,6 +560,8 @@ module coquille_rtr
     .fault_write       (fault_write),
     .fault_write_index (fault_write_index),
     .fault_write_data  (fault_write_data),
+    .fault_add         (fault_add),
+    .fault_add_link    (fault_add_link),
     .overflow_clear    (overflow_clear),
     .access_request    (access_request),
     .access_write      (access_write),

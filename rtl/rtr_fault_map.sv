@@ -1,9 +1,10 @@
 // The fault-map unit keeps the list of failed links, fed by local link failures, by
-// link-down flits and by firmware. Links that hardware reports are screened in one cycle
-// and written into free entries in the next, and each one added is flooded to the usable
-// neighbours a flit at a time. A change of the list or of the link enables, and the
-// router enable, starts a rewrite that recomputes UPDATE_WIDTH route-table entries a
-// cycle and writes each 64-bit word into all seven tables at once.
+// link-down flits and by firmware. Links that hardware reports or firmware adds are
+// screened in one cycle and written into free entries in the next, and each link that
+// hardware added is flooded to the usable neighbours a flit at a time. A change of the
+// list or of the link enables, and the router enable, starts a rewrite that recomputes
+// UPDATE_WIDTH route-table entries a cycle and writes each 64-bit word into all seven
+// tables at once.
 module rtr_fault_map
   import rtr_pkg::*;
 #(
@@ -22,6 +23,8 @@ module rtr_fault_map
   input  logic                           fault_write,
   input  logic [2:0]                     fault_write_index,
   input  logic [14:0]                    fault_write_data,
+  input  logic                           fault_add,
+  input  logic [LINK_ID_WIDTH-1:0]       fault_add_link,
   input  logic                           overflow_clear,
   output logic                           router_open,
   output logic                           rewrite_busy,
@@ -57,6 +60,7 @@ module rtr_fault_map
   logic                     rewrite_running;
   logic [STEP_WIDTH-1:0]    rewrite_step;
   logic [LINK_ID_WIDTH-1:0] down_id [6];
+  logic [LINK_ID_WIDTH-1:0] add_link;
 
   // link state on the free clock
   logic [5:0]               link_up_registered;
@@ -64,6 +68,8 @@ module rtr_fault_map
   logic [5:0]               link_failed;
   logic [5:0]               local_pending;
   logic [5:0]               down_valid;
+  logic                     add_waiting;
+  logic                     staged_firmware;
   logic                     router_enable_previous;
   logic [NUM_PORTS-1:0]     link_enable_previous;
 
@@ -107,6 +113,26 @@ module rtr_fault_map
     for (int q = 0; q < 6; q++) begin
       down_id[q] <= link_down_id[q];
     end
+    if (fault_add) begin
+      add_link <= fault_add_link;
+    end
+  end
+
+  // Firmware adds go in through the local candidate, the last of the hardware ones, in a
+  // cycle with no local failure waiting. That keeps them behind every hardware addition
+  // of their cycle without a screen and allocation lane of their own.
+  logic add_select;
+  logic add_listed;
+
+  assign add_select = add_waiting && !(|local_pending);
+
+  always_comb begin
+    add_listed = 1'b0;
+    for (int e = 0; e < FAULT_ENTRIES; e++) begin
+      if (fault_entry[e][VALID_BIT] && fault_entry[e][LINK_ID_WIDTH-1:0] == add_link) begin
+        add_listed = 1'b1;
+      end
+    end
   end
 
   // one local failure a cycle, lowest port first
@@ -133,8 +159,8 @@ module rtr_fault_map
     for (int q = 0; q < 6; q++) begin
       candidate_id[q] = down_id[q];
     end
-    candidate_valid[LOCAL_CANDIDATE] = |local_pending;
-    candidate_id[LOCAL_CANDIDATE] = '0;
+    candidate_valid[LOCAL_CANDIDATE] = |local_pending || add_waiting;
+    candidate_id[LOCAL_CANDIDATE] = add_select ? add_link : '0;
     for (int q = 0; q < 6; q++) begin
       if (local_select[q]) begin
         candidate_id[LOCAL_CANDIDATE] = local_link[q];
@@ -151,7 +177,7 @@ module rtr_fault_map
         end
       end
     end
-    candidate_known[LOCAL_CANDIDATE] = |(local_select & local_listed);
+    candidate_known[LOCAL_CANDIDATE] = |(local_select & local_listed) || (add_select && add_listed);
     for (int c = 0; c < CANDIDATES; c++) begin
       if (fault_write && fault_write_data == {1'b1, candidate_id[c]}) begin
         candidate_known[c] = 1'b1;
@@ -183,6 +209,7 @@ module rtr_fault_map
   logic [2:0]               new_count;
   logic [CANDIDATES-1:0]    entry_assign [FAULT_ENTRIES];
   logic [FAULT_ENTRIES-1:0] entry_added;
+  logic [FAULT_ENTRIES-1:0] entry_reported;
   logic [LINK_ID_WIDTH-1:0] added_id [FAULT_ENTRIES];
 
   always_comb begin
@@ -212,6 +239,7 @@ module rtr_fault_map
         end
       end
       entry_added[e] = |entry_assign[e];
+      entry_reported[e] = entry_added[e] && !(staged_firmware && entry_assign[e][LOCAL_CANDIDATE]);
     end
   end
 
@@ -260,6 +288,8 @@ module rtr_fault_map
         end
         if (entry_added[e]) begin
           fault_entry[e] <= {1'b1, added_id[e]};
+        end
+        if (entry_reported[e]) begin
           flood_pending[e] <= usable;
         end
         if (fault_write && fault_write_index == 3'(e)) begin
@@ -463,7 +493,9 @@ module rtr_fault_map
   always_ff @(posedge clk) begin
     if (reset) begin
       down_valid <= '0;
+      add_waiting <= 1'b0;
       staged_valid <= '0;
+      staged_firmware <= 1'b0;
       local_pending <= '0;
       router_enable_previous <= 1'b0;
       list_changed <= 1'b0;
@@ -474,7 +506,9 @@ module rtr_fault_map
       overflow_event <= 1'b0;
     end else begin
       down_valid <= link_down_seen;
+      add_waiting <= fault_add || (add_waiting && !add_select);
       staged_valid <= candidate_valid & ~candidate_known;
+      staged_firmware <= add_select;
       local_pending <= (local_pending & ~local_select) | link_failed;
       router_enable_previous <= router_enable;
       list_changed <= (|entry_added) || fault_write;
@@ -491,7 +525,7 @@ module rtr_fault_map
       end else if (overflow_clear) begin
         fault_overflow <= 1'b0;
       end
-      fault_added <= |entry_added;
+      fault_added <= |entry_reported;
       overflow_event <= |staged_dropped;
     end
   end
@@ -502,7 +536,7 @@ module rtr_fault_map
   end
 
   assign gate_enable = reset || rewrite_running || table_write || rewrite_trigger || (|link_down_seen)
-                    || (|candidate_valid) || (|staged_valid) || fault_write || flood_valid
+                    || (|candidate_valid) || (|staged_valid) || fault_write || fault_add || flood_valid
                     || (|flood_entry_select);
 
 endmodule

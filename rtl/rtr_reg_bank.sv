@@ -30,6 +30,8 @@ module rtr_reg_bank
   output logic                           fault_write,
   output logic [2:0]                     fault_write_index,
   output logic [14:0]                    fault_write_data,
+  output logic                           fault_add,
+  output logic [LINK_ID_WIDTH-1:0]       fault_add_link,
   output logic                           overflow_clear,
   output logic [NUM_PORTS-1:0]           access_request,
   output logic                           access_write,
@@ -49,6 +51,7 @@ module rtr_reg_bank
   localparam logic [5:0] WORD_LINK_EN = 6'h02;
   localparam logic [5:0] WORD_STATUS = 6'h03;
   localparam logic [5:0] WORD_FAULT_STATUS = 6'h04;
+  localparam logic [5:0] WORD_FAULT_ADD = 6'h05;
   localparam logic [5:0] WORD_DROP_COUNT = 6'h18;
   localparam logic [5:0] WORD_TABLE_ADDR = 6'h20;
   localparam logic [5:0] WORD_TABLE_DATA_LO = 6'h21;
@@ -151,6 +154,7 @@ module rtr_reg_bank
       table_select <= '0;
       table_data <= '0;
       fault_write <= 1'b0;
+      fault_add <= 1'b0;
       overflow_clear <= 1'b0;
       access_request <= '0;
       access_write <= 1'b0;
@@ -181,6 +185,7 @@ module rtr_reg_bank
         endcase
       end
       fault_write <= access && request_write && request_address[5:3] == 3'b001;
+      fault_add <= access && request_write && request_address == WORD_FAULT_ADD;
       overflow_clear <= access && request_write && request_address == WORD_FAULT_STATUS
                      && request_write_data[8];
 
@@ -207,6 +212,7 @@ module rtr_reg_bank
   // the slave holds these stable until the access has been acknowledged
   assign fault_write_index = request_address[2:0];
   assign fault_write_data = {request_write_data[31], request_write_data[13:0]};
+  assign fault_add_link = request_write_data[LINK_ID_WIDTH-1:0];
 
   // counters
   logic [COUNT_WIDTH-1:0] trunc_count [NUM_PORTS];
