@@ -510,6 +510,13 @@ Hardware never changes a valid entry, so the entry still holds the link that fir
 read. FAULT_ADD and FAULT[i] writes flood nothing and set no IRQ_STATUS[0], and
 FAULT_ADD reads as zero.
 
+The link-down flits owed for a link that hardware added do not depend on its entry,
+so a later write of that entry neither cancels nor changes them. An entry counts as
+free only once it is invalid and all of those flits have been handed to the local
+port, which takes a few tens of cycles after the addition, longer while stranded
+packets are being drained. An addition that finds no other free entry in that time is
+dropped as on a full list.
+
 Resets
 ------
 

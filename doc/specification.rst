@@ -239,6 +239,16 @@ hardware addition of its cycle. A link that finds no free entry is dropped and s
 the overflow bit. Every addition restarts the table rewrite, but only a hardware
 addition is flooded and raises the fault-added event.
 
+Each entry also has a flood mask of the torus ports still owed a link-down flit and
+its own copy of the flooded link. A hardware addition loads both, the mask with the
+usable links of that cycle, and firmware writes touch neither, so the flooding goes on
+whatever firmware does to the entry. The unit hands the re-inject unit one flit at a
+time, from the lowest entry with a port owed and its lowest port. An entry whose mask
+is not yet empty is not free even when it is invalid, so a new addition cannot
+overwrite the link of copies still owed. We chose this over a separate flood queue
+because it costs only the link registers, and the mask empties within a few tens of
+cycles unless the re-inject unit is draining.
+
 The table rewrite
 ~~~~~~~~~~~~~~~~~
 

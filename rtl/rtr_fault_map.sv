@@ -55,6 +55,7 @@ module rtr_fault_map
   // state behind the clock gate
   logic [14:0]              fault_entry [FAULT_ENTRIES];
   logic [5:0]               flood_pending [FAULT_ENTRIES];
+  logic [LINK_ID_WIDTH-1:0] pending_link [FAULT_ENTRIES];
   logic [LINK_ID_WIDTH-1:0] flood_link;
   logic [2:0]               flood_port;
   logic                     rewrite_running;
@@ -201,7 +202,9 @@ module rtr_fault_map
     end
   end
 
-  // allocation: staged links go to the free entries in order, the lowest entry first
+  // Allocation: staged links go to the free entries in order, the lowest entry first. An
+  // entry's flood mask and link outlive firmware writes to it, so the entry is not free
+  // again until every copy owed for its last hardware addition has been loaded.
   logic [FAULT_ENTRIES-1:0] entry_free;
   logic [2:0]               free_rank [FAULT_ENTRIES];
   logic [3:0]               free_count;
@@ -215,7 +218,7 @@ module rtr_fault_map
   always_comb begin
     free_count = '0;
     for (int e = 0; e < FAULT_ENTRIES; e++) begin
-      entry_free[e] = !fault_entry[e][VALID_BIT];
+      entry_free[e] = !fault_entry[e][VALID_BIT] && !(|flood_pending[e]);
       free_rank[e] = free_count[2:0];
       free_count = free_count + 4'(entry_free[e]);
     end
@@ -294,8 +297,15 @@ module rtr_fault_map
         end
         if (fault_write && fault_write_index == 3'(e)) begin
           fault_entry[e] <= fault_write_data;
-          flood_pending[e] <= '0;
         end
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    for (int e = 0; e < FAULT_ENTRIES; e++) begin
+      if (entry_reported[e]) begin
+        pending_link[e] <= added_id[e];
       end
     end
   end
@@ -315,7 +325,7 @@ module rtr_fault_map
     if (flood_load) begin
       for (int e = 0; e < FAULT_ENTRIES; e++) begin
         if (flood_entry_select[e]) begin
-          flood_link <= fault_entry[e][LINK_ID_WIDTH-1:0];
+          flood_link <= pending_link[e];
         end
       end
       for (int q = 0; q < 6; q++) begin
