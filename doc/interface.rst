@@ -519,8 +519,8 @@ may hold a new link by the time firmware writes it. Firmware therefore adds a li
 only through FAULT_ADD. To remove or replace a link, it reads the entries, finds the
 valid one that holds the link and writes that entry, with valid clear to remove it.
 Hardware never changes a valid entry, so the entry still holds the link that firmware
-read. FAULT_ADD and FAULT[i] writes flood nothing and set no IRQ_STATUS[0], and
-FAULT_ADD reads as zero.
+read. A FAULT[i] write floods nothing and sets no interrupt bit. A FAULT_ADD write
+floods nothing and sets no IRQ_STATUS[0], and FAULT_ADD reads as zero.
 
 The link-down flits owed for a link that hardware added do not depend on its entry,
 so a later write of that entry neither cancels nor changes them. An entry counts as
