@@ -309,7 +309,10 @@ when a link goes down. Inside the router:
 * An output VC is taken from its owner only when its link is no longer brought up.
   When a link stays up but enters the fault list, packets that have started on it
   finish, and the VA grants none of its VCs to new packets. Clearing a link's enable
-  takes it down, because the output port is then no longer active.
+  or ``CTRL.enable`` takes it down, because the output port is then no longer active.
+  The local port is treated the same way, so a packet that has started on it is cut
+  when it goes inactive. A packet for the local port that has not started waits for
+  the next bring-up instead of being stranded, because no other output leads to it.
 * The re-inject unit writes the packets into the local port's VC 2 with their phase:
   a packet that was on VC 0 or VC 1 starts in the negative phase, and a VC 2 packet
   keeps its own.
@@ -408,10 +411,11 @@ Input port and allocators
      - port to and from re-inject
      - ``i``'s front packet is stranded and whole; a one-cycle start of its drain
 
-The VA takes an output VC away from its owner only while the output is a torus port
-that is not brought up (``tx_ready`` low). New grants and reservations need the
-port to be usable and brought up, and a reservation on a port that stops being
-usable is dropped.
+The VA takes an output VC away from its owner only while its output port is not
+brought up (``tx_ready`` low), and that holds for the local port as for a torus port.
+New grants and reservations need the port to be usable and brought up, and a
+reservation on a port that stops being usable is dropped. The local port has no
+fault list, so for it usable is its own ``tx_ready``.
 
 Control and bring-up
 ~~~~~~~~~~~~~~~~~~~~
@@ -431,7 +435,8 @@ Control and bring-up
      - the acknowledgement has left the output register; credit return may resume
    * - ``tx_ready[q]``
      - output port to fault map and VA
-     - the link is brought up on the send side
+     - registered: the link is brought up on the send side (all seven ports go to the
+       VA, the torus ports to the fault map)
    * - ``usable[5:0]``
      - fault map to ports and VA
      - registered: the torus link is up, enabled, brought up, not listed, and the

@@ -435,7 +435,7 @@ module coquille_rtr
     .sa_grant_vc     (sa_grant_vc),
     .sa_grant_tail   (sa_grant_tail),
     .usable          (usable),
-    .tx_ready        (tx_ready[5:0]),
+    .tx_ready        (tx_ready),
     .owned           (vc_owned)
   );
 

@@ -21,7 +21,7 @@ module rtr_vc_alloc
   input  logic [NUM_PORTS-1:0][1:0]     sa_grant_vc,
   input  logic [NUM_PORTS-1:0]          sa_grant_tail,
   input  logic [5:0]                    usable,
-  input  logic [5:0]                    tx_ready,
+  input  logic [NUM_PORTS-1:0]          tx_ready,
   output logic [NUM_INPUT_VCS-1:0]      owned
 );
 
@@ -76,11 +76,12 @@ module rtr_vc_alloc
   logic [NUM_INPUT_VCS-1:0]                owned_next;
   logic [NUM_INPUT_VCS-1:0]                reserved_next;
 
-  // The local output is always allocatable. A link that stays brought up but is no
-  // longer usable keeps its owners until their tails leave, and takes no new owner or
-  // reservation. Usable follows tx_ready a cycle late, so new grants check both.
-  assign port_usable = {1'b1, usable};
-  assign port_up = {1'b1, tx_ready};
+  // A link that stays brought up but is no longer usable keeps its owners until their
+  // tails leave, and takes no new owner or reservation. Usable follows tx_ready a cycle
+  // late, so new grants check both. The local port has no fault list, so its own
+  // tx_ready stands for both.
+  assign port_usable = {tx_ready[PORT_LOC], usable};
+  assign port_up = tx_ready;
   assign port_open = port_usable & port_up;
 
   // requests and holdings
@@ -244,7 +245,7 @@ module rtr_vc_alloc
                       | (|request)
                       | (|release_vc)
                       | (|(owned & front_is_tail))
-                      | ~&usable;
+                      | ~&port_usable;
 
   rtr_clock_gate u_clock_gate (
     .clk         (clk),
