@@ -484,9 +484,11 @@ Control and bring-up
    * - ``flood_valid``, ``flood_flit``, ``flood_ready``
      - fault map to re-inject
      - a link-down flit to inject, taken between packets
-   * - ``cut_count[p]``, ``drop_event[p]``
+   * - ``cut_count[p]``, ``drop_count[p]``
      - input port to register bank
-     - packets cut this cycle on port ``p`` (0 to 3); a packet dropped as unreachable
+     - packets cut (0 to 6, two on a VC when a whole packet is cut at its output and
+       the open one behind it at the input) and packets dropped as unreachable (0 to 3)
+       this cycle on port ``p``
 
 Timing budget
 -------------

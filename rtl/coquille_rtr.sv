@@ -316,7 +316,7 @@ module coquille_rtr
   logic                          fault_overflow;
 
   // events for counters and the interrupt
-  logic [NUM_PORTS-1:0][1:0]     cut_count;
+  logic [NUM_PORTS-1:0][2:0]     cut_count;
   logic [NUM_PORTS-1:0][1:0]     drop_count;
   logic                          fault_added;
   logic                          overflow_event;

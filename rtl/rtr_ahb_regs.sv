@@ -41,7 +41,7 @@ module rtr_ahb_regs
   output logic [63:0]                    access_write_data,
   input  logic [NUM_PORTS-1:0]           access_done,
   input  logic [NUM_PORTS-1:0][63:0]     access_read_data,
-  input  logic [NUM_PORTS-1:0][1:0]      cut_count,
+  input  logic [NUM_PORTS-1:0][2:0]      cut_count,
   input  logic [NUM_PORTS-1:0][1:0]      drop_count,
   input  logic                           fault_added,
   input  logic                           overflow_event

@@ -73,7 +73,7 @@ module rtr_input_port
   input  logic                    inject_phase,
   output logic                    inject_accept,
 
-  output logic [1:0]              cut_count,
+  output logic [2:0]              cut_count,
   output logic [1:0]              drop_count
 );
 
@@ -192,6 +192,7 @@ module rtr_input_port
   logic [NUM_VCS-1:0]      vc_want_relookup;
   logic [NUM_VCS-1:0]      vc_stranded;
   logic [NUM_VCS-1:0]      vc_cut;
+  logic [NUM_VCS-1:0]      vc_cut_behind;
   logic [NUM_VCS-1:0]      vc_drop;
   logic [NUM_VCS-1:0]      vc_credit_return;
   logic                    escape_room;
@@ -905,6 +906,9 @@ module rtr_input_port
     assign output_cut = owned_q[v] && !vc_owned[v] && started;
     assign cut_to_discard = (drop_start || output_cut) && front_open;
     assign vc_cut[v] = receive_cut || (output_cut && !mark_pending);
+
+    // A whole packet cut at its output and an open one cut behind it are two cuts.
+    assign vc_cut_behind[v] = receive_cut && output_cut && !mark_pending && !front_open;
     assign vc_drop[v] = drop_start && front.route[1:0] != QUIET_DROP_VC;
 
     // A roll-back behind a whole packet may leave a reservation for the cut packet, so
@@ -1204,7 +1208,8 @@ module rtr_input_port
     end else begin
       out_credit <= vc_credit_return;
       owned_q <= vc_owned;
-      cut_count <= 2'(vc_cut[0]) + 2'(vc_cut[1]) + 2'(vc_cut[2]);
+      cut_count <= 3'(vc_cut[0]) + 3'(vc_cut[1]) + 3'(vc_cut[2])
+                 + 3'(vc_cut_behind[0]) + 3'(vc_cut_behind[1]) + 3'(vc_cut_behind[2]);
       drop_count <= 2'(vc_drop[0]) + 2'(vc_drop[1]) + 2'(vc_drop[2]);
     end
   end
