@@ -245,15 +245,15 @@ In this order:
 Buffers and credits
 -------------------
 
-Each input port buffers 64 flits, split statically into 24 slots for VC 0, 24 for
-VC 1 and 16 for VC 2. A neighbour may have at most that many flits of a VC
+Each input port buffers 64 flits, split statically into 23 slots for VC 0, 23 for
+VC 1 and 18 for VC 2. A neighbour may have at most that many flits of a VC
 outstanding. Credits are returned one per freed slot, at most one per VC and
 cycle, on ``<p>_out_credit``.
 
 The link controllers are assumed to carry flits, credits and control flits with the
 same fixed latency in each direction, in order, and at most three cycles each way
-(the testbench uses two). With two cycles the credit round trip of a VC is 14 cycles,
-and with three it is 16, so VC 2 with its 16 slots sustains one flit per cycle on the
+(the testbench uses two). With two cycles the credit round trip of a VC is 16 cycles,
+and with three it is 18, so VC 2 with its 18 slots sustains one flit per cycle on the
 longest link allowed. Messages in flight when a
 link goes down may be lost, but never reordered. Once either end reports the link
 down, neither end reports it up again until both have reported it down; the two ends

@@ -164,12 +164,18 @@ Buffers and credits
 -------------------
 
 Each input port buffers 64 flits in its two 64x64 regfiles, one per flit half. VC 0
-has entries 0 to 23, VC 1 entries 24 to 47 and the escape VC entries 48 to 63. Each
-VC is a circular queue with its own read and write pointers. The head, tail and mark
-flags, the route and its valid bit sit in flops beside each entry.
+has entries 0 to 22, VC 1 entries 23 to 45 and the escape VC entries 46 to 63, so
+VC 0 and VC 1 have 23 slots and VC 2 has 18. Each VC is a circular queue with its own
+read and write pointers. The head, tail and mark flags, the route and its valid bit
+sit in flops beside each entry.
 
-The split follows from the credit round trip. With the link controllers' two cycles
-each way, a credit comes back 14 cycles after the flit left:
+The split follows from the credit round trip of a stream of packets. A body flit can
+be chosen by switch allocation two edges after its buffer write, but a head needs RC
+and VA first and frees its slot two edges later. Under tight credits the next head is
+written just as its predecessor's tail is granted, so the output VC is not handed over
+at that tail and the head and the flits behind it hold their slots for those two
+cycles. The stream's loop is therefore set by the head. With the link controllers'
+two cycles each way, a credit comes back 16 cycles after the flit left:
 
 .. list-table::
    :header-rows: 1
@@ -178,8 +184,8 @@ each way, a credit comes back 14 cycles after the flit left:
      - cycles
    * - output register to the neighbour's input register (link)
      - 2 + 1
-   * - buffer write, then switch allocation reads the slot
-     - 2
+   * - buffer write, RC, VA, then switch allocation reads the head's slot
+     - 4
    * - credit register, link, our credit register
      - 1 + 2 + 1
    * - credit counter, then the next switch allocation
@@ -188,12 +194,12 @@ each way, a credit comes back 14 cycles after the flit left:
        credit pays for
      - 3
 
-So a VC needs 14 slots to move one flit per cycle over two-cycle links, and each
+So a VC needs 16 slots to move one flit per cycle over two-cycle links, and each
 further cycle of link latency each way adds two. The design assumes links of at most
 three cycles each way, as the interface document states. At three cycles the round
-trip is 16 cycles, exactly the 16 slots of VC 2, so VC 2 still moves one flit per
-cycle but has no slot to spare, and a longer link would slow it. VC 0 and VC 1 have
-24 slots.
+trip is 18 cycles, exactly the 18 slots of VC 2, so VC 2 still moves one flit per
+cycle there but has no slot to spare. VC 0 and VC 1 have five slots to spare at three
+cycles.
 
 Routing
 -------

@@ -787,9 +787,9 @@ module rtr_input_port
 
     assign vc_read_address[v] = read_address;
 
-    // The read address goes to the regfiles straight from flops. Only VC 1 keeps it in
-    // flops of its own, because the pointers of the other two are simply ORed onto
-    // their base.
+    // The read address goes to the regfiles straight from flops. VC 1 and VC 2 keep it
+    // in flops of their own, because only VC 0's pointer can simply be ORed onto its
+    // base.
     if (BASE % (1 << POINTER_WIDTH) == 0) begin : g_aligned
       assign read_address = 6'(BASE) | 6'(read_pointer);
     end else begin : g_offset

@@ -18,11 +18,11 @@ package rtr_pkg;
   localparam int VC_ESCAPE = 2;
   localparam int BUFFER_DEPTH = 64;
   localparam int VC0_BASE = 0;
-  localparam int VC1_BASE = 24;
-  localparam int VC2_BASE = 48;
-  localparam int VC0_SLOTS = 24;
-  localparam int VC1_SLOTS = 24;
-  localparam int VC2_SLOTS = 16;
+  localparam int VC1_BASE = 23;
+  localparam int VC2_BASE = 46;
+  localparam int VC0_SLOTS = 23;
+  localparam int VC1_SLOTS = 23;
+  localparam int VC2_SLOTS = 18;
 
   // flit and crossbar widths
   localparam int FLIT_WIDTH = 128;
