@@ -253,7 +253,9 @@ Buffers and credits
 Each input port buffers 64 flits, split statically into 23 slots for VC 0, 23 for
 VC 1 and 18 for VC 2. A neighbour may have at most that many flits of a VC
 outstanding. Credits are returned one per freed slot, at most one per VC and
-cycle, on ``<p>_out_credit``.
+cycle, on ``<p>_out_credit``. A receiver may have at most 31 free slots per VC, the
+most that an output port's credit counter holds, so a network interface or any other
+neighbour may grant the router at most 31 credits of a VC.
 
 The link controllers are assumed to carry flits, credits and control flits with the
 same fixed latency in each direction, in order, and at most three cycles each way
@@ -263,7 +265,7 @@ longest link allowed. Messages in flight when a
 link goes down may be lost, but never reordered. Once either end reports the link
 down, neither end reports it up again until both have reported it down; the two ends
 may then report it up in either order. The init and acknowledgement round trip must
-stay under the 32-cycle init timeout, which links of three cycles or less meet.
+be at most 30 cycles at the pins, which links of three cycles or less meet.
 
 The network interface sends on VC 0 and VC 1 only. The local port never returns
 VC 2 credits, because its VC 2 is written only by the router's own re-inject and
