@@ -431,16 +431,16 @@ Unlisted addresses read as zero and ignore writes.
      - WO
      - 
      - [11:0] link node, [13:12] link dimension. A write adds the link to the fault list
-       in the lowest free entry and starts a table rewrite. A link already listed is
-       ignored. When the list is full the link is not added and the overflow bit and its
-       interrupt are set.
+       in the lowest free entry and starts a table rewrite. It floods nothing and sets no
+       IRQ_STATUS[0]. A link already listed is ignored. When the list is full the link is
+       not added and the overflow bit and its interrupt are set.
    * - 0x020 + 4i
      - FAULT[i], i = 0..7
      - RW
      - 0
      - [11:0] link node, [13:12] link dimension, [31] valid. A write replaces the
-       entry and starts a table rewrite. Firmware writes an entry only to replace or
-       clear one that it has read as valid.
+       entry and starts a table rewrite. It floods nothing and sets no interrupt bit.
+       Firmware writes an entry only to replace or clear one that it has read as valid.
    * - 0x040 + 4p
      - TRUNC_COUNT[p], p = 0..6
      - RO
@@ -521,8 +521,7 @@ may hold a new link by the time firmware writes it. Firmware therefore adds a li
 only through FAULT_ADD. To remove or replace a link, it reads the entries, finds the
 valid one that holds the link and writes that entry, with valid clear to remove it.
 Hardware never changes a valid entry, so the entry still holds the link that firmware
-read. A FAULT[i] write floods nothing and sets no interrupt bit. A FAULT_ADD write
-floods nothing and sets no IRQ_STATUS[0], and FAULT_ADD reads as zero.
+read.
 
 The link-down flits owed for a link that hardware added do not depend on its entry,
 so a later write of that entry neither cancels nor changes them. An entry counts as
