@@ -1261,6 +1261,78 @@ module coquille_rtr_tb;
     drain(1000);
   endtask
 
+  function automatic string fall_order(int offset);
+    string text;
+    if (offset == 0)
+      return "with zn_link_up";
+    text = offset == 1 || offset == -1 ? "1 cycle" : $sformatf("%0d cycles", offset < 0 ? -offset : offset);
+    if (offset < 0)
+      return {text, " before zn_link_up"};
+    return {text, " after zn_link_up"};
+  endfunction
+
+  // Two cuts on zn's VC 0 a few cycles apart. A whole packet has started to leave on zp and waits
+  // there for credits, with an open packet behind it. zp falls at the given offset from zn (negative
+  // is earlier), so the first is cut at its output and the second at its input, each counted once.
+  task automatic cut_pair_on_one_vc(input int offset);
+    packet whole;
+    packet open_one;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    int credits_left;
+    int waited;
+
+    // zp keeps two VC 0 credits, whatever its buffer size
+    neighbours[PORT_ZP].hold_credits = 1;
+    step(20);
+    credits_left = neighbours[PORT_ZP].outstanding[0];
+    while (credits_left > 2) begin
+      int length;
+      length = credits_left - 2 > 9 ? 9 : credits_left - 2;
+      void'(send_on(PORT_LOCAL, 0, PORT_ZP, 0, length));
+      credits_left -= length;
+    end
+    drain(400);
+
+    whole = send_on(PORT_ZN, 0, PORT_ZP, 0, 6);
+    open_one = send_on(PORT_ZN, 0, PORT_ZP, 0, 9);
+    open_one.pause_after = 2;
+    waited = 0;
+    while (waited < 300 && !(whole.flits_in == 6 && whole.flits_out == 2 && open_one.flits_in == 3)) begin
+      waited++;
+      step(1);
+    end
+    step(12);
+    if (whole.flits_in != 6 || whole.flits_out != 2 || open_one.flits_in != 3 || open_one.head_out_cycle >= 0)
+      bench_log::error("test setup: the started packet and the open one are not both waiting at zn");
+    register_read(REG_TRUNC_COUNT + 12'(4 * PORT_ZN), count_before);
+
+    fork
+      begin
+        step(offset > 0 ? offset : 0);
+        fail_link(PORT_ZP);
+      end
+      begin
+        step(offset < 0 ? -offset : 0);
+        fail_link(PORT_ZN);
+      end
+    join
+    step(40);
+    if (!whole.cut_at_output || !open_one.cut_at_input)
+      bench_log::error($sformatf("test setup: zp_link_up falling %s does not cut both packets", fall_order(offset)));
+    register_read(REG_TRUNC_COUNT + 12'(4 * PORT_ZN), count_after);
+    if (count_after[15:0] - count_before[15:0] != 16'd2)
+      bench_log::error($sformatf("TRUNC_COUNT[zn] rises by %0d for two packets cut on zn vc 0, with zp_link_up falling %s",
+                                 count_after[15:0] - count_before[15:0], fall_order(offset)));
+
+    // links back, their faults removed
+    wait_rewrite();
+    neighbours[PORT_ZP].hold_credits = 0;
+    restore_link(PORT_ZP);
+    restore_link(PORT_ZN);
+    clear_fault_list();
+  endtask
+
   task automatic run_cut_input();
     packet first;
     packet second;
@@ -1340,6 +1412,9 @@ module coquille_rtr_tb;
       reinit_cuts(port);
       cut_behind_mark(port);
     end
+    cut_pair_on_one_vc(-2);
+    cut_pair_on_one_vc(1);
+    cut_pair_on_one_vc(-1);
     check_counters();
     check_credits_home();
     expect_register(REG_IRQ_STATUS, IRQ_FAULT_ADDED | IRQ_CUT | (board.predicted_drops > 0 ? IRQ_DROP : 32'h0), 32'hF,
