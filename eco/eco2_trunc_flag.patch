@@ -1,10 +1,10 @@
-ECO 2, sticky truncation flags: RTL and bench, as git diff against commit 2578d8a
+ECO 2, sticky truncation flags: RTL and bench, as git diff against commit 4dfd527
 
 diff --git a/rtl/rtr_ahb_regs.sv b/rtl/rtr_ahb_regs.sv
-index 938e9bc..09c282a 100644
+index 946cde2..7fd117a 100644
 --- a/rtl/rtr_ahb_regs.sv
 +++ b/rtl/rtr_ahb_regs.sv
-@@ -54,6 +54,7 @@ module rtr_ahb_regs
+@@ -56,6 +56,7 @@ module rtr_ahb_regs
    logic [31:0] acknowledge_data;
    logic [3:0]  event_toggle;
    logic [3:0]  event_seen;
@@ -12,7 +12,7 @@ index 938e9bc..09c282a 100644
  
    rtr_ahb_slave u_slave (
      .clk                (clk_fabric),
-@@ -77,7 +78,8 @@ module rtr_ahb_regs
+@@ -79,7 +80,8 @@ module rtr_ahb_regs
      .acknowledge        (acknowledge),
      .acknowledge_data   (acknowledge_data),
      .event_toggle       (event_toggle),
@@ -22,7 +22,7 @@ index 938e9bc..09c282a 100644
    );
  
    rtr_reg_bank u_bank (
-@@ -92,6 +94,7 @@ module rtr_ahb_regs
+@@ -94,6 +96,7 @@ module rtr_ahb_regs
      .read_data          (acknowledge_data),
      .event_toggle       (event_toggle),
      .event_seen         (event_seen),
@@ -31,7 +31,7 @@ index 938e9bc..09c282a 100644
      .node_id            (node_id),
      .link_enable        (link_enable),
 diff --git a/rtl/rtr_ahb_slave.sv b/rtl/rtr_ahb_slave.sv
-index 825134d..827d2e7 100644
+index b4cf049..b2e7e2b 100644
 --- a/rtl/rtr_ahb_slave.sv
 +++ b/rtl/rtr_ahb_slave.sv
 @@ -3,6 +3,7 @@
@@ -83,8 +83,8 @@ index 825134d..827d2e7 100644
 +  logic [4:0] irq_mask;
    logic [3:0] event_reference;
    logic [3:0] event_new;
-   logic [31:0] local_read_data;
-@@ -218,19 +229,19 @@ module rtr_ahb_slave (
+   logic [1:0] reset_hold;
+@@ -224,19 +235,19 @@ module rtr_ahb_slave (
          irq_status <= irq_status | event_new;
        end
        if (local_write && phase_word == IRQ_MASK_WORD) begin
@@ -109,7 +109,7 @@ index 825134d..827d2e7 100644
    end
  
 diff --git a/rtl/rtr_reg_bank.sv b/rtl/rtr_reg_bank.sv
-index 7a011cc..a65b3a1 100644
+index 28145c2..49b8e81 100644
 --- a/rtl/rtr_reg_bank.sv
 +++ b/rtl/rtr_reg_bank.sv
 @@ -1,8 +1,9 @@
@@ -132,15 +132,15 @@ index 7a011cc..a65b3a1 100644
    output logic                           router_enable,
    output logic [11:0]                    node_id,
    output logic [NUM_PORTS-1:0]           link_enable,
-@@ -50,6 +52,7 @@ module rtr_reg_bank
-   localparam logic [5:0] WORD_STATUS = 6'h03;
+@@ -53,6 +55,7 @@ module rtr_reg_bank
    localparam logic [5:0] WORD_FAULT_STATUS = 6'h04;
+   localparam logic [5:0] WORD_FAULT_ADD = 6'h05;
    localparam logic [5:0] WORD_DROP_COUNT = 6'h18;
 +  localparam logic [5:0] WORD_TRUNC_FLAG = 6'h19;
    localparam logic [5:0] WORD_TABLE_ADDR = 6'h20;
    localparam logic [5:0] WORD_TABLE_DATA_LO = 6'h21;
    localparam logic [5:0] WORD_TABLE_DATA_HI = 6'h22;
-@@ -240,6 +243,31 @@ module rtr_reg_bank
+@@ -246,6 +249,31 @@ module rtr_reg_bank
      end
    end
  
@@ -172,9 +172,9 @@ index 7a011cc..a65b3a1 100644
    // read data
    logic [14:0] fault_entry [FAULT_ENTRIES];
    logic [3:0]  fault_count;
-@@ -279,6 +307,9 @@ module rtr_reg_bank
+@@ -285,6 +313,9 @@ module rtr_reg_bank
        WORD_DROP_COUNT: begin
-         register_value[COUNT_WIDTH-1:0] = drop_count;
+         register_value[COUNT_WIDTH-1:0] = drop_total;
        end
 +      WORD_TRUNC_FLAG: begin
 +        register_value[NUM_PORTS-1:0] = trunc_flag;
@@ -183,10 +183,10 @@ index 7a011cc..a65b3a1 100644
          register_value[7:0] = table_word;
          register_value[18:16] = table_select;
 diff --git a/tb/coquille_rtr_tb.sv b/tb/coquille_rtr_tb.sv
-index 0adf0c6..3c839ad 100644
+index 1ca5473..7257219 100644
 --- a/tb/coquille_rtr_tb.sv
 +++ b/tb/coquille_rtr_tb.sv
-@@ -25,6 +25,7 @@ module coquille_rtr_tb;
+@@ -28,6 +28,7 @@ module coquille_rtr_tb;
    localparam logic [31:0] IRQ_OVERFLOW = 32'h2;
    localparam logic [31:0] IRQ_DROP = 32'h4;
    localparam logic [31:0] IRQ_CUT = 32'h8;
@@ -194,7 +194,7 @@ index 0adf0c6..3c839ad 100644
  
    // Clocks and resets
  
-@@ -487,13 +488,43 @@ module coquille_rtr_tb;
+@@ -491,13 +492,43 @@ module coquille_rtr_tb;
      expect_register(REG_STATUS, expected, 32'h001F_FFFF, "STATUS");
    endtask
  
@@ -239,7 +239,7 @@ index 0adf0c6..3c839ad 100644
    // invalid entries read back their fields too
    task automatic check_fault_list();
      expect_register(REG_FAULT_STATUS, {23'b0, model.overflow, 4'b0, 4'(model.fault_count())}, 32'h10F,
-@@ -1281,6 +1312,7 @@ module coquille_rtr_tb;
+@@ -1332,6 +1363,7 @@ module coquille_rtr_tb;
      wait_rewrite();
      check_floods(xn_link, 6'b111101, PORT_XN);
      expect_register(REG_TRUNC_COUNT + 12'(4 * PORT_XN), 32'd1, 32'hFFFF, "TRUNC_COUNT[xn]");
