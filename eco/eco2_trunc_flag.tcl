@@ -30,9 +30,9 @@ dict set inputs write_n [eco_pin_net [eco_register $slave.request_write] QN]
 set read_nets {}
 for {set p 0} {$p < 7} {incr p} {
   dict set inputs "write_data_n\[$p\]" [eco_pin_net [eco_register "$slave.request_write_data\[$p\]"] QN]
-  for {set k 0} {$k < 2} {incr k} {
-    set cut [eco_register "$bank.cut_registered\[[expr {2 * $p + $k}]\]"]
-    dict set inputs "cut_n\[[expr {2 * $p + $k}]\]" [eco_pin_net $cut QN]
+  for {set k 0} {$k < 3} {incr k} {
+    set cut [eco_register "$bank.cut_registered\[[expr {3 * $p + $k}]\]"]
+    dict set inputs "cut_n\[[expr {3 * $p + $k}]\]" [eco_pin_net $cut QN]
   }
 
   # The flags take the bank's gated clock leaf from the read data register of the same bit.
