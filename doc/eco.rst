@@ -150,8 +150,9 @@ is not run again on the block. Each step goes like this:
 2. The ECO's logic is written as a module whose ports are the found nets, and its gates
    are copied into the database between them. ECO 1 (``eco/eco1_alternate_patch.v``) is
    drawn in the kit's cells, 15 gates and 3 flops an output, so that its size is known
-   before it runs. ECO 2 (``eco/eco2_trunc_flag_patch.v``) is RTL that yosys and ABC map
-   with the flow's cells and restrictions. Where a patch reads a register's next state,
+   before it runs. ECO 2 (``eco/eco2_trunc_flag_patch.v``) draws the register bank's
+   part in the kit's cells, and yosys and ABC map its slave part with the flow's cells
+   and restrictions. Where a patch reads a register's next state,
    the base gate that drives it is turned to its complement (AND2 to NAND2, AO21 to
    AOI21) if it still fits where it stands, which saves an inverter.
 3. New flops are named as the patched RTL names them. Each takes the clock net of the
