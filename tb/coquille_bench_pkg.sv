@@ -22,7 +22,7 @@ package coquille_bench_pkg;
   localparam int LINK_LATENCY_MAX = 3;
 
   function automatic int buffer_slots(int vc);
-    return vc == VC_ESCAPE ? 16 : 24;
+    return vc == VC_ESCAPE ? 18 : 23;
   endfunction
 
   typedef struct {

@@ -1008,6 +1008,7 @@ module coquille_rtr_tb;
     packet stalled;
     packet behind[$];
     bit traffic_done;
+    int lengths[$];
 
     // both nodes sit on datelines, in different directions
     open_router(seed % 2 == 1 ? make_node(15, 0, 7) : make_node(0, 15, 15));
@@ -1020,8 +1021,9 @@ module coquille_rtr_tb;
 
     // many short packets to different outputs behind a stalled one
     neighbours[PORT_YP].hold_credits = 1;
-    for (int index = 0; index < 3; index++)
-      void'(send_toward(PORT_LOCAL, 0, PORT_YP, 8));
+    split_flits(buffer_slots(0), 8, lengths);
+    foreach (lengths[index])
+      void'(send_toward(PORT_LOCAL, 0, PORT_YP, lengths[index]));
     step(150);
     stalled = send_toward(PORT_XN, 0, PORT_YP, 9);
     for (int index = 0; index < 12; index++) begin
@@ -1118,14 +1120,10 @@ module coquille_rtr_tb;
           route = model.predict(port, vc, destination);
 
           // the output's credits run out exactly at a tail, or inside a packet with a whole one behind
-          lengths.push_back(8);
           if (role == ROLE_FRONT) begin
-            lengths.push_back(8);
-            if (buffer_slots(route.vc) == 24)
-              lengths.push_back(8);
+            split_flits(buffer_slots(route.vc), 8, lengths);
           end else begin
-            if (buffer_slots(route.vc) == 24)
-              lengths.push_back(8);
+            split_flits(buffer_slots(route.vc) - 8, 8, lengths);
             lengths.push_back(9);
             lengths.push_back(4);
           end
@@ -1191,6 +1189,7 @@ module coquille_rtr_tb;
     for (int vc = 0; vc < vc_count; vc++) begin
       node_t destination;
       route_t route;
+      int lengths[$];
       held[vc] = port == PORT_LOCAL ? (vc == 0 ? PORT_XP : PORT_YP) : port ^ 1;
       neighbours[held[vc]].hold_credits = 1;
       if (!find_destination(port, vc, held[vc], -1, destination))
@@ -1198,10 +1197,9 @@ module coquille_rtr_tb;
       route = model.predict(port, vc, destination);
 
       // two credits are left for the first packet, none for its mark
-      void'(send_packet(port, vc, destination, 9));
-      void'(send_packet(port, vc, destination, buffer_slots(route.vc) == 24 ? 9 : 5));
-      if (buffer_slots(route.vc) == 24)
-        void'(send_packet(port, vc, destination, 4));
+      split_flits(buffer_slots(route.vc) - 2, 9, lengths);
+      foreach (lengths[index])
+        void'(send_packet(port, vc, destination, lengths[index]));
       first[vc] = send_packet(port, vc, destination, 9);
       first[vc].pause_after = 3;
     end
@@ -1269,10 +1267,12 @@ module coquille_rtr_tb;
     packet ahead;
     packet open_one;
     int waited;
+    int lengths[$];
 
     neighbours[PORT_ZP].hold_credits = 1;
-    for (int index = 0; index < 3; index++)
-      void'(send_on(PORT_LOCAL, 0, PORT_ZP, 0, 8));
+    split_flits(buffer_slots(0), 8, lengths);
+    foreach (lengths[index])
+      void'(send_on(PORT_LOCAL, 0, PORT_ZP, 0, lengths[index]));
     drain(400);
     ahead = send_on(PORT_ZN, 0, PORT_ZP, 0, 5);
     open_one = send_on(PORT_ZN, 0, PORT_ZP, 0, 9);
@@ -1315,6 +1315,7 @@ module coquille_rtr_tb;
     packet third;
     link_t xn_link;
     link_t yn_link;
+    int lengths[$];
 
     open_router(make_node(6, 6, 6));
     xn_link = port_link(model.node, PORT_XN);
@@ -1336,8 +1337,9 @@ module coquille_rtr_tb;
 
     // head still inside: nothing leaves
     neighbours[PORT_YP].hold_credits = 1;
-    for (int index = 0; index < 3; index++)
-      void'(send_toward(PORT_LOCAL, 0, PORT_YP, 8));
+    split_flits(buffer_slots(0), 8, lengths);
+    foreach (lengths[index])
+      void'(send_toward(PORT_LOCAL, 0, PORT_YP, lengths[index]));
     drain(400);
     second = send_toward(PORT_YN, 0, PORT_YP, 9);
     second.pause_after = 4;
@@ -1555,6 +1557,15 @@ module coquille_rtr_tb;
     return send_packet(port, vc, destination, length);
   endfunction
 
+  // packet lengths adding up to exactly the given flits
+  function automatic void split_flits(input int flits, input int longest, output int lengths[$]);
+    lengths.delete();
+    while (flits > 0) begin
+      lengths.push_back(flits < longest ? flits : longest);
+      flits -= lengths[$];
+    end
+  endfunction
+
   task automatic disable_links(input bit [6:0] ports);
     register_write(REG_LINK_EN, 32'(7'h7F & ~ports));
     for (int port = 0; port < TORUS_PORT_COUNT; port++)
@@ -1580,17 +1591,21 @@ module coquille_rtr_tb;
     int rise;
     int waited;
     longint disabled_cycle;
+    int lengths[$];
 
     // credits held at the far ends: none left on xp VC 0 and zp VC 2, three on yp VC 2
     neighbours[PORT_XP].hold_credits = 1;
     neighbours[PORT_YP].hold_credits = 1;
     neighbours[PORT_ZP].hold_credits = 1;
-    for (int index = 0; index < 3; index++)
-      filler.push_back(send_on(PORT_XN, 0, PORT_XP, 0, 8));
-    filler.push_back(send_on(PORT_YN, VC_ESCAPE, PORT_YP, VC_ESCAPE, 9));
-    filler.push_back(send_on(PORT_YN, VC_ESCAPE, PORT_YP, VC_ESCAPE, 4));
-    filler.push_back(send_on(PORT_ZN, VC_ESCAPE, PORT_ZP, VC_ESCAPE, 9));
-    filler.push_back(send_on(PORT_ZN, VC_ESCAPE, PORT_ZP, VC_ESCAPE, 7));
+    split_flits(buffer_slots(0), 8, lengths);
+    foreach (lengths[index])
+      filler.push_back(send_on(PORT_XN, 0, PORT_XP, 0, lengths[index]));
+    split_flits(buffer_slots(VC_ESCAPE) - 3, 9, lengths);
+    foreach (lengths[index])
+      filler.push_back(send_on(PORT_YN, VC_ESCAPE, PORT_YP, VC_ESCAPE, lengths[index]));
+    split_flits(buffer_slots(VC_ESCAPE), 9, lengths);
+    foreach (lengths[index])
+      filler.push_back(send_on(PORT_ZN, VC_ESCAPE, PORT_ZP, VC_ESCAPE, lengths[index]));
 
     first = send_packet(PORT_XN, 0, make_node(9, 9, 6), 9);
     first.flits[0][REINJECT_PHASE_BIT] = 1'b1;
@@ -1924,11 +1939,13 @@ module coquille_rtr_tb;
     node_t home;
     int waited;
     longint failed_cycle;
+    int lengths[$];
 
     // zp's VC 0 credits run out at a tail, so the next packet owns the VC but cannot start
     neighbours[PORT_ZP].hold_credits = 1;
-    for (int index = 0; index < 3; index++)
-      void'(send_via(PORT_ZN, 0, PORT_ZP, 8));
+    split_flits(buffer_slots(0), 8, lengths);
+    foreach (lengths[index])
+      void'(send_via(PORT_ZN, 0, PORT_ZP, lengths[index]));
     stranded_packet = send_via(PORT_ZN, 0, PORT_ZP, 6);
     waited = 0;
     while (stranded_packet.flits_in != 6 && waited < 300) begin
@@ -2535,14 +2552,15 @@ module coquille_rtr_tb;
   task automatic run_deadlock();
     packet straight;
     packet crossing;
+    int lengths[$];
 
     open_router(make_node(5, 7, 7));
 
     // xp VC 0 out of credits
     neighbours[PORT_XP].hold_credits = 1;
-    void'(send_toward(PORT_LOCAL, 0, PORT_XP, 9));
-    void'(send_toward(PORT_LOCAL, 0, PORT_XP, 9));
-    void'(send_toward(PORT_LOCAL, 0, PORT_XP, 6));
+    split_flits(buffer_slots(0), 9, lengths);
+    foreach (lengths[index])
+      void'(send_toward(PORT_LOCAL, 0, PORT_XP, lengths[index]));
     drain(400);
 
     // xn VC 0: straight packet in front, turning packets queued behind it
@@ -2561,9 +2579,9 @@ module coquille_rtr_tb;
 
     // one dimension on: yn VC 1 straight to a held yp, turning packets behind it need zp VC 0
     neighbours[PORT_YP].hold_credits = 1;
-    void'(send_toward(PORT_YN, 1, PORT_YP, 9));
-    void'(send_toward(PORT_YN, 1, PORT_YP, 9));
-    void'(send_toward(PORT_YN, 1, PORT_YP, 6));
+    split_flits(buffer_slots(1), 9, lengths);
+    foreach (lengths[index])
+      void'(send_toward(PORT_YN, 1, PORT_YP, lengths[index]));
     drain(400);
     void'(send_toward(PORT_YN, 1, PORT_YP, 9));
     void'(send_toward(PORT_YN, 1, PORT_ZP, 9));
@@ -2692,20 +2710,24 @@ module coquille_rtr_tb;
     end
 
     for (int pass = 0; pass < 2; pass++) begin
-      packet queued_heads[$];
+      packet last_heads[2];
       int waited;
 
       for (int vc = 0; vc < 2; vc++)
         neighbours[held[vc]].hold_credits = 1;
       for (int vc = 0; vc < 2; vc++) begin
-        void'(send_packet(port, vc, destination[vc], 8));
-        void'(send_packet(port, vc, destination[vc], 9));
-        void'(send_packet(port, vc, destination[vc], 9));
-        for (int index = 0; index < 22; index++)
-          queued_heads.push_back(send_packet(port, vc, index % 2 == 0 ? destination[vc] : other[vc], 1));
+        route_t route;
+        int lengths[$];
+        route = model.predict(port, vc, destination[vc]);
+        split_flits(buffer_slots(route.vc) - 7, 9, lengths);
+        lengths.push_back(9);
+        foreach (lengths[index])
+          void'(send_packet(port, vc, destination[vc], lengths[index]));
+        for (int index = 0; index < buffer_slots(vc) - 2; index++)
+          last_heads[vc] = send_packet(port, vc, index % 2 == 0 ? destination[vc] : other[vc], 1);
       end
       waited = 0;
-      while (queued_heads[21].head_in_cycle < 0 || queued_heads[43].head_in_cycle < 0) begin
+      while (last_heads[0].head_in_cycle < 0 || last_heads[1].head_in_cycle < 0) begin
         if (waited++ > 600) begin
           bench_log::error($sformatf("test setup: the heads queued on %s do not arrive", port_name(port)));
           break;
@@ -2745,6 +2767,7 @@ module coquille_rtr_tb;
     node_t downward;
     int waited;
     packet last[$];
+    int lengths[$];
 
     senders = '{PORT_XP, PORT_YP, PORT_ZP};
     register_write(REG_LINK_EN, 32'h7F & ~(32'h1 << PORT_XN));
@@ -2758,10 +2781,11 @@ module coquille_rtr_tb;
     filler = with_coordinate(model.node, 1, coordinate(model.node, 1) - 2);
     detour = with_coordinate(filler, 0, coordinate(model.node, 0) - 3);
     downward = with_coordinate(model.node, 2, coordinate(model.node, 2) - 4);
-    void'(send_packet(PORT_ZP, VC_ESCAPE, filler, 8));
-    void'(send_packet(PORT_ZP, VC_ESCAPE, filler, 8));
+    split_flits(buffer_slots(VC_ESCAPE), 8, lengths);
+    foreach (lengths[index])
+      void'(send_packet(PORT_ZP, VC_ESCAPE, filler, lengths[index]));
     foreach (senders[index]) begin
-      for (int count = 0; count < 14; count++)
+      for (int count = 0; count < buffer_slots(VC_ESCAPE) - 2; count++)
         void'(send_packet(senders[index], VC_ESCAPE, count % 2 == 0 ? detour : downward, 1));
       last.push_back(send_packet(senders[index], VC_ESCAPE, detour, 1));
     end
@@ -3158,13 +3182,16 @@ module coquille_rtr_tb;
     logic [31:0] data;
     int drops_before;
     int waited;
+    int lengths[$];
 
     here = model.node;
     neighbours[PORT_XP].hold_credits = 1;
-    for (int index = 0; index < 3; index++)
-      filler.push_back(send_on(PORT_LOCAL, 0, PORT_XP, 0, 8));
-    filler.push_back(send_on(PORT_ZN, VC_ESCAPE, PORT_XP, VC_ESCAPE, 9));
-    filler.push_back(send_on(PORT_ZN, VC_ESCAPE, PORT_XP, VC_ESCAPE, 7));
+    split_flits(buffer_slots(0), 8, lengths);
+    foreach (lengths[index])
+      filler.push_back(send_on(PORT_LOCAL, 0, PORT_XP, 0, lengths[index]));
+    split_flits(buffer_slots(VC_ESCAPE), 9, lengths);
+    foreach (lengths[index])
+      filler.push_back(send_on(PORT_ZN, VC_ESCAPE, PORT_XP, VC_ESCAPE, lengths[index]));
     foreach (filler[index])
       wait_delivered(filler[index], 300, "credit filler for the re-inject phase");
 
