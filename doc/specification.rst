@@ -155,9 +155,9 @@ another VC from starving the repeated lookup.
 
 With a single-flit packet arriving in every cycle, one displaced lookup costs the
 port at most 40 flit cycles. When the displaced head's VC is the only one streaming, the
-table is free only once that VC is full, which takes at most its 24 slots, and the
+table is free only once that VC is full, which takes at most its 23 slots, and the
 repeated lookup and the VC allocation take about six cycles more. The bench run
-``test=bringup`` measures 27 flit cycles with one VC streaming and 24 with two, on
+``test=bringup`` measures 26 flit cycles with one VC streaming and 25 with two, on
 every port.
 
 Buffers and credits
