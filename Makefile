@@ -28,6 +28,7 @@ help:
 	@echo "make signoff              both revisions: every stage to GDS, the signoff command and own-signoff, then eco-signoff"
 	@echo "make own-signoff          the own scripts and their broken cases on the routed design"
 	@echo "make fourstate, vt-mix, clock-tree, scan-shift   one own script (each has a -bad case)"
+	@echo "make sram-checks          the SRAM setup and hold checks under the constraints' derate (a -bad case too)"
 	@echo "make eco-bench-NAME       bench of an ECO patch applied to a copy (eco1_alternate, eco2_trunc_flag)"
 	@echo "make eco-patches          every ECO patch's bench and its trial synthesis against the base netlist"
 	@echo "make eco-revision         both ECOs on the routed base by their scripts, each checked and counted"

@@ -49,10 +49,12 @@ Ordinary operation
      - minor
      - The credit loop inside two routers is about 11 cycles, so 16 escape-VC slots left
        only 5 cycles for the link controllers.
-     - The interface fixes the link latency at three cycles or less each way; the credit
-       round trip is 14 cycles at two cycles since the wire stage (13 before it), within
-       the 16 slots of VC 2 (see W5).
-     - bench ``test=workload`` with two-cycle links
+     - The interface fixes the link latency at three cycles or less each way. A packet
+       stream's credit loop, which counts a head's RC and VA, is 16 cycles at two-cycle
+       links and 18 at three, and the split is 23, 23 and 18 slots, so VC 2 covers
+       the longest link (see W5 and F5).
+     - bench ``test=workload`` with two-cycle links, and its VC 2 stream over
+       three-cycle links
    * - O5
      - minor
      - An AHB table read landed in the cycle of a lookup, and the lookup was lost.
@@ -284,7 +286,8 @@ These findings concern the wire stage after the crossbar (specification, Pipelin
      - The credit round trip grows by one cycle, to 14 cycles at two-cycle links and
        16 at three, which is exactly the 16 slots of VC 2 with none to spare.
      - The specification states the link latency that it assumes, at most three cycles
-       each way, beside the round-trip table.
+       each way, beside the round-trip table. The table missed a head's two cycles of RC
+       and VA, and the split was later rebalanced (F5).
      - bench ``test=workload`` (100% on every port at two-cycle links); a trial with
        three-cycle links in the bench's neighbours, not kept, whose credits came back
        one cycle later as a router's do: 1,000 VC 2 flits in 1,000 cycles, and 941
@@ -311,5 +314,5 @@ Found by the bench
      - A repeated lookup gives way to an arriving head, and the port holds back its
        credits until the lookup gets the table, so the neighbour runs out of credits
        and leaves a cycle free.
-     - bench ``test=bringup`` (displaced lookup on every port: 27 and 24 flit cycles
+     - bench ``test=bringup`` (displaced lookup on every port: 26 and 25 flit cycles
        lost once, with one and two VCs streaming)

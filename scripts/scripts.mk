@@ -108,3 +108,22 @@ grid-drop-bad: $(DROP_DESIGN)
 	  tail -20 $(FLOW_DIR)/logs/grid_drop_bad.out; echo "grid-drop failed for another reason" >&2; exit 1; }
 	@grep "drop .* mV" $(FLOW_DIR)/logs/grid_drop_bad.out
 	@echo "grid-drop refused the r09 grid"
+
+# The SRAM checks' derate in the constraints, and the same constraints without it
+SRAM_CHECKS = sta -no_splash -exit scripts/sram_checks.tcl
+.PHONY: sram-checks sram-checks-bad
+
+sram-checks:
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SRAM_CHECKS_DIR=$(scripts_dir)/sram_checks \
+	  SRAM_CHECKS_SDC=constraints/boundary.sdc $(SRAM_CHECKS)
+
+sram-checks-bad:
+	@mkdir -p $(scripts_dir)/sram_checks_bad
+	grep -v -- '-cell_check' constraints/boundary.sdc > $(scripts_dir)/sram_checks_bad/boundary.sdc
+	@if cmp -s constraints/boundary.sdc $(scripts_dir)/sram_checks_bad/boundary.sdc; then \
+	  echo "sram-checks-bad: the case no longer changes boundary.sdc" >&2; exit 1; fi
+	@if PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SRAM_CHECKS_DIR=$(scripts_dir)/sram_checks_bad \
+	  SRAM_CHECKS_SDC=$(scripts_dir)/sram_checks_bad/boundary.sdc $(SRAM_CHECKS) > $(scripts_dir)/sram_checks_bad/check.log; then \
+	  cat $(scripts_dir)/sram_checks_bad/check.log; echo "sram checks passed constraints without the check derate" >&2; exit 1; fi
+	@grep 'sram checks: FAIL' $(scripts_dir)/sram_checks_bad/check.log
+	@echo "sram checks refused the constraints without the check derate"
