@@ -10,6 +10,7 @@ module coquille_rtr_tb;
   localparam logic [11:0] REG_LINK_EN = 12'h008;
   localparam logic [11:0] REG_STATUS = 12'h00C;
   localparam logic [11:0] REG_FAULT_STATUS = 12'h010;
+  localparam logic [11:0] REG_FAULT_ADD = 12'h014;
   localparam logic [11:0] REG_FAULT = 12'h020;
   localparam logic [11:0] REG_TRUNC_COUNT = 12'h040;
   localparam logic [11:0] REG_DROP_COUNT = 12'h060;
@@ -1891,6 +1892,184 @@ module coquille_rtr_tb;
     end
   endtask
 
+  // Remote link that no copy has carried yet in this run and that none of the given ones repeats
+  function automatic link_t unflooded_link(link_t taken[$]);
+    link_t link;
+    bit clash;
+    do begin
+      link = remote_link();
+      clash = model.listed(link);
+      for (int port = 0; port < TORUS_PORT_COUNT; port++)
+        if (board.floods(link, port) > 0)
+          clash = 1;
+      foreach (taken[index])
+        if (taken[index] == link)
+          clash = 1;
+    end while (clash);
+    return link;
+  endfunction
+
+  function automatic logic [31:0] fault_add_data(link_t link);
+    return {18'b0, link.dimension, link.node};
+  endfunction
+
+  // Firmware reads FAULT_STATUS, a link-down flit comes in, and firmware then adds its own link
+  // through FAULT_ADD. Both must be listed, only the flit's link flooded and signalled, and the
+  // rewrite must route round both. A firmware add alone floods and signals nothing.
+  task automatic fault_add_beside_link_down();
+    link_t hardware_link;
+    link_t firmware_link;
+    link_t quiet_link;
+    link_t taken[$];
+    int origin;
+
+    hardware_link = '{node: make_node(9, 10, 3), dimension: 2'd0};
+    firmware_link = '{node: make_node(5, 14, 3), dimension: 2'd1};
+    origin = PORT_YP;
+    register_write(REG_IRQ_STATUS, 32'hF);
+
+    // read, flit, add
+    expect_register(REG_FAULT_STATUS, 32'h0, 32'h10F, "FAULT_STATUS before a firmware add");
+    send_link_down(origin, hardware_link);
+    step(8);
+    register_write(REG_FAULT_ADD, fault_add_data(firmware_link));
+    void'(model.add_fault(hardware_link));
+    void'(model.add_fault(firmware_link));
+    model.rewrite();
+    wait_rewrite();
+    check_fault_list();
+    expect_register(REG_IRQ_STATUS, IRQ_FAULT_ADDED, 32'hF, "IRQ_STATUS after a link-down flit and a firmware add");
+    check_floods(hardware_link, 6'b111111 & ~(6'(1) << origin), origin);
+    check_floods(firmware_link, 6'b000000, -1);
+    check_table_word(0, 'h3A);
+    check_table_word(0, 'h3F);
+    check_table_word(PORT_LOCAL, 'h0F);
+
+    // firmware add alone
+    register_write(REG_IRQ_STATUS, 32'hF);
+    taken.push_back(hardware_link);
+    taken.push_back(firmware_link);
+    quiet_link = unflooded_link(taken);
+    register_write(REG_FAULT_ADD, fault_add_data(quiet_link));
+    void'(model.add_fault(quiet_link));
+    model.rewrite();
+    wait_rewrite();
+    check_fault_list();
+    expect_register(REG_IRQ_STATUS, 32'h0, 32'hF, "IRQ_STATUS after a firmware add alone");
+    check_floods(quiet_link, 6'b000000, -1);
+    clear_fault_list();
+  endtask
+
+  // The add swept across the cycle in which the router takes a link-down flit. Both links must be
+  // listed in the two lowest entries whichever comes first, and the flit's link gets its copies
+  // although both entries are cleared at once. The sweep must see both orders, so that it spans
+  // the cycle in which the two additions meet.
+  task automatic fault_add_sweep();
+    link_t taken[$];
+    bit hardware_first_seen;
+    int firmware_first;
+    int origin;
+
+    hardware_first_seen = 0;
+    firmware_first = -1;
+    origin = PORT_ZN;
+    for (int offset = 1; offset <= 10; offset++) begin
+      link_t hardware_link;
+      link_t firmware_link;
+      logic [31:0] entries[2];
+
+      hardware_link = unflooded_link(taken);
+      taken.push_back(hardware_link);
+      firmware_link = unflooded_link(taken);
+      taken.push_back(firmware_link);
+      @(posedge clk_fabric);
+      #(fabric_period / 4);
+      fork
+        register_write(REG_FAULT_ADD, fault_add_data(firmware_link));
+        begin
+          step(offset);
+          send_link_down(origin, hardware_link);
+        end
+      join
+      step(20);
+
+      // either order, never one entry
+      expect_register(REG_FAULT_STATUS, 32'h2, 32'h10F,
+                      $sformatf("FAULT_STATUS with a link-down flit sent %0d cycles into a FAULT_ADD write", offset));
+      for (int index = 0; index < 2; index++)
+        register_read(REG_FAULT + 12'(4 * index), entries[index]);
+      if (entries[0] == {1'b1, fault_add_data(hardware_link)[30:0]} &&
+          entries[1] == {1'b1, fault_add_data(firmware_link)[30:0]})
+        hardware_first_seen = 1;
+      else if (entries[0] == {1'b1, fault_add_data(firmware_link)[30:0]} &&
+               entries[1] == {1'b1, fault_add_data(hardware_link)[30:0]}) begin
+        if (firmware_first < 0)
+          firmware_first = offset;
+      end else begin
+        bench_log::error($sformatf("FAULT[0] and FAULT[1] read 0x%08h and 0x%08h, with %s from a link-down flit sent %0d cycles into the add of %s",
+                                   entries[0], entries[1], link_name(hardware_link), offset,
+                                   link_name(firmware_link)));
+      end
+
+      // copies owed after both entries are cleared
+      register_write(REG_FAULT, 32'h0);
+      register_write(REG_FAULT + 12'd4, 32'h0);
+      model.rewrite();
+      wait_rewrite();
+      check_floods(hardware_link, 6'b111111 & ~(6'(1) << origin), origin);
+      check_floods(firmware_link, 6'b000000, -1);
+    end
+    if (!hardware_first_seen || firmware_first < 0)
+      bench_log::error("test setup: the firmware adds never meet the link-down flits");
+    else
+      bench_log::note($sformatf("a FAULT_ADD write takes its entry first from a link-down flit sent %0d cycles into it",
+                                firmware_first));
+    check_fault_list();
+  endtask
+
+  // Firmware writes the entry that a link-down flit takes, with another link and then with valid
+  // clear. The flit is sent as the write is issued, so the router takes it a few cycles before the
+  // write lands, while its copies are still being handed to the local port. Every usable neighbour
+  // must still get a copy that names the added link, and the written link goes nowhere.
+  task automatic fault_write_under_flood();
+    link_t taken[$];
+    for (int clearing = 0; clearing < 2; clearing++) begin
+      link_t added;
+      link_t written;
+      logic [31:0] data;
+      int origin;
+      int entry;
+
+      added = unflooded_link(taken);
+      taken.push_back(added);
+      written = unflooded_link(taken);
+      taken.push_back(written);
+      origin = random.range(0, TORUS_PORT_COUNT - 1);
+      entry = model.fault_count();
+      @(posedge clk_fabric);
+      #(fabric_period / 4);
+      fork
+        register_write(REG_FAULT + 12'(4 * entry), clearing ? 32'h0 : {1'b1, fault_add_data(written)[30:0]});
+        begin
+          step(clearing);
+          send_link_down(origin, added);
+        end
+      join
+      void'(model.add_fault(added));
+      model.set_fault(entry, clearing ? link_t'('0) : written, !clearing);
+      register_read(REG_FAULT + 12'(4 * (entry + 1)), data);
+      if (data[31])
+        bench_log::error($sformatf("test setup: FAULT[%0d] is written before the link-down flit for %s is taken",
+                                   entry, link_name(added)));
+      model.rewrite();
+      wait_rewrite();
+      check_floods(added, 6'b111111 & ~(6'(1) << origin), origin);
+      check_floods(written, 6'b000000, -1);
+      check_fault_list();
+    end
+    clear_fault_list();
+  endtask
+
   task automatic run_flood();
     link_t links[$];
     link_t ninth;
@@ -2028,6 +2207,10 @@ module coquille_rtr_tb;
       send_random(port, 12, 10);
     drain(3000);
     check_counters();
+    clear_fault_list();
+    fault_add_beside_link_down();
+    fault_add_sweep();
+    fault_write_under_flood();
     finish_run();
   endtask
 
@@ -2064,6 +2247,70 @@ module coquille_rtr_tb;
     repeat (6) @(posedge clk_fabric);
     expect_register(REG_CTRL, 32'h0, 32'h1, "CTRL after a router reset under an access");
     check_counters();
+  endtask
+
+  task automatic pulse_fabric_reset();
+    @(posedge clk_fabric);
+    #(fabric_period / 4);
+    rst_fabric_n = 0;
+    repeat (6) @(posedge clk_fabric);
+    #(fabric_period / 4);
+    rst_fabric_n = 1;
+    repeat (4) @(posedge clk_fabric);
+  endtask
+
+  // Router resets of the minimum length at ten phases of the fabric clock. The drop comes before a
+  // fabric reset, so the router's drop toggle is left set and the short router reset then clears
+  // it, which is no event. The last pass drops a second packet after the fabric reset, and that
+  // one must still show.
+  task automatic shortest_router_resets();
+    node_t node;
+    node_t behind;
+    int phases;
+
+    node = make_node(3, 12, 8);
+    behind = with_coordinate(node, 0, coordinate(node, 0) - 1);
+    phases = int'(router_period / 4ps);
+    for (int attempt = 0; attempt <= 10; attempt++) begin
+      bit fresh_event;
+      int phase;
+
+      fresh_event = attempt == 10;
+      phase = (attempt % 10) * phases / 10;
+      // drop, then interrupts cleared by a fabric reset
+      open_router(node);
+      void'(send_packet(PORT_XN, VC_ESCAPE, behind, 1));
+      drain(200);
+      expect_register(REG_DROP_COUNT, 32'h1, 32'hFFFF, "DROP_COUNT before the short router reset");
+      pulse_fabric_reset();
+      register_write(REG_IRQ_MASK, 32'hF);
+      if (fresh_event) begin
+        void'(send_packet(PORT_XN, VC_ESCAPE, behind, 1));
+        drain(200);
+      end
+
+      // asserted mid-cycle, released just after the fourth rising edge
+      wait_fabric_phase(phase, phases);
+      @(negedge clk_router);
+      rst_router_n = 0;
+      board.forgive_all();
+      model.reset();
+      repeat (4) @(posedge clk_router);
+      #(router_period / 10);
+      rst_router_n = 1;
+      for (int port = 0; port < PORT_COUNT; port++)
+        board.predicted_cuts[port] = 0;
+      board.predicted_drops = 0;
+
+      // firmware looks thirty fabric cycles later
+      repeat (30) @(posedge clk_fabric);
+      expect_register(REG_IRQ_STATUS, fresh_event ? IRQ_DROP : 32'h0, 32'hF,
+                      $sformatf("IRQ_STATUS after a four-cycle router reset at fabric phase %0d of %0d", phase, phases));
+      if (irq_fault != fresh_event)
+        bench_log::error($sformatf("irq_fault is %0d after a four-cycle router reset at fabric phase %0d of %0d",
+                                   irq_fault, phase, phases));
+      register_write(REG_IRQ_STATUS, 32'hF);
+    end
   endtask
 
   task automatic run_router_reset();
@@ -2176,6 +2423,7 @@ module coquille_rtr_tb;
     drain(5000);
     check_counters();
     reset_under_access();
+    shortest_router_resets();
     finish_run();
   endtask
 
@@ -2323,6 +2571,47 @@ module coquille_rtr_tb;
     finish_run();
   endtask
 
+  // Drops on two VCs of one port in one cycle. A table access displaces the lookup of a head on one
+  // VC, and the heads queued behind it drop one a cycle once its repeated lookup is made, beside the
+  // new heads that drop on the other VC. Every packet goes to a destination whose entry is 7.
+  task automatic paired_drops(input int port);
+    node_t unreachable;
+    packet sent[$];
+    logic [31:0] data;
+    logic [63:0] word_data;
+    int drops_before;
+    int dropped;
+    int data_cycles;
+
+    unreachable = destination_toward(PORT_ZP);
+    write_table_entry(port, unreachable, 4'h7);
+    register_read(REG_DROP_COUNT, data);
+    drops_before = int'(data[15:0]);
+
+    // two single-flit streams, displaced four times
+    for (int index = 0; index < 800; index++)
+      sent.push_back(send_packet(port, index % 2, unreachable, 1));
+    step(40);
+    for (int access = 0; access < 4; access++) begin
+      read_table_word(port, random.range(0, 255), word_data, data_cycles);
+      step(random.range(30, 90));
+    end
+    if (neighbours[port].queued() == 0)
+      bench_log::error($sformatf("test setup: the stream on %s ends before the last table access", port_name(port)));
+    drain(3000);
+
+    // dropped is what went in and never left
+    dropped = 0;
+    foreach (sent[index])
+      if (sent[index].head_in_cycle >= 0 && sent[index].head_out_cycle < 0)
+        dropped++;
+    if (dropped != sent.size())
+      bench_log::error($sformatf("test setup: %0d of %0d packets to an unreachable node were dropped", dropped,
+                                 sent.size()));
+    expect_register(REG_DROP_COUNT, 32'(drops_before + dropped), 32'hFFFF,
+                    $sformatf("DROP_COUNT after %0d drops on two VCs of %s", dropped, port_name(port)));
+  endtask
+
   task automatic run_deadlock();
     packet straight;
     packet crossing;
@@ -2371,6 +2660,7 @@ module coquille_rtr_tb;
       send_random(port, 10, 0);
     drain(2000);
     positive_escape_drops();
+    paired_drops(PORT_XN);
     check_counters();
     finish_run();
   endtask
