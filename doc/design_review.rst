@@ -316,3 +316,91 @@ Found by the bench
        and leaves a cycle free.
      - bench ``test=bringup`` (displaced lookup on every port: 26 and 25 flit cycles
        lost once, with one and two VCs streaming)
+
+Found after the release
+-----------------------
+
+Directed tests at the block's ports after release 1.0 showed the faults below. Each
+row's test fails on the release RTL and passes on the RTL that carries the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - serious
+     - A packet leaving on ``loc`` when the local port went inactive (LINK_EN[6] or
+       CTRL.enable cleared) was not cut. After the new bring-up its remaining flits, or
+       its truncation mark, left with no head in the new link session, and TRUNC_COUNT
+       did not count it.
+     - The VC allocator takes the local port's own ``tx_ready`` for its brought-up and
+       usable state and on its state clock gate, so the local output goes down as a
+       torus output does.
+     - bench ``test=cut_output`` (outputs taken out of service, loc and yp, by LINK_EN
+       and by CTRL.enable)
+   * - F2
+     - minor
+     - Two VCs of one input port dropping a packet in the same cycle counted one in
+       DROP_COUNT.
+     - Each input port reports 0 to 3 drops a cycle, and the register bank adds them.
+     - bench ``test=deadlock`` (800 drops on two VCs of xn, with table reads that
+       pair them)
+   * - F3
+     - serious
+     - A FAULT[i] write a few cycles after hardware had put a link into entry ``i``
+       replaced it, so the router stopped avoiding a link that it had flooded.
+     - Firmware adds links through FAULT_ADD, which takes the lowest free entry after
+       the hardware additions of its cycle, and writes FAULT[i] only to replace or
+       clear an entry that it has read as valid.
+     - bench ``test=flood`` (FAULT_ADD eight cycles after a link-down flit, and swept
+       across the cycle of the hardware addition)
+   * - F4
+     - minor
+     - A FAULT[k] write before the flooded copies of a hardware addition in entry ``k``
+       had left cancelled the copies still owed.
+     - Each entry keeps its flooded link and its flood mask apart from the entry, and
+       an entry with copies owed is not free.
+     - bench ``test=flood`` (FAULT[k] written with another link and cleared just
+       after the addition, five copies required)
+   * - F5
+     - serious
+     - A VC 2 stream over three-cycle links moved 360 flits in 400 cycles. A head needs
+       RC and VA before its slot is freed, so a stream's credit loop is 18 cycles, not
+       the 16 slots of VC 2.
+     - The split is 23, 23 and 18 slots, and the specification's credit table counts a
+       head's RC and VA.
+     - bench ``test=workload`` (VC 2 stream over three-cycle links, 400 of 400)
+   * - F6
+     - minor
+     - A router reset of the documented minimum of four cycles set IRQ_STATUS[2] with
+       no event, because the cleared event toggles reached the fabric domain after the
+       end of the reset had.
+     - The fabric side holds the event mask for two fabric cycles after the router
+       reset ends.
+     - bench ``test=router_reset`` (four-cycle resets at ten fabric phases, and one
+       real drop that must still show)
+   * - F7
+     - minor
+     - ECO revision: an output idle between a grant of one class and a grant of the
+       other lost a cycle after the head of the second.
+     - ECO 1 sets the contested flag only for grants of both classes in consecutive
+       cycles, and an escape grant outside a contest moves the output pointer.
+     - the ECO bench, ``test=workload`` (every flit of three lone packets in 8 cycles)
+   * - F8
+     - minor
+     - The constraints derated the SRAM macros' delays but not their setup and hold
+       checks, so a memory input needed 50 ps where the timing budget allows for 55.
+     - The constraints derate the macros' checks by 10% too.
+     - ``make sram-checks``
+   * - F9
+     - minor
+     - A whole packet cut at its output and the open packet behind it on the same
+       input VC, cut at the input in the same cycle, counted one in TRUNC_COUNT.
+     - Each input port reports 0 to 6 cuts a cycle, counting both.
+     - bench ``test=cut_input`` (two cuts on zn VC 0 at three offsets of the two link
+       falls)

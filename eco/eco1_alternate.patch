@@ -1,4 +1,4 @@
-ECO 1, class alternation at the outputs: RTL and bench, as git diff against commit 2578d8a
+ECO 1, class alternation at the outputs: RTL and bench, as git diff against commit 8fe14a3
 
 diff --git a/rtl/rtr_switch_alloc.sv b/rtl/rtr_switch_alloc.sv
 index 200fbdc..b661de2 100644
@@ -132,10 +132,10 @@ index 200fbdc..b661de2 100644
 +
  endmodule
 diff --git a/tb/coquille_rtr_tb.sv b/tb/coquille_rtr_tb.sv
-index 971ff76..c3697ed 100644
+index a2f6a98..572fe28 100644
 --- a/tb/coquille_rtr_tb.sv
 +++ b/tb/coquille_rtr_tb.sv
-@@ -866,6 +866,47 @@ module coquille_rtr_tb;
+@@ -868,6 +868,47 @@ module coquille_rtr_tb;
  
    // Runs
  
@@ -183,7 +183,7 @@ index 971ff76..c3697ed 100644
    task automatic run_workload();
      int pairs[PORT_COUNT];
      int latency;
-@@ -889,6 +930,7 @@ module coquille_rtr_tb;
+@@ -891,6 +932,7 @@ module coquille_rtr_tb;
      $display("FIGURE head_latency_cycles %0d", latency);
      if (latency > 8)
        bench_log::error($sformatf("head latency %0d cycles, the limit is 8", latency));
@@ -191,7 +191,7 @@ index 971ff76..c3697ed 100644
  
      // one flit per cycle on every port, 9-flit and 1-flit packets back to back
      for (int port = 0; port < PORT_COUNT; port++) begin
-@@ -2433,6 +2475,63 @@ module coquille_rtr_tb;
+@@ -3025,6 +3067,63 @@ module coquille_rtr_tb;
      drain(3000);
    endtask
  
@@ -255,7 +255,7 @@ index 971ff76..c3697ed 100644
    task automatic run_fairness();
      int worst;
  
-@@ -2459,6 +2558,7 @@ module coquille_rtr_tb;
+@@ -3051,6 +3150,7 @@ module coquille_rtr_tb;
      bench_log::note($sformatf("longest wait of a local packet: %0d cycles", worst));
      drain(3000);
      switch_fairness();

@@ -1,4 +1,4 @@
-ECO 2, sticky truncation flags: RTL and bench, as git diff against commit 4dfd527
+ECO 2, sticky truncation flags: RTL and bench, as git diff against commit 8fe14a3
 
 diff --git a/rtl/rtr_ahb_regs.sv b/rtl/rtr_ahb_regs.sv
 index 946cde2..7fd117a 100644
@@ -183,10 +183,10 @@ index 28145c2..49b8e81 100644
          register_value[7:0] = table_word;
          register_value[18:16] = table_select;
 diff --git a/tb/coquille_rtr_tb.sv b/tb/coquille_rtr_tb.sv
-index 1ca5473..7257219 100644
+index a2f6a98..16caae0 100644
 --- a/tb/coquille_rtr_tb.sv
 +++ b/tb/coquille_rtr_tb.sv
-@@ -28,6 +28,7 @@ module coquille_rtr_tb;
+@@ -29,6 +29,7 @@ module coquille_rtr_tb;
    localparam logic [31:0] IRQ_OVERFLOW = 32'h2;
    localparam logic [31:0] IRQ_DROP = 32'h4;
    localparam logic [31:0] IRQ_CUT = 32'h8;
@@ -194,7 +194,7 @@ index 1ca5473..7257219 100644
  
    // Clocks and resets
  
-@@ -491,13 +492,43 @@ module coquille_rtr_tb;
+@@ -492,13 +493,43 @@ module coquille_rtr_tb;
      expect_register(REG_STATUS, expected, 32'h001F_FFFF, "STATUS");
    endtask
  
@@ -239,7 +239,7 @@ index 1ca5473..7257219 100644
    // invalid entries read back their fields too
    task automatic check_fault_list();
      expect_register(REG_FAULT_STATUS, {23'b0, model.overflow, 4'b0, 4'(model.fault_count())}, 32'h10F,
-@@ -1332,6 +1363,7 @@ module coquille_rtr_tb;
+@@ -1406,6 +1437,7 @@ module coquille_rtr_tb;
      wait_rewrite();
      check_floods(xn_link, 6'b111101, PORT_XN);
      expect_register(REG_TRUNC_COUNT + 12'(4 * PORT_XN), 32'd1, 32'hFFFF, "TRUNC_COUNT[xn]");
