@@ -3058,8 +3058,9 @@ module coquille_rtr_tb;
 
   // queued heads keep their looked-up route
   // Two flits of a started packet stay in front, so every queued head is at least two deep as it is
-  // routed. The second pass moves the heads five entries on, so each pair of neighbouring entries
-  // holds two heads with different routes in one of the passes.
+  // routed. The second pass moves the heads five entries on, so every entry holds a head three or more
+  // deep, where only the entry's own route flops keep it, and each pair of neighbouring entries holds
+  // two heads with different routes in one of the passes.
   task automatic stored_routes(input int port);
     int held[2];
     node_t destination[2];
@@ -3101,12 +3102,20 @@ module coquille_rtr_tb;
       end
       step(20);
 
+      // Both destinations of each VC are moved, so a head that lost its stored route is looked up
+      // again and leaves on the wrong port, whichever of the two it carries.
       for (int vc = 0; vc < 2; vc++) begin
-        int moved;
-        do
-          moved = random.range(0, PORT_COUNT - 1);
-        while (moved == held[0] || moved == held[1] || moved == port);
-        write_table_entry(port, destination[vc], 4'(moved));
+        node_t queued[2];
+        queued = '{destination[vc], other[vc]};
+        foreach (queued[kind]) begin
+          int moved;
+          route_t current;
+          current = model.predict(port, vc, queued[kind]);
+          do
+            moved = random.range(0, PORT_COUNT - 1);
+          while (moved == held[0] || moved == held[1] || moved == port || moved == current.port);
+          write_table_entry(port, queued[kind], 4'(moved));
+        end
       end
       for (int vc = 0; vc < 2; vc++)
         neighbours[held[vc]].hold_credits = 0;
