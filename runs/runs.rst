@@ -279,6 +279,15 @@ and macros. A dash means the run did not reach that stage.
      - 
      - 0 router violations after 20 iterations (1 h 45 min, 42.8 GB), the round's route 0 after 15 (1 h 32 min, 45.5 GB), r28's markers
      - every stage's figures equal to r28's
+   * - `r30 first layout of revision 1.1, stopped in detailed routing <r30_revision_1_1_base.rst>`_
+     - revision 1.1 (fresh clone of 4dfd527)
+     - ``grthold``; the route stopped by hand 40 min in, for want of memory for the head's checks
+     - -241.7 placed, -195.8 after the tree, -181.8 at global route, -173.0 after ``grthold`` (flow's timing)
+     - -190.5 at global route
+     - +15 fast after ``grthold``'s fast session (730 buffers)
+     - 6 GCells one track over after global route, 18 after ``grthold``
+     - 
+     - SRAM checks derated to 55 ps; not signed off
 
 ECO revision runs
 -----------------
