@@ -1799,9 +1799,9 @@ module coquille_rtr_tb;
   endtask
 
   // A packet from xn is leaving on out_port, one flit about every third cycle, when firmware takes
-  // the port out of service for 60 cycles, by its link enable or by closing the router. The packet is
-  // cut once, the rest of it is discarded at xn with its credits returned, nothing of it leaves after
-  // the new bring-up, and the port then carries a whole packet.
+  // the port out of service for at least 60 cycles, by its link enable or by closing the router.
+  // The packet is cut once, the rest of it is discarded at xn with its credits returned, nothing
+  // of it leaves after the new bring-up, and the port then carries a whole packet.
   task automatic inactive_output_cut(input int out_port, input bit by_closing);
     packet cut;
     packet after;
@@ -1858,8 +1858,16 @@ module coquille_rtr_tb;
 
     // xn stays up under a link enable, so the rest of the packet is discarded there now
     if (!by_closing) begin
+      // The neighbour's random gaps can hold the last flits back for tens of cycles, so we wait
+      // for the tail at xn and then allow 20 cycles for its credit (a discarded flit's takes 5).
+      waited = 0;
+      while (cut.flits_in != cut.length && waited < 300) begin
+        waited++;
+        step(1);
+      end
       if (cut.flits_in != cut.length)
         bench_log::error($sformatf("test setup: the rest of %s has not reached xn", cut.describe()));
+      step(20);
       for (int vc = 0; vc < 3; vc++)
         if (neighbours[PORT_XN].credits[vc] != credits_before[vc])
           bench_log::error($sformatf("xn holds %0d VC %0d credits while %s is out of service after %s was cut, %0d before",
