@@ -1,4 +1,4 @@
-ECO 1, class alternation at the outputs: RTL and bench, as git diff against commit 8fe14a3
+ECO 1, class alternation at the outputs: RTL and bench, as git diff against commit 5f6eb55
 
 diff --git a/rtl/rtr_switch_alloc.sv b/rtl/rtr_switch_alloc.sv
 index 200fbdc..b661de2 100644
@@ -132,7 +132,7 @@ index 200fbdc..b661de2 100644
 +
  endmodule
 diff --git a/tb/coquille_rtr_tb.sv b/tb/coquille_rtr_tb.sv
-index a2f6a98..572fe28 100644
+index c673b73..a29cd0b 100644
 --- a/tb/coquille_rtr_tb.sv
 +++ b/tb/coquille_rtr_tb.sv
 @@ -868,6 +868,47 @@ module coquille_rtr_tb;
@@ -191,7 +191,7 @@ index a2f6a98..572fe28 100644
  
      // one flit per cycle on every port, 9-flit and 1-flit packets back to back
      for (int port = 0; port < PORT_COUNT; port++) begin
-@@ -3025,6 +3067,63 @@ module coquille_rtr_tb;
+@@ -3033,6 +3075,63 @@ module coquille_rtr_tb;
      drain(3000);
    endtask
  
@@ -255,7 +255,7 @@ index a2f6a98..572fe28 100644
    task automatic run_fairness();
      int worst;
  
-@@ -3051,6 +3150,7 @@ module coquille_rtr_tb;
+@@ -3059,6 +3158,7 @@ module coquille_rtr_tb;
      bench_log::note($sformatf("longest wait of a local packet: %0d cycles", worst));
      drain(3000);
      switch_fairness();
