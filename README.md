@@ -16,13 +16,36 @@ at the west and east edges, macro rows along the north and south edges, the re-i
 store on the south edge east of the centre, and the crossbar with its centre register
 and the allocators in the centre.
 
+## State of the head
+
+The head carries the RTL and constraints of revision 1.1: release 1.0's RTL with nine
+function repairs and the SRAM check derate, each found by a directed test after the
+release and listed as F1 to F9 in *Design review*, each with a test that fails on the
+release RTL and passes on the head. The interface and the specification say what the
+head does (the buffer split is now 23, 23 and 18 slots, and firmware adds fault-list
+entries through FAULT_ADD). **No layout of the head is signed off yet**, so the layout
+figures below are release 1.0's, built from its RTL, and none of them stands for the
+head. The head's bench, mutation and coverage figures come from the CI rehearsal of
+commit 5f6eb55 (`.ci/run` on a fresh clone with an empty `HOME`: 9 passed, 0 failed,
+20 min 4 s), whose RTL, bench and constraints are the head's.
+
+- **Base revision of the head**: run r30 builds it from an empty folder on 12 threads
+  (commit 4dfd527, whose RTL, constraints and flow are the head's). At global route the
+  flow read slow setup at -181.8 ps, where release 1.0's build r28 read -131.8 ps
+  (record `runs/r30_revision_1_1_base.rst`, with the stage it reached). Its sign-off,
+  own scripts and hand-off have not run.
+- **ECO revision of the head**: both patches and both database scripts follow the head
+  (ECO 1's contested flag, F7, and ECO 2's three cut bits a port). Both patched benches
+  pass at commit 4d32249. Each database script's gate module was checked against its
+  patched RTL outside OpenROAD, ECO 1's on release 1.0's synthesized netlist and ECO 2's
+  on the head's. No ECO step has run on a layout of the head.
+
 ## Release 1.0
 
-Release 1.0 is this repository at the commit that carries this README: the frozen RTL
-(commit 51adf31), the flow that builds the base revision from it, the two ECO patches
-with the scripts that make them on the base's routed database, both sign-off
-configurations, the hand-off target and the documents. **Neither revision is signed
-off.**
+Release 1.0 is commit 14a4653: the frozen RTL (commit 51adf31), the flow that builds
+the base revision from it, the two ECO patches with the scripts that make them on the
+base's routed database, both sign-off configurations, the hand-off target and the
+documents of that commit. **Neither of its revisions is signed off.**
 
 - **Base revision**: `SIGNOFF OPEN` (25 checks passed; slack, clocks and electrical
   open, each row in `signoff/pending`). Its layout figures come from run r28, a build of
@@ -39,8 +62,9 @@ off.**
   `SIGNOFF FAIL` (27 passed; slack, clocks, electrical failed, the pending items). Its
   hand-off ran on e07's layout.
 
-## Targets and results
+## Targets and results of release 1.0
 
+These are release 1.0's layouts, built from the RTL of commit 51adf31, not the head's.
 Each figure names its run; the base's come from run r28 (flow of commit ff3797f, RTL
 51adf31), which run r29 repeated at commit 9492bde, and the ECO revision's from run e07
 (commits 9492bde and 7d291f4, on r29's layout), both sign-off's own
@@ -72,17 +96,31 @@ which gave those of commit 93c8e93's rehearsal.
 
 ## What is closed and what is open
 
-Closed:
+Closed on the head:
 
 - The specification, interface, design review table (with the wire stage's findings W1
-  to W5 and the bench's T1), the ECO document and the integration notes, in `doc/`.
-- The RTL with the wire stage passes its self-checking bench (16 of 16 items), with the
-  head-flit latency at exactly 8 cycles and 100% throughput on every port, covers 99.8%
-  of lines and 98.9% of branches, and catches 29 of 30 and 19 of 20 mutants (CI
-  rehearsals of commits 93c8e93 and 7ba3a22). The Murphi link and pipeline models pass (`make model`,
-  outside CI). The four weaknesses that the bench had found are settled in the RTL or
-  the interface, each with its test; the two mutant survivors (the re-inject RAM's clock
-  inverted, its gate enable stuck at 1) are argued in the design review and stand.
+  to W5, the bench's T1 and the faults F1 to F9 found after release 1.0), the ECO
+  document and the integration notes, in `doc/`.
+- Revision 1.1's RTL passes its self-checking bench (16 of 16 items, twelve runs), with
+  the head-flit latency at exactly 8 cycles and 100% throughput on every port, covers
+  99.3% of lines and 98.1% of branches, and catches 29 of 30 and 19 of 20 mutants
+  (CI rehearsal of commit 5f6eb55, below). The two survivors are release 1.0's (the
+  re-inject RAM's clock inverted, its gate enable stuck at 1), argued in the design
+  review. Each repair F1 to F9 has a bench phase that fails on release 1.0's
+  RTL and passes on the head (*Design review*, Found after the release). The Murphi
+  link and pipeline models passed on release 1.0 (`make model`, outside CI) and were
+  not run on revision 1.1.
+- `make sram-checks`: the constraints give the SRAM macros 55 ps of setup and hold where
+  their Liberty gives 50, and the check refuses the constraints without that derate.
+- The ECO patches apply to the head's RTL and bench without offsets, and both patched
+  benches pass (16 of 16 items each, commit 4d32249). Each refuses the RTL without its
+  patch (`make eco-refuse-*`, run on the bench of commit 8f29e10). Each database
+  script's gate module matched its patched RTL with the script's edits replayed on a
+  synthesized netlist outside OpenROAD (`eco/eco_match.py check`: 0 differences, and a
+  broken module refused), ECO 1's on release 1.0's netlist and ECO 2's on the head's.
+
+Closed on release 1.0's layouts (RTL of commit 51adf31):
+
 - Flow: the wire estimate before global routing (run r12: placement and global routing
   within 13%), the wire stage, hold on the global route's wires (`make grthold`), the
   final stage's threshold-voltage swap, and the routed ECO round with its slew, hold and
@@ -105,7 +143,22 @@ Closed:
   Vt mix, clock insertion and spread, scan shift through every chain, the floorplan
   and scan check (`make own-signoff`: 9 of 10 pass on r28 and r29; the clock-tree script fails).
 
-Open, each with its figure in `signoff/pending`:
+Open on the head:
+
+- **Layout and sign-off of revision 1.1**: run r30 reached `grthold` (slow setup
+  -173.0 ps in the flow's own timing, 50 ps worse than r28 at global route, the worst
+  path into a regfile's read address) and its route was stopped for memory. The
+  base's detailed routes, GDS, `signoff run`, own scripts and hand-off, the ECO
+  revision's steps, route and sign-off, and both release bars are still to run on it.
+  From an empty folder they take about 9 h on this machine (r29), more than one
+  session.
+- The pending rows below describe release 1.0's layouts, and each will be judged again
+  on revision 1.1's. The SRAM check derate tightens every path into a macro by 5 ps of
+  setup and asks 5 ps more hold at its inputs.
+- The bench's flood run fails with `+seed=4` and `+seed=5` (a test-setup fault: its
+  paired link-down phase names one link twice). `design.json` runs seed 1 only.
+
+Open on release 1.0, each with its figure in `signoff/pending`:
 
 - **Base, setup** (-273.8 ps at SS): the read of each output port's credits by the
   switch and VC allocation, 24 cells and 699 ps of logic without wires (run r20). Three
@@ -139,9 +192,12 @@ Open, each with its figure in `signoff/pending`:
   r29's machine (4 h 50 min for r28), and the ECO revision about 3 h more, and
   `make signoff` at 9492bde stopped at the ECO sizing step on a command flag that this
   OpenROAD lacks, fixed in 7d291f4 and resumed with `make eco-signoff`.
-- Cells: 85,668 after synthesis against the specification's estimate of about 50,000.
-- The first ECO keeps two flops per output and can delay the first escape grant by up
-  to two regular grants (*Coquille-RTR ECO revisions*).
+- Cells: 85,668 after synthesis (85,593 for revision 1.1, r30) against the
+  specification's estimate of about 50,000.
+- The first ECO can delay the first escape grant by up to two regular grants
+  (*Coquille-RTR ECO revisions*). Revision 1.1's ECO 1 keeps three flops per output
+  (about 139 cells on a base like r29's, by its gate module's count), so its hold
+  buffers have about 11 cells of its 150 left.
 
 ## Using the repository
 
@@ -153,7 +209,7 @@ installs the rest.
 
 | command | what it does |
 |---|---|
-| `make test` | everything CI runs: lock, design and bench sign-off, mutants, coverage, the flow through global placement, the early sign-off run and the floorplan check (with its failing case) |
+| `make test` | everything CI runs: lock, design and bench sign-off, mutants, coverage, the SRAM check derate (with its failing case), the flow through global placement, the early sign-off run and the floorplan check (with its failing case) |
 | `make bench` | `signoff run signoff/coquille_rtr.toml --only lock,design,bench` |
 | `make model` | the Murphi models (about two minutes) |
 | `make synth` ... `make route`, `make final`, `make eco`, `make finish` | the flow stage by stage in `build/flow` (tree, cts, hold, grt, grthold, route, final and the ECO round after placement), then the GDS from the ECO round's layout |
