@@ -18,10 +18,10 @@ and the allocators in the centre.
 
 ## State of the head
 
-The head carries the RTL and constraints of revision 1.1: release 1.0's RTL with nine
-function repairs and the SRAM check derate, each found by a directed test after the
-release and listed as F1 to F9 in *Design review*, each with a test that fails on the
-release RTL and passes on the head. The interface and the specification say what the
+The head carries revision 1.1: release 1.0's RTL with seven function repairs (F1 to F6
+and F9 in *Design review*), ECO 1's patch repaired (F7) and the SRAM check derate in the
+constraints (F8). Each was found by a directed test after the release, and each has a
+test that fails on release 1.0 and passes on the head. The interface and the specification say what the
 head does (the buffer split is now 23, 23 and 18 slots, and firmware adds fault-list
 entries through FAULT_ADD). **No layout of the head is signed off yet**, so the layout
 figures below are release 1.0's, built from its RTL, and none of them stands for the
@@ -29,11 +29,12 @@ head. The head's bench, mutation and coverage figures come from the CI rehearsal
 commit 5f6eb55 (`.ci/run` on a fresh clone with an empty `HOME`: 9 passed, 0 failed,
 20 min 4 s), whose RTL, bench and constraints are the head's.
 
-- **Base revision of the head**: run r30 builds it from an empty folder on 12 threads
-  (commit 4dfd527, whose RTL, constraints and flow are the head's). At global route the
-  flow read slow setup at -181.8 ps, where release 1.0's build r28 read -131.8 ps
-  (record `runs/r30_revision_1_1_base.rst`, with the stage it reached). Its sign-off,
-  own scripts and hand-off have not run.
+- **Base revision of the head**: run r30 built it from an empty folder on 12 threads
+  (commit 4dfd527, whose RTL, constraints and flow are the head's) through hold repair
+  on the global route (`grthold`), and its detailed route was stopped by hand for want
+  of memory beside the head's checks. At global route the flow read slow setup at
+  -181.8 ps, where release 1.0's build r28 read -131.8 ps (`runs/r30_revision_1_1_base.rst`).
+  Its routes, sign-off, own scripts and hand-off have not run.
 - **ECO revision of the head**: both patches and both database scripts follow the head
   (ECO 1's contested flag, F7, and ECO 2's three cut bits a port). Both patched benches
   pass at commit 4d32249. Each database script's gate module was checked against its
