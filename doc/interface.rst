@@ -292,8 +292,10 @@ it becomes active, its credit counters are zero. It then sends link init number
 ``s`` (an 8-bit count that goes up by one for each init sent) and waits for an
 acknowledgement carrying ``s``. If no acknowledgement carrying ``s`` reaches its
 input pins within 30 cycles after init ``s`` was on its output pins, it sends init
-``s + 1``, which leaves 38 cycles after init ``s``. It ignores acknowledgements with another number and every credit that
-arrives before the matching acknowledgement, and it sends no data while it waits.
+``s + 1``, which leaves 38 cycles after init ``s``, or up to five cycles later for
+each acknowledgement that the port sends in that time. It ignores acknowledgements
+with another number and every credit that arrives before the matching
+acknowledgement, and it sends no data while it waits.
 From the matching acknowledgement on, it counts the credits that arrive, and the
 link can carry traffic (for routing, a torus link must also be absent from the
 fault list).
