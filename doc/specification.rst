@@ -564,10 +564,11 @@ of standard cells (85,668 cells), so the starting utilization is 46.8%. The flow
 the frozen outline itself (``CORE_SIZE`` in ``flow/config.mk``) rather than sizing it
 from the netlist, which would have grown the core to 253.21 x 168.48 um.
 
-Revision 1.1's repairs add about 160 um\ :sup:`2` of cells in synthesis (85,593 cells),
-mostly the fault-map unit's flooded-link registers and its FAULT_ADD path. In the same
-outline the starting utilization is 47.2%, read on the globally placed design with its
-scan flops, and the floorplan check holds the block to that figure within one point.
+Revision 1.1 has about 160 um\ :sup:`2` more cells in synthesis (85,593 cells), mostly
+the fault-map unit's flooded-link registers and its FAULT_ADD path. In the same outline
+its starting utilization is 47.2%, read on the globally placed design with its scan
+flops (run r30). The target is 46%, and the floorplan check holds the block to it within
+one point, so revision 1.1 misses the target by 1.2 points; the miss is listed as open.
 
 Each port's input register, SRAMs, buffer-read register and output register sit at
 the edge where its pins are. The crossbar with its centre register, the allocators

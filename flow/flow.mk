@@ -160,19 +160,28 @@ $(FLOW_DIR)/final.gds: $(FLOW_LAYOUT)
 
 finish: $(FLOW_DIR)/final.gds
 
-# Floorplan and scan targets, on the placed design or a later one
+# Floorplan and scan targets, on the placed design or a later one. A miss stands open only where
+# the open list names it (scripts/check_floorplan.tcl).
 FLOORPLAN_DESIGN ?= $(FLOW_DIR)/global.odb
+FLOORPLAN_PENDING ?= $(CURDIR)/signoff/pending
 check-floorplan: $(FLOORPLAN_DESIGN)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_DESIGN=$(abspath $<)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_DESIGN=$(abspath $<) \
+	  CHECK_PENDING=$(FLOORPLAN_PENDING)
 
-# A broken floorplan, which the check must refuse
+# A broken floorplan, which the check must refuse, with an open list that names a miss that the broken
+# floorplan does not have (tests/cases/bad_floorplan.pending), which it must refuse as well
 check-floorplan-bad:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/bad_floorplan.tcl RUN_LOG_NAME_STEM=bad_floorplan \
 	  CHECK_DESIGN=$(FLOW_DIR)/bad_floorplan.odb
 	@if $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_bad_floorplan \
-	  CHECK_DESIGN=$(FLOW_DIR)/bad_floorplan.odb; then \
-	  echo "check-floorplan passed a broken floorplan" >&2; exit 1; \
-	else echo "check-floorplan refused the broken floorplan"; fi
+	  CHECK_DESIGN=$(FLOW_DIR)/bad_floorplan.odb CHECK_PENDING=$(CURDIR)/tests/cases/bad_floorplan.pending \
+	  > $(FLOW_DIR)/check_bad_floorplan.out 2>&1; then \
+	  cat $(FLOW_DIR)/check_bad_floorplan.out; echo "check-floorplan passed a broken floorplan" >&2; exit 1; \
+	elif ! grep -q "names check-floorplan:starting_utilization, which does not miss" \
+	  $(FLOW_DIR)/check_bad_floorplan.out; then \
+	  cat $(FLOW_DIR)/check_bad_floorplan.out; echo "check-floorplan did not refuse an open-list row without a miss" >&2; exit 1; \
+	else grep -E "^FAULT" $(FLOW_DIR)/check_bad_floorplan.out | head -n 8; \
+	  echo "check-floorplan refused the broken floorplan and the open-list row without a miss"; fi
 
 # Sign-off's budgets at SS, TT and FF on a routed stage and its own extraction, one corner a
 # session (make timing-route, timing-eco)

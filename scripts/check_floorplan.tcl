@@ -1,9 +1,9 @@
-# Floorplan and scan targets, held against a placed design (CHECK_DESIGN) and the flow settings
+# Floorplan and scan targets, held against a placed design (CHECK_DESIGN) and the flow settings.
+# A miss that the project's open list (CHECK_PENDING) names under check-floorplan:ITEM is
+# printed as open and does not fail the check; a row whose item does not miss fails it.
 
 # Targets
-# The outline was sized for 46% and is kept, so the revision's cells set the utilization.
-set sizing_utilization 46.0
-set target_utilization 47.2
+set target_utilization 46.0
 set target_aspect 1.5
 set target_chains 16
 set fabric_chain 15
@@ -17,14 +17,15 @@ set edges {
 }
 
 set faults {}
-proc fault {text} {
-  lappend ::faults $text
+# item: the name that an open-list row may give the miss; a fault without one can't be listed
+proc fault {text {item ""}} {
+  lappend ::faults [list $item $text]
   puts "FAULT: $text"
 }
 proc um {value} { return [expr {double($value) / $::micron}] }
 
 # Flow settings
-foreach {name value} [list CORE_UTILIZATION $sizing_utilization CORE_ASPECT_RATIO $target_aspect \
+foreach {name value} [list CORE_UTILIZATION $target_utilization CORE_ASPECT_RATIO $target_aspect \
                         SCAN_CHAINS $target_chains SCAN_FABRIC_CHAIN $fabric_chain \
                         MIN_ROUTING_LAYER [lindex $signal_layers 0] MAX_ROUTING_LAYER [lindex $signal_layers end] \
                         FLIT_SIDE_LAYER $side_flit_layer FLIT_TOP_LAYER $top_flit_layer] {
@@ -52,7 +53,7 @@ if {$cell_property eq "NULL" || $macro_property eq "NULL"} {
 } else {
   set utilization [expr {100.0 * ([$cell_property getValue] + [$macro_property getValue]) / ($width * $height)}]
   if {abs($utilization - $target_utilization) > 1.0} {
-    fault [format "starting utilization %.1f%% is not %.1f%%" $utilization $target_utilization]
+    fault [format "starting utilization %.1f%% is not %.1f%%" $utilization $target_utilization] starting_utilization
   }
   puts [format "outline %.2f x %.2f um, starting utilization %.1f%%" $width $height $utilization]
 }
@@ -318,7 +319,42 @@ foreach inst [dict keys $scan_flops] {
   }
 }
 
-if {[llength $faults]} {
-  error "[llength $faults] faults against the floorplan and scan targets"
+# The open list: KEY REASON, a row each
+set listed {}
+set pending_file $::env(CHECK_PENDING)
+if {![file readable $pending_file]} {
+  error "no open list at $pending_file"
 }
-puts "floorplan and scan targets met"
+set handle [open $pending_file]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^check-floorplan:(\S+)\s+(.*)$} $line -> item reason]} {
+    dict set listed $item $reason
+  }
+}
+close $handle
+
+set failing 0
+set missed {}
+foreach entry $faults {
+  lassign $entry item text
+  if {$item ne "" && [dict exists $listed $item]} {
+    puts "OPEN: $text (check-floorplan:$item: [dict get $listed $item])"
+    dict set missed $item 1
+  } else {
+    incr failing
+  }
+}
+foreach item [dict keys $listed] {
+  if {![dict exists $missed $item]} {
+    puts "FAULT: the open list names check-floorplan:$item, which does not miss"
+    incr failing
+  }
+}
+if {$failing} {
+  error "$failing faults against the floorplan and scan targets"
+}
+if {[dict size $missed]} {
+  puts "floorplan and scan targets met but [dict size $missed] open item(s)"
+} else {
+  puts "floorplan and scan targets met"
+}

@@ -92,6 +92,7 @@ which gave those of commit 93c8e93's rehearsal.
 | coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.8% lines, 98.9% branches; 29 of 30, 19 of 20 (CI rehearsal) | passes (e07) |
 | cells | about 50,000 (ceiling 150,000) | 85,668 after synthesis, 114,979 routed (without taps, fill, macros) | +234 |
 | die area | 42,861 um2 at most | 42,860 um2 (252.77 x 169.56 um) | the base's |
+| starting utilization (`make check-floorplan`) | 46%, within one point | 46.8% (r14); **revision 1.1: 47.2% (r30), a miss, open in `signoff/pending`** | the base's |
 | SLVT share | 35% of cells at most | 19.9% (`make vt-mix`) | 20.0% of 115,213 cells (`scripts/vt_mix.py` on e07's layout) |
 | power | recorded | 250.2 mW at TT (205.2 mW in the SRAMs, an estimate) | 250.1 mW at TT (an estimate, as the base) |
 
@@ -156,6 +157,11 @@ Open on the head:
 - The pending rows below describe release 1.0's layouts, and each will be judged again
   on revision 1.1's. The SRAM check derate tightens every path into a macro by 5 ps of
   setup and asks 5 ps more hold at its inputs.
+- **Starting utilization**: revision 1.1's cells and macros take 47.2% of the frozen
+  core on the globally placed design (run r30), against the specification's 46% within
+  one point. `make check-floorplan` reports the item as open, because `signoff/pending`
+  lists it under `check-floorplan:starting_utilization`; any other miss, and a row whose
+  item does not miss, fail it. The outline stays as frozen.
 - The bench's flood run fails with `+seed=4` and `+seed=5` (a test-setup fault: its
   paired link-down phase names one link twice). `design.json` runs seed 1 only.
 
