@@ -159,8 +159,8 @@ Budgets
        move.
      - One pointer and one turn flop per output; the request class is already carried
        to the arbiter; SA keeps 100 ps free; both ECO patches are synthesized against
-       the base before freeze. The patch as written keeps two flops per output (last
-       class and a contested flag), see *Coquille-RTR ECO revisions*.
+       the base before freeze. The patch as written keeps two flops per output (its
+       escape and regular masks), see *Coquille-RTR ECO revisions*.
      - trial synthesis of both ECO patches, run e01 (ECO 1 costs 23 ps on the
        buffer-read paths and 14 flops)
    * - B3
@@ -386,11 +386,13 @@ row's test fails on the release RTL and passes on the RTL that carries the fix.
        real drop that must still show)
    * - F7
      - minor
-     - ECO revision: an output idle between a grant of one class and a grant of the
-       other lost a cycle after the head of the second.
-     - ECO 1 sets the contested flag only for grants of both classes in consecutive
-       cycles, and an escape grant outside a contest moves the output pointer.
-     - the ECO bench, ``test=workload`` (every flit of three lone packets in 8 cycles)
+     - ECO revision: an output that granted one class and then the other, with an
+       idle cycle between them or none, lost a cycle after the head of the second.
+     - ECO 1 starts a contest only where an escape bid loses to a regular grant, that
+       is where both classes bid at the output in one cycle, and an escape grant
+       outside a contest moves the output pointer.
+     - the ECO bench, ``test=workload`` (every flit of lone packets of the two classes,
+       200 cycles apart and back to back from one input, in 8 cycles)
    * - F8
      - minor
      - The constraints derated the SRAM macros' delays but not their setup and hold

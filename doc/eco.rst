@@ -23,22 +23,24 @@ for each of its VCs. When an escape packet meets two regular streams at an outpu
 gets a third of the output, and a regular stream gets the same.
 
 With the ECO, an escape request and regular requests that meet at an output are
-granted alternately, and the regular requests share their half round-robin. Each
-output keeps three flops: whether it granted in the previous cycle, the class of that
-grant, and a contested flag. The flag is set when the output grants one class in a
-cycle and granted the other class in the cycle before, and it is cleared by any other
-cycle. While an output is contested it offers only the class that did not win last.
-Grants of one class, or grants of the two classes with an idle cycle between them,
-never set the flag, so an output with requests of one class only loses no cycle. The
-mask acts on the output's VCs ahead of the input ports' VC choice (the credit and hold
-mask already does the same), so an input whose class is masked picks another of its
-VCs instead of losing the cycle.
+granted alternately, and the regular requests share their half round-robin. The two
+classes meet at an output when both bid for it in the same cycle. Each output keeps two
+flops, its escape and regular masks. When an escape bid loses to a regular grant, the
+output is contested from the next cycle on for as long as it grants in every cycle, and
+while it is contested it masks the class that won last, so it offers only the other.
+Bids of one class, or bids of the two classes in different cycles, never start a
+contest, so an output that sees one class at a time loses no cycle, also where one
+class's packet follows the other's with no idle cycle between them. The mask acts on the
+output's VCs ahead of the input ports' VC choice (the credit and hold mask already does
+the same), so an input whose class is masked picks another of its VCs instead of losing
+the cycle.
 
 The output pointer moves on every grant except an escape grant made while the output
 is contested. Moving it on such a grant skips the regular inputs that sit between the
 escape input and the last regular winner, and one of them can then starve. An escape
-grant outside a contest moves the pointer past the escape input, so an escape stream
-that wins by round-robin cannot keep regular requests that arrive later waiting.
+grant outside a contest moves the pointer past the escape input, so where an escape
+request wins its first meeting by round-robin, a regular bid wins the next cycle and
+the contest starts there.
 
 For example, take an escape stream from ``xn`` (input 1) and regular streams from
 ``yn`` (input 3, VC 0) and ``zn`` (input 5, VC 1), all to ``zp``:
@@ -63,20 +65,22 @@ An exact arbiter would take the one escape bid out of each output's seven bids, 
 the round-robin over the regular bids alone and select between the two in the same
 cycle. That needs at least three gates for each of the 49 input and output pairs
 (about 220 cells), and it took 44 ps of the buffer read in trial synthesis (*E01 ECO
-trial synthesis*). Taking the turn from registered grants needs no gate per pair, about
-130 cells in all. It differs from an exact arbiter in two ways:
+trial synthesis*). Here the bids only tell whether an escape bid lost, one AND-OR over
+an output's seven bids and their classes beside the arbiter, and the turn is
+registered, so the arbitration itself gains no gate per pair: 16 gates and 2 flops an
+output, about 130 cells in all. It differs from an exact arbiter in two ways:
 
-* Alternation starts only once the escape request has won by round-robin, so an
-  escape request that meets regular streams may first wait for two regular grants
-  (an output has at most two regular bidders).
+* Only the bids at the output count. An escape and a regular request in one input port
+  are one bid there, because the port's own round-robin VC choice takes one of them.
 * While an output is contested, a cycle in which the class on turn makes no request
-  (its input chose another VC, or its output VC has no credit) is lost at that
-  output, and the contest ends. This also holds where the classes meet only at a
-  hand-over, when one class's last flit is granted in the cycle before the other
-  class's first.
+  (its input chose another VC, its output VC has no credit, or its stream has ended)
+  is lost at that output, and the contest ends.
 
 The fairness run of the bench checks the example above: over 400 cycles the classes
-must alternate at ``zp`` and neither regular input may wait more than 8 cycles.
+must alternate at ``zp`` and neither regular input may wait more than 8 cycles. The
+workload run sends packets of the two classes from ``xn`` to ``zp`` alone, 200 cycles
+apart and back to back (1 to 9 flits, then 2 to 9, in both orders), and every flit must
+leave 8 cycles after it came in.
 
 Sticky truncation flags
 -----------------------
@@ -149,7 +153,7 @@ is not run again on the block. Each step goes like this:
    AND or OR of two nets, and the script then adds that gate.
 2. The ECO's logic is written as a module whose ports are the found nets, and its gates
    are copied into the database between them. ECO 1 (``eco/eco1_alternate_patch.v``) is
-   drawn in the kit's cells, 15 gates and 3 flops an output, so that its size is known
+   drawn in the kit's cells, 16 gates and 2 flops an output, so that its size is known
    before it runs. ECO 2 (``eco/eco2_trunc_flag_patch.v``) draws the register bank's
    part in the kit's cells, and yosys and ABC map its slave part with the flow's cells
    and restrictions. Where a patch reads a register's next state,
@@ -187,7 +191,7 @@ is not run again on the block. Each step goes like this:
    * - new registers
      - clock
      - neighbour (leaf and chain)
-   * - ``u_switch_alloc.contested_n[q]``, ``granted_last[q]``, ``escape_last[q]``
+   * - ``u_switch_alloc.escape_pass[q]``, ``regular_pass[q]``
      - router
      - the first pointer flop of output q (``output_after``)
    * - ``u_ahb_regs.u_bank.trunc_flag[p]``, ``trunc_flagged``

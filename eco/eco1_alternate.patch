@@ -1,25 +1,23 @@
 ECO 1, class alternation at the outputs: RTL and bench, as git diff against commit 5f6eb55
 
 diff --git a/rtl/rtr_switch_alloc.sv b/rtl/rtr_switch_alloc.sv
-index 200fbdc..b661de2 100644
+index 200fbdc..7e6351e 100644
 --- a/rtl/rtr_switch_alloc.sv
 +++ b/rtl/rtr_switch_alloc.sv
-@@ -2,9 +2,11 @@
+@@ -2,8 +2,10 @@
  //
  // Input-first separable allocation: each input port picks one of its VCs round-robin
  // among those with a credit at an output that is not held, and each output then picks
 -// round-robin among the input ports that chose it, after a mask by request class. Both
 -// pointers are thermometer masks of the positions after the last winner, so the whole
--// decision is two one-hot priority stages with no adders.
-+// round-robin among the input ports that chose it. An output that granted the two classes
-+// (escape and regular) in the last two cycles is contested, and it offers only the class
-+// that did not win last, so the classes alternate there. Both pointers are thermometer
-+// masks of the positions after the last winner, so the whole decision is two one-hot
-+// priority stages with no adders.
++// round-robin among the input ports that chose it. An output where an escape bid lost to a
++// regular grant is contested for as long as it grants in every cycle, and it offers only
++// the class that did not win last, so the two classes (escape and regular) alternate there.
++// Both pointers are thermometer masks of the positions after the last winner, so the whole
+ // decision is two one-hot priority stages with no adders.
  module rtr_switch_alloc
    import rtr_pkg::*;
- (
-@@ -60,25 +62,32 @@ module rtr_switch_alloc
+@@ -60,7 +62,6 @@ module rtr_switch_alloc
    logic [NUM_INPUT_VCS-1:0]         output_open;
    logic [NUM_INPUT_VCS-1:0]         ready;
    logic [NUM_INPUT_VCS-1:0][NUM_PORTS-1:0] request_to;
@@ -27,9 +25,7 @@ index 200fbdc..b661de2 100644
  
    logic [NUM_PORTS-1:0][NUM_VCS-1:0] input_after;
    logic [NUM_PORTS-1:0][NUM_VCS-1:0] input_after_next;
-   logic [NUM_PORTS-1:0][NUM_VCS-1:0] pick;
-   logic [NUM_PORTS-1:0][1:0]        pick_out_vc;
--  logic [NUM_PORTS-1:0]             escape_class;
+@@ -70,15 +71,24 @@ module rtr_switch_alloc
  
    logic [NUM_PORTS-1:0][NUM_PORTS-1:0] output_after;
    logic [NUM_PORTS-1:0][NUM_PORTS-1:0] bid;
@@ -37,17 +33,17 @@ index 200fbdc..b661de2 100644
    logic [NUM_PORTS-1:0][NUM_PORTS-1:0] out_pick;
    logic [NUM_PORTS-1:0]             escape_pass;
    logic [NUM_PORTS-1:0]             regular_pass;
-+  logic [NUM_PORTS-1:0]             granted_last;
-+  logic [NUM_PORTS-1:0]             escape_last;
-+  logic [NUM_PORTS-1:0]             contested_n;
++  logic [NUM_PORTS-1:0]             escape_bid;
 +  logic [NUM_PORTS-1:0]             escape_granted;
++  logic [NUM_PORTS-1:0]             contested;
++  logic [NUM_PORTS-1:0]             contested_next;
    logic [NUM_PORTS-1:0]             advance;
  
 -  // credit and hold by output VC
-+  // Class turns come from registered grants, so the mask can act on the output VCs ahead
-+  // of stage 1. A masked input then picks another of its VCs instead of losing the cycle.
-+  assign escape_pass = contested_n | ~escape_last;
-+  assign regular_pass = contested_n | escape_last;
++  // Class turns are registered, so the mask can act on the output VCs ahead of stage 1. A
++  // masked input then picks another of its VCs instead of losing the cycle. An output is
++  // contested while one of its classes is masked.
++  assign contested = ~escape_pass | ~regular_pass;
 +
 +  // credit, hold and class turn by output VC
    for (genvar o = 0; o < NUM_INPUT_VCS; o++) begin : g_output_vc
@@ -57,7 +53,7 @@ index 200fbdc..b661de2 100644
    end
  
    for (genvar i = 0; i < NUM_INPUT_VCS; i++) begin : g_ready
-@@ -97,8 +106,6 @@ module rtr_switch_alloc
+@@ -97,8 +107,6 @@ module rtr_switch_alloc
      for (genvar q = 0; q < NUM_PORTS; q++) begin : g_target
        assign request_to[i][q] = request_port[i] == 3'(q);
      end
@@ -66,12 +62,13 @@ index 200fbdc..b661de2 100644
    end
  
    // stage 1, one VC per input port
-@@ -124,24 +131,13 @@ module rtr_switch_alloc
+@@ -124,25 +132,16 @@ module rtr_switch_alloc
        assign bid[q][p] = |(pick[p] & to_output);
      end
  
 -    assign escape_class[p] = |(pick[p] & request_escape[p*NUM_VCS +: NUM_VCS]);
 -
++    assign escape_class[p] = pick_out_vc[p][1];
      assign grant_vc[p] = {pick[p][2], pick[p][1]};
      assign grant_tail[p] = |(pick[p] & front_is_tail[p*NUM_VCS +: NUM_VCS]);
    end
@@ -90,9 +87,11 @@ index 200fbdc..b661de2 100644
 -    assign out_pick[q] = round_robin(masked_bid[q], output_after[q]);
 +    assign out_pick[q] = round_robin(bid[q], output_after[q]);
      assign out_granted[q] = |out_pick[q];
++    assign escape_bid[q] = |(bid[q] & escape_class);
  
      always_comb begin
-@@ -160,12 +156,25 @@ module rtr_switch_alloc
+       out_granted_vc[q] = '0;
+@@ -160,12 +159,31 @@ module rtr_switch_alloc
      end
    end
  
@@ -105,37 +104,43 @@ index 200fbdc..b661de2 100644
 +    assign escape_granted[q] = out_granted[q] & out_granted_vc[q][1];
 +  end
 +
-+  assign advance = out_granted & ~(escape_granted & ~contested_n);
++  assign advance = out_granted & ~(escape_granted & contested);
 +
-+  // Pointers and class turns. The contested flag is active low because the kit's flops have
-+  // only an inverted output, which then drives the mask without an inverter.
++  // Class turns. An output is contested from the cycle after an escape bid lost to a regular
++  // grant there, that is after both classes bid at it in one cycle, for as long as it grants
++  // in every cycle, and then it masks the class that won last. The masks are kept as pass
++  // flags because the kit's flops have only an inverted output, which then drives the mask
++  // without an inverter.
++  assign contested_next = (escape_bid & ~escape_granted) | (contested & out_granted);
++
++  // pointers and the escape mask
    always_ff @(posedge clk) begin
      if (reset) begin
        input_after <= '0;
        output_after <= '0;
-+      contested_n <= '1;
++      escape_pass <= '1;
      end else begin
-+      contested_n <= ~(out_granted & granted_last & (escape_granted ^ escape_last));
++      escape_pass <= ~(contested_next & escape_granted);
        for (int p = 0; p < NUM_PORTS; p++) begin
          if (grant[p]) begin
            input_after[p] <= input_after_next[p];
-@@ -179,4 +188,11 @@ module rtr_switch_alloc
+@@ -179,4 +197,11 @@ module rtr_switch_alloc
      end
    end
  
-+  // The previous cycle's grant and its class need no reset. A reset clears the contested flag
-+  // whatever they hold, and the mask reads the class only while the flag is set.
++  // The regular mask needs no reset: a router reset lasts at least two cycles and no input
++  // requests from its second cycle on (the VC allocator's owned flags are cleared by its
++  // first), so no output grants then and the mask is clear when the reset ends.
 +  always_ff @(posedge clk) begin
-+    granted_last <= out_granted;
-+    escape_last <= escape_granted;
++    regular_pass <= ~(contested_next & ~escape_granted);
 +  end
 +
  endmodule
 diff --git a/tb/coquille_rtr_tb.sv b/tb/coquille_rtr_tb.sv
-index c673b73..a29cd0b 100644
+index c673b73..5bfe1e1 100644
 --- a/tb/coquille_rtr_tb.sv
 +++ b/tb/coquille_rtr_tb.sv
-@@ -868,6 +868,47 @@ module coquille_rtr_tb;
+@@ -868,6 +868,106 @@ module coquille_rtr_tb;
  
    // Runs
  
@@ -180,18 +185,78 @@ index c673b73..a29cd0b 100644
 +    end
 +  endtask
 +
++  // Two packets alone in the router take xn to zp back to back: one class's packet of 1 to 9 flits,
++  // and in the link cycle after its tail the other class's packet of 2 to 9, in both orders. The two
++  // classes never bid at zp in one cycle, so they do not meet there, and every flit must leave
++  // exactly 8 cycles after it came in.
++  task automatic class_change_back_to_back();
++    int orders[2][2];
++    int rounds;
++    int late_rounds;
++
++    orders = '{'{0, VC_ESCAPE}, '{VC_ESCAPE, 0}};
++    rounds = 0;
++    late_rounds = 0;
++    foreach (orders[order])
++      for (int first_length = 1; first_length <= 9; first_length++)
++        for (int second_length = 2; second_length <= 9; second_length++) begin
++          packet first;
++          packet second;
++          longint arrivals[$];
++          longint departures[$];
++          string latencies;
++          bit late;
++
++          first = send_via(PORT_XN, orders[order][0], PORT_ZP, first_length);
++          second = null;
++          for (int waited = 0; waited < 200 && departures.size() < first_length + second_length; waited++) begin
++            step(1);
++            if (in_valid[PORT_XN])
++              arrivals.push_back(cycle);
++            if (out_valid[PORT_ZP])
++              departures.push_back(cycle);
++            // the neighbour has just sent the first packet's tail, so its next beat is the second's head
++            if (second == null && neighbours[PORT_XN].queued() == 0)
++              second = send_via(PORT_XN, orders[order][1], PORT_ZP, second_length);
++          end
++          rounds++;
++
++          latencies = "";
++          late = departures.size() != first_length + second_length;
++          foreach (departures[flit]) begin
++            longint latency;
++            latency = flit < arrivals.size() ? departures[flit] - arrivals[flit] : -1;
++            latencies = {latencies, $sformatf(" %0d", latency)};
++            if (latency != 8)
++              late = 1;
++          end
++          if (late) begin
++            late_rounds++;
++            if (late_rounds <= 4)
++              bench_log::error($sformatf("VC %0d packet of %0d flits, then VC %0d packet of %0d back to back: %0d of %0d flits leave zp, taking%s cycles from xn, each must take 8",
++                                         orders[order][0], first_length, orders[order][1], second_length,
++                                         departures.size(), first_length + second_length, latencies));
++          end
++          step(30);
++        end
++    if (late_rounds > 4)
++      bench_log::error($sformatf("%0d of %0d back-to-back rounds lose a cycle at zp", late_rounds, rounds));
++    bench_log::note($sformatf("back-to-back class changes at zp: %0d rounds, %0d lose a cycle", rounds, late_rounds));
++  endtask
++
    task automatic run_workload();
      int pairs[PORT_COUNT];
      int latency;
-@@ -891,6 +932,7 @@ module coquille_rtr_tb;
+@@ -891,6 +991,8 @@ module coquille_rtr_tb;
      $display("FIGURE head_latency_cycles %0d", latency);
      if (latency > 8)
        bench_log::error($sformatf("head latency %0d cycles, the limit is 8", latency));
 +    class_change_alone();
++    class_change_back_to_back();
  
      // one flit per cycle on every port, 9-flit and 1-flit packets back to back
      for (int port = 0; port < PORT_COUNT; port++) begin
-@@ -3033,6 +3075,63 @@ module coquille_rtr_tb;
+@@ -3033,6 +3135,63 @@ module coquille_rtr_tb;
      drain(3000);
    endtask
  
@@ -255,7 +320,7 @@ index c673b73..a29cd0b 100644
    task automatic run_fairness();
      int worst;
  
-@@ -3059,6 +3158,7 @@ module coquille_rtr_tb;
+@@ -3059,6 +3218,7 @@ module coquille_rtr_tb;
      bench_log::note($sformatf("longest wait of a local packet: %0d cycles", worst));
      drain(3000);
      switch_fairness();

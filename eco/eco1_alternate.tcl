@@ -11,7 +11,16 @@ set inputs [dict create reset_n [eco_pin_net [eco_register switch_alloc_reset] Q
 set outputs {}
 set granted_inverted {}
 set escape_inverted {}
+set bid_inverted {}
+set class_inverted {}
 set loaded_nets {}
+
+# each input port's class: its stage-1 pick's output VC is the escape VC
+for {set p 0} {$p < 7} {incr p} {
+  lassign [eco_probe "u_switch_alloc.pick_out_vc\[[expr {2 * $p + 1}]\]"] net polarity
+  dict set inputs "class_sense\[$p\]" $net
+  lappend class_inverted [expr {$polarity eq "-"}]
+}
 
 for {set q 0} {$q < 7} {incr q} {
   # class masks between each output VC's credit flag and the allocator
@@ -25,11 +34,17 @@ for {set q 0} {$q < 7} {incr q} {
   lassign [eco_probe "u_switch_alloc.out_granted\[$q\]"] net polarity
   dict set inputs "granted_sense\[$q\]" $net
   lappend granted_inverted [expr {$polarity eq "-"}]
-  set grant_net(granted_last,$q) [list $net $polarity]
   lassign [eco_probe "u_switch_alloc.out_granted_vc\[[expr {2 * $q + 1}]\]"] net polarity
   dict set inputs "escape_sense\[$q\]" $net
   lappend escape_inverted [expr {$polarity eq "-"}]
-  set grant_net(escape_last,$q) [list $net $polarity]
+
+  # the seven input ports' bids at the output
+  for {set p 0} {$p < 7} {incr p} {
+    set bit [expr {7 * $q + $p}]
+    lassign [eco_probe "u_switch_alloc.bid\[$bit\]"] net polarity
+    dict set inputs "bid_sense\[$bit\]" $net
+    lappend bid_inverted [expr {$polarity eq "-"}]
+  }
 
   # Pointer bits: the base's next state is read inverted wherever its gate has a complement.
   # Bit 0 of each pointer is constant and has no flop.
@@ -61,29 +76,22 @@ for {set q 0} {$q < 7} {incr q} {
 # turned with the flops present, and 34 settled without them.
 eco_settle_swaps
 
-# Contested flag (active low), and the grant and class of the last cycle, of each output, on the
-# clock leaf and scan chain of its pointer. A grant found in its true sense goes straight to its
-# flop; the patch inverts the others.
+# The escape and regular pass flags of each output, on the clock leaf and scan chain of its
+# pointer. Their inverted outputs are the class masks.
 for {set q 0} {$q < 7} {incr q} {
-  set flop [eco_flop "u_switch_alloc.contested_n\[$q\]\$_SDFF_PP1_" $pointer_flop($q) 1]
-  dict set inputs "contested\[$q\]" [eco_pin_net $flop QN]
-  dict set outputs "contested_n_next\[$q\]" [list pin [$flop findITerm D]]
-  foreach register {granted_last escape_last} {
-    set flop [eco_flop "u_switch_alloc.$register\[$q\]\$_DFF_P_" $pointer_flop($q) 1]
-    dict set inputs "${register}_n\[$q\]" [eco_pin_net $flop QN]
-    lassign $grant_net($register,$q) net polarity
-    if {$polarity eq "-"} {
-      dict set outputs "${register}_next\[$q\]" [list pin [$flop findITerm D]]
-    } else {
-      [$flop findITerm D] connect $net
-    }
-  }
+  set flop [eco_flop "u_switch_alloc.escape_pass\[$q\]\$_SDFF_PP1_" $pointer_flop($q) 1]
+  dict set inputs "escape_masked\[$q\]" [eco_pin_net $flop QN]
+  dict set outputs "escape_pass_next\[$q\]" [list pin [$flop findITerm D]]
+  set flop [eco_flop "u_switch_alloc.regular_pass\[$q\]\$_DFF_P_" $pointer_flop($q) 1]
+  dict set inputs "regular_masked\[$q\]" [eco_pin_net $flop QN]
+  dict set outputs "regular_pass_next\[$q\]" [list pin [$flop findITerm D]]
 }
 set loaded_inverted [lmap net $loaded_nets {expr {$net ne "" && [eco_turned $net]}}]
 set present [lmap net $loaded_nets {expr {$net ne ""}}]
 
 eco_patch eco1 eco1_alternate_patch [list GRANTED_INVERTED [bits $granted_inverted] \
-  ESCAPE_INVERTED [bits $escape_inverted] POINTER_PRESENT [bits $present] \
+  ESCAPE_INVERTED [bits $escape_inverted] BID_INVERTED [bits $bid_inverted] \
+  CLASS_INVERTED [bits $class_inverted] POINTER_PRESENT [bits $present] \
   LOADED_INVERTED [bits $loaded_inverted]] $inputs $outputs
 puts "eco1: [llength $eco_added] cells added"
 

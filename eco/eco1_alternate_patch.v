@@ -1,36 +1,68 @@
 // ECO 1's logic between nets of the base layout, drawn in the kit's cells so that its size is
-// known before it runs: 15 gates an output; one more for each pointer bit whose next state
-// cannot be read inverted, and one more for each grant found in the opposite sense. The
-// parameters say which inputs the database script found inverted. The flops of the last
-// cycle's grant and class take the grants straight from the base where the sense is right.
+// known before it runs: 16 gates an output; one more for each pointer bit whose next state
+// cannot be read inverted, and one more for each grant, bid or class found in the opposite
+// sense. The parameters say which inputs the database script found inverted.
+//
+// Each output keeps two flops, its escape and regular pass flags (the patched RTL's
+// escape_pass and regular_pass). Their inverted outputs are the masks, so the masks need no
+// inverter:
+//   escape_masked_next  = contested_next & escape_granted  = regular_masked & escape_granted
+//   regular_masked_next = contested_next & ~escape_granted = (escape_bid ^ escape_granted)
+//                                                            | (escape_masked & granted)
+// with contested_next = (escape_bid & ~escape_granted) | (contested & granted) as in the RTL.
+// The short forms hold in every state of the base: an escape grant is one of the escape bids,
+// no escape bid or grant passes a set escape mask, and no regular grant a set regular mask.
 module eco1_alternate_patch #(
   parameter [6:0]  GRANTED_INVERTED = 7'b0,
   parameter [6:0]  ESCAPE_INVERTED = 7'b0,
+  parameter [48:0] BID_INVERTED = 49'b0,
+  parameter [6:0]  CLASS_INVERTED = 7'b0,
   parameter [48:0] POINTER_PRESENT = {49{1'b1}},
   parameter [48:0] LOADED_INVERTED = 49'b0
 ) (
   input  logic        reset_n,
   input  logic [6:0]  granted_sense,
   input  logic [6:0]  escape_sense,
+  input  logic [48:0] bid_sense,
+  input  logic [6:0]  class_sense,
   input  logic [20:0] credit_n,
   output logic [20:0] open_n,
-  input  logic [6:0]  contested,
-  input  logic [6:0]  granted_last_n,
-  input  logic [6:0]  escape_last_n,
-  output logic [6:0]  contested_n_next,
-  output logic [6:0]  granted_last_next,
-  output logic [6:0]  escape_last_next,
+  input  logic [6:0]  escape_masked,
+  input  logic [6:0]  regular_masked,
+  output logic [6:0]  escape_pass_next,
+  output logic [6:0]  regular_pass_next,
   input  logic [48:0] pointer_n,
   input  logic [48:0] loaded_sense,
   output logic [48:0] pointer_next
 );
 
+  // each input port's class (escape) and each bid in its true sense
+  logic [6:0]  escape_class;
+  logic [48:0] bid;
+
+  for (genvar p = 0; p < 7; p++) begin : g_class
+    if (CLASS_INVERTED[p]) begin : g_inverted
+      INVx1_ASAP7_75t_L u_invert (.A(class_sense[p]), .Y(escape_class[p]));
+    end else begin : g_direct
+      assign escape_class[p] = class_sense[p];
+    end
+  end
+
+  for (genvar b = 0; b < 49; b++) begin : g_bid
+    if (BID_INVERTED[b]) begin : g_inverted
+      INVx1_ASAP7_75t_L u_invert (.A(bid_sense[b]), .Y(bid[b]));
+    end else begin : g_direct
+      assign bid[b] = bid_sense[b];
+    end
+  end
+
   for (genvar q = 0; q < 7; q++) begin : g_output
     logic granted;
     logic escape_granted;
-    logic escape_last;
-    logic turn;
-    logic pair_n;
+    logic bids_low;
+    logic bids_mid;
+    logic escape_bid;
+    logic escape_lost;
     logic hold;
     logic hold_n;
 
@@ -45,25 +77,31 @@ module eco1_alternate_patch #(
     end else begin : g_escape_direct
       assign escape_granted = escape_sense[q];
     end
-    assign granted_last_next[q] = granted;
-    assign escape_last_next[q] = escape_granted;
 
     // class masks: a contested output offers only the class that did not win last
-    INVx1_ASAP7_75t_L u_escape_last (.A(escape_last_n[q]), .Y(escape_last));
-    AO21x1_ASAP7_75t_L u_open_0 (.A1(contested[q]), .A2(escape_last_n[q]), .B(credit_n[3*q]), .Y(open_n[3*q]));
-    AO21x1_ASAP7_75t_L u_open_1 (.A1(contested[q]), .A2(escape_last_n[q]), .B(credit_n[3*q + 1]),
-                                 .Y(open_n[3*q + 1]));
-    AO21x1_ASAP7_75t_L u_open_2 (.A1(contested[q]), .A2(escape_last), .B(credit_n[3*q + 2]), .Y(open_n[3*q + 2]));
+    OR2x2_ASAP7_75t_L u_open_0 (.A(regular_masked[q]), .B(credit_n[3*q]), .Y(open_n[3*q]));
+    OR2x2_ASAP7_75t_L u_open_1 (.A(regular_masked[q]), .B(credit_n[3*q + 1]), .Y(open_n[3*q + 1]));
+    OR2x2_ASAP7_75t_L u_open_2 (.A(escape_masked[q]), .B(credit_n[3*q + 2]), .Y(open_n[3*q + 2]));
 
-    // contested after grants of both classes in consecutive cycles
-    XNOR2x1_ASAP7_75t_L u_turn (.A(escape_granted), .B(escape_last_n[q]), .Y(turn));
-    NAND3x1_ASAP7_75t_L u_pair (.A(reset_n), .B(granted), .C(turn), .Y(pair_n));
-    OR2x2_ASAP7_75t_L u_contested_n_next (.A(granted_last_n[q]), .B(pair_n), .Y(contested_n_next[q]));
+    // an escape bid among the output's seven bids (an input port bids with one class)
+    AO222x2_ASAP7_75t_L u_bids_low (.A1(bid[7*q]), .A2(escape_class[0]), .B1(bid[7*q + 1]), .B2(escape_class[1]),
+                                   .C1(bid[7*q + 2]), .C2(escape_class[2]), .Y(bids_low));
+    AO221x1_ASAP7_75t_L u_bids_mid (.A1(bid[7*q + 3]), .A2(escape_class[3]), .B1(bid[7*q + 4]), .B2(escape_class[4]),
+                                   .C(bids_low), .Y(bids_mid));
+    AO221x1_ASAP7_75t_L u_escape_bid (.A1(bid[7*q + 5]), .A2(escape_class[5]), .B1(bid[7*q + 6]),
+                                     .B2(escape_class[6]), .C(bids_mid), .Y(escape_bid));
 
-    // An escape grant while contested holds the pointer: next = hold ? pointer : base next state,
-    // whose reset is already in the base's next state.
-    AND2x2_ASAP7_75t_L u_hold (.A(escape_granted), .B(contested[q]), .Y(hold));
-    NAND2x1_ASAP7_75t_L u_hold_n (.A(hold), .B(reset_n), .Y(hold_n));
+    // regular mask next: an escape bid that lost, or a contest going on after an escape grant
+    XOR2x1_ASAP7_75t_L u_escape_lost (.A(escape_bid), .B(escape_granted), .Y(escape_lost));
+    AOI21x1_ASAP7_75t_L u_regular_pass (.A1(escape_masked[q]), .A2(granted), .B(escape_lost),
+                                        .Y(regular_pass_next[q]));
+
+    // An escape grant while contested masks escape next and holds the pointer: next = hold ?
+    // pointer : base next state, whose reset is already in the base's next state. The escape
+    // pass flag's reset comes with the hold's.
+    AND2x2_ASAP7_75t_L u_hold (.A(escape_granted), .B(regular_masked[q]), .Y(hold));
+    NAND3x1_ASAP7_75t_L u_hold_n (.A(escape_granted), .B(regular_masked[q]), .C(reset_n), .Y(hold_n));
+    assign escape_pass_next[q] = hold_n;
     for (genvar p = 0; p < 7; p++) begin : g_pointer
       if (!POINTER_PRESENT[7*q + p]) begin : g_absent
         assign pointer_next[7*q + p] = 1'b0;

@@ -36,10 +36,12 @@ commit 5f6eb55 (`.ci/run` on a fresh clone with an empty `HOME`: 9 passed, 0 fai
   -181.8 ps, where release 1.0's build r28 read -131.8 ps (`runs/r30_revision_1_1_base.rst`).
   Its routes, sign-off, own scripts and hand-off have not run.
 - **ECO revision of the head**: both patches and both database scripts follow the head
-  (ECO 1's contested flag, F7, and ECO 2's three cut bits a port). Both patched benches
-  pass at commit 4d32249. Each database script's gate module was checked against its
-  patched RTL outside OpenROAD, ECO 1's on release 1.0's synthesized netlist and ECO 2's
-  on the head's. No ECO step has run on a layout of the head.
+  (ECO 1's class masks, which start a contest only where both classes bid at an output
+  in one cycle, F7, and ECO 2's three cut bits a port). ECO 1's patched bench passes
+  16 of 16 at this commit's patch (its back-to-back class changes included), ECO 2's at
+  commit 4d32249. ECO 2's gate module was checked against its patched RTL on the head's
+  synthesized netlist outside OpenROAD; ECO 1's present gate module has not been checked
+  on a netlist yet. No ECO step has run on a layout of the head.
 
 ## Release 1.0
 
@@ -201,10 +203,11 @@ Open on release 1.0, each with its figure in `signoff/pending`:
   OpenROAD lacks, fixed in 7d291f4 and resumed with `make eco-signoff`.
 - Cells: 85,668 after synthesis (85,593 for revision 1.1, r30) against the
   specification's estimate of about 50,000.
-- The first ECO can delay the first escape grant by up to two regular grants
-  (*Coquille-RTR ECO revisions*). Revision 1.1's ECO 1 keeps three flops per output
-  (about 139 cells on a base like r29's, by its gate module's count), so its hold
-  buffers have about 11 cells of its 150 left.
+- The first ECO loses a cycle at an output where a contest ends because the class on
+  turn has no request left (*Coquille-RTR ECO revisions*). Revision 1.1's ECO 1 keeps
+  two flops and 16 gates per output (about 130 cells by its gate module's count, with a
+  few more for nets found inverted), so its hold buffers have about 15 to 20 cells of
+  its 150 left.
 
 ## Using the repository
 
