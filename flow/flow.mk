@@ -171,6 +171,7 @@ check-floorplan: $(FLOORPLAN_DESIGN)
 # A broken floorplan, which the check must refuse, with an open list that names a miss that the broken
 # floorplan does not have (tests/cases/bad_floorplan.pending), which it must refuse as well
 check-floorplan-bad:
+	mkdir -p $(FLOW_DIR)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/bad_floorplan.tcl RUN_LOG_NAME_STEM=bad_floorplan \
 	  CHECK_DESIGN=$(FLOW_DIR)/bad_floorplan.odb
 	@if $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_bad_floorplan \
