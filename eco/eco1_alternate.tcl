@@ -56,6 +56,7 @@ for {set q 0} {$q < 7} {incr q} {
       continue
     }
     set pointer [eco_register "u_switch_alloc.output_after\[$bit\]"]
+    set pointer_inst($bit) $pointer
     if {$neighbour eq ""} {
       set neighbour $pointer
     }
@@ -89,10 +90,29 @@ for {set q 0} {$q < 7} {incr q} {
 set loaded_inverted [lmap net $loaded_nets {expr {$net ne "" && [eco_turned $net]}}]
 set present [lmap net $loaded_nets {expr {$net ne ""}}]
 
+# A pointer bit whose next state stays in its true sense is read in its true sense too, where the
+# base inverts its flop's output already; the patch then selects with one gate instead of two.
+set pointer_positive {}
+for {set bit 0} {$bit < 49} {incr bit} {
+  set found 0
+  if {[lindex $present $bit] && ![lindex $loaded_inverted $bit]} {
+    foreach iterm [[eco_pin_net $pointer_inst($bit) QN] getITerms] {
+      set inst [$iterm getInst]
+      if {[string match INV* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"
+          && [[$inst findITerm Y] getNet] ne "NULL"} {
+        dict set inputs "pointer_sense\[$bit\]" [[$inst findITerm Y] getNet]
+        set found 1
+        break
+      }
+    }
+  }
+  lappend pointer_positive $found
+}
+
 eco_patch eco1 eco1_alternate_patch [list GRANTED_INVERTED [bits $granted_inverted] \
   ESCAPE_INVERTED [bits $escape_inverted] BID_INVERTED [bits $bid_inverted] \
   CLASS_INVERTED [bits $class_inverted] POINTER_PRESENT [bits $present] \
-  LOADED_INVERTED [bits $loaded_inverted]] $inputs $outputs
+  LOADED_INVERTED [bits $loaded_inverted] POINTER_POSITIVE [bits $pointer_positive]] $inputs $outputs
 puts "eco1: [llength $eco_added] cells added"
 
 eco_place

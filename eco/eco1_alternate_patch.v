@@ -1,7 +1,8 @@
 // ECO 1's logic between nets of the base layout, drawn in the kit's cells so that its size is
 // known before it runs: 16 gates an output; one more for each pointer bit whose next state
-// cannot be read inverted, and one more for each grant, bid or class found in the opposite
-// sense. The parameters say which inputs the database script found inverted.
+// cannot be read inverted and whose flop's output has no inverter in the base, and one more
+// for each grant, bid or class found in the opposite sense. The parameters say which inputs
+// the database script found inverted, and which pointer bits it found in their true sense.
 //
 // Each output keeps two flops, its escape and regular pass flags (the patched RTL's
 // escape_pass and regular_pass). Their inverted outputs are the masks, so the masks need no
@@ -18,7 +19,8 @@ module eco1_alternate_patch #(
   parameter [48:0] BID_INVERTED = 49'b0,
   parameter [6:0]  CLASS_INVERTED = 7'b0,
   parameter [48:0] POINTER_PRESENT = {49{1'b1}},
-  parameter [48:0] LOADED_INVERTED = 49'b0
+  parameter [48:0] LOADED_INVERTED = 49'b0,
+  parameter [48:0] POINTER_POSITIVE = 49'b0
 ) (
   input  logic        reset_n,
   input  logic [6:0]  granted_sense,
@@ -32,6 +34,7 @@ module eco1_alternate_patch #(
   output logic [6:0]  escape_pass_next,
   output logic [6:0]  regular_pass_next,
   input  logic [48:0] pointer_n,
+  input  logic [48:0] pointer_sense,
   input  logic [48:0] loaded_sense,
   output logic [48:0] pointer_next
 );
@@ -97,9 +100,9 @@ module eco1_alternate_patch #(
                                         .Y(regular_pass_next[q]));
 
     // An escape grant while contested masks escape next and holds the pointer: next = hold ?
-    // pointer : base next state, whose reset is already in the base's next state. The escape
-    // pass flag's reset comes with the hold's.
-    AND2x2_ASAP7_75t_L u_hold (.A(escape_granted), .B(regular_masked[q]), .Y(hold));
+    // pointer : base next state, whose reset is already in the base's next state, so a reset
+    // clears the hold. The escape pass flag's reset comes with the hold's.
+    AND3x1_ASAP7_75t_L u_hold (.A(escape_granted), .B(regular_masked[q]), .C(reset_n), .Y(hold));
     NAND3x1_ASAP7_75t_L u_hold_n (.A(escape_granted), .B(regular_masked[q]), .C(reset_n), .Y(hold_n));
     assign escape_pass_next[q] = hold_n;
     for (genvar p = 0; p < 7; p++) begin : g_pointer
@@ -108,6 +111,9 @@ module eco1_alternate_patch #(
       end else if (LOADED_INVERTED[7*q + p]) begin : g_turned
         OAI22x1_ASAP7_75t_L u_next (.A1(hold), .A2(loaded_sense[7*q + p]), .B1(hold_n), .B2(pointer_n[7*q + p]),
                                     .Y(pointer_next[7*q + p]));
+      end else if (POINTER_POSITIVE[7*q + p]) begin : g_read
+        AO22x1_ASAP7_75t_L u_next (.A1(hold), .A2(pointer_sense[7*q + p]), .B1(hold_n), .B2(loaded_sense[7*q + p]),
+                                   .Y(pointer_next[7*q + p]));
       end else begin : g_direct
         logic held;
         NOR2x1_ASAP7_75t_L u_held (.A(hold_n), .B(pointer_n[7*q + p]), .Y(held));
