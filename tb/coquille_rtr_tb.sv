@@ -2117,8 +2117,18 @@ module coquille_rtr_tb;
     return link;
   endfunction
 
-  // link-down pairs from two neighbours
+  function automatic bit link_used(link_t used[$], link_t link);
+    foreach (used[index])
+      if (used[index] == link)
+        return 1;
+    return 0;
+  endfunction
+
+  // Link-down pairs from two neighbours. The scoreboard counts a link's floods over the whole run,
+  // so each link of this phase is new to it.
   task automatic paired_link_downs();
+    link_t used[$];
+
     for (int pair = 0; pair < 6; pair++) begin
       link_t first;
       link_t second;
@@ -2126,17 +2136,21 @@ module coquille_rtr_tb;
       int second_port;
       int offset;
 
-      first = remote_link();
-      second = first;
-      offset = pair % 2;
-      if (pair == 2 || pair == 3)
-        second.dimension = 2'd2;
-      if (pair == 4) begin
-        first.dimension = 2'd2;
-        offset = 1;
-      end
-      if (pair == 5)
-        second.dimension = 2'd1;
+      do begin
+        first = remote_link();
+        second = first;
+        offset = pair % 2;
+        if (pair == 2 || pair == 3)
+          second.dimension = 2'd2;
+        if (pair == 4) begin
+          first.dimension = 2'd2;
+          offset = 1;
+        end
+        if (pair == 5)
+          second.dimension = 2'd1;
+      end while (link_used(used, first) || link_used(used, second));
+      used.push_back(first);
+      used.push_back(second);
       first_port = random.range(0, TORUS_PORT_COUNT - 1);
       second_port = (first_port + random.range(1, TORUS_PORT_COUNT - 1)) % TORUS_PORT_COUNT;
 
@@ -2178,7 +2192,8 @@ module coquille_rtr_tb;
           pairs[index] = '{pairs[index][1], pairs[index][0]};
         do
           links[index] = remote_link();
-        while ((index > 0 && links[index] == links[0]) || (index > 1 && links[index] == links[1]));
+        while (link_used(used, links[index]));
+        used.push_back(links[index]);
       end
 
       step(1);
