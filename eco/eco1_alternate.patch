@@ -1,4 +1,4 @@
-ECO 1, class alternation at the outputs: RTL and bench, as git diff against commit 5f6eb55
+ECO 1, class alternation at the outputs: RTL and bench, as git diff against commit ec09e86
 
 diff --git a/rtl/rtr_switch_alloc.sv b/rtl/rtr_switch_alloc.sv
 index 200fbdc..7e6351e 100644
@@ -137,7 +137,7 @@ index 200fbdc..7e6351e 100644
 +
  endmodule
 diff --git a/tb/coquille_rtr_tb.sv b/tb/coquille_rtr_tb.sv
-index c673b73..5bfe1e1 100644
+index c6d45ed..c78a52a 100644
 --- a/tb/coquille_rtr_tb.sv
 +++ b/tb/coquille_rtr_tb.sv
 @@ -868,6 +868,106 @@ module coquille_rtr_tb;
@@ -256,7 +256,7 @@ index c673b73..5bfe1e1 100644
  
      // one flit per cycle on every port, 9-flit and 1-flit packets back to back
      for (int port = 0; port < PORT_COUNT; port++) begin
-@@ -3033,6 +3135,63 @@ module coquille_rtr_tb;
+@@ -3048,6 +3150,63 @@ module coquille_rtr_tb;
      drain(3000);
    endtask
  
@@ -320,7 +320,7 @@ index c673b73..5bfe1e1 100644
    task automatic run_fairness();
      int worst;
  
-@@ -3059,6 +3218,7 @@ module coquille_rtr_tb;
+@@ -3074,6 +3233,7 @@ module coquille_rtr_tb;
      bench_log::note($sformatf("longest wait of a local packet: %0d cycles", worst));
      drain(3000);
      switch_fairness();
