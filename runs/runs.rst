@@ -344,3 +344,8 @@ instances moved, each ECO); timing is sign-off's where the row says so.
      - SIGNOFF OPEN (26 passed; slack, clocks, electrical): setup SS -879.1 ps, hold FF
        -38.3 ps, 117 slew pins at SS; 0 router markers after 17 iterations (2 h 02 min,
        45.0 GB)
+   * - `e08 both ECO steps on r30's globally routed layout (trial) <e08_eco_trial_r30_grthold.rst>`_
+     - r30 after ``grthold`` (commit 4dfd527), not detail-routed
+     - both steps to placement, with their checks and counts
+     - ECO 1 first 151 (refused by its count), then 148 (5 hold buffers) / 28 / 0; ECO 2 72 (3) / 3 / 0
+     - both checks pass against the patched RTL; not routed, not signed off
