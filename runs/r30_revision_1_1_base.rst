@@ -1,5 +1,5 @@
-r30 first layout of revision 1.1, stopped in detailed routing
-=============================================================
+r30 first layout of revision 1.1
+================================
 
 Revision 1.1 is release 1.0's RTL with the repairs F1 to F9 of *Design review* (the
 local port's cut, DROP_COUNT and TRUNC_COUNT counting every packet, FAULT_ADD, floods
@@ -97,9 +97,73 @@ placement and after the tree the worst paths were the VC allocator's own state l
 its own (its base is no longer a multiple of 16), and the slow corner read 50 ps worse
 than r28 at global route. Whether this carries through to sign-off was not measured.
 
+Second session: detailed route, final stage and the ECO round
+--------------------------------------------------------------
+
+In the next session the build folder was there (``/var/cache``), and the flow files had not
+changed since commit 4dfd527, so a clone of commit 4c08b5b with that folder ran
+``make finish NUM_CORES=12`` again from 04:14; every stage up to ``grthold`` was judged up
+to date by the content of its inputs and was not run. The route ran alone on the machine.
+Its outer ``make`` was stopped by hand at 06:40 (``kill -9``, so that it deleted no
+target), the router itself going on to write ``route.odb``, because at that point it was
+past the 20 iterations of r28 and the chain looked too long for the session; the router
+then reached 0 markers, and the chain was started again from the final stage at 06:46
+on commit b6eb309 (the flow's stage inputs unchanged).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - done at
+     - r30
+     - r28
+   * - route
+     - 06:42
+     - 0 router markers at its 32nd iteration (2 h 20 min 28 s, peak 44.0 GB); 1,066,186 um
+       of wire, 1,496,603 vias; slow setup -489.1 ps, TNS -389.7 ns; fast hold -35.1 ps
+       (the route stage's own extraction)
+     - 0 after 20 iterations (1 h 29 min); slow setup -314.7 ps
+   * - final (threshold-voltage swap)
+     - 06:48
+     - slow setup -336.7 ps, TNS -236.0 ns; fast hold -35.1 ps
+     - -265.4 ps
+   * - ECO round: slew, hold, reslew sessions
+     - 06:52, 06:54, 07:00
+     - 27 scan flops sized up and 132 buffers; 590 hold buffers (fast hold +9.8 ps on
+       the estimate, 0 endpoints failing); 20 drivers sized up and 7 buffers
+     - 21 scan flops and 113 buffers; 553 hold buffers
+
+The router's markers by iteration:
+
+.. code-block:: text
+
+   70203 25759 23919 4081 1527 784 456 265 200 172 78 48 40 33 32 32 4 4 4 4 4 1 1 1 1 1 1 1 1 1 0
+
+At the route stage the worst slow path ran from a pointer register through the VC
+allocator's request logic into ``u_vc_alloc.reserved[17]``, with hold buffers of
+``grthold`` on it (``hold38699``, ``hold37399``, ``hold39291`` and more, 25 to 45 ps
+each):
+
+.. code-block:: text
+
+   1700.7 ^ u_vc_alloc.reserved[17]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)
+   1270.1   data required time
+   -430.6   slack (VIOLATED)
+
+The ECO round's route (``eco_reroute``, every signal wire taken off and routed again on
+the kept guides) started at 07:00. Its markers by iteration, as far as this record was
+written:
+
+.. code-block:: text
+
+   72078 26105 24140 4281 1482
+
 Not done
 --------
 
-Detailed routing, the final stage, the ECO round, the GDS, the sign-off run, the own
-scripts and the hand-off have not run on revision 1.1, and neither has any ECO step.
-No figure of this run is a sign-off figure.
+The ECO round's route had not ended when this record was written, so the GDS, the
+sign-off run, the own scripts and the hand-off have not run on revision 1.1, and neither
+has any ECO step on a routed layout of it (run e08 ran both steps on this run's
+``grthold`` layout as a trial). No figure of this run is a sign-off figure. Against r28,
+revision 1.1 reads 175 ps worse at the route stage and 71 ps worse after the final stage
+in the flow's own timing.

@@ -279,14 +279,14 @@ and macros. A dash means the run did not reach that stage.
      - 
      - 0 router violations after 20 iterations (1 h 45 min, 42.8 GB), the round's route 0 after 15 (1 h 32 min, 45.5 GB), r28's markers
      - every stage's figures equal to r28's
-   * - `r30 first layout of revision 1.1, stopped in detailed routing <r30_revision_1_1_base.rst>`_
-     - revision 1.1 (fresh clone of 4dfd527)
-     - ``grthold``; the route stopped by hand 40 min in, for want of memory for the head's checks
-     - -241.7 placed, -195.8 after the tree, -181.8 at global route, -173.0 after ``grthold`` (flow's timing)
-     - -190.5 at global route
-     - +15 fast after ``grthold``'s fast session (730 buffers)
+   * - `r30 first layout of revision 1.1 <r30_revision_1_1_base.rst>`_
+     - revision 1.1 (fresh clone of 4dfd527; resumed on the same folder at 4c08b5b and b6eb309)
+     - ``grthold`` in the first session (its route stopped for memory); route, final stage and the ECO round's sessions in the second, the round's route under way
+     - -241.7 placed, -181.8 at global route, -489.1 routed, -336.7 after the final stage (flow's timing)
+     - -389.7 routed, -236.0 after the final stage
+     - +9.8 fast after the round's hold session (590 buffers)
      - 6 GCells one track over after global route, 18 after ``grthold``
-     - 
+     - 0 router markers at the route's 32nd iteration (2 h 20 min, 44.0 GB)
      - SRAM checks derated to 55 ps; not signed off
 
 ECO revision runs
