@@ -21,27 +21,37 @@ and the allocators in the centre.
 The head carries revision 1.1: release 1.0's RTL with seven function repairs (F1 to F6
 and F9 in *Design review*), ECO 1's patch repaired (F7) and the SRAM check derate in the
 constraints (F8). Each was found by a directed test after the release, and each has a
-test that fails on release 1.0 and passes on the head. The interface and the specification say what the
-head does (the buffer split is now 23, 23 and 18 slots, and firmware adds fault-list
-entries through FAULT_ADD). **No layout of the head is signed off yet**, so the layout
-figures below are release 1.0's, built from its RTL, and none of them stands for the
-head. The head's bench, mutation and coverage figures come from the CI rehearsal of
-commit 5f6eb55 (`.ci/run` on a fresh clone with an empty `HOME`: 9 passed, 0 failed,
-20 min 4 s), whose RTL, bench and constraints are the head's.
+test that fails on release 1.0 (or, for F7, on ECO 1's previous patch) and passes on
+the head. The interface and the specification say what the head does (the buffer split
+is 23, 23 and 18 slots, and firmware adds fault-list entries through FAULT_ADD).
+**No layout of the head is signed off yet**, so the layout figures in the table below
+are release 1.0's, built from its RTL, and none of them stands for the head. The head's
+bench, mutation and coverage figures come from the CI rehearsal of commit b6eb309
+(`.ci/run` on a fresh clone with an empty `HOME`: 9 passed, 0 failed, 17 min 38 s),
+whose RTL, bench, constraints, flow and checks are the head's.
 
-- **Base revision of the head**: run r30 built it from an empty folder on 12 threads
-  (commit 4dfd527, whose RTL, constraints and flow are the head's) through hold repair
-  on the global route (`grthold`), and its detailed route was stopped by hand for want
-  of memory beside the head's checks. At global route the flow read slow setup at
-  -181.8 ps, where release 1.0's build r28 read -131.8 ps (`runs/r30_revision_1_1_base.rst`).
-  Its routes, sign-off, own scripts and hand-off have not run.
-- **ECO revision of the head**: both patches and both database scripts follow the head
-  (ECO 1's class masks, which start a contest only where both classes bid at an output
-  in one cycle, F7, and ECO 2's three cut bits a port). ECO 1's patched bench passes
-  16 of 16 at this commit's patch (its back-to-back class changes included), ECO 2's at
-  commit 4d32249. ECO 2's gate module was checked against its patched RTL on the head's
-  synthesized netlist outside OpenROAD; ECO 1's present gate module has not been checked
-  on a netlist yet. No ECO step has run on a layout of the head.
+- **Base revision of the head**: run r30, from an empty folder on 12 threads at commit
+  4dfd527 (whose RTL, constraints and flow stages are the head's), reached the global
+  route in its first session and the detailed route, the final stage and the ECO
+  round's slew, hold and reslew sessions in its second: 0 router markers at the route's
+  32nd iteration (2 h 20 min, 44.0 GB), slow setup -489.1 ps on the route's extraction
+  and -336.7 ps after the final stage, where release 1.0's r28 read -314.7 and -265.4 ps
+  (flow's own timing, `runs/r30_revision_1_1_base.rst`). The round's route was still
+  running when this README was written; the GDS, `signoff run`, own scripts, hand-off
+  and release bars have not run on revision 1.1.
+- **Starting utilization**: revision 1.1's cells and macros take 47.2% of the frozen
+  core (r30, globally placed), against the specification's 46% within one point: a
+  miss, listed under `check-floorplan:starting_utilization` in `signoff/pending`.
+- **ECO revision of the head**: both patches and both database scripts follow the head.
+  ECO 1 starts a contest only where both classes bid at an output in one cycle (an
+  escape bid that loses to a regular grant), with two mask flops and 16 gates an output
+  (F7); ECO 2 keeps three cut bits a port. ECO 1's patched bench passes 16 of 16,
+  including back-to-back packets of the two classes on one link (144 rounds, every flit
+  in 8 cycles), and fails that phase on the previous patch; it refuses the RTL without
+  the patch. Run e08 ran both steps as a trial on r30's globally routed layout
+  (`grthold`): the checks against the patched RTL pass, ECO 1 adds 148 cells (5 hold
+  buffers) and ECO 2 72. No ECO step has run on a routed layout of the head, and the ECO
+  revision is not built.
 
 ## Release 1.0
 
@@ -108,20 +118,25 @@ Closed on the head:
 - Revision 1.1's RTL passes its self-checking bench (16 of 16 items, twelve runs), with
   the head-flit latency at exactly 8 cycles and 100% throughput on every port, covers
   99.3% of lines and 98.1% of branches, and catches 29 of 30 and 19 of 20 mutants
-  (CI rehearsal of commit 5f6eb55, below). The two survivors are release 1.0's (the
+  (CI rehearsal of commit b6eb309). The two survivors are release 1.0's (the
   re-inject RAM's clock inverted, its gate enable stuck at 1), argued in the design
-  review. Each repair F1 to F9 has a bench phase that fails on release 1.0's
-  RTL and passes on the head (*Design review*, Found after the release). The Murphi
-  link and pipeline models passed on release 1.0 (`make model`, outside CI) and were
-  not run on revision 1.1.
+  review. Each repair F1 to F9 has a bench phase that fails on the design before it and
+  passes on the head (*Design review*, Found after the release). The flood run passes
+  with seeds 1 to 8 since its paired link-down phase draws each link once (it failed at
+  seeds 4 and 5). The Murphi link and pipeline models passed on release 1.0 (`make
+  model`, outside CI) and were not run on revision 1.1.
 - `make sram-checks`: the constraints give the SRAM macros 55 ps of setup and hold where
   their Liberty gives 50, and the check refuses the constraints without that derate.
-- The ECO patches apply to the head's RTL and bench without offsets, and both patched
-  benches pass (16 of 16 items each, commit 4d32249). Each refuses the RTL without its
-  patch (`make eco-refuse-*`, run on the bench of commit 8f29e10). Each database
-  script's gate module matched its patched RTL with the script's edits replayed on a
-  synthesized netlist outside OpenROAD (`eco/eco_match.py check`: 0 differences, and a
-  broken module refused), ECO 1's on release 1.0's netlist and ECO 2's on the head's.
+- `make check-floorplan` holds the placed design to the specification's 46% starting
+  utilization within one point, and the flow's settings to it; a miss stands open only
+  where `signoff/pending` names it under `check-floorplan:ITEM`, and a row whose item
+  does not miss fails the check (`make check-floorplan-bad` refuses both a broken
+  floorplan and such a row).
+- The ECO patches apply to the head's RTL and bench without offsets. ECO 1's patched
+  bench passes 16 of 16 at commit c4be5f4's patch, ECO 2's at commit 4d32249; each
+  refuses the RTL without its patch (`make eco-refuse-*`; ECO 1's at commit c4be5f4).
+  Both database steps pass their checks against the patched RTL and their counts on
+  r30's `grthold` layout (run e08).
 
 Closed on release 1.0's layouts (RTL of commit 51adf31):
 
@@ -149,23 +164,20 @@ Closed on release 1.0's layouts (RTL of commit 51adf31):
 
 Open on the head:
 
-- **Layout and sign-off of revision 1.1**: run r30 reached `grthold` (slow setup
-  -173.0 ps in the flow's own timing, 50 ps worse than r28 at global route, the worst
-  path into a regfile's read address) and its route was stopped for memory. The
-  base's detailed routes, GDS, `signoff run`, own scripts and hand-off, the ECO
-  revision's steps, route and sign-off, and both release bars are still to run on it.
-  From an empty folder they take about 9 h on this machine (r29), more than one
-  session.
+- **Layout and sign-off of revision 1.1**:
+  r30's ECO round route, the GDS, the base's `signoff run`, own scripts, hand-off
+  and release bars, then the ECO revision's steps on that layout, its route, sign-off,
+  release bars and hand-off. The base's ECO round route took about 1 h 30 min in r28 and
+  the ECO revision's route about 2 h in e07, so this is one more session on r30's build
+  folder. Revision 1.1 reads 71 ps worse than r28 after the final stage; its worst
+  routed path runs through `grthold`'s hold buffers into the VC allocator's state.
 - The pending rows below describe release 1.0's layouts, and each will be judged again
   on revision 1.1's. The SRAM check derate tightens every path into a macro by 5 ps of
   setup and asks 5 ps more hold at its inputs.
-- **Starting utilization**: revision 1.1's cells and macros take 47.2% of the frozen
-  core on the globally placed design (run r30), against the specification's 46% within
-  one point. `make check-floorplan` reports the item as open, because `signoff/pending`
-  lists it under `check-floorplan:starting_utilization`; any other miss, and a row whose
-  item does not miss, fail it. The outline stays as frozen.
-- The bench's flood run fails with `+seed=4` and `+seed=5` (a test-setup fault: its
-  paired link-down phase names one link twice). `design.json` runs seed 1 only.
+- **Starting utilization**: 47.2% against 46% (r30), open in `signoff/pending`. The
+  outline stays as frozen (the die-area goal).
+- ECO 1 on r30's `grthold` layout leaves 2 of its 150 cells after 5 hold buffers (run
+  e08); the routed base may need more hold buffers than the limit leaves.
 
 Open on release 1.0, each with its figure in `signoff/pending`:
 
@@ -204,10 +216,7 @@ Open on release 1.0, each with its figure in `signoff/pending`:
 - Cells: 85,668 after synthesis (85,593 for revision 1.1, r30) against the
   specification's estimate of about 50,000.
 - The first ECO loses a cycle at an output where a contest ends because the class on
-  turn has no request left (*Coquille-RTR ECO revisions*). Revision 1.1's ECO 1 keeps
-  two flops and 16 gates per output (about 130 cells by its gate module's count, with a
-  few more for nets found inverted), so its hold buffers have about 15 to 20 cells of
-  its 150 left.
+  turn has no request left (*Coquille-RTR ECO revisions*).
 
 ## Using the repository
 
