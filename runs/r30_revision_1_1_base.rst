@@ -151,19 +151,23 @@ each):
    -430.6   slack (VIOLATED)
 
 The ECO round's route (``eco_reroute``, every signal wire taken off and routed again on
-the kept guides) started at 07:00. Its markers by iteration, as far as this record was
-written:
+the kept guides) started at 07:00 and wrote its layout at 09:14 with 0 router markers
+(2 h 14 min, peak 46.4 GB, against r28's 1 h 31 min). Its markers by iteration:
 
 .. code-block:: text
 
-   72078 26105 24140 4281 1482
+   72078 26105 24140 4281 1482 867 451 308 255 213 112 70 47 46 46 43 38 51 30 18 18 2 2 2 2 2 2 2 2 2 0
+
+The fill, DEF and extraction of the round (``eco.odb``, ``eco.spef``) followed at 09:18,
+and the GDS (``final.gds``) at 09:18.
 
 Not done
 --------
 
-The ECO round's route had not ended when this record was written, so the GDS, the
-sign-off run, the own scripts and the hand-off have not run on revision 1.1, and neither
-has any ECO step on a routed layout of it (run e08 ran both steps on this run's
-``grthold`` layout as a trial). No figure of this run is a sign-off figure. Against r28,
-revision 1.1 reads 175 ps worse at the route stage and 71 ps worse after the final stage
-in the flow's own timing.
+The GDS was written too late in the session for the sign-off run (about 21 min in r29),
+so ``signoff run``, the own scripts, the hand-off and the release bars have not run on
+revision 1.1, and neither has any ECO step on its routed layout (run e08 ran both steps on
+this run's ``grthold`` layout as a trial). Every stage through the GDS is kept in the
+build folder, so the next session starts from the sign-off. No figure of this run is a
+sign-off figure. Against r28, revision 1.1 reads 175 ps worse at the route stage and
+71 ps worse after the final stage in the flow's own timing.

@@ -281,7 +281,7 @@ and macros. A dash means the run did not reach that stage.
      - every stage's figures equal to r28's
    * - `r30 first layout of revision 1.1 <r30_revision_1_1_base.rst>`_
      - revision 1.1 (fresh clone of 4dfd527; resumed on the same folder at 4c08b5b and b6eb309)
-     - ``grthold`` in the first session (its route stopped for memory); route, final stage and the ECO round's sessions in the second, the round's route under way
+     - ``grthold`` in the first session (its route stopped for memory); route, final stage, the ECO round and the GDS in the second (the round's route 0 markers, 2 h 14 min, 46.4 GB); not signed off
      - -241.7 placed, -181.8 at global route, -489.1 routed, -336.7 after the final stage (flow's timing)
      - -389.7 routed, -236.0 after the final stage
      - +9.8 fast after the round's hold session (590 buffers)

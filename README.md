@@ -36,9 +36,9 @@ whose RTL, bench, constraints, flow and checks are the head's.
   round's slew, hold and reslew sessions in its second: 0 router markers at the route's
   32nd iteration (2 h 20 min, 44.0 GB), slow setup -489.1 ps on the route's extraction
   and -336.7 ps after the final stage, where release 1.0's r28 read -314.7 and -265.4 ps
-  (flow's own timing, `runs/r30_revision_1_1_base.rst`). The round's route was still
-  running when this README was written; the GDS, `signoff run`, own scripts, hand-off
-  and release bars have not run on revision 1.1.
+  (flow's own timing, `runs/r30_revision_1_1_base.rst`). The round's route ended with
+  0 markers (2 h 14 min, 46.4 GB) and the GDS was written; `signoff run`, own scripts,
+  hand-off and release bars have not run on revision 1.1.
 - **Starting utilization**: revision 1.1's cells and macros take 47.2% of the frozen
   core (r30, globally placed), against the specification's 46% within one point: a
   miss, listed under `check-floorplan:starting_utilization` in `signoff/pending`.
@@ -165,7 +165,7 @@ Closed on release 1.0's layouts (RTL of commit 51adf31):
 Open on the head:
 
 - **Layout and sign-off of revision 1.1**:
-  r30's ECO round route, the GDS, the base's `signoff run`, own scripts, hand-off
+  the base's `signoff run` on r30's routed layout and GDS, own scripts, hand-off
   and release bars, then the ECO revision's steps on that layout, its route, sign-off,
   release bars and hand-off. The base's ECO round route took about 1 h 30 min in r28 and
   the ECO revision's route about 2 h in e07, so this is one more session on r30's build
