@@ -167,8 +167,8 @@ Open on the head:
 - **Layout and sign-off of revision 1.1**:
   the base's `signoff run` on r30's routed layout and GDS, own scripts, hand-off
   and release bars, then the ECO revision's steps on that layout, its route, sign-off,
-  release bars and hand-off. The base's ECO round route took about 1 h 30 min in r28 and
-  the ECO revision's route about 2 h in e07, so this is one more session on r30's build
+  release bars and hand-off. The sign-off run took about 21 min in r29 and the ECO
+  revision's route about 2 h in e07, so this is one more session on r30's build
   folder. Revision 1.1 reads 71 ps worse than r28 after the final stage; its worst
   routed path runs through `grthold`'s hold buffers into the VC allocator's state.
 - The pending rows below describe release 1.0's layouts, and each will be judged again
