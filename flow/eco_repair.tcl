@@ -11,18 +11,35 @@ proc report_fast {stage} {
   set text [format "fast hold WNS %.1f ps TNS %.1f ps, %d endpoints failing\n" \
     [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
     [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]] [hold_violations]]
+  if {[sta::find_scene slow] ne "NULL"} {
+    append text [format "slow setup WNS %.1f ps TNS %.1f ps\n" \
+      [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]]]
+  }
   append text [capture {report_checks -path_delay min -group_path_count 5 -digits 1}]
   write_report ${stage}_timing.rpt $text
   puts $text
 }
 
-# The fast corner alone, as in the hold stage. With both corners loaded, the port budgets can
-# follow only one corner's mean arrival, and the slow corner's port paths then read up to 96 ps
-# of false hold misses, which the resizer padded with buffers (1,439 endpoints against 903).
-# The session follows the slew session, so that no later buffer speeds up a path that it
+# Two sessions (ECO_HOLD_SESSION), as on the global route's wires (flow/grthold.tcl):
+#
+#   both   both corners, the paths between registers and macros only, so that the slow corner's
+#          setup keeps hold buffers off the paths that it needs
+#   fast   the fast corner alone, the port paths only. With both corners loaded, the port budgets
+#          can follow only one corner's mean arrival, and the slow corner's port paths then read
+#          up to 96 ps of false hold misses, which the resizer padded with buffers (1,439
+#          endpoints against 903).
+#
+# The sessions follow the slew session, so that no later buffer speeds up a path that they
 # repaired (run r24).
-load_stage eco_slew 0
-read_fast_libraries
+set session $::env(ECO_HOLD_SESSION)
+if {$session eq "both"} {
+  load_stage eco_slew 0
+  read_libraries
+} else {
+  load_stage eco_repair_both 0
+  read_fast_libraries
+}
 set_parasitics hold
 
 # The route stage's extraction, without the nets that the slew session changed (spef_without).
@@ -33,15 +50,24 @@ set_parasitics hold
 set open_nets [open_nets]
 set spef [file join $flow_dir eco_repair_input.spef]
 set dropped [spef_without [file join $flow_dir route.spef] $spef $open_nets]
-puts "ECO: [dict size $open_nets] nets without wires after the slew session, $dropped of them\
+puts "ECO: [dict size $open_nets] nets without wires before the $session hold session, $dropped of them\
   dropped from the route stage's extraction"
-read_spef -corner fast $spef
+foreach name [sta::scenes] {
+  read_spef -corner $name $spef
+}
 file delete $spef
 
 # Sign-off's budgets, with a reference pin, could not be replaced after the repair, so the
 # session keeps the repair's.
 read_constraints_for_repair fast
-report_fast eco_before
+if {$session eq "both"} {
+  set_false_path -hold -from [all_inputs]
+  set_false_path -hold -to [all_outputs]
+} else {
+  set registers [all_registers]
+  set_false_path -hold -from $registers -to $registers
+}
+report_fast eco_before_$session
 
 # Connectivity and placement before the round
 set block [ord::get_db_block]
@@ -57,7 +83,7 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
 }
 global_route -start_incremental
 
-# The hold session may add at most ECO_HOLD_CELLS cells. The resizer takes its own limit as a share of
+# Each hold session may add at most ECO_HOLD_CELLS cells. The resizer takes its own limit as a share of
 # all cells and stops with RSZ-0060 when it passes it, but it counted 381 buffers where 665
 # cells came in on r14's layout, so it gets half the cap. The stage counts the cells itself.
 set cap $::env(ECO_HOLD_CELLS)
@@ -109,7 +135,11 @@ if {$added > $cap} {
 
 global_route -end_incremental -congestion_report_file [file join $reports_dir eco_congestion.rpt]
 
-# Timing of the repaired netlist, new nets without wires
-report_fast eco_repair
-write_def [file join $flow_dir eco_repair.def]
-save_stage eco_repair
+# Timing of the repaired netlist, new nets without wires, on the session's paths
+report_fast eco_repair_$session
+if {$session eq "fast"} {
+  write_def [file join $flow_dir eco_repair.def]
+  save_stage eco_repair
+} else {
+  save_stage eco_repair_both
+}

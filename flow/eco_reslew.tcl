@@ -1,9 +1,8 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] eco_nets.tcl]
 
-# Slew of the nets that the ECO round's hold session changed, at the slow corner, timed on their
-# global route. The hold session (flow/eco_repair.tcl) loads the fast corner alone and times the
-# nets it changes without wires, which errs on the safe side for hold but hides their length. The
+# Slew of the nets that the ECO round's hold sessions changed, at the slow corner, timed on their
+# global route. The hold sessions (flow/eco_repair.tcl) time the nets they change without wires, which errs on the safe side for hold but hides their length. The
 # incremental global route then gives them guides round the crowded centre, among the kept
 # guides of every other net, and the router follows those: in run r27 all 90 pins that sign-off
 # read over the slew limit at SS sat on 12 nets that the round had changed, 9 of them the input

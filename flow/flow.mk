@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-FLOW_STAGES = floorplan macros pins power scan global place tree cts hold grt route final eco_slew eco_repair eco_reslew eco
+FLOW_STAGES = floorplan macros pins power scan global place tree cts hold grt route final eco_slew eco_reslew eco
 
 # The layout that sign-off reads, the hand-off writes and the GDS is streamed from: the routed ECO
 # round's, with its extraction
@@ -131,14 +131,20 @@ else
 	$(call eco_route_passes,$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl,$(FLOW_DIR))
 endif
 
-# Hold on the global route's wires: the slow corner, both corners' register paths, the fast corner
+# Hold on the global route's wires: the slow corner, both corners' register paths, the fast corner's
+# port paths
 $(FLOW_DIR)/grthold.odb: $(FLOW_DIR)/hash/grthold
 	$(foreach session,slow both fast,$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grthold.tcl \
 	  RUN_LOG_NAME_STEM=grthold_$(session) HOLD_SESSION=$(session) &&) true
 
+# The ECO round's hold on the routed wires: both corners' register paths, the fast corner's port paths
+$(FLOW_DIR)/eco_repair.odb: $(FLOW_DIR)/hash/eco_repair
+	$(foreach session,both fast,$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl \
+	  RUN_LOG_NAME_STEM=eco_repair_$(session) ECO_HOLD_SESSION=$(session) &&) true
+
 .PHONY: synth floorplan macros pins power scan global place tree cts hold grt grthold route final eco_repair eco_slew eco_reslew eco_route eco eco-splice-bad ci-flow finish picture check-floorplan check-floorplan-bad FORCE
 synth: $(FLOW_DIR)/synth.v
-$(FLOW_STAGES) grthold eco_route: %: $(FLOW_DIR)/%.odb
+$(FLOW_STAGES) grthold eco_repair eco_route: %: $(FLOW_DIR)/%.odb
 
 # CI runs the flow through global placement.
 ci-flow: global

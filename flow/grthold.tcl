@@ -12,7 +12,10 @@ source [file join [file dirname [info script]] repair.tcl]
 #   both   both corners, register paths only, so that no hold buffer goes where the slow
 #          corner's setup needs the time (on r14's global route a fast session alone left slow
 #          setup at -375.8 ps after a new global route, from -182.1)
-#   fast   the fast corner alone, which leaves the port paths
+#   fast   the fast corner alone, port paths only. The paths between registers and macros are
+#          the both session's, which repairs them as far as the slow corner's setup allows; a
+#          session that cannot see the slow corner would put its buffers on the slow corner's
+#          failing paths.
 #
 # One SDC serves a session, and its port budgets follow one corner's mean clock arrival, so a
 # port path is repaired only in its own corner's session: with the fast corner's budgets, the
@@ -39,6 +42,12 @@ set scene [sta::find_scene $corner]
 if {$session eq "both"} {
   set_false_path -hold -from [all_inputs]
   set_false_path -hold -to [all_outputs]
+} elseif {$session eq "fast"} {
+  # Kept to the end of the session: taking it off again grew the session past 40 GB. The saved
+  # layout holds no constraints, and the hold after the new global route below is then the port
+  # paths' alone.
+  set registers [all_registers]
+  set_false_path -hold -from $registers -to $registers
 }
 set before [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
@@ -64,7 +73,7 @@ if {$session eq "fast"} {
   # The new route's own wires, which the detailed router follows
   estimate_parasitics -global_routing
   set rerouted_hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
-  puts [format "after the new global route: fast hold WNS %.1f ps" $rerouted_hold]
+  puts [format "after the new global route: fast hold WNS %.1f ps (port paths)" $rerouted_hold]
 }
 
 global_connect

@@ -232,7 +232,7 @@ installs the rest.
 | `make bench` | `signoff run signoff/coquille_rtr.toml --only lock,design,bench` |
 | `make model` | the Murphi models (about two minutes) |
 | `make synth` ... `make route`, `make final`, `make eco`, `make finish` | the flow stage by stage in `build/flow` (tree, cts, hold, grt, grthold, route, final and the ECO round after placement), then the GDS from the ECO round's layout |
-| `make eco` | the routed ECO round: slew at SS (scan flops sized up, then the resizer), hold at FF, slew at SS of the nets that the hold session changed (on their global route), the whole block routed again on the kept guides, fill (in the chain to GDS) |
+| `make eco` | the routed ECO round: slew at SS (scan flops sized up, then the resizer), hold at FF (the paths between registers with both corners loaded, so that the slow corner's setup keeps the buffers off its paths, then the port paths at the fast corner alone), slew at SS of the nets that the hold sessions changed (on their global route), the whole block routed again on the kept guides, fill (in the chain to GDS) |
 | `make eco-patches` | each ECO patch's bench and trial synthesis against the base netlist |
 | `make signoff` | both revisions: every stage to GDS, `signoff run` on it and `make own-signoff`, then `make eco-signoff` on the ECO revision built on that layout (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make own-signoff` | the project's own scripts and their broken cases on the routed design |
