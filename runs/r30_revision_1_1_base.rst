@@ -161,13 +161,95 @@ the kept guides) started at 07:00 and wrote its layout at 09:14 with 0 router ma
 The fill, DEF and extraction of the round (``eco.odb``, ``eco.spef``) followed at 09:18,
 and the GDS (``final.gds``) at 09:18.
 
-Not done
---------
+At the end of the second session the GDS had been written but nothing had been signed
+off; run e08 had run both ECO steps on this run's ``grthold`` layout as a trial.
 
-The GDS was written too late in the session for the sign-off run (about 21 min in r29),
-so ``signoff run``, the own scripts, the hand-off and the release bars have not run on
-revision 1.1, and neither has any ECO step on its routed layout (run e08 ran both steps on
-this run's ``grthold`` layout as a trial). Every stage through the GDS is kept in the
-build folder, so the next session starts from the sign-off. No figure of this run is a
-sign-off figure. Against r28, revision 1.1 reads 175 ps worse at the route stage and
-71 ps worse after the final stage in the flow's own timing.
+Third session: sign-off
+-----------------------
+
+The build folder was there again, and a clone of commit 5c2a1ea (no stage input changed
+since 4dfd527) judged every stage up to date, so the layout signed off is the one streamed
+at 09:18. ``signoff run signoff/coquille_rtr.toml --record -j 8`` ran from 14:38 (33 min)
+and renewed ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN coquille_rtr (not signed off): 25 passed; open: slack, clocks, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r30 (revision 1.1)
+     - r28 (release 1.0)
+   * - setup, func, SS
+     - -334.2 ps, 1,994 of 27,065 endpoints (TNS -233.7 ns), the worst path
+       ``g_port[3].u_output_port.control_stage[0]`` into ``u_vc_alloc.owned[20]``
+     - -273.8 ps, 1,690 endpoints (TNS -182.8 ns)
+   * - setup, func, TT
+     - -32.1 ps, 9 endpoints, the same path
+     - -12.3 ps, 4 endpoints
+   * - hold, FF (both modes)
+     - -3.9 ps, 28 endpoints (``xn_in_flit[122]`` into ``g_port[1].u_input_port.in_flit_q[122]``);
+       SS and TT pass
+     - -7.0 ps, 4 endpoints
+   * - slew pins over the limit, SS / TT / FF
+     - 24 / 22 / 17 (worst ``wire7549/A``, 0.446 ns at SS)
+     - 8 / 3 / 2
+   * - port registers from the mean, SS / TT / FF
+     - 67.6 / 62.6 / 60.8 ps (30 of 1,977 over 50 ps, the worst
+       ``g_port[6].u_input_port.in_flit_q[116]``)
+     - 58.5 / 57.0 / 56.0 ps (8 over)
+   * - clock-pin slew at TT
+     - 78.2 ps on 9 pins
+     - 75.9 ps on 3 pins
+
+DRC, LVS, routing, IR, equivalence, the gate-level simulations (24 of 24), the bench
+(16 of 16), coverage and the mutation check passed. ``make own-signoff`` (14:38 to 15:08):
+9 passed, 1 failed. Four-state passes (45 control outputs known in 307 samples), the
+threshold-voltage mix passes (18.3% SLVT of 118,217 cells), scan shift passes (12,619 flops
+in 16 chains, the longest 834), the floorplan check reports its listed miss (starting
+utilization 47.2%), every broken case is refused; the clock-tree script fails (SS: 88
+sinks over 350 ps, spread 108.0 ps from 264.1 to 372.2 ps; FF: spread 90.7 ps).
+
+Revision 1.1 misses release 1.0's setup figure by 60.4 ps at SS and 19.8 ps at TT. The
+hand-off, the release bars and the ECO revision were not run on this layout: it is not
+the one that revision 1.1 will be signed off on.
+
+Where the 60 ps come from
+-------------------------
+
+*RTL.* Both RTLs were synthesized by the flow's synthesis (release 1.0's RTL, commit
+51adf31, in a scratch clone with the head's flow) and timed at SS without wires or clock
+tree. The VC allocator's worst state endpoint has 220.1 ps of slack with release 1.0's RTL
+(``g_port[0].u_output_port.credit_available[2]`` into ``u_vc_alloc.reserved[17]``, 734.2 ps)
+and 234.4 ps with revision 1.1's (``u_vc_alloc.owned[5]`` into ``owned[16]``, 727.2 ps); the
+input ports' worst register, 91.9 and 123.2 ps. The local port's ``tx_ready`` on the
+allocator's terms and VC 2's read-address flops do not lengthen the netlist's paths, so
+the difference is the layout's.
+
+*Hold buffers on the setup paths.* The worst path after the final stage (-336.7 ps)
+carries eight hold buffers (``hold38696`` to ``hold38699``, ``hold37399``, ``hold39297``,
+``hold39298``, ``hold38718``), 194 ps of its delay. Read in ``grthold_slow.odb``,
+``grthold_both.odb`` and ``grthold.odb``, seven of them first appear after the fast session
+and one (``hold37399``) after the both session; ``hold38621`` and ``hold39291`` on the next
+paths are the fast session's too. The fast
+session loads the fast corner alone, so it cannot see the slow corner's setup, and it
+repaired every path that the both session had left. In r28 the both session reached its
+margin with 2,143 buffers and the fast session added 310; in r30, whose placement read
+72 ps worse on the allocator's loop, the both session's slow-setup check refused most of
+its candidates (169 buffers, fast hold left at -26.2 ps) and the fast session added 730.
+Timed with the slow libraries on the placement estimate, 317 of those 730 buffers sit on
+paths that fail setup at SS. The ECO round's hold session had the same blindness (fast
+corner alone, every path).
+
+Mend (commit dabf81b): the grthold fast session and the ECO round's hold repair leave the
+paths between registers and macros to a session with both corners loaded, and repair the
+port paths alone at the fast corner. On r30's ``grthold_both`` layout the fast session then
+added 427 buffers (the session was stopped by the machine's memory while it took its false
+paths off again, so that step was dropped). The two-session ECO hold repair on r30's
+``eco_slew`` layout repaired 80 register endpoints (-36.7 ps) with 119 buffers and 560
+with the 20 ps margin, slow setup unchanged at -336.7 ps, then 44 port endpoints
+(-14.7 ps) with 57 buffers and 294 with the margin. Run r31 lays the block out again with
+it.

@@ -281,13 +281,13 @@ and macros. A dash means the run did not reach that stage.
      - every stage's figures equal to r28's
    * - `r30 first layout of revision 1.1 <r30_revision_1_1_base.rst>`_
      - revision 1.1 (fresh clone of 4dfd527; resumed on the same folder at 4c08b5b and b6eb309)
-     - ``grthold`` in the first session (its route stopped for memory); route, final stage, the ECO round and the GDS in the second (the round's route 0 markers, 2 h 14 min, 46.4 GB); not signed off
-     - -241.7 placed, -181.8 at global route, -489.1 routed, -336.7 after the final stage (flow's timing)
-     - -389.7 routed, -236.0 after the final stage
-     - +9.8 fast after the round's hold session (590 buffers)
+     - ``grthold`` in the first session (its route stopped for memory); route, final stage, the ECO round and the GDS in the second (the round's route 0 markers, 2 h 14 min, 46.4 GB); the whole sign-off in the third: SIGNOFF OPEN (25 passed; slack, clocks, electrical open), own scripts 9 passed, clock-tree failed (spread 108.0 ps)
+     - -334.2 signed off (1,994 endpoints), -32.1 at TT; the flow's: -241.7 placed, -181.8 at global route, -489.1 routed, -336.7 after the final stage
+     - -233.7 signed off
+     - -3.9 FF (28), SS and TT pass
      - 6 GCells one track over after global route, 18 after ``grthold``
      - 0 router markers at the route's 32nd iteration (2 h 20 min, 44.0 GB)
-     - SRAM checks derated to 55 ps; not signed off
+     - SRAM checks derated to 55 ps; 24 slew pins at SS; port registers within 67.6 ps; hold buffers of the fast-only sessions on the worst setup paths (mended in dabf81b)
 
 ECO revision runs
 -----------------

@@ -30,15 +30,21 @@ bench, mutation and coverage figures come from the CI rehearsal of commit b6eb30
 (`.ci/run` on a fresh clone with an empty `HOME`: 9 passed, 0 failed, 17 min 38 s),
 whose RTL, bench, constraints, flow and checks are the head's.
 
-- **Base revision of the head**: run r30, from an empty folder on 12 threads at commit
-  4dfd527 (whose RTL, constraints and flow stages are the head's), reached the global
-  route in its first session and the detailed route, the final stage and the ECO
-  round's slew, hold and reslew sessions in its second: 0 router markers at the route's
-  32nd iteration (2 h 20 min, 44.0 GB), slow setup -489.1 ps on the route's extraction
-  and -336.7 ps after the final stage, where release 1.0's r28 read -314.7 and -265.4 ps
-  (flow's own timing, `runs/r30_revision_1_1_base.rst`). The round's route ended with
-  0 markers (2 h 14 min, 46.4 GB) and the GDS was written; `signoff run`, own scripts,
-  hand-off and release bars have not run on revision 1.1.
+- **Base revision of the head**: run r30 (commit 4dfd527's RTL, constraints and flow, 12
+  threads) was laid out to GDS and signed off (`signoff run --record`, its figures in
+  `runs/signoff.csv`): **SIGNOFF OPEN**, 25 checks pass (DRC, LVS, routing, IR,
+  equivalence, gate-level simulation 24 of 24, bench 16 of 16, coverage, mutants among
+  them); open: slack (setup -334.2 ps at SS on 1,994 endpoints and -32.1 ps at TT, hold
+  -3.9 ps at FF on 28), clocks (port registers up to 67.6 ps from the mean, 9 clock pins
+  at 78.2 ps of slew at TT) and electrical (24 slew pins at SS). That is 60.4 ps worse
+  at SS than release 1.0's -273.8 ps. Timed without wires, revision 1.1's synthesized
+  netlist is no slower than release 1.0's on the VC allocator (234.4 against 220.1 ps of
+  slack); the worst path after the final stage carries 194 ps of hold buffers that a
+  hold session working at the fast corner alone placed on paths that fail setup at SS
+  (`runs/r30_revision_1_1_base.rst`). The hold sessions now leave the paths between
+  registers to a session with both corners loaded (commit dabf81b), and run r31 lays
+  the base out again with that flow; r30's layout is not the one revision 1.1 will be
+  signed off on.
 - **Starting utilization**: revision 1.1's cells and macros take 47.2% of the frozen
   core (r30, globally placed), against the specification's 46% within one point: a
   miss, listed under `check-floorplan:starting_utilization` in `signoff/pending`.
@@ -164,16 +170,12 @@ Closed on release 1.0's layouts (RTL of commit 51adf31):
 
 Open on the head:
 
-- **Layout and sign-off of revision 1.1**:
-  the base's `signoff run` on r30's routed layout and GDS, own scripts, hand-off
-  and release bars, then the ECO revision's steps on that layout, its route, sign-off,
-  release bars and hand-off. The sign-off run took about 21 min in r29 and the ECO
-  revision's route about 2 h in e07, so this is one more session on r30's build
-  folder. Revision 1.1 reads 71 ps worse than r28 after the final stage; its worst
-  routed path runs through `grthold`'s hold buffers into the VC allocator's state.
-- The pending rows below describe release 1.0's layouts, and each will be judged again
-  on revision 1.1's. The SRAM check derate tightens every path into a macro by 5 ps of
-  setup and asks 5 ps more hold at its inputs.
+- **Layout and sign-off of revision 1.1**: r30's sign-off misses release 1.0's setup
+  figure (above); run r31 with the mended hold sessions, then its sign-off, own
+  scripts, hand-off and release bars, then the ECO revision's steps on that layout, its
+  route, sign-off, release bars and hand-off.
+- The base's pending rows now carry r30's figures; the ECO revision's rows still carry
+  e07's (release 1.0's layout) and will be judged again on revision 1.1's.
 - **Starting utilization**: 47.2% against 46% (r30), open in `signoff/pending`. The
   outline stays as frozen (the die-area goal).
 - ECO 1 on r30's `grthold` layout leaves 2 of its 150 cells after 5 hold buffers (run
