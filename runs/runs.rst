@@ -289,6 +289,16 @@ and macros. A dash means the run did not reach that stage.
      - 0 router markers at the route's 32nd iteration (2 h 20 min, 44.0 GB)
      - SRAM checks derated to 55 ps; 24 slew pins at SS; port registers within 67.6 ps; hold buffers of the fast-only sessions on the worst setup paths (mended in dabf81b)
 
+   * - `r31 revision 1.1 with hold sessions that leave register paths to the slow corner <r31_hold_sessions_port_paths.rst>`_
+     - revision 1.1 (fresh clone of dabf81b on r30's stages up to the global route)
+     - ``grthold`` again, route under way
+     - -270.0 after ``grthold`` on the placement estimate (r30's layout -412.7 on the same)
+     - -299.9 after ``grthold`` on the placement estimate (r30: -322.2)
+     - +15.0 fast after ``grthold`` (427 port-path buffers in the fast session)
+     - 
+     - under way
+     - the fast session's buffers on failing slow paths: 67 (r30: 317)
+
 ECO revision runs
 -----------------
 

@@ -26,9 +26,9 @@ the head. The interface and the specification say what the head does (the buffer
 is 23, 23 and 18 slots, and firmware adds fault-list entries through FAULT_ADD).
 **No layout of the head is signed off yet**, so the layout figures in the table below
 are release 1.0's, built from its RTL, and none of them stands for the head. The head's
-bench, mutation and coverage figures come from the CI rehearsal of commit b6eb309
-(`.ci/run` on a fresh clone with an empty `HOME`: 9 passed, 0 failed, 17 min 38 s),
-whose RTL, bench, constraints, flow and checks are the head's.
+bench, mutation and coverage figures come from the CI rehearsal of commit dabf81b
+(`.ci/run` on a fresh clone with an empty `HOME`: 9 passed, 0 failed, 19 min 4 s; run
+r31's record), whose RTL, bench, constraints and checks are the head's.
 
 - **Base revision of the head**: run r30 (commit 4dfd527's RTL, constraints and flow, 12
   threads) was laid out to GDS and signed off (`signoff run --record`, its figures in
@@ -124,7 +124,7 @@ Closed on the head:
 - Revision 1.1's RTL passes its self-checking bench (16 of 16 items, twelve runs), with
   the head-flit latency at exactly 8 cycles and 100% throughput on every port, covers
   99.3% of lines and 98.1% of branches, and catches 29 of 30 and 19 of 20 mutants
-  (CI rehearsal of commit b6eb309). The two survivors are release 1.0's (the
+  (CI rehearsals of commits b6eb309 and dabf81b). The two survivors are release 1.0's (the
   re-inject RAM's clock inverted, its gate enable stuck at 1), argued in the design
   review. Each repair F1 to F9 has a bench phase that fails on the design before it and
   passes on the head (*Design review*, Found after the release). The flood run passes
