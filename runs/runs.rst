@@ -359,3 +359,8 @@ instances moved, each ECO); timing is sign-off's where the row says so.
      - both steps to placement, with their checks and counts
      - ECO 1 first 151 (refused by its count), then 148 (5 hold buffers) / 28 / 0; ECO 2 72 (3) / 3 / 0
      - both checks pass against the patched RTL; not routed, not signed off
+   * - `e09 both ECO steps on r30's routed layout (trial) <e09_eco_trial_r30_routed.rst>`_
+     - r30 routed and filled (commit 4dfd527), steps at b72c803
+     - both steps to placement, with their checks and counts
+     - ECO 1 150 (7 hold buffers) / 28 / 0; ECO 2 72 (3) / 3 / 0
+     - both checks pass against the patched RTL; ECO 1 at its limit with 7 flop inputs between 10.0 and 19.8 ps of hold on the estimate; not routed, not signed off

@@ -179,7 +179,10 @@ Open on the head:
 - **Starting utilization**: 47.2% against 46% (r30), open in `signoff/pending`. The
   outline stays as frozen (the die-area goal).
 - ECO 1 on r30's `grthold` layout leaves 2 of its 150 cells after 5 hold buffers (run
-  e08); the routed base may need more hold buffers than the limit leaves.
+  e08); on r30's routed layout it takes all 150 with 7 hold buffers, and seven changed
+  flop inputs keep 10.0 to 19.8 ps of hold on the step's estimate, short of its 20 ps
+  margin (run e09). A routed base with more hold misses at ECO 1's flops would leave
+  them unbuffered.
 
 Open on release 1.0, each with its figure in `signoff/pending`:
 
