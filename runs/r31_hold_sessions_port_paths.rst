@@ -71,7 +71,113 @@ CI rehearsal
 19 min 4 s; bench 16 of 16, mutants 29 of 30 and 19 of 20, coverage 99.315% of lines and
 98.148% of branches.
 
-Route
------
+Route and final stage
+---------------------
 
-The detailed route started at 15:36 on 12 threads.
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - done at
+     - r31
+     - r30
+     - r28 (release 1.0)
+   * - route
+     - 17:42
+     - 0 router markers at the 28th iteration (1 h 59 min 54 s, peak 44.2 GB);
+       1,065,129 um of wire, 1,496,196 vias; slow setup -279.7 ps, TNS -345.4 ns; fast
+       hold -31.9 ps (the route stage's own extraction)
+     - 0 at the 32nd (2 h 20 min); -489.1 ps, TNS -389.7 ns; -35.1 ps
+     - 0 at the 20th (1 h 29 min); -314.7 ps
+   * - final (threshold-voltage swap)
+     - 17:48
+     - 5,883 cells to SLVT; slow setup -251.4 ps, TNS -223.8 ns; fast hold -31.9 ps
+     - 5,832 cells; -336.7 ps, TNS -236.0 ns
+     - -265.4 ps
+
+The router's markers by iteration:
+
+.. code-block:: text
+
+   69413 26718 24999 4498 1354 527 329 189 93 37 17 17 5 5 3 2 2 2 2 2 2 1 1 1 1 1 1 0
+
+After the final stage the worst slow path is the VC allocator's own state loop, with no
+hold buffer on it and 61 ps of clock skew against it:
+
+.. code-block:: text
+
+   420.4  clock network delay (propagated)
+   491.9 ^ u_vc_alloc.owned[10]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_SL)
+   ...
+  1618.1 v u_vc_alloc.owned[3]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_SL)
+   359.5  clock network delay (propagated) at the capture flop
+    50.3  clock reconvergence pessimism
+  -251.4  slack (VIOLATED)
+
+These are the flow's own figures, not sign-off's. Release 1.0's r28 went from -265.4 ps
+after its final stage to -273.8 ps at sign-off.
+
+The layout after the final stage (``flow/picture.tcl``):
+
+.. image:: img/r31_final.png
+   :width: 600
+
+The ECO round's sessions before its route
+-----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - done at
+     - r31
+     - r30
+   * - slew
+     - 17:53
+     - 28 scan flops sized up, 136 buffers; slow slew pins 219 to 10 on the estimate
+     - 27 scan flops, 132 buffers
+   * - hold, both corners, register paths (new)
+     - 17:57
+     - 83 endpoints failing at -32.5 ps of fast hold, 0 after 110 buffers; 556 buffers
+       with the 20 ps margin, where the cap stopped it; slow setup -230.4 ps before and
+       after on the session's timing (the route stage's extraction, changed nets without
+       wires)
+     - one fast-only session on every path: 590 buffers
+   * - hold, fast corner, port paths (new)
+     - 17:59
+     - 31 endpoints failing at -11.5 ps, 0 after 33 buffers; 517 with the margin, where
+       the cap stopped it
+     - 
+   * - reslew
+     - 18:00, failed
+     - ``estimate_parasitics -global_routing`` stopped with ``map::at`` right after
+       ``global_route -start_incremental``
+     - 20 drivers sized up, 7 buffers
+
+Each hold session has the cap of ``ECO_HOLD_CELLS`` (1,000) to itself and the resizer
+stops at half of it, so the two sessions together added 1,073 hold buffers against
+r30's 590.
+
+The reslew session's failure was traced as far as this, each in a session of its own
+with the session's libraries, constraints, routing layers and adjustments:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - ``global_route -start_incremental``, then ``estimate_parasitics -global_routing``
+   * - r31 ``final.odb``
+     - passes
+   * - r31 ``eco_slew.odb``
+     - ``map::at`` (also with ``global_route -end_incremental`` between the two)
+   * - r31 ``eco_repair_both.odb``, ``eco_repair.odb``
+     - ``map::at``
+   * - r30 ``eco_slew.odb``
+     - passes
+
+So the slew session's output on r31's layout, not the new hold sessions, is what the
+global router's estimate cannot read. Every signal net of two pins or more has guides in
+r31's ``eco_slew.odb``, ``eco_repair_both.odb`` and ``eco_repair.odb``, and their guides
+are on the same layers (M1 to M7) as in the layouts that pass; which net the estimate
+fails on was not found. The chain therefore stops at ``eco_reslew`` on this layout, and
+the round's route, the GDS and the sign-off have not run.

@@ -291,13 +291,13 @@ and macros. A dash means the run did not reach that stage.
 
    * - `r31 revision 1.1 with hold sessions that leave register paths to the slow corner <r31_hold_sessions_port_paths.rst>`_
      - revision 1.1 (fresh clone of dabf81b on r30's stages up to the global route)
-     - ``grthold`` again, route under way
-     - -270.0 after ``grthold`` on the placement estimate (r30's layout -412.7 on the same)
-     - -299.9 after ``grthold`` on the placement estimate (r30: -322.2)
-     - +15.0 fast after ``grthold`` (427 port-path buffers in the fast session)
+     - ``grthold`` again, route, final stage, the ECO round's slew and two hold sessions; the reslew session stopped (``map::at`` in the global-route estimate of the slew session's layout); not signed off
+     - -270.0 after ``grthold`` on the placement estimate (r30's layout -412.7 on the same); -279.7 routed, -251.4 after the final stage (flow's timing)
+     - -345.4 routed, -223.8 after the final stage
+     - -31.9 fast routed; 0 endpoints failing after the round's hold sessions (1,073 buffers)
      - 
-     - under way
-     - the fast session's buffers on failing slow paths: 67 (r30: 317)
+     - 0 router markers at the route's 28th iteration (1 h 59 min 54 s, 44.2 GB)
+     - the fast session's buffers on failing slow paths: 67 (r30: 317); the worst path after the final stage is the VC allocator's own loop, no hold buffer on it
 
 ECO revision runs
 -----------------

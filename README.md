@@ -45,6 +45,17 @@ r31's record), whose RTL, bench, constraints and checks are the head's.
   registers to a session with both corners loaded (commit dabf81b), and run r31 lays
   the base out again with that flow; r30's layout is not the one revision 1.1 will be
   signed off on.
+- **Run r31** (commit dabf81b, r30's stages up to the global route kept): `grthold`'s fast
+  session put 427 buffers on port paths where r30's put 730 on every path; 0 router
+  markers at the 28th iteration (2 h 0 min, 44.2 GB); slow setup -279.7 ps on the route
+  stage's extraction and -251.4 ps after the final stage (flow's own timing; r30 -489.1
+  and -336.7, release 1.0's r28 -314.7 and -265.4), the worst path now the VC
+  allocator's own loop with no hold buffer on it. The ECO round's slew session and its
+  two new hold sessions ran; its reslew session stopped: the global router's estimate
+  (`estimate_parasitics -global_routing`) fails with `map::at` on the slew session's
+  layout of r31 (not on r30's, nor on r31's final stage), cause not found yet
+  (`runs/r31_hold_sessions_port_paths.rst`). **`make finish` and `make signoff` stop
+  there on the head's layout**, so r31 has no GDS and no sign-off.
 - **Starting utilization**: revision 1.1's cells and macros take 47.2% of the frozen
   core (r30, globally placed), against the specification's 46% within one point: a
   miss, listed under `check-floorplan:starting_utilization` in `signoff/pending`.
@@ -166,14 +177,16 @@ Closed on release 1.0's layouts (RTL of commit 51adf31):
   integration*).
 - The project's own scripts, each with a broken case that it refuses: four-state reset,
   Vt mix, clock insertion and spread, scan shift through every chain, the floorplan
-  and scan check (`make own-signoff`: 9 of 10 pass on r28 and r29; the clock-tree script fails).
+  and scan check (`make own-signoff`: 9 of 10 pass on r28, r29 and r30; the clock-tree script fails).
 
 Open on the head:
 
 - **Layout and sign-off of revision 1.1**: r30's sign-off misses release 1.0's setup
-  figure (above); run r31 with the mended hold sessions, then its sign-off, own
-  scripts, hand-off and release bars, then the ECO revision's steps on that layout, its
-  route, sign-off, release bars and hand-off.
+  figure (above). Run r31 with the mended hold sessions reads better than r28 after its
+  final stage, but the ECO round's reslew session fails on its layout (above); that
+  failure, then the round's route, r31's sign-off, own scripts, hand-off and release
+  bars, then the ECO revision's steps on that layout, its route, sign-off, release bars
+  and hand-off remain.
 - The base's pending rows now carry r30's figures; the ECO revision's rows still carry
   e07's (release 1.0's layout) and will be judged again on revision 1.1's.
 - **Starting utilization**: 47.2% against 46% (r30), open in `signoff/pending`. The
