@@ -178,6 +178,9 @@ with the session's libraries, constraints, routing layers and adjustments:
 So the slew session's output on r31's layout, not the new hold sessions, is what the
 global router's estimate cannot read. Every signal net of two pins or more has guides in
 r31's ``eco_slew.odb``, ``eco_repair_both.odb`` and ``eco_repair.odb``, and their guides
-are on the same layers (M1 to M7) as in the layouts that pass; which net the estimate
-fails on was not found. The chain therefore stops at ``eco_reslew`` on this layout, and
+are on the same layers (M1 to M7) as in the layouts that pass, and every cell of every
+net lies under one of its net's guides (the ECO route's own test, ``guided`` in
+``flow/eco_reroute.tcl``, finds no net in r31's or r30's ``eco_slew.odb``). The estimate
+fails in the same way without ``global_route -start_incremental`` before it. Which net or
+pin it fails on was not found. The chain therefore stops at ``eco_reslew`` on this layout, and
 the round's route, the GDS and the sign-off have not run.
