@@ -181,6 +181,8 @@ r31's ``eco_slew.odb``, ``eco_repair_both.odb`` and ``eco_repair.odb``, and thei
 are on the same layers (M1 to M7) as in the layouts that pass, and every cell of every
 net lies under one of its net's guides (the ECO route's own test, ``guided`` in
 ``flow/eco_reroute.tcl``, finds no net in r31's or r30's ``eco_slew.odb``). The estimate
-fails in the same way without ``global_route -start_incremental`` before it. Which net or
-pin it fails on was not found. The chain therefore stops at ``eco_reslew`` on this layout, and
+fails in the same way without ``global_route -start_incremental`` before it, and after the
+nearest guide of each of the 261 pins of unwired nets that lie outside their net's guides
+(all within 0.08 um of them) was stretched over the pin. Which net or pin it fails on was
+not found. The chain therefore stops at ``eco_reslew`` on this layout, and
 the round's route, the GDS and the sign-off have not run.
