@@ -69,7 +69,9 @@ CI rehearsal
 
 ``.ci/run`` on a fresh clone of dabf81b with an empty ``HOME``: 9 passed, 0 failed, exit 0,
 19 min 4 s; bench 16 of 16, mutants 29 of 30 and 19 of 20, coverage 99.315% of lines and
-98.148% of branches.
+98.148% of branches. The same on a fresh clone of ed4dbea (this record's commits after
+dabf81b change records and documents only): 9 passed, 0 failed, 18 min 41 s, the same
+figures.
 
 Route and final stage
 ---------------------
