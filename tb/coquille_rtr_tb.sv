@@ -2637,6 +2637,66 @@ module coquille_rtr_tb;
     end
   endtask
 
+  // Router resets while stranded packets are read out into the re-inject store. The drains
+  // follow one another, nine cycles each and four apart, from the fifth cycle after the links
+  // fail, and the reset comes at four points in the first two. Every VC must leave the reset
+  // idle and carry new traffic.
+  task automatic reset_under_drains();
+    node_t node;
+    int offsets[4] = '{5, 9, 13, 21};
+
+    node = make_node(6, 6, 6);
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      open_router(node);
+      neighbours[PORT_XP].hold_credits = 1;
+      neighbours[PORT_YP].hold_credits = 1;
+      for (int round = 0; round < 6; round++) begin
+        void'(send_toward(PORT_XN, 0, PORT_XP, 9));
+        void'(send_toward(PORT_XN, 1, PORT_YP, 9));
+        void'(send_toward(PORT_LOCAL, 0, PORT_XP, 9));
+        void'(send_toward(PORT_LOCAL, 1, PORT_YP, 9));
+        void'(send_toward(PORT_YN, 0, PORT_YP, 9));
+        void'(send_toward(PORT_YN, 1, PORT_YP, 9));
+      end
+      step(400);
+      fail_link(PORT_XP);
+      fail_link(PORT_YP);
+      reroute_dead_outputs(7'((1 << PORT_XP) | (1 << PORT_YP)));
+      step(offsets[attempt]);
+
+      // reset, with nothing left queued at the neighbours
+      rst_router_n = 0;
+      board.forgive_all();
+      model.reset();
+      for (int port = 0; port < PORT_COUNT; port++)
+        neighbours[port].withdraw();
+      neighbours[PORT_XP].hold_credits = 0;
+      neighbours[PORT_YP].hold_credits = 0;
+      repeat (4) @(posedge clk_router);
+      #(router_period / 10);
+      rst_router_n = 1;
+      repeat (4) @(posedge clk_fabric);
+      for (int port = 0; port < PORT_COUNT; port++)
+        board.predicted_cuts[port] = 0;
+      board.predicted_drops = 0;
+      for (int port = PORT_XP; port <= PORT_YP; port += PORT_YP - PORT_XP) begin
+        neighbours[port].set_wire(1);
+        neighbours[port].dut_link_up = 1;
+        neighbours[port].view_up = 1;
+      end
+
+      // new traffic on every port and VC
+      open_router(node);
+      send_everywhere(12, 30);
+      drain(5000);
+      check_counters();
+      check_credits_home();
+      register_write(REG_CTRL, 32'h0);
+      model.open = 0;
+      step(20);
+    end
+  endtask
+
   task automatic run_router_reset();
     logic [31:0] data;
     bit error_response;
@@ -2748,6 +2808,7 @@ module coquille_rtr_tb;
     check_counters();
     reset_under_access();
     shortest_router_resets();
+    reset_under_drains();
     finish_run();
   endtask
 
