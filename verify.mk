@@ -23,7 +23,7 @@ early: $(FLOW_DIR)/global.odb
 # The test command of the README: everything that CI runs
 test:
 	@passed=0; failed=0; \
-	for target in bench mutants coverage sram-checks sram-checks-bad ci-flow early check-floorplan check-floorplan-bad; do \
+	for target in bench mutants coverage sram-checks sram-checks-bad eco-access eco-access-bad ci-flow early check-floorplan check-floorplan-bad; do \
 	  echo "=== make $$target"; \
 	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
 	  else echo "=== make $$target failed"; failed=$$((failed + 1)); fi; \

@@ -90,8 +90,55 @@ proc legalize_changed {} {
   check_placement -verbose
 }
 
+# A resized cell keeps the access points that the detailed router chose on its old master, and
+# some lie on a layer where the new master's pin has no shape (D and SI of SDFHx1 have M2 shapes,
+# those of SDFHx2 to x4 only M1). The global router takes the pin's layer from such a point, and
+# where the net's guides miss it, estimate_parasitics -global_routing stops with map::at. Without
+# access points the router takes the pin's shapes.
+proc clear_access {inst} {
+  foreach iterm [$inst getITerms] {
+    $iterm clearPrefAccessPoints
+  }
+}
+
+# Instance pins with an access point on a layer where the pin of the present master has no
+# shape, as inst/pin (layer)
+proc stale_access_pins {} {
+  set stale {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    foreach iterm [$inst getITerms] {
+      set points [$iterm getPrefAccessPoints]
+      if {![llength $points]} continue
+      set mterm [$iterm getMTerm]
+      set key "[$master getName]/[$mterm getName]"
+      if {![info exists ::pin_layers($key)]} {
+        set layers {}
+        foreach mpin [$mterm getMPins] {
+          foreach box [$mpin getGeometry] {
+            set layer [$box getTechLayer]
+            if {$layer ne "NULL"} {
+              lappend layers [$layer getName]
+            }
+          }
+        }
+        set ::pin_layers($key) [lsort -unique $layers]
+      }
+      foreach point $points {
+        set layer [[$point getLayer] getName]
+        if {$layer ni $::pin_layers($key)} {
+          lappend stale "[$inst getName]/[$mterm getName] ($layer)"
+          break
+        }
+      }
+    }
+  }
+  return $stale
+}
+
 # Takes the wires off the nets whose pins changed and the nets on a new, resized or moved cell.
-# Returns the number of changed or moved old cells, of such nets and of wires removed.
+# A resized cell loses its access points. Returns the number of changed or moved old cells, of
+# such nets and of wires removed.
 proc unwire_changed {} {
   set block [ord::get_db_block]
   set moved {}
@@ -103,6 +150,9 @@ proc unwire_changed {} {
     } elseif {$::cell_before($name) ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
       lappend moved $inst
       incr resized
+      if {[lindex $::cell_before($name) 0] ne [[$inst getMaster] getName]} {
+        clear_access $inst
+      }
     }
   }
   set changed {}

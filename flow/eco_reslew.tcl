@@ -41,6 +41,14 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# A pin that keeps an access point on a layer where it has no shape stops the estimate below with
+# map::at (see clear_access in flow/eco_nets.tcl)
+set stale [stale_access_pins]
+if {[llength $stale]} {
+  error "[llength $stale] pins keep an access point on a layer without a shape of the pin:\
+    [lrange $stale 0 9]"
+}
+
 # Every net on its guides. On r27's layout after the hold session, the global route read the 90
 # pins that sign-off read over the limit at 0.92 to 1.18 times their slew after the round's
 # route, so the drivers are sized to a limit lowered by ECO_RESLEW_MARGIN percent.

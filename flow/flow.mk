@@ -142,7 +142,7 @@ $(FLOW_DIR)/eco_repair.odb: $(FLOW_DIR)/hash/eco_repair
 	$(foreach session,both fast,$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl \
 	  RUN_LOG_NAME_STEM=eco_repair_$(session) ECO_HOLD_SESSION=$(session) &&) true
 
-.PHONY: synth floorplan macros pins power scan global place tree cts hold grt grthold route final eco_repair eco_slew eco_reslew eco_route eco eco-splice-bad ci-flow finish picture check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan macros pins power scan global place tree cts hold grt grthold route final eco_repair eco_slew eco_reslew eco_route eco eco-splice-bad eco-access eco-access-bad ci-flow finish picture check-floorplan check-floorplan-bad FORCE
 synth: $(FLOW_DIR)/synth.v
 $(FLOW_STAGES) grthold eco_repair eco_route: %: $(FLOW_DIR)/%.odb
 
@@ -217,3 +217,21 @@ eco-splice-bad:
 	elif grep -q "shorts between spliced and kept wires" $(SPLICE_BAD)/eco.log; then \
 	  grep "shorts between" -A 2 $(SPLICE_BAD)/eco.log; echo "the ECO splice refused the broken case"; \
 	else echo "the ECO splice stopped on the broken case, but not at its shorts check" >&2; exit 1; fi
+
+# Access points of resized scan flops, on a small routed block of SDFHx1 flops: the ECO sessions
+# must clear them before the global-route estimate, which stops on the unrepaired case. The
+# block's own route runs on two threads, so that it repeats exactly.
+ACCESS_DIR = $(abspath build/access)
+ACCESS_ODB = $(ACCESS_DIR)/results/asap7/scan_pipe/base/5_route.odb
+ACCESS_CHECK = ACCESS_DESIGN=$(ACCESS_ODB) ACCESS_SDC=$(ACCESS_DIR)/results/asap7/scan_pipe/base/5_route.sdc \
+  openroad -exit -no_splash -no_init tests/access/access_check.tcl
+
+$(ACCESS_ODB): tests/access/scan_pipe.v tests/access/config.mk tests/access/constraint.sdc
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/tests/access/config.mk \
+	  WORK_HOME=$(ACCESS_DIR) NUM_CORES=2 route > $(ACCESS_DIR).log 2>&1 || (tail -30 $(ACCESS_DIR).log; exit 1)
+
+eco-access: $(ACCESS_ODB)
+	ACCESS_CASE=repaired $(ACCESS_CHECK)
+
+eco-access-bad: $(ACCESS_ODB)
+	ACCESS_CASE=bad $(ACCESS_CHECK)

@@ -246,11 +246,12 @@ installs the rest.
 
 | command | what it does |
 |---|---|
-| `make test` | everything CI runs: lock, design and bench sign-off, mutants, coverage, the SRAM check derate (with its failing case), the flow through global placement, the early sign-off run and the floorplan check (with its failing case) |
+| `make test` | everything CI runs: lock, design and bench sign-off, mutants, coverage, the SRAM check derate (with its failing case), the ECO sessions' access-point repair on a small routed block (with its failing case), the flow through global placement, the early sign-off run and the floorplan check (with its failing case) |
 | `make bench` | `signoff run signoff/coquille_rtr.toml --only lock,design,bench` |
 | `make model` | the Murphi models (about two minutes) |
 | `make synth` ... `make route`, `make final`, `make eco`, `make finish` | the flow stage by stage in `build/flow` (tree, cts, hold, grt, grthold, route, final and the ECO round after placement), then the GDS from the ECO round's layout |
 | `make eco` | the routed ECO round: slew at SS (scan flops sized up, then the resizer), hold at FF (the paths between registers with both corners loaded, so that the slow corner's setup keeps the buffers off its paths, then the port paths at the fast corner alone), slew at SS of the nets that the hold sessions changed (on their global route), the whole block routed again on the kept guides, fill (in the chain to GDS) |
+| `make eco-access`, `make eco-access-bad` | a small block of sixteen scan flops, routed by OpenROAD-flow-scripts on ASAP7 (about a minute), whose flops are resized and moved as in the ECO round: the sessions' repair must leave no access point on a layer where its pin has no shape, and without it the global-route estimate must stop |
 | `make eco-patches` | each ECO patch's bench and trial synthesis against the base netlist |
 | `make signoff` | both revisions: every stage to GDS, `signoff run` on it and `make own-signoff`, then `make eco-signoff` on the ECO revision built on that layout (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make own-signoff` | the project's own scripts and their broken cases on the routed design |
