@@ -188,3 +188,7 @@ nearest guide of each of the 261 pins of unwired nets that lie outside their net
 (all within 0.08 um of them) was stretched over the pin. Which net or pin it fails on was
 not found. The chain therefore stops at ``eco_reslew`` on this layout, and
 the round's route, the GDS and the sign-off have not run.
+
+Run r32 repeated this layout from an empty folder and found the pins: scan flops sized by
+the slew session kept access points on a layer where their new master has no shape
+(``r32_reslew_access_points.rst``).

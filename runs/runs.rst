@@ -299,6 +299,16 @@ and macros. A dash means the run did not reach that stage.
      - 0 router markers at the route's 28th iteration (1 h 59 min 54 s, 44.2 GB)
      - the fast session's buffers on failing slow paths: 67 (r30: 317); the worst path after the final stage is the VC allocator's own loop, no hold buffer on it
 
+   * - `r32 revision 1.1 rebuilt, and the reslew session's stale access points <r32_reslew_access_points.rst>`_
+     - revision 1.1 (fresh clone of b2cf055 from an empty folder; the ECO round's sessions again with 11fff6b)
+     - the ECO round's reslew session (passes with 11fff6b); the round's route started, not finished at the record; not signed off
+     - -279.7 routed, -251.4 after the final stage (flow's timing, equal to r31)
+     - -345.4 routed (the route stage's timing; -344.0 in the final stage's), -223.8 after the final stage
+     - -31.9 fast routed; 0 endpoints failing after the round's hold sessions (1,073 buffers)
+     - 
+     - 0 router markers, 1,496,196 vias (2 h 01 min, 43.9 GB)
+     - 32 pins of sized SDFHx2 flops kept M2 access points of the x1 master; 2 outside their guides stopped the global-route estimate with map::at; cleared in 11fff6b
+
 ECO revision runs
 -----------------
 

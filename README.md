@@ -26,9 +26,9 @@ the head. The interface and the specification say what the head does (the buffer
 is 23, 23 and 18 slots, and firmware adds fault-list entries through FAULT_ADD).
 **No layout of the head is signed off yet**, so the layout figures in the table below
 are release 1.0's, built from its RTL, and none of them stands for the head. The head's
-bench, mutation and coverage figures come from the CI rehearsal of commit dabf81b
-(`.ci/run` on a fresh clone with an empty `HOME`: 9 passed, 0 failed, 19 min 4 s; run
-r31's record), whose RTL, bench, constraints and checks are the head's.
+bench, mutation and coverage figures come from the CI rehearsal of commit 11fff6b
+(`.ci/run` on a fresh clone with an empty `HOME`: 11 passed, 0 failed, 19 min 28 s; run
+r32's record), whose RTL, bench, constraints and checks are the head's.
 
 - **Base revision of the head**: run r30 (commit 4dfd527's RTL, constraints and flow, 12
   threads) was laid out to GDS and signed off (`signoff run --record`, its figures in
@@ -47,15 +47,22 @@ r31's record), whose RTL, bench, constraints and checks are the head's.
   signed off on.
 - **Run r31** (commit dabf81b, r30's stages up to the global route kept): `grthold`'s fast
   session put 427 buffers on port paths where r30's put 730 on every path; 0 router
-  markers at the 28th iteration (2 h 0 min, 44.2 GB); slow setup -279.7 ps on the route
-  stage's extraction and -251.4 ps after the final stage (flow's own timing; r30 -489.1
-  and -336.7, release 1.0's r28 -314.7 and -265.4), the worst path now the VC
-  allocator's own loop with no hold buffer on it. The ECO round's slew session and its
-  two new hold sessions ran; its reslew session stopped: the global router's estimate
-  (`estimate_parasitics -global_routing`) fails with `map::at` on the slew session's
-  layout of r31 (not on r30's, nor on r31's final stage), cause not found yet
-  (`runs/r31_hold_sessions_port_paths.rst`). **`make finish` and `make signoff` stop
-  there on the head's layout**, so r31 has no GDS and no sign-off.
+  markers (2 h 0 min, 44.2 GB); slow setup -279.7 ps on the route stage's extraction and
+  -251.4 ps after the final stage (flow's own timing; r30 -489.1 and -336.7, release
+  1.0's r28 -314.7 and -265.4), the worst path now the VC allocator's own loop with no
+  hold buffer on it. Its ECO round stopped in the reslew session
+  (`runs/r31_hold_sessions_port_paths.rst`), and its build folder is gone.
+- **Run r32** repeats r31 from an empty folder (b2cf055's flow, 12 threads, 4 h 19 min
+  to the round's hold sessions; each stage's figures that its record compares equal
+  r31's) and finds why the reslew session stopped: the slew session sizes scan flops from SDFHx1 to SDFHx2, whose D and
+  SI pins have no M2 shape, and 32 of their pins kept the M2 access points chosen on
+  the x1 master; the global router's estimate throws `map::at` where a net's guides miss
+  such a point (2 pins). Commit 11fff6b clears the access points of every resized cell
+  in the round's sessions, and the reslew session refuses a layout that still has such
+  pins; `make eco-access` and its failing case keep this in CI on a small routed block.
+  With it the reslew session passes on r32's layout (13 drivers sized, 6 buffers); the
+  round's route, the GDS and r32's sign-off have not run yet
+  (`runs/r32_reslew_access_points.rst`).
 - **Starting utilization**: revision 1.1's cells and macros take 47.2% of the frozen
   core (r30, globally placed), against the specification's 46% within one point: a
   miss, listed under `check-floorplan:starting_utilization` in `signoff/pending`.
@@ -135,7 +142,9 @@ Closed on the head:
 - Revision 1.1's RTL passes its self-checking bench (16 of 16 items, twelve runs), with
   the head-flit latency at exactly 8 cycles and 100% throughput on every port, covers
   99.3% of lines and 98.1% of branches, and catches 29 of 30 and 19 of 20 mutants
-  (CI rehearsals of commits b6eb309 and dabf81b). The two survivors are release 1.0's (the
+  (CI rehearsals of commits b6eb309, dabf81b and 11fff6b). The router reset run ends
+  with four resets while stranded packets are drained, which catches a lost reset of an
+  input VC's draining flag (a packet then leaves twice). The two survivors are release 1.0's (the
   re-inject RAM's clock inverted, its gate enable stuck at 1), argued in the design
   review. Each repair F1 to F9 has a bench phase that fails on the design before it and
   passes on the head (*Design review*, Found after the release). The flood run passes
@@ -182,11 +191,12 @@ Closed on release 1.0's layouts (RTL of commit 51adf31):
 Open on the head:
 
 - **Layout and sign-off of revision 1.1**: r30's sign-off misses release 1.0's setup
-  figure (above). Run r31 with the mended hold sessions reads better than r28 after its
-  final stage, but the ECO round's reslew session fails on its layout (above); that
-  failure, then the round's route, r31's sign-off, own scripts, hand-off and release
-  bars, then the ECO revision's steps on that layout, its route, sign-off, release bars
-  and hand-off remain.
+  figure (above). Run r32 (a repeat of r31, with the mended hold sessions) reads better
+  than r28 after its final stage, and with commit 11fff6b its ECO round gets through the
+  reslew session (above). The round's route and GDS (`make finish`), r32's sign-off, own
+  scripts, hand-off and release bars, then the ECO revision's steps on that layout, its
+  route, sign-off, release bars and hand-off remain; `make signoff` has not been run end
+  to end on the head.
 - The base's pending rows now carry r30's figures; the ECO revision's rows still carry
   e07's (release 1.0's layout) and will be judged again on revision 1.1's.
 - **Starting utilization**: 47.2% against 46% (r30), open in `signoff/pending`. The
