@@ -125,3 +125,12 @@ The round's route (about 2 h 14 min, 46 GB) was started at 02:11 as ``make finis
 NUM_CORES=12`` and had not finished when this record was written, so r32 has no GDS, no
 sign-off, no own-script run and no hand-off here, and revision 1.1's release bars and ECO
 revision are still to run on it. ``make signoff`` was not run end to end.
+
+CI rehearsals
+-------------
+
+``.ci/run`` on a fresh clone with an empty ``HOME``: commit 11fff6b, 11 passed, 0 failed,
+19 min 28 s (bench 16 of 16, mutants 29 of 30 and 19 of 20, coverage 99.3% of lines and
+98.1% of branches, ``eco-access`` and ``eco-access-bad`` pass); commit 85c743d (records
+only after 11fff6b), 11 passed, 0 failed, 24 min 4 s beside the round's route on 12
+threads.
