@@ -21,7 +21,7 @@ help:
 	@echo "make grthold              hold repair on the global route's wires (slow, both corners' registers, fast corner's ports)"
 	@echo "make route                detailed routing and fill"
 	@echo "make final                threshold-voltage swap on the failing setup paths of the routed layout"
-	@echo "make eco                  ECO round on the routed layout: slew at SS, hold (both corners' register paths, then the fast corner's port paths), slew at SS of the nets the hold sessions changed (on their global route), the block routed again on kept guides, fill (in the chain to GDS)"
+	@echo "make eco                  ECO round on the routed layout: slew at SS, hold (both corners' register paths, then the fast corner's port paths), slew at SS of the nets the hold sessions changed (on their global route), the block routed again on kept guides, the nets under any marker that route left routed again alone, fill (in the chain to GDS)"
 	@echo "make eco-splice-bad       the ECO splice's shorts check on a broken case, which it must refuse"
 	@echo "make eco-access           the ECO sessions' access-point repair on a small routed block (eco-access-bad: without it)"
 	@echo "make timing-route, timing-eco   SS, TT and FF with sign-off's budgets, one corner a session"

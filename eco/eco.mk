@@ -124,7 +124,8 @@ endef
 
 # The revision's route: the flow's ECO route session on the last step's layout, which takes
 # every signal wire off and routes the block again on the kept guides (flow/eco_reroute.tcl),
-# then the flow's ECO session, which fills it and writes its DEF and extraction (flow/eco.tcl)
+# then the flow's ECO session, which routes again the nets under any marker that the route left,
+# fills the layout and writes its DEF and extraction (eco_session in flow/flow.mk)
 ECO_ROUTED = $(ECO_REVISION)/routed
 eco_flow_session = $(ORFS) WORK_HOME=$(ECO_ROUTED)/orfs LOG_DIR=$(ECO_ROUTED)/logs \
   run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1) FLOW_DIR=$(ECO_ROUTED) \
@@ -216,12 +217,12 @@ $(ECO_REVISION)/size/count.txt: $(ECO_SIZED) eco/eco_count.tcl
 
 # The revision: its layout, its sources with every patch of the chain, the netlist that synthesis
 # makes of them (sign-off proves the layout equal to it) and the GDS
-$(ECO_ROUTED)/eco.odb: $(ECO_SIZED) flow/common.tcl flow/eco_reroute.tcl flow/eco.tcl
+$(ECO_ROUTED)/eco.odb: $(ECO_SIZED) flow/common.tcl flow/eco_reroute.tcl flow/eco.tcl flow/eco_markers.tcl flow/eco_route.tcl
 	rm -rf $(ECO_ROUTED)
 	mkdir -p $(ECO_ROUTED)
 	cp $< $(ECO_ROUTED)/placed.odb
 	$(call eco_flow_session,eco_reroute)
-	$(call eco_flow_session,eco)
+	$(call eco_session,$(ECO_ROUTED),$(ORFS) WORK_HOME=$(ECO_ROUTED)/orfs LOG_DIR=$(ECO_ROUTED)/logs run)
 
 # The revision's layout: routed and filled, or with ECO_ROUTE=0 the last step's placed layout
 $(ECO_REVISION)/route.odb: $(ECO_REVISION)/route_setting $(if $(filter 1,$(ECO_ROUTE)),$(ECO_ROUTED)/eco.odb,$(ECO_REVISION)/$(ECO_LAST)/$(ECO_LAST).odb)

@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-FLOW_STAGES = floorplan macros pins power scan global place tree cts hold grt route final eco_slew eco_reslew eco
+FLOW_STAGES = floorplan macros pins power scan global place tree cts hold grt route final eco_slew eco_reslew
 
 # The layout that sign-off reads, the hand-off writes and the GDS is streamed from: the routed ECO
 # round's, with its extraction
@@ -48,7 +48,7 @@ eco_repair_inputs = $(FLOW_COMMON) flow/common.tcl flow/repair.tcl flow/eco_nets
 eco_slew_inputs = $(FLOW_COMMON) flow/common.tcl flow/eco_nets.tcl flow/eco_slew.tcl $(wildcard constraints/*.sdc)
 eco_reslew_inputs = $(FLOW_COMMON) flow/common.tcl flow/eco_nets.tcl flow/eco_reslew.tcl $(wildcard constraints/*.sdc)
 eco_route_inputs = $(FLOW_COMMON) flow/common.tcl flow/eco_route.tcl flow/eco_reroute.tcl flow/def_nets.tcl
-eco_inputs = $(FLOW_COMMON) flow/common.tcl flow/eco.tcl flow/def_nets.tcl
+eco_inputs = $(FLOW_COMMON) flow/common.tcl flow/eco.tcl flow/def_nets.tcl flow/eco_markers.tcl flow/eco_route.tcl
 
 # Routed ECO round. Its settings count in the hash of the session that reads them.
 # Hold session: margin in ps and the most cells that it may add. In r24 the round left hold at
@@ -131,6 +131,26 @@ else
 	$(call eco_route_passes,$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl,$(FLOW_DIR))
 endif
 
+# The ECO session after the route: fill, DEF and extraction. Where the route left markers, the
+# nets that they name lose their wires (flow/eco_markers.tcl), are routed alone among held wires
+# in markers/ (flow/eco_route.tcl in passes) and are spliced into the layout, whose spliced wires
+# are checked for shorts (flow/eco.tcl in passes mode), before the same fill and extraction.
+# $(1) the flow folder, $(2) the session command up to its script
+define eco_session
+	rm -rf $(1)/markers
+	$(2) RUN_SCRIPT=$(CURDIR)/flow/eco_markers.tcl RUN_LOG_NAME_STEM=eco_markers FLOW_DIR=$(1)
+	if test -f $(1)/markers/eco_markers_in.def; then \
+	  { $(call eco_route_passes,$(2) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl FLOW_DIR=$(1)/markers \
+	    ECO_ROUTE_INPUT=eco_markers_in.def,$(1)/markers); } && \
+	  $(2) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco FLOW_DIR=$(1)/markers \
+	    ECO_ROUTE_MODE=passes ECO_ROUTE_INPUT=eco_markers_in.def && \
+	  cp $(1)/markers/eco.def $(1)/markers/eco.spef $(1)/ && cp $(1)/markers/eco.odb $(1)/eco.odb; \
+	else $(2) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco FLOW_DIR=$(1) ECO_ROUTE_MODE=reroute; fi
+endef
+
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/hash/eco
+	$(call eco_session,$(FLOW_DIR),$(ORFS) run)
+
 # Hold on the global route's wires: the slow corner, both corners' register paths, the fast corner's
 # port paths
 $(FLOW_DIR)/grthold.odb: $(FLOW_DIR)/hash/grthold
@@ -144,7 +164,7 @@ $(FLOW_DIR)/eco_repair.odb: $(FLOW_DIR)/hash/eco_repair
 
 .PHONY: synth floorplan macros pins power scan global place tree cts hold grt grthold route final eco_repair eco_slew eco_reslew eco_route eco eco-splice-bad eco-access eco-access-bad ci-flow finish picture check-floorplan check-floorplan-bad FORCE
 synth: $(FLOW_DIR)/synth.v
-$(FLOW_STAGES) grthold eco_repair eco_route: %: $(FLOW_DIR)/%.odb
+$(FLOW_STAGES) grthold eco_repair eco_route eco: %: $(FLOW_DIR)/%.odb
 
 # CI runs the flow through global placement.
 ci-flow: global
