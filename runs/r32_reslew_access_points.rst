@@ -118,13 +118,45 @@ hold sessions and the reslew session again:
 The slew and hold sessions give the same counts as before the repair, since clearing
 access points changes nothing they time.
 
+The round's route
+-----------------
+
+The round's route (``make finish NUM_CORES=12``) started at 02:11 on 11fff6b and was lost
+with that session at its first optimization iteration. In the next session the build
+folder was there; a fresh clone of commit 60483e5 (no stage input changed since 11fff6b)
+judged every stage up to ``eco_reslew`` up to date by the content of its inputs and
+started the route again at 03:26, alone on the machine but for the ECO revision's
+synthesis and one CI rehearsal. Its markers by iteration:
+
+.. code-block:: text
+
+   58529 26569 23694 4362 1665 998 640 564 371 297 175 114 98 84 83 81 81 81 63 31 24
+   18 17 17 17 17 16 16 6 5 5 5 2 2 2 2 2 2 2 2 2 2 2 2 2 ...
+
+Peak 46.8 GB. From the 33rd iteration on, 2 markers stayed (one M3 spacing, one M2
+short), and the router's "stubborn tiles" iterations grew to 13 and 14 minutes each
+(iterations 43 and 46); by 07:28 it had passed its 48th iteration of 64. r30's round had
+also kept 2 markers for nine iterations before it reached 0 at its 30th. The router was
+left to run to its own limit, its outer ``make`` stopped by hand (``kill -9``, so that no
+target was deleted).
+
+Because the router can stall on a few markers, commit 8f69724 adds to the ECO session
+after the route (``eco_session`` in ``flow/flow.mk``): ``flow/eco_markers.tcl`` reads the
+route's marker report, takes the wires off the nets that its markers name and writes the
+layout to ``markers/``; ``flow/eco_route.tcl`` routes those nets alone among held wires,
+and ``flow/eco.tcl`` splices them back and checks the spliced wires for shorts before the
+fill and extraction. With no marker, the session is the old one. On the small routed block
+of ``tests/access``, with a report naming two nets, both were taken off, routed in one
+pass with 0 markers and spliced with no short (the block's own fill then failed the
+coquille supply check, as expected of another design's configuration).
+
 Not run
 -------
 
-The round's route (about 2 h 14 min, 46 GB) was started at 02:11 as ``make finish
-NUM_CORES=12`` and had not finished when this record was written, so r32 has no GDS, no
-sign-off, no own-script run and no hand-off here, and revision 1.1's release bars and ECO
-revision are still to run on it. ``make signoff`` was not run end to end.
+At the time of this record r32 has no GDS, no sign-off, no own-script run and no hand-off,
+and revision 1.1's release bars and ECO revision have not run on it. ``make signoff``
+was not run end to end. Ahead of the ECO revision, its synthesis of the patched RTL and
+both steps' probe references were made in r32's folder (layout-independent targets).
 
 CI rehearsals
 -------------
@@ -133,4 +165,6 @@ CI rehearsals
 19 min 28 s (bench 16 of 16, mutants 29 of 30 and 19 of 20, coverage 99.3% of lines and
 98.1% of branches, ``eco-access`` and ``eco-access-bad`` pass); commit 85c743d (records
 only after 11fff6b), 11 passed, 0 failed, 24 min 4 s beside the round's route on 12
-threads.
+threads; commit 60483e5, 11 passed, 0 failed, 19 min 16 s beside the second session's
+route (bench 16 of 16, mutants 29 of 30 and 19 of 20, coverage 99.3% of lines and 98.1%
+of branches).

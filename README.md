@@ -20,117 +20,68 @@ and the allocators in the centre.
 
 The head carries revision 1.1: release 1.0's RTL with seven function repairs (F1 to F6
 and F9 in *Design review*), ECO 1's patch repaired (F7) and the SRAM check derate in the
-constraints (F8). Each was found by a directed test after the release, and each has a
-test that fails on release 1.0 (or, for F7, on ECO 1's previous patch) and passes on
-the head. The interface and the specification say what the head does (the buffer split
-is 23, 23 and 18 slots, and firmware adds fault-list entries through FAULT_ADD).
-**No layout of the head is signed off yet**, so the layout figures in the table below
-are release 1.0's, built from its RTL, and none of them stands for the head. The head's
-bench, mutation and coverage figures come from the CI rehearsal of commit 11fff6b
-(`.ci/run` on a fresh clone with an empty `HOME`: 11 passed, 0 failed, 19 min 28 s; run
-r32's record), whose RTL, bench, constraints and checks are the head's.
+constraints (F8). Each repair has a bench phase that fails on the design before it and
+passes on the head. The interface and the specification say what the head does (the
+buffer split is 23, 23 and 18 slots, and firmware adds fault-list entries through
+FAULT_ADD).
 
-- **Base revision of the head**: run r30 (commit 4dfd527's RTL, constraints and flow, 12
-  threads) was laid out to GDS and signed off (`signoff run --record`, its figures in
-  `runs/signoff.csv`): **SIGNOFF OPEN**, 25 checks pass (DRC, LVS, routing, IR,
-  equivalence, gate-level simulation 24 of 24, bench 16 of 16, coverage, mutants among
-  them); open: slack (setup -334.2 ps at SS on 1,994 endpoints and -32.1 ps at TT, hold
-  -3.9 ps at FF on 28), clocks (port registers up to 67.6 ps from the mean, 9 clock pins
-  at 78.2 ps of slew at TT) and electrical (24 slew pins at SS). That is 60.4 ps worse
-  at SS than release 1.0's -273.8 ps. Timed without wires, revision 1.1's synthesized
-  netlist is no slower than release 1.0's on the VC allocator (234.4 against 220.1 ps of
-  slack); the worst path after the final stage carries 194 ps of hold buffers that a
-  hold session working at the fast corner alone placed on paths that fail setup at SS
-  (`runs/r30_revision_1_1_base.rst`). The hold sessions now leave the paths between
-  registers to a session with both corners loaded (commit dabf81b), and run r31 lays
-  the base out again with that flow; r30's layout is not the one revision 1.1 will be
-  signed off on.
-- **Run r31** (commit dabf81b, r30's stages up to the global route kept): `grthold`'s fast
-  session put 427 buffers on port paths where r30's put 730 on every path; 0 router
-  markers (2 h 0 min, 44.2 GB); slow setup -279.7 ps on the route stage's extraction and
-  -251.4 ps after the final stage (flow's own timing; r30 -489.1 and -336.7, release
-  1.0's r28 -314.7 and -265.4), the worst path now the VC allocator's own loop with no
-  hold buffer on it. Its ECO round stopped in the reslew session
-  (`runs/r31_hold_sessions_port_paths.rst`), and its build folder is gone.
-- **Run r32** repeats r31 from an empty folder (b2cf055's flow, 12 threads, 4 h 19 min
-  to the round's hold sessions; each stage's figures that its record compares equal
-  r31's) and finds why the reslew session stopped: the slew session sizes scan flops from SDFHx1 to SDFHx2, whose D and
-  SI pins have no M2 shape, and 32 of their pins kept the M2 access points chosen on
-  the x1 master; the global router's estimate throws `map::at` where a net's guides miss
-  such a point (2 pins). Commit 11fff6b clears the access points of every resized cell
-  in the round's sessions, and the reslew session refuses a layout that still has such
-  pins; `make eco-access` and its failing case keep this in CI on a small routed block.
-  With it the reslew session passes on r32's layout (13 drivers sized, 6 buffers); the
-  round's route, the GDS and r32's sign-off have not run yet
-  (`runs/r32_reslew_access_points.rst`).
-- **Starting utilization**: revision 1.1's cells and macros take 47.2% of the frozen
-  core (r30, globally placed), against the specification's 46% within one point: a
-  miss, listed under `check-floorplan:starting_utilization` in `signoff/pending`.
-- **ECO revision of the head**: both patches and both database scripts follow the head.
-  ECO 1 starts a contest only where both classes bid at an output in one cycle (an
-  escape bid that loses to a regular grant), with two mask flops and 16 gates an output
-  (F7); ECO 2 keeps three cut bits a port. ECO 1's patched bench passes 16 of 16,
-  including back-to-back packets of the two classes on one link (144 rounds, every flit
-  in 8 cycles), and fails that phase on the previous patch; it refuses the RTL without
-  the patch. Run e08 ran both steps as a trial on r30's globally routed layout
-  (`grthold`): the checks against the patched RTL pass, ECO 1 adds 148 cells (5 hold
-  buffers) and ECO 2 72. No ECO step has run on a routed layout of the head, and the ECO
-  revision is not built.
+- **Base revision**: the one signed-off layout of the head's RTL and constraints is run
+  r30 (commit 4dfd527, whose RTL and constraints the head keeps; its flow is older):
+  **SIGNOFF OPEN**, 25 checks passed; open: slack, clocks and electrical. It reads worse
+  than release 1.0 on setup, the clocks and slew (the table below). The head's flow lays
+  the block out with hold sessions that leave the paths between registers to a session
+  that sees the slow corner, an ECO round whose sessions clear the access points of the
+  cells they resize, and an ECO session that routes again the nets under markers that
+  the round's route leaves. No layout made by the head's flow is signed off yet: run r32
+  has reached the round's route with it (-251.4 ps at SS after the final stage in the
+  flow's own timing, not sign-off's).
+- **ECO revision**: not built on a layout of revision 1.1. Both patches and both
+  database steps follow the head, and the steps pass their checks against the patched
+  RTL and their counts as trials on r30's layouts (runs e08 and e09). The ECO revision
+  that has been signed off, run e07, is release 1.0's.
+- Bench, mutation and coverage figures come from the CI rehearsal of commit 60483e5
+  (`.ci/run` on a fresh clone with an empty `HOME`: 11 passed, 0 failed, 19 min 16 s),
+  whose RTL, bench, constraints and checks are the head's.
 
-## Release 1.0
+## Targets and results
 
-Release 1.0 is commit 14a4653: the frozen RTL (commit 51adf31), the flow that builds
-the base revision from it, the two ECO patches with the scripts that make them on the
-base's routed database, both sign-off configurations, the hand-off target and the
-documents of that commit. **Neither of its revisions is signed off.**
+Figures are sign-off's own unless the row says otherwise. Revision 1.1's base is run
+r30 (the head's RTL and constraints, commit 4dfd527's flow); release 1.0's base is run
+r28 (flow of commit ff3797f, RTL 51adf31), which run r29 repeated at commit 9492bde, and
+its ECO revision is run e07 (commits 9492bde and 7d291f4, on r29's layout). A miss is in
+bold.
 
-- **Base revision**: `SIGNOFF OPEN` (25 checks passed; slack, clocks and electrical
-  open, each row in `signoff/pending`). Its layout figures come from run r28, a build of
-  the flow of commit ff3797f from an empty build folder on 12 threads, which run r29, a
-  fresh clone of commit 136c9d7 on a replaced machine, repeated stage by stage, then
-  signed off at commit 9492bde with the same verdict and figures (own scripts: 9 passed,
-  clock-tree failed). The release bars (`signoff run --release`, run r29's folder at
-  commit 9492bde): `SIGNOFF FAIL` (26 passed; slack, clocks, electrical failed, the
-  pending items, which the release bars do not accept).
-- **ECO revision**: `SIGNOFF OPEN` (26 passed; slack, clocks and electrical open, each
-  row in `signoff/pending` under `coquille_rtr_eco`), run e07 on r29's layout with the
-  steps of commit 9492bde and the sizing step of commit 7d291f4 (its first build, run
-  e06 at commit 2e09c76, was `SIGNOFF FAIL`, its frozen check failing as well). The release bars (run e07's folder, commit 7d291f4):
-  `SIGNOFF FAIL` (27 passed; slack, clocks, electrical failed, the pending items). Its
-  hand-off ran on e07's layout.
+| target | limit | revision 1.1 base (r30) | release 1.0 base (r28, r29) | release 1.0 ECO revision (e07) |
+|---|---|---|---|---|
+| setup, router clock | 1.0 ns at SS, every corner | **-334.2 ps at SS** (1,994 endpoints, TNS -233.7 ns), **-32.1 ps at TT** (9) | **-273.8 ps at SS** (1,690, TNS -182.8 ns), **-12.3 ps at TT** (4) | **-879.1 ps at SS** (1,772), **-426.1 ps at TT**, **-192.3 ps at FF**; **shift -23.8 ps** |
+| hold | every corner | **-3.9 ps at FF** (28 endpoints); SS and TT pass | **-7.0 ps at FF** (4); SS and TT pass | **-38.3 ps at FF** (10), **-25.1 ps at SS** (1), **-32.8 ps at TT** (2) |
+| slew, capacitance | Liberty's limits | **24 slew pins at SS** (worst 0.446 ns), **22 at TT**, **17 at FF**; none over capacitance | **8 at SS** (worst 0.381 ns), **3 at TT**, **2 at FF**; none over capacitance | **117 at SS** (worst 0.772 ns), **76 at TT**, **50 at FF**; **1 over capacitance at SS**, **2 at FF** |
+| port registers from the mean | 50 ps | **67.6 ps at SS** (30 of 1,977 over), **62.6 at TT**, **60.8 at FF** | **58.5 ps at SS** (8 over), **57.0 at TT**, **56.0 at FF** | **63.1 ps at SS**, **60.6 at TT**, **59.3 at FF** |
+| clock-pin slew at TT | 60 ps | **78.2 ps on 9 pins** | **75.9 ps on 3 pins** | **75.5 ps on 3 pins** |
+| insertion, spread (own script) | 350 ps, 80 ps | **264.1 to 372.2 ps at SS, spread 108.0 ps** (88 sinks over 350 ps) | **282.5 to 388.6 ps, spread 106.1 ps** | **282.8 to 388.5 ps, spread 105.7 ps** |
+| routing | no violation | passes; route 0 markers after 32 iterations (2 h 20 min), the ECO round's route 0 after 30 (2 h 14 min, 46.4 GB) | passes; 0 after 20 iterations (1 h 29 min), the round's 0 after 15 (1 h 31 min) | passes; 0 after 17 iterations (2 h 02 min, 45.0 GB) |
+| DRC, LVS | the kit's deck, clean | pass | pass | pass |
+| equivalence | netlist against RTL | passes | passes | passes, against the patched RTL |
+| static drop | 3% a rail, fed at the top's bumps | passes (r30's record gives no figure) | 2.23% VDD, 1.97% VSS | 2.23% VDD, 1.97% VSS |
+| gate-level simulation | every run | 24 of 24 | passes | passes |
+| frozen base | macros, pins, outline, tree kept | not applicable | not applicable | passes (234 cells added, 37 base cells turned, none moved) |
+| ECO size | 150 cells added and 1% moved, each ECO | not built | | ECO 1: 150 added (6 hold buffers), 34 turned, 0 moved; ECO 2: 84 (2), 3, 0; sizing: 140 sized, 43 moved |
+| scan | 16 chains, every scan flop, shift passes | 16 chains, 12,619 flops (longest 834), passes | 16 chains, 12,396 flops (longest 820), passes | 16 chains, 12,419 flops, passes |
+| head-flit latency, throughput | 8 cycles or less, 100% each port | 8 cycles, 100% (bench `test=workload`, CI rehearsal of 60483e5) | 8 cycles, 100% | the patched bench passes (16 of 16) |
+| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.3% lines, 98.1% branches; 29 of 30, 19 of 20 (CI rehearsal of 60483e5) | 99.8%, 98.9%; 29 of 30, 19 of 20 | passes |
+| cells | about 50,000 (ceiling 150,000) | **85,593 after synthesis**, 118,217 routed (`make vt-mix`) | **85,668 after synthesis**, 114,979 routed | +234 |
+| die area | 42,861 um2 at most | 42,860 um2 (252.77 x 169.56 um) | the same | the base's |
+| starting utilization (`make check-floorplan`) | 46%, within one point | **47.2%** (globally placed) | 46.8% (r14) | the base's |
+| SLVT share | 35% of cells at most | 18.3% of 118,217 cells (`make vt-mix`) | 19.9% | 20.0% of 115,213 cells |
+| power | recorded | 247.6 mW at TT (an estimate) | 250.2 mW at TT (205.2 mW in the SRAMs) | 250.1 mW at TT |
 
-## Targets and results of release 1.0
-
-These are release 1.0's layouts, built from the RTL of commit 51adf31, not the head's.
-Each figure names its run; the base's come from run r28 (flow of commit ff3797f, RTL
-51adf31), which run r29 repeated at commit 9492bde, and the ECO revision's from run e07
-(commits 9492bde and 7d291f4, on r29's layout), both sign-off's own
-figures unless the row says otherwise. The bench figures come from the CI rehearsal of
-commit 7ba3a22 (`.ci/run` on a fresh clone with an empty `HOME`, 7 passed, 16 min 10 s),
-which gave those of commit 93c8e93's rehearsal.
-
-| target | limit | base (r28, r29) | ECO revision (e07) |
-|---|---|---|---|
-| setup, router clock | 1.0 ns at SS, every corner | -273.8 ps at SS (1,690 endpoints, TNS -182.8 ns), -12.3 ps at TT (4) | -879.1 ps at SS (1,772, TNS -1,048 ns), -426.1 ps at TT, -192.3 ps at FF; shift -23.8 ps (e06: -1,242.5 ps at SS) |
-| hold | every corner | -7.0 ps at FF (4 endpoints); SS and TT pass | -38.3 ps at FF (10), -25.1 ps at SS (1), -32.8 ps at TT (2) (e06: -54.0 ps at FF) |
-| slew, capacitance | Liberty's limits | 8 slew pins at SS (worst 0.381 ns), 3 at TT, 2 at FF; none over capacitance | 117 slew pins at SS (worst 0.772 ns), 76 at TT, 50 at FF; 1 over capacitance at SS (63.0 fF), 2 at FF (e06: 101 at SS, worst 0.973 ns) |
-| port registers from the mean | 50 ps | 58.5 ps at SS (8 of 1,977 over), 57.0 at TT, 56.0 at FF | 63.1 ps at SS (the same 8 over), 60.6 at TT, 59.3 at FF |
-| clock-pin slew at TT | 60 ps | 75.9 ps on 3 pins | 75.5 ps on the same 3 |
-| insertion, spread (own script) | 350 ps, 80 ps | 282.5 to 388.6 ps at SS, spread 106.1 ps | 282.8 to 388.5 ps at SS, spread 105.7 ps (`make clock-tree` on e07's layout and its hand-off extraction) |
-| routing | no violation | passes; 0 router markers after 20 iterations (1 h 29 min), the ECO round's route 0 after 15 (1 h 31 min, 46.4 GB) | passes; 0 after 17 iterations (2 h 02 min, 45.0 GB, on r29's slower machine) |
-| DRC, LVS | the kit's deck, clean | pass | pass |
-| equivalence | netlist against RTL | passes | passes, against the patched RTL |
-| static drop | 3% a rail, fed at the top's bumps | 2.23% VDD, 1.97% VSS | 2.23% VDD, 1.97% VSS |
-| frozen base | macros, pins, outline, tree kept | not applicable | passes (234 cells added, 37 base cells turned, none moved) |
-| ECO size | 150 cells added and 1% moved, each ECO | | ECO 1: 150 added (6 hold buffers), 34 turned, 0 moved; ECO 2: 84 (2), 3, 0; sizing: 140 sized, 43 moved |
-| scan | 16 chains, every scan flop, shift passes | 16 chains, 12,396 flops (longest 820), passes (`make scan-shift`) | 16 chains, 12,419 flops, passes |
-| head-flit latency, throughput | 8 cycles or less, 100% each port | 8 cycles, 100% (bench `test=workload`, CI rehearsal) | the patched bench passes (e07, 16 of 16) |
-| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.8% lines, 98.9% branches; 29 of 30, 19 of 20 (CI rehearsal) | passes (e07) |
-| cells | about 50,000 (ceiling 150,000) | 85,668 after synthesis, 114,979 routed (without taps, fill, macros) | +234 |
-| die area | 42,861 um2 at most | 42,860 um2 (252.77 x 169.56 um) | the base's |
-| starting utilization (`make check-floorplan`) | 46%, within one point | 46.8% (r14); **revision 1.1: 47.2% (r30), a miss, open in `signoff/pending`** | the base's |
-| SLVT share | 35% of cells at most | 19.9% (`make vt-mix`) | 20.0% of 115,213 cells (`scripts/vt_mix.py` on e07's layout) |
-| power | recorded | 250.2 mW at TT (205.2 mW in the SRAMs, an estimate) | 250.1 mW at TT (an estimate, as the base) |
+Release 1.0 is commit 14a4653: the frozen RTL (commit 51adf31), the flow that built its
+base, the two ECO patches with their database scripts, both sign-off configurations and
+the hand-off target. Neither of its revisions is signed off: the base read `SIGNOFF
+OPEN` (25 passed; slack, clocks and electrical open) and the ECO revision `SIGNOFF OPEN`
+(26 passed; the same three open); under the release bars (`signoff run --release`) both
+read `SIGNOFF FAIL` on those items. Release 1.0's hand-off ran on r28's, r29's and e07's
+layouts.
 
 ## What is closed and what is open
 
@@ -142,7 +93,7 @@ Closed on the head:
 - Revision 1.1's RTL passes its self-checking bench (16 of 16 items, twelve runs), with
   the head-flit latency at exactly 8 cycles and 100% throughput on every port, covers
   99.3% of lines and 98.1% of branches, and catches 29 of 30 and 19 of 20 mutants
-  (CI rehearsals of commits b6eb309, dabf81b and 11fff6b). The router reset run ends
+  (CI rehearsals of commits b6eb309, dabf81b, 11fff6b and 60483e5). The router reset run ends
   with four resets while stranded packets are drained, which catches a lost reset of an
   input VC's draining flag (a packet then leaves twice). The two survivors are release 1.0's (the
   re-inject RAM's clock inverted, its gate enable stuck at 1), argued in the design
@@ -162,7 +113,13 @@ Closed on the head:
   bench passes 16 of 16 at commit c4be5f4's patch, ECO 2's at commit 4d32249; each
   refuses the RTL without its patch (`make eco-refuse-*`; ECO 1's at commit c4be5f4).
   Both database steps pass their checks against the patched RTL and their counts on
-  r30's `grthold` layout (run e08).
+  r30's `grthold` and routed layouts (runs e08 and e09).
+- The ECO round's sessions clear the access points of every cell whose master they
+  change, and the reslew session refuses a layout that still has pins with an access
+  point on a layer where the pin has no shape (`make eco-access` and its failing case,
+  in CI). The ECO session routes again, alone among held wires, the nets under markers
+  that the round's route leaves, and checks the spliced wires for shorts; it was tried
+  on the small block of `tests/access`, not yet on the block.
 
 Closed on release 1.0's layouts (RTL of commit 51adf31):
 
@@ -187,62 +144,45 @@ Closed on release 1.0's layouts (RTL of commit 51adf31):
 - The project's own scripts, each with a broken case that it refuses: four-state reset,
   Vt mix, clock insertion and spread, scan shift through every chain, the floorplan
   and scan check (`make own-signoff`: 9 of 10 pass on r28, r29 and r30; the clock-tree script fails).
+- Open on release 1.0, each as in the table: setup, hold, electrical and clocks of both
+  revisions; their causes and attempts are in the run records (r13 to r29, e06, e07)
+  and in *Coquille-RTR integration*.
 
-Open on the head:
+Open on the head, each miss with its figure in `signoff/pending`:
 
-- **Layout and sign-off of revision 1.1**: r30's sign-off misses release 1.0's setup
-  figure (above). Run r32 (a repeat of r31, with the mended hold sessions) reads better
-  than r28 after its final stage, and with commit 11fff6b its ECO round gets through the
-  reslew session (above). The round's route and GDS (`make finish`), r32's sign-off, own
-  scripts, hand-off and release bars, then the ECO revision's steps on that layout, its
-  route, sign-off, release bars and hand-off remain; `make signoff` has not been run end
-  to end on the head.
-- The base's pending rows now carry r30's figures; the ECO revision's rows still carry
-  e07's (release 1.0's layout) and will be judged again on revision 1.1's.
-- **Starting utilization**: 47.2% against 46% (r30), open in `signoff/pending`. The
-  outline stays as frozen (the die-area goal).
-- ECO 1 on r30's `grthold` layout leaves 2 of its 150 cells after 5 hold buffers (run
-  e08); on r30's routed layout it takes all 150 with 7 hold buffers, and seven changed
-  flop inputs keep 10.0 to 19.8 ps of hold on the step's estimate, short of its 20 ps
-  margin (run e09). A routed base with more hold misses at ECO 1's flops would leave
-  them unbuffered.
-
-Open on release 1.0, each with its figure in `signoff/pending`:
-
-- **Base, setup** (-273.8 ps at SS): the read of each output port's credits by the
-  switch and VC allocation, 24 cells and 699 ps of logic without wires (run r20). Three
-  attempts missed: the wire stage (r14), timing-driven global placement and a region or
-  net weights for the allocators' cone (r20). Only an RTL change would shorten it.
-- **Base, hold** (-7.0 ps at FF on 4): two input-port registers on a clock leaf that
-  reaches them 50 ps after the mean that the port budget counts from, one input path,
-  and one path through a buffer of the reslew session (traced in *Coquille-RTR
-  integration*). Attempts: `grthold` (r16, r23), its guides kept (r25), the round's
-  session order (r24, r26).
-- **Base, electrical** (8 slew pins at SS): all on one net driven by a buffer that the
-  reslew session placed with 9 far loads. Attempts: the round's slew session (r16, r24),
-  scan flops sized up (r26), the reslew session (r28).
-- **Base, clocks**: port registers up to 58.5 ps from the mean, 3 clock pins at 75.9 ps
-  of slew at TT, a spread of 106.1 ps over the registers. The tree is trimmed on a
-  placement estimate that reads long branches at about half their routed delay. Three
-  attempts are recorded (r13, r18, r22).
-- **ECO revision**: setup, hold, electrical and clocks as in the table (run e07). The
-  setup, slew and capacitance misses are on ECO 1's new nets: its cells sit at the mean
-  of the cells they join, and its 150-cell limit, reached with 6 hold buffers, leaves no
-  buffer for their outputs; the one hold miss is a scan link that the same limit left
-  unbuffered. Under them lies the base's own setup miss. Two builds are recorded (e06,
-  e07), the second with the scan-link fix, the hold buffers and the sizing step. Its
-  route is a full route of the block on kept guides, not an incremental one (see
-  *Coquille-RTR ECO revisions*).
-- **Fresh-clone build**: a fresh clone with an empty build folder (run r29, from commit
-  136c9d7, pulled to 9492bde and 7d291f4 between sessions) gave r28's figures at every
-  stage, marker for marker, then the base's sign-off, own scripts and hand-off, and the
-  ECO revision of run e07. It took two sessions on one build folder, not one
-  uninterrupted `make signoff`: the base to GDS took 5 h 33 min on 12 threads on
-  r29's machine (4 h 50 min for r28), and the ECO revision about 3 h more, and
-  `make signoff` at 9492bde stopped at the ECO sizing step on a command flag that this
-  OpenROAD lacks, fixed in 7d291f4 and resumed with `make eco-signoff`.
-- Cells: 85,668 after synthesis (85,593 for revision 1.1, r30) against the
-  specification's estimate of about 50,000.
+- **Layout of the head's flow and `make signoff` end to end**: no layout made by the
+  head's flow is signed off, and `make signoff` has not reached its verdicts on the head.
+  The ECO round's route of such a layout (run r32) had not finished at this commit; its
+  GDS, sign-off, own scripts, hand-off and release bars, and the ECO revision built on
+  it, have not run.
+- **Base, setup** (r30: -334.2 ps at SS, -32.1 ps at TT; release 1.0's -273.8 and -12.3
+  ps): under both lies the read of each output port's credits by the switch and VC
+  allocation, 24 cells and 699 ps of logic without wires (run r20; three attempts
+  recorded in r14 and r20). r30's worst path also carries 194 ps of hold buffers that a
+  hold session working at the fast corner alone put on paths failing setup at SS; the
+  head's flow leaves the paths between registers to a session that sees the slow corner
+  (r32 reads -251.4 ps after its final stage in the flow's timing), not yet signed off.
+- **Base, hold** (r30: -3.9 ps at FF on 28 endpoints, the worst `xn_in_flit[122]` into
+  `g_port[1].u_input_port.in_flit_q[122]`; release 1.0: -7.0 ps on 4).
+- **Base, electrical** (r30: 24 slew pins at SS, 22 at TT, 17 at FF; release 1.0: 8, 3,
+  2): not traced on r30.
+- **Base, clocks** (r30: port registers up to 67.6 ps from the mean, 9 clock pins at
+  78.2 ps of slew at TT, a spread of 108.0 ps; release 1.0: 58.5 ps, 3 pins at 75.9 ps,
+  106.1 ps). The tree is trimmed on a placement estimate that reads long branches at
+  about half their routed delay; three attempts are recorded (r13, r18, r22).
+- **Starting utilization**: 47.2% against 46% (r30). The outline stays as frozen (the
+  die-area goal).
+- **ECO revision of revision 1.1**: not built; its rows in `signoff/pending` carry e07's
+  figures (release 1.0's revision, whose setup, slew and capacitance misses lie on ECO
+  1's new nets, which its 150-cell limit leaves unbuffered). On r30's routed layout ECO 1
+  takes all 150 cells with 7 hold buffers, and seven changed flop inputs keep 10.0 to
+  19.8 ps of hold on the step's estimate, short of its 20 ps margin (run e09).
+- **Fresh-clone build in one run**: release 1.0's fresh clone (run r29) gave r28's
+  figures at every stage but took two sessions on one build folder; the chain to GDS
+  holds two full detailed routes (2 to 3 h each on 12 threads for revision 1.1), so
+  `make signoff` does not fit in one eight-hour session.
+- Cells: 85,593 after synthesis (r30) against the specification's estimate of about
+  50,000.
 - The first ECO loses a cycle at an output where a contest ends because the class on
   turn has no request left (*Coquille-RTR ECO revisions*).
 
@@ -260,7 +200,7 @@ installs the rest.
 | `make bench` | `signoff run signoff/coquille_rtr.toml --only lock,design,bench` |
 | `make model` | the Murphi models (about two minutes) |
 | `make synth` ... `make route`, `make final`, `make eco`, `make finish` | the flow stage by stage in `build/flow` (tree, cts, hold, grt, grthold, route, final and the ECO round after placement), then the GDS from the ECO round's layout |
-| `make eco` | the routed ECO round: slew at SS (scan flops sized up, then the resizer), hold at FF (the paths between registers with both corners loaded, so that the slow corner's setup keeps the buffers off its paths, then the port paths at the fast corner alone), slew at SS of the nets that the hold sessions changed (on their global route), the whole block routed again on the kept guides, fill (in the chain to GDS) |
+| `make eco` | the routed ECO round: slew at SS (scan flops sized up, then the resizer), hold at FF (the paths between registers with both corners loaded, so that the slow corner's setup keeps the buffers off its paths, then the port paths at the fast corner alone), slew at SS of the nets that the hold sessions changed (on their global route), the whole block routed again on the kept guides, the nets under any marker that this route leaves routed again alone, fill (in the chain to GDS) |
 | `make eco-access`, `make eco-access-bad` | a small block of sixteen scan flops, routed by OpenROAD-flow-scripts on ASAP7 (about a minute), whose flops are resized and moved as in the ECO round: the sessions' repair must leave no access point on a layer where its pin has no shape, and without it the global-route estimate must stop |
 | `make eco-patches` | each ECO patch's bench and trial synthesis against the base netlist |
 | `make signoff` | both revisions: every stage to GDS, `signoff run` on it and `make own-signoff`, then `make eco-signoff` on the ECO revision built on that layout (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
@@ -272,16 +212,18 @@ installs the rest.
 
 `build/` may be a link to a folder under `/var/cache`. Every stage is rebuilt when
 the content of its inputs changes, not their dates. The chain to GDS holds two full
-detailed routes, the route stage's and the ECO round's, each about 1 h 30 min on 12
-threads at a peak of 43 to 46 GB, so each needs the 48 GB machine alone. From an empty
-build folder the base reaches its GDS in about 4 h 50 min on 12 threads (r28; about
-5 h 33 min on the slower machine of r29, with the same figures), a whole
-sign-off takes another 21 minutes at `-j 12`, the own scripts 14, and `make signoff`
-then builds the ECO revision (its steps about 10 minutes, the sizing step about 25,
-a full route of 1 h 36 min in e06 and 2 h 02 min in e07 on r29's machine) and signs it
-off in about 20 minutes more: about 9 h in all on r29's machine. A build resumes from the stages that its folder holds. Runs repeat
-exactly at a fixed thread count (r27, r28 and r29 gave the same figures on 12 threads), so
-pin `NUM_CORES`. A run of sign-off on another flow folder takes `-D flow=FOLDER`.
+detailed routes, the route stage's and the ECO round's, each needing the 48 GB machine
+alone (peak 43 to 47 GB on 12 threads). On 12 threads revision 1.1 took 4 h 19 min from
+an empty folder to the ECO round's hold sessions (r32), and the round's route 2 h 14 min
+in r30 (0 markers after 30 iterations) and more than 4 h in r32, which kept 2 markers
+from its 33rd iteration on; release 1.0 reached its GDS in 4 h 50 min (r28). A whole
+sign-off takes about 21 minutes at `-j 12` (33 at `-j 8`), the own scripts 14 to 30, and
+`make signoff` then builds the ECO revision (its steps about 10 minutes, the sizing step
+about 25, a full route of 1 h 36 min in e06 and 2 h 02 min in e07) and signs it off in
+about 20 minutes more: more than one eight-hour session in all. A build resumes from the
+stages that its folder holds. Runs repeat exactly at a fixed thread count (r27, r28 and
+r29 gave the same figures on 12 threads, r32 repeated r31), so pin `NUM_CORES`. A run of
+sign-off on another flow folder takes `-D flow=FOLDER`.
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
