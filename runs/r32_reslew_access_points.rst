@@ -168,21 +168,22 @@ but six:
 
 .. code-block:: text
 
-   leaf                        at (um)        fanout  arrival at its input  late port registers
-   clkbuf_leaf_312_clk_router  (129.1, 13.2)  17      342.9 ps              15, g_port[6] in_flit_q (54.5 to 55.0 ps)
-   clkbuf_leaf_311_clk_router  (130.4, 7.3)   13      343.1 ps              4, g_port[6] in_flit_q (58.1 ps)
-   clkbuf_leaf_315_clk_router  (145.4, 66.4)  9       348.6 ps              4, u_fault_map link-up registers (59.3 to 60.0 ps)
-   clkbuf_leaf_314_clk_router  (145.7, 61.3)  15      348.4 ps              2, u_fault_map (63.1 and 63.7 ps)
+   leaf                             at (um)        fanout  arrival at its input  late port registers
+   clkbuf_leaf_312_clk_router_regs  (129.1, 13.2)  17      342.9 ps              15, g_port[6] in_flit_q (54.5 to 55.0 ps)
+   clkbuf_leaf_311_clk_router_regs  (130.4, 7.3)   13      343.1 ps              4, g_port[6] in_flit_q (58.1 ps)
+   clkbuf_leaf_315_clk_router_regs  (145.4, 66.4)  9       348.6 ps              4, u_fault_map link-up registers (59.3 to 60.0 ps)
+   clkbuf_leaf_314_clk_router_regs  (145.7, 61.3)  15      348.4 ps              2, u_fault_map (63.1 and 63.7 ps)
    register mean 322.9 ps
 
-Leaves 312 and 315 share their path from the root:
+Leaves 312 and 315 share their path from the root (branch buffers named without their
+``_clk_router_regs`` suffix):
 
 .. code-block:: text
 
    clk_router_trunk14697   (126.4, 3.0)    out  35.0 ps
    delaybuf_23_clk_router  (125.8, 28.6)   out  69.7
-   clkbuf_regs_0           (124.4, 85.0)   out 103.0
-   clkbuf_0                (124.0, 86.1)   out 127.1
+   clkbuf_regs_0_clk_router (124.4, 85.0)   out 103.0
+   clkbuf_0_clk_router_regs (124.0, 86.1)   out 127.1
    clkbuf_1_1_0            (159.4, 86.4)   out 176.8
    clkbuf_2_2_0            (185.0, 95.3)   out 211.3
    clkbuf_3_4_0            (180.6, 77.5)   out 240.8
@@ -195,7 +196,7 @@ The late port registers sit in the south centre (the local port's input register
 centre (the fault map), but the tree builder gave their leaves to a branch in the east,
 so their clock runs out to x = 185 um and back: 47 ps of wire lie between the wire
 buffer at (176, 55) and leaf 312's input, 90 um away. A western leaf such as
-``clkbuf_leaf_100`` (24.2, 103.4) reaches its input at 305.8 ps. This is a cause for the
+``clkbuf_leaf_100_clk_router_regs`` (24.2, 103.4) reaches its input at 305.8 ps. This is a cause for the
 clock misses to mend in the tree stage (these leaves hung on a branch near them); no mend
 was laid out in this run.
 
