@@ -217,4 +217,5 @@ CI rehearsals
 only after 11fff6b), 11 passed, 0 failed, 24 min 4 s beside the round's route on 12
 threads; commit 60483e5, 11 passed, 0 failed, 19 min 16 s beside the second session's
 route (bench 16 of 16, mutants 29 of 30 and 19 of 20, coverage 99.3% of lines and 98.1%
-of branches).
+of branches); commit a98b89d (the marker session of 8f69724 and the records after it), 11
+passed, 0 failed, 19 min 53 s beside the route, with the same figures.

@@ -39,9 +39,10 @@ FAULT_ADD).
   database steps follow the head, and the steps pass their checks against the patched
   RTL and their counts as trials on r30's layouts (runs e08 and e09). The ECO revision
   that has been signed off, run e07, is release 1.0's.
-- Bench, mutation and coverage figures come from the CI rehearsal of commit 60483e5
-  (`.ci/run` on a fresh clone with an empty `HOME`: 11 passed, 0 failed, 19 min 16 s),
-  whose RTL, bench, constraints and checks are the head's.
+- Bench, mutation and coverage figures come from the CI rehearsals of commits 60483e5
+  and a98b89d (`.ci/run` on a fresh clone with an empty `HOME`: 11 passed, 0 failed, 19
+  min 16 s and 19 min 53 s, the same figures), whose RTL, bench, constraints and checks
+  are the head's.
 
 ## Targets and results
 
@@ -67,8 +68,8 @@ bold.
 | frozen base | macros, pins, outline, tree kept | not applicable | not applicable | passes (234 cells added, 37 base cells turned, none moved) |
 | ECO size | 150 cells added and 1% moved, each ECO | not built | | ECO 1: 150 added (6 hold buffers), 34 turned, 0 moved; ECO 2: 84 (2), 3, 0; sizing: 140 sized, 43 moved |
 | scan | 16 chains, every scan flop, shift passes | 16 chains, 12,619 flops (longest 834), passes | 16 chains, 12,396 flops (longest 820), passes | 16 chains, 12,419 flops, passes |
-| head-flit latency, throughput | 8 cycles or less, 100% each port | 8 cycles, 100% (bench `test=workload`, CI rehearsal of 60483e5) | 8 cycles, 100% | the patched bench passes (16 of 16) |
-| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.3% lines, 98.1% branches; 29 of 30, 19 of 20 (CI rehearsal of 60483e5) | 99.8%, 98.9%; 29 of 30, 19 of 20 | passes |
+| head-flit latency, throughput | 8 cycles or less, 100% each port | 8 cycles, 100% (bench `test=workload`, CI rehearsals of 60483e5 and a98b89d) | 8 cycles, 100% | the patched bench passes (16 of 16) |
+| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.3% lines, 98.1% branches; 29 of 30, 19 of 20 (CI rehearsals of 60483e5 and a98b89d) | 99.8%, 98.9%; 29 of 30, 19 of 20 | passes |
 | cells | about 50,000 (ceiling 150,000) | **85,593 after synthesis**, 118,217 routed (`make vt-mix`) | **85,668 after synthesis**, 114,979 routed | +234 |
 | die area | 42,861 um2 at most | 42,860 um2 (252.77 x 169.56 um) | the same | the base's |
 | starting utilization (`make check-floorplan`) | 46%, within one point | **47.2%** (globally placed) | 46.8% (r14) | the base's |
@@ -93,7 +94,7 @@ Closed on the head:
 - Revision 1.1's RTL passes its self-checking bench (16 of 16 items, twelve runs), with
   the head-flit latency at exactly 8 cycles and 100% throughput on every port, covers
   99.3% of lines and 98.1% of branches, and catches 29 of 30 and 19 of 20 mutants
-  (CI rehearsals of commits b6eb309, dabf81b, 11fff6b and 60483e5). The router reset run ends
+  (CI rehearsals of commits b6eb309, dabf81b, 11fff6b, 60483e5 and a98b89d). The router reset run ends
   with four resets while stranded packets are drained, which catches a lost reset of an
   input VC's draining flag (a packet then leaves twice). The two survivors are release 1.0's (the
   re-inject RAM's clock inverted, its gate enable stuck at 1), argued in the design
