@@ -129,7 +129,7 @@ endef
 ECO_ROUTED = $(ECO_REVISION)/routed
 eco_flow_session = $(ORFS) WORK_HOME=$(ECO_ROUTED)/orfs LOG_DIR=$(ECO_ROUTED)/logs \
   run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1) FLOW_DIR=$(ECO_ROUTED) \
-  ECO_ROUTE_MODE=reroute ECO_ROUTE_INPUT=placed
+  ECO_ROUTE_MODE=reroute ECO_ROUTE_INPUT=placed ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION)
 
 # The revision's layout is made again when ECO_ROUTE changes.
 $(ECO_REVISION)/route_setting: FORCE

@@ -76,11 +76,16 @@ eco_reslew_settings = $(ECO_SLEW_LIMIT) $(ECO_RESLEW_MARGIN) $(ECO_MAX_CELLS) $(
 # routes only the changed nets among held wires, in passes; it did not converge (r17, r21).
 # For passes: router iterations in each pass, tries after a pin without access (DRT-1231) on a
 # held net, and passes.
+# ECO_ROUTE_END_ITERATION is the full route's last router iteration (the router's own limit is
+# 64). r32's round route kept 2 markers from its 33rd iteration on, while its iterations grew from
+# 2 minutes to over 50; r30's reached 0 at its 30th. The ECO session routes again the nets under
+# the markers that remain (eco_session below).
 export ECO_ROUTE_MODE ?= reroute
+export ECO_ROUTE_END_ITERATION ?= 35
 export ECO_ROUTE_ITERATIONS ?= 10
 export ECO_ROUTE_ROUNDS ?= 3
 export ECO_ROUTE_PASSES ?= 3
-eco_route_settings = $(ECO_ROUTE_MODE) $(ECO_ROUTE_ITERATIONS) $(ECO_ROUTE_ROUNDS) $(ECO_ROUTE_PASSES)
+eco_route_settings = $(ECO_ROUTE_MODE) $(ECO_ROUTE_ITERATIONS) $(ECO_ROUTE_ROUNDS) $(ECO_ROUTE_PASSES) $(ECO_ROUTE_END_ITERATION)
 
 # The ECO route's passes, each a session, until one leaves no marker or the last has run
 # $(1) the session's command, $(2) its folder
@@ -126,7 +131,8 @@ $(foreach stage,$(FLOW_STAGES),$(FLOW_DIR)/$(stage).odb): $(FLOW_DIR)/%.odb: $(F
 
 $(FLOW_DIR)/eco_route.odb: $(FLOW_DIR)/hash/eco_route
 ifeq ($(ECO_ROUTE_MODE),reroute)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_reroute.tcl RUN_LOG_NAME_STEM=eco_route
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_reroute.tcl RUN_LOG_NAME_STEM=eco_route \
+	  ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION)
 else
 	$(call eco_route_passes,$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl,$(FLOW_DIR))
 endif

@@ -137,8 +137,16 @@ Peak 46.8 GB. From the 33rd iteration on, 2 markers stayed (one M3 spacing, one 
 short), and the router's "stubborn tiles" iterations grew to 13 and 14 minutes each
 (iterations 43 and 46); by 07:28 it had passed its 48th iteration of 64. r30's round had
 also kept 2 markers for nine iterations before it reached 0 at its 30th. The router was
-left to run to its own limit, its outer ``make`` stopped by hand (``kill -9``, so that no
-target was deleted).
+left to run on, its outer ``make`` stopped by hand at 07:28 (``kill -9``, so that no
+target was deleted). Its 51st iteration took over 20 minutes and its 53rd (stubborn
+tiles) was still at 80% after 53 minutes on five busy threads, with 2 markers, so at
+09:08 the router was stopped: it could not reach its limit before the session's end, and
+it wrote no layout. Commit 8f69724's marker session and the iteration limit below let
+the next run stop the router on a few markers and route their nets again alone.
+
+The round's route now stops at its 35th iteration (``ECO_ROUTE_END_ITERATION``, counted
+in the stage's inputs), where r30's had reached 0 and r32's stood at 2, and the ECO
+session takes what markers remain; the ECO revision's route takes the same limit.
 
 Because the router can stall on a few markers, commit 8f69724 adds to the ECO session
 after the route (``eco_session`` in ``flow/flow.mk``): ``flow/eco_markers.tcl`` reads the

@@ -301,7 +301,7 @@ and macros. A dash means the run did not reach that stage.
 
    * - `r32 revision 1.1 rebuilt, and the reslew session's stale access points <r32_reslew_access_points.rst>`_
      - revision 1.1 (fresh clone of b2cf055 from an empty folder; the ECO round's sessions again with 11fff6b)
-     - the ECO round's reslew session (passes with 11fff6b); the round's route run again on 60483e5 in a second session, 2 markers from its 33rd iteration on, not finished at the record; not signed off
+     - the ECO round's reslew session (passes with 11fff6b); the round's route run again on 60483e5 in a second session, 2 markers from its 33rd iteration to its 53rd, stopped without a layout after 5 h 42 min; not signed off
      - -279.7 routed, -251.4 after the final stage (flow's timing, equal to r31)
      - -345.4 routed (the route stage's timing; -344.0 in the final stage's), -223.8 after the final stage
      - -31.9 fast routed; 0 endpoints failing after the round's hold sessions (1,073 buffers)

@@ -33,8 +33,8 @@ FAULT_ADD).
   that sees the slow corner, an ECO round whose sessions clear the access points of the
   cells they resize, and an ECO session that routes again the nets under markers that
   the round's route leaves. No layout made by the head's flow is signed off yet: run r32
-  has reached the round's route with it (-251.4 ps at SS after the final stage in the
-  flow's own timing, not sign-off's).
+  reached the round's route with it (-251.4 ps at SS after the final stage in the flow's
+  own timing, not sign-off's), and that route was stopped without converging.
 - **ECO revision**: not built on a layout of revision 1.1. Both patches and both
   database steps follow the head, and the steps pass their checks against the patched
   RTL and their counts as trials on r30's layouts (runs e08 and e09). The ECO revision
@@ -153,9 +153,11 @@ Open on the head, each miss with its figure in `signoff/pending`:
 
 - **Layout of the head's flow and `make signoff` end to end**: no layout made by the
   head's flow is signed off, and `make signoff` has not reached its verdicts on the head.
-  The ECO round's route of such a layout (run r32) had not finished at this commit; its
-  GDS, sign-off, own scripts, hand-off and release bars, and the ECO revision built on
-  it, have not run.
+  The ECO round's route of such a layout (run r32) kept 2 markers from its 33rd iteration
+  to its 53rd and was stopped without a layout; the round's route now stops at its 35th
+  iteration and the ECO session routes the nets under any remaining marker again. The
+  round, GDS, sign-off, own scripts, hand-off and release bars, and the ECO revision
+  built on the layout, have not run.
 - **Base, setup** (r30: -334.2 ps at SS, -32.1 ps at TT; release 1.0's -273.8 and -12.3
   ps): under both lies the read of each output port's credits by the switch and VC
   allocation, 24 cells and 699 ps of logic without wires (run r20; three attempts
@@ -216,8 +218,10 @@ the content of its inputs changes, not their dates. The chain to GDS holds two f
 detailed routes, the route stage's and the ECO round's, each needing the 48 GB machine
 alone (peak 43 to 47 GB on 12 threads). On 12 threads revision 1.1 took 4 h 19 min from
 an empty folder to the ECO round's hold sessions (r32), and the round's route 2 h 14 min
-in r30 (0 markers after 30 iterations) and more than 4 h in r32, which kept 2 markers
-from its 33rd iteration on; release 1.0 reached its GDS in 4 h 50 min (r28). A whole
+in r30 (0 markers after 30 iterations), while r32's kept 2 markers from its 33rd
+iteration (3 h 30 min) to its 53rd and was stopped after 5 h 42 min; that route now stops
+at its 35th iteration (`ECO_ROUTE_END_ITERATION`) and the ECO session routes again the
+nets under the markers left. Release 1.0 reached its GDS in 4 h 50 min (r28). A whole
 sign-off takes about 21 minutes at `-j 12` (33 at `-j 8`), the own scripts 14 to 30, and
 `make signoff` then builds the ECO revision (its steps about 10 minutes, the sizing step
 about 25, a full route of 1 h 36 min in e06 and 2 h 02 min in e07) and signs it off in
